@@ -1,0 +1,188 @@
+Cardigan-SEQ design review
+==========================
+
+The architecture was reviewed before design work, from the requirements and
+the plan alone, by reviewers who had no part in either. They worked concrete
+cases through the plan and reported only faults that they could show. A
+second reading of the plan added R16 to R20, and writing the specification
+added R21 and R22. Each fault below is fixed in the Cardigan-SEQ specification
+or the interface specification. The last column names the testbench run
+(``+test=NAME``) or the layout run that covers it; runs are listed in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A single active/shadow bit flipped at one edge. Blocks already past the
+       bank address read bank A, but the bank mux passes B's capture register,
+       and the history chain mixes old and new ``h`` for about 12 blocks.
+     - The active set is a tag taken by each block at the input stage and
+       carried with it. Every bank select, chain step, product and correction
+       selects by the tag of its own block.
+     - ``swap``
+   * - R2
+     - high
+     - With one set of look-ahead products, a swap uses new ``h`` with old
+       ``c_k``, ``M`` and ``Q`` for over 100 outputs while the products are
+       recomputed.
+     - Two full sets of ``h`` and ``c_k``. The shadow products are recomputed
+       after each shadow write, and a swap waits while the sequencer is busy.
+       ``STATUS`` shows busy and pending.
+     - ``swap``
+   * - R3
+     - high
+     - Clock gates closed during a synchronous reset leave the register bank,
+       the sequencer and the adaptation lanes unreset.
+     - Every gate enable includes its domain's reset, a busy term and a
+       register-access term.
+     - ``resets``; four-state reset check
+   * - R4
+     - high
+     - Residue states that are never reset make every output unknown in a
+       four-state simulation once correction is enabled.
+     - Residue states, previous samples and carries are cleared by every
+       block with correction off, which reset selects.
+     - ``workload``; four-state reset check
+   * - R5
+     - high
+     - A column of 16 coefficient banks does not fit the height, and the band
+       west of it would be over 77% dense.
+     - Banks A and B side by side in each lane's stripe, the coefficient band
+       at 30% to 53% of the width, region densities in the floorplan document.
+     - floorplan run, density map
+   * - R6
+     - medium
+     - Halting a lane with two updates in flight lets the frozen write land
+       after resume, over a row that software cleared.
+     - A halt drains the read-add-write pipeline and clears the forwarding
+       state before ``HALTED`` rises and the gate closes.
+     - ``adapt``
+   * - R7
+     - medium
+     - Forwarding only at distances 1 and 2 loses an update when a valid gap
+       makes a read meet the write of the same row on one edge.
+     - Every update in flight is forwarded by pipeline position, including a
+       write on the same edge as the read.
+     - ``adapt``
+   * - R8
+     - medium
+     - A 16-bit hit count on a row hit every second cycle wraps after about
+       123 us, shorter than one adaptation round.
+     - The count saturates at 65,535, the row is frozen whole and a sticky
+       flag per lane is set.
+     - ``saturate``
+   * - R9
+     - medium
+     - After a swap the shadow set holds the coefficients of two rounds back,
+       so a partial round brings old rows back.
+     - The interface specification states that the shadow after a swap is the
+       previously active set and that every round rewrites it whole.
+     - ``swap``
+   * - R10
+     - medium
+     - A core reset between the core's acknowledge and the register side's
+       sampling clears the held read data.
+     - The core side holds its acknowledge and read data through a core reset
+       until the request falls.
+     - ``resets``
+   * - R11
+     - medium
+     - A swap that toggles cannot be retried safely after a register-port
+       reset during the request.
+     - ``SWAP`` names the set to make active, so a repeat changes nothing.
+     - ``resets``
+   * - R12
+     - medium
+     - A late offset on a sink that already arrives late breaks the 350 ps
+       insertion limit.
+     - The latest unscheduled sink arrives by 230 ps, and the offset script
+       caps every late offset at 350 ps less that sink's own arrival.
+     - insertion-delay check on every routed run
+   * - R13
+     - medium
+     - Four accumulator banks along one edge of a 54 um band leave 1 um for
+       700 cells of adaptation logic each.
+     - Each row of four spreads over about 75 um with 8 to 10 um of logic west
+       of every bank.
+     - floorplan run, density map
+   * - R14
+     - medium
+     - Multiplier area taken to scale with the square of the coefficient
+       width overstates the saving at 10 bits.
+     - Linear scaling; ``COEF_WIDTH`` is chosen from the first synthesis.
+     - trial synthesis record
+   * - R15
+     - low
+     - The look-ahead skips the saturation of ``Y[b-1]``, so after a clip the
+       carry can disagree with ``y_0`` to ``y_6`` of its block.
+     - The specification states it with a worked example, and the model
+       reproduces it.
+     - ``clip``
+   * - R16
+     - high
+     - Set A active, software writes the last history coefficient of B and
+       commands a swap to B, which stays pending while the sequencer runs.
+       The next round's first write lands in B and then goes live, and a
+       shadow read just after the swap reads bank A while old blocks still
+       use it.
+     - Every ``COEF`` and ``HIST`` access waits until no swap is pending and
+       no old-set block is in flight. A pending swap is also taken in invalid
+       cycles, so the wait always ends.
+     - ``swap``
+   * - R17
+     - medium
+     - An accumulator read of a lane that was never halted waits for a grant
+       that only a halt brings, and the single request in flight keeps the
+       halt write out, so the port hangs until a core reset.
+     - Such an access completes at once with no effect, reads zero and sets
+       ``FLAGS.ACCESS_ERROR``. Only a lane that is draining makes it wait.
+     - ``adapt``
+   * - R18
+     - high
+     - With ``scan_en`` selecting the tree clocks, capture runs on the
+       free-running ``core_clk``: the mux can make a short pulse, and one
+       tester cycle gives 10 or 11 captures.
+     - A static ``scan_mode`` input selects ``scan_clk`` at both tree roots for
+       shift and capture, so capture takes exactly one ``scan_clk`` pulse.
+     - scan shift simulation; ``shift`` timing mode
+   * - R19
+     - medium
+     - A register-port reset while a shadow write waits clears the address
+       and data that the core side is about to use. With the registers kept
+       instead, the late acknowledge of the old access answers a new request.
+     - The core side copies address, data and direction on acceptance, and
+       the register-side copies are not reset. If the request falls during an
+       access, the core finishes it without acknowledging and treats the next
+       rise as a new access; after a reset the register side waits for the
+       acknowledge to fall before it starts.
+     - ``resets``
+   * - R20
+     - medium
+     - After a clip, an invalid cycle run through the carry loop as a block
+       with ``M`` = 1 and ``f`` = 0 recomputes the carry as 4095 where the held
+       value was 5000.
+     - A hold block keeps ``Y`` and passes ``M`` = 1 and ``f`` = 0 on to the
+       next block's ``G`` and ``Q``.
+     - ``clip``
+   * - R21
+     - low
+     - ``M`` = 1 of a hold block has no code in a ``COEF_WIDTH``-bit signed
+       coefficient, so ``Q = M[b] * 1`` cannot be computed as written.
+     - A block after a hold takes ``Q[b] = M[b]`` and ``G[b] = f_7[b]``
+       exactly.
+     - ``clip``
+   * - R22
+     - low
+     - A change of ``CORR_EN`` reaches the loops and the history chain at
+       different times, so blocks in flight are half corrected.
+     - The correction enable is taken by each block at the input stage and
+       carried with it, like the set tag.
+     - ``control``
