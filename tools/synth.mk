@@ -1,0 +1,52 @@
+# Synthesis and equivalence, run from the repository root
+
+synth_default_goal := $(.DEFAULT_GOAL)
+
+SYNTH_DIR ?= build/synth
+SYNTH_WIDTHS ?= 10 11 12 13 14
+
+# A trial width goes to its own folder, the package's width to rtl/.
+COEF_WIDTH ?=
+synth_tag = $(if $(COEF_WIDTH),w$(COEF_WIDTH),rtl)
+synth_out = $(SYNTH_DIR)/$(synth_tag)
+SYNTH_NETLIST = $(synth_out)/cardigan_seq.v
+
+synth_sources := design.json $(wildcard rtl/*.sv rtl/stubs/*.sv) constraints/func.sdc tools/synth.tcl
+
+.PHONY: synth synth-units synth-widths equiv
+
+synth: $(SYNTH_NETLIST)
+
+synth_width = $(patsubst w%,%,$(filter w%,$(1)))
+
+$(SYNTH_DIR)/%/cardigan_seq.v: $(synth_sources)
+	mkdir -p $(@D)
+	gatesyn --run-record $(@D)/run.json tools/synth.tcl $(@D) flat $(call synth_width,$*) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	grep -E 'FLOW-04[0-6]|PROOF-001|placeholders' $(@D)/synth.log
+
+# Cells grouped by unit, from a second build that keeps the units but optimises across them
+synth-units: $(synth_out)/units/cells.txt
+
+$(SYNTH_DIR)/%/units/cells.txt: $(synth_sources)
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl $(@D) units $(call synth_width,$*) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	grep -E 'FLOW-040' $(@D)/synth.log
+
+synth-widths:
+	for width in $(SYNTH_WIDTHS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth synth-units COEF_WIDTH=$$width || exit 1; \
+	done
+
+# eqcheck takes no path through a link and no input in its own folder, so the job runs in the
+# real folder with its inputs one level down.
+equiv: $(SYNTH_NETLIST)
+	rm -rf $(synth_out)/equiv
+	mkdir -p $(synth_out)/equiv/in
+	cp -r $(synth_out)/cardigan_seq.v $(synth_out)/ref.v $(synth_out)/ref.v.boxes $(synth_out)/stages $(synth_out)/equiv/in/
+	cp tools/eqcheck.yaml $(synth_out)/equiv/job.yaml
+	cd $$(readlink -f $(synth_out)/equiv) && start=$$(date +%s) && \
+	  { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } ; \
+	  echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee time.txt; \
+	  grep Verdict run.log; exit $$status
+
+.DEFAULT_GOAL := $(synth_default_goal)

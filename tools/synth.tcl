@@ -1,0 +1,131 @@
+# Cardigan-SEQ synthesis at SS: gatesyn tools/synth.tcl OUT [flat|units] [COEF_WIDTH]
+lassign $argv out_dir view coef_width
+if {$view eq ""} {
+  set view flat
+}
+file mkdir $out_dir
+set_thread_count 8
+
+# libraries, RVT ahead of LVT, macros last because the first file sets the units
+set platform /opt/orfs/flow/platforms/asap7
+set lib_dir $platform/lib/NLDM
+foreach vt {RVT LVT} {
+  read_liberty \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+read_liberty $lib_dir/fakeram7_64x28.lib $lib_dir/fakeregfile_64x64.lib
+
+# wires
+read_lef $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/fakeram7_64x28.lef \
+  $platform/lef/fakeregfile_64x64.lef
+flow_source $platform/setRC.tcl
+
+# Port budgets count from the mean clock arrival at the registers, so the depth of the
+# tree cancels at the ports. The extra 5% late derate is margin for placement.
+set_layout_estimate -figures {latency 0 derate 0.05}
+
+# cells
+# DFFHQx4 has no scan twin, and layout swaps every flop for its scan flop. Flops,
+# latches and clock gates stay RVT.
+set_dont_use {DFFHQx4_* DFFLQx4_* SDF* *x1p*_ASAP7* *xp*_ASAP7* DFF*_ASAP7_75t_L DH*_ASAP7_75t_L DL*_ASAP7_75t_L ICG*_ASAP7_75t_L}
+
+# registers as in the RTL, for the register-by-register checks
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# sources
+# A unit that is not written yet is taken from its port-only placeholder.
+set channel [open design.json]
+set design [read $channel]
+close $channel
+regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
+set sources {}
+set placeholders {}
+foreach source [regexp -all -inline {[^\s",]+} $file_list] {
+  if {![file exists $source]} {
+    set source rtl/stubs/[file tail $source]
+    lappend placeholders $source
+  }
+  lappend sources $source
+}
+if {[llength $placeholders] > 0} {
+  flow_warning "placeholders: [join $placeholders { }]"
+}
+
+# A trial width is set in a copy of the package, so the RTL stays untouched.
+if {$coef_width ne ""} {
+  set channel [open rtl/seq_pkg.sv]
+  set package [read $channel]
+  close $channel
+  set count [regsub {(parameter int COEF_WIDTH = )\d+;} $package "\\1$coef_width;" package]
+  if {$count != 1} {
+    error "COEF_WIDTH not found in rtl/seq_pkg.sv"
+  }
+  set package_copy $out_dir/seq_pkg.sv
+  set channel [open $package_copy w]
+  puts -nonewline $channel $package
+  close $channel
+  lset sources [lsearch -exact $sources rtl/seq_pkg.sv] $package_copy
+}
+read_rtl -top cardigan_seq {*}$sources
+
+if {$view eq "units"} {
+  set_keep_hierarchy -all -across
+}
+
+# constraints
+read_sdc -read_dir /opt/signoff constraints/func.sdc
+
+# An always-enabled clock gate would otherwise be folded into its clock net.
+set clock_gates [get_cells -hierarchical *u_icg]
+if {[llength $clock_gates] > 0} {
+  set_dont_touch $clock_gates
+}
+
+# build
+synthesize -stages $out_dir/stages
+
+# reports
+report_results > $out_dir/results.txt
+report_cell_usage > $out_dir/cells.txt
+report_design_area > $out_dir/area.txt
+report_estimate -path_count 4 > $out_dir/estimate.txt
+report_checks -path_count 20 -digits 1 > $out_dir/paths.txt
+report_self_check > $out_dir/self_check.txt
+
+# cells and area by unit, from the names of the kept modules
+if {$view eq "units"} {
+  set cells [dict create]
+  set area [dict create]
+  foreach cell [get_cells -hierarchical *] {
+    set unit top
+    regexp {^([^/]+)/} [get_full_name $cell] -> unit
+    if {![dict exists $cells $unit]} {
+      dict set cells $unit 0
+      dict set area $unit 0.0
+    }
+    dict incr cells $unit
+    dict set area $unit [expr {[dict get $area $unit] + [get_property $cell area]}]
+  }
+  set channel [open $out_dir/units.tsv w]
+  puts $channel "unit\tcells\tarea_um2"
+  foreach unit [lsort [dict keys $cells]] {
+    puts $channel [format "%s\t%d\t%.1f" $unit [dict get $cells $unit] [dict get $area $unit]]
+  }
+  close $channel
+}
+
+# netlist, register record and reference
+if {$view eq "flat"} {
+  write_netlist $out_dir/cardigan_seq.v
+  write_register_record $out_dir/registers.tsv
+  write_reference -findings $out_dir/ref.findings $out_dir/ref.v
+}
