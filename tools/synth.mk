@@ -15,7 +15,11 @@ synth_sources := design.json $(wildcard rtl/*.sv rtl/stubs/*.sv) constraints/fun
 
 .PHONY: synth synth-units synth-widths equiv
 
-synth: $(SYNTH_NETLIST)
+# The package width's netlist is also the one that sign-off reads.
+synth: $(SYNTH_NETLIST) $(if $(COEF_WIDTH),,$(SYNTH_DIR)/cardigan_seq.v)
+
+$(SYNTH_DIR)/cardigan_seq.v: $(SYNTH_DIR)/rtl/cardigan_seq.v
+	cp $< $@
 
 synth_width = $(patsubst w%,%,$(filter w%,$(1)))
 
