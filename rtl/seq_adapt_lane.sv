@@ -1,11 +1,9 @@
-// Sign-sign accumulators of one lane
-//
-// An update reads its row from the accumulator bank, adds in the next cycle
-// and writes in the one after. The two updates ahead of it are forwarded from
-// the write stage and from the row written on its own read edge, which the
-// bank still returns old. When adaptation stops, the pipeline drains before
-// the lane reports halted, and only then may the register port read or clear
-// the bank.
+// Adaptation lane: sign-sign accumulators of one lane in its own bank.
+// An update reads its row, adds in the next cycle and writes in the one
+// after, and the two updates ahead of it are forwarded from the write stage
+// and from the row written on its own read edge, which the bank still returns
+// old. When adaptation stops, the pipeline drains before the lane reports
+// halted, and only then may the register port read or clear the bank.
 module seq_adapt_lane
   import seq_pkg::*;
 (

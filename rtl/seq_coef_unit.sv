@@ -1,11 +1,9 @@
-// History coefficients and look-ahead products of both sets
-//
+// Coefficient unit: history coefficients and look-ahead products of both sets.
 // Register writes go to the shadow set and restart the product sequencer,
-// which walks the 16 phases of the shadow set in three cycles each: operand
-// load, partial products, then sum, rounding and saturation. The chain
-// restarts at the first slot of each half, where the product is the negated
-// coefficient alone. Everything here runs on one gated clock that is open
-// during reset, writes and sequencing.
+// which walks the 16 phases of the shadow set in three cycles each (operand
+// load, partial products, then sum, rounding and saturation). The chain
+// starts again at the first slot of each half, whose product is the negated
+// coefficient alone.
 module seq_coef_unit
   import seq_pkg::*;
 (

@@ -1,11 +1,10 @@
-// Register port: four-phase handshake from reg_clk into core_clk
-//
+// Register port: a four-phase handshake from reg_clk into core_clk.
 // The reg_clk side latches direction, address and data when it starts an
 // access and raises a request level, which crosses into core_clk through a
-// synchronizer. The core side copies the latched access, issues it to the
-// decode as a one-cycle command and, when the command completes, raises an
-// acknowledge level with the read data until the request falls. The crossing
-// data is stable whenever the synchronized level that qualifies it is seen.
+// synchronizer. The core side copies the access, issues it to the decode as a
+// one-cycle command and then holds an acknowledge level with the read data
+// until the request falls. Crossing data is used only once the synchronized
+// level that qualifies it has been seen, so it needs a bounded delay alone.
 module seq_reg_port
   import seq_pkg::*;
 (
@@ -60,7 +59,7 @@ module seq_reg_port
   );
 
   // reg_clk side: start only once the previous acknowledge has fallen
-  assign start = reg_req & ~req_level & ~ack_seen;
+  assign start = reg_req & ~req_level & ~ack_seen & ~reg_rst;
   assign finish = req_level & ack_seen;
 
   always_ff @(posedge reg_clk) begin

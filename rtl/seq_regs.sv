@@ -1,10 +1,8 @@
-// Register decode and control registers
-//
-// A command from the register port is launched as soon as its wait condition
-// holds, and most commands finish in the launch cycle. Coefficient reads wait
-// three cycles for the bank, and accumulator reads and clears wait for the
-// done pulses of the lanes. The register bank sits behind its own clock gate,
-// which opens for reset, for commands in progress and for the flag events.
+// Register decode: the register map, the waits of each access and the lane
+// accesses. A command launches as soon as its wait condition holds, and most
+// commands finish in the launch cycle. Coefficient reads wait three cycles
+// for the bank, and accumulator reads and clears wait for the done pulses of
+// the lanes. The register bank has a clock gate of its own.
 module seq_regs
   import seq_pkg::*;
 (
