@@ -1,0 +1,83 @@
+# Cardigan-SEQ layout: the stock OpenROAD flow scripts of $(FLOW_HOME), run on laypnr
+#
+#   make layout-import     netlist and constraints into 1_synth.odb
+#   make layout-floorplan  outline, pins, scan swap, macros, taps, power grid (2_floorplan.odb)
+#   make layout-place      global placement, scan stitch, repair, detailed placement (3_place.odb)
+#   make layout-check      scripts/check_floorplan.py on the placed design
+#   make layout-timing     placed timing at SS and FF, worst paths
+#   make layout-picture    pictures of the floorplan and the placed design
+#   make layout-clean-STAGE   drops STAGE and what follows, so that it runs again
+#
+# LAYOUT_RUN names the run (the flow's FLOW_VARIANT); LAYOUT_NETLIST and LAYOUT_SDC
+# replace the synthesis netlist and the functional constraints.
+
+layout_default_goal := $(.DEFAULT_GOAL)
+
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_DIR ?= build/layout
+LAYOUT_RUN ?= base
+LAYOUT_NETLIST ?= build/synth/rtl/cardigan_seq.v
+LAYOUT_PNR = /usr/local/bin/laypnr
+
+layout_results = $(LAYOUT_DIR)/results/asap7/cardigan_seq/$(LAYOUT_RUN)
+layout_logs = $(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(LAYOUT_RUN)
+layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(LAYOUT_DIR)) \
+  FLOW_VARIANT=$(LAYOUT_RUN) \
+  OPENROAD_EXE=$(LAYOUT_PNR) \
+  YOSYS_EXE=$(shell command -v yosys) \
+  SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
+  $(if $(LAYOUT_SDC),LAYOUT_SDC=$(abspath $(LAYOUT_SDC)))
+
+# The copied netlist and constraints count as done, or each call starts over
+# from the import.
+layout_imported = -o $(abspath $(layout_results))/1_2_yosys.v -o $(abspath $(layout_results))/1_2_yosys.sdc
+
+# DEF for the checks and pictures, which read no .odb of laypnr
+layout_def = ODB_FILE=$(layout_results)/$(1).odb DEF_FILE=$(layout_results)/$(1).def \
+  $(LAYOUT_PNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(layout_logs)/$(1)_def.log 2>&1
+
+.PHONY: layout-import layout-floorplan layout-place layout-check layout-timing layout-picture
+.PHONY: layout-clean-floorplan layout-clean-place
+
+layout-import:
+	$(layout_flow) synth
+
+layout-floorplan:
+	$(layout_flow) $(layout_imported) floorplan
+	$(call layout_def,2_floorplan)
+
+layout-place:
+	$(layout_flow) $(layout_imported) place
+	$(call layout_def,3_place)
+
+layout-check:
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+	  --floorplan $(layout_results)/2_floorplan.def --placed $(layout_results)/3_place.def \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+layout-timing:
+	RUN_DIR=$(layout_results) $(LAYOUT_PNR) -exit -threads 8 tools/layout_timing.tcl \
+	  > $(layout_logs)/3_place_timing.txt 2>&1
+	grep -E '^(wns|tns|worst slack)' $(layout_logs)/3_place_timing.txt
+
+# OpenROAD draws the pictures from DEF, offscreen.
+LAYOUT_PICTURES ?= $(LAYOUT_DIR)/pictures/$(LAYOUT_RUN)
+layout_picture = LAYOUT_DEF=$(layout_results)/$(1).def LAYOUT_PNG=$(LAYOUT_PICTURES)/$(2).png \
+  LAYOUT_VIEW=$(3) QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl \
+  > $(LAYOUT_PICTURES)/$(2).log 2>&1
+
+layout-picture:
+	mkdir -p $(LAYOUT_PICTURES)
+	$(call layout_picture,2_floorplan,floorplan,grid)
+	$(call layout_picture,3_place,placed,cells)
+	$(call layout_picture,3_place,congestion,congestion)
+
+layout-clean-floorplan:
+	$(layout_flow) clean_floorplan clean_place
+
+layout-clean-place:
+	$(layout_flow) clean_place
+
+.DEFAULT_GOAL := $(layout_default_goal)
