@@ -50,14 +50,18 @@ set coef_a_x [snap_to \
   $core_x0 $site_w]
 set coef_b_x [snap_to [expr { $coef_a_x + $coef_w + $coef_gap }] $core_x0 $site_w]
 
-# accumulator banks, one at the east end of each quarter of the history band
+# Accumulator banks: the last one stands at the core's east edge, and the
+# four share what is left east of bank B so that each has the same strip of
+# adaptation logic to its west.
 set acc_w 8.36
 set acc_h 28.0
-set acc_pitch [expr { ($core_x1 - $coef_band_x1) / 4 }]
+set acc_west_limit [expr { $coef_b_x + $coef_w + $halo }]
+set acc_logic_w [expr { ($core_x1 - $acc_west_limit - 4 * $acc_w - 7 * $halo) / 4 }]
+set acc_pitch [expr { $acc_w + 2 * $halo + $acc_logic_w }]
 set acc_x {}
 for { set slot 0 } { $slot < 4 } { incr slot } {
-  set east_end [expr { $coef_band_x1 + ($slot + 1) * $acc_pitch }]
-  lappend acc_x [snap_down [expr { $east_end - $acc_w }] $core_x0 $site_w]
+  set x [expr { $core_x1 - $acc_w - (3 - $slot) * $acc_pitch }]
+  lappend acc_x [snap_down $x $core_x0 $site_w]
 }
 set acc_south_y $core_y0
 set acc_north_y [snap_down [expr { $core_y1 - $acc_h }] $core_y0 $macro_step_y]

@@ -49,7 +49,7 @@ switch $view {
   }
 }
 
-save_image -resolution 0.1 {*}$options $::env(LAYOUT_PNG)
+save_image -resolution 0.15 {*}$options $::env(LAYOUT_PNG)
 if { ![file exists $::env(LAYOUT_PNG)] } {
   puts stderr "layout_picture: no picture was written"
   exit 1
