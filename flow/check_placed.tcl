@@ -81,6 +81,6 @@ if { [llength $faults] > 0 } {
   foreach fault $faults {
     utl::warn FLW 941 $fault
   }
-  utl::error FLW 942 "[llength $faults] faults after placement; the design is in 3_5_place_dp-failed.odb."
+  utl::error FLW 942 "Checks after placement failed; the design is in 3_5_place_dp-failed.odb."
 }
 utl::info FLW 943 "Constraints, macros and supplies pass after placement."
