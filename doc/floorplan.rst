@@ -1,13 +1,13 @@
 Cardigan-SEQ floorplan
 ======================
 
-Cardigan-SEQ is laid out as one flat level in ASAP7: about 47,000 standard
-cells and 24 macros in a core of 171.72 by 114.48 um. Samples enter on the
+Cardigan-SEQ is laid out as one flat level in ASAP7, with about 47,000
+standard cells and 24 macros in a core of 171.72 by 114.48 um. Samples enter on the
 west edge and corrected samples leave on the east edge, and the floorplan
 follows that data flow. The residue lanes sit next to their input pins, their
 coefficient banks come next, and the accumulator banks and the history
-inversion take the eastern half. The numbers below are those of the netlist
-and layout runs listed in ``runs/``.
+inversion take the eastern half. The numbers below come from the
+first full netlist and its placement in layout run r4.
 
 .. figure:: pictures/floorplan_grid.png
    :width: 100%
@@ -224,8 +224,8 @@ band is its area less the macros with their halos.
      - 58%
      - 59%
 
-No band is above 65% at the start. ``scripts/check_floorplan.py`` recomputes
-both columns and fails above that limit.
+No band is above 65% at the start. The floorplan check recomputes both
+columns from the layout and fails above that limit.
 
 The placer follows the plan for the lanes, the adaptation logic and the
 register port. It moves the coefficient unit (95% of it) and the register
