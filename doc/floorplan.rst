@@ -167,9 +167,9 @@ Signals are routed on M2 to M7. M8 and M9 carry only the supplies.
 Density by region
 -----------------
 
-The cell area of each unit comes from the placed netlist. Synthesis renames
-the logic, so each unnamed cell is counted with the unit that most of its
-neighbours belong to, and the registers keep their names. The free area of a
+The cell area of each unit is taken from the netlist after the scan swap.
+The registers keep their names, but synthesis renames the logic, so each
+unnamed cell is counted with the unit that most of its neighbours belong to. The free area of a
 band is its area less the macros with their halos.
 
 .. list-table::
