@@ -7,7 +7,7 @@ west edge and corrected samples leave on the east edge, and the floorplan
 follows that data flow. The residue lanes sit next to their input pins, their
 coefficient banks come next, and the accumulator banks and the history
 inversion take the eastern half. The numbers below come from the
-first full netlist and its placement in layout run r4.
+first full netlist and its placement in layout run r7.
 
 .. figure:: pictures/floorplan_grid.png
    :width: 100%
@@ -255,9 +255,13 @@ Power grid
      - 0.018
      - 0.54
    * - M5
-     - vertical strap pairs, also across the macros
+     - vertical strap pairs
      - 0.12
      - 5.4
+   * - M5 over the macros
+     - vertical strap pairs, joined to the macros' M4 bars
+     - 0.12
+     - 1.08
    * - M6
      - horizontal strap pairs
      - 0.288
@@ -275,11 +279,21 @@ Power grid
      - 1.6
      - 21.6
 
-The macros' supply pins are horizontal M4 bars, so the M5 straps that cross
-each macro are joined to them by vias, and every bank has at least one pair
-of straps across it. The vias from M6 to M7 and from M8 to M9 are cut at 0.078
-and 0.114 um, because the default arrays stand closer than the rule deck
-allows. The static drop has not been estimated yet.
+The macros' supply pins are horizontal M4 bars. The banks draw most of the
+power, so over them the M5 straps stand five times as dense as elsewhere and
+are joined by vias to the M4 bars below and the M6 straps above. The vias
+from M6 to M7 and from M8 to M9 are cut at 0.078 and 0.114 um, because the
+default arrays stand closer than the rule deck allows.
+
+A first estimate of the static drop was made on the placed design at TT,
+fed at the M9 straps, with 1.2 mW in each coefficient bank, 2.5 mW in each
+accumulator bank and 6 mW in the cells at a default activity (45 mW in all).
+The worst drop is 1.22% on VDD, at the coefficient banks of lane 0, and
+1.12% on VSS, against a limit of 2%. With the core grid's M5 straps alone
+over the banks it was 1.83%, at the accumulator banks. The worst point on VSS
+is the root mux of ``core_clk``, which still drives every clock pin directly,
+so it will move once the tree is built. The clock tree and the power of the
+real workload are still to come, so the estimate is repeated after routing.
 
 Scan
 ----
@@ -297,13 +311,14 @@ the east half, from ``scan_in[i]`` to ``scan_out[i]``. The 75 flip-flops on
 Placement
 ---------
 
-With estimated wires the placed design meets ``core_clk`` at SS with 41 ps to
-spare (a period of 899.7 ps would do). The worst paths are the residue loops
+With estimated wires the placed design meets ``core_clk`` at SS with 43 ps to
+spare (a period of 897.7 ps would do). The worst paths are the residue loops
 of lanes 3 and 6. One runs from a loop register through two fanout buffers
 (116 ps), a recoding gate and five full adders to the next loop register. The
 wires on it add 3 ps, so its margin is set by the netlist, not by the
 floorplan. Hold is repaired after the clock tree. A trial global route uses
-18% of the tracks with no overflow, and its tightest spot is 88% full.
+18% of the tracks with no overflow, and its tightest spot, west of the A
+banks of lanes 2 and 3, is 88% full.
 
 .. figure:: pictures/placed_congestion.png
    :width: 100%
