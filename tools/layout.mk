@@ -5,6 +5,7 @@
 #   make layout-place      global placement, scan stitch, repair, detailed placement (3_place.odb)
 #   make layout-check      scripts/check_floorplan.py on the placed design
 #   make layout-timing     placed timing at SS and FF, worst paths
+#   make layout-ir         static IR drop of the placed design at TT
 #   make layout-picture    pictures of the floorplan and the placed design
 #   make layout-clean-STAGE   drops STAGE and what follows, so that it runs again
 #
@@ -38,7 +39,7 @@ layout_imported = -o $(abspath $(layout_results))/1_2_yosys.v -o $(abspath $(lay
 layout_def = ODB_FILE=$(layout_results)/$(1).odb DEF_FILE=$(layout_results)/$(1).def \
   $(LAYOUT_PNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(layout_logs)/$(1)_def.log 2>&1
 
-.PHONY: layout-import layout-floorplan layout-place layout-check layout-timing layout-picture
+.PHONY: layout-import layout-floorplan layout-place layout-check layout-timing layout-ir layout-picture
 .PHONY: layout-clean-floorplan layout-clean-place
 
 layout-import:
@@ -61,6 +62,12 @@ layout-timing:
 	RUN_DIR=$(layout_results) $(LAYOUT_PNR) -exit -threads 8 tools/layout_timing.tcl \
 	  > $(layout_logs)/3_place_timing.txt 2>&1
 	grep -E '^(wns|tns|worst slack)' $(layout_logs)/3_place_timing.txt
+
+layout-ir:
+	RUN_DIR=$(layout_results) OUT=$(layout_logs) \
+	  LAYOUT_SDC=$(abspath $(or $(LAYOUT_SDC),constraints/func.sdc)) \
+	  $(LAYOUT_PNR) -exit -threads 8 tools/layout_ir.tcl > $(layout_logs)/3_place_ir.txt 2>&1
+	grep -E '^(Net|Worstcase IR drop|Percentage drop)' $(layout_logs)/3_place_ir.txt
 
 # OpenROAD draws the pictures from DEF, offscreen.
 LAYOUT_PICTURES ?= $(LAYOUT_DIR)/pictures/$(LAYOUT_RUN)
