@@ -29,3 +29,13 @@ and an output delay on ``scan_out``, as for the other ports, keeping
 
 With them, the check passes. Until the committed constraints have them, the
 flow stops here, as it should.
+
+The early sign-off run on the placed design of r7 finds the same 32 ports and
+passes the taps:
+
+.. code-block:: text
+
+   PASS  placement    2 of 2 items passed, 8 s
+   FAIL  constrained  17 of 19 items passed, 112 s
+           fail input_delay/func: 16 inputs have no set_input_delay: scan_in[0], scan_in[10], scan_in[11], scan_in[12], scan_in[13] and 11 more
+           fail output_delay/func: 16 outputs have no set_output_delay: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
