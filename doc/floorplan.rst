@@ -90,8 +90,10 @@ drives them. Each is fixed on the placement grid and has a halo of 2 um, in
 which the rows are cut, so no cell comes closer.
 
 The coefficient banks of a lane sit side by side in its stripe, A at x =
-55.78 um and B at 76.41 um. The 6 um between them holds B's capture
-registers, and A's capture registers sit to its west. Each pair is centred in
+55.78 um and B at 76.41 um. The 6 um between them leaves B's 63 pins room to
+escape and was meant for B's capture registers. The placer puts these west of
+A instead, with A's, next to the bank mux that reads both. The read paths
+from either bank still have over 600 ps of slack at SS, so we let it. Each pair is centred in
 its stripe and then moved to the nearest multiple of 2.16 um from the core
 edge. On that grid the macro's pins, 0.048 um apart, land on M4 tracks. The
 channel of 7 to 9 um between the pairs of neighbouring lanes carries the lane
