@@ -90,7 +90,7 @@ drives them. Each is fixed on the placement grid and has a halo of 2 um, in
 which the rows are cut, so no cell comes closer.
 
 The coefficient banks of a lane sit side by side in its stripe, A at x =
-55.78 um and B at 76.41 um. The 6 um between them leaves B's 63 pins room to
+55.78 um and B at 76.41 um. The 6 um between them leaves B's 65 pins room to
 escape and was meant for B's capture registers. The placer puts these west of
 A instead, with A's, next to the bank mux that reads both. The read paths
 from either bank still have over 600 ps of slack at SS, so we let it. Each pair is centred in
