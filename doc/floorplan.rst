@@ -1,13 +1,13 @@
 Cardigan-SEQ floorplan
 ======================
 
-Cardigan-SEQ is laid out as one flat level in ASAP7, with about 47,000
+Cardigan-SEQ is laid out as one flat level in ASAP7, with about 46,000
 standard cells and 24 macros in a core of 171.72 by 114.48 um. Samples enter on the
 west edge and corrected samples leave on the east edge, and the floorplan
 follows that data flow. The residue lanes sit next to their input pins, their
 coefficient banks come next, and the accumulator banks and the history
 inversion take the eastern half. The numbers below come from the
-first full netlist and its placement in layout run r7.
+latest full netlist and its placement in layout run r8.
 
 .. figure:: pictures/floorplan_grid.png
    :width: 100%
@@ -27,11 +27,11 @@ cells after the scan swap and the macros.
      - Count
      - Area (um2)
    * - Standard cells from synthesis
-     - 46,790
-     - 6,947
+     - 46,192
+     - 6,894
    * - Scan swap, SDFH in place of DFFHQN
      - 10,640
-     - 776
+     - 783
    * - Coefficient banks, ``fakeram7_64x28`` (14.63 x 6.00 um)
      - 16
      - 1,405
@@ -40,13 +40,13 @@ cells after the scan swap and the macros.
      - 1,873
    * - Total
      -
-     - 11,000
+     - 10,955
 
-At 56% this needs 19,643 um2. A core 1.5 times wider than tall is then
-114.4 um high. We round the height up to 424 rows of 0.27 um (114.48 um),
+At 56% this needs 19,562 um2. A core 1.5 times wider than tall is then
+114.2 um high. We round the height up to 424 rows of 0.27 um (114.48 um),
 which gives eight lane stripes of exactly 53 rows (14.31 um), and take the
 width as 3,180 sites of 0.054 um (171.72 um). The core area is 19,659 um2
-and the utilization 56.0%. Taps and end caps add another 0.6%.
+and the utilization 55.7%. Taps and end caps add another 0.6%.
 
 The margin between die and core is 2.16 um on every side. It holds the pins
 and keeps them clear of the first row. 2.16 um is the smallest distance that
@@ -181,25 +181,25 @@ band is its area less the macros with their halos.
      - Cells (um2)
      - Band in the plan
    * - Input stage
-     - 324
+     - 323
      - lane
    * - Residue lanes
-     - 2,828
+     - 2,812
      - lane
    * - Coefficient unit
-     - 703
+     - 709
      - coefficient
    * - Registers
-     - 94
+     - 96
      - coefficient
    * - Register port
-     - 143
+     - 138
      - coefficient
    * - Adaptation lanes
      - 875
      - history
    * - History inversion
-     - 2,747
+     - 2,717
      - history
 
 .. list-table::
@@ -212,25 +212,25 @@ band is its area less the macros with their halos.
      - Density as placed
    * - Lane
      - 5,898
-     - 3,190
+     - 3,173
      - 54%
      - 58%
    * - Coefficient
      - 1,541
-     - 970
+     - 973
      - 63%
-     - 55%
+     - 54%
    * - History
      - 6,389
-     - 3,687
+     - 3,656
+     - 57%
      - 58%
-     - 59%
 
 No band is above 65% at the start. The floorplan check recomputes both
 columns from the layout and fails above that limit.
 
-The placer follows the plan for the lanes, the adaptation logic and the
-register port. It moves the coefficient unit (95% of it) and the register
+The placer follows the plan for the lanes, the adaptation logic and most of
+the register port. It moves the coefficient unit (97% of it) and the register
 file (87%) east into the history band, between the two rows of accumulator
 banks. The coefficient unit sends its four sets of history coefficients and
 products, 896 bits, to the history inversion, and the register file reads the
@@ -291,7 +291,7 @@ A first estimate of the static drop was made on the placed design at TT,
 fed at the M9 straps, with 1.2 mW in each coefficient bank, 2.5 mW in each
 accumulator bank and 6 mW in the cells at a default activity (45 mW in all).
 The worst drop is 1.22% on VDD, at the coefficient banks of lane 0, and
-1.12% on VSS, against a limit of 2%. With the core grid's M5 straps alone
+1.16% on VSS, against a limit of 2%. With the core grid's M5 straps alone
 over the banks it was 1.83%, at the accumulator banks. The worst point on VSS
 is the root mux of ``core_clk``, which still drives every clock pin directly,
 so it will move once the tree is built. The clock tree and the power of the
@@ -313,14 +313,16 @@ the east half, from ``scan_in[i]`` to ``scan_out[i]``. The 75 flip-flops on
 Placement
 ---------
 
-With estimated wires the placed design meets ``core_clk`` at SS with 43 ps to
-spare (a period of 897.7 ps would do). The worst paths are the residue loops
-of lanes 3 and 6. One runs from a loop register through two fanout buffers
-(116 ps), a recoding gate and five full adders to the next loop register. The
-wires on it add 3 ps, so its margin is set by the netlist, not by the
-floorplan. Hold is repaired after the clock tree. A trial global route uses
-18% of the tracks with no overflow, and its tightest spot, west of the A
-banks of lanes 2 and 3, is 88% full.
+With estimated wires the placed design meets ``core_clk`` at SS with 58 ps to
+spare (a period of 883.4 ps would do). The worst paths, all within 3 ps of
+each other, are the residue loops of lanes 3, 6 and 7, the write data of the
+adaptation in lane 7 and the look-ahead sum of the history inversion. The
+worst runs from a loop register through two fanout buffers and a chain of
+full adders to the next loop register, and the wires on it add 2 ps, so its
+margin is set by the netlist, not by the floorplan. Hold is repaired after the
+clock tree. A trial global route uses 17.7% of the tracks with no overflow,
+and its tightest spot, at the corner of the accumulator bank of lane 5, is
+89% full.
 
 .. figure:: pictures/placed_congestion.png
    :width: 100%
