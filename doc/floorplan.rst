@@ -2,11 +2,11 @@ Cardigan-SEQ floorplan
 ======================
 
 Cardigan-SEQ is laid out as one flat level in ASAP7, with about 46,000
-standard cells and 24 macros in a core of 171.72 by 114.48 um. Samples enter on the
-west edge and corrected samples leave on the east edge, and the floorplan
-follows that data flow. The residue lanes sit next to their input pins, their
-coefficient banks come next, and the accumulator banks and the history
-inversion take the eastern half. The numbers below come from the
+standard cells and 24 macros in a core of 171.72 by 114.48 um. Samples enter
+on the west edge and corrected samples leave on the east edge, and the
+floorplan follows that data flow. The residue lanes sit next to their input
+pins, their coefficient banks come next, and the accumulator banks and the
+history inversion take the eastern half. The numbers below come from the
 latest full netlist and its placement in layout run r8.
 
 .. figure:: pictures/floorplan_grid.png
@@ -70,8 +70,8 @@ The core is split into three bands from west to east.
        of 14.31 um, lane 0 in the south and lane 7 in the north
    * - Coefficient
      - 53.68 to 93.17 (30 to 53%)
-     - banks A and B of each lane in its stripe, with their capture
-       registers; the register port under the north pins
+     - banks A and B of each lane in its stripe, and the register port
+       under the north pins
    * - History
      - 93.17 to 173.88 (53 to 100%)
      - four accumulator banks on each long edge with the adaptation logic
@@ -90,14 +90,16 @@ drives them. Each is fixed on the placement grid and has a halo of 2 um, in
 which the rows are cut, so no cell comes closer.
 
 The coefficient banks of a lane sit side by side in its stripe, A at x =
-55.78 um and B at 76.41 um. The 6 um between them leaves B's 65 pins room to
-escape and was meant for B's capture registers. The placer puts these west of
-A instead, with A's, next to the bank mux that reads both. The read paths
-from either bank still have over 600 ps of slack at SS, so we let it. Each pair is centred in
-its stripe and then moved to the nearest multiple of 2.16 um from the core
-edge. On that grid the macro's pins, 0.048 um apart, land on M4 tracks. The
-channel of 7 to 9 um between the pairs of neighbouring lanes carries the lane
-outputs east and stays free of macros.
+55.78 um and B at 76.41 um. Each pair is centred in its stripe and then moved
+to the nearest multiple of 2.16 um from the core edge. On that grid the
+macro's pins, 0.048 um apart, land on M4 tracks. The channel of 7 to 9 um
+between the pairs of neighbouring lanes carries the lane outputs east and
+stays free of macros.
+
+The 6 um between A and B leaves B's 65 pins room to escape and was meant for
+B's capture registers. The placer puts these west of A instead, with A's,
+next to the bank mux that reads both. The read paths from either bank still
+have over 600 ps of slack at SS, so we leave them there.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +173,8 @@ Density by region
 
 The cell area of each unit is taken from the netlist after the scan swap.
 The registers keep their names, but synthesis renames the logic, so each
-unnamed cell is counted with the unit that most of its neighbours belong to. The free area of a
-band is its area less the macros with their halos.
+unnamed cell is counted with the unit that most of its neighbours belong to.
+The free area of a band is its area less the macros with their halos.
 
 .. list-table::
    :header-rows: 1
