@@ -50,6 +50,14 @@ set_input_delay {*}$outside -min 0 [get_ports in_*]
 set_output_delay {*}$outside -max 470 [get_ports out_*]
 set_output_delay {*}$outside -min 0 [get_ports out_*]
 
+# scan ports
+# The stitched chains reach these ports in this mode too, so they get the budgets of the
+# sample ports.
+set_input_delay {*}$outside -max 330 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
