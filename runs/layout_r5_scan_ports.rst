@@ -39,3 +39,7 @@ passes the taps:
    FAIL  constrained  17 of 19 items passed, 112 s
            fail input_delay/func: 16 inputs have no set_input_delay: scan_in[0], scan_in[10], scan_in[11], scan_in[12], scan_in[13] and 11 more
            fail output_delay/func: 16 outputs have no set_output_delay: scan_out[0], scan_out[10], scan_out[11], scan_out[12], scan_out[13] and 11 more
+
+The functional constraints now give the scan ports the budgets of the sample
+ports. Run r9, with them and no copy, passes the check after placement and
+repeats the timing of r8.
