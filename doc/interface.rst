@@ -219,7 +219,8 @@ Addresses are word addresses. Reset values are those after a core reset.
      - ``SWAP_BLOCK``
      - RO
      - 0
-     - ``BLOCK_COUNT`` of the first valid block after the last swap
+     - ``BLOCK_COUNT`` when the last swap was taken, which is the number
+       of the first valid block with the new set (blocks counted from 0)
    * - 0x008
      - ``CLEAR``
      - WO
@@ -282,8 +283,9 @@ the first cycle, valid or not, in which it is pending and the product
 sequencer is idle; every block from that cycle on carries the new set and
 every earlier block finishes with the old one. Writing the active set's number
 again changes nothing, and writing it while a swap to the other set is pending
-cancels that swap. ``SWAP_BLOCK`` gives the ``BLOCK_COUNT`` of the first valid
-block with the new set.
+cancels that swap. ``SWAP_BLOCK`` gives the number of valid blocks that
+had entered before the swap was taken, so block ``SWAP_BLOCK`` (counting the
+valid blocks since reset from 0) is the first one with the new set.
 
 Because the sets alternate, the shadow set after a swap holds what was active
 before it, so every round of adaptation must rewrite the whole shadow set: all

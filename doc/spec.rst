@@ -62,8 +62,9 @@ them through the whole pipeline:
 Settling residue
 ----------------
 
-Each lane keeps, for each of its phases ``p``, the previous raw sample ``V[p]``
-(12 bits), and a two-entry ring of residue states (14 bits). For a valid block
+For each phase ``p`` the block keeps the previous raw sample ``V[p]`` (12 bits,
+held in the input stage), and each lane keeps a two-entry ring of residue
+states (14 bits). For a valid block
 with ``corr`` = 1, lane ``k`` processes its sample ``x`` of phase ``p`` as
 follows.
 
@@ -91,7 +92,10 @@ never sets it.
 Invalid blocks change neither the ring nor ``V``. A block with ``corr`` = 0,
 valid or not, clears both ring entries and all ``V[p]`` to zero, and its
 samples pass with ``z = x14``. Reset leaves ``CORR_EN`` at 0, so the states are
-zero before the first corrected block.
+zero before the first corrected block. A block that arrives while the core
+reset is asserted is dropped: it counts as an invalid block with ``corr`` = 0.
+Note that ``corr`` travels with invalid blocks too, because the carry chain
+below needs it to tell a hold from a clear.
 
 Input history
 -------------
@@ -244,8 +248,10 @@ Both macros read synchronously: the row addressed at a rising edge appears on
 the output after the clock-to-output delay and stays until the next access.
 A read of the row that the same edge writes returns the old content. The
 kit's views are typical only (0.7 V, 25 C); every figure that rests on them
-is an estimate. The banks are not reset. The active coefficient bank of a lane
-is read by the data path only, the shadow bank by the register port only.
+is an estimate. The banks are not reset. The data path reads only the bank of
+each block's own tag, and the register port reaches the shadow bank only
+once no block with the old tag is left in the pipeline, so the two never
+meet on one bank.
 
 Pipeline
 --------
@@ -263,7 +269,7 @@ fit there, so each product is split over two stages.
      - Content
    * - Input stage
      - 2
-     - port registers; tag, ``corr`` and bin address
+     - port registers; tag, ``corr`` and previous samples
    * - Residue lane
      - 8
      - bank address register, macro read, capture register, bank mux, ``g*V``
