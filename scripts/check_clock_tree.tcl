@@ -1,0 +1,376 @@
+# core_clk tree at SS: insertion delay, skew and scheduled offsets (fault run: CHECK_FAULT=slow_leaf)
+
+package require csv
+package require json::write
+
+set check clock_tree
+set out_dir [expr { [info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks" }]
+set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
+set stem [expr { $fault eq "" ? $check : "$check.fault" }]
+file mkdir $out_dir
+
+set insertion_limit 350.0
+set skew_limit 80.0
+set offset_limit 120.0
+set planned_latest 230.0
+set clock_name core_clk
+
+proc write_result { verdict figures } {
+  set fields [list check [json::write string $::check] verdict [json::write string $verdict]]
+  dict for { key value } $figures {
+    lappend fields $key $value
+  }
+  set channel [open $::out_dir/$::stem.json w]
+  puts $channel [json::write object {*}$fields]
+  close $channel
+}
+
+proc fail_to_run { message } {
+  write_result FAIL [dict create error [json::write string $message]]
+  set channel [open $::out_dir/$::stem.pending w]
+  puts $channel "clock_tree  not measured; $message"
+  close $channel
+  puts "CHECK $::check FAIL cannot run: $message"
+  exit 1
+}
+
+proc sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_names { pin } {
+  return [lmap clock [get_property $pin clocks] { get_name $clock }]
+}
+
+# rise or fall, from the clock pin's own check and clock-to-output arcs
+proc active_edge { pin } {
+  set key "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
+  if { ![dict exists $::edge_by_pin $key] } {
+    set edges {}
+    foreach edge [get_timing_edges -from $pin] {
+      foreach arc [$edge timing_arcs] {
+        if { [$arc role] in {setup hold {Reg Clk to Q}} } {
+          lappend edges [$arc from_edge_name]
+        }
+      }
+    }
+    set edges [lsort -unique $edges]
+    if { [llength $edges] != 1 } {
+      error "clock pin $key has [llength $edges] active edges ($edges)"
+    }
+    dict set ::edge_by_pin $key [lindex $edges 0]
+  }
+  return [dict get $::edge_by_pin $key]
+}
+
+# A crash or a time-out leaves this verdict behind.
+write_result FAIL [dict create error [json::write string "did not finish"]]
+
+if { [catch {
+  set platform /opt/orfs/flow/platforms/asap7
+  if { ![info exists ::env(CHECK_DEF)] } {
+    error "CHECK_DEF names no layout"
+  }
+  set def_file $::env(CHECK_DEF)
+  set sdc_file [expr { [info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/func.sdc" }]
+  set offsets_file [expr { [info exists ::env(CHECK_OFFSETS)] ? $::env(CHECK_OFFSETS) : "flow/offsets.csv" }]
+  set parasitics [expr { [info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "" }]
+  foreach file [list $def_file $sdc_file $offsets_file] {
+    if { ![file readable $file] } {
+      error "$file is missing"
+    }
+  }
+
+  # scheduled offsets
+  set channel [open $offsets_file]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  if { [lindex $lines 0] ne "sink,offset_ps,path,reason" } {
+    error "$offsets_file does not start with the header sink,offset_ps,path,reason"
+  }
+  set planned {}
+  set line_number 1
+  foreach line [lrange $lines 1 end] {
+    incr line_number
+    set fields [csv::split $line]
+    lassign $fields sink offset path reason
+    if { [llength $fields] != 4 || $sink eq "" || ![string is double -strict $offset]
+         || $path eq "" || $reason eq "" } {
+      error "$offsets_file line $line_number is not sink,offset_ps,path,reason: $line"
+    }
+    set sink [string map {\\ ""} $sink]
+    if { [dict exists $planned $sink] } {
+      error "$offsets_file names $sink twice"
+    }
+    dict set planned $sink $offset
+  }
+
+  # libraries at SS, the banks' typical views derated by the constraints
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_64x28.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+  foreach vt {RVT LVT SLVT} {
+    foreach family {INVBUF SIMPLE AO OA SEQ} {
+      set views [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
+      if { [llength $views] != 1 } {
+        error "[llength $views] SS views of $family $vt"
+      }
+      read_liberty [lindex $views 0]
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
+  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+  read_def $def_file
+  set block [ord::get_db_block]
+
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+
+  # parasitics
+  set routed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+      set routed 1
+      break
+    }
+  }
+  if { $parasitics eq "" } {
+    if { !$routed } {
+      error "$def_file has no routed wires; set CHECK_PARASITICS to placement, extract or a SPEF"
+    }
+    set parasitics extract
+  }
+  switch -- $parasitics {
+    placement {
+      source $platform/setRC.tcl
+      estimate_parasitics -placement
+      set parasitics_note "estimated from placement"
+    }
+    extract {
+      if { !$routed } {
+        error "$def_file has no routed wires to extract"
+      }
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      write_spef $out_dir/$stem.spef
+      read_spef $out_dir/$stem.spef
+      set parasitics_note "extracted from the routed wires"
+    }
+    default {
+      if { ![file readable $parasitics] } {
+        error "$parasitics is missing"
+      }
+      read_spef $parasitics
+      set parasitics_note "read from $parasitics"
+    }
+  }
+  sta::find_timing 1
+
+  # sinks: clock pins that pass core_clk on to nothing
+  set edge_by_pin {}
+  set nets [list [[$block findBTerm $clock_name] getNet]]
+  set seen_nets {}
+  set sinks {}
+  set tree_drivers [list $clock_name]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { [dict exists $seen_nets [$net getName]] } {
+      continue
+    }
+    dict set seen_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] ne "INPUT" } {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if { $clock_name ni [clock_names $pin] } {
+        continue
+      }
+      set onward {}
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"
+             && $clock_name in [clock_names [sta_pin $output]] } {
+          lappend onward [$output getNet]
+          lappend tree_drivers [get_full_name [sta_pin $output]]
+        }
+      }
+      if { [llength $onward] > 0 } {
+        lappend nets {*}$onward
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  if { [llength $sinks] == 0 } {
+    error "no $clock_name sink found"
+  }
+
+  # every net of the tree annotated
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set unannotated {}
+  set counts 0
+  foreach line [split $annotation "\n"] {
+    set line [string trim $line]
+    if { [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line] } {
+      incr counts
+    } elseif { $line ne "" } {
+      dict set unannotated $line 1
+    }
+  }
+  if { $counts != 2 } {
+    error "report_parasitic_annotation gave no counts"
+  }
+  foreach driver $tree_drivers {
+    if { [dict exists $unannotated $driver] } {
+      error "the clock net of $driver has no parasitics"
+    }
+  }
+
+  # A fault run slows the leaf buffer of the first flip-flop eightfold.
+  if { $fault ne "" } {
+    if { $fault ne "slow_leaf" } {
+      error "unknown fault $fault"
+    }
+    set names [lsort [lmap pin $sinks { get_full_name $pin }]]
+    set victim_pin [get_pins [lindex [lsearch -all -inline -glob $names */CLK] 0]]
+    set driver [get_pins -of_objects [get_nets -of_objects $victim_pin] -filter "direction == output"]
+    set_timing_derate -late -cell_delay 8.0 [get_cells -of_objects $driver]
+    sta::find_timing 0
+  }
+
+  # arrivals
+  set late {}
+  set macro_sinks 0
+  set macro_insertion 0.0
+  set flop_insertion 0.0
+  foreach pin $sinks {
+    set edge [active_edge $pin]
+    set arrival [get_property $pin arrival_max_$edge]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    dict set late [get_full_name $pin] $arrival
+    if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      incr macro_sinks
+      set macro_insertion [expr { max($macro_insertion, $arrival) }]
+    } else {
+      set flop_insertion [expr { max($flop_insertion, $arrival) }]
+    }
+  }
+
+  foreach sink [dict keys $planned] {
+    if { ![dict exists $late $sink] } {
+      error "scheduled sink $sink is no $clock_name sink"
+    }
+  }
+
+  # insertion delay over every sink
+  set by_arrival [lsort -real -stride 2 -index 1 $late]
+  lassign [lrange $by_arrival end-1 end] latest_sink insertion
+  set over_limit 0
+  dict for { sink arrival } $late {
+    if { $arrival > $insertion_limit } {
+      incr over_limit
+    }
+  }
+
+  # skew among the unscheduled sinks
+  set unscheduled [dict filter $late script { sink arrival } { expr { ![dict exists $planned $sink] } }]
+  if { [dict size $unscheduled] == 0 } {
+    error "every sink has a scheduled offset"
+  }
+  set ordered [lsort -real -stride 2 -index 1 $unscheduled]
+  lassign [lrange $ordered 0 1] earliest_sink earliest
+  lassign [lrange $ordered end-1 end] latest_unscheduled_sink latest_unscheduled
+  set skew [expr { $latest_unscheduled - $earliest }]
+  set total 0.0
+  dict for { sink arrival } $unscheduled {
+    set total [expr { $total + $arrival }]
+  }
+  set mean [expr { $total / [dict size $unscheduled] }]
+
+  # scheduled offsets against the mean arrival of the others
+  set offset_rows {}
+  set offset_misses {}
+  dict for { sink offset } $planned {
+    set realized [expr { [dict get $late $sink] - $mean }]
+    lappend offset_rows [json::write object sink [json::write string $sink] \
+      planned_ps $offset realized_ps [format %.1f $realized] \
+      arrival_ps [format %.1f [dict get $late $sink]]]
+    if { abs($offset) > $offset_limit || abs($realized) > $offset_limit } {
+      lappend offset_misses [format "clock_offset  %.0f ps at %s, planned %.0f ps; limit %.0f ps either way" \
+        $realized $sink $offset $offset_limit]
+    }
+  }
+
+  # every sink, for a closer look
+  set channel [open $out_dir/$stem.sinks.tsv w]
+  puts $channel "sink\tlate_arrival_ps\tscheduled_ps"
+  foreach { sink arrival } $by_arrival {
+    set scheduled [expr { [dict exists $planned $sink] ? [dict get $planned $sink] : "" }]
+    puts $channel [format "%s\t%.1f\t%s" $sink $arrival $scheduled]
+  }
+  close $channel
+} message] } {
+  fail_to_run $message
+}
+
+# verdict
+set rows {}
+if { $insertion > $insertion_limit } {
+  lappend rows [format "insertion_delay  %.0f ps at %s, %d of %d sinks over; limit %.0f ps at SS with the late derate" \
+    $insertion $latest_sink $over_limit [llength $sinks] $insertion_limit]
+}
+if { $skew > $skew_limit } {
+  lappend rows [format "clock_skew  %.0f ps from %s to %s; limit %.0f ps among sinks without an offset" \
+    $skew $earliest_sink $latest_unscheduled_sink $skew_limit]
+}
+lappend rows {*}$offset_misses
+set verdict [expr { [llength $rows] == 0 ? "PASS" : "FAIL" }]
+
+set latest [lrange $by_arrival end-39 end]
+write_result $verdict [dict create \
+  def [json::write string $def_file] \
+  corner [json::write string SS] \
+  parasitics [json::write string $parasitics_note] \
+  fault [json::write string $fault] \
+  sinks [llength $sinks] \
+  tree_nets [llength $tree_drivers] \
+  macro_sinks $macro_sinks \
+  scheduled_sinks [dict size $planned] \
+  insertion_ps [format %.1f $insertion] \
+  insertion_sink [json::write string $latest_sink] \
+  insertion_flop_ps [format %.1f $flop_insertion] \
+  insertion_macro_ps [format %.1f $macro_insertion] \
+  insertion_limit_ps $insertion_limit \
+  sinks_over_insertion $over_limit \
+  skew_ps [format %.1f $skew] \
+  skew_limit_ps $skew_limit \
+  earliest_unscheduled_ps [format %.1f $earliest] \
+  earliest_unscheduled_sink [json::write string $earliest_sink] \
+  latest_unscheduled_ps [format %.1f $latest_unscheduled] \
+  latest_unscheduled_sink [json::write string $latest_unscheduled_sink] \
+  planned_latest_ps $planned_latest \
+  mean_unscheduled_ps [format %.1f $mean] \
+  offset_limit_ps $offset_limit \
+  offsets [json::write array {*}$offset_rows] \
+  latest_sinks [json::write object {*}[concat {*}[lmap { sink arrival } $latest {
+    list $sink [format %.1f $arrival]
+  }]]] \
+  misses [json::write array {*}[lmap row $rows { json::write string $row }]]]
+
+set channel [open $out_dir/$stem.pending w]
+foreach row $rows {
+  puts $channel $row
+  puts $row
+}
+close $channel
+
+puts [format "CHECK %s %s insertion %.0f/%.0f ps skew %.0f/%.0f ps offsets %d latest unscheduled %.0f ps (plan %.0f)%s" \
+  $check $verdict $insertion $insertion_limit $skew $skew_limit [dict size $planned] \
+  $latest_unscheduled $planned_latest [expr { $fault eq "" ? "" : " fault $fault" }]]
+exit [expr { $verdict eq "PASS" ? 0 : 1 }]
