@@ -1,0 +1,302 @@
+# Hold buffers, SLVT share and utilization by floorplan band (fault runs: CHECK_FAULT=hold_flood or slvt_swap)
+
+package require json::write
+
+set check cells
+set out_dir [expr { [info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks" }]
+set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
+set stem [expr { $fault eq "" ? $check : "$check.fault" }]
+file mkdir $out_dir
+
+set hold_limit_pct 10.0
+set slvt_limit_pct 32.0
+
+proc write_result { verdict figures } {
+  set fields [list check [json::write string $::check] verdict [json::write string $verdict]]
+  dict for { key value } $figures {
+    lappend fields $key $value
+  }
+  set channel [open $::out_dir/$::stem.json w]
+  puts $channel [json::write object {*}$fields]
+  close $channel
+}
+
+proc fail_to_run { message } {
+  write_result FAIL [dict create error [json::write string $message]]
+  set channel [open $::out_dir/$::stem.pending w]
+  puts $channel "cells  not measured; $message"
+  close $channel
+  puts "CHECK $::check FAIL cannot run: $message"
+  exit 1
+}
+
+proc overlap { first second } {
+  lassign $first ax0 ay0 ax1 ay1
+  lassign $second bx0 by0 bx1 by1
+  set dx [expr { min($ax1, $bx1) - max($ax0, $bx0) }]
+  set dy [expr { min($ay1, $by1) - max($ay0, $by0) }]
+  return [expr { $dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0 }]
+}
+
+# The floorplan script runs in a procedure of its own, so that its variables stay there.
+proc floorplan_edges { file } {
+  source $file
+  set edges {}
+  foreach name {core_x0 core_y0 core_x1 core_y1 lane_band_x1 coef_band_x1 halo} {
+    if { ![info exists $name] } {
+      error "$file sets no $name"
+    }
+    lappend edges [set $name]
+  }
+  return $edges
+}
+
+proc percent { part whole } {
+  return [format %.2f [expr { 100.0 * $part / $whole }]]
+}
+
+write_result FAIL [dict create error [json::write string "did not finish"]]
+
+if { [catch {
+  set platform /opt/orfs/flow/platforms/asap7
+  if { ![info exists ::env(CHECK_DEF)] } {
+    error "CHECK_DEF names no layout"
+  }
+  set def_file $::env(CHECK_DEF)
+  set floorplan_file [expr { [info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "flow/floorplan.tcl" }]
+  set allow_unrouted [expr { [info exists ::env(CHECK_UNROUTED)] && $::env(CHECK_UNROUTED) }]
+  foreach file [list $def_file $floorplan_file] {
+    if { ![file readable $file] } {
+      error "$file is missing"
+    }
+  }
+
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_64x28.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+  read_def $def_file
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  set area_unit [expr { $dbu * $dbu }]
+
+  set routed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
+      set routed 1
+      break
+    }
+  }
+  if { !$routed && !$allow_unrouted } {
+    error "$def_file is not routed; CHECK_UNROUTED=1 measures a placement"
+  }
+
+  # Fault runs: hold-named buffers worth 12% of the cell area, or two in five cells made SLVT.
+  if { $fault eq "hold_flood" } {
+    set cell_area 0.0
+    foreach inst [$block getInsts] {
+      if { [[$inst getMaster] getType] eq "CORE" } {
+        set cell_area [expr { $cell_area + [[$inst getMaster] getArea] }]
+      }
+    }
+    set buffer [$db findMaster BUFx4_ASAP7_75t_R]
+    set core [$block getCoreArea]
+    set added 0
+    while { $added * [$buffer getArea] < 0.12 * $cell_area } {
+      set inst [odb::dbInst_create $block $buffer "hold[expr { 900000 + $added }]"]
+      $inst setLocation [$core xMin] [$core yMin]
+      $inst setPlacementStatus PLACED
+      incr added
+    }
+  } elseif { $fault eq "slvt_swap" } {
+    set index 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if { [incr index] % 5 < 2 && [regexp {^(.+)_ASAP7_75t_(R|L)$} $name -> base] } {
+        set slvt [$db findMaster ${base}_ASAP7_75t_SL]
+        if { $slvt ne "NULL" } {
+          $inst swapMaster $slvt
+        }
+      }
+    }
+  } elseif { $fault ne "" } {
+    error "unknown fault $fault"
+  }
+
+  # bands of the floorplan script, west to east over the core's height
+  lassign [floorplan_edges $floorplan_file] core_x0 core_y0 core_x1 core_y1 lane_band_x1 coef_band_x1 halo
+  set halo_dbu [expr { round($halo * $dbu) }]
+  set bands [list \
+    lane [list $core_x0 $lane_band_x1] \
+    coefficient [list $lane_band_x1 $coef_band_x1] \
+    history [list $coef_band_x1 $core_x1]]
+  set band_totals {}
+  dict for { band span } $bands {
+    lassign $span x0 x1
+    dict set band_totals $band [dict create \
+      box [list [expr { round($x0 * $dbu) }] [expr { round($core_y0 * $dbu) }] \
+               [expr { round($x1 * $dbu) }] [expr { round($core_y1 * $dbu) }]] \
+      cells 0.0 taps 0.0 macros 0.0 halos 0.0]
+  }
+
+  # every instance by kind
+  set counts [dict create cells 0 macros 0 taps 0 fill 0 hold 0 delay 0 R 0 L 0 SL 0]
+  set areas [dict create cells 0.0 macros 0.0 taps 0.0 hold 0.0 R 0.0 L 0.0 SL 0.0]
+  set hold_masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    set area [expr { [$master getArea] / $area_unit }]
+    switch -- [$master getType] {
+      BLOCK {
+        set kind macros
+      }
+      CORE_WELLTAP {
+        set kind taps
+      }
+      CORE_SPACER {
+        dict incr counts fill
+        continue
+      }
+      default {
+        set kind cells
+      }
+    }
+    dict incr counts $kind
+    dict set areas $kind [expr { [dict get $areas $kind] + $area }]
+
+    set bbox [$inst getBBox]
+    set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    set grown [lmap edge $box step [list -$halo_dbu -$halo_dbu $halo_dbu $halo_dbu] {
+      expr { $edge + $step }
+    }]
+    dict for { band totals } $band_totals {
+      set share [expr { [overlap $box [dict get $totals box]] / $area_unit }]
+      dict set band_totals $band $kind [expr { [dict get $totals $kind] + $share }]
+      if { $kind eq "macros" } {
+        set blocked [expr { [overlap $grown [dict get $totals box]] / $area_unit }]
+        dict set band_totals $band halos [expr { [dict get $band_totals $band halos] + $blocked }]
+      }
+    }
+
+    if { $kind ne "cells" } {
+      continue
+    }
+    if { ![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $master_name -> function vt] } {
+      error "no threshold voltage in the cell name $master_name"
+    }
+    dict incr counts $vt
+    dict set areas $vt [expr { [dict get $areas $vt] + $area }]
+    set buffer_like [regexp {^(BUF|HB)} $function]
+    if { [string match HB* $function] } {
+      dict incr counts delay
+    }
+
+    # Hold repair names each cell that it adds hold followed by a serial number.
+    if { [regexp {^hold\d+$} [$inst getName]] } {
+      if { !$buffer_like } {
+        error "[$inst getName] is a $master_name, not a buffer or delay cell"
+      }
+      dict incr counts hold
+      dict set areas hold [expr { [dict get $areas hold] + $area }]
+      dict incr hold_masters $master_name
+    }
+  }
+  if { [dict get $counts cells] == 0 } {
+    error "no standard cell in $def_file"
+  }
+
+  set core [$block getCoreArea]
+  set core_area [expr { double([$core dx]) * [$core dy] / $area_unit }]
+  set macro_area [dict get $areas macros]
+  set placed_area [expr { [dict get $areas cells] + [dict get $areas taps] }]
+  set band_cells 0.0
+  set blocked_area 0.0
+  set band_rows {}
+  dict for { band totals } $band_totals {
+    lassign [dict get $totals box] x0 y0 x1 y1
+    set band_area [expr { double($x1 - $x0) * ($y1 - $y0) / $area_unit }]
+    set cells [expr { [dict get $totals cells] + [dict get $totals taps] }]
+    set macros [dict get $totals macros]
+    set free_area [expr { $band_area - [dict get $totals halos] }]
+    set band_cells [expr { $band_cells + $cells }]
+    set blocked_area [expr { $blocked_area + [dict get $totals halos] }]
+    lappend band_rows $band [json::write object \
+      x0_um [format %.3f [expr { $x0 / $dbu }]] x1_um [format %.3f [expr { $x1 / $dbu }]] \
+      area_um2 [format %.1f $band_area] cell_area_um2 [format %.1f $cells] \
+      macro_area_um2 [format %.1f $macros] free_area_um2 [format %.1f $free_area] \
+      utilization_pct [percent [expr { $cells + $macros }] $band_area] \
+      cell_density_pct [percent $cells $free_area]]
+    dict set band_totals $band utilization [percent [expr { $cells + $macros }] $band_area]
+    dict set band_totals $band density [percent $cells $free_area]
+  }
+
+  # The bands must hold every cell, or the floorplan script and the layout disagree.
+  if { abs($band_cells - $placed_area) > 0.001 * $placed_area } {
+    error [format "the bands hold %.1f um2 of %.1f um2 of cells" $band_cells $placed_area]
+  }
+} message] } {
+  fail_to_run $message
+}
+
+set cell_count [dict get $counts cells]
+set cell_area [dict get $areas cells]
+set hold_pct [percent [dict get $areas hold] $cell_area]
+set slvt_pct [percent [dict get $counts SL] $cell_count]
+
+set rows {}
+if { $hold_pct > $hold_limit_pct } {
+  lappend rows [format "hold_buffer_area  %.2f%% of the cell area in %d hold buffers (%.1f um2); limit %.0f%%" \
+    $hold_pct [dict get $counts hold] [dict get $areas hold] $hold_limit_pct]
+}
+if { $slvt_pct > $slvt_limit_pct } {
+  lappend rows [format "slvt_share  %.2f%% of %d cells are SLVT; limit %.0f%%" \
+    $slvt_pct $cell_count $slvt_limit_pct]
+}
+set verdict [expr { [llength $rows] == 0 ? "PASS" : "FAIL" }]
+
+write_result $verdict [dict create \
+  def [json::write string $def_file] \
+  routed [expr { $routed ? "true" : "false" }] \
+  fault [json::write string $fault] \
+  cells $cell_count \
+  cell_area_um2 [format %.1f $cell_area] \
+  hold_buffers [dict get $counts hold] \
+  hold_buffer_area_um2 [format %.1f [dict get $areas hold]] \
+  hold_buffer_area_pct $hold_pct \
+  hold_buffer_limit_pct $hold_limit_pct \
+  hold_buffer_masters [json::write object {*}[concat {*}[lmap { name count } $hold_masters { list $name $count }]]] \
+  delay_cells [dict get $counts delay] \
+  rvt_cells [dict get $counts R] \
+  lvt_cells [dict get $counts L] \
+  slvt_cells [dict get $counts SL] \
+  slvt_pct $slvt_pct \
+  slvt_area_pct [percent [dict get $areas SL] $cell_area] \
+  slvt_limit_pct $slvt_limit_pct \
+  taps [dict get $counts taps] \
+  fill_and_decap [dict get $counts fill] \
+  macros [dict get $counts macros] \
+  core_area_um2 [format %.1f $core_area] \
+  utilization_pct [percent [expr { $placed_area + $macro_area }] $core_area] \
+  cell_density_pct [percent $placed_area [expr { $core_area - $blocked_area }]] \
+  bands [json::write object {*}$band_rows] \
+  misses [json::write array {*}[lmap row $rows { json::write string $row }]]]
+
+set channel [open $out_dir/$stem.pending w]
+foreach row $rows {
+  puts $channel $row
+  puts $row
+}
+close $channel
+
+set band_text [join [lmap { band totals } $band_totals {
+  format "%s %s%%" $band [dict get $totals utilization]
+}] ", "]
+puts [format "CHECK %s %s hold %s/%.0f%% (%d buffers) slvt %s/%.0f%% utilization %s%% (%s)%s%s" \
+  $check $verdict $hold_pct $hold_limit_pct [dict get $counts hold] $slvt_pct $slvt_limit_pct \
+  [percent [expr { $placed_area + $macro_area }] $core_area] $band_text \
+  [expr { $routed ? "" : " unrouted" }] [expr { $fault eq "" ? "" : " fault $fault" }]]
+exit [expr { $verdict eq "PASS" ? 0 : 1 }]
