@@ -74,6 +74,7 @@ module cardigan_seq_tb;
   string test_name;
   int seed;
   real core_period;
+  real core_cycle;
   real reg_period;
   real limit_us;
   int run_cycles;
@@ -109,7 +110,8 @@ module cardigan_seq_tb;
       core_period = 0.941176;
     end
     high = $floor(core_period * 500.0 + 0.5) / 1000.0;
-    low = core_period - high;
+    low = $floor((core_period - high) * 1000.0 + 0.5) / 1000.0;
+    core_cycle = high + low;
     while (running) begin
       #(low) core_clk = 1;
       #(high) core_clk = 0;
@@ -134,7 +136,6 @@ module cardigan_seq_tb;
   bit core_rst_at_edge;
   bit reg_rst_at_edge;
   longint core_edge;
-  longint core_falls;
   longint last_seen;
   longint reg_edge;
 
@@ -496,7 +497,8 @@ module cardigan_seq_tb;
         s.data = make_data();
       end else begin
         s.half = stim_rng.chance(50);
-        s.data = {stim_rng.next(), 32'(stim_rng.next())};
+        s.data[63:0] = stim_rng.next();
+        s.data[95:64] = 32'(stim_rng.next());
       end
     end
     if (s.valid) begin
@@ -505,6 +507,9 @@ module cardigan_seq_tb;
     in_valid = s.valid;
     in_phase = s.half;
     in_data = s.data;
+    if (verbose > 1) begin
+      note($sformatf("drive %0b %0b %h", s.valid, s.half, s.data));
+    end
     drv_valid = s.valid;
     drv_half = s.half;
     drv_data = s.data;
@@ -512,7 +517,6 @@ module cardigan_seq_tb;
 
   // one core cycle, at the falling edge
   always @(negedge core_clk) begin
-    core_falls++;
     if (started) begin
       longint e;
       bit rst;
@@ -735,16 +739,14 @@ module cardigan_seq_tb;
     reg_access(1, addr, data, rd, aborted);
   endtask
 
-  // long waits sleep, then count falling edges
+  // Falling edges of core_clk lie on a fixed grid, so a wait is one delay
+  // that ends a quarter cycle after the n-th falling edge, clear of both edges.
   task automatic wait_core(int n);
-    longint target;
-    target = core_falls + n;
-    if (n > 8) begin
-      #((real'(n) - 3.5) * core_period);
-    end
-    while (core_falls < target) begin
-      @(negedge core_clk);
-    end
+    real now;
+    longint fall;
+    now = $realtime;
+    fall = longint'($floor((now + 0.0001) / core_cycle)) + longint'(n);
+    #(real'(fall) * core_cycle + core_cycle / 4.0 - now);
   endtask
 
   task automatic wait_reg(int n);
@@ -758,7 +760,6 @@ module cardigan_seq_tb;
   bit sw_q;
   bit act_q;
   logic [31:0] swap_block_q;
-  logic [31:0] swap_block_alt;
   logic [8:0] accsel_q;
   logic [31:0] acc_view [3];
   bit acc_view_known;
@@ -775,7 +776,6 @@ module cardigan_seq_tb;
     sw_q = 0;
     act_q = 0;
     swap_block_q = '0;
-    swap_block_alt = '0;
     accsel_q = '0;
     acc_view = '{default: '0};
     acc_view_known = 1;
@@ -909,10 +909,6 @@ module cardigan_seq_tb;
       A_SWAP: value = {31'd0, sw_q};
       A_SWAP_BLOCK: begin
         value = swap_block_q;
-        if (block_count_now() == longint'(swap_block_q)) begin
-          alt = swap_block_alt;
-          has_alt = 1;
-        end
         if (swap_open) begin
           mask = '0;
         end
@@ -1091,13 +1087,6 @@ module cardigan_seq_tb;
       longint from;
       from = index_base + longint'(sb);
       if (status[0] != act_q) begin
-        // with no valid block since the swap, SWAP_BLOCK may not show it yet
-        if (gidx == swap_open_from &&
-            (sb == swap_block_q || (sb == swap_block_alt && block_count_now() == longint'(swap_block_q)))) begin
-          from = gidx;
-          swap_block_alt = sb;
-          sb = 32'(gidx - index_base);
-        end
         if (from < swap_open_from || from > gidx) begin
           fail($sformatf("SWAP_BLOCK %0d outside %0d to %0d", sb, swap_open_from - index_base, gidx - index_base));
         end
@@ -1231,7 +1220,7 @@ module cardigan_seq_tb;
 
   task automatic drain_stim();
     while (stim_q.size() > 0) begin
-      @(negedge core_clk);
+      wait_core(1);
     end
     wait_core(1);
   endtask
@@ -2035,6 +2024,11 @@ module cardigan_seq_tb;
     int steps;
     logic [31:0] bin_mask;
     logic [7:0] run;
+    int length;
+    int percent;
+    int lo;
+    int hi;
+    int phase;
     steps = (run_cycles > 0) ? run_cycles : 70;
     bin_mask = bin_range(12, 19);
     bin_mask[0] = 1;
@@ -2051,18 +2045,26 @@ module cardigan_seq_tb;
     set_ctrl(1, 8'hff);
     for (int i = 0; i < steps; i++) begin
       case (test_rng.range(0, 9))
-        0, 1: stream(int'(test_rng.range(100, 600)), int'(test_rng.range(30, 100)), int'(test_rng.range(0, 20)));
+        0, 1: begin
+          length = int'(test_rng.range(100, 600));
+          percent = int'(test_rng.range(30, 100));
+          stream(length, percent, int'(test_rng.range(0, 20)));
+        end
         2: begin
-          load_rows(PROF_MIXED, bin_range(int'(test_rng.range(12, 16)), int'(test_rng.range(16, 19))) | (bin_mask & 32'h8000_0001),
-                    8'(test_rng.next()));
-          write_reg(A_HIST + 10'(test_rng.range(0, 15)), {18'd0, hist_value(PROF_MIXED)});
+          lo = int'(test_rng.range(12, 16));
+          hi = int'(test_rng.range(16, 19));
+          run = 8'(test_rng.next());
+          load_rows(PROF_MIXED, bin_range(lo, hi) | (bin_mask & 32'h8000_0001), run);
+          phase = int'(test_rng.range(0, 15));
+          write_reg(A_HIST + 10'(phase), {18'd0, hist_value(PROF_MIXED)});
           swap_to(!sw_q);
         end
         3: begin
           start_stream(int'(test_rng.range(50, 100)), 0);
           wait_core(int'(test_rng.range(10, 200)));
           if (test_rng.chance(50)) begin
-            write_reg(A_HIST + 10'(test_rng.range(0, 15)), {18'd0, hist_value(PROF_MIXED)});
+            phase = int'(test_rng.range(0, 15));
+            write_reg(A_HIST + 10'(phase), {18'd0, hist_value(PROF_MIXED)});
           end
           swap_to(!sw_q);
           stream_on = 0;
@@ -2151,7 +2153,6 @@ module cardigan_seq_tb;
     core_rst_at_edge = 1;
     reg_rst_at_edge = 1;
     core_edge = 0;
-    core_falls = 0;
     last_seen = 0;
     reg_edge = 0;
     in_valid = 0;
@@ -2246,6 +2247,8 @@ module cardigan_seq_tb;
 
     note($sformatf("test %s seed %0d core_clk %0.6f ns reg_clk %0.3f ns COEF_WIDTH %0d",
                    test_name, seed, core_period, reg_period, W));
+    // clear of the falling edge that a four-state start sees at time 0
+    #0.1;
     started = 1;
     fork
       begin
