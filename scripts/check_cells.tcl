@@ -157,7 +157,8 @@ if { [catch {
       CORE_WELLTAP {
         set kind taps
       }
-      CORE_SPACER {
+      CORE_SPACER -
+      CORE_ANTENNACELL {
         dict incr counts fill
         continue
       }
@@ -277,7 +278,7 @@ write_result $verdict [dict create \
   slvt_area_pct [percent [dict get $areas SL] $cell_area] \
   slvt_limit_pct $slvt_limit_pct \
   taps [dict get $counts taps] \
-  fill_and_decap [dict get $counts fill] \
+  fill_decap_and_diodes [dict get $counts fill] \
   macros [dict get $counts macros] \
   core_area_um2 [format %.1f $core_area] \
   utilization_pct [percent [expr { $placed_area + $macro_area }] $core_area] \

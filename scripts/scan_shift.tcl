@@ -171,7 +171,7 @@ set physical {}
 set vt_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master getType] in {CORE_WELLTAP CORE_SPACER} } {
+  if { [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} } {
     dict set physical [$master getName] 1
   } elseif { [regexp {^(.+)_ASAP7_75t_(L|SL)$} [$master getName] -> base] } {
     dict set vt_masters [$master getName] $base
