@@ -210,6 +210,28 @@ if { [catch {
     error "no standard cell in $def_file"
   }
 
+  # The repair logs tell how many hold buffers went in. Later steps may take some out,
+  # so the layout can hold fewer by name, but never more, and not none when some went in.
+  set inserted ""
+  if { [info exists ::env(CHECK_REPAIR_LOGS)] } {
+    set logs [glob -nocomplain {*}$::env(CHECK_REPAIR_LOGS)]
+    if { [llength $logs] == 0 } {
+      error "no repair log matches $::env(CHECK_REPAIR_LOGS)"
+    }
+    set inserted 0
+    foreach log $logs {
+      set channel [open $log]
+      foreach { line count } [regexp -all -inline {Inserted (\d+) hold buffers} [read $channel]] {
+        incr inserted $count
+      }
+      close $channel
+    }
+    set named [dict get $counts hold]
+    if { $named > $inserted || ($inserted > 0 && $named == 0) } {
+      error "$named cells named as hold buffers, where the repair logs tell of $inserted"
+    }
+  }
+
   set core [$block getCoreArea]
   set core_area [expr { double([$core dx]) * [$core dy] / $area_unit }]
   set macro_area [dict get $areas macros]
@@ -266,6 +288,7 @@ write_result $verdict [dict create \
   cells $cell_count \
   cell_area_um2 [format %.1f $cell_area] \
   hold_buffers [dict get $counts hold] \
+  hold_buffers_logged [expr { $inserted eq "" ? "null" : $inserted }] \
   hold_buffer_area_um2 [format %.1f [dict get $areas hold]] \
   hold_buffer_area_pct $hold_pct \
   hold_buffer_limit_pct $hold_limit_pct \
