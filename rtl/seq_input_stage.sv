@@ -51,7 +51,6 @@ module seq_input_stage
   // swap control
   logic                   swap_take;
   logic [DRAIN_WIDTH-1:0] drain_count;
-  logic                   swap_armed;
 
   assign swap_pending = swap_set ^ active_set;
   assign swap_take = swap_pending & ~seq_busy;
@@ -73,7 +72,6 @@ module seq_input_stage
     if (rst) begin
       active_set <= 1'b0;
       drain_count <= '0;
-      swap_armed <= 1'b0;
       swap_block <= '0;
       block_count <= '0;
       repeat_half <= 1'b0;
@@ -89,15 +87,10 @@ module seq_input_stage
         drain_count <= drain_count - 1'b1;
       end
 
-      // The block in the port registers entered before any swap taken on
-      // this edge, so it may still close the previous swap.
+      // The block in the port registers on the swap edge still carries the
+      // old set, so it counts among the blocks before the swap.
       if (swap_take) begin
-        swap_armed <= 1'b1;
-      end else if (taken) begin
-        swap_armed <= 1'b0;
-      end
-      if (swap_armed && taken) begin
-        swap_block <= block_count;
+        swap_block <= block_count + 32'(taken);
       end
 
       if (taken) begin
