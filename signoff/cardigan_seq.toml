@@ -23,6 +23,15 @@ model = ["models/fakeram7_64x28.sv"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 
+# Once the chains are stitched, scan_in and scan_out also end paths in the functional
+# mode, through the scan muxes held on their functional inputs; they get the sample
+# ports' budgets there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.470]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
