@@ -187,6 +187,7 @@ module cardigan_seq_tb;
     logic [95:0] data;
     bit          corr;
     logic [7:0]  run;
+    logic [7:0]  maybe;
     bit          killed;
     bit          set;
     int          lane;
@@ -233,6 +234,7 @@ module cardigan_seq_tb;
   // block attributes as the bench has set them
   bit blk_corr;
   logic [7:0] blk_run;
+  logic [7:0] run_maybe;
 
   // input side
   bit core_in_reset;
@@ -263,6 +265,7 @@ module cardigan_seq_tb;
     ev.data = '0;
     ev.corr = 0;
     ev.run = '0;
+    ev.maybe = '0;
     ev.killed = 0;
     ev.set = 0;
     ev.lane = 0;
@@ -305,6 +308,11 @@ module cardigan_seq_tb;
         end
       end
       return;
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (ev.valid && ev.corr && ev.maybe[k]) begin
+        model.forget_row(k, rows[6 * k +: 6]);
+      end
     end
     ex.at = ev.at + LATENCY;
     ex.valid = ov;
@@ -549,6 +557,7 @@ module cardigan_seq_tb;
         ev.data = drv_data;
         ev.corr = blk_corr;
         ev.run = blk_run;
+        ev.maybe = run_maybe;
         events.push_back(ev);
         if (drv_valid) begin
           gidx++;
@@ -622,36 +631,13 @@ module cardigan_seq_tb;
     if (started) begin
       bit ack;
       bit rst;
-      bit just_driven;
       ack = reg_ack;
       rst = reg_rst_at_edge;
-      just_driven = 0;
 
-      // answer to an acknowledge seen at the last falling edge
+      // the master answers an acknowledge seen at the last falling edge
       if (m_state == M_DONE) begin
         m_state = M_IDLE;
         reg_req = 0;
-      end
-      if (m_state == M_BUSY && m_abandon) begin
-        m_abandon = 0;
-        m_aborted = 1;
-        m_result = '0;
-        reg_req = 0;
-        m_state = M_IDLE;
-        m_completed++;
-        ->master_done;
-      end
-      if (m_state == M_IDLE && m_issued > m_started) begin
-        m_started++;
-        reg_req = 1;
-        reg_we = m_we;
-        reg_addr = m_addr;
-        reg_wdata = m_wdata;
-        m_state = M_BUSY;
-        m_wait = 0;
-        m_aborted = 0;
-        m_start_edge = reg_edge;
-        just_driven = 1;
       end
 
       // acknowledge and read data
@@ -676,7 +662,7 @@ module cardigan_seq_tb;
         if (ack) begin
           if (prev_ack) begin
             fail("reg_ack high for more than one cycle");
-          end else if (m_state != M_BUSY || just_driven) begin
+          end else if (m_state != M_BUSY) begin
             fail($sformatf("reg_ack without a request (reg_rdata %h)", reg_rdata));
           end else begin
             if (m_we && reg_rdata !== '0) begin
@@ -684,6 +670,9 @@ module cardigan_seq_tb;
             end
             m_result = reg_rdata;
             m_state = M_DONE;
+            if (verbose > 0) begin
+              note($sformatf("acknowledge %h", reg_rdata));
+            end
             acks++;
             if (reg_edge - m_start_edge < ack_latency_min) begin
               ack_latency_min = reg_edge - m_start_edge;
@@ -701,6 +690,37 @@ module cardigan_seq_tb;
         end
       end
       prev_ack = ack && !rst;
+
+      // a request given up during a register port reset
+      if (m_state == M_BUSY && m_abandon) begin
+        if (verbose > 0) begin
+          note($sformatf("request to %03h dropped", m_addr));
+        end
+        m_abandon = 0;
+        m_aborted = 1;
+        m_result = '0;
+        reg_req = 0;
+        m_state = M_IDLE;
+        m_completed++;
+        ->master_done;
+      end
+      m_abandon = 0;
+
+      // next request
+      if (m_state == M_IDLE && m_issued > m_started) begin
+        m_started++;
+        reg_req = 1;
+        reg_we = m_we;
+        reg_addr = m_addr;
+        reg_wdata = m_wdata;
+        m_state = M_BUSY;
+        m_wait = 0;
+        m_aborted = 0;
+        m_start_edge = reg_edge;
+        if (verbose > 0) begin
+          note($sformatf("request %s %03h %h", m_we ? "write" : "read", m_addr, m_wdata));
+        end
+      end
 
       if (m_state == M_BUSY) begin
         m_wait++;
@@ -1069,6 +1089,28 @@ module cardigan_seq_tb;
     quiet = was_quiet;
   endtask
 
+  // An ADAPT_RUN change in traffic: updates of blocks that enter before the
+  // acknowledge may land or not, so their rows become unknown.
+  task automatic set_run_live(input logic [7:0] run);
+    logic [7:0] changing;
+    changing = ctrl_q[15:8] ^ run;
+    foreach (expected[i]) begin
+      for (int k = 0; k < 8; k++) begin
+        if (changing[k] && expected[i].lanes[k]) begin
+          model.forget_row(k, expected[i].rows[6 * k +: 6]);
+        end
+      end
+    end
+    foreach (events[i]) begin
+      if (events[i].kind == EV_BLOCK) begin
+        events[i].maybe = events[i].maybe | changing;
+      end
+    end
+    run_maybe = changing;
+    write_reg(A_CTRL, {16'd0, run, 7'd0, ctrl_q[0]});
+    run_maybe = '0;
+  endtask
+
   task automatic do_await_swap();
     logic [31:0] status;
     logic [31:0] sb;
@@ -1247,6 +1289,13 @@ module cardigan_seq_tb;
   task automatic bring_up();
     core_rst_n = 0;
     reg_rst_n = 0;
+    // Both clock roots on the idle scan clock, with gates forced open, for a
+    // few cycles before the first reset; nothing is judged until it acts.
+    scan_mode = 1;
+    scan_en = 1;
+    wait_core(4);
+    scan_mode = 0;
+    scan_en = 0;
     wait_reg(4);
     wait_core(4);
     reg_rst_n = 1;
@@ -1634,6 +1683,10 @@ module cardigan_seq_tb;
     check_reg(A_SWAP_BLOCK, "after naming the active set");
     check_reg(A_STATUS, "after naming the active set");
 
+    // register port resets in swap requests and waiting writes
+    start_stream(90, 0);
+    port_resets_in_swaps();
+
     // swaps in gapped traffic with repeated halves
     start_stream(60, 10);
     for (int i = 0; i < 4; i++) begin
@@ -1799,6 +1852,27 @@ module cardigan_seq_tb;
     set_ctrl(1, 8'hff);
     stream(600, 55, 30);
 
+    // halts with updates in flight, each followed at once by a clear; the
+    // drained writes must not land over the cleared rows after the resume
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] lanes;
+      lanes = 8'h11 << i;
+      start_stream(85, 25);
+      wait_core(150 + 13 * i);
+      set_run_live(~lanes);
+      clear_lanes(lanes);
+      check_acc(i, 16, "cleared after a halt in traffic");
+      check_acc(i + 4, 48, "cleared after a halt in traffic");
+      set_ctrl(1, 8'hff);
+      stream(200, 85, 25);
+      set_ctrl(1, 8'h00);
+      check_acc(i, 16, "resumed after a clear");
+      check_acc(i, 48, "resumed after a clear");
+      check_acc(i + 4, 15, "resumed after a clear");
+      check_acc(i + 4, 47, "resumed after a clear");
+      set_ctrl(1, 8'hff);
+    end
+
     // accesses right after a halt wait until the lane has halted
     set_ctrl(1, 8'h7f);
     clear_lanes(8'h80);
@@ -1856,6 +1930,79 @@ module cardigan_seq_tb;
     check_reg(A_FLAGS, "at the end");
     check_acc(0, 16, "cleared and reused");
     check_acc(1, 17, "still frozen");
+  endtask
+
+  // Register port resets in a swap request and in a shadow write that waits
+  // for a swap, with the request held across the reset or dropped and retried.
+  task automatic port_resets_in_swaps();
+    logic [31:0] got;
+    logic [31:0] rd;
+    bit aborted;
+
+    // register port reset during a swap request, held or retried
+    for (int i = 0; i < 8; i++) begin
+      bit to;
+      bit drop;
+      to = !sw_q;
+      drop = i % 2;
+      swap_command(to);
+      fork
+        port_access(1, A_SWAP, {31'd0, to}, rd, aborted);
+        begin
+          wait_reg(i / 2);
+          if (drop) begin
+            m_abandon = 1;
+          end
+          pulse_reg_reset(2);
+        end
+      join
+      if (aborted) begin
+        write_reg(A_SWAP, {31'd0, to});
+      end else begin
+        after_write(A_SWAP, {31'd0, to});
+      end
+      await_swap();
+      check_reg(A_SWAP, "after a reset in a swap request");
+      wait_core(150);
+    end
+
+    // register port reset while a shadow write waits for a swap
+    for (int i = 0; i < 6; i++) begin
+      logic [9:0] addr;
+      logic [27:0] value;
+      logic [27:0] old;
+      bit drop;
+      drop = i >= 3;
+      addr = A_COEF | 10'(i << 6) | 10'(16);
+      value = coef_value(PROF_WILD);
+      write_reg(A_HIST + 10'(i), {18'd0, hist_value(PROF_MIXED)});
+      write_reg(A_SWAP, {31'd0, !sw_q});
+      old = coef_now[!sw_q][i][16];
+      fork
+        port_access(1, addr, {4'd0, value}, rd, aborted);
+        begin
+          wait_reg(1 + i);
+          if (drop) begin
+            m_abandon = 1;
+          end
+          pulse_reg_reset(2);
+        end
+      join
+      if (!aborted) begin
+        after_write(addr, {4'd0, value});
+      end else begin
+        check_reg(A_ID, "first access after a reset in a waiting write");
+        port_access(0, addr, '0, got, aborted);
+        if (got === {4'd0, value}) begin
+          after_write(addr, {4'd0, value});
+        end else if (got !== {4'd0, old}) begin
+          fail($sformatf("row %03h reads %h after an abandoned write of %h over %h", addr, got, value, old));
+        end
+      end
+      check_reg(addr, "after a reset in a waiting write");
+      await_swap();
+      wait_core(200);
+    end
   endtask
 
   // core and register port resets at every phase
@@ -1947,70 +2094,7 @@ module cardigan_seq_tb;
       join
     end
 
-    // register port reset during a swap request, held or retried
-    for (int i = 0; i < 8; i++) begin
-      bit to;
-      bit drop;
-      to = !sw_q;
-      drop = i % 2;
-      swap_command(to);
-      fork
-        port_access(1, A_SWAP, {31'd0, to}, rd, aborted);
-        begin
-          wait_reg(i / 2);
-          if (drop) begin
-            m_abandon = 1;
-          end
-          pulse_reg_reset(2);
-        end
-      join
-      if (aborted) begin
-        write_reg(A_SWAP, {31'd0, to});
-      end else begin
-        after_write(A_SWAP, {31'd0, to});
-      end
-      await_swap();
-      check_reg(A_SWAP, "after a reset in a swap request");
-      wait_core(150);
-    end
-
-    // register port reset while a shadow write waits for a swap
-    for (int i = 0; i < 6; i++) begin
-      logic [9:0] addr;
-      logic [27:0] value;
-      logic [27:0] old;
-      bit drop;
-      drop = i >= 3;
-      addr = A_COEF | 10'(i << 6) | 10'(16);
-      value = coef_value(PROF_WILD);
-      write_reg(A_HIST + 10'(i), {18'd0, hist_value(PROF_MIXED)});
-      write_reg(A_SWAP, {31'd0, !sw_q});
-      old = coef_now[!sw_q][i][16];
-      fork
-        port_access(1, addr, {4'd0, value}, rd, aborted);
-        begin
-          wait_reg(3 + i % 3);
-          if (drop) begin
-            m_abandon = 1;
-          end
-          pulse_reg_reset(2);
-        end
-      join
-      if (!aborted) begin
-        after_write(addr, {4'd0, value});
-      end else begin
-        check_reg(A_ID, "first access after a reset in a waiting write");
-        port_access(0, addr, '0, got, aborted);
-        if (got === {4'd0, value}) begin
-          after_write(addr, {4'd0, value});
-        end else if (got !== {4'd0, old}) begin
-          fail($sformatf("row %03h reads %h after an abandoned write of %h over %h", addr, got, value, old));
-        end
-      end
-      check_reg(addr, "after a reset in a waiting write");
-      await_swap();
-      wait_core(200);
-    end
+    port_resets_in_swaps();
     stream_on = 0;
     set_ctrl(1, 8'h00);
     check_reg(A_FLAGS, "at the end");
@@ -2179,6 +2263,7 @@ module cardigan_seq_tb;
     unknown_seen = 0;
     blk_corr = 0;
     blk_run = '0;
+    run_maybe = '0;
     core_in_reset = 1;
     core_checking = 0;
     core_reset_edges = 0;
