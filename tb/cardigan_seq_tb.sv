@@ -248,6 +248,8 @@ module cardigan_seq_tb;
   logic [95:0] drv_data;
   longint compared;
   longint compared_valid;
+  longint shown_from;
+  longint shown_to;
 
   // figure window
   bit window_on;
@@ -391,6 +393,10 @@ module cardigan_seq_tb;
       // core_rst_n fell after this edge; outputs may already be forced low
       if (ob.partial && !ob.valid && ob.data == '0) begin
         continue;
+      end
+      if (ex.valid && ex.index >= shown_from && ex.index < shown_to) begin
+        note($sformatf("block %0d: y7 = Y[b] = %0d observed, %0d expected", ex.index,
+                       $signed(ob.data[111:98]), $signed(ex.data[111:98])));
       end
       if (ex.valid != ob.valid) begin
         fail($sformatf("out_valid at edge %0d: expected %0b got %0b (block %0d, half %0b, tag %0b)",
@@ -1721,6 +1727,8 @@ module cardigan_seq_tb;
     for (int variant = 0; variant < 3; variant++) begin
       set_ctrl(0, 8'h00);
       set_ctrl(1, 8'h00);
+      shown_from = gidx;
+      shown_to = gidx + 4;
       send(1, 0, fill(12'd250));
       send(1, 1, lane_data(12'd188, 12'd187));
       repeat (variant) send(0, 0, '0);
@@ -2275,6 +2283,8 @@ module cardigan_seq_tb;
     drv_data = '0;
     compared = 0;
     compared_valid = 0;
+    shown_from = 0;
+    shown_to = 0;
     window_on = 0;
     window_cycles = 0;
     window_valid = 0;
