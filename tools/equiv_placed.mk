@@ -1,0 +1,31 @@
+# Equivalence of the placed netlist (scan stitched) with the RTL, for CI
+
+equiv_placed_default_goal := $(.DEFAULT_GOAL)
+
+EQUIV_PLACED_DIR ?= build/equiv_placed
+
+# Repair in the layout may also use SLVT buffers and gates.
+equiv_placed_slvt = $(foreach lib,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)),'$(lib)', )
+
+.PHONY: equiv-placed
+
+# The placed design has scan chains that the RTL lacks: scan_en and scan_mode are held
+# at 0, and scan_out is taken off both sides.
+equiv-placed:
+	rm -rf $(EQUIV_PLACED_DIR)
+	mkdir -p $(EQUIV_PLACED_DIR)/in
+	ODB=$(layout_results)/3_place.odb OUT=$(EQUIV_PLACED_DIR)/placed_full.v \
+	  $(LAYOUT_PNR) -exit -no_init tools/write_netlist.tcl > $(EQUIV_PLACED_DIR)/write_netlist.log 2>&1
+	python3 scripts/drop_output_port.py scan_out $(EQUIV_PLACED_DIR)/placed_full.v $(EQUIV_PLACED_DIR)/in/placed.v
+	gatesyn ref --top cardigan_seq $(patsubst %,--lib %,$(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" tools/eqcheck.yaml | tr -d "',")) \
+	  --remove-port scan_out -o $(EQUIV_PLACED_DIR)/in/ref.v \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  > $(EQUIV_PLACED_DIR)/ref.log 2>&1
+	cp -r $(SYNTH_DIR)/rtl/stages $(EQUIV_PLACED_DIR)/in/
+	sed -e 's#in/cardigan_seq.v#in/placed.v#' -e 's#constants: {scan_en: 0}#constants: {scan_en: 0, scan_mode: 0}#' \
+	  -e "s#^liberty_files: \[#liberty_files: [$(equiv_placed_slvt)#" \
+	  tools/eqcheck.yaml > $(EQUIV_PLACED_DIR)/job.yaml
+	cd $$(readlink -f $(EQUIV_PLACED_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } ; \
+	  grep Verdict run.log; exit $$status
+
+.DEFAULT_GOAL := $(equiv_placed_default_goal)

@@ -1,0 +1,3 @@
+# Netlist of a layout database for the equivalence check
+read_db $::env(ODB)
+write_verilog $::env(OUT)
