@@ -41,7 +41,7 @@
   "model": "tb/seq_model_pkg.sv",
   "macros": ["fakeram7_64x28", "fakeregfile_64x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
