@@ -539,7 +539,10 @@ module cardigan_seq_tb;
 
       // block sampled at edge e
       if (rst) begin
-        core_reset_edges++;
+        // edges on the functional clock only: a scan-mode start clocks nothing
+        if (!scan_mode) begin
+          core_reset_edges++;
+        end
         if (core_reset_edges >= 2) begin
           core_checking = 1;
         end
@@ -648,7 +651,9 @@ module cardigan_seq_tb;
 
       // acknowledge and read data
       if (rst) begin
-        reg_reset_edges++;
+        if (!scan_mode) begin
+          reg_reset_edges++;
+        end
         if (reg_reset_edges >= 2) begin
           reg_checking = 1;
         end
@@ -2049,12 +2054,17 @@ module cardigan_seq_tb;
     check_all_regs("after a core reset");
     stream_on = 0;
 
-    // set 0 is active again with its banks kept and a zero history
+    // set 0 is active again with its banks kept and a zero history, and set 1
+    // has zero products although its sequencer was idle at the reset
     set_ctrl(1, 8'h00);
     stream(400, 100, 0);
     clear_lanes(8'hff);
     set_ctrl(1, 8'hff);
     stream(300, 80, 0);
+    start_stream(90, 0);
+    swap_to(1);
+    wait_core(300);
+    stream_on = 0;
 
     // core reset at each phase of a register read
     start_stream(70, 0);
@@ -2121,7 +2131,7 @@ module cardigan_seq_tb;
     int lo;
     int hi;
     int phase;
-    steps = (run_cycles > 0) ? run_cycles : 70;
+    steps = (run_cycles > 0) ? run_cycles : 140;
     bin_mask = bin_range(12, 19);
     bin_mask[0] = 1;
     bin_mask[31] = 1;
@@ -2136,7 +2146,7 @@ module cardigan_seq_tb;
     clear_lanes(8'hff);
     set_ctrl(1, 8'hff);
     for (int i = 0; i < steps; i++) begin
-      case (test_rng.range(0, 9))
+      case (test_rng.range(0, 11))
         0, 1: begin
           length = int'(test_rng.range(100, 600));
           percent = int'(test_rng.range(30, 100));
@@ -2192,6 +2202,19 @@ module cardigan_seq_tb;
             check_reg(A_ACC_POLE, "random select");
             check_reg(A_ACC_COUNT, "random select");
           end
+        end
+        10: begin
+          start_stream(int'(test_rng.range(50, 100)), 0);
+          wait_core(int'(test_rng.range(20, 300)));
+          if (test_rng.chance(50)) begin
+            pulse_reg_reset(int'(test_rng.range(1, 3)));
+          end else begin
+            pulse_core_reset(int'(test_rng.range(1, 4)));
+            stream_on = 0;
+            clear_lanes(8'hff);
+            set_ctrl(1, 8'hff);
+          end
+          stream_on = 0;
         end
         default: begin
           case (test_rng.range(0, 2))
