@@ -8,7 +8,7 @@ out=build/bench
 jobs=${BENCH_JOBS:-4}
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 2
 
-for tool in verilator python3 make; do
+for tool in verilator python3 make bc; do
   if ! command -v "$tool" >/dev/null; then
     echo "run_bench: $tool not found"
     echo "0 passed, 1 failed"
@@ -44,6 +44,12 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 else
   mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+fi
+
+if [ ${#runs[@]} -eq 0 ]; then
+  echo "run_bench: no runs named"
+  echo "0 passed, 1 failed"
+  exit 1
 fi
 
 start=$(date +%s.%N)
