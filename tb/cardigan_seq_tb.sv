@@ -2370,7 +2370,10 @@ module cardigan_seq_tb;
     started = 1;
     fork
       begin
-        #(limit_us * 1000.0);
+        // short sleeps, so that the run ends soon after the clocks stop
+        while (running && $realtime < limit_us * 1000.0) begin
+          #100;
+        end
         if (running) begin
           fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, limit_us));
           $display("BENCH FAIL");
