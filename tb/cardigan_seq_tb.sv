@@ -1714,7 +1714,7 @@ module cardigan_seq_tb;
     end
   endtask
 
-  // the clipping case of the specification, and hold blocks after clips
+  // the worked clipping case, and hold blocks after clips
   task automatic test_clip();
     logic [31:0] bin_mask;
     bin_mask = bin_range(14, 18);

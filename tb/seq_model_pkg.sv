@@ -452,7 +452,7 @@ package seq_model_pkg;
 
   endclass
 
-  // Hand-worked cases of the specification; returns the number of mismatches.
+  // Hand-worked cases; returns the number of mismatches.
   function automatic int self_test();
     seq_model model;
     int errors;
