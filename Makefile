@@ -24,7 +24,7 @@ bench:
 
 # function: lock, design description and testbench, then mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 
 # early sign-off of the placed design's constraints and taps
 signoff-early:
