@@ -354,8 +354,9 @@ Core reset alone
 Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``reg_ack`` and ``reg_rdata`` are 0 while the reset is asserted, and the
-  request level towards the core falls.
+* ``reg_ack`` and ``reg_rdata`` are 0 while the reset is asserted, from the
+  first rising edge of ``reg_clk`` in the reset at the latest, and the request
+  level towards the core falls.
 * An access that the core side has accepted is completed there, but is not
   acknowledged, because the request fell. The core side treats the next rise
   of the request as a new access.

@@ -183,8 +183,10 @@ The look-ahead skips the saturation of ``Y[b-1]``. After an output clips,
 ``Y[b]`` can therefore differ from what ``y_0`` to ``y_6`` of the same block
 imply. An example with ``M`` = 0.5 for every block: ``Y[0]`` = 8000,
 ``f_7[1]`` = 6000 and ``f_7[2]`` = 0 give ``Y[1]`` = sat(10000) = 8191 and
-``Y[2]`` = 3000 + 0.5 * 8000 = 7000 (not 0.5 * 8191 = 4096). The model
-reproduces this exactly, and the bench has a clipping test.
+``Y[2]`` = 3000 + 0.25 * 8000 = 5000 (``G[2]`` = 0 + 0.5 * 6000 and
+``Q[2]`` = 0.25), where the one-step recursion from the clipped ``Y[1]`` would
+give 0.5 * 8191 = 4096. The model reproduces this exactly, and the bench has a
+clipping test.
 
 Outputs
 ~~~~~~~
