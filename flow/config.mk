@@ -9,7 +9,7 @@ export PLATFORM = asap7
 export NUM_CORES = 8
 
 # libraries
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
 
@@ -21,14 +21,20 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # The platform assigns DONT_USE_CELLS after this file is read, so the list is
-# held with override. Flip-flops and clock gates stay RVT, as in synthesis.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L ICG*_ASAP7_75t_L
+# held with override. Flip-flops stay RVT, as in synthesis. SLVT serves only
+# buffers and clock gates, which set the clock tree's insertion delay.
+SLVT_LOGIC = $(foreach family,A C D F H INV M N O S T X,$(family)*_ASAP7_75t_SL)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFF*_ASAP7_75t_L SDF*_ASAP7_75t_L \
+  ICG*_ASAP7_75t_L $(SLVT_LOGIC)
 
 # constraints
 # Later stages drop SDC_FILE from the environment, so the check after
 # placement reads LAYOUT_SDC.
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SDC_FILE = $(LAYOUT_SDC)
+
+# wire estimates
+export LAYER_PARASITICS_FILE = $(FLOW_SETTINGS_DIR)/parasitics.tcl
 
 # floorplan
 export DIE_AREA = 0 0 176.04 118.8
@@ -47,10 +53,32 @@ export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export DONT_BUFFER_PORTS = 1
+export DONT_BUFFER_PORTS = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/check_placed.tcl
+
+# clock tree
+# Before the tree is built, the ports that the placer left get buffers, the
+# root muxes move to their ports and the banks' clock pins come off. After
+# it, the banks hang on the tree at the offsets of the table, the register
+# port's tree is brought to the core tree's arrival, the constraints are read
+# again and timing is repaired at both corners. The tree builder spends skew
+# on timing unless -max_skew bounds it.
+CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUFFERS)}
+export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/cts_prepare.tcl
+export OFFSET_TABLE = $(FLOW_SETTINGS_DIR)/offsets.csv
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# finish
+# Filler cells go in after detailed routing. Decap cells carry M1 shapes that
+# can break spacing to the wires there, so only plain fillers are used.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+# The banks have no layout in the kit, so the merged GDS holds them empty.
+export GDS_ALLOW_EMPTY = fake.*

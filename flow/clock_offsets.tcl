@@ -1,0 +1,315 @@
+# Cardigan-SEQ scheduled clock arrivals: the banks back on the tree, then the offset table
+
+set block [ord::get_db_block]
+
+set ::bank_buffer BUFx16f_ASAP7_75t_SL
+set ::delay_buffer BUFx4f_ASAP7_75t_R
+set ::tolerance 15.0
+set offset_limit 120.0
+set insertion_limit 350.0
+
+proc late_arrival { iterm } {
+  set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+  if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+    utl::error FLW 961 "No clock arrives at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+  }
+  return $arrival
+}
+
+proc mean_arrival { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [late_arrival $iterm] }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+
+proc max_arrival { iterms } {
+  return [tcl::mathfunc::max {*}[lmap iterm $iterms { late_arrival $iterm }]]
+}
+
+proc plain_name { iterm } {
+  return [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc cell_is { inst property } {
+  set cells [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  return [expr { [llength $cells] > 0 && [get_property [lindex $cells 0] $property] }]
+}
+
+proc input_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      return $iterm
+    }
+  }
+}
+
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+}
+
+proc location_of { iterm } {
+  set box [$iterm getBBox]
+  set dbu [expr { double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2 / $dbu }]]
+}
+
+# the net at the top of the buffers that drive a net
+proc domain_root { net } {
+  while { [$net getFirstOutput] != "NULL" && [cell_is [[$net getFirstOutput] getInst] is_buffer] } {
+    set net [[input_of [[$net getFirstOutput] getInst]] getNet]
+  }
+  return $net
+}
+
+# the nets below a net, through the register tree's buffers, that arrive by a time
+proc upper_nets { top latest } {
+  set nets [list $top]
+  set found {}
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { [late_arrival [$net getFirstOutput]] > $latest } {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [cell_is $inst is_buffer] && ![string match bank_clock* [$inst getName]] } {
+        lappend nets [[output_of $inst] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc register_pins { clock } {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { ![cell_is $inst is_clock_gate] } {
+      lappend pins [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $pins
+}
+
+# Puts delay buffers in front of pins until they arrive within the tolerance
+# of the target. A buffer that overshoots by more than it gains is taken back.
+proc pad_to { iterms target } {
+  estimate_parasitics -placement
+  set arrival [max_arrival $iterms]
+  while { $target - $arrival > $::tolerance } {
+    begin_trial
+    insert_buffer -buffer_cell $::delay_buffer -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] \
+      -location [location_of [lindex $iterms 0]] -buffer_name clock_delay -net_name clock_delay
+    estimate_parasitics -placement
+    set padded [max_arrival $iterms]
+    if { abs($padded - $target) >= abs($arrival - $target) } {
+      end_trial -undo
+      break
+    }
+    end_trial -keep
+    set arrival $padded
+  }
+  return $arrival
+}
+
+# Makes a branch from a net of the tree to the clock pins of plain banks, and
+# has the tree builder buffer it.
+proc build_branch { name branch_point iterms } {
+  set block [ord::get_db_block]
+  set branch [odb::dbNet_create $block $name]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::bank_buffer] "${name}_root"]
+  [input_of $driver] connect $branch_point
+  [output_of $driver] connect $branch
+  $driver setLocation {*}[[[$branch_point getFirstOutput] getInst] getLocation]
+  $driver setPlacementStatus PLACED
+  foreach iterm $iterms {
+    $iterm connect $branch
+  }
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $name
+}
+
+# offset table
+set channel [open $::env(OFFSET_TABLE)]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+if { [lindex $lines 0] != "sink,offset_ps,path,reason" } {
+  utl::error FLW 964 "$::env(OFFSET_TABLE) does not begin with the header sink,offset_ps,path,reason."
+}
+set offsets {}
+foreach line [lrange $lines 1 end] {
+  if { ![regexp {^([^,]+),([^,]+),([^,]+),(.+)$} $line -> sink offset path reason]
+       || ![string is double -strict $offset] } {
+    utl::error FLW 965 "Offset row without a sink, offset, path and reason: $line"
+  }
+  if { abs($offset) > $offset_limit } {
+    utl::error FLW 966 "The offset of $sink, $offset ps, is beyond $offset_limit ps."
+  }
+  dict set offsets [string map {\\ ""} $sink] $offset
+}
+
+# reference: the mean arrival of the registers without an offset, by clock
+estimate_parasitics -placement
+set registers {}
+set unscheduled {}
+set reference {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  foreach iterm [register_pins $clock] {
+    dict set registers [plain_name $iterm] $iterm
+    if { ![dict exists $offsets [plain_name $iterm]] } {
+      dict lappend unscheduled $name $iterm
+    }
+  }
+  dict set reference $name [mean_arrival [dict get $unscheduled $name]]
+  utl::info FLW 967 [format "%s: mean arrival %.1f ps over %d registers." $name \
+    [dict get $reference $name] [llength [dict get $unscheduled $name]]]
+}
+
+# banks
+set plain {}
+set gated {}
+set bank_pins {}
+foreach entry $::bank_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set net [$block findNet $net_name]
+  dict set bank_pins [plain_name $iterm] $iterm
+  if { [cell_is [[$net getFirstOutput] getInst] is_clock_gate] } {
+    dict lappend gated $net_name $iterm
+  } else {
+    dict lappend plain [[domain_root $net] getName] $iterm
+  }
+}
+
+# Banks behind a clock gate stay on the gate's own net, with a buffer beside
+# them. The tree builder delays the gates to balance their registers, so
+# these banks cannot come early without a copy of the gate, and they stay
+# unscheduled.
+dict for { net_name iterms } $gated {
+  foreach iterm $iterms {
+    $iterm connect [$block findNet $net_name]
+  }
+  insert_buffer -buffer_cell $::bank_buffer -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] \
+    -location [location_of [lindex $iterms 0]] -buffer_name bank_clock_gated -net_name bank_clock_gated
+}
+
+# The other banks' clock pins are heavy and stand far apart, so they hang on a
+# branch of their own, built by the tree builder. It leaves the register tree
+# at one of the nets below the root that arrive in the first 60% of the mean.
+# Each is tried, and the one kept whose banks come closest to their offsets,
+# each picosecond that it delays the registers counting three times.
+dict for { root_name iterms } $plain {
+  set root [$block findNet $root_name]
+  set clock [get_name [lindex [get_property [sta::db_to_sta_pin [$root getFirstOutput]] clocks] 0]]
+  set mean [dict get $reference $clock]
+  set offset [tcl::mathfunc::min {*}[lmap iterm $iterms {
+    expr { [dict exists $offsets [plain_name $iterm]] ? [dict get $offsets [plain_name $iterm]] : 0.0 }
+  }]]
+  set name "bank_clock$root_name"
+
+  set tries {}
+  foreach iterm [$root getITerms] {
+    if { ![$iterm isInputSignal] || ![cell_is [$iterm getInst] is_buffer] } {
+      continue
+    }
+    foreach net [upper_nets [[output_of [$iterm getInst]] getNet] [expr { 0.6 * $mean }]] {
+      begin_trial
+      build_branch $name $net $iterms
+      estimate_parasitics -placement
+      set registers_mean [mean_arrival [dict get $unscheduled $clock]]
+      set built [expr { [max_arrival $iterms] - $registers_mean }]
+      end_trial -undo
+      lappend tries [list [expr { abs($built - $offset) + 3 * max(0, $registers_mean - $mean) }] [$net getName]]
+      utl::info FLW 973 [format "Banks from %s at %+.0f ps, planned %+.0f ps; registers %+.1f ps." \
+        [$net getName] $built $offset [expr { $registers_mean - $mean }]]
+    }
+  }
+  build_branch $name [$block findNet [lindex [lsort -real -index 0 $tries] 0 1]] $iterms
+}
+
+# Delay buffers set each bank to its offset.
+set by_instance {}
+dict for { name iterm } $bank_pins {
+  dict lappend by_instance [$iterm getInst] $iterm
+}
+dict for { inst iterms } $by_instance {
+  set iterm [lindex $iterms 0]
+  set clock [get_name [lindex [get_property [sta::db_to_sta_pin $iterm] clocks] 0]]
+  set offset [expr { [dict exists $offsets [plain_name $iterm]] ? [dict get $offsets [plain_name $iterm]] : 0.0 }]
+  set target [expr { [dict get $reference $clock] + $offset }]
+  set arrival [pad_to $iterms $target]
+  if { $arrival - $target > $::tolerance } {
+    utl::warn FLW 962 [format "%s arrives at %.0f ps, later than its target of %.0f ps." \
+      [string map {\\ ""} [$inst getName]] $arrival $target]
+  }
+}
+
+# registers in the offset table
+# An early register moves up to the net ahead of its own. A late offset is
+# capped so that the register's arrival stays within the insertion limit.
+dict for { sink offset } $offsets {
+  if { [dict exists $bank_pins $sink] } {
+    continue
+  }
+  if { ![dict exists $registers $sink] } {
+    utl::error FLW 968 "Offset sink $sink is no register clock pin."
+  }
+  set iterm [dict get $registers $sink]
+  set clock [get_name [lindex [get_property [sta::db_to_sta_pin $iterm] clocks] 0]]
+  set target [expr { [dict get $reference $clock] + $offset }]
+  if { $target > $insertion_limit } {
+    utl::warn FLW 969 [format "Offset of %s capped from %.0f to %.0f ps." $sink $offset \
+      [expr { $offset - $target + $insertion_limit }]]
+    set target $insertion_limit
+  }
+  if { $target < [late_arrival $iterm] - $::tolerance } {
+    set parent [[input_of [[[$iterm getNet] getFirstOutput] getInst]] getNet]
+    $iterm disconnect
+    $iterm connect $parent
+  }
+  set arrival [pad_to [list $iterm] $target]
+  if { abs($arrival - $target) > $::tolerance } {
+    utl::warn FLW 962 [format "%s arrives at %.0f ps, against its target of %.0f ps." $sink $arrival $target]
+  }
+}
+
+# tree balance
+# In shift mode scan_clk runs through both root muxes, and the register port's
+# registers launch into synchronizers of the core tree. Delay buffers behind
+# the root mux of each earlier tree bring its mean arrival to the latest one,
+# else those paths miss hold at every corner.
+estimate_parasitics -placement
+set latest [tcl::mathfunc::max {*}[lmap clock [dict keys $unscheduled] {
+  mean_arrival [dict get $unscheduled $clock]
+}]]
+dict for { clock iterms } $unscheduled {
+  set pads 0
+  while { [mean_arrival $iterms] < $latest - $::tolerance } {
+    set root [domain_root [[lindex $iterms 0] getNet]]
+    insert_buffer -net [get_nets [$root getName]] -buffer_cell $::delay_buffer \
+      -location [location_of [$root getFirstOutput]] -buffer_name clock_delay -net_name clock_delay
+    estimate_parasitics -placement
+    incr pads
+  }
+  utl::info FLW 974 [format "%s: mean arrival %.1f ps after %d delay buffers at the root." $clock \
+    [mean_arrival $iterms] $pads]
+}
+
+# offsets as built, against the mean of the registers without one
+estimate_parasitics -placement
+set mean [mean_arrival [dict get $unscheduled core_clk]]
+dict for { sink iterm } [dict merge $registers $bank_pins] {
+  if { [dict exists $bank_pins $sink] || [dict exists $offsets $sink] } {
+    set planned [expr { [dict exists $offsets $sink] ? [dict get $offsets $sink] : 0 }]
+    utl::info FLW 970 [format "%s: planned %+.0f ps, built %+.1f ps." $sink $planned \
+      [expr { [late_arrival $iterm] - $mean }]]
+  }
+}
+utl::info FLW 971 [format "core_clk: mean arrival %.1f ps over the registers without an offset." $mean]
