@@ -3,11 +3,20 @@
 #   make layout-import     netlist and constraints into 1_synth.odb
 #   make layout-floorplan  outline, pins, scan swap, macros, taps, power grid (2_floorplan.odb)
 #   make layout-place      global placement, scan stitch, repair, detailed placement (3_place.odb)
+#   make layout-cts        clock tree, bank clock pins, offsets, repair at SS and FF (4_cts.odb)
+#   make layout-grt        global route with repair, from 4_cts.odb (5_1_grt.odb)
+#   make layout-route      detailed route and filler cells, from 5_1_grt.odb (5_route.odb)
+#   make layout-final      final report, DEF, netlist and GDS merge, from 5_route.odb
+#   make layout-signoff    copies the final DEF, GDS and netlist to build/layout/final/
 #   make layout-check      scripts/check_floorplan.py on the placed design
 #   make layout-timing     placed timing at SS and FF, worst paths
 #   make layout-ir         static IR drop of the placed design at TT
 #   make layout-picture    pictures of the floorplan and the placed design
+#   make layout-picture-routed  picture of the final layout
 #   make layout-clean-STAGE   drops STAGE and what follows, so that it runs again
+#
+# From the clock tree on, each target starts from the database of the step
+# before it, whatever its age, so that a changed step runs alone.
 #
 # LAYOUT_RUN names the run (the flow's FLOW_VARIANT); LAYOUT_NETLIST and LAYOUT_SDC
 # replace the synthesis netlist and the functional constraints.
@@ -40,7 +49,8 @@ layout_def = ODB_FILE=$(layout_results)/$(1).odb DEF_FILE=$(layout_results)/$(1)
   $(LAYOUT_PNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(layout_logs)/$(1)_def.log 2>&1
 
 .PHONY: layout-import layout-floorplan layout-place layout-check layout-timing layout-ir layout-picture
-.PHONY: layout-clean-floorplan layout-clean-place
+.PHONY: layout-cts layout-grt layout-route layout-final layout-signoff layout-picture-routed
+.PHONY: layout-clean-floorplan layout-clean-place layout-clean-cts layout-clean-route layout-clean-final
 
 layout-import:
 	$(layout_flow) synth
@@ -52,6 +62,28 @@ layout-floorplan:
 layout-place:
 	$(layout_flow) $(layout_imported) place
 	$(call layout_def,3_place)
+
+layout-cts:
+	$(layout_flow) do-cts
+	$(call layout_def,4_cts)
+
+layout-grt:
+	$(layout_flow) do-grt
+
+layout-route:
+	$(layout_flow) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+layout-final:
+	$(layout_flow) do-finish do-gds
+
+# the files that signoff/cardigan_seq.toml names
+LAYOUT_FINAL_DIR ?= $(LAYOUT_DIR)/final
+layout-signoff:
+	mkdir -p $(LAYOUT_FINAL_DIR)
+	cp $(layout_results)/6_final.def $(LAYOUT_FINAL_DIR)/cardigan_seq.def
+	cp $(layout_results)/6_final.gds $(LAYOUT_FINAL_DIR)/cardigan_seq.gds
+	cp $(layout_results)/6_final.v $(LAYOUT_FINAL_DIR)/cardigan_seq.v
+	echo $(LAYOUT_RUN) > $(LAYOUT_FINAL_DIR)/run.txt
 
 layout-check:
 	python3 scripts/check_floorplan.py --config flow/config.mk \
@@ -81,10 +113,23 @@ layout-picture:
 	$(call layout_picture,3_place,placed,cells)
 	$(call layout_picture,3_place,congestion,congestion)
 
+layout-picture-routed:
+	mkdir -p $(LAYOUT_PICTURES)
+	$(call layout_picture,6_final,routed,cells)
+
 layout-clean-floorplan:
-	$(layout_flow) clean_floorplan clean_place
+	$(layout_flow) clean_floorplan clean_place clean_cts clean_route clean_finish
 
 layout-clean-place:
-	$(layout_flow) clean_place
+	$(layout_flow) clean_place clean_cts clean_route clean_finish
+
+layout-clean-cts:
+	$(layout_flow) clean_cts clean_route clean_finish
+
+layout-clean-route:
+	$(layout_flow) clean_route clean_finish
+
+layout-clean-final:
+	$(layout_flow) clean_finish
 
 .DEFAULT_GOAL := $(layout_default_goal)
