@@ -127,6 +127,21 @@ if { [catch {
   read_def $def_file
   set block [ord::get_db_block]
 
+  # A SPEF node of a net named like an instance reads as a pin of that instance, so such
+  # nets take a name of their own before the parasitics are written or read.
+  set renamed_nets {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$block findInst $name] ne "NULL" } {
+      set new_name ${name}_net
+      while { [$block findNet $new_name] ne "NULL" } {
+        append new_name _
+      }
+      $net rename $new_name
+      lappend renamed_nets [string map {\\ ""} $name]
+    }
+  }
+
   set ::clock_tree_built 1
   read_sdc $sdc_file
 
@@ -337,6 +352,7 @@ write_result $verdict [dict create \
   def [json::write string $def_file] \
   corner [json::write string SS] \
   parasitics [json::write string $parasitics_note] \
+  renamed_nets [json::write array {*}[lmap name $renamed_nets { json::write string $name }]] \
   fault [json::write string $fault] \
   sinks [llength $sinks] \
   tree_nets [llength $tree_drivers] \
