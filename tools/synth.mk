@@ -11,7 +11,7 @@ synth_tag = $(if $(COEF_WIDTH),w$(COEF_WIDTH),rtl)
 synth_out = $(SYNTH_DIR)/$(synth_tag)
 SYNTH_NETLIST = $(synth_out)/cardigan_seq.v
 
-synth_sources := design.json $(wildcard rtl/*.sv rtl/stubs/*.sv) constraints/func.sdc tools/synth.tcl
+synth_sources := design.json $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
 
 .PHONY: synth synth-units synth-widths equiv
 
@@ -26,7 +26,7 @@ synth_width = $(patsubst w%,%,$(filter w%,$(1)))
 $(SYNTH_DIR)/%/cardigan_seq.v: $(synth_sources)
 	mkdir -p $(@D)
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl $(@D) flat $(call synth_width,$*) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
-	grep -E 'FLOW-04[0-6]|PROOF-001|placeholders' $(@D)/synth.log
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(@D)/synth.log
 
 # Cells grouped by unit, from a second build that keeps the units but optimises across them
 synth-units: $(synth_out)/units/cells.txt

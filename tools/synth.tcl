@@ -42,23 +42,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # sources
-# A unit that is not written yet is taken from its port-only placeholder.
 set channel [open design.json]
 set design [read $channel]
 close $channel
 regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
-set sources {}
-set placeholders {}
-foreach source [regexp -all -inline {[^\s",]+} $file_list] {
-  if {![file exists $source]} {
-    set source rtl/stubs/[file tail $source]
-    lappend placeholders $source
-  }
-  lappend sources $source
-}
-if {[llength $placeholders] > 0} {
-  flow_warning "placeholders: [join $placeholders { }]"
-}
+set sources [regexp -all -inline {[^\s",]+} $file_list]
 
 # A trial width is set in a copy of the package, so the RTL stays untouched.
 if {$coef_width ne ""} {
