@@ -32,7 +32,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload +reg_ns=3.1", "+test=control +reg_ns=3.1", "+test=registers",
+    "plusargs": ["+test=workload", "+test=control +reg_ns=3.1", "+test=registers",
                  "+test=swap +reg_ns=3.1", "+test=clip +reg_ns=3.1", "+test=adapt +reg_ns=3.1",
                  "+test=saturate +reg_ns=3.1", "+test=resets", "+test=random +seed=1 +reg_ns=3.1",
                  "+test=random +seed=2 +reg_ns=3.1"]

@@ -25,11 +25,7 @@ design = json.load(open("design.json"))
 lines = []
 for path in design["files"]:
     if not os.path.exists(path):
-        stub = os.path.join("rtl/stubs", os.path.basename(path))
-        if not os.path.exists(stub):
-            sys.exit("missing " + path)
-        print("run_bench: %s missing, using %s" % (path, stub))
-        path = stub
+        sys.exit("missing " + path)
     lines.append(path)
 for path in sorted(os.listdir("models")):
     if path.endswith(".sv") or path.endswith(".v"):
