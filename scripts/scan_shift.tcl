@@ -4,6 +4,9 @@ package require json::write
 
 set out_dir $::env(CHECK_SCAN_DIR)
 set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
+if { $fault ni {"" se_tied cut_link} } {
+  error "unknown fault $fault"
+}
 set platform /opt/orfs/flow/platforms/asap7
 set models $platform/verilog/stdcell
 set model_files [list \
@@ -82,6 +85,17 @@ read_def $::env(CHECK_DEF)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# A fault run cuts the scan input of the first scan flip-flop by name.
+if { $fault eq "cut_link" } {
+  set names {}
+  foreach inst [$block getInsts] {
+    if { [is_scan_flop [$inst getMaster]] } {
+      lappend names [$inst getName]
+    }
+  }
+  [[$block findInst [lindex [lsort $names] 0]] findITerm SI] disconnect
+}
+
 # chains, from each scan_in port to the scan_out port where the trace ends
 set problems {}
 set chains {}
@@ -97,7 +111,7 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
   set length 0
   while 1 {
     if { [llength $targets] != 1 } {
-      set after [expr { [llength $flops] == 0 ? $bterm : [lindex $flops end] }]
+      set after [string map {\\ ""} [expr { [llength $flops] == 0 ? $bterm : [lindex $flops end] }]]
       lappend problems [format "scan_chain_%d  %d shift loads after %s, where one was due" \
         $chain [llength $targets] $after]
       break
@@ -113,7 +127,7 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
     }
     set name [$object getName]
     if { [dict exists $on_chain $name] } {
-      lappend problems "scan_chain_$chain  meets $name again, which is on chain [dict get $on_chain $name]"
+      lappend problems "scan_chain_$chain  meets [string map {\\ ""} $name] again, which is on chain [dict get $on_chain $name]"
       break
     }
     dict set on_chain $name $chain
@@ -137,12 +151,12 @@ foreach inst [$block getInsts] {
   }
 }
 if { [llength $unchained] > 0 } {
-  lappend problems "scan_unchained  [llength $unchained] scan flip-flops on no chain, such as [lindex $unchained 0]"
+  lappend problems "scan_unchained  [llength $unchained] scan flip-flops on no chain, such as [string map {\\ ""} [lindex $unchained 0]]"
 }
 
 # A fault run ties the scan enable of one flip-flop in the middle of chain 3 low.
-if { $fault ne "" } {
-  if { $fault ne "se_tied" || ![dict exists $chains 3] || [dict get $chains 3 length] == 0 } {
+if { $fault eq "se_tied" } {
+  if { ![dict exists $chains 3] || [dict get $chains 3 length] == 0 } {
     error "fault $fault cannot be placed"
   }
   set flops [dict get $chains 3 flops]
