@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift through every chain of the stitched layout, simulated in Poppy (fault run: --fault se_tied)."""
+"""Scan shift through every chain of the stitched layout, simulated in Poppy (fault runs: --fault se_tied or cut_link)."""
 
 import argparse
 import json
@@ -100,7 +100,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", default="build/checks")
-    parser.add_argument("--fault", choices=["se_tied"])
+    parser.add_argument("--fault", choices=["se_tied", "cut_link"])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200, help="seconds for each step")
     args = parser.parse_args()
