@@ -55,7 +55,11 @@ proc percent { part whole } {
   return [format %.2f [expr { 100.0 * $part / $whole }]]
 }
 
+# A crash or a time-out leaves this verdict and row behind.
 write_result FAIL [dict create error [json::write string "did not finish"]]
+set channel [open $out_dir/$stem.pending w]
+puts $channel "cells  not measured; the run did not finish"
+close $channel
 
 if { [catch {
   set platform /opt/orfs/flow/platforms/asap7

@@ -63,8 +63,11 @@ proc active_edge { pin } {
   return [dict get $::edge_by_pin $key]
 }
 
-# A crash or a time-out leaves this verdict behind.
+# A crash or a time-out leaves this verdict and row behind.
 write_result FAIL [dict create error [json::write string "did not finish"]]
+set channel [open $out_dir/$stem.pending w]
+puts $channel "clock_tree  not measured; the run did not finish"
+close $channel
 
 if { [catch {
   set platform /opt/orfs/flow/platforms/asap7

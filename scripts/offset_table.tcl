@@ -88,7 +88,11 @@ proc path_slack { from to } {
   return [get_property [lindex $paths 0] slack]
 }
 
+# A crash or a time-out leaves this verdict and row behind.
 write_result FAIL [dict create error [json::write string "did not finish"]]
+set channel [open $out_dir/$stem.pending w]
+puts $channel "offset_table  not measured; the run did not finish"
+close $channel
 
 if { [catch {
   set platform /opt/orfs/flow/platforms/asap7
