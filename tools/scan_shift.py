@@ -110,6 +110,8 @@ def main():
     pending_path = os.path.join(args.out, f"{stem}.pending")
     os.makedirs(args.out, exist_ok=True)
     write_json(result_path, {"check": CHECK, "verdict": "FAIL", "error": "did not finish"})
+    with open(pending_path, "w") as handle:
+        handle.write("scan_shift  not simulated; the run did not finish\n")
 
     started = time.time()
     try:
