@@ -280,28 +280,6 @@ dict for { sink offset } $offsets {
   }
 }
 
-# tree balance
-# In shift mode scan_clk runs through both root muxes, and the register port's
-# registers launch into synchronizers of the core tree. Delay buffers behind
-# the root mux of each earlier tree bring its mean arrival to the latest one,
-# else those paths miss hold at every corner.
-estimate_parasitics -placement
-set latest [tcl::mathfunc::max {*}[lmap clock [dict keys $unscheduled] {
-  mean_arrival [dict get $unscheduled $clock]
-}]]
-dict for { clock iterms } $unscheduled {
-  set pads 0
-  while { [mean_arrival $iterms] < $latest - $::tolerance } {
-    set root [domain_root [[lindex $iterms 0] getNet]]
-    insert_buffer -net [get_nets [$root getName]] -buffer_cell $::delay_buffer \
-      -location [location_of [$root getFirstOutput]] -buffer_name clock_delay -net_name clock_delay
-    estimate_parasitics -placement
-    incr pads
-  }
-  utl::info FLW 974 [format "%s: mean arrival %.1f ps after %d delay buffers at the root." $clock \
-    [mean_arrival $iterms] $pads]
-}
-
 # offsets as built, against the mean of the registers without one
 estimate_parasitics -placement
 set mean [mean_arrival [dict get $unscheduled core_clk]]

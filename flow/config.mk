@@ -31,6 +31,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFF*_ASAP7_75
 # Later stages drop SDC_FILE from the environment, so the check after
 # placement reads LAYOUT_SDC.
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
 export SDC_FILE = $(LAYOUT_SDC)
 
 # wire estimates
@@ -53,17 +54,15 @@ export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export DONT_BUFFER_PORTS = 0
+export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/check_placed.tcl
 
 # clock tree
-# Before the tree is built, the ports that the placer left get buffers, the
-# root muxes move to their ports and the banks' clock pins come off. After
-# it, the banks hang on the tree at the offsets of the table, the register
-# port's tree is brought to the core tree's arrival, the constraints are read
-# again and timing is repaired at both corners. The tree builder spends skew
-# on timing unless -max_skew bounds it.
+# Before the tree is built, the ports get buffers, the root muxes move to
+# their ports and the banks' clock pins come off. After it, the banks hang on the tree at the offsets of the table, the constraints
+# are read again and timing is repaired in both modes at both corners. The
+# tree builder spends skew on timing unless -max_skew bounds it.
 CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUFFERS)}
 export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/cts_prepare.tcl

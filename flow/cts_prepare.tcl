@@ -36,12 +36,13 @@ proc place_by { inst bterm } {
 }
 
 # port buffers
-# Sign-off asks for a buffer at every port that switches. The placer buffers
-# the data ports. The clock ports, the test controls that the constraints
-# hold constant and the scan ports, which the chains reach only after
-# placement, get theirs here. The port keeps its net, and the cells behind
-# the buffer move to a new one. Ports into the root muxes get a strong SLVT
-# buffer, since it starts the clock tree.
+# Sign-off asks for a buffer at every port that switches. They go in here
+# rather than in placement, since the scan chains reach their ports only
+# after the first placement, and the placer's port buffering leaves out the
+# clocks and the test controls that the constraints hold constant. The port
+# keeps its net, and the cells behind the buffer move to a new one. Ports
+# into the root muxes get a strong SLVT buffer, since it starts the clock
+# tree.
 set ::core $core
 set ::margin $margin
 set root_muxes {}

@@ -3,18 +3,29 @@
 source [file join [file dirname [info script]] clock_offsets.tcl]
 
 # Port budgets count from the mean clock arrival, so the constraints are read
-# again now that the tree stands.
+# again now that the tree stands. Shift runs scan_clk through both root muxes,
+# so registers of the two trees meet at the synchronizers and the scan ports,
+# where the functional mode times no hold. Repair sees both modes. The shift
+# scenes come before their constraints, which take the port budgets from the
+# tree's arrivals.
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
+read_sdc -mode func $::env(LAYOUT_SDC)
+set_mode shift
+foreach corner $::env(CORNERS) {
+  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+}
+estimate_parasitics -placement
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_mode func
 
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement
 
-# worst ends by corner
-foreach corner {slow fast} {
-  report_checks -path_delay min_max -corner $corner -group_path_count 1 -format end -digits 1
+# worst ends by scene
+foreach scene [concat $::env(CORNERS) [lmap corner $::env(CORNERS) { string cat shift_ $corner }]] {
+  report_checks -path_delay min_max -scene $scene -group_path_count 1 -format end -digits 1
 }
 report_tns -digits 1
 report_clock_skew -digits 1

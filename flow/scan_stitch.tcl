@@ -133,10 +133,16 @@ dict for {chain flops} $chains {
     set net [output_net $inst [incr link]]
   }
 
-  # scan_out is tied low in the RTL
+  # scan_out is tied low in the RTL. Placement may have merged the tie net
+  # into the port's net, whose name it then carries; the net that stays
+  # behind is renamed, or the netlist would have a wire that looks like the
+  # port and drives other loads.
   set old_net [$scan_out getNet]
   if { $old_net != "NULL" } {
     $scan_out disconnect
+    if { [$old_net getName] == [$scan_out getName] } {
+      $old_net rename "scan_tie_$chain"
+    }
     lappend tie_nets $old_net
   }
   $scan_out connect $net
