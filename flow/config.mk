@@ -60,9 +60,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/check_placed.tcl
 
 # clock tree
 # Before the tree is built, the ports get buffers, the root muxes move to
-# their ports and the banks' clock pins come off. After it, the banks hang on the tree at the offsets of the table, the constraints
-# are read again and timing is repaired in both modes at both corners. The
-# tree builder spends skew on timing unless -max_skew bounds it.
+# their ports and the banks' clock pins come off. After it, the banks hang on
+# the tree at the offsets of the table, the constraints are read again and
+# timing is repaired in both modes at both corners. The tree builder spends
+# skew on timing unless -max_skew bounds it.
 CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUFFERS)}
 export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/cts_prepare.tcl
