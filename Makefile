@@ -33,3 +33,30 @@ signoff-early:
 # every CI step with a closing count
 ci:
 	bash scripts/ci.sh
+
+# own checks on the final layout
+CHECK_DEF = $(LAYOUT_DIR)/final/cardigan_seq.def
+CHECK_RUN = $(shell cat $(LAYOUT_DIR)/final/run.txt 2>/dev/null)
+
+.PHONY: check-clock-tree check-offsets check-cells check-scan checks signoff
+
+check-clock-tree:
+	rm -f build/checks/clock_tree.json
+	CHECK_DEF=$(CHECK_DEF) timeout 1500 openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
+
+check-offsets: check-clock-tree
+	rm -f build/checks/offset_table.json
+	CHECK_DEF=$(CHECK_DEF) CHECK_PARASITICS=build/checks/clock_tree.spef \
+	  timeout 1500 openroad -exit -no_init -threads 4 scripts/offset_table.tcl
+
+check-cells:
+	rm -f build/checks/cells.json
+	CHECK_DEF=$(CHECK_DEF) CHECK_REPAIR_LOGS='$(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(CHECK_RUN)/*.log' \
+	  timeout 900 openroad -exit -no_init -threads 4 scripts/check_cells.tcl
+
+check-scan:
+	python3 tools/scan_shift.py --def $(CHECK_DEF)
+
+# every stage from the netlist to GDS, the sign-off command and the own checks
+signoff:
+	bash scripts/signoff.sh

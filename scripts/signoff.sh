@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# Rebuilds every stage to GDS, runs the sign-off command and the own checks.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+run=${SIGNOFF_LAYOUT_RUN:-signoff}
+mkdir -p build/signoff_steps
+
+build=(synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-signoff)
+checks=(sign-off xcheck check-clock-tree check-offsets check-cells check-scan)
+
+step() {
+  local name=$1
+  shift
+  local start
+  start=$(date +%s)
+  if "$@" > "build/signoff_steps/$name.log" 2>&1; then
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    return 0
+  fi
+  echo "FAIL $name ($(( $(date +%s) - start )) s)"
+  tail -25 "build/signoff_steps/$name.log" | sed 's/^/    /'
+  return 1
+}
+
+# a failed build step leaves nothing to check
+for target in "${build[@]}"; do
+  step "$target" make --no-print-directory "$target" LAYOUT_RUN="$run" || { echo "signoff: 0 passed, ${#checks[@]} failed"; exit 1; }
+done
+
+passed=0
+failed=0
+for check in "${checks[@]}"; do
+  if [ "$check" = sign-off ]; then
+    command=(signoff run signoff/cardigan_seq.toml -j 8)
+  else
+    command=(make --no-print-directory "$check" LAYOUT_RUN="$run")
+  fi
+  if step "$check" "${command[@]}"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+
+# misses of the own checks, as rows for signoff/pending
+cat build/checks/*.pending 2>/dev/null | sed 's/^/pending: /'
+tail -1 build/signoff_steps/sign-off.log
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
