@@ -6,6 +6,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/equiv_placed.mk
+include tools/views.mk
 
 SIGNOFF_CONFIG = signoff/cardigan_seq.toml
 SIGNOFF_JOBS ?= 8
