@@ -52,11 +52,23 @@ set_output_delay {*}$outside -min 0 [get_ports out_*]
 
 # scan ports
 # The stitched chains reach these ports in this mode too, so they get the budgets of the
-# sample ports.
-set_input_delay {*}$outside -max 330 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 470 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+# sample ports. Chains 0 to 14 hold core_clk flip-flops; chain 15 holds the register
+# port's flip-flops and is timed on reg_clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_inputs "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$outside -max 330 [get_ports $core_scan_inputs]
+set_input_delay {*}$outside -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$outside -max 470 [get_ports $core_scan_outputs]
+set_output_delay {*}$outside -min 0 [get_ports $core_scan_outputs]
+set outside [at_mean_arrival reg_clk]
+set_input_delay {*}$outside -max 330 [get_ports {scan_in[15]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$outside -max 470 [get_ports {scan_out[15]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
