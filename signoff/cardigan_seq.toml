@@ -44,5 +44,27 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets of the two domains, released through their reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+to = ["u_reg_port.cmd_we", "u_reg_port.cmd_addr", "u_reg_port.cmd_wdata"]
+reason = "command words held by the register side from before its request rises until the acknowledge returns; the core side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.ack_rdata"]
+to = ["u_reg_port.rdata_q"]
+reason = "read data held by the core side with its acknowledge level until the request falls; the register side loads it on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field in bits 31 to 28; the register map ignores them on writes"
+
 [power]
 workload = "test=workload"
