@@ -6,8 +6,8 @@ standard cells and 24 macros in a core of 171.72 by 114.48 um. Samples enter
 on the west edge and corrected samples leave on the east edge, and the
 floorplan follows that data flow. The residue lanes sit next to their input
 pins, their coefficient banks come next, and the accumulator banks and the
-history inversion take the eastern half. The numbers below come from the
-latest full netlist and its placement in layout run r8.
+history inversion take the eastern half. The outline and placement figures
+come from layout run r8, and those from the clock tree on from run r17.
 
 .. figure:: pictures/floorplan_grid.png
    :width: 100%
@@ -261,7 +261,7 @@ Power grid
    * - M5
      - vertical strap pairs
      - 0.12
-     - 5.4
+     - 2.7
    * - M5 over the macros
      - vertical strap pairs, joined to the macros' M4 bars
      - 0.12
@@ -273,15 +273,15 @@ Power grid
    * - M7
      - vertical straps
      - 0.544
-     - 10.8
+     - 5.4
    * - M8
      - horizontal straps
      - 1.6
-     - 21.6
+     - 10.8
    * - M9
      - vertical straps, the block's supply pins
      - 1.6
-     - 21.6
+     - 10.8
 
 The macros' supply pins are horizontal M4 bars. The banks draw most of the
 power, so over them the M5 straps stand five times as dense as elsewhere and
@@ -292,12 +292,18 @@ default arrays stand closer than the rule deck allows.
 A first estimate of the static drop was made on the placed design at TT,
 fed at the M9 straps, with 1.2 mW in each coefficient bank, 2.5 mW in each
 accumulator bank and 6 mW in the cells at a default activity (45 mW in all).
-The worst drop is 1.22% on VDD, at the coefficient banks of lane 0, and
-1.16% on VSS, against a limit of 2%. With the core grid's M5 straps alone
-over the banks it was 1.83%, at the accumulator banks. The worst point on VSS
-is the root mux of ``core_clk``, which still drives every clock pin directly,
-so it will move once the tree is built. The clock tree and the power of the
-real workload are still to come, so the estimate is repeated after routing.
+It gave 1.22% on VDD with straps on M5, M7, M8 and M9 half as dense as in the
+table. The workload draws far more. Sign-off counts 123 mW on the routed
+design, of which 99 mW are in the banks. A coefficient bank draws 3.0 mW by
+that count, against its budget of 1.2 mW, and an accumulator bank 1.5 mW. The
+banks' Liberty views give a clock pin alone 1.4 mW when it runs every cycle
+at 1.06 GHz. With that power
+the first grid dropped 4.3% on VDD and 3.1% on VSS, at the coefficient banks
+of lanes 0 and 4. The straps on M5, M7, M8 and M9 now stand twice as dense.
+The layout's own estimate with the same bank power, fed at the M9 pins, fell
+from 3.1% to 1.0% on VDD and from 2.1% to 1.0% on VSS, and sign-off finds
+1.75% on VDD and 1.64% on VSS, at the coefficient banks of lanes 0 and 4, so
+the layout's estimate reads low by about 40%.
 
 Scan
 ----
@@ -330,3 +336,174 @@ and its tightest spot, at the corner of the accumulator bank of lane 5, is
    :width: 100%
 
    Estimated routing congestion after placement.
+
+Clock tree
+----------
+
+Both trees start at their root muxes, which select ``scan_clk`` in test mode
+(see the specification, "Clocks, resets and modes"). The placer leaves each
+mux halfway between its own clock port and ``scan_clk`` on the south edge.
+Before the tree is built, each mux is moved next to its functional clock port
+(``core_clk`` on the west edge, ``reg_clk`` on the north edge), behind the port
+buffer that every port gets. That takes about 10 ps off the insertion delay of
+``core_clk``.
+
+The tree is built with SLVT buffers (BUFx4 to BUFx24), a skew limit of 40 ps
+and clock wires estimated on M5, and the clock gates may be sized up in SLVT.
+The flip-flops stay RVT. The threshold of the tree cells sets most of the
+insertion delay. On the placed design at SS, with the late derate, the mean
+arrival at the flip-flops of ``core_clk`` was
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree cells
+     - Mean arrival
+     - Skew
+   * - RVT
+     - 388 ps
+     - 6 ps
+   * - LVT
+     - 290 ps
+     - 23 ps
+   * - SLVT
+     - 235 ps
+     - 14 ps
+   * - SLVT, root mux at its port
+     - 225 ps
+     - 14 ps
+
+The tree has five levels of buffers below the root mux. The wires are what
+makes it slow.
+M5 has about 19 ohm/um in the estimate, so a stage cannot drive far, and the
+trunk from the west edge to the middle of the core alone takes about 70 ps.
+
+Banks
+~~~~~
+
+The 24 banks have 32 clock pins of 25 fF each. The tree builder would give
+them a tree of their own, balanced apart from the flip-flops, so their clock
+pins are taken off before the tree is built and hung on it afterwards.
+
+The 16 coefficient banks are not gated. They hang on a branch of their own,
+which leaves the tree right below its root buffer and is built by the tree
+builder. The branch reaches the banks about 50 ps before the flip-flops.
+Hanging each bank on a nearby net of the tree instead slowed the tree by up
+to 20 ps, since the heavy pins and the long wires to them load its upper
+levels, and the bank pins came out anywhere from 80 ps early to 10 ps late.
+
+The early clock is scheduled on purpose, one row per clock pin in the offset
+table of the layout flow (sink, offset, the path that it serves and the
+reason). Each coefficient bank is planned 50 ps early. The bank then needs no
+hold buffers on its 36 inputs at FF, which needed up to 18 ps with the bank
+at the mean arrival, the inputs keep over 250 ps of setup at SS, and the read
+data gains the same 50 ps. Delay buffers in front of a bank would set a later
+offset. A register in the table gets delay buffers for a late offset, and
+moves up to the net ahead of its own for an early one. Port registers get no
+offset, since the port budgets count from the mean arrival.
+
+The 8 accumulator banks sit behind the clock gate of their adaptation lane.
+The tree builder places each gate late enough to balance the gated
+flip-flops, so the gate's output comes about 210 ps after the edge and the
+bank cannot be early without a copy of the gate. Each accumulator bank hangs
+on its gate's net through a buffer beside it, 25 to 30 ps after the mean
+arrival, with no offset. Hold repair pads its inputs.
+
+After the tree
+~~~~~~~~~~~~~~
+
+Once the banks hang on the tree, the constraints are read again, so that the
+port budgets count from the tree's mean arrival, and setup and hold are
+repaired at SS and FF with a hold margin of 10 ps. The repair also sees the
+shift mode. There ``scan_clk`` runs through both root muxes, so the
+flip-flops of the register port launch into the synchronizers of the core
+tree, and the scan ports are timed against the mean arrival of both trees.
+The functional mode checks no hold on these paths. Without the shift mode,
+up to 40 of them missed hold by as much as 49 ps at FF.
+
+The routed design, extracted, gives at SS with the late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Routed
+   * - Mean arrival, flip-flops of ``core_clk``
+     -
+     - 243 ps
+   * - Latest flip-flop
+     -
+     - 264 ps
+   * - Latest sink without an offset
+     - 230 ps
+     - 270 ps (an accumulator bank)
+   * - Latest sink, offsets included
+     - 350 ps
+     - 270 ps
+   * - Skew among the sinks without an offset
+     - 80 ps
+     - 36 ps
+   * - Offset of the coefficient banks
+     - within 120 ps
+     - 49 to 57 ps early
+   * - Hold buffers
+     - under 10% of cell area
+     - 3,388, 3.3%
+   * - SLVT cells
+     - at most 32%
+     - 0.8%
+
+Sign-off's own extraction puts the mean arrival at 221 ps. The latest sink
+misses the plan of 230 ps by 40 ps in the layout's extraction, so a late
+offset can be at most 80 ps there.
+
+Routing
+-------
+
+Signals are routed on M2 to M7. Global routing uses 18.8% of the tracks with
+no overflow, and its fullest spot, west of the coefficient banks between
+lanes 2 and 3, is 90% full. Detailed routing ends with no violation after five rounds, with
+266 mm of wire, three quarters of it on M2 to M4. Filler cells then close every row. They
+are plain fillers, since decap cells carry M1 shapes that could break spacing
+to the wires already routed. The banks have no layout in the kit and stay
+empty in the merged GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS, SS
+     - Hold WNS, FF
+     - Hold buffers
+     - Cell area (um2)
+   * - Placement, ideal clocks
+     - +49 ps
+     - -13 ps
+     -
+     - 7,827
+   * - Clock tree and repair
+     - +21 ps
+     - +10 ps
+     - 2,486
+     - 8,115
+   * - Global route and repair
+     - +13 ps
+     - +12 ps
+     - 3,388
+     - 8,183
+   * - Routed, extracted
+     - +16 ps
+     - +12 ps
+     - 3,388
+     - 8,183
+
+Setup TNS is zero at every step. Sign-off, with its own extraction and both
+modes at SS, TT and FF, finds 32 ps of setup slack at SS and 12 ps of hold
+slack at FF. From the netlist to the GDS the flow takes about two minutes on
+eight threads.
+
+.. figure:: pictures/routed.png
+   :width: 100%
+
+   Routed layout, without the power grid.

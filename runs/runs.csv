@@ -6,3 +6,11 @@ layout-r5,cf56b9d,place,,,,,,,stops at the check after placement: 32 scan ports 
 layout-r7,b26a351,place,43.5,0,-12.2,0.099,,11303,M5 straps at 1.08 um over the banks: static drop 1.22% VDD and 1.12% VSS (1.83 and 1.69 in r4); scan ports constrained in a copy of func.sdc
 layout-r8,2bec031,place,57.7,0,-12.1,0.099,,11255,new netlist of 46,216 cells at 55.7%; trial global route 17.7% with no overflow; static drop 1.22% VDD and 1.16% VSS; scan ports constrained in a copy of func.sdc
 layout-r9,a1ff934,place,57.7,0,-12.1,0.099,,11255,committed func.sdc with scan port budgets: the check after placement passes; same as r8 otherwise
+layout-r11,uncommitted,cts,23.4,0,10.5,,,11432,SLVT tree from the root muxes at their ports; coefficient banks on a branch of their own 45 ps early; mean clock arrival 237 ps at SS (estimate); 1737 hold buffers
+layout-r11,uncommitted,grt,9.5,0,11.5,0,,11503,18.1% of tracks; 2667 hold buffers
+layout-r11,uncommitted,final,19.1,0,11.0,0,0,11503,first routed GDS; whole sign-off fails: branch driver named like its net stops the netlist checks; 92 ports unbuffered; shift-mode hold -49 ps at FF
+layout-r13,fa2a62c,final,27.8,0,12.5,0,0,,all ports buffered; register tree delayed for shift: scan_in[15] hold -36 ps at SS in sign-off; one register differs in rtl and equiv
+layout-r16,10ec29b,final,12.1,0,10.3,0,0,11566,repair in both modes at both corners; tie net off scan_out[0]'s name; sign-off slack rtl equiv electrical parasitics pass; static drop 4.3% VDD and 3.1% VSS
+layout-r17,cae5647,cts,20.6,0,10.1,,,11516,M5 M7 M8 M9 straps twice as dense; mean clock arrival 253 ps at SS (estimate); 2486 hold buffers
+layout-r17,cae5647,grt,13.1,0,11.5,0,,11584,18.8% of tracks; 3388 hold buffers (3.3% of cell area)
+layout-r17,cae5647,final,16.0,0,11.6,0,0,11584,mean clock arrival 243 ps and latest sink 270 ps at SS; bank offsets -49 to -57 ps; sign-off: static drop 1.75% VDD and 1.64% VSS; fails on structure crossings exceptions and record only
