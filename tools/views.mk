@@ -49,6 +49,7 @@ $(VIEWS_DIR)/cardigan_seq.v: $(views_work)/run.txt $(views_results)/6_final.v
 	cp $(views_results)/6_final.v $@
 
 $(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS_DIR)/cardigan_seq.lef $(views_spefs) &: $(views_work)/run.txt $(views_results)/6_final.odb \
@@ -61,6 +62,7 @@ $(VIEWS_DIR)/cardigan_seq.lef $(views_spefs) &: $(views_work)/run.txt $(views_re
 # port's too, so the views are written from the functional constraints
 # without set_driving_cell.
 $(views_work)/views.sdc: constraints/func.sdc
+	mkdir -p $(@D)
 	grep -q '^set_driving_cell' $<
 	grep -v '^set_driving_cell' $< > $@
 
