@@ -280,7 +280,12 @@ derate) to latest (late derate), is
      - 202 to 211
 
 In sign-off of r17 the block's own worst setup slack is 32 ps at SS and its
-worst hold slack 12 ps at FF. Hold inside a block can read a few ps worse in
+worst hold slack 12 ps at FF. That sign-off run still timed ``scan_in[15]``
+and ``scan_out[15]`` against ``core_clk``. Against ``reg_clk``, as the
+functional constraints now have it, the hold of ``scan_in[15]`` into the
+register port's chain is only 2 ps at FF (r17, routed parasitics, the
+``BUFx4_ASAP7_75t_R`` driver), so the top must not let that input change
+before its budget's minimum of 0 ps. Hold inside a block can read a few ps worse in
 flat timing of the top than in the block alone, so the top should time the
 block flat once, from the netlist, the SPEF files and ``func.sdc``.
 
