@@ -79,7 +79,10 @@ lvs, parasitics, corners, slack, clocks, electrical, power, ir, rtl, equiv
 and gatesim. The exceptions check read the functional constraints while
 their register port section was being changed for the scan chain of
 ``reg_clk``, and passed on r16. The unread inputs, the crossings and the
-record are not the layout's, as in run r16.
+record are not the layout's, as in run r16. Once the sign-off configuration
+listed the register port's crossings and the unread bits, a partial run of
+structure, crossings and exceptions on r17 passed all three in 7 minutes,
+which leaves the record alone, a row that a run with ``--record`` writes.
 
 Not checked here: dynamic drop and current density, which sign-off does not
 judge.
