@@ -32,6 +32,10 @@ failed=0
 for check in "${checks[@]}"; do
   if [ "$check" = sign-off ]; then
     command=(signoff run signoff/cardigan_seq.toml -j 8)
+    # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run
+    if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+      command+=(--record)
+    fi
   else
     command=(make --no-print-directory "$check" LAYOUT_RUN="$run")
   fi
