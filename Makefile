@@ -45,7 +45,8 @@ check-clock-tree:
 	rm -f build/checks/clock_tree.json
 	CHECK_DEF=$(CHECK_DEF) timeout 1500 openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
 
-check-offsets: check-clock-tree
+# reads the parasitics that check-clock-tree extracted
+check-offsets:
 	rm -f build/checks/offset_table.json
 	CHECK_DEF=$(CHECK_DEF) CHECK_PARASITICS=build/checks/clock_tree.spef \
 	  timeout 1500 openroad -exit -no_init -threads 4 scripts/offset_table.tcl
