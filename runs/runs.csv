@@ -14,3 +14,4 @@ layout-r16,10ec29b,final,12.1,0,10.3,0,0,11566,repair in both modes at both corn
 layout-r17,cae5647,cts,20.6,0,10.1,,,11516,M5 M7 M8 M9 straps twice as dense; mean clock arrival 253 ps at SS (estimate); 2486 hold buffers
 layout-r17,cae5647,grt,13.1,0,11.5,0,,11584,18.8% of tracks; 3388 hold buffers (3.3% of cell area)
 layout-r17,cae5647,final,16.0,0,11.6,0,0,11584,mean clock arrival 243 ps and latest sink 270 ps at SS; bank offsets -49 to -57 ps; sign-off: static drop 1.75% VDD and 1.64% VSS; fails on structure crossings exceptions and record only
+layout-signoff,67f610d,final,34.2,0,13.0,0,0,11584,make signoff from a clean checkout: SIGNOFF PASS (27 checks) and all own checks; insertion 264 ps and skew 35 ps at SS; 3253 hold buffers (3.17%); static drop 1.75%
