@@ -47,8 +47,8 @@ last failing items of layout run r17.
      - structure, crossings, exceptions, record
      - none
 
-The lock check is not applicable in a clone that stands alone, since the
-locked files are compared only where they can be found; CI runs it. The
+The lock check reported not applicable in the clone, which had no folder of
+locked files beside it; it passes in CI's function checks. The
 record check wrote the 14 figures of ``runs/signoff.csv`` and compared none,
 so the next whole run is the first one compared with them. Not run here: the
 hand-off views (``make views``), which were last built from layout run r17.
