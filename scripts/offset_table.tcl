@@ -436,7 +436,15 @@ if { $fault eq "" } {
     }
   }
   puts $channel ""
-  puts $channel "Measured on ``$def_file`` at SS with the late derate, parasitics $parasitics_note,"
+  # the layout run that wrote the DEF, where the flow left its name
+  set run_note ""
+  set run_file [file join [file dirname $def_file] run.txt]
+  if { [file readable $run_file] } {
+    set run_channel [open $run_file]
+    set run_note " (layout run [string trim [read $run_channel]])"
+    close $run_channel
+  }
+  puts $channel "Measured on ``$def_file``$run_note at SS with the late derate, parasitics $parasitics_note,"
   puts $channel "clocks $clocks_note."
   close $channel
 }
