@@ -1,5 +1,5 @@
 # Cardigan-SEQ layout picture from a DEF
-#   LAYOUT_DEF=x.def LAYOUT_PNG=x.png [LAYOUT_VIEW=cells|grid|congestion|density] \
+#   LAYOUT_DEF=x.def LAYOUT_PNG=x.png [LAYOUT_VIEW=cells|grid|congestion|density] [LAYOUT_RESOLUTION=um] \
 #   QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
 
 foreach name {LAYOUT_DEF LAYOUT_PNG FLOW_HOME} {
@@ -49,7 +49,12 @@ switch $view {
   }
 }
 
-save_image -resolution 0.15 {*}$options $::env(LAYOUT_PNG)
+# um per pixel
+set resolution 0.15
+if { [info exists ::env(LAYOUT_RESOLUTION)] } {
+  set resolution $::env(LAYOUT_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(LAYOUT_PNG)
 if { ![file exists $::env(LAYOUT_PNG)] } {
   puts stderr "layout_picture: no picture was written"
   exit 1
