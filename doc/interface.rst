@@ -3,7 +3,7 @@ Cardigan-SEQ interface specification
 
 This is what is seen at the ports and registers of ``cardigan_seq``. It is
 meant to be complete enough to write a testbench from. The arithmetic is in
-the Cardigan-SEQ specification (``doc/spec.rst``).
+the Cardigan-SEQ specification.
 
 Ports
 -----

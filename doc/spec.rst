@@ -12,14 +12,14 @@ stalls. It is one flat level, ``cardigan_seq``, in ASAP7 with 24 SRAM macros.
 
 This document fixes every bit of the function, the pipeline and the memories.
 The ports, the register map and the outcome of every access that can meet
-another are in the interface specification (``doc/interface.rst``). The
-floorplan and the clock tree are derived in ``doc/floorplan.rst``.
+another are in the Cardigan-SEQ interface specification. The floorplan and
+the clock tree are derived in the Cardigan-SEQ floorplan document.
 
 Number formats
 --------------
 
 All data are two's complement. ``W`` is the package parameter ``COEF_WIDTH``
-(10 to 14). The following helpers are used everywhere below.
+(10 to 14). The following functions are used everywhere below.
 
 .. list-table::
    :header-rows: 1

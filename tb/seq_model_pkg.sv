@@ -463,7 +463,7 @@ package seq_model_pkg;
 
     errors = 0;
 
-    // helpers
+    // arithmetic functions
     if (coef(14'h2000) != -ONE) begin
       errors++;
     end
