@@ -5,8 +5,8 @@ Cardigan-SEQ goes to chip integration as a hardened block: a routed layout of
 176.04 by 118.80 um with its pins on the die edge and its supplies on M9
 straps. The top level places it as a macro, routes to its pins, feeds its
 straps and times it through the views below. The figures come from layout
-run r17 unless another run is named, and from the sign-off run on r17 where
-sign-off is named.
+run ``signoff`` (the ``make signoff`` run on commit 67f610d) and from its
+sign-off run, unless another run is named.
 
 Views
 -----
@@ -64,7 +64,7 @@ The check that ends ``make views`` reads the views back as the top would:
   with every port of the DEF, and its clock-to-output at 10 fF inside one
   period, in the order SS, TT, FF, and the fast one under 90% of the slow one.
 
-It passes on r17. On spoiled copies (a taller abstract with a pin cut short,
+It passes on the ``signoff`` run and passed on r17. On spoiled copies (a taller abstract with a pin cut short,
 a port taken off a view, a net taken out of the parasitics, the slow view in
 place of the fast one) it fails with 13 misses.
 
@@ -72,7 +72,7 @@ Size and pins
 -------------
 
 The block is 176.04 by 118.80 um (20,914 um2). The core inside it is 171.72
-by 114.48 um, 2.16 um from every edge, and holds 52,178 standard cells and 24
+by 114.48 um, 2.16 um from every edge, and holds 52,262 standard cells and 24
 SRAM macros.
 
 Every signal pin is a rectangle of 0.024 by 0.084 um on the die edge,
@@ -135,9 +135,9 @@ the two nets alternate every 5.4 um.
 
 Static drops of the two levels add at the cells. Sign-off holds the block to
 2% per rail with the supply ideal at every M9 strap, at TT (0.70 V) and the
-123 mW of the workload, 99 mW of it in the banks. In r17 the block's own drop
-is 1.75% on ``VDD`` (12.3 mV, at the coefficient bank A of lane 0) and 1.64%
-on ``VSS`` (11.5 mV, at bank B of lane 4). If the cells are to see no more
+123 mW of the workload, 99 mW of it in the banks. The block's own drop is
+1.75% on ``VDD`` (12.3 mV, at the coefficient bank A of lane 0) and 1.64% on
+``VSS`` (11.5 mV, at bank B of lane 4). If the cells are to see no more
 than 2% from the bumps, the top may lose at most 0.25% (1.7 mV) on ``VDD``
 and 0.36% (2.5 mV) on ``VSS`` between its bumps and the block's straps. That
 is little for M9 alone, so the top should feed the straps over the block's
@@ -181,28 +181,25 @@ that write the timing views:
      - ``core_clk`` earliest to latest (ps)
      - ``reg_clk`` mean (ps)
    * - SS
-     - 231.5
-     - 174.6 to 258.8
-     - 123.4
+     - 236.1
+     - 191.3 to 260.8
+     - 125.4
    * - TT
-     - 179.1
-     - 133.3 to 200.4
-     - 91.8
+     - 179.7
+     - 145.1 to 198.6
+     - 93.1
    * - FF
-     - 151.6
-     - 110.8 to 169.5
-     - 74.9
+     - 150.4
+     - 120.4 to 167.4
+     - 75.8
 
 The earliest ``core_clk`` sinks are the clocks of the 16 coefficient banks,
-which are scheduled early on purpose. At SS they arrive at 174.6 to 182.7 ps,
-and every other sink at 223.3 to 258.8 ps, the latest being the read clocks of
-the accumulator banks. The document "Clock offsets" lists each scheduled
-sink with its planned and built offset. There, in r15, the bank clocks were
-built 32 to 35 ps ahead of the mean arrival for a plan of 40 ps. The plan has
-been 50 ps since r17. Leaving the scheduled sinks aside, the own checks of r13
-(see the run record "Own checks on layout run r13") measured a skew of 31 ps
-among the other 10,582 sinks at SS, a mean of 226 ps and a latest sink of
-251 ps.
+which are scheduled early on purpose. The document "Clock offsets" lists each
+scheduled sink with its planned and built offset: planned 50 ps early and
+built 41 to 44 ps ahead of the mean arrival. Leaving the scheduled sinks
+aside, the clock tree check of the project measured a skew of 35 ps among the
+other sinks at SS, a mean of 239 ps and a latest sink of 264 ps, at a register
+behind the clock gate of adaptation lane 4.
 
 The timing views carry the tree as the clock's path inside the block. The
 top must time them with propagated clocks. With ideal clocks the views leave
@@ -213,9 +210,9 @@ Port budgets
 ------------
 
 The block was closed against the budgets below. Each counts from the mean
-clock arrival at the registers on port paths. Sign-off measured that mean in
-r17 as 221.1, 170.8 and 144.5 ps for ``core_clk`` and 121.7, 89.7 and 72.6 ps
-for ``reg_clk`` at SS, TT and FF.
+clock arrival at the registers on port paths. Sign-off measured that mean as
+225.0, 170.8 and 142.7 ps for ``core_clk`` and 121.9, 89.8 and 72.7 ps for
+``reg_clk`` at SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +245,8 @@ for ``reg_clk`` at SS, TT and FF.
 
 As an example, take SS and count time from an edge of ``core_clk`` at the
 block's port. The sample that this edge launches into ``in_data`` may change
-at the block's pin no earlier than 221 ps and must be stable by 221 + 330 =
-551 ps, and the block captures it with the next edge.
+at the block's pin no earlier than 225 ps and must be stable by 225 + 330 =
+555 ps, and the block captures it with the next edge.
 
 The timing views hold the same paths as setup and hold checks at the inputs
 and as clock-to-output arcs. The clock-to-output at 10 fF, earliest (early
@@ -263,29 +260,27 @@ derate) to latest (late derate), is
      - TT (ps)
      - FF (ps)
    * - ``out_data``, ``out_valid``
-     - 345 to 408
-     - 253 to 294
-     - 203 to 233
+     - 347 to 409
+     - 252 to 292
+     - 201 to 229
    * - ``scan_out`` of the ``core_clk`` chains
-     - 333 to 422
-     - 246 to 305
-     - 198 to 240
+     - 341 to 429
+     - 248 to 303
+     - 197 to 235
    * - ``reg_ack``, ``reg_rdata``
-     - 431 to 697
-     - 296 to 474
-     - 221 to 350
+     - 436 to 717
+     - 300 to 490
+     - 223 to 366
    * - ``scan_out[15]``, the ``reg_clk`` chain
-     - 380 to 405
-     - 266 to 278
-     - 202 to 211
+     - 383 to 402
+     - 265 to 278
+     - 200 to 210
 
-In sign-off of r17 the block's own worst setup slack is 32 ps at SS and its
-worst hold slack 12 ps at FF. That sign-off run still timed ``scan_in[15]``
-and ``scan_out[15]`` against ``core_clk``. Against ``reg_clk``, as the
-functional constraints now have it, the hold of ``scan_in[15]`` into the
-register port's chain is only 2 ps at FF (r17, routed parasitics, the
-``BUFx4_ASAP7_75t_R`` driver), so the top must not let that input change
-before its budget's minimum of 0 ps. Hold inside a block can read a few ps worse in
+In sign-off the block's own worst setup slack is 34 ps at SS and its worst
+hold slack 13 ps at FF, with ``scan_in[15]`` and ``scan_out[15]`` timed
+against ``reg_clk``. In r17, whose repair still saw them on ``core_clk``, the
+hold of ``scan_in[15]`` was only 2 ps at FF, so the top must not let that
+input change before its budget's minimum of 0 ps. Hold inside a block can read a few ps worse in
 flat timing of the top than in the block alone, so the top should time the
 block flat once, from the netlist, the SPEF files and ``func.sdc``.
 
@@ -305,8 +300,9 @@ Scan
 
 The block has full scan in 16 chains, stitched by location in the layout.
 Chains 0 to 14 hold the flip-flops of ``core_clk`` and chain 15 those of the
-register port on ``reg_clk``. In r13 the chains were 704 or 705
-flip-flops long and chain 15 was 75 long. Every scan flip-flop is an SDFH,
+register port on ``reg_clk``. The chains hold 10,639 flip-flops: chains 0 to
+14 are 704 or 705 long and chain 15 is 75 long (r13; the scan shift check of
+the ``signoff`` run found the same total). Every scan flip-flop is an SDFH,
 whose only output is QN, so each stage inverts: a chain of odd length returns
 its pattern inverted at ``scan_out``. The two stages of each reset
 synchronizer are on no chain.
