@@ -49,6 +49,9 @@ last failing items of layout run r17.
 
 The lock check reported not applicable in the clone, which had no folder of
 locked files beside it; it passes in CI's function checks. The
-record check wrote the 14 figures of ``runs/signoff.csv`` and compared none,
-so the next whole run is the first one compared with them. Not run here: the
-hand-off views (``make views``), which were last built from layout run r17.
+record check wrote the 14 figures of ``runs/signoff.csv`` and compared none.
+A second whole run on the same layout, at commit 4d30bc8 with those figures
+committed, compared them and passed (``SIGNOFF PASS cardigan_seq: 28
+passed``, record 16 of 16 items). The hand-off views were built from this
+layout afterwards with ``make views VIEWS_RUN=signoff``, and their check
+passed.
