@@ -1,34 +1,10 @@
 # Hold buffers, SLVT share and utilization by floorplan band (fault runs: CHECK_FAULT=hold_flood or slvt_swap)
 
-package require json::write
-
 set check cells
-set out_dir [expr { [info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks" }]
-set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
-set stem [expr { $fault eq "" ? $check : "$check.fault" }]
-file mkdir $out_dir
+source [file join [file dirname [info script]] check_common.tcl]
 
 set hold_limit_pct 10.0
 set slvt_limit_pct 32.0
-
-proc write_result { verdict figures } {
-  set fields [list check [json::write string $::check] verdict [json::write string $verdict]]
-  dict for { key value } $figures {
-    lappend fields $key $value
-  }
-  set channel [open $::out_dir/$::stem.json w]
-  puts $channel [json::write object {*}$fields]
-  close $channel
-}
-
-proc fail_to_run { message } {
-  write_result FAIL [dict create error [json::write string $message]]
-  set channel [open $::out_dir/$::stem.pending w]
-  puts $channel "cells  not measured; $message"
-  close $channel
-  puts "CHECK $::check FAIL cannot run: $message"
-  exit 1
-}
 
 proc overlap { first second } {
   lassign $first ax0 ay0 ax1 ay1
@@ -55,45 +31,23 @@ proc percent { part whole } {
   return [format %.2f [expr { 100.0 * $part / $whole }]]
 }
 
-# A crash or a time-out leaves this verdict and row behind.
-write_result FAIL [dict create error [json::write string "did not finish"]]
-set channel [open $out_dir/$stem.pending w]
-puts $channel "cells  not measured; the run did not finish"
-close $channel
-
 if { [catch {
-  set platform /opt/orfs/flow/platforms/asap7
   if { ![info exists ::env(CHECK_DEF)] } {
     error "CHECK_DEF names no layout"
   }
   set def_file $::env(CHECK_DEF)
   set floorplan_file [expr { [info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "flow/floorplan.tcl" }]
   set allow_unrouted [expr { [info exists ::env(CHECK_UNROUTED)] && $::env(CHECK_UNROUTED) }]
-  foreach file [list $def_file $floorplan_file] {
-    if { ![file readable $file] } {
-      error "$file is missing"
-    }
-  }
+  require_files [list $def_file $floorplan_file]
 
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $platform/lef/fakeram7_64x28.lef
-  read_lef $platform/lef/fakeregfile_64x64.lef
+  read_lef_libraries
   read_def $def_file
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [expr { double([$block getDbUnitsPerMicron]) }]
   set area_unit [expr { $dbu * $dbu }]
 
-  set routed 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
-      set routed 1
-      break
-    }
-  }
+  set routed [is_routed $block]
   if { !$routed && !$allow_unrouted } {
     error "$def_file is not routed; CHECK_UNROUTED=1 measures a placement"
   }
@@ -313,12 +267,10 @@ write_result $verdict [dict create \
   bands [json::write object {*}$band_rows] \
   misses [json::write array {*}[lmap row $rows { json::write string $row }]]]
 
-set channel [open $out_dir/$stem.pending w]
+write_pending $rows
 foreach row $rows {
-  puts $channel $row
   puts $row
 }
-close $channel
 
 set band_text [join [lmap { band totals } $band_totals {
   format "%s %s%%" $band [dict get $totals utilization]

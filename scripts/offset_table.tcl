@@ -1,65 +1,11 @@
 # Scheduled core_clk offsets and the SS slack of the paths they serve (fault run: CHECK_FAULT=wrong_sign)
 
-package require csv
-package require json::write
-
 set check offset_table
-set out_dir [expr { [info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks" }]
-set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
-set stem [expr { $fault eq "" ? $check : "$check.fault" }]
-file mkdir $out_dir
+source [file join [file dirname [info script]] check_common.tcl]
 
 set default_table flow/offsets.csv
-set table_header sink,offset_ps,path,reason
 set offset_limit 120.0
 set clock_name core_clk
-
-proc write_result { verdict figures } {
-  set fields [list check [json::write string $::check] verdict [json::write string $verdict]]
-  dict for { key value } $figures {
-    lappend fields $key $value
-  }
-  set channel [open $::out_dir/$::stem.json w]
-  puts $channel [json::write object {*}$fields]
-  close $channel
-}
-
-proc fail_to_run { message } {
-  write_result FAIL [dict create error [json::write string $message]]
-  set channel [open $::out_dir/$::stem.pending w]
-  puts $channel "offset_table  not measured; $message"
-  close $channel
-  puts "CHECK $::check FAIL cannot run: $message"
-  exit 1
-}
-
-proc sta_pin { iterm } {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc clock_names { pin } {
-  return [lmap clock [get_property $pin clocks] { get_name $clock }]
-}
-
-proc active_edge { pin } {
-  set key "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
-  if { ![dict exists $::edge_by_pin $key] } {
-    set edges {}
-    foreach edge [get_timing_edges -from $pin] {
-      foreach arc [$edge timing_arcs] {
-        if { [$arc role] in {setup hold {Reg Clk to Q}} } {
-          lappend edges [$arc from_edge_name]
-        }
-      }
-    }
-    set edges [lsort -unique $edges]
-    if { [llength $edges] != 1 } {
-      error "clock pin $key has [llength $edges] active edges ($edges)"
-    }
-    dict set ::edge_by_pin $key [lindex $edges 0]
-  }
-  return [dict get $::edge_by_pin $key]
-}
 
 # a pin, a port or an instance, by its exact name
 proc find_point { name } {
@@ -88,14 +34,7 @@ proc path_slack { from to } {
   return [get_property [lindex $paths 0] slack]
 }
 
-# A crash or a time-out leaves this verdict and row behind.
-write_result FAIL [dict create error [json::write string "did not finish"]]
-set channel [open $out_dir/$stem.pending w]
-puts $channel "offset_table  not measured; the run did not finish"
-close $channel
-
 if { [catch {
-  set platform /opt/orfs/flow/platforms/asap7
   if { ![info exists ::env(CHECK_DEF)] } {
     error "CHECK_DEF names no layout"
   }
@@ -105,11 +44,7 @@ if { [catch {
   set doc_file [expr { [info exists ::env(CHECK_DOC)] ? $::env(CHECK_DOC) : "doc/offset_table.rst" }]
   set parasitics [expr { [info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "" }]
   set tree_built [expr { [info exists ::env(CHECK_TREE)] ? $::env(CHECK_TREE) : 1 }]
-  foreach file [list $def_file $sdc_file] {
-    if { ![file readable $file] } {
-      error "$file is missing"
-    }
-  }
+  require_files [list $def_file $sdc_file]
 
   # The committed table starts as its header alone. Any other missing table is an error,
   # so that a mistyped path cannot pass as an empty schedule.
@@ -118,113 +53,24 @@ if { [catch {
       error "$table_file is missing"
     }
     set channel [open $table_file w]
-    puts $channel $table_header
+    puts $channel $offset_header
     close $channel
     puts "offset_table: wrote $table_file with its header alone"
   }
 
   # scheduled offsets
-  set channel [open $table_file]
-  set lines [split [string trimright [read $channel] "\n"] "\n"]
-  close $channel
-  if { [lindex $lines 0] ne $table_header } {
-    error "$table_file does not start with the header $table_header"
-  }
-  set rows {}
-  set line_number 1
-  foreach line [lrange $lines 1 end] {
-    incr line_number
-    set fields [csv::split $line]
-    lassign $fields sink offset path reason
-    if { [llength $fields] != 4 || $sink eq "" || ![string is double -strict $offset]
-         || $path eq "" || $reason eq "" } {
-      error "$table_file line $line_number is not $table_header: $line"
-    }
-    set sink [string map {\\ ""} $sink]
-    if { $sink in [lmap row $rows { dict get $row sink }] } {
-      error "$table_file names $sink twice"
-    }
-    lappend rows [dict create sink $sink offset $offset path $path reason $reason]
-  }
+  set rows [read_offsets $table_file]
 
-  # libraries at SS, the banks' typical views derated by the constraints
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-  }
-  read_lef $platform/lef/fakeram7_64x28.lef
-  read_lef $platform/lef/fakeregfile_64x64.lef
-  foreach vt {RVT LVT SLVT} {
-    foreach family {INVBUF SIMPLE AO OA SEQ} {
-      set views [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
-      if { [llength $views] != 1 } {
-        error "[llength $views] SS views of $family $vt"
-      }
-      read_liberty [lindex $views 0]
-    }
-  }
-  read_liberty $platform/lib/NLDM/fakeram7_64x28.lib
-  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-
+  # layout at SS with its parasitics
+  read_lef_libraries
+  read_ss_libraries
   read_def $def_file
   set block [ord::get_db_block]
-
-  # A SPEF node of a net named like an instance reads as a pin of that instance, so such
-  # nets take a name of their own before the parasitics are written or read.
-  set renamed_nets {}
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { [$block findInst $name] ne "NULL" } {
-      set new_name ${name}_net
-      while { [$block findNet $new_name] ne "NULL" } {
-        append new_name _
-      }
-      $net rename $new_name
-      lappend renamed_nets [string map {\\ ""} $name]
-    }
-  }
+  set renamed_nets [rename_instance_nets $block]
 
   set ::clock_tree_built $tree_built
   read_sdc $sdc_file
-
-  # parasitics
-  set routed 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" } {
-      set routed 1
-      break
-    }
-  }
-  if { $parasitics eq "" } {
-    if { !$routed } {
-      error "$def_file has no routed wires; set CHECK_PARASITICS to placement, extract or a SPEF"
-    }
-    set parasitics extract
-  }
-  switch -- $parasitics {
-    placement {
-      source $platform/setRC.tcl
-      estimate_parasitics -placement
-      set parasitics_note "estimated from placement"
-    }
-    extract {
-      if { !$routed } {
-        error "$def_file has no routed wires to extract"
-      }
-      define_process_corner -ext_model_index 0 X
-      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-      write_spef $out_dir/$stem.spef
-      read_spef $out_dir/$stem.spef
-      set parasitics_note "extracted from the routed wires"
-    }
-    default {
-      if { ![file readable $parasitics] } {
-        error "$parasitics is missing"
-      }
-      read_spef $parasitics
-      set parasitics_note "read from $parasitics"
-    }
-  }
+  set parasitics_note [load_parasitics $block $def_file $parasitics]
   sta::find_timing 1
 
   # A fault run schedules the capture clock of the worst path 100 ps early, which robs
@@ -251,42 +97,16 @@ if { [catch {
 
   # reference arrival: the mean of the sinks without an offset
   set scheduled [lmap row $rows { dict get $row sink }]
-  set edge_by_pin {}
   if { $tree_built } {
-    set nets [list [[$block findBTerm $clock_name] getNet]]
-    set seen_nets {}
     set late_total 0.0
     set early_total 0.0
     set count 0
-    while { [llength $nets] > 0 } {
-      set nets [lassign $nets net]
-      if { [dict exists $seen_nets [$net getName]] } {
-        continue
-      }
-      dict set seen_nets [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if { [$iterm getIoType] ne "INPUT" } {
-          continue
-        }
-        set pin [sta_pin $iterm]
-        if { $clock_name ni [clock_names $pin] } {
-          continue
-        }
-        set onward {}
-        foreach output [[$iterm getInst] getITerms] {
-          if { [$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"
-               && $clock_name in [clock_names [sta_pin $output]] } {
-            lappend onward [$output getNet]
-          }
-        }
-        if { [llength $onward] > 0 } {
-          lappend nets {*}$onward
-        } elseif { [get_full_name $pin] ni $scheduled } {
-          set edge [active_edge $pin]
-          set late_total [expr { $late_total + [get_property $pin arrival_max_$edge] }]
-          set early_total [expr { $early_total + [get_property $pin arrival_min_$edge] }]
-          incr count
-        }
+    foreach pin [lindex [clock_sinks $block $clock_name] 0] {
+      if { [get_full_name $pin] ni $scheduled } {
+        set edge [active_edge $pin]
+        set late_total [expr { $late_total + [get_property $pin arrival_max_$edge] }]
+        set early_total [expr { $early_total + [get_property $pin arrival_min_$edge] }]
+        incr count
       }
     }
     if { $count == 0 } {
@@ -391,12 +211,10 @@ write_result $verdict [dict create \
   offsets [json::write array {*}$entries] \
   misses [json::write array {*}[lmap miss $misses { json::write string $miss }]]]
 
-set channel [open $out_dir/$stem.pending w]
+write_pending $misses
 foreach miss $misses {
-  puts $channel $miss
   puts $miss
 }
-close $channel
 
 # the generated document, from real runs only
 if { $fault eq "" } {
