@@ -30,7 +30,8 @@ macro_mw = { fakeram7_64x28 = 1.2, fakeregfile_64x64 = 2.5 }
 [timing]
 max_delay_ns = 0.941176
 
-# clocks, named first so that each binds in its own mode
+# clocks, named first so that each binds in its own mode; "capture" is the
+# scan capture mode (test mode, scan_en low), timed on scan_clk like shift
 
 [[timing.clock]]
 name = ["core_clk"]
@@ -46,7 +47,7 @@ uncertainty_ns = [0.010, 0.300]
 
 [[timing.clock]]
 name = ["scan_clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
@@ -75,7 +76,7 @@ output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
@@ -87,3 +88,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# outline frozen with the RTL: die 176.04 x 118.80 um, 1.5:1, 56% at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 20913.6
