@@ -32,6 +32,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFF*_ASAP7_75
 # placement reads LAYOUT_SDC.
 export LAYOUT_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export SHIFT_SDC = $(PROJECT_DIR)/constraints/shift.sdc
+export CAPTURE_SDC = $(PROJECT_DIR)/constraints/capture.sdc
 export SDC_FILE = $(LAYOUT_SDC)
 
 # wire estimates

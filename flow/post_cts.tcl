@@ -3,19 +3,21 @@
 source [file join [file dirname [info script]] clock_offsets.tcl]
 
 # Port budgets count from the mean clock arrival, so the constraints are read
-# again now that the tree stands. Shift runs scan_clk through both root muxes,
-# so registers of the two trees meet at the synchronizers and the scan ports,
-# where the functional mode times no hold. Repair sees both modes. The shift
-# scenes come before their constraints, which take the port budgets from the
-# tree's arrivals.
+# again now that the tree stands. Both test modes run scan_clk through both
+# root muxes, so registers of the two trees meet at the synchronizers, the
+# command and read-data words and the scan ports, where the functional mode
+# times no hold. Repair sees all three modes. The test scenes come before
+# their constraints, which take the port budgets from the tree's arrivals.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(LAYOUT_SDC)
-set_mode shift
-foreach corner $::env(CORNERS) {
-  define_scene shift_$corner -mode shift -liberty $::env([string toupper $corner]_LIB_FILES)
+foreach mode {shift capture} {
+  set_mode $mode
+  foreach corner $::env(CORNERS) {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIB_FILES)
+  }
+  estimate_parasitics -placement
+  read_sdc -mode $mode $::env([string toupper $mode]_SDC)
 }
-estimate_parasitics -placement
-read_sdc -mode shift $::env(SHIFT_SDC)
 set_mode func
 
 estimate_parasitics -placement
@@ -24,7 +26,11 @@ detailed_placement
 check_placement
 
 # worst ends by scene
-foreach scene [concat $::env(CORNERS) [lmap corner $::env(CORNERS) { string cat shift_ $corner }]] {
+set scenes $::env(CORNERS)
+foreach mode {shift capture} {
+  lappend scenes {*}[lmap corner $::env(CORNERS) { string cat ${mode}_$corner }]
+}
+foreach scene $scenes {
   report_checks -path_delay min_max -scene $scene -group_path_count 1 -format end -digits 1
 }
 report_tns -digits 1

@@ -2,10 +2,14 @@
 include = "signoff/cardigan_seq.limits.toml"
 design = "design.json"
 
+# the routed layout that is judged; -D layout=DIR judges another copy
+[vars]
+layout = "build/layout/final"
+
 [files]
 synth = "build/synth/cardigan_seq.v"
-def = "build/layout/final/cardigan_seq.def"
-gds = "build/layout/final/cardigan_seq.gds"
+def = "$layout/cardigan_seq.def"
+gds = "$layout/cardigan_seq.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +18,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
 
 [[macro]]
 name = "fakeram7_64x28"
@@ -43,6 +51,14 @@ scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets of the two domains, released through their reset synchronizers"
+
+# In capture the resets reach their synchronizers' first stages as in the functional mode,
+# but on scan_clk; the tester holds them inactive around the capture pulse.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["capture"]
+reason = "asynchronous resets of the two domains in the capture mode, released through their reset synchronizers, which scan_clk clocks there"
 
 [[crossing]]
 scheme = "synchroniser"
