@@ -171,6 +171,47 @@ the access that it performs never changes afterwards. Some accesses wait on
 the core side, as listed under each register. Unmapped addresses read as zero
 and ignore writes.
 
+The handshake latency is counted in rising edges of ``reg_clk``. An access
+starts on edge ``S``, the first edge that samples ``reg_req`` high while the
+port is free, and ``reg_ack`` rises on edge ``A``. With ``Tc`` and ``Tr`` the
+periods of ``core_clk`` and ``reg_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Edges
+     - At 1.0625 GHz and 100 MHz
+   * - ``S`` to ``A``, access that does not wait
+     - floor(4 Tc / Tr) + 3 to floor(5 Tc / Tr) + 3
+     - 3
+   * - ``A`` to the next ``S``
+     - floor(2 Tc / Tr) + 3 to floor(3 Tc / Tr) + 3
+     - 3
+
+The request level needs two ``core_clk`` cycles through its synchronizer, the
+command and its decode take one cycle each, and the acknowledge level rises
+one cycle later. Depending on the phase of the two clocks, the core side thus
+answers 4 to 5 ``core_clk`` cycles after edge ``S``. The acknowledge level is
+seen on the second ``reg_clk`` edge after that, and ``reg_ack`` rises on the
+next. An access that waits on the core side takes longer by its wait.
+
+``reg_ack`` falls on edge ``A + 1`` whatever ``reg_req`` does, because the
+port drops its request level towards the core on edge ``A`` by itself. The
+return half of the handshake therefore shows at the ports only as the earliest
+start of the next access. The core side drops its acknowledge level 2 to 3
+``core_clk`` cycles after edge ``A``, two edges later the port has seen it
+fall, and the next access can start on the edge after. A request presented in
+the cycle after the acknowledge is first sampled on edge ``A + 2`` and starts
+on ``A + 3``.
+
+A synchronizer flip-flop that samples its input as it changes can resolve one
+cycle of its own clock late. At the nominal clocks the acknowledge level
+changes at least 4 ns before the ``reg_clk`` edge that samples it, so only the
+crossings into ``core_clk`` can be late, and one more ``core_clk`` cycle
+stays inside the same ``reg_clk`` cycle. The counts at the nominal clocks
+therefore do not depend on how the synchronizers resolve.
+
 Registers
 ---------
 
@@ -377,3 +418,28 @@ the flip-flops shift along their chains; with ``scan_en`` = 0 one
 ``scan_clk`` pulse captures. Bank chip enables are blocked and every clock gate
 is open while ``scan_en`` is 1. The chains are stitched in the layout; the
 register-transfer level ties ``scan_out`` to zero and ignores ``scan_in``.
+
+A test runs as follows, with ``scan_clk`` at 10 ns or slower:
+
+1. Hold ``core_clk`` and ``reg_clk`` low, hold ``core_rst_n`` and
+   ``reg_rst_n`` high, and set ``scan_mode`` to 1. It stays 1 for the whole
+   test.
+2. With ``scan_en`` = 1, shift the pattern in, one bit per ``scan_clk`` pulse.
+3. Drop ``scan_en`` while ``scan_clk`` is low, at least half a period (5 ns)
+   before the capture edge. ``scan_en`` is a static input in each mode and
+   is not timed against ``scan_clk``, so it must be settled at every flip-flop,
+   clock gate and bank before the pulse.
+4. Give exactly one ``scan_clk`` pulse. Every flip-flop takes its functional
+   input, including the synchronizers and the command and read-data words of
+   the register port, which the two trees clock on this one edge.
+5. Raise ``scan_en`` while ``scan_clk`` is low, again at least half a period
+   before the next edge, and shift the response out while the next pattern
+   goes in.
+
+The other inputs keep the 4.0 ns budgets against ``scan_clk`` in both test
+modes. The capture pulse also reaches the banks with their functional chip
+and write enables, so a pattern that loads a write enable writes a bank row,
+and a pattern that loads a read captures that bank's output. The pattern
+generator must treat the banks as such, or the patterns must keep their enables
+low. The reset synchronizers are not on the chains and capture the inactive
+reset.

@@ -4,7 +4,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-steps=(ci-function xcheck synth layout-import layout-floorplan layout-place layout-check equiv-placed signoff-early)
+steps=(ci-function xcheck check-gates synth layout-import layout-floorplan layout-place layout-check equiv-placed signoff-early)
 passed=0
 failed=0
 for step in "${steps[@]}"; do

@@ -635,6 +635,71 @@ module cardigan_seq_tb;
   longint ack_latency_min;
   longint ack_latency_max;
   longint m_start_edge;
+  bit m_plain;
+  longint last_ack_edge;
+  bit reset_since_ack;
+  longint plain_acks;
+
+  // handshake bounds in reg_clk edges
+  longint ack_edges_min;
+  longint ack_edges_max;
+  longint recover_edges_min;
+  longint recover_edges_max;
+
+  function automatic void handshake_bounds();
+    ack_edges_min = longint'($floor(4.0 * core_cycle / reg_period)) + 3;
+    ack_edges_max = longint'($floor(5.0 * core_cycle / reg_period)) + 3;
+    recover_edges_min = longint'($floor(2.0 * core_cycle / reg_period)) + 3;
+    recover_edges_max = longint'($floor(3.0 * core_cycle / reg_period)) + 3;
+  endfunction
+
+  // registers that never wait on the core side
+  function automatic bit plain_access(bit we, logic [9:0] addr);
+    if (addr[9] || addr[9:4] == 6'h02) begin
+      return 0;
+    end
+    return !(we && (addr == 10'h008 || addr == 10'h010));
+  endfunction
+
+  // Either reset can delay the next start, so the upper bound skips accesses near one.
+  always @(negedge core_rst_n or negedge reg_rst_n) begin
+    reset_since_ack = 1;
+  end
+
+  // Edge S of an access is the later of its first sampling edge and the
+  // earliest restart after the last acknowledge.
+  function automatic void check_handshake();
+    longint first_edge;
+    longint start_early;
+    longint start_late;
+    first_edge = m_start_edge + 1;
+    start_early = first_edge;
+    start_late = first_edge;
+    if (last_ack_edge + recover_edges_min > start_early) begin
+      start_early = last_ack_edge + recover_edges_min;
+    end
+    if (last_ack_edge + recover_edges_max > start_late) begin
+      start_late = last_ack_edge + recover_edges_max;
+    end
+    if (reg_edge - start_early < ack_latency_min) begin
+      ack_latency_min = reg_edge - start_early;
+    end
+    if (reg_edge - start_late > ack_latency_max) begin
+      ack_latency_max = reg_edge - start_late;
+    end
+    if (reg_edge - start_early < ack_edges_min) begin
+      fail($sformatf("reg_ack for %03h on edge %0d, %0d edges after its start at the earliest, expected at least %0d",
+                     m_addr, reg_edge, reg_edge - start_early, ack_edges_min));
+    end else if (m_plain && !reset_since_ack && reg_edge - start_late > ack_edges_max) begin
+      fail($sformatf("reg_ack for %03h on edge %0d, %0d edges after its start at the latest, expected at most %0d",
+                     m_addr, reg_edge, reg_edge - start_late, ack_edges_max));
+    end
+    if (m_plain && !reset_since_ack) begin
+      plain_acks++;
+    end
+    last_ack_edge = reg_edge;
+    reset_since_ack = 0;
+  endfunction
 
   always @(negedge reg_clk) begin
     if (started) begin
@@ -642,6 +707,9 @@ module cardigan_seq_tb;
       bit rst;
       ack = reg_ack;
       rst = reg_rst_at_edge;
+      if (rst || core_in_reset || !reg_rst_n || !core_rst_n) begin
+        reset_since_ack = 1;
+      end
 
       // the master answers an acknowledge seen at the last falling edge
       if (m_state == M_DONE) begin
@@ -685,12 +753,7 @@ module cardigan_seq_tb;
               note($sformatf("acknowledge %h", reg_rdata));
             end
             acks++;
-            if (reg_edge - m_start_edge < ack_latency_min) begin
-              ack_latency_min = reg_edge - m_start_edge;
-            end
-            if (reg_edge - m_start_edge > ack_latency_max) begin
-              ack_latency_max = reg_edge - m_start_edge;
-            end
+            check_handshake();
             m_completed++;
             ->master_done;
           end
@@ -728,6 +791,7 @@ module cardigan_seq_tb;
         m_wait = 0;
         m_aborted = 0;
         m_start_edge = reg_edge;
+        m_plain = plain_access(m_we, m_addr);
         if (verbose > 0) begin
           note($sformatf("request %s %03h %h", m_we ? "write" : "read", m_addr, m_wdata));
         end
@@ -1298,6 +1362,7 @@ module cardigan_seq_tb;
 
   // both domains from power-up
   task automatic bring_up();
+    handshake_bounds();
     core_rst_n = 0;
     reg_rst_n = 0;
     // Both clock roots on the idle scan clock, with gates forced open, for a
@@ -1336,8 +1401,13 @@ module cardigan_seq_tb;
     if (expected.size() > 0 || observed.size() > 0) begin
       fail($sformatf("bench: %0d expected and %0d observed outputs left over", expected.size(), observed.size()));
     end
-    note($sformatf("%0d output cycles compared, %0d valid; %0d register accesses, latency %0d to %0d reg_clk cycles",
-                   compared, compared_valid, acks, ack_latency_min, ack_latency_max));
+    note($sformatf("%0d output cycles compared, %0d valid; %0d register accesses, %0d of them without waits",
+                   compared, compared_valid, acks, plain_acks));
+    note($sformatf("reg_ack %0d to %0d edges after the start of its access, %0d to %0d for one without waits",
+                   ack_latency_min, ack_latency_max, ack_edges_min, ack_edges_max));
+    if (plain_acks == 0) begin
+      fail("no access without waits, so the handshake latency went unchecked");
+    end
     if (errors != 0) begin
       $display("BENCH FAIL");
       $finish(0);
@@ -2345,6 +2415,10 @@ module cardigan_seq_tb;
     ack_latency_min = 1 << 30;
     ack_latency_max = 0;
     m_start_edge = 0;
+    m_plain = 0;
+    last_ack_edge = -1000;
+    reset_since_ack = 1;
+    plain_acks = 0;
     for (int s = 0; s < 2; s++) begin
       for (int k = 0; k < 8; k++) begin
         for (int r = 0; r < 64; r++) begin
