@@ -314,13 +314,24 @@ Clocks, resets and modes
      - 10 ns
      - every flip-flop in test
 
-There are two timed modes. In ``func``, ``scan_mode`` = 0 and ``scan_en`` = 0.
-In ``shift``, ``scan_mode`` = 1 and ``scan_en`` = 1. A clock mux at the root of
-each tree (core and reg) selects ``scan_clk`` while ``scan_mode`` is 1, so both
-shift and capture are clocked by ``scan_clk`` alone. ``scan_mode`` is static
-during a test, which keeps the free-running ``core_clk`` away from the
-flip-flops while ``scan_en`` falls for capture. ``scan_en`` drives the test
-enable of every clock gate and blocks the chip enables of every bank.
+There are three timed modes. In ``func``, ``scan_mode`` = 0 and ``scan_en`` =
+0. In ``shift``, ``scan_mode`` = 1 and ``scan_en`` = 1. In ``capture``,
+``scan_mode`` = 1 and ``scan_en`` = 0. A clock mux at the root of each tree
+(core and reg) selects ``scan_clk`` while ``scan_mode`` is 1, so both shift and
+capture are clocked by ``scan_clk`` alone. ``scan_mode`` is static during a
+test, which keeps the free-running ``core_clk`` away from the flip-flops while
+``scan_en`` falls for capture. ``scan_en`` drives the test enable of every
+clock gate and blocks the chip enables of every bank.
+
+The capture cycle is one ``scan_clk`` pulse with ``scan_en`` low, between two
+shifts. Every flip-flop then takes its functional input, the clock gates
+follow their functional enables and the banks their chip and write enables.
+Because both trees hang on one clock here, the registers of the two domains
+clock each other across the register port (synchronizers, command words, read
+data) on the same edge, and the ``capture`` mode times those paths with no
+exception between the trees. The ``reg_clk`` tree reaches its registers
+earlier than the ``core_clk`` tree, so these paths need hold margin that the
+functional mode, where the two clocks are unrelated, never asks for.
 
 Each domain has an active-low reset (``core_rst_n``, ``reg_rst_n``), asserted
 asynchronously and released through a two-stage reset synchronizer of its
