@@ -337,6 +337,33 @@ and its tightest spot, at the corner of the accumulator bank of lane 5, is
 
    Estimated routing congestion after placement.
 
+The picture below shows the placed cells of run r17 coloured by unit.
+Registers take their unit from their instance names. The logic that synthesis
+renamed takes the unit that most of its neighbours have, as in the density
+table. The buffers added by the repair stay grey, as do the few cells that the
+vote leaves without a unit. The legend gives the number of instances in each
+colour. Samples cross the block from west to east. The input stage lines the
+west edge behind the ``in_data`` pins, the residue lanes fill the lane band up
+to the coefficient banks, and the history inversion fills the history band
+between the two rows of accumulator banks up to the ``out_data`` pins on the
+east edge. The history inversion also reaches into the lane band, west of the
+coefficient banks of lanes 0 to 2 and in the channels between the bank pairs.
+The coefficient unit sits in the middle of the history band. Inside it, level
+with the banks of lane 4, lie the registers, the block counters of the input
+stage and the read multiplexer of the accumulator banks, which takes the
+colour of the adaptation lanes because it hangs on the bank outputs. Each
+adaptation lane fills the strip west of its accumulator bank, and the register
+port lies under the north pins, above the coefficient banks of lane 7. The
+clock tree and the port buffers are built after placement, so the clock colour
+marks only the two root muxes and the reset synchronizers, which are too small
+to see at this scale.
+
+.. figure:: pictures/placed_units.png
+   :width: 100%
+
+   Placed cells of run r17 by unit, with the coefficient and accumulator banks
+   of each lane. North is up.
+
 Clock tree
 ----------
 
