@@ -13,13 +13,15 @@
 #   make layout-ir         static IR drop of the placed design at TT
 #   make layout-picture    pictures of the floorplan and the placed design
 #   make layout-picture-routed  picture of the final layout
+#   make layout-picture-units   placed cells coloured by unit, with a legend
 #   make layout-clean-STAGE   drops STAGE and what follows, so that it runs again
 #
 # From the clock tree on, each target starts from the database of the step
 # before it, whatever its age, so that a changed step runs alone.
 #
-# LAYOUT_RUN names the run (the flow's FLOW_VARIANT); LAYOUT_NETLIST and LAYOUT_SDC
-# replace the synthesis netlist and the functional constraints.
+# LAYOUT_RUN names the run (the flow's FLOW_VARIANT); LAYOUT_NETLIST, LAYOUT_SDC and
+# LAYOUT_OFFSETS replace the synthesis netlist, the functional constraints and the
+# offset table (flow/offsets_zero.csv for the reference run offsets_zero).
 
 layout_default_goal := $(.DEFAULT_GOAL)
 
@@ -38,7 +40,8 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_PNR) \
   YOSYS_EXE=$(shell command -v yosys) \
   SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
-  $(if $(LAYOUT_SDC),LAYOUT_SDC=$(abspath $(LAYOUT_SDC)))
+  $(if $(LAYOUT_SDC),LAYOUT_SDC=$(abspath $(LAYOUT_SDC))) \
+  $(if $(LAYOUT_OFFSETS),LAYOUT_OFFSETS=$(abspath $(LAYOUT_OFFSETS)))
 
 # The copied netlist and constraints count as done, or each call starts over
 # from the import.
@@ -50,6 +53,7 @@ layout_def = ODB_FILE=$(layout_results)/$(1).odb DEF_FILE=$(layout_results)/$(1)
 
 .PHONY: layout-import layout-floorplan layout-place layout-check layout-timing layout-ir layout-picture
 .PHONY: layout-cts layout-grt layout-route layout-final layout-signoff layout-picture-routed
+.PHONY: layout-picture-units
 .PHONY: layout-clean-floorplan layout-clean-place layout-clean-cts layout-clean-route layout-clean-final
 
 layout-import:
@@ -116,6 +120,13 @@ layout-picture:
 layout-picture-routed:
 	mkdir -p $(LAYOUT_PICTURES)
 	$(call layout_picture,6_final,routed,cells)
+
+# save_image colours instances only as outlines in its eight fixed highlight
+# colours, and only those it can select by name, so KLayout draws this one.
+layout-picture-units:
+	mkdir -p $(LAYOUT_PICTURES)
+	python3 scripts/layout_picture_units.py --def $(layout_results)/3_place.def \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --png $(LAYOUT_PICTURES)/placed_units.png
 
 layout-clean-floorplan:
 	$(layout_flow) clean_floorplan clean_place clean_cts clean_route clean_finish
