@@ -45,10 +45,14 @@ check-clock-tree:
 	rm -f build/checks/clock_tree.json
 	CHECK_DEF=$(CHECK_DEF) timeout 1500 openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl
 
-# reads the parasitics that check-clock-tree extracted
+# reads the parasitics that check-clock-tree extracted, and the reference run laid out with flow/offsets_zero.csv
+OFFSETS_REFERENCE_RUN = offsets_zero
+check_run_dirs = $(LAYOUT_DIR)/results/asap7/cardigan_seq/$(1) $(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(1)
 check-offsets:
 	rm -f build/checks/offset_table.json
 	CHECK_DEF=$(CHECK_DEF) CHECK_PARASITICS=build/checks/clock_tree.spef \
+	  CHECK_RUN_DIRS='$(call check_run_dirs,$(CHECK_RUN))' \
+	  CHECK_REFERENCE_DIRS='$(call check_run_dirs,$(OFFSETS_REFERENCE_RUN))' \
 	  timeout 1500 openroad -exit -no_init -threads 4 scripts/offset_table.tcl
 
 check-cells:

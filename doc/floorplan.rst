@@ -420,14 +420,27 @@ to 20 ps, since the heavy pins and the long wires to them load its upper
 levels, and the bank pins came out anywhere from 80 ps early to 10 ps late.
 
 The early clock is scheduled on purpose, one row per clock pin in the offset
-table of the layout flow (sink, offset, the path that it serves and the
-reason). Each coefficient bank is planned 50 ps early. The bank then needs no
-hold buffers on its 36 inputs at FF, which needed up to 18 ps with the bank
-at the mean arrival, the inputs keep over 250 ps of setup at SS, and the read
-data gains the same 50 ps. Delay buffers in front of a bank would set a later
-offset. A register in the table gets delay buffers for a late offset, and
-moves up to the net ahead of its own for an early one. Port registers get no
-offset, since the port budgets count from the mean arrival.
+table of the layout flow (sink, offset, the paths that it serves as a pin
+pattern, and the reason). Each coefficient bank is planned 50 ps early for
+the paths that it captures, its address, enables and write data (36 pins).
+These are short, and the bank's hold time is 50 ps, so they are the ones at
+risk at FF. Delay buffers in front of a bank would set a later offset. A
+register in the table gets delay buffers for a late offset, and moves up to
+the net ahead of its own for an early one. Port registers get no offset,
+since the port budgets count from the mean arrival.
+
+The offset check measures what each offset buys, and the document "Clock
+offsets" gives its figures by bank. In run r17 the banks are built 47 to 54 ps
+early at SS, which shrinks to 28 to 36 ps at FF. Their inputs meet hold at FF
+by 20 to 38 ps with no hold buffer in front of any bank, where 15 of the 16
+banks would miss it by 2 to 12 ps at the mean arrival with the same repair.
+The reference run offsets_zero, laid out from the same netlist with every
+offset at 0 ps, needed 52 hold buffers in front of the banks, 1 to 16 a bank.
+Its bank branch could not bring the banks to the mean arrival, since one delay
+buffer moves a bank by about 50 ps, so 13 banks came out 24 to 27 ps early and
+kept part of the offset's help, and 3 came out 24 to 25 ps late. With the offset
+the inputs keep at least 228 ps of setup at SS, and the read data gains the
+50 ps. Every bank offset is therefore kept at -50 ps.
 
 The 8 accumulator banks sit behind the clock gate of their adaptation lane.
 The tree builder places each gate late enough to balance the gated

@@ -1,4 +1,4 @@
-# Scheduled core_clk offsets and the SS slack of the paths they serve (fault run: CHECK_FAULT=wrong_sign)
+# Scheduled core_clk offsets: hold and setup of the paths they serve, and the hold buffers they save (fault run: CHECK_FAULT=wrong_sign)
 
 set check offset_table
 source [file join [file dirname [info script]] check_common.tcl]
@@ -6,32 +6,255 @@ source [file join [file dirname [info script]] check_common.tcl]
 set default_table flow/offsets.csv
 set offset_limit 120.0
 set clock_name core_clk
+set hold_scene ff
+set setup_scene ss
 
-# a pin, a port or an instance, by its exact name
-proc find_point { name } {
-  set found [get_pins -quiet $name]
+# SS and FF, the banks' typical view at both
+proc read_corner_libraries {} {
+  global platform setup_scene hold_scene
+  define_corners $setup_scene $hold_scene
+  foreach vt {RVT LVT SLVT} {
+    foreach family {INVBUF SIMPLE AO OA SEQ} {
+      set views [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
+      if { [llength $views] != 1 } {
+        error "[llength $views] SS views of $family $vt"
+      }
+      set fast_view [string map {_SS_ _FF_} [lindex $views 0]]
+      require_files [list $fast_view]
+      read_liberty -corner $setup_scene [lindex $views 0]
+      read_liberty -corner $hold_scene $fast_view
+    }
+  }
+  foreach bank {fakeram7_64x28 fakeregfile_64x64} {
+    read_liberty -corner $setup_scene $platform/lib/NLDM/$bank.lib
+    read_liberty -corner $hold_scene $platform/lib/NLDM/$bank.lib
+  }
+}
+
+# pins, ports or instances that a name or pattern matches
+proc find_points { pattern } {
+  set found [get_pins -quiet $pattern]
   if { [llength $found] == 0 } {
-    set found [get_ports -quiet $name]
+    set found [get_ports -quiet $pattern]
   }
   if { [llength $found] == 0 } {
-    set found [get_cells -quiet $name]
+    set found [get_cells -quiet $pattern]
   }
-  if { [llength $found] != 1 } {
-    error "path point $name matches [llength $found] objects"
+  if { [llength $found] == 0 } {
+    error "path point $pattern matches nothing"
   }
   return $found
 }
 
-proc path_slack { from to } {
-  if { $from eq "" } {
-    set paths [find_timing_paths -to $to -path_delay max -group_path_count 1]
-  } else {
-    set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]
+proc on_cell { points cell } {
+  set name [get_full_name $cell]
+  foreach point $points {
+    if { [get_full_name $point] ne $name && ([sta::get_object_type $point] ne "pin"
+         || [get_full_name [get_cells -of_objects $point]] ne $name) } {
+      return 0
+    }
   }
+  return 1
+}
+
+# The timer keeps one clock path a scene, delay and tag at each pin. Its tag
+# names the scene, so the arrivals come from there rather than from the pin's
+# properties, which give the latest and earliest over all scenes.
+proc scene_arrivals { pin } {
+  set edge [active_edge $pin]
+  set arrivals {}
+  foreach vertex [sta::Pin_vertices $pin] {
+    if { $vertex eq "NULL" } {
+      continue
+    }
+    foreach delay {min max} {
+      set iterator [sta::Vertex_path_iterator $vertex $edge $delay]
+      while { [$iterator has_next] } {
+        set path [$iterator next]
+        set tag [sta::Path_tag $path]
+        if { ![regexp {^\d+ (\S+) [\^v](min|max) (\S+) } $tag -> scene tag_delay clock] || $tag_delay ne $delay } {
+          error "unparsed clock path tag at [get_full_name $pin]: $tag"
+        }
+        if { $clock ne $::clock_name } {
+          continue
+        }
+        set arrival [sta::time_sta_ui [sta::Path_arrival $path]]
+        set key "$scene $delay"
+        if { ![dict exists $arrivals $key]
+             || ($delay eq "max" ? $arrival > [dict get $arrivals $key] : $arrival < [dict get $arrivals $key]) } {
+          dict set arrivals $key $arrival
+        }
+      }
+      $iterator finish
+    }
+  }
+  foreach scene [list $::setup_scene $::hold_scene] {
+    foreach delay {min max} {
+      if { ![dict exists $arrivals "$scene $delay"] } {
+        error "no $::clock_name arrival at [get_full_name $pin] at $scene ($delay)"
+      }
+    }
+  }
+  set latest [tcl::mathfunc::max {*}[lmap scene [list $::setup_scene $::hold_scene] { dict get $arrivals "$scene max" }]]
+  if { abs($latest - [get_property $pin arrival_max_$edge]) > 0.01 } {
+    error "the clock arrivals by scene at [get_full_name $pin] disagree with the timer's latest"
+  }
+  return $arrivals
+}
+
+# worst path of a check at a scene
+proc worst_path { delay scene sides } {
+  set paths [find_timing_paths {*}$sides -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
   if { [llength $paths] == 0 } {
-    error "no timed path to [get_full_name $to]"
+    error "no timed path $sides at $scene ($delay)"
   }
-  return [get_property [lindex $paths 0] slack]
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  if { ![string is double -strict $slack] } {
+    error "no slack on the path $sides at $scene ($delay)"
+  }
+  return [dict create slack $slack \
+    from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]]
+}
+
+# slack with the planned offset and at the mean arrival, from the built slack
+proc moved { figures sign shift offset } {
+  dict set figures with [expr { [dict get $figures slack] + $sign * ($shift + $offset) }]
+  dict set figures without [expr { [dict get $figures slack] + $sign * $shift }]
+  return $figures
+}
+
+# layout objects by the timer's names, in either database
+proc db_instance { block name } {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    set inst [$block findInst $candidate]
+    if { $inst ne "NULL" } {
+      return $inst
+    }
+  }
+  error "no instance $name in the layout of [$block getName]"
+}
+
+proc db_loads { block points } {
+  set loads {}
+  foreach point $points {
+    switch -- [sta::get_object_type $point] {
+      pin {
+        set inst [db_instance $block [get_full_name [get_cells -of_objects $point]]]
+        set iterm [$inst findITerm [get_property $point lib_pin_name]]
+        if { $iterm eq "NULL" } {
+          error "no pin [get_full_name $point] in the layout"
+        }
+        lappend loads $iterm
+      }
+      port {
+        lappend loads [$block findBTerm [get_full_name $point]]
+      }
+      instance {
+        foreach iterm [[db_instance $block [get_full_name $point]] getITerms] {
+          if { [$iterm isInputSignal] } {
+            lappend loads $iterm
+          }
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Registers, latches, clock gates and banks take a clock, and the fan-in stops there.
+set clocked_masters {}
+proc is_clocked { master } {
+  set name [$master getName]
+  if { ![dict exists $::clocked_masters $name] } {
+    set cells [get_lib_cells -quiet */$name]
+    if { [llength $cells] == 0 } {
+      error "no library cell $name"
+    }
+    set clocked [$master isBlock]
+    foreach port [get_lib_pins -of_objects [lindex $cells 0]] {
+      if { [get_property $port is_clock] } {
+        set clocked 1
+      }
+    }
+    dict set ::clocked_masters $name $clocked
+  }
+  return [dict get $::clocked_masters $name]
+}
+
+# cells in the fan-in of some loads, back to clocked cells and ports
+proc fanin_cells { loads } {
+  set cells {}
+  while { [llength $loads] > 0 } {
+    set loads [lassign $loads load]
+    set net [$load getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set inst [$driver getInst]
+      if { ![$driver isOutputSignal] || [dict exists $cells [$inst getName]] || [is_clocked [$inst getMaster]] } {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] } {
+          lappend loads $input
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+# Hold repair names each buffer that it adds hold and a serial number.
+proc is_hold_buffer { inst } {
+  return [regexp {^hold\d+$} [$inst getName]]
+}
+
+proc hold_buffers_in { insts } {
+  set count 0
+  foreach inst $insts {
+    incr count [is_hold_buffer $inst]
+  }
+  return $count
+}
+
+# The run's repair logs must account for every buffer that the name rule finds.
+proc hold_rule_count { block logs_dir } {
+  set named 0
+  foreach inst [$block getInsts] {
+    if { [is_hold_buffer $inst] } {
+      set cells [get_lib_cells -quiet */[[$inst getMaster] getName]]
+      if { [llength $cells] == 0 || ![get_property [lindex $cells 0] is_buffer] } {
+        error "[$inst getName] is a [[$inst getMaster] getName], not a buffer"
+      }
+      incr named
+    }
+  }
+  set logs [glob -nocomplain $logs_dir/*.log]
+  if { [llength $logs] == 0 } {
+    error "no layout log in $logs_dir"
+  }
+  set inserted 0
+  foreach log $logs {
+    set channel [open $log]
+    foreach { line count } [regexp -all -inline {Inserted (\d+) hold buffers} [read $channel]] {
+      incr inserted $count
+    }
+    close $channel
+  }
+  if { $named > $inserted || ($inserted > 0 && $named == 0) } {
+    error "$named cells named as hold buffers, where the logs in $logs_dir tell of $inserted"
+  }
+  return [list $named $inserted]
+}
+
+proc read_text { file } {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
 }
 
 if { [catch {
@@ -43,8 +266,15 @@ if { [catch {
   set table_file [expr { [info exists ::env(CHECK_OFFSETS)] ? $::env(CHECK_OFFSETS) : $default_table }]
   set doc_file [expr { [info exists ::env(CHECK_DOC)] ? $::env(CHECK_DOC) : "doc/offset_table.rst" }]
   set parasitics [expr { [info exists ::env(CHECK_PARASITICS)] ? $::env(CHECK_PARASITICS) : "" }]
-  set tree_built [expr { [info exists ::env(CHECK_TREE)] ? $::env(CHECK_TREE) : 1 }]
-  require_files [list $def_file $sdc_file]
+  foreach name {CHECK_RUN_DIRS CHECK_REFERENCE_DIRS} {
+    if { ![info exists ::env($name)] || [llength $::env($name)] != 2 } {
+      error "$name names no results and logs folder of a layout run"
+    }
+  }
+  lassign $::env(CHECK_RUN_DIRS) run_results run_logs
+  lassign $::env(CHECK_REFERENCE_DIRS) reference_results reference_logs
+  set reference_def $reference_results/6_final.def
+  require_files [list $def_file $sdc_file $run_results/1_2_yosys.v $reference_def $reference_results/1_2_yosys.v]
 
   # The committed table starts as its header alone. Any other missing table is an error,
   # so that a mistyped path cannot pass as an empty schedule.
@@ -61,17 +291,53 @@ if { [catch {
   # scheduled offsets
   set rows [read_offsets $table_file]
 
-  # layout at SS with its parasitics
+  # reference run from the same netlist, every offset planned at zero
+  if { [read_text $run_results/1_2_yosys.v] ne [read_text $reference_results/1_2_yosys.v] } {
+    error "the reference run in $reference_results was laid out from another netlist"
+  }
+  set reference_offsets {}
+  foreach log [glob -nocomplain $reference_logs/*.log] {
+    foreach { line sink planned built } [regexp -all -inline \
+        {FLW-0970\] (\S+): planned ([-+]?[\d.]+) ps, built ([-+]?[\d.]+) ps\.} [read_text $log]] {
+      dict set reference_offsets $sink [list $planned $built]
+    }
+  }
+  foreach row $rows {
+    set sink [dict get $row sink]
+    if { ![dict exists $reference_offsets $sink] || [lindex [dict get $reference_offsets $sink] 0] != 0 } {
+      error "the logs in $reference_logs show no offset of 0 ps planned for $sink"
+    }
+  }
+
+  # layout at SS and FF with its parasitics
   read_lef_libraries
-  read_ss_libraries
+  read_corner_libraries
   read_def $def_file
   set block [ord::get_db_block]
   set renamed_nets [rename_instance_nets $block]
 
-  set ::clock_tree_built $tree_built
+  set ::clock_tree_built 1
   read_sdc $sdc_file
   set parasitics_note [load_parasitics $block $def_file $parasitics]
   sta::find_timing 1
+
+  # the reference layout in a database of its own
+  set reference_db [odb::dbDatabase_create]
+  odb::read_lef $reference_db $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    odb::read_lef $reference_db $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  odb::read_lef $reference_db $platform/lef/fakeram7_64x28.lef
+  odb::read_lef $reference_db $platform/lef/fakeregfile_64x64.lef
+  set reference_chip [odb::read_def [$reference_db getTech] $reference_def]
+  if { $reference_chip eq "NULL" } {
+    error "$reference_def could not be read"
+  }
+  set reference_block [$reference_chip getBlock]
+
+  # hold buffers by name, against what each run's repair logged
+  lassign [hold_rule_count $block $run_logs] run_named run_logged
+  lassign [hold_rule_count $reference_block $reference_logs] reference_named reference_logged
 
   # A fault run schedules the capture clock of the worst path 100 ps early, which robs
   # the path that it claims to serve.
@@ -80,7 +346,7 @@ if { [catch {
       error "unknown fault $fault"
     }
     set capture ""
-    foreach path [find_timing_paths -path_delay max -group_path_count 100 -sort_by_slack] {
+    foreach path [find_timing_paths -path_delay max -scenes $setup_scene -group_path_count 100 -sort_by_slack] {
       set endpoint [get_property $path endpoint]
       set capture [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_clock == 1"]
       if { [get_name [get_property $path endpoint_clock]] eq $clock_name && [llength $capture] == 1 } {
@@ -95,29 +361,28 @@ if { [catch {
       path [get_full_name $endpoint] reason "fault run"]
   }
 
-  # reference arrival: the mean of the sinks without an offset
+  # reference arrival by scene: the mean of the sinks without an offset
   set scheduled [lmap row $rows { dict get $row sink }]
-  if { $tree_built } {
-    set late_total 0.0
-    set early_total 0.0
-    set count 0
-    foreach pin [lindex [clock_sinks $block $clock_name] 0] {
-      if { [get_full_name $pin] ni $scheduled } {
-        set edge [active_edge $pin]
-        set late_total [expr { $late_total + [get_property $pin arrival_max_$edge] }]
-        set early_total [expr { $early_total + [get_property $pin arrival_min_$edge] }]
-        incr count
-      }
+  set totals {}
+  set count 0
+  foreach pin [lindex [clock_sinks $block $clock_name] 0] {
+    if { [get_full_name $pin] in $scheduled } {
+      continue
     }
-    if { $count == 0 } {
-      error "no $clock_name sink without an offset"
+    dict for { key arrival } [scene_arrivals $pin] {
+      dict set totals $key [expr { ([dict exists $totals $key] ? [dict get $totals $key] : 0.0) + $arrival }]
     }
-    set reference_late [expr { $late_total / $count }]
-    set reference_early [expr { $early_total / $count }]
+    incr count
   }
+  if { $count == 0 } {
+    error "no $clock_name sink without an offset"
+  }
+  set reference [dict map { key total } $totals { expr { $total / $count } }]
 
-  # each scheduled sink with and without its offset
+  # each scheduled sink, its paths and the hold buffers in front of them
   set results {}
+  set run_cone {}
+  set reference_cone {}
   foreach row $rows {
     set sink [dict get $row sink]
     set offset [dict get $row offset]
@@ -126,44 +391,73 @@ if { [catch {
          || $clock_name ni [clock_names $sink_pin] } {
       error "scheduled sink $sink is no $clock_name clock pin"
     }
+    set sink_cell [get_cells -of_objects $sink_pin]
+
     set points [split [string map {" -> " \x01} [dict get $row path]] \x01]
     if { [llength $points] > 2 } {
       error "path [dict get $row path] is neither END nor START -> END"
     }
-    set to [find_point [string trim [lindex $points end]]]
-    set from [expr { [llength $points] == 2 ? [find_point [string trim [lindex $points 0]]] : "" }]
-
-    # The planned offset is timed from the reference arrival, whatever the tree built.
-    # A latency set on a clock pin replaces the propagated one there, but loses the
-    # credit for the common part of the tree, so the slack is corrected by the change
-    # that setting the sink's own arrival makes.
-    if { $tree_built } {
-      set edge [active_edge $sink_pin]
-      set own_late [get_property $sink_pin arrival_max_$edge]
-      set own_early [get_property $sink_pin arrival_min_$edge]
-      set built [expr { $own_late - $reference_late }]
-      set as_built [path_slack $from $to]
-      set_clock_latency -max $own_late $sink_pin
-      set_clock_latency -min $own_early $sink_pin
-      set correction [expr { $as_built - [path_slack $from $to] }]
-      set late_base $reference_late
-      set early_base $reference_early
-    } else {
-      set built ""
-      set as_built ""
-      set correction 0.0
-      set late_base 0.0
-      set early_base 0.0
+    set ends [find_points [string trim [lindex $points end]]]
+    set sides [list -to $ends]
+    set starts {}
+    if { [llength $points] == 2 } {
+      set starts [find_points [string trim [lindex $points 0]]]
+      lappend sides -from $starts
     }
-    set_clock_latency -max [expr { $late_base + $offset }] $sink_pin
-    set_clock_latency -min [expr { $early_base + $offset }] $sink_pin
-    set with [expr { [path_slack $from $to] + $correction }]
-    set_clock_latency -max $late_base $sink_pin
-    set_clock_latency -min $early_base $sink_pin
-    set without [expr { [path_slack $from $to] + $correction }]
-    unset_clock_latency $sink_pin
-    lappend results [dict merge $row [dict create built $built as_built $as_built with $with without $without]]
+
+    # The sink captures the paths that end on its own cell and launches those that
+    # start there. Moving its clock shifts every path of the row alike.
+    if { [on_cell $ends $sink_cell] } {
+      set role capture
+    } elseif { [llength $starts] > 0 && [on_cell $starts $sink_cell] } {
+      set role launch
+    } else {
+      error "path [dict get $row path] neither starts nor ends at the cell of $sink"
+    }
+
+    # The planned offset counts from the reference arrival at each scene, and the
+    # built paths are moved by the difference from the sink's own arrival there.
+    # Hold captures on the late clock and launches on the early one, and setup the other way round.
+    set own [scene_arrivals $sink_pin]
+    set built [expr { [dict get $own "$setup_scene max"] - [dict get $reference "$setup_scene max"] }]
+    set built_fast [expr { [dict get $own "$hold_scene max"] - [dict get $reference "$hold_scene max"] }]
+    set hold [worst_path min $hold_scene $sides]
+    set setup [worst_path max $setup_scene $sides]
+    set launched [worst_path max $setup_scene [list -from $sink_cell]]
+    set shift [dict map { key arrival } $reference { expr { $arrival - [dict get $own $key] } }]
+    if { $role eq "capture" } {
+      set hold [moved $hold -1 [dict get $shift "$hold_scene max"] $offset]
+      set setup [moved $setup 1 [dict get $shift "$setup_scene min"] $offset]
+    } else {
+      set hold [moved $hold 1 [dict get $shift "$hold_scene min"] $offset]
+      set setup [moved $setup -1 [dict get $shift "$setup_scene max"] $offset]
+    }
+    set launched [moved $launched -1 [dict get $shift "$setup_scene max"] $offset]
+
+    # hold buffers in the fan-in of the row's path ends, in the built and the reference run
+    set run_cells [fanin_cells [db_loads $block $ends]]
+    set reference_cells [fanin_cells [db_loads $reference_block $ends]]
+    foreach inst $run_cells {
+      dict set run_cone [$inst getName] $inst
+    }
+    foreach inst $reference_cells {
+      dict set reference_cone [$inst getName] $inst
+    }
+    set buffers [hold_buffers_in $run_cells]
+    set reference_buffers [hold_buffers_in $reference_cells]
+
+    set reference_built null
+    if { [dict exists $reference_offsets $sink] } {
+      set reference_built [lindex [dict get $reference_offsets $sink] 1]
+    }
+    lappend results [dict merge $row [dict create role $role ends [llength $ends] \
+      built $built built_fast $built_fast reference_built $reference_built \
+      hold $hold setup $setup launched $launched \
+      cells [llength $run_cells] reference_cells [llength $reference_cells] \
+      buffers $buffers reference_buffers $reference_buffers saved [expr { $reference_buffers - $buffers }]]]
   }
+  set cone_buffers [hold_buffers_in [dict values $run_cone]]
+  set reference_cone_buffers [hold_buffers_in [dict values $reference_cone]]
 } message] } {
   fail_to_run $message
 }
@@ -172,42 +466,59 @@ if { [catch {
 set misses {}
 foreach result $results {
   dict with result {
-    if { abs($offset) > $offset_limit || ($built ne "" && abs($built) > $offset_limit) } {
-      lappend misses [format "clock_offset  %s ps built at %s, planned %.0f ps; limit %.0f ps either way" \
-        [expr { $built eq "" ? "none" : [format %.0f $built] }] $sink $offset $offset_limit]
+    if { abs($offset) > $offset_limit || abs($built) > $offset_limit } {
+      lappend misses [format "clock_offset  %.0f ps built at %s, planned %.0f ps; limit %.0f ps either way" \
+        $built $sink $offset $offset_limit]
     }
-    if { $with < $without } {
-      lappend misses [format "offset_sign  %.0f ps with the offset of %s against %.0f ps without, on %s; the offset robs its path" \
-        $with $sink $without $path]
+    foreach { kind scene } [list hold $hold_scene setup $setup_scene] {
+      set with [dict get [set $kind] with]
+      if { $with < 0 } {
+        lappend misses [format "offset_path  %.0f ps of %s slack at %s on %s with the offset of %s" \
+          $with $kind [string toupper $scene] $path $sink]
+      }
     }
-    if { $with < 0 } {
-      lappend misses [format "offset_path  %.0f ps of setup slack on %s with the offset of %s; the path still misses at SS" \
-        $with $path $sink]
+    if { $saved <= 0 && [dict get $hold without] >= 0 && [dict get $setup without] >= 0 } {
+      lappend misses [format "offset_idle  %s saves no hold buffer (%d against %d without) and %s meets hold and setup without it" \
+        $sink $buffers $reference_buffers $path]
     }
   }
 }
 set verdict [expr { [llength $misses] == 0 ? "PASS" : "FAIL" }]
 
-set clocks_note [expr { $tree_built ? "propagated through the built tree" : "ideal, before the tree" }]
+proc figures_json { figures } {
+  return [json::write object from [json::write string [dict get $figures from]] \
+    to [json::write string [dict get $figures to]] \
+    slack_with_ps [format %.1f [dict get $figures with]] \
+    slack_without_ps [format %.1f [dict get $figures without]] \
+    slack_as_built_ps [format %.1f [dict get $figures slack]]]
+}
+
 set entries [lmap result $results {
   dict with result {
     json::write object sink [json::write string $sink] offset_ps $offset \
-      built_ps [expr { $built eq "" ? "null" : [format %.1f $built] }] \
-      path [json::write string $path] reason [json::write string $reason] \
-      slack_with_ps [format %.1f $with] slack_without_ps [format %.1f $without] \
-      slack_as_built_ps [expr { $as_built eq "" ? "null" : [format %.1f $as_built] }]
+      built_ps [format %.1f $built] built_ff_ps [format %.1f $built_fast] \
+      reference_built_ps [expr { $reference_built eq "null" ? "null" : [format %.1f $reference_built] }] \
+      path [json::write string $path] path_ends $ends role [json::write string $role] \
+      reason [json::write string $reason] \
+      hold_ff [figures_json $hold] setup_ss [figures_json $setup] launched_setup_ss [figures_json $launched] \
+      fanin_cells $cells reference_fanin_cells $reference_cells \
+      hold_buffers $buffers reference_hold_buffers $reference_buffers hold_buffers_saved $saved
   }
 }]
 write_result $verdict [dict create \
   def [json::write string $def_file] \
+  reference_def [json::write string $reference_def] \
   table [json::write string $table_file] \
-  corner [json::write string SS] \
+  corners [json::write string "hold at [string toupper $hold_scene], setup at [string toupper $setup_scene]"] \
   parasitics [json::write string $parasitics_note] \
   renamed_nets [json::write array {*}[lmap name $renamed_nets { json::write string $name }]] \
-  clocks [json::write string $clocks_note] \
   fault [json::write string $fault] \
   scheduled_sinks [llength $results] \
   offset_limit_ps $offset_limit \
+  hold_buffers_named $run_named hold_buffers_logged $run_logged \
+  reference_hold_buffers_named $reference_named reference_hold_buffers_logged $reference_logged \
+  hold_buffers_before_scheduled_sinks $cone_buffers \
+  reference_hold_buffers_before_scheduled_sinks $reference_cone_buffers \
   offsets [json::write array {*}$entries] \
   misses [json::write array {*}[lmap miss $misses { json::write string $miss }]]]
 
@@ -217,7 +528,27 @@ foreach miss $misses {
 }
 
 # the generated document, from real runs only
+proc list_table { channel titles rows } {
+  puts $channel ".. list-table::"
+  puts $channel "   :header-rows: 1"
+  puts $channel ""
+  foreach row [linsert $rows 0 $titles] {
+    set first 1
+    foreach cell $row {
+      puts $channel [expr { $first ? "   * - $cell" : "     - $cell" }]
+      set first 0
+    }
+  }
+  puts $channel ""
+}
+
+proc ps { value } {
+  return [format %.0f $value]
+}
+
 if { $fault eq "" } {
+  set run_name [file tail $run_results]
+  set reference_name [file tail $reference_results]
   set channel [open $doc_file w]
   puts $channel ".. Generated by scripts/offset_table.tcl from $table_file and the layout; edit the table, not this file."
   puts $channel ""
@@ -227,47 +558,85 @@ if { $fault eq "" } {
   if { [llength $results] == 0 } {
     puts $channel "No $clock_name sink has a scheduled offset, so every sink is balanced to the"
     puts $channel "mean arrival of the tree."
+    puts $channel ""
   } else {
     puts $channel "Each scheduled sink of $clock_name below is clocked apart from the mean arrival"
-    puts $channel "of the other sinks to give setup time to one path. The path's setup slack at SS"
-    puts $channel "is given with the planned offset, with the sink at the mean arrival, and as the"
-    puts $channel "tree was built."
+    puts $channel "of the other sinks to serve one class of paths, whose ends the offset table"
+    puts $channel "gives as a pin pattern. An early clock at a sink that captures these paths"
+    puts $channel "gives them hold time at FF and takes the same time from their setup at SS."
+    puts $channel "Each figure is given with the planned offset, with the sink at the mean"
+    puts $channel "arrival of the sinks without an offset, and as the tree was built."
     puts $channel ""
-    puts $channel ".. list-table::"
-    puts $channel "   :header-rows: 1"
+    puts $channel "Offsets"
+    puts $channel "-------"
     puts $channel ""
-    set titles {Sink {Planned (ps)} {Built (ps)} Path {Slack with (ps)} {Slack without (ps)} {Slack as built (ps)} Reason}
-    foreach title $titles {
-      puts $channel [expr { $title eq "Sink" ? "   * - $title" : "     - $title" }]
-    }
-    foreach result $results {
-      dict with result {
-        puts $channel "   * - ``$sink``"
-        puts $channel "     - [format %.0f $offset]"
-        puts $channel "     - [expr { $built eq "" ? "no tree" : [format %.0f $built] }]"
-        puts $channel "     - ``$path``"
-        puts $channel "     - [format %.0f $with]"
-        puts $channel "     - [format %.0f $without]"
-        puts $channel "     - [expr { $as_built eq "" ? "no tree" : [format %.0f $as_built] }]"
-        puts $channel "     - $reason"
-      }
-    }
+    puts $channel "The built offsets are measured against the mean arrival at each corner. The"
+    puts $channel "reference run $reference_name plans every offset at 0 ps, and its column gives"
+    puts $channel "the offset that its tree built, as the layout flow reported it from the wire"
+    puts $channel "estimates of the placement."
+    puts $channel ""
+    list_table $channel [list Sink {Planned (ps)} {Built at SS (ps)} {Built at FF (ps)} \
+        "Run $reference_name, built (ps)" {Paths served} Ends Reason] \
+      [lmap result $results {
+        dict with result {
+          list ``$sink`` [ps $offset] [ps $built] [ps $built_fast] [ps $reference_built] ``$path`` $ends $reason
+        }
+      }]
+    puts $channel "Hold and setup of the paths served"
+    puts $channel "----------------------------------"
+    puts $channel ""
+    puts $channel "The worst hold path at FF and the worst setup slack at SS over the paths"
+    puts $channel "served, in ps."
+    puts $channel ""
+    list_table $channel {Sink {Worst hold path} {Hold with} {Hold without} {Hold as built} \
+        {Setup with} {Setup without} {Setup as built}} \
+      [lmap result $results {
+        dict with result {
+          list ``$sink`` "``[dict get $hold from]`` to ``[dict get $hold to]``" \
+            [ps [dict get $hold with]] [ps [dict get $hold without]] [ps [dict get $hold slack]] \
+            [ps [dict get $setup with]] [ps [dict get $setup without]] [ps [dict get $setup slack]]
+        }
+      }]
+    puts $channel "Hold buffers"
+    puts $channel "------------"
+    puts $channel ""
+    puts $channel "Hold buffers are counted in the fan-in of the paths served, back to the"
+    puts $channel "registers, banks and ports that start them, in the built run $run_name and in"
+    puts $channel "the reference run $reference_name. Hold repair names each buffer that it adds"
+    puts $channel "``hold`` and a serial number, and that name marks one. It finds $run_named"
+    puts $channel "buffers in run $run_name, whose repair logged $run_logged, and $reference_named in run"
+    puts $channel "$reference_name, whose repair logged $reference_logged. A buffer in front of several"
+    puts $channel "sinks counts once in the last row."
+    puts $channel ""
+    list_table $channel [list Sink "Run $run_name" "Run $reference_name" Saved] \
+      [concat [lmap result $results {
+        dict with result {
+          list ``$sink`` $buffers $reference_buffers $saved
+        }
+      }] [list [list "Every scheduled sink" $cone_buffers $reference_cone_buffers \
+        [expr { $reference_cone_buffers - $cone_buffers }]]]]
+    puts $channel "Launched paths"
+    puts $channel "--------------"
+    puts $channel ""
+    puts $channel "The worst path that each sink launches, the read data at a bank, with its"
+    puts $channel "setup slack at SS in ps."
+    puts $channel ""
+    list_table $channel {Sink {Worst path} {Setup with} {Setup without} {Setup as built}} \
+      [lmap result $results {
+        dict with result {
+          list ``$sink`` "``[dict get $launched from]`` to ``[dict get $launched to]``" \
+            [ps [dict get $launched with]] [ps [dict get $launched without]] [ps [dict get $launched slack]]
+        }
+      }]
   }
-  puts $channel ""
-  # the layout run that wrote the DEF, where the flow left its name
-  set run_note ""
-  set run_file [file join [file dirname $def_file] run.txt]
-  if { [file readable $run_file] } {
-    set run_channel [open $run_file]
-    set run_note " (layout run [string trim [read $run_channel]])"
-    close $run_channel
-  }
-  puts $channel "Measured on ``$def_file``$run_note at SS with the late derate, parasitics $parasitics_note,"
-  puts $channel "clocks $clocks_note."
+  puts $channel "Measured on ``$def_file`` (layout run $run_name) and"
+  puts $channel "``$reference_def``, hold at FF and setup at SS with the"
+  puts $channel "derates of the constraints, parasitics $parasitics_note and clocks propagated"
+  puts $channel "through the built tree."
   close $channel
 }
 
-puts [format "CHECK %s %s scheduled %d misses %d clocks %s%s" $check $verdict [llength $results] \
-  [llength $misses] [expr { $tree_built ? "propagated" : "ideal" }] \
+puts [format "CHECK %s %s scheduled %d misses %d hold buffers %d/%d (reference %d/%d)%s" $check $verdict \
+  [llength $results] [llength $misses] $cone_buffers $run_named $reference_cone_buffers $reference_named \
   [expr { $fault eq "" ? "" : " fault $fault" }]]
 exit [expr { $verdict eq "PASS" ? 0 : 1 }]

@@ -3,10 +3,12 @@
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 run=${SIGNOFF_LAYOUT_RUN:-signoff}
+reference_run=offsets_zero
 mkdir -p build/signoff_steps
 
 build=(synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-signoff)
-checks=(sign-off xcheck check-clock-tree check-offsets check-cells check-scan)
+reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
+checks=(sign-off xcheck check-gates check-clock-tree check-offsets check-cells check-scan)
 
 step() {
   local name=$1
@@ -27,6 +29,12 @@ for target in "${build[@]}"; do
   step "$target" make --no-print-directory "$target" LAYOUT_RUN="$run" || { echo "signoff: 0 passed, ${#checks[@]} failed"; exit 1; }
 done
 
+# reference run of the offset check, every offset at 0
+for target in "${reference[@]}"; do
+  step "$reference_run-$target" make --no-print-directory "$target" LAYOUT_RUN="$reference_run" \
+    LAYOUT_OFFSETS=flow/offsets_zero.csv || { echo "signoff: 0 passed, ${#checks[@]} failed"; exit 1; }
+done
+
 passed=0
 failed=0
 for check in "${checks[@]}"; do
@@ -37,7 +45,7 @@ for check in "${checks[@]}"; do
       command+=(--record)
     fi
   else
-    command=(make --no-print-directory "$check" LAYOUT_RUN="$run")
+    command=(make --no-print-directory "$check" LAYOUT_RUN="$run" OFFSETS_REFERENCE_RUN="$reference_run")
   fi
   if step "$check" "${command[@]}"; then
     passed=$((passed + 1))
