@@ -84,3 +84,65 @@ reason = "no register has a field in bits 31 to 28; the register map ignores the
 
 [power]
 workload = "test=workload"
+
+# faults of the own checks
+[[fault]]
+name = "xcheck_active_set_unreset"
+patch = "tests/faults/active_set_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "clock_tree_leaf_far"
+build = "python3 tests/faults/clock_leaf_far.py"
+command = "make check-clock-tree"
+says = "clock_skew"
+needs = ["build/layout/final/cardigan_seq.def"]
+
+[[fault]]
+name = "cells_lane_band_slvt"
+build = "python3 tests/faults/cells_lane_band_slvt.py"
+command = "make check-cells"
+says = "slvt_share"
+needs = ["build/layout/final/cardigan_seq.def"]
+
+[[fault]]
+name = "cells_hold_upsized"
+build = "python3 tests/faults/cells_hold_upsized.py"
+command = "make check-cells"
+says = "hold_buffer_area"
+needs = ["build/layout/final/cardigan_seq.def"]
+
+# The floorplan check reads the placed design of the run that build/layout/final
+# came from, which the Makefile names CHECK_RUN.
+[[fault]]
+name = "floorplan_signal_layer_m8"
+patch = "tests/faults/signal_layer_m8.patch"
+command = "make layout-check 'LAYOUT_RUN=$(CHECK_RUN)'"
+says = "signals routed from M2 to M8"
+needs = ["build/layout/results/asap7/cardigan_seq/*/2_floorplan.def", "build/layout/results/asap7/cardigan_seq/*/3_place.def"]
+
+[[fault]]
+name = "floorplan_pin_out_valid_west"
+build = "python3 tests/faults/pin_out_valid_west.py"
+command = "make layout-check 'LAYOUT_RUN=$(CHECK_RUN)'"
+says = "out_valid on the west edge"
+needs = ["build/layout/results/asap7/cardigan_seq/*/2_floorplan.def", "build/layout/results/asap7/cardigan_seq/*/3_place.def"]
+
+# The clock-gate testbench catches what the main bench can't see at the ports.
+[[fault]]
+name = "gate_lane2_test_enable"
+patch = "tests/faults/gate_lane2_test_enable.patch"
+command = "make check-gates"
+says = "GATE CHECK FAIL"
+
+[[fault]]
+name = "coef_access_no_swap_wait"
+patch = "tests/faults/coef_access_no_swap_wait.patch"
+command = "make check-gates"
+says = "GATE CHECK FAIL"
+
+[[fault]]
+name = "ack_sync_falling_edge"
+patch = "tests/faults/ack_sync_falling_edge.patch"
+fails = "bench"
