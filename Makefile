@@ -61,7 +61,7 @@ check-cells:
 	  timeout 900 openroad -exit -no_init -threads 4 scripts/check_cells.tcl
 
 check-scan:
-	python3 tools/scan_shift.py --def $(CHECK_DEF)
+	python3 tools/scan_shift.py --def $(CHECK_DEF) --capture
 
 # every stage from the netlist to GDS, the sign-off command and the own checks
 signoff:

@@ -4,7 +4,7 @@ package require json::write
 
 set out_dir $::env(CHECK_SCAN_DIR)
 set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
-if { $fault ni {"" se_tied cut_link} } {
+if { $fault ni {"" se_tied cut_link capture_flip gate_open} } {
   error "unknown fault $fault"
 }
 set platform /opt/orfs/flow/platforms/asap7
@@ -77,6 +77,66 @@ proc flop_targets { inst inversions } {
   return $targets
 }
 
+proc output_of { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Cells clocked from net, through the buffers and inverters of a gated clock tree
+proc clocked_cells { net } {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] eq "CLK" } {
+      lappend cells [$inst getName]
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && [output_of $inst] ne "NULL" } {
+      lappend cells {*}[clocked_cells [[output_of $inst] getNet]]
+    }
+  }
+  return $cells
+}
+
+# Logic cone of a clock gate enable, back to state cells, ports and ties
+proc enable_cone { net gate } {
+  global cone_rows cone_seen state_index
+  set name [string map {\\ ""} [$net getName]]
+  if { [dict exists $cone_seen $name] } {
+    return
+  }
+  dict set cone_seen $name 1
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] eq "OUTPUT" } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "NULL" } {
+    set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+    lappend cone_rows [join [list $gate [expr { [llength $ports] ? "port" : "open" }] $name [lindex $ports 0]] "\t"]
+    return
+  }
+  set inst [$driver getInst]
+  if { [dict exists $state_index [$inst getName]] } {
+    lappend cone_rows [join [list $gate state $name [dict get $state_index [$inst getName]]] "\t"]
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" } {
+      lappend inputs "[[$iterm getMTerm] getName]=[string map {\\ ""} [[$iterm getNet] getName]]"
+      enable_cone [$iterm getNet] $gate
+    }
+  }
+  lappend cone_rows [join [list $gate cell $name [[$inst getMaster] getName] [join $inputs ,]] "\t"]
+}
+
 foreach lef [list asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
                asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x28.lef fakeregfile_64x64.lef] {
   read_lef $platform/lef/$lef
@@ -106,6 +166,7 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
   }
   set net [[$block findBTerm $bterm] getNet]
   set flops {}
+  set parities {}
   set inversions 0
   set targets [expr { $net eq "NULL" ? {} : [shift_targets $net 0] }]
   set length 0
@@ -132,9 +193,10 @@ foreach bterm [lsort -dictionary [lmap bterm [$block getBTerms] { $bterm getName
     }
     dict set on_chain $name $chain
     lappend flops $name
+    lappend parities $inversions
     set targets [flop_targets $object $inversions]
   }
-  dict set chains $chain [dict create length $length inversions $inversions flops $flops]
+  dict set chains $chain [dict create length $length inversions $inversions flops $flops parities $parities]
 }
 if { [dict size $chains] == 0 } {
   lappend problems "scan_chains  no scan_in port in $::env(CHECK_DEF)"
@@ -167,6 +229,38 @@ if { $fault eq "se_tied" } {
   set enable [$victim findITerm SE]
   $enable disconnect
   $enable connect $tie_net
+}
+
+# A fault run inverts the functional input of one flip-flop in the middle of chain 5 while
+# scan_mode is high, so the shift and the functional step are untouched and only capture is wrong.
+if { $fault eq "capture_flip" } {
+  if { ![dict exists $chains 5] || [dict get $chains 5 length] == 0 } {
+    error "fault $fault cannot be placed"
+  }
+  set flops [dict get $chains 5 flops]
+  set victim [$block findInst [lindex $flops [expr { [llength $flops] / 2 }]]]
+  set data [$victim findITerm D]
+  set data_net [$data getNet]
+  set flip [odb::dbInst_create $block [$db findMaster XOR2xp5_ASAP7_75t_R] fault_flip]
+  set flip_net [odb::dbNet_create $block fault_flip_d]
+  [$flip findITerm A] connect $data_net
+  [$flip findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$flip findITerm Y] connect $flip_net
+  $data disconnect
+  $data connect $flip_net
+}
+
+# A fault run takes the test enable of every clock gate from scan_mode, which leaves the
+# gates open through capture.
+if { $fault eq "gate_open" } {
+  set mode_net [[$block findBTerm scan_mode] getNet]
+  foreach inst [$block getInsts] {
+    if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+      set test_enable [$inst findITerm SE]
+      $test_enable disconnect
+      $test_enable connect $mode_net
+    }
+  }
 }
 
 # A net named like a port bit that it does not reach, such as the tie net that scan_out
@@ -269,6 +363,136 @@ write_file $out_dir/scan_chains_pkg.sv [join [list \
 
 write_file $out_dir/files.f [join [concat $model_files [list $out_dir/vt_cells.v] $macro_models \
   [list $out_dir/netlist.v $out_dir/scan_chains_pkg.sv scripts/scan_shift_tb.sv]] "\n"]
+
+# State cells for the capture runs. A scan flip-flop takes its scan input and drives the
+# chain from QN, so QN is the scan_in bit after load_flip inversions and reaches scan_out
+# after unload_flip more.
+set state_cells {}
+dict for { chain facts } $chains {
+  if { [lsearch -glob $problems "scan_chain_$chain *"] >= 0 } {
+    continue
+  }
+  set position 0
+  foreach name [dict get $facts flops] parity [dict get $facts parities] {
+    lappend state_cells [list $name $chain $position [expr { ($parity + 1) % 2 }] \
+      [expr { ([dict get $facts inversions] - $parity - 1) % 2 }]]
+    incr position
+  }
+}
+set others {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "BLOCK" && [$master findMTerm CLK] ne "NULL" &&
+       ![regexp {^ICG} [$master getName]] && ![dict exists $on_chain [$inst getName]] } {
+    lappend others [$inst getName]
+  }
+}
+foreach name [lsort $others] {
+  lappend state_cells [list $name -1 -1 0 0]
+}
+
+# clock gates, in name order, and the state cells that each one clocks
+set gates {}
+foreach inst [$block getInsts] {
+  if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+    lappend gates [$inst getName]
+  }
+}
+set gates [lsort $gates]
+set gate_of {}
+foreach gate $gates {
+  foreach name [clocked_cells [[[$block findInst $gate] findITerm GCLK] getNet]] {
+    dict set gate_of $name [lsearch -exact $gates $gate]
+  }
+}
+
+# Only the reference run deposits on the cells' internal state nets. A reference to such a
+# net inside every flip-flop slowed the capture run threefold, so that run reads the pins.
+set cell_rows [list "index\tname\tmaster\tchain\tposition\tload_flip\tunload_flip\tgate"]
+set state_index {}
+set samples {}
+set deposits {}
+foreach entry $state_cells {
+  lassign $entry name chain position load_flip unload_flip
+  set master [[$block findInst $name] getMaster]
+  regexp {^(.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base vt
+  if { [regexp {^(SDF[HL]|DFF[HL]QN|DFFASRHQN)x} $base] } {
+    set pin QN
+  } elseif { [regexp {^(DFF[HL]Q|DHL|DLL)x} $base] } {
+    set pin Q
+  } else {
+    error "no state pin known for [$master getName]"
+  }
+  if { $chain >= 0 && ($pin ne "QN" || [$master findMTerm Q] ne "NULL") } {
+    error "[$master getName] on chain $chain does not drive it from QN alone"
+  }
+  set cell "dut.\\[string map {\\ ""} $name] "
+  set index [expr { [llength $cell_rows] - 1 }]
+  dict set state_index $name $index
+  lappend cell_rows [join [list $index [string map {\\ ""} $name] [$master getName] $chain $position \
+    $load_flip $unload_flip [expr { [dict exists $gate_of $name] ? [dict get $gate_of $name] : -1 }]] "\t"]
+  lappend samples "    values\[$index\] = $cell.$pin;"
+  lappend deposits "    \$deposit($cell.[expr { $vt eq "R" ? "" : "rvt_cell." }]int_fwire_I$pin, state.values\[$index\]);"
+}
+
+set cone_rows [list "gate\tkind\tnet\tdetail\tinputs"]
+set enable_samples {}
+foreach gate $gates {
+  set index [lsearch -exact $gates $gate]
+  set enable [[$block findInst $gate] findITerm ENA]
+  lappend cone_rows [join [list $index gate [string map {\\ ""} [[$enable getNet] getName]] [string map {\\ ""} $gate]] "\t"]
+  set cone_seen {}
+  enable_cone [$enable getNet] $index
+  lappend enable_samples "    enables\[$index\] = dut.\\[string map {\\ ""} $gate] .ENA;"
+}
+
+# macro read registers
+set macro_ports {fakeram7_64x28 {rd_out 28} fakeregfile_64x64 {rdata_out 64}}
+set macro_rows [list "index\tname\tmaster\twidth"]
+set macro_deposits {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] ne "BLOCK" } {
+    continue
+  }
+  if { ![dict exists $macro_ports [$master getName]] } {
+    error "no read port known for [$master getName]"
+  }
+  lassign [dict get $macro_ports [$master getName]] port width
+  set name [string map {\\ ""} [$inst getName]]
+  set index [expr { [llength $macro_rows] - 1 }]
+  lappend macro_rows [join [list $index $name [$master getName] $width] "\t"]
+  lappend macro_deposits "    \$deposit(dut.\\$name .$port, words\[$index\]\[[expr { $width - 1 }]:0\]);"
+}
+
+write_file $out_dir/capture_cells.tsv [join $cell_rows "\n"]\n
+write_file $out_dir/capture_macros.tsv [join $macro_rows "\n"]\n
+write_file $out_dir/capture_gates.tsv [join $cone_rows "\n"]\n
+write_file $out_dir/scan_state_cells.sv [join [list \
+  "// State cells and macro read registers of the traced netlist" \
+  "module scan_state_cells;" \
+  "  localparam int CELLS = [expr { [llength $cell_rows] - 1 }];" \
+  "  localparam int MACROS = [expr { [llength $macro_rows] - 1 }];" \
+  "  localparam int GATES = [llength $gates];" \
+  "  logic values \[CELLS\];" \
+  "  logic \[63:0\] words \[MACROS\];" \
+  "  logic enables \[GATES\];" \
+  "" \
+  "  task automatic sample_cells();" {*}$samples "  endtask" "" \
+  "  task automatic sample_enables();" {*}$enable_samples "  endtask" "" \
+  "  task automatic deposit_macros();" {*}$macro_deposits "  endtask" \
+  "endmodule" ""] "\n"]
+write_file $out_dir/scan_state_deposit.sv [join [list \
+  "// Deposit of the state cells' values on their internal state nets" \
+  "module scan_state_deposit;" \
+  "  task automatic deposit_cells();" {*}$deposits "  endtask" \
+  "endmodule" ""] "\n"]
+
+set common_files [concat $model_files [list $out_dir/vt_cells.v] $macro_models \
+  [list $out_dir/netlist.v $out_dir/scan_chains_pkg.sv $out_dir/scan_state_cells.sv]]
+write_file $out_dir/capture_files.f [join [concat $common_files scripts/scan_capture_tb.sv] "\n"]\n
+write_file $out_dir/reference_files.f [join [concat $common_files \
+  [list $out_dir/scan_state_deposit.sv scripts/scan_capture_reference_tb.sv]] "\n"]\n
 
 set entries {}
 dict for { chain facts } $chains {
