@@ -2,13 +2,15 @@ Cardigan-SEQ design review
 ==========================
 
 The architecture was reviewed before design work, from the requirements and
-the plan alone, by reviewers who had no part in either. They worked concrete
-cases through the plan and reported only faults that they could show. A
-second reading of the plan added R16 to R20, and writing the specification
-added R21 and R22. Each fault below is fixed in the Cardigan-SEQ specification
-or the interface specification. The last column names the testbench run
-(``+test=NAME``) or the layout run that covers it; runs are listed in
-``runs/``.
+the plan alone. Concrete cases were worked through the plan, and only faults
+that a failing case could show were kept. A second reading of the plan added
+R16 to R20, and writing the specification added R21 and R22. Closing the
+layout in the capture mode, reading the offset table against the paths it
+serves and testing the surviving mutants added R23 to R27. Each fault below is
+fixed in the Cardigan-SEQ specification, the interface specification, the
+constraints, the flow or the testbenches. The last column names the testbench
+run (``+test=NAME``), the check or the layout run that covers it; runs are
+listed in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,49 @@ or the interface specification. The last column names the testbench run
      - The correction enable is taken by each block at the input stage and
        carried with it, like the set tag.
      - ``control``
+   * - R23
+     - high
+     - In test mode both tree roots take ``scan_clk``. In the capture cycle the
+       ``reg_clk`` registers (about 82 ps at FF) launch into ``core_clk``
+       registers (141 to 151 ps) across the register port, and no mode timed
+       that hold: the functional mode has no hold check between the two
+       clocks, and the shift mode padded these paths only by a side effect.
+       Without their buffers, 40 paths miss hold by up to 49 ps.
+     - A third timed mode, ``capture``, with no exception between the trees,
+       and repair after the clock tree in all three modes. The specification
+       and the interface specification state the capture cycle and what the
+       tester must do.
+     - ``capture`` timing mode; scan check with one capture cycle; run record
+       of layout runs r17 and r18
+   * - R24
+     - medium
+     - The offset table gave each bank offset a read path with over 600 ps of
+       setup slack with or without it, so it could not show what the offset
+       is for.
+     - Each offset names the bank-input class it serves (address, enables,
+       write data), with its hold at FF and setup at SS with the offset,
+       without it and as built, and the hold buffers it saves against a
+       layout with every offset at 0.
+     - offset check; reference layout run ``offsets_zero``
+   * - R25
+     - medium
+     - An adaptation lane's clock gate with its test enable stuck at 1 never
+       closes, and no test sees it, although adaptation and register logic
+       must be clock-gated.
+     - A testbench checks that each of the 10 clock gates stays still while
+       its unit is idle and runs while it works.
+     - ``make check-gates``; sign-off fault ``gate_lane2_test_enable``
+   * - R26
+     - low
+     - The register handshake's latency was not stated, so an acknowledge
+       synchronizer on the wrong edge passed every test.
+     - The interface specification gives the latency in ``reg_clk`` edges,
+       and the bench checks the bounds from the ports.
+     - every bench run; sign-off fault ``ack_sync_falling_edge``
+   * - R27
+     - low
+     - The bank select of a register read rests on the shadow set never
+       changing during a coefficient access, which no test asserted.
+     - The clock-gate testbench asserts it on 233 accesses, 32 of them within
+       38 cycles of a swap.
+     - ``make check-gates``; sign-off fault ``coef_access_no_swap_wait``
