@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] check_common.tcl]
 
 set default_table flow/offsets.csv
 set offset_limit 120.0
+set build_tolerance 15.0
 set clock_name core_clk
 set hold_scene ff
 set setup_scene ss
@@ -470,11 +471,20 @@ foreach result $results {
       lappend misses [format "clock_offset  %.0f ps built at %s, planned %.0f ps; limit %.0f ps either way" \
         $built $sink $offset $offset_limit]
     }
+    if { abs($built - $offset) > $build_tolerance } {
+      lappend misses [format "offset_built  %.0f ps built at %s, planned %.0f ps; tolerance %.0f ps" \
+        $built $sink $offset $build_tolerance]
+    }
     foreach { kind scene } [list hold $hold_scene setup $setup_scene] {
       set with [dict get [set $kind] with]
       if { $with < 0 } {
         lappend misses [format "offset_path  %.0f ps of %s slack at %s on %s with the offset of %s" \
           $with $kind [string toupper $scene] $path $sink]
+      }
+      set as_built [dict get [set $kind] slack]
+      if { $as_built < 0 } {
+        lappend misses [format "offset_path  %.0f ps of %s slack at %s on %s as built at %s" \
+          $as_built $kind [string toupper $scene] $path $sink]
       }
     }
     if { $saved <= 0 && [dict get $hold without] >= 0 && [dict get $setup without] >= 0 } {
