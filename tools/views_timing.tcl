@@ -1,6 +1,8 @@
-# Cardigan-SEQ timing view of one corner, from the routed database
-#   VIEWS_CORNER=SS VIEWS_ODB=... VIEWS_SDC=... VIEWS_SPEF=... VIEWS_LIB=... laypnr -exit -no_init tools/views_timing.tcl
+# Cardigan-SEQ timing view of one mode at one corner, from the routed database
+#   VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_ODB=... VIEWS_SDC=... VIEWS_SPEF=... VIEWS_LIB=...
+#   laypnr -exit -no_init tools/views_timing.tcl
 
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -19,21 +21,13 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 
 read_db $::env(VIEWS_ODB)
 
-# functional constraints on the built tree, then the wires
+# constraints of the mode on the built tree, then the wires
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
 
-# the block as built, at this corner
+# the block as built, in this mode and corner
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# clock arrival at the registers and banks, late
-foreach clock {core_clk reg_clk} {
-  set arrivals [lmap pin [all_registers -clock $clock -clock_pins] { get_property $pin arrival_max_rise }]
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  puts [format "arrival %s %s sinks %d mean %.1f earliest %.1f latest %.1f ps" $corner $clock \
-    [llength $arrivals] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-}
-
-write_timing_model -library_name cardigan_seq_$corner -cell_name cardigan_seq $::env(VIEWS_LIB)
+write_timing_model -library_name cardigan_seq_${mode}_$corner -cell_name cardigan_seq $::env(VIEWS_LIB)
