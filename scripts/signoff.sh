@@ -6,9 +6,9 @@ run=${SIGNOFF_LAYOUT_RUN:-signoff}
 reference_run=offsets_zero
 mkdir -p build/signoff_steps
 
-build=(synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-signoff)
+build=(synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-signoff views-files)
 reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
-checks=(sign-off xcheck check-gates check-clock-tree check-offsets check-cells check-scan)
+checks=(sign-off xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
 
 step() {
   local name=$1
