@@ -82,6 +82,19 @@ what = "unread_input"
 names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field in bits 31 to 28; the register map ignores them on writes"
 
+# the views that the top reads, as make views builds them and make views-update commits them
+[[rebuilt]]
+committed = "views/cardigan_seq.lef"
+built = "build/views/cardigan_seq.lef"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_*.lib"
+built = "build/views/cardigan_seq_*.lib"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_*.sdc"
+built = "build/views/cardigan_seq_*.sdc"
+
 [power]
 workload = "test=workload"
 
@@ -146,3 +159,21 @@ says = "GATE CHECK FAIL"
 name = "ack_sync_falling_edge"
 patch = "tests/faults/ack_sync_falling_edge.patch"
 fails = "bench"
+
+# The scan check traces the chains in the routed DEF alone.
+[[fault]]
+name = "scan_enable_branch_low"
+build = "python3 tests/faults/scan_enable_branch_low.py"
+command = "make check-scan"
+says = "the chain does not shift"
+needs = ["build/layout/final/cardigan_seq.def"]
+
+# The offset check reads the parasitics that the clock tree check extracts, and the
+# reference run laid out with every offset at 0 ps.
+[[fault]]
+name = "offsets_bank_late"
+patch = "tests/faults/offset_bank_late.patch"
+command = "make check-clock-tree check-offsets"
+says = "of hold slack at FF"
+needs = ["build/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/*/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+release = true
