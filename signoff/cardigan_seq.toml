@@ -177,3 +177,12 @@ command = "make check-clock-tree check-offsets"
 says = "of hold slack at FF"
 needs = ["build/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/*/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
+
+# The views check reads the built views and the routed DEF of their run.
+[[fault]]
+name = "views_lef_taller"
+build = "python3 tests/faults/views_lef_taller.py"
+command = "make views-check"
+says = "lef_size"
+needs = ["build/views/*", "build/layout/results/asap7/cardigan_seq/*/6_final.def"]
+release = true
