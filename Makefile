@@ -39,7 +39,7 @@ ci:
 CHECK_DEF = $(LAYOUT_DIR)/final/cardigan_seq.def
 CHECK_RUN = $(shell cat $(LAYOUT_DIR)/final/run.txt 2>/dev/null)
 
-.PHONY: check-clock-tree check-offsets check-cells check-scan checks signoff
+.PHONY: check-clock-tree check-offsets check-cells check-scan worst-paths checks signoff
 
 check-clock-tree:
 	rm -f build/checks/clock_tree.json
@@ -62,6 +62,11 @@ check-cells:
 
 check-scan:
 	python3 tools/scan_shift.py --def $(CHECK_DEF) --capture
+
+# worst setup and hold paths by class, from the last whole sign-off run
+worst-paths:
+	python3 scripts/worst_paths.py --timing build/signoff/cardigan_seq/timing \
+	  --run "layout run $(CHECK_RUN) (commit $(shell git rev-parse --short HEAD))" --out runs/worst_paths.rst
 
 # every stage from the netlist to GDS, the sign-off command and the own checks
 signoff:

@@ -8,7 +8,7 @@ mkdir -p build/signoff_steps
 
 build=(synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-signoff views-files)
 reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
-checks=(sign-off xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
+checks=(sign-off worst-paths xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
 
 step() {
   local name=$1
