@@ -1,0 +1,117 @@
+# Cardigan-SEQ power per mode at TT, from the routed netlist simulated by Poppy
+
+power_default_goal := $(.DEFAULT_GOAL)
+
+POWER_DIR ?= build/power
+POWER_NETLIST ?= build/layout/final/cardigan_seq.v
+POWER_DEF ?= build/layout/final/cardigan_seq.def
+POWER_SEED ?= 1
+POWER_JOBS ?= 4
+
+power_sim = $(POWER_DIR)/sim
+power_spef = $(POWER_DIR)/cardigan_seq_TT.spef
+power_modes = func idle shift capture
+power_reports = $(foreach mode,$(power_modes),$(POWER_DIR)/$(mode)/power.txt)
+power_inputs = $(power_sim)/vt_cells.v $(power_sim)/flops.sdf $(power_sim)/power_banks.svh \
+  $(power_sim)/workload.f $(power_sim)/modes.f
+power_sta = openroad -exit -no_init -threads 1
+
+# Every job runs on one thread, and make runs POWER_JOBS of them side by side.
+power_poppy = poppy sim -notimingchecks --threads 1 --build-threads 1 -initreg random:$(POWER_SEED) \
+  --activity-scope $(1).dut
+
+.PHONY: power-modes power-modes-table power-modes-bad
+
+power-modes:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(POWER_JOBS) power-modes-table
+
+power-modes-table: $(POWER_DIR)/modes.txt
+
+$(POWER_DIR)/modes.txt: $(power_reports) scripts/power_modes.py
+	python3 scripts/power_modes.py summary --dir $(POWER_DIR) --out $@
+
+# simulation inputs from the routed netlist
+$(power_inputs) &: $(POWER_NETLIST) scripts/power_modes.py
+	python3 scripts/power_modes.py prepare --netlist $(POWER_NETLIST) --out $(power_sim)
+
+$(power_spef): $(POWER_DEF) scripts/power_modes.tcl
+	mkdir -p $(@D)
+	rm -f $@
+	POWER_STEP=extract POWER_DEF=$(POWER_DEF) POWER_SPEF=$@ \
+	  $(power_sta) scripts/power_modes.tcl > $(POWER_DIR)/extract.log 2>&1 || (tail -20 $(POWER_DIR)/extract.log; false)
+
+# The workload is the bench's own test, so the run must end in its pass line.
+# It is the longest job by far, because counting activity slows the simulator
+# down many times over, from the start of the run whatever the window.
+$(POWER_DIR)/func/activity.saif: $(power_inputs) tb/cardigan_seq_tb.sv tb/seq_model_pkg.sv \
+  tb/power_workload_banks.sv
+	mkdir -p $(@D)
+	rm -f $@
+	$(call power_poppy,cardigan_seq_tb) -f $(power_sim)/workload.f --top cardigan_seq_tb \
+	  -sdf max:cardigan_seq_tb.dut=$(power_sim)/flops.sdf --activity $@ \
+	  +test=workload +seed=$(POWER_SEED) > $(@D)/sim.log 2>&1 || (tail -20 $(@D)/sim.log; rm -f $@; false)
+	grep -qx 'BENCH PASS' $(@D)/sim.log || (tail -20 $(@D)/sim.log; rm -f $@; false)
+
+# windows in ps (start, length, end): idle after reset and one register write,
+# shift over 400 tester cycles, capture over the one tester cycle of the pulse
+power_window_idle = 1000000 2000000 3000000
+power_window_shift = 200000 4000000 4200000
+power_window_capture = 200000 10000 210000
+
+define power_test_mode
+$(POWER_DIR)/$(1)/activity.saif: $(power_inputs) tb/power_modes_tb.sv
+	mkdir -p $$(@D)
+	rm -f $$@
+	$(call power_poppy,power_modes_tb) -f $(power_sim)/modes.f --top power_modes_tb \
+	  -sdf max:power_modes_tb.dut=$(power_sim)/flops.sdf --activity $$@ \
+	  --activity-from $(word 1,$(power_window_$(1))) +mode=$(1) +seed=$(POWER_SEED) \
+	  +window_from_ps=$(word 1,$(power_window_$(1))) +window_ps=$(word 2,$(power_window_$(1))) \
+	  > $$(@D)/sim.log 2>&1 || (tail -20 $$(@D)/sim.log; rm -f $$@; false)
+	grep -qx 'POWER WINDOW $(1) from $(word 1,$(power_window_$(1))) ps to $(word 3,$(power_window_$(1))) ps' $$(@D)/sim.log \
+	  || (tail -20 $$(@D)/sim.log; rm -f $$@; false)
+endef
+
+$(foreach mode,idle shift capture,$(eval $(call power_test_mode,$(mode))))
+
+# activity of every pin, then the report of the mode at TT
+power_scope_func = cardigan_seq_tb/dut
+power_sdc_func = constraints/func.sdc
+power_sdc_idle = constraints/func.sdc
+power_sdc_shift = constraints/shift.sdc
+power_sdc_capture = constraints/capture.sdc
+
+define power_report
+$(POWER_DIR)/$(1)/pins.saif: $(POWER_DIR)/$(1)/activity.saif $(POWER_NETLIST) scripts/power_modes.py
+	rm -f $$@
+	python3 scripts/power_modes.py pins --netlist $(POWER_NETLIST) --activity $$< \
+	  --scope $(or $(power_scope_$(1)),power_modes_tb/dut) --out $$@
+
+$(POWER_DIR)/$(1)/power.txt: $(POWER_DIR)/$(1)/pins.saif $(power_spef) $(power_sdc_$(1)) scripts/power_modes.tcl
+	rm -f $$@
+	POWER_STEP=power POWER_MODE=$(1) POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(power_spef) \
+	  POWER_SDC=$(power_sdc_$(1)) POWER_SAIF=$$< POWER_SCOPE=$(or $(power_scope_$(1)),power_modes_tb/dut) \
+	  POWER_REPORT=$$@ \
+	  $(power_sta) scripts/power_modes.tcl > $(POWER_DIR)/$(1)/power.log 2>&1 \
+	  || (tail -20 $(POWER_DIR)/$(1)/power.log; rm -f $$@; false)
+endef
+
+$(foreach mode,$(power_modes),$(eval $(call power_report,$(mode))))
+
+# The table on spoiled copies of the reports, which must fail on each: the idle
+# report missing, the shift report without its figures, and the capture report
+# with a figure that is no number.
+power_bad = $(POWER_DIR)/bad
+
+power-modes-bad: $(power_reports)
+	rm -rf $(power_bad)
+	$(foreach mode,func shift capture,mkdir -p $(power_bad)/$(mode) && cp $(POWER_DIR)/$(mode)/power.txt $(power_bad)/$(mode)/;)
+	sed -i '/^POWER shift /d' $(power_bad)/shift/power.txt
+	sed -i 's/^\(POWER capture total \)[^ ]*/\1n\/a/' $(power_bad)/capture/power.txt
+	! python3 scripts/power_modes.py summary --dir $(power_bad) --out $(power_bad)/modes.txt > $(power_bad)/summary.log 2>&1
+	cat $(power_bad)/summary.log
+	grep -q 'idle: no report' $(power_bad)/summary.log
+	grep -q 'shift: no POWER line' $(power_bad)/summary.log
+	grep -q 'capture: unparsed line' $(power_bad)/summary.log
+	test ! -e $(power_bad)/modes.txt
+
+.DEFAULT_GOAL := $(power_default_goal)
