@@ -7,6 +7,7 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/equiv_placed.mk
 include tools/views.mk
+include tools/power.mk
 
 SIGNOFF_CONFIG = signoff/cardigan_seq.toml
 SIGNOFF_JOBS ?= 8
