@@ -29,6 +29,8 @@ CLASSES = [
      and re.match(r"u_history\.(carry|lookahead)", end)),
     ("adaptation read-modify-write", lambda start, end: re.match(LANE + r"\.u_adapt\.", start)
      and re.match(LANE + r"\.u_adapt\.", end)),
+    ("carry to corrections", lambda start, end: re.match(r"u_history\.carry\b|u_history\.carry\[", start)
+     and ".g_correction." in end),
     ("history chain", lambda start, end: start.startswith("u_history.g_slot")
      and end.startswith("u_history.")),
     ("residue lane", lambda start, end: re.match(LANE + r"\.u_residue\.", end)),
