@@ -430,17 +430,17 @@ the net ahead of its own for an early one. Port registers get no offset,
 since the port budgets count from the mean arrival.
 
 The offset check measures what each offset buys, and the document "Clock
-offsets" gives its figures by bank. In run r17 the banks are built 47 to 54 ps
-early at SS, which shrinks to 28 to 36 ps at FF. Their inputs meet hold at FF
-by 20 to 38 ps with no hold buffer in front of any bank, where 15 of the 16
-banks would miss it by 2 to 12 ps at the mean arrival with the same repair.
-The reference run offsets_zero, laid out from the same netlist with every
-offset at 0 ps, needed 52 hold buffers in front of the banks, 1 to 16 a bank.
-Its bank branch could not bring the banks to the mean arrival, since one delay
-buffer moves a bank by about 50 ps, so 13 banks came out 24 to 27 ps early and
-kept part of the offset's help, and 3 came out 24 to 25 ps late. With the offset
-the inputs keep at least 228 ps of setup at SS, and the read data gains the
-50 ps. Every bank offset is therefore kept at -50 ps.
+offsets" gives its figures by bank. In layout run signoff the banks are built
+42 to 44 ps early at SS, which shrinks to 24 to 26 ps at FF. Their inputs meet
+hold at FF by 16 to 30 ps as built, with 5 hold buffers in front of all 16
+banks together, where 12 of the 16 banks would miss hold by up to 10 ps at the
+mean arrival. The reference run offsets_zero, laid out from the same netlist
+and flow with every offset at 0 ps, needed 173 hold buffers in front of the
+banks, 16 to 48 a bank. Its bank branches came out 13 to 18 ps late, since one
+delay buffer moves a bank by a coarse step, so the saving also holds those
+late arrivals. With the offset the inputs keep at least 239 ps of setup at SS,
+and the read data gains the 50 ps. Every bank offset is therefore kept at
+-50 ps.
 
 The 8 accumulator banks sit behind the clock gate of their adaptation lane.
 The tree builder places each gate late enough to balance the gated

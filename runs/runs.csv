@@ -15,3 +15,6 @@ layout-r17,cae5647,cts,20.6,0,10.1,,,11516,M5 M7 M8 M9 straps twice as dense; me
 layout-r17,cae5647,grt,13.1,0,11.5,0,,11584,18.8% of tracks; 3388 hold buffers (3.3% of cell area)
 layout-r17,cae5647,final,16.0,0,11.6,0,0,11584,mean clock arrival 243 ps and latest sink 270 ps at SS; bank offsets -49 to -57 ps; sign-off: static drop 1.75% VDD and 1.64% VSS; fails on structure crossings exceptions and record only
 layout-signoff,67f610d,final,34.2,0,13.0,0,0,11584,make signoff from a clean checkout: SIGNOFF PASS (27 checks) and all own checks; insertion 264 ps and skew 35 ps at SS; 3253 hold buffers (3.17%); static drop 1.75%
+layout-r18,5ef5d2c,final,19.3,0,12.6,0,0,11571,capture mode in sign-off and in the repair after the tree; slack electrical and crossings pass in three modes; 3257 hold buffers; byte for byte the layout of run signoff
+layout-offsets_zero,2606e8a,final,,,,0,,11583,reference of the offset check with every bank offset at 0 ps; 173 hold buffers in front of the coefficient banks against none in run signoff
+layout-signoff,2606e8a,final,19.3,0,12.6,0,0,11571,make signoff from a clean checkout in three modes: SIGNOFF PASS (29 checks with rebuilt views and 10 faults) and all 9 own checks; insertion 264 ps and skew 35 ps at SS; 3257 hold buffers (3.18%); 5 in front of the banks against 173 with offsets at 0

@@ -1,15 +1,15 @@
 name,figure,value
 cardigan_seq,bench_samples_per_cycle,8
-cardigan_seq,cell_area_um2,8168.17
+cardigan_seq,cell_area_um2,8170.49
 cardigan_seq,core_area_um2,19658.5
 cardigan_seq,die_area_um2,20913.6
-cardigan_seq,excepted_endpoints,162
-cardigan_seq,exceptions,14
-cardigan_seq,hold_slack_ns,0.012981
+cardigan_seq,excepted_endpoints,170
+cardigan_seq,exceptions,19
+cardigan_seq,hold_slack_ns,0.01257
 cardigan_seq,max_delays_ns,0.941
 cardigan_seq,period_ns,0.941176
 cardigan_seq,power_mw,122.788
-cardigan_seq,setup_slack_ns,0.034159
+cardigan_seq,setup_slack_ns,0.019306
 cardigan_seq,synth_cells,46170
-cardigan_seq,timed_endpoints,45120
-cardigan_seq,wire_length_um,271811
+cardigan_seq,timed_endpoints,67696
+cardigan_seq,wire_length_um,271750
