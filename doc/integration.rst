@@ -1,115 +1,229 @@
 Cardigan-SEQ integration
 ========================
 
-Cardigan-SEQ goes to chip integration as a hardened block: a routed layout of
-176.04 by 118.80 um with its pins on the die edge and its supplies on M9
-straps. The top level places it as a macro, routes to its pins, feeds its
-straps and times it through the views below. The figures come from layout
-run ``signoff`` (the ``make signoff`` run on commit 67f610d) and from its
-sign-off run, unless another run is named.
+Release 1.0 of Cardigan-SEQ goes to chip integration as a hardened block: the
+routed layout of run ``signoff``, 176.04 by 118.80 um, with its pins on the die
+edge and its supplies on M9 straps. The top level places it as a macro, routes
+to its pins, feeds its straps and times it through the views below.
+
+Every figure here is of that layout and names its source:
+
+* the sign-off of commit 2606e8a, a whole rebuild in a clean checkout that
+  built the same layout byte for byte and ended in SIGNOFF PASS with the
+  project's own checks passing,
+* the views of run ``signoff`` and their check, which the same rebuild wrote,
+* ``make power-modes`` on run ``signoff``.
 
 Views
 -----
+
+``make views`` builds the views in ``build/views/`` from the routed run named
+in ``build/layout/final/run.txt``. The small ones that the top reads, the
+abstract, the timing views and the top's constraints, are also kept in the
+repository's folder ``views/``, and sign-off finds each of them equal to the
+one just built. The others are rebuilt with the layout.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Content
-   * - ``cardigan_seq.gds``
-     - the layout, cells and macros merged, top cell ``cardigan_seq``
+     - Kept in
    * - ``cardigan_seq.lef``
      - the abstract: size, signal pins, supply pins on M9, and every layer
        from M1 to M9 blocked over the whole block
+     - ``views/``
+   * - ``cardigan_seq_func_SS.lib``, ``_func_TT``, ``_func_FF``,
+       ``_shift_SS``, ``_shift_FF``, ``_capture_SS``, ``_capture_FF``
+     - timing views, one for each mode and corner at which the top times it
+     - ``views/``
+   * - ``cardigan_seq_func_SS.sdc`` and so on
+     - the top's constraints, one beside each timing view
+     - ``views/``
    * - ``cardigan_seq.v``
-     - the netlist as routed, scan chains stitched
+     - the netlist as routed, scan chains stitched, without fillers, taps and
+       decaps, for timing and simulation
+     - ``build/views/``
+   * - ``cardigan_seq_physical.v``
+     - the same netlist with fillers, taps, decaps and supply connections,
+       for LVS of the top
+     - ``build/views/``
    * - ``cardigan_seq_SS.spef``, ``_TT``, ``_FF``
      - parasitics of the routed wires, by the platform's ASAP7 extraction rules
-   * - ``cardigan_seq_SS.lib``, ``_TT``, ``_FF``
-     - timing views of the functional mode, one for each corner
-   * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints of the functional and the shift mode
+     - ``build/views/``
+   * - ``cardigan_seq.def``
+     - the routed layout
+     - ``build/views/``
+   * - ``cardigan_seq.gds``
+     - the layout, cells merged, top cell ``cardigan_seq``
+     - ``build/views/``
 
-The views are rebuilt from the run named in ``build/layout/final/run.txt``
-with
+The 24 banks (16 ``fakeram7_64x28`` and 8 ``fakeregfile_64x64``) are empty
+cells in the GDS, as the platform has no layout for them. The top's own merge
+must bring their layouts in.
 
 .. code-block:: sh
 
    make views                  # build/views/, then the check
-   make views VIEWS_RUN=r17    # the views of another routed run
+   make views VIEWS_RUN=r16    # the views of another routed run
    make views-check-bad        # the check on spoiled copies, which must fail
+   make views-update           # the small views into views/, once the check passes
 
-The timing views are written in one session per corner, with only that
-corner's libraries loaded. With several corners in one session the fast view
-takes the slow clock-to-output, which hides hold misses at the top. They are
-written from the functional constraints without ``set_driving_cell``, since
-the model would otherwise count the clock port's driving cell into every arc.
-The constraints' derates are in the views: 5% on cells and wires, and 10% on
-the banks, whose Liberty views are typical only. The top should therefore
-leave the block's instance out of its own cell derate.
+Timing views
+~~~~~~~~~~~~
+
+The top times the functional mode at SS, TT and FF, and the shift and capture
+modes for setup at SS and for hold at FF. Each timing view is written in a
+session of its own with only that corner's libraries loaded, since with
+several corners in one session the fast view takes the slow clock-to-output
+and hides hold misses at the top. The views are written from the block's
+constraints of their mode without ``set_driving_cell``, because the model
+would otherwise count the clock port's driving cell into every arc.
+
+The views carry the block's clock tree and the constraints' derates: 5% on
+cells and wires, and 10% on the banks, whose Liberty views are typical only.
+The router writes the setup and hold checks of the inputs with the derates but
+the clock-to-output and clock tree arcs without them. In run ``signoff`` the
+unscaled model gives ``out_valid`` 387 ps late at SS, against 405 ps in flat
+timing. These arcs are therefore scaled by 0.95 (early) and 1.05 (late) after
+writing, which is exact because no output path of the block passes a bank.
+The top should leave the block's instance out of its own derates.
 
 ASAP7's extraction rules hold a single process corner, so the three SPEF
 files carry the same wires. They are named by corner so that each is read
-beside the Liberty of that corner in a flat run.
+beside the Liberty of that corner in a flat run. A flat run of the four
+instances at the top reads each file once for each instance, with
+``read_spef -path``.
+
+The top's constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the top's files holds the clocks, case analysis, output load, port
+budgets and exceptions of the block's constraints for one mode, and reads no
+other file. The block counts its port budgets from the clock at the register
+nearest the mean arrival, the late arrival for ``-max`` and the early one for
+``-min``, as sign-off reads the constraints in OpenROAD. The top's files give
+the same delays as plain numbers counted from the clock edge at the block's
+clock pin, read in OpenROAD from the routed netlist and parasitics of the
+corner. They change with each layout run. In run ``signoff`` at SS,
+``core_clk`` reaches that register 193.90 ps (early) to 232.95 ps (late) after
+the pin, so the budget of 0 to 330 ps at ``in_data`` becomes an input delay of
+193.90 to 562.95 ps. Every mode and corner is listed under "Port budgets". The
+top's tree must clock the registers that launch into the block and capture
+from it at the block's arrival, so that these delays hold.
+
+The files set no derate, since the views carry the block's, and no driver,
+since the top has its own. They are meant for a top that places one instance
+with the block's ports as its own. Two of their exceptions need care at the
+chip top:
+
+* The resets' bound (``set_max_delay -ignore_clock_latency``) holds inside the
+  block, where sign-off checks it. A timing view cannot hold a bound that
+  leaves out the clock's latency. In run ``signoff`` the views read the reset
+  pins 63 to 213 ps better than flat timing, so the top should take no figure
+  for ``core_rst_n`` or ``reg_rst_n`` from the views.
+* The exceptions between ``core_clk`` and ``reg_clk`` name whole clocks. They
+  match no path through the timing views and serve flat timing of the block.
+  In a top that has paths of its own between the two clocks, they must be
+  limited to the paths inside the block's instances.
+
+The check
+~~~~~~~~~
 
 The check that ends ``make views`` reads the views back as the top would:
 
 * the abstract's size and every pin's direction, layer and shape against the
   final DEF, the supplies on M9 alone and all nine metal layers blocked,
-* the GDS's single top cell and its extent against the die,
-* the netlist linked on the kit's cells, with parasitics for every loaded net
-  from each SPEF (162 carry-out pins of full adders drive no load and have no
-  wire),
-* each timing view in OpenROAD around a wrapper that instantiates the block,
-  with every port of the DEF, and its clock-to-output at 10 fF inside one
-  period, in the order SS, TT, FF, and the fast one under 90% of the slow one.
+* the GDS's single top cell, its extent against the die and its 24 empty
+  bank cells, and the DEF against the run's,
+* the netlist without a physical cell, and the physical netlist with every
+  component of the DEF and the supply connections,
+* the top's constraints, with a title line saying that they are generated,
+  nothing sourced, no path, driver or derate, and every clock, uncertainty,
+  case analysis, load and exception of the block's constraints,
+* in every mode and corner, the netlist flat in OpenROAD with the parasitics
+  of that corner and the block's constraints without drivers, with every
+  loaded net annotated (162 carry-out pins of full adders drive no load and
+  have no wire),
+* in every mode and corner, the timing view and the top's constraints in
+  OpenROAD around a wrapper that instantiates the block on its abstract, with
+  every port of the DEF and the view's library name.
 
-It passes on the ``signoff`` run and passed on r17. On spoiled copies (a taller abstract with a pin cut short,
-a port taken off a view, a net taken out of the parasitics, the slow view in
-place of the fast one) it fails with 13 misses.
+At each port the second reading must match the first: setup and hold slack,
+the latest and earliest arrival that an input's registers take, and an
+output's clock-to-output, early and late. A view may read at most 1 ps better
+and 10 ps worse than flat timing. The router's timer takes the root clock
+muxes a few ps later than OpenROAD does, so in run ``signoff`` the views read
+up to 2.9 ps worse in the functional mode and 7.5 ps worse in the test modes,
+and at most 0.3 ps better. The clock pins and the reset pins are not
+compared, and the four unread bits of ``reg_wdata`` must have no arcs. In the
+shift mode OpenSTA takes a clock gate whose SE input is held at 1 for a
+constant and leaves the registers behind it unclocked, so the flat reading
+sets those SE pins to no value.
+
+In the sign-off of commit 2606e8a the check passes on the views of run
+``signoff`` (329 pins, 7 modes and corners). ``make views-check-bad`` spoils
+copies of the views, and the check must fail on each of a taller abstract
+with a pin moved, an input budget of the top's constraints 20 ps late,
+constraints that source the sign-off helper, the slow and fast capture views
+swapped, a port taken off a view, a net taken out of the typical parasitics,
+and the fast shift view in place of the functional one. On the views of run
+``signoff`` it failed on each. The shift and capture views
+time the ports alike (every port path ends at the same registers on the same
+tree), so one of them in place of the other is no fault.
 
 Size and pins
 -------------
 
 The block is 176.04 by 118.80 um (20,914 um2). The core inside it is 171.72
-by 114.48 um, 2.16 um from every edge, and holds 52,262 standard cells and 24
-SRAM macros.
+by 114.48 um, 2.16 um from every edge. The sign-off of commit 2606e8a counts
+52,266 standard cells in it besides taps, fillers and decaps, and 24 SRAM
+macros.
 
 Every signal pin is a rectangle of 0.024 by 0.084 um on the die edge,
 centred on a track. Samples come in from the west and leave to the east, the
 register port sits on the north edge and the test ports on the south edge.
-The positions below are the pins' centres.
+The positions below are the pins' centres, read from the DEF of run
+``signoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Layer
+     - Pins
      - Ports
      - Position (um)
    * - West
      - M4
+     - 96
      - ``in_data[95:0]``
-     - y = 3.65 to 115.15, the 12 bits of sample ``k`` over lane stripe ``k``
+     - y = 3.66 to 115.16, the 12 bits of sample ``k`` over lane stripe ``k``
    * - West
      - M4
+     - 4
      - ``core_rst_n``, ``in_valid``, ``in_phase``, ``core_clk``
      - y = 58.52, 59.10, 59.72 and 60.30
    * - East
      - M4
+     - 113
      - ``out_data[111:0]``, ``out_valid``
      - y = 32.65 to 86.08 in slot order, ``out_valid`` at 59.34
    * - North
      - M5
+     - 79
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
        ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - x = 54.16 to 92.65, in that order from west to east
    * - South
      - M5
+     - 32
      - ``scan_in[i]``, ``scan_out[i]``
-     - x = 7.40 to 163.02, each pair 1 um apart under the strip of chain ``i``
+     - x = 7.40 to 163.02, each pair 1 um apart under the strip of chain
+       ``i``, chain 15 at 73.93 and 74.94
    * - South
      - M5
+     - 3
      - ``scan_clk``, ``scan_mode``, ``scan_en``
      - x = 46.96, 47.96 and 48.97
 
@@ -135,14 +249,32 @@ the two nets alternate every 5.4 um.
 
 Static drops of the two levels add at the cells. Sign-off holds the block to
 2% per rail with the supply ideal at every M9 strap, at TT (0.70 V) and the
-123 mW of the workload, 99 mW of it in the banks. The block's own drop is
-1.75% on ``VDD`` (12.3 mV, at the coefficient bank A of lane 0) and 1.64% on
-``VSS`` (11.5 mV, at bank B of lane 4). If the cells are to see no more
-than 2% from the bumps, the top may lose at most 0.25% (1.7 mV) on ``VDD``
-and 0.36% (2.5 mV) on ``VSS`` between its bumps and the block's straps. That
-is little for M9 alone, so the top should feed the straps over the block's
-area, with bumps or pads on the straps themselves rather than at the block's
-edge. Run r16 had half as many straps and dropped 4.3%.
+122.8 mW of the workload, 98.7 mW of it in the banks (see "Power"). The
+sign-off of commit 2606e8a finds the drops below. They are estimates, since
+the banks' power comes from their typical-only Liberty views and the
+specification's per-bank figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Drop in the block
+     - Worst at
+     - The top may lose
+   * - ``VDD``
+     - 1.75% (12.3 mV)
+     - coefficient bank A of lane 0
+     - 0.25% (1.7 mV)
+   * - ``VSS``
+     - 1.64% (11.5 mV)
+     - coefficient bank B of lane 4
+     - 0.36% (2.5 mV)
+
+The last column is what is left of 2% (14.0 mV) between the top's bumps and
+the block's straps, if the cells are to see no more than 2% from the bumps.
+That is little for M9 alone, so the top should feed the straps over the
+block's area, with bumps or pads on the straps themselves rather than at the
+block's edge.
 
 Clocks
 ------
@@ -169,50 +301,86 @@ Clocks
 
 Each clock tree starts at a clock mux beside its port, which selects
 ``scan_clk`` while ``scan_mode`` is 1. The tree is built of SLVT buffers
-behind a port buffer. The insertion delay from the port to the clock pins of
-the registers and banks, with the late derate, was measured in the sessions
-that write the timing views:
+behind a port buffer. The mean clock arrival of run ``signoff`` is given below
+in two readings. Sign-off's is taken at the registers on port paths, with the
+driver that the constraints put on the clock port. The views' is taken from
+the clock pin at every register of the clock, without a driver. In the shift
+mode the views count 8,288 registers, because OpenSTA leaves those behind the
+clock gates unclocked there (see "The check").
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - ``core_clk`` mean (ps)
-     - ``core_clk`` earliest to latest (ps)
-     - ``reg_clk`` mean (ps)
-   * - SS
-     - 236.1
-     - 191.3 to 260.8
-     - 125.4
-   * - TT
-     - 179.7
-     - 145.1 to 198.6
-     - 93.1
-   * - FF
-     - 150.4
-     - 120.4 to 167.4
-     - 75.8
+   * - Mode
+     - Corner
+     - Clock
+     - Sign-off of 2606e8a (ps)
+     - Views of run ``signoff`` (ps)
+   * - func
+     - SS
+     - ``core_clk``
+     - 225.1
+     - 214.7
+   * - func
+     - SS
+     - ``reg_clk``
+     - 122.3
+     - 113.1
+   * - func
+     - TT
+     - ``core_clk``
+     - 170.9
+     - 163.9
+   * - func
+     - TT
+     - ``reg_clk``
+     - 90.1
+     - 84.2
+   * - func
+     - FF
+     - ``core_clk``
+     - 142.7
+     - 137.4
+   * - func
+     - FF
+     - ``reg_clk``
+     - 72.9
+     - 68.6
+   * - shift
+     - SS, TT, FF
+     - ``scan_clk``
+     - 250.2, 193.2, 163.1
+     - 236.8 at SS, 155.9 at FF
+   * - capture
+     - SS, TT, FF
+     - ``scan_clk``
+     - 250.2, 193.2, 163.1
+     - 239.2 at SS, 157.2 at FF
+
+In the test modes both trees run on ``scan_clk``, and the ``reg_clk`` tree
+reaches the register port about 100 ps early. At SS sign-off finds its
+registers at 148.4 ps, against a mean of 250.2 ps over all port registers.
 
 The earliest ``core_clk`` sinks are the clocks of the 16 coefficient banks,
 which are scheduled early on purpose. The document "Clock offsets" lists each
-scheduled sink with its planned and built offset: planned 50 ps early and
-built 41 to 44 ps ahead of the mean arrival. Leaving the scheduled sinks
-aside, the clock tree check of the project measured a skew of 35 ps among the
-other sinks at SS, a mean of 239 ps and a latest sink of 264 ps, at a register
-behind the clock gate of adaptation lane 4.
+scheduled sink with its planned and built offset. The clock tree check of the
+sign-off of commit 2606e8a finds them planned 50 ps early and built 41.6 to
+44.1 ps ahead of the mean arrival at SS. Leaving the scheduled sinks aside, it
+measures a skew of 34.7 ps among the other 10,582 sinks at SS, a mean of
+238.5 ps and a latest sink of 263.9 ps, at a register behind the clock gate
+of adaptation lane 4.
 
 The timing views carry the tree as the clock's path inside the block. The
 top must time them with propagated clocks. With ideal clocks the views leave
 the block's tree out, and its outputs then look early by the tree's delay,
-some 250 ps at SS.
+some 215 ps at SS.
 
 Port budgets
 ------------
 
-The block was closed against the budgets below. Each counts from the mean
-clock arrival at the registers on port paths. Sign-off measured that mean as
-225.0, 170.8 and 142.7 ps for ``core_clk`` and 121.9, 89.8 and 72.7 ps for
-``reg_clk`` at SS, TT and FF.
+The block was closed against the budgets below. Each counts from the clock
+arrival at the register nearest the mean arrival on port paths, as described
+under "The top's constraints".
 
 .. list-table::
    :header-rows: 1
@@ -238,19 +406,100 @@ clock arrival at the registers on port paths. Sign-off measured that mean as
      - the clock of the chain
      - 0 to 330
      - 0 to 470
-   * - data inputs and every output, shift mode
+   * - data inputs and every output, shift and capture modes
      - ``scan_clk``
      - 0 to 4000
      - 0 to 4000
 
+The top's constraints of run ``signoff`` (``views/cardigan_seq_MODE_CORNER.sdc``)
+give these budgets from the block's clock pin. The input delay runs from the
+early arrival at the reference register to the budget plus the late arrival,
+and the output delay from minus the early arrival to the budget less the late
+arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Clock and ports
+     - Arrival, early to late (ps)
+     - Input delay (ps)
+     - Output delay (ps)
+   * - func SS
+     - ``core_clk``: ``in_*``, ``out_*``, chains 0 to 14
+     - 193.90 to 232.95
+     - 193.90 to 562.95
+     - -193.90 to 237.05
+   * - func SS
+     - ``reg_clk``: chain 15
+     - 102.86 to 123.09
+     - 102.86 to 453.09
+     - -102.86 to 346.91
+   * - func SS
+     - ``reg_clk``: register port
+     - 102.86 to 123.09
+     - 102.86 to 4123.09
+     - -102.86 to 3876.91
+   * - func TT
+     - ``core_clk``: ``in_*``, ``out_*``, chains 0 to 14
+     - 148.78 to 176.99
+     - 148.78 to 506.99
+     - -148.78 to 293.01
+   * - func TT
+     - ``reg_clk``: chain 15
+     - 76.96 to 91.11
+     - 76.96 to 421.11
+     - -76.96 to 378.89
+   * - func TT
+     - ``reg_clk``: register port
+     - 76.96 to 91.11
+     - 76.96 to 4091.11
+     - -76.96 to 3908.89
+   * - func FF
+     - ``core_clk``: ``in_*``, ``out_*``, chains 0 to 14
+     - 121.68 to 144.30
+     - 121.68 to 474.30
+     - -121.68 to 325.70
+   * - func FF
+     - ``reg_clk``: chain 15
+     - 62.83 to 74.14
+     - 62.83 to 404.14
+     - -62.83 to 395.86
+   * - func FF
+     - ``reg_clk``: register port
+     - 62.83 to 74.14
+     - 62.83 to 4074.14
+     - -62.83 to 3925.86
+   * - shift SS
+     - ``scan_clk``: every port
+     - 210.51 to 256.32
+     - 210.51 to 4256.32
+     - -210.51 to 3743.68
+   * - shift FF
+     - ``scan_clk``: every port
+     - 140.30 to 170.70
+     - 140.30 to 4170.70
+     - -140.30 to 3829.30
+   * - capture SS
+     - ``scan_clk``: every port
+     - 213.07 to 258.96
+     - 213.07 to 4258.96
+     - -213.07 to 3741.04
+   * - capture FF
+     - ``scan_clk``: every port
+     - 141.28 to 172.34
+     - 141.28 to 4172.34
+     - -141.28 to 3827.66
+
 As an example, take SS and count time from an edge of ``core_clk`` at the
-block's port. The sample that this edge launches into ``in_data`` may change
-at the block's pin no earlier than 225 ps and must be stable by 225 + 330 =
-555 ps, and the block captures it with the next edge.
+block's clock pin. The sample that this edge launches into ``in_data`` may
+change at the block's pin no earlier than 193.90 ps and must be stable by
+562.95 ps, and the block captures it with the next edge.
 
 The timing views hold the same paths as setup and hold checks at the inputs
-and as clock-to-output arcs. The clock-to-output at 10 fF, earliest (early
-derate) to latest (late derate), is
+and as clock-to-output arcs. The views check of run ``signoff`` reads the
+clock-to-output of the functional views at 10 fF, earliest (early derate) to
+latest (late derate), as
 
 .. list-table::
    :header-rows: 1
@@ -260,29 +509,32 @@ derate) to latest (late derate), is
      - TT (ps)
      - FF (ps)
    * - ``out_data``, ``out_valid``
-     - 347 to 409
-     - 252 to 292
-     - 201 to 229
+     - 329 to 428
+     - 240 to 306
+     - 190 to 240
    * - ``scan_out`` of the ``core_clk`` chains
-     - 341 to 429
-     - 248 to 303
-     - 197 to 235
+     - 324 to 430
+     - 236 to 306
+     - 188 to 241
    * - ``reg_ack``, ``reg_rdata``
-     - 436 to 717
-     - 300 to 490
-     - 223 to 366
+     - 414 to 756
+     - 284 to 517
+     - 211 to 386
    * - ``scan_out[15]``, the ``reg_clk`` chain
-     - 383 to 402
-     - 265 to 278
-     - 200 to 210
+     - 365 to 423
+     - 252 to 292
+     - 190 to 221
 
-In sign-off the block's own worst setup slack is 34 ps at SS and its worst
-hold slack 13 ps at FF, with ``scan_in[15]`` and ``scan_out[15]`` timed
-against ``reg_clk``. In r17, whose repair still saw them on ``core_clk``, the
-hold of ``scan_in[15]`` was only 2 ps at FF, so the top must not let that
-input change before its budget's minimum of 0 ps. Hold inside a block can read a few ps worse in
-flat timing of the top than in the block alone, so the top should time the
-block flat once, from the netlist, the SPEF files and ``func.sdc``.
+In the sign-off of commit 2606e8a the block's own worst setup slack is 19.3 ps
+at SS and its worst hold slack 12.6 ps at FF, both in the functional mode. The
+worst hold is at a register-port input (``reg_addr[3]``). ``scan_in[15]`` is
+timed against ``reg_clk`` and holds by 19.0 ps at FF. With the top's
+constraints the functional FF view reads the hold of the register-port inputs
+as 8.9 ps (10.6 ps in flat timing) and of ``scan_in[15]`` as 16.8 ps (18.3 ps
+flat), so the top must not let these inputs change before their budget's
+minimum. Hold inside a block can read a few ps worse in flat timing of the top
+than in the block alone, so the top should time the block flat once, from the
+netlist, the SPEF files, the block's derates and the top's constraints.
 
 Resets
 ------
@@ -300,12 +552,31 @@ Scan
 
 The block has full scan in 16 chains, stitched by location in the layout.
 Chains 0 to 14 hold the flip-flops of ``core_clk`` and chain 15 those of the
-register port on ``reg_clk``. The chains hold 10,639 flip-flops: chains 0 to
-14 are 704 or 705 long and chain 15 is 75 long (r13; the scan shift check of
-the ``signoff`` run found the same total). Every scan flip-flop is an SDFH,
-whose only output is QN, so each stage inverts: a chain of odd length returns
-its pattern inverted at ``scan_out``. The two stages of each reset
-synchronizer are on no chain.
+register port on ``reg_clk``. The scan shift check of the sign-off of commit
+2606e8a finds the chains below, 10,639 flip-flops in all, and shifts each
+correctly. Every scan flip-flop is an SDFH, whose only output is QN, so each
+stage inverts and a chain of odd length returns its pattern inverted at
+``scan_out``. The two stages of each reset synchronizer are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Pattern at ``scan_out``
+   * - 0, 1, 2, 4, 5, 6, 8, 9, 10, 12, 13
+     - ``core_clk``
+     - 704
+     - as shifted in
+   * - 3, 7, 11, 14
+     - ``core_clk``
+     - 705
+     - inverted
+   * - 15
+     - ``reg_clk``
+     - 75
+     - inverted
 
 .. list-table::
    :header-rows: 1
@@ -328,10 +599,111 @@ synchronizer are on no chain.
      - one ``scan_clk`` pulse
 
 ``scan_mode`` is static during a test. While ``scan_en`` is 1 every clock
-gate is open and every bank's chip enable is blocked. The timing views cover
-the functional mode only, in which ``scan_mode``, ``scan_en`` and
-``scan_clk`` have no arcs. The test modes are timed flat, from the netlist
-and the SPEF files with ``shift.sdc``.
+gate is open and every bank's chip enable is blocked. The functional timing
+views have no arcs at ``scan_mode``, ``scan_en`` and ``scan_clk``, and the
+shift and capture views none at ``core_clk`` and ``reg_clk``.
+
+A pattern takes 705 shift pulses to load, 7.05 us at the 10 ns ``scan_clk``.
+The capture cycle is one ``scan_clk`` pulse with ``scan_en`` low between two
+shifts. The tester holds ``core_clk`` and ``reg_clk`` low and both resets
+high, and changes ``scan_en`` only while ``scan_clk`` is low, at least half a
+period before the next edge, since ``scan_en`` is not timed against
+``scan_clk``. The capture pulse also reaches the banks with their functional
+enables, so the patterns must either keep those low or model the banks. The
+interface specification, section "Scan", gives the sequence. The scan capture
+check of the sign-off of commit 2606e8a loads the chains, gives one capture
+pulse and unloads, and all 10,639 chained flip-flops match a functional
+reference that takes one pulse on ``core_clk`` and ``reg_clk`` together.
+
+Power
+-----
+
+The block's power is given at TT. The sign-off of commit 2606e8a counts
+122.8 mW on the bench's workload test, 24.1 mW in the cells and 98.7 mW in the
+24 banks. Sign-off adds the specification's figure for each bank (1.2 mW per
+``fakeram7_64x28`` and 2.5 mW per ``fakeregfile_64x64``, 39.2 mW for all 24,
+given in the Cardigan-SEQ specification, section "Memories")
+to the bank's Liberty power, so the banks' 98.7 mW holds 59.5 mW from their
+Liberty views and 39.2 mW from the specification.
+
+``make power-modes`` on run ``signoff`` simulates the routed netlist in four
+modes and reports each at TT with the same two parts of the banks' power
+named apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Condition
+     - Cells (mW)
+     - Banks, Liberty (mW)
+     - Banks, specification (mW)
+     - Total (mW)
+   * - workload
+     - the bench's workload test, 8 samples per cycle
+     - 24.05
+     - 59.34
+     - 39.2
+     - 122.59
+   * - idle
+     - both functional clocks running, only ``CORR_EN`` set, no valid input
+     - 15.20
+     - 48.83
+     - 39.2
+     - 103.23
+   * - shift
+     - 400 shift pulses at 10 ns on every chain, functional clocks low
+     - 4.47
+     - 11.71
+     - 39.2
+     - 55.38
+   * - capture
+     - the 10 ns tester cycle of the capture pulse
+     - 5.49
+     - 11.75
+     - 39.2
+     - 56.44
+
+The capture cycle takes 172.4 pJ by the Liberty views alone. Every figure
+that holds the banks is an estimate, since their Liberty views are typical
+only and the specification's figure is a budget, which both sign-off and
+``make power-modes`` add in every mode. The activity of both comes from
+simulation without the delays of the logic, so glitch power is left out.
+
+Four channels
+-------------
+
+A chip with four channels places four instances of the block. From the
+sign-off of commit 2606e8a (area and workload) and ``make power-modes`` on
+run ``signoff`` (each mode), with the specification's bank figure in every
+power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One block
+     - Four blocks
+   * - die area
+     - 20,914 um2
+     - 83,654 um2
+   * - power at the workload, sign-off
+     - 122.8 mW
+     - 491.2 mW
+   * - power at the workload, ``make power-modes``
+     - 122.6 mW
+     - 490.4 mW
+   * - power idle
+     - 103.2 mW
+     - 412.9 mW
+   * - power in shift
+     - 55.4 mW
+     - 221.5 mW
+   * - power in capture
+     - 56.4 mW
+     - 225.8 mW
+
+Of each four-block power, 156.8 mW is the specification's bank figure.
 
 What the top must do
 --------------------
@@ -340,20 +712,29 @@ What the top must do
   clocks too, and load each output with at most 10 fF.
 * Bring ``core_clk`` to the west edge at y = 60.30 um, on M4, and
   ``reg_clk`` to the north edge. Time the block with propagated clocks and
-  balance the top's tree against the block's mean arrival above.
+  balance the top's tree against the arrivals in the top's constraints.
+* Keep the register-port inputs and ``scan_in[15]`` from changing before the
+  minimum of their budgets, where the hold margin is smallest.
 * Keep M8 and M9 over the block free for the block's grid, and join the top's
-  supply to the M9 straps with the drop budget above. The abstract blocks
-  every metal layer over the block, so no signal of the top crosses it.
+  supply to the M9 straps with the drop budget above. Plan the supply for
+  122.8 mW per block at the workload, 491.2 mW for four.
 * Hold ``scan_mode`` and ``scan_en`` at 0 and ``scan_clk`` low in functional
-  operation.
-* Read each timing view in a corner of its own, with the SPEF of that corner
-  for flat runs, and leave the block out of the top's own derates.
+  operation. In test, follow the sequence of the interface specification,
+  section "Scan".
+* Read each timing view in a corner of its own with the top's constraints of
+  the same mode and corner, and the SPEF of that corner for flat runs, and
+  leave the block out of the top's own derates.
+
+The abstract blocks every metal layer over the block, so no signal of the top
+crosses it.
 
 Not covered
 -----------
 
-The views hold no test-mode timing and no power. The banks' Liberty views
-are typical only, so every path through a bank is an estimate at SS and FF.
-The IR drop figure rests on the banks' Liberty power and the workload's
-activity without glitches. The abstract blocks the whole block, so the top
-cannot route over it even where the block leaves tracks free.
+The views hold no power, and no figure for the reset pins. The banks'
+Liberty views are typical only, so every path through a bank is an estimate
+at SS and FF. The IR drop and power figures rest on the banks' Liberty power,
+the specification's per-bank figures and activity without glitches. The
+abstract blocks the whole block, so the top cannot route over it even where
+the block leaves tracks free. The spoiled-copy test of the views check was not
+run on the views of run ``signoff``.

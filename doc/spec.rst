@@ -250,7 +250,10 @@ Both macros read synchronously: the row addressed at a rising edge appears on
 the output after the clock-to-output delay and stays until the next access.
 A read of the row that the same edge writes returns the old content. The
 kit's views are typical only (0.7 V, 25 C); every figure that rests on them
-is an estimate. The banks are not reset. The data path reads only the bank of
+is an estimate. The kit's Liberty power of the banks is clock energy alone, so
+power and IR drop are computed with 1.2 mW more on each ``fakeram7_64x28``
+and 2.5 mW more on each ``fakeregfile_64x64``, 39.2 mW for all 24. The banks
+are not reset. The data path reads only the bank of
 each block's own tag, and the register port reaches the shadow bank only
 once no block with the old tag is left in the pipeline, so the two never
 meet on one bank.

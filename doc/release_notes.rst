@@ -1,0 +1,177 @@
+Cardigan-SEQ release 1.0
+========================
+
+Release 1.0 is the first hand-off of Cardigan-SEQ to chip integration: the
+settling and input-history equalizer of one interleaved RF-sampling ADC, one
+flat block in ASAP7 at 1.0625 GHz, routed to GDS with its 24 SRAM macros and
+signed off in the functional, scan shift and scan capture modes at SS, TT
+and FF. Chip integration places it four times, once per channel.
+
+The release is the commit that first holds this document. Its layout is layout
+run ``signoff``, which ``make signoff`` rebuilds from the committed files. The
+figures below come from the whole rebuild and sign-off of commit 2606e8a, the
+last commit that changed a file of the build; the release commit adds only
+documents and records to it. The release run of the sign-off command
+(``signoff run signoff/cardigan_seq.toml --release``) judges a clean checkout
+of the release commit.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - RTL, one module per file, and the simulation models of the two macros
+       and the clock-gate cell
+     - ``rtl/``, ``models/``
+   * - Reference model and self-checking testbench (ten runs), four-state
+       reset check, clock-gate testbench
+     - ``tb/``
+   * - Constraints of the three modes
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
+   * - Synthesis, floorplan, power grid, scan, clock tree, offsets, routing
+     - ``flow/`` (settings and scripts by stage), ``tools/`` (the make
+       includes and the synthesis script)
+   * - Sign-off configuration, locked limits and the recorded figures
+     - ``signoff/``, ``runs/signoff.csv``
+   * - Abstract, timing views of every mode and corner, the top's
+       constraints
+     - ``views/`` (committed), rebuilt by ``make views``
+   * - GDS (banks empty), routed DEF, netlists with and without physical
+       cells, SPEF of each corner
+     - ``build/views/``, built by ``make views``
+   * - Specification, interface specification, floorplan and clocking,
+       integration notes, clock offsets, design review
+     - ``doc/``
+   * - Run table, run records and the worst paths of the release layout
+     - ``runs/``
+
+Figures
+-------
+
+Every figure below is from the release run unless another source is named.
+The banks have typical-only timing and power views, so every timing, power and
+drop figure that involves them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0
+   * - Throughput
+     - 8 samples per cycle
+     - 8 (bench run ``workload``)
+   * - Cells
+     - about 50,000, at most 100,000
+     - 46,170 after synthesis; 52,266 placed with taps, port and tree
+       buffers and hold buffers
+   * - Outline
+     - die at most 20,913.6 um2, 1.5:1
+     - 176.04 x 118.80 um (20,913.55 um2); 58.9% of the core used
+   * - Setup at SS
+     - no negative slack in any mode
+     - +19.3 ps (``func``), +835.9 ps (``shift`` and ``capture``)
+   * - Hold at SS, TT and FF
+     - no negative slack in any mode
+     - +12.6 ps (``func``), +12.8 ps (``shift`` and ``capture``), both at FF
+   * - ``core_clk`` insertion delay
+     - at most 350 ps at every sink, offsets included
+     - 263.9 ps over 10,598 sinks (own clock tree check)
+   * - Skew among unscheduled sinks
+     - at most 80 ps
+     - 34.7 ps (own clock tree check)
+   * - Scheduled offsets
+     - within +-120 ps
+     - 16 coefficient-bank clocks, planned -50 ps, built -42 to -44 ps
+   * - Hold buffers
+     - under 10% of cell area
+     - 3.18% (3,257 buffers)
+   * - SLVT share
+     - at most 32% of cells
+     - 0.87% of cells
+   * - Static IR drop
+     - at most 2% per rail
+     - 1.75% (``VDD``, 12.3 mV)
+   * - Routing
+     - signals on M1 to M7, no violation
+     - 0 router violations, DRC clean beyond the stock markers, LVS clean
+   * - Coverage
+     - 90% lines and branches
+     - 99.6% and 99.0%
+   * - Mutants
+     - 85% of all, 70% of control
+     - 29 of 30 (97%) and 19 of 20 (95%)
+   * - Power at the workload, TT
+     - reported
+     - 122.8 mW, of which 98.7 mW in the banks (59.5 mW from their Liberty
+       views and 39.2 mW from the specification's 1.2 mW per 64x28 and 2.5 mW
+       per 64x64 bank)
+
+The own checks passed on the same layout: scan shift through all 16 chains and
+one capture cycle, the four-state reset check, the clock-gate testbench, the
+clock tree, the offset table, cells and utilization, and the views check in
+every mode and corner. The worst paths of each mode, by class, are in
+``runs/worst_paths.rst``.
+
+What limits timing
+------------------
+
+At SS the functional mode is limited by the carry of the history inversion as
+it fans out into the correction products (+19.3 ps), then by the coefficient
+unit's product sequencer (+22.0 ps) and the look-ahead sum of the history
+inversion (+22.7 ps). Hold at FF is limited by the register port's inputs
+(+12.6 ps) and by scan paths between neighbouring flip-flops (+12.8 ps), which
+repair pads alike in all three modes. The test modes have over 800 ps of setup
+to spare.
+
+Known weaknesses
+----------------
+
+* The latest unscheduled ``core_clk`` sink arrives at 264 ps, over the plan's
+  budget of 230 ps, so a later late offset can be at most 86 ps rather than
+  120 ps. No late offset is used.
+* Two mutants survive the sign-off bench: an adaptation lane's clock gate with
+  its test enable stuck at 1, which the clock-gate testbench catches, and an
+  inverted load condition of lane 1's bank select, which is equivalent under
+  the shadow-set assertion of that testbench.
+* The capture cycle is simulated for one random pattern per seed and compared
+  with a functional clock edge of the same netlist. There are no ATPG patterns
+  and no fault coverage figure.
+* The reset pins' bound cannot be held in a timing view, and the exceptions
+  between ``core_clk`` and ``reg_clk`` in the top's constraints name whole
+  clocks. The integration notes say how the top must treat both.
+* Power figures are zero-delay simulations without glitches, and the banks'
+  power is their Liberty clock energy plus the specification's figures.
+* The accumulator banks get no scheduled offset. Hold repair pads their
+  inputs instead.
+* The history inversion's Q saturation branch cannot be reached and stays
+  uncovered.
+
+Not covered
+-----------
+
+No silicon exists. The banks are the platform's fakeram and fakeregfile views,
+empty in the GDS, with typical-only timing and power. ASAP7 has no antenna
+rules and no LVS deck beyond a trace of the GDS's metal to the cells' pins,
+which the sign-off command runs. The top-level timing of four instances has
+not been run.
+
+Rebuilding
+----------
+
+From a clean checkout, with the tools that the tools' README (in ``tools/``)
+lists and the sign-off command installed:
+
+.. code-block:: sh
+
+   ln -s /var/cache/cardigan-seq/build build     # any folder with about 30 GB free
+   make signoff                                  # every stage to GDS, the views, sign-off, own checks
+   signoff run signoff/cardigan_seq.toml --release
+   make power-modes                              # power per mode for the integration notes
+   make ci                                       # what CI runs on every landing
+
+The layout repeats exactly at the pinned thread counts, so the rebuilt views
+equal the committed ones and the figures equal ``runs/signoff.csv``.
