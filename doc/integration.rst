@@ -249,7 +249,9 @@ the two nets alternate every 5.4 um.
 
 Static drops of the two levels add at the cells. Sign-off holds the block to
 2% per rail with the supply ideal at every M9 strap, at TT (0.70 V) and the
-122.8 mW of the workload, 98.7 mW of it in the banks (see "Power"). The
+122.8 mW of the workload, 98.7 mW of it in the banks: 59.5 mW from their
+Liberty views and 39.2 mW from the specification's per-bank figures (see
+"Power"). The
 sign-off of commit 2606e8a finds the drops below. They are estimates, since
 the banks' power comes from their typical-only Liberty views and the
 specification's per-bank figures.

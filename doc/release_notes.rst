@@ -7,13 +7,15 @@ flat block in ASAP7 at 1.0625 GHz, routed to GDS with its 24 SRAM macros and
 signed off in the functional, scan shift and scan capture modes at SS, TT
 and FF. Chip integration places it four times, once per channel.
 
-The release is the commit that first holds this document. Its layout is layout
-run ``signoff``, which ``make signoff`` rebuilds from the committed files. The
-figures below come from the whole rebuild and sign-off of commit 2606e8a, the
-last commit that changed a file of the build; the release commit adds only
-documents and records to it. The release run of the sign-off command
-(``signoff run signoff/cardigan_seq.toml --release``) judges a clean checkout
-of the release commit.
+The release is commit 8ec8261 of the repository. Its layout is layout run
+``signoff``, which ``make signoff`` rebuilds from the committed files. A clean
+checkout of that commit, placed beside the locked limits, was rebuilt with
+``make signoff`` and then judged by the release run of the sign-off command
+(``signoff run signoff/cardigan_seq.toml --release``), which ended in SIGNOFF
+PASS with 31 checks passing, all 12 planted faults caught, the recorded
+figures met and nothing pending. The figures below come from that run and the
+own checks of the same rebuild, and equal those of the whole sign-off of
+commit 2606e8a, the last commit that changed a file of the build.
 
 Deliverables
 ------------
@@ -51,7 +53,7 @@ Deliverables
 Figures
 -------
 
-Every figure below is from the release run unless another source is named.
+Every figure below is from the release run or the own checks of its rebuild.
 The banks have typical-only timing and power views, so every timing, power and
 drop figure that involves them is an estimate.
 

@@ -18,3 +18,4 @@ layout-signoff,67f610d,final,34.2,0,13.0,0,0,11584,make signoff from a clean che
 layout-r18,5ef5d2c,final,19.3,0,12.6,0,0,11571,capture mode in sign-off and in the repair after the tree; slack electrical and crossings pass in three modes; 3257 hold buffers; byte for byte the layout of run signoff
 layout-offsets_zero,2606e8a,final,,,,0,,11583,reference of the offset check with every bank offset at 0 ps; 173 hold buffers in front of the coefficient banks against none in run signoff
 layout-signoff,2606e8a,final,19.3,0,12.6,0,0,11571,make signoff from a clean checkout in three modes: SIGNOFF PASS (29 checks with rebuilt views and 10 faults) and all 9 own checks; insertion 264 ps and skew 35 ps at SS; 3257 hold buffers (3.18%); 5 in front of the banks against 173 with offsets at 0
+release-1.0,8ec8261,final,19.3,0,12.6,0,0,11571,release run from a clean clone beside the locked limits: make signoff 31 checks and 9 own checks; signoff --release SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass)

@@ -12,18 +12,19 @@ is one flat level in ASAP7 with 24 SRAM macros.
 
 ## Release 1.0
 
-Release 1.0 is the commit that first holds the release notes. A clean
-checkout of it rebuilds every stage with `make signoff`, and the release run
-`signoff run signoff/cardigan_seq.toml --release` judges it. What it holds,
+Release 1.0 is commit 8ec8261. A clean checkout of it rebuilt every stage
+with `make signoff`, and the release run `signoff run
+signoff/cardigan_seq.toml --release` on that build ended in **SIGNOFF PASS**
+(31 checks, all 12 faults caught, the record within its bounds, nothing
+pending; `runs/release_r1.rst`). What it holds,
 and how to rebuild it, is in the document "Cardigan-SEQ release 1.0"; how the
 top level uses it is in "Cardigan-SEQ integration" (both in `doc/`).
 
 ## Targets and results
 
-The figures come from the whole rebuild and sign-off of commit 2606e8a
-(layout run `signoff`, record in `runs/signoff_r2.rst`) and its own checks.
-The release commit changes only documents after it, so its rebuild gives the
-same layout and figures. The macros have
+The figures come from the release run on commit 8ec8261 and the own checks
+of its rebuild (layout run `signoff`), which repeated those of the whole
+sign-off of commit 2606e8a (`runs/signoff_r2.rst`) exactly. The macros have
 typical-only views, so every timing, power and drop figure that involves them
 is an estimate.
 
