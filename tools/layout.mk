@@ -26,9 +26,9 @@
 layout_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_DIR ?= build/layout
+LAYOUT_DIR ?= $(GRADE_BUILD)/layout
 LAYOUT_RUN ?= base
-LAYOUT_NETLIST ?= build/synth/rtl/cardigan_seq.v
+LAYOUT_NETLIST ?= $(SYNTH_DIR)/rtl/cardigan_seq.v
 LAYOUT_PNR = /usr/local/bin/laypnr
 
 layout_results = $(LAYOUT_DIR)/results/asap7/cardigan_seq/$(LAYOUT_RUN)

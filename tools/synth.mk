@@ -2,7 +2,7 @@
 
 synth_default_goal := $(.DEFAULT_GOAL)
 
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(GRADE_BUILD)/synth
 SYNTH_WIDTHS ?= 10 11 12 13 14
 
 # A trial width goes to its own folder, the package's width to rtl/.
@@ -11,7 +11,7 @@ synth_tag = $(if $(COEF_WIDTH),w$(COEF_WIDTH),rtl)
 synth_out = $(SYNTH_DIR)/$(synth_tag)
 SYNTH_NETLIST = $(synth_out)/cardigan_seq.v
 
-synth_sources := design.json $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
+synth_sources := design.json $(wildcard rtl/*.sv) constraints/func.sdc constraints/grade.tcl constraints/grades.txt tools/synth.tcl
 
 .PHONY: synth synth-units synth-widths equiv
 

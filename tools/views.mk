@@ -3,10 +3,10 @@
 views_default_goal := $(.DEFAULT_GOAL)
 
 FLOW_HOME ?= /opt/orfs/flow
-LAYOUT_DIR ?= build/layout
+LAYOUT_DIR ?= $(GRADE_BUILD)/layout
 LAYOUT_PNR ?= /usr/local/bin/laypnr
-VIEWS_DIR ?= build/views
-VIEWS_COMMITTED ?= views
+VIEWS_DIR ?= $(GRADE_BUILD)/views
+VIEWS_COMMITTED ?= views$(if $(GRADE_TAG),/$(GRADE))
 VIEWS_RUN ?= $(shell cat $(LAYOUT_DIR)/final/run.txt 2>/dev/null)
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS = SS TT FF
@@ -109,9 +109,9 @@ $(views_work)/$(1).arrivals: $(VIEWS_DIR)/cardigan_seq.v $(VIEWS_DIR)/cardigan_s
 	  $(views_sta) scripts/views_arrivals.tcl > $(views_work)/arrivals_$(1).log 2>&1 || (tail -20 $(views_work)/arrivals_$(1).log; false)
 	grep '^arrival' $(views_work)/arrivals_$(1).log
 
-$(VIEWS_DIR)/cardigan_seq_$(1).sdc: constraints/$(3).sdc $(views_work)/$(1).arrivals scripts/views_sdc.py
+$(VIEWS_DIR)/cardigan_seq_$(1).sdc: constraints/$(3).sdc constraints/grades.txt $(views_work)/$(1).arrivals scripts/views_sdc.py
 	python3 scripts/views_sdc.py --constraints constraints/$(3).sdc --arrivals $(views_work)/$(1).arrivals \
-	  --mode $(3) --corner $(2) --run $(VIEWS_RUN) --out $$@
+	  --mode $(3) --corner $(2) --run $(VIEWS_RUN) --grade $(GRADE) --out $$@
 endef
 
 $(foreach scene,$(VIEWS_SCENES),$(eval $(call views_scene,$(scene),$(lastword $(subst _, ,$(scene))),$(firstword $(subst _, ,$(scene))))))
