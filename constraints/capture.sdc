@@ -5,6 +5,9 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
+# the speed grade sets the bound on the resets' spread
+source [file join [file dirname [info script]] grade.tcl]
+
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
@@ -54,6 +57,6 @@ set reset_inputs [get_ports {core_rst_n reg_rst_n}]
 
 # Both resets are asynchronous and released through reset synchronizers, so only a bound
 # on their spread across the synchronizer flops is needed.
-set_max_delay -ignore_clock_latency 941 -from $reset_inputs
+set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
 # No removal check on the asynchronous resets, since the synchronizers time their release.
 set_false_path -hold -from $reset_inputs

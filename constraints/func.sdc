@@ -5,8 +5,14 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 
-# core_clk
-set core_period 941.176
+# core_clk at the period of the speed grade
+# grade.tcl stands beside this file. The layout flow's copy of this file in its results
+# folder finds it through LAYOUT_SDC.
+set constraints_dir [file dirname [info script]]
+if {![file exists [file join $constraints_dir grade.tcl]] && [info exists ::env(LAYOUT_SDC)]} {
+  set constraints_dir [file dirname $::env(LAYOUT_SDC)]
+}
+source [file join $constraints_dir grade.tcl]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -79,9 +85,7 @@ set_input_delay {*}$outside -min 0 $register_inputs
 set_output_delay {*}$outside -max 4000 $register_outputs
 set_output_delay {*}$outside -min 0 $register_outputs
 
-# register port crossing
-set crossing_bound 941
-
+# register port crossing, bounded by one core period
 # Requests enter core_clk through two-flop synchronizers, and the command words are held
 # until the core acknowledges, so one core period bounds them.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks core_clk]

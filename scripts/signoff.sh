@@ -1,12 +1,26 @@
 #!/usr/bin/env bash
-# Rebuilds every stage to GDS, runs the sign-off command and the own checks.
+# Rebuilds every stage of one speed grade to GDS, runs the sign-off command and the own checks.
+#   scripts/signoff.sh [GRADE]    cardigan_seq (default) or cardigan_seq_1200
 set -u -o pipefail
 cd "$(dirname "$0")/.."
-run=${SIGNOFF_LAYOUT_RUN:-signoff}
+grade=${1:-cardigan_seq}
+if [ "$grade" = cardigan_seq ]; then
+  run=${SIGNOFF_LAYOUT_RUN:-signoff}
+  build=build
+  design=()
+else
+  tag=g${grade#cardigan_seq_}
+  run=${SIGNOFF_LAYOUT_RUN:-$tag}
+  build=build/$tag
+  design=(grade-design)
+fi
 reference_run=offsets_zero
-mkdir -p build/signoff_steps
+steps_dir=$build/signoff_steps
+mkdir -p "$steps_dir"
+export GRADE=$grade
+echo "signoff: speed grade $grade, layout run $run"
 
-build=(synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-signoff views-files)
+stages=("${design[@]}" synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-signoff views-files)
 reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
 checks=(sign-off worst-paths xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
 
@@ -15,17 +29,17 @@ step() {
   shift
   local start
   start=$(date +%s)
-  if "$@" > "build/signoff_steps/$name.log" 2>&1; then
+  if "$@" > "$steps_dir/$name.log" 2>&1; then
     echo "PASS $name ($(( $(date +%s) - start )) s)"
     return 0
   fi
   echo "FAIL $name ($(( $(date +%s) - start )) s)"
-  tail -25 "build/signoff_steps/$name.log" | sed 's/^/    /'
+  tail -25 "$steps_dir/$name.log" | sed 's/^/    /'
   return 1
 }
 
 # a failed build step leaves nothing to check
-for target in "${build[@]}"; do
+for target in "${stages[@]}"; do
   step "$target" make --no-print-directory "$target" LAYOUT_RUN="$run" || { echo "signoff: 0 passed, ${#checks[@]} failed"; exit 1; }
 done
 
@@ -39,7 +53,7 @@ passed=0
 failed=0
 for check in "${checks[@]}"; do
   if [ "$check" = sign-off ]; then
-    command=(signoff run signoff/cardigan_seq.toml -j 8)
+    command=(signoff run "signoff/$grade.toml" -j 8)
     # SIGNOFF_RECORD=1 renews runs/signoff.csv from this run
     if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
       command+=(--record)
@@ -55,7 +69,7 @@ for check in "${checks[@]}"; do
 done
 
 # misses of the own checks, as rows for signoff/pending
-cat build/checks/*.pending 2>/dev/null | sed 's/^/pending: /'
-tail -1 build/signoff_steps/sign-off.log
+cat "$build"/checks/*.pending 2>/dev/null | sed 's/^/pending: /'
+tail -1 "$steps_dir/sign-off.log"
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,6 +2,7 @@
 """Write the top level's constraints of one mode and corner from the block's own constraints."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -9,15 +10,36 @@ SIGNOFF_HELPER = "source /opt/signoff/sdc.tcl"
 REFERENCE = re.compile(r"set outside \[at_mean_arrival (\w+)\]$")
 PORT_DELAY = re.compile(r"(set_input_delay|set_output_delay) \{\*\}\$outside -(max|min) (-?[\d.]+) (.+)$")
 ARRIVAL = re.compile(r"clock (\w+) registers (\d+) mean ([\d.]+) reference (\S+) early ([\d.]+) late ([\d.]+)$")
+GRADE_SOURCE = re.compile(r"source \[file join (\$constraints_dir|\[file dirname \[info script\]\]) grade\.tcl\]$")
+GRADE_LOOKUP = ("set constraints_dir ", "if {![file exists [file join $constraints_dir grade.tcl]]")
 DROPPED = ("set_driving_cell", "set_timing_derate")
 FORBIDDEN = ("at_mean_arrival", "mean_clock_arrival", "$outside", "source ", "/opt/", "clock_tree_built")
 
-# Labels that no longer fit once the drivers are gone
-RELABELED = {"# drive and load": "# output load"}
+# Labels that no longer fit once the drivers and the grade's table are gone
+RELABELED = {
+    "# drive and load": "# output load",
+    "# core_clk at the period of the speed grade": "# core_clk",
+    "# the speed grade sets the bound on the resets' spread": "# bound on the resets' spread",
+}
 
 
 class GenerateError(Exception):
     pass
+
+
+def read_grade(path, grade):
+    """The core period of a speed grade, and the bound of one core period in whole ps."""
+    periods = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and not fields[0].startswith("#"):
+                if len(fields) != 2:
+                    raise GenerateError(f"{path}: unparsed line {line.strip()!r}")
+                periods[fields[0]] = fields[1]
+    if grade not in periods:
+        raise GenerateError(f"{path}: no speed grade {grade}")
+    return periods[grade], int(math.floor(float(periods[grade])))
 
 
 def read_arrivals(path):
@@ -67,6 +89,11 @@ def paragraphs(items):
 
 def transform(command, state, arrivals, corner):
     """Return the lines that stand for one command of the block's constraints."""
+    if command.startswith(GRADE_LOOKUP):
+        return []
+    if GRADE_SOURCE.match(command):
+        period, bound = state["grade"]
+        return [f"set core_period {period}", f"set crossing_bound {bound}"]
     if command.startswith("if {![info exists ::clock_tree_built]}"):
         return []
     if command.startswith("if {$::clock_tree_built}"):
@@ -124,6 +151,8 @@ def main():
     parser.add_argument("--mode", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--run", required=True, help="layout run of the arrivals")
+    parser.add_argument("--grade", default="cardigan_seq", help="speed grade, a level of the grades table")
+    parser.add_argument("--grades", default="constraints/grades.txt")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -133,14 +162,15 @@ def main():
             lines = handle.read().splitlines()
         if not lines or not lines[0].startswith("# "):
             raise GenerateError(f"{args.constraints} has no title line")
-        state = {"clock": None, "told": set(), "commands": False}
+        state = {"clock": None, "told": set(), "commands": False, "grade": read_grade(args.grades, args.grade)}
         blocks = []
         for group in paragraphs(commands(lines[1:])):
             block = []
             kept_command = False
             for item in group:
                 if item.lstrip().startswith("#"):
-                    block.append(RELABELED.get(item, item))
+                    if not any(word in item for word in ("grade.tcl", "LAYOUT_SDC", "results")):
+                        block.append(RELABELED.get(item, item))
                     continue
                 state["commands"] = kept_command
                 replacement = transform(item, state, arrivals, args.corner)

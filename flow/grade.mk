@@ -1,0 +1,27 @@
+# Speed grade of a build, included first by the Makefile.
+#
+# GRADE names the level: cardigan_seq, the released grade, or cardigan_seq_1200.
+# constraints/grades.txt gives its core_clk period; the constraints read the same
+# table through GRADE, which is exported to every step. The released grade builds
+# in build/, any other grade in build/gNNNN/, where its layout run is gNNNN.
+
+GRADE ?= cardigan_seq
+export GRADE
+GRADE_PERIOD_PS := $(shell awk '$$1 == "$(GRADE)" {print $$2}' constraints/grades.txt)
+ifeq ($(GRADE_PERIOD_PS),)
+$(error speed grade $(GRADE) is not in constraints/grades.txt)
+endif
+GRADE_PERIOD_NS := $(shell awk 'BEGIN {printf "%.6f", $(GRADE_PERIOD_PS) / 1000}')
+
+ifeq ($(GRADE),cardigan_seq)
+GRADE_BUILD = build
+GRADE_DESIGN = design.json
+GRADE_SUFFIX =
+else
+GRADE_TAG = g$(patsubst cardigan_seq_%,%,$(GRADE))
+GRADE_BUILD = build/$(GRADE_TAG)
+GRADE_DESIGN = designs/$(GRADE).json
+GRADE_SUFFIX = _$(patsubst cardigan_seq_%,%,$(GRADE))
+LAYOUT_RUN ?= $(GRADE_TAG)
+endif
+GRADE_SIGNOFF = signoff/$(GRADE).toml

@@ -1,0 +1,89 @@
+# Cardigan-SEQ sign-off: what both speed grades share, from the macros and the
+# inserted scan to the crossings and the faults of the RTL's own checks
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Once the chains are stitched, scan_in and scan_out also end paths in the functional
+# mode, through the scan muxes held on their functional inputs; they get the sample
+# ports' budgets there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.470]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout; the register-transfer level ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets of the two domains, released through their reset synchronizers"
+
+# In capture the resets reach their synchronizers' first stages as in the functional mode,
+# but on scan_clk; the tester holds them inactive around the capture pulse.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["capture"]
+reason = "asynchronous resets of the two domains in the capture mode, released through their reset synchronizers, which scan_clk clocks there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level", "u_reg_port.ack_level"]
+reason = "request and acknowledge levels of the four-phase register handshake, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+to = ["u_reg_port.cmd_we", "u_reg_port.cmd_addr", "u_reg_port.cmd_wdata"]
+reason = "command words held by the register side from before its request rises until the acknowledge returns; the core side loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.ack_rdata"]
+to = ["u_reg_port.rdata_q"]
+reason = "read data held by the core side with its acknowledge level until the request falls; the register side loads it on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field in bits 31 to 28; the register map ignores them on writes"
+
+[power]
+workload = "test=workload"
+
+# faults of the own checks on the RTL
+[[fault]]
+name = "xcheck_active_set_unreset"
+patch = "tests/faults/active_set_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+# The clock-gate testbench catches what the main bench can't see at the ports.
+[[fault]]
+name = "gate_lane2_test_enable"
+patch = "tests/faults/gate_lane2_test_enable.patch"
+command = "make check-gates"
+says = "GATE CHECK FAIL"
+
+[[fault]]
+name = "coef_access_no_swap_wait"
+patch = "tests/faults/coef_access_no_swap_wait.patch"
+command = "make check-gates"
+says = "GATE CHECK FAIL"
+
+[[fault]]
+name = "ack_sync_falling_edge"
+patch = "tests/faults/ack_sync_falling_edge.patch"
+fails = "bench"
