@@ -23,7 +23,7 @@ help:
 	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
 
 bench:
-	bash scripts/run_bench.sh
+	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_OUT=$(GRADE_BUILD)/bench bash scripts/run_bench.sh
 
 # function: lock, design description and testbench, then mutants
 ci-function:
@@ -56,6 +56,7 @@ check-offsets:
 	CHECK_DEF=$(CHECK_DEF) CHECK_PARASITICS=$(CHECK_OUT)/clock_tree.spef \
 	  CHECK_RUN_DIRS='$(call check_run_dirs,$(CHECK_RUN))' \
 	  CHECK_REFERENCE_DIRS='$(call check_run_dirs,$(OFFSETS_REFERENCE_RUN))' \
+	  CHECK_DOC=doc/offset_table$(GRADE_SUFFIX).rst \
 	  timeout 1500 openroad -exit -no_init -threads 4 scripts/offset_table.tcl
 
 check-cells:

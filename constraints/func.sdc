@@ -6,13 +6,13 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # core_clk at the period of the speed grade
-# grade.tcl stands beside this file. The layout flow's copy of this file in its results
-# folder finds it through LAYOUT_SDC.
-set constraints_dir [file dirname [info script]]
-if {![file exists [file join $constraints_dir grade.tcl]] && [info exists ::env(LAYOUT_SDC)]} {
-  set constraints_dir [file dirname $::env(LAYOUT_SDC)]
+# grade.tcl stands beside this file. A copy of this file elsewhere, such as the layout
+# flow's in its results folder, finds it through GRADE_SCRIPT, which the build exports.
+set grade_script [file join [file dirname [info script]] grade.tcl]
+if {![file exists $grade_script] && [info exists ::env(GRADE_SCRIPT)]} {
+  set grade_script $::env(GRADE_SCRIPT)
 }
-source [file join $constraints_dir grade.tcl]
+source $grade_script
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]

@@ -6,7 +6,11 @@ if {![info exists ::clock_tree_built]} {
 }
 
 # the speed grade sets the bound on the resets' spread
-source [file join [file dirname [info script]] grade.tcl]
+set grade_script [file join [file dirname [info script]] grade.tcl]
+if {![file exists $grade_script] && [info exists ::env(GRADE_SCRIPT)]} {
+  set grade_script $::env(GRADE_SCRIPT)
+}
+source $grade_script
 
 # scan_clk
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

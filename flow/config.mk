@@ -74,6 +74,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Speed grade 1200 ends more nets near the 320 ps slew limit. Repair before routing reads
+# slew from wire estimates, which came out up to 4% under the extracted figure there
+# (layout run g1200_r1), so it keeps a margin of 10%.
+ifeq ($(GRADE),cardigan_seq_1200)
+export SLEW_MARGIN = 10
+endif
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -7,6 +7,7 @@
 
 GRADE ?= cardigan_seq
 export GRADE
+export GRADE_SCRIPT := $(abspath constraints/grade.tcl)
 GRADE_PERIOD_PS := $(shell awk '$$1 == "$(GRADE)" {print $$2}' constraints/grades.txt)
 ifeq ($(GRADE_PERIOD_PS),)
 $(error speed grade $(GRADE) is not in constraints/grades.txt)

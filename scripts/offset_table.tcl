@@ -118,9 +118,9 @@ proc worst_path { delay scene sides } {
     from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]]
 }
 
-# slack with the planned offset and at the mean arrival, from the built slack
-proc moved { figures sign shift offset } {
-  dict set figures with [expr { [dict get $figures slack] + $sign * ($shift + $offset) }]
+# Slack with the sink at the mean arrival of the other sinks, from the slack as built.
+# The slack as built is the one with the offset, as the tree built it at that corner.
+proc moved { figures sign shift } {
   dict set figures without [expr { [dict get $figures slack] + $sign * $shift }]
   return $figures
 }
@@ -422,18 +422,24 @@ if { [catch {
     set own [scene_arrivals $sink_pin]
     set built [expr { [dict get $own "$setup_scene max"] - [dict get $reference "$setup_scene max"] }]
     set built_fast [expr { [dict get $own "$hold_scene max"] - [dict get $reference "$hold_scene max"] }]
+    # The paths on the sink's other side move the other way: those that it launches
+    # when it captures the paths served, and the other way round.
     set hold [worst_path min $hold_scene $sides]
     set setup [worst_path max $setup_scene $sides]
-    set launched [worst_path max $setup_scene [list -from $sink_cell]]
+    set other_side [list [expr { $role eq "capture" ? "-from" : "-to" }] $sink_cell]
+    set other_hold [worst_path min $hold_scene $other_side]
+    set other_setup [worst_path max $setup_scene $other_side]
     set shift [dict map { key arrival } $reference { expr { $arrival - [dict get $own $key] } }]
-    if { $role eq "capture" } {
-      set hold [moved $hold -1 [dict get $shift "$hold_scene max"] $offset]
-      set setup [moved $setup 1 [dict get $shift "$setup_scene min"] $offset]
-    } else {
-      set hold [moved $hold 1 [dict get $shift "$hold_scene min"] $offset]
-      set setup [moved $setup -1 [dict get $shift "$setup_scene max"] $offset]
+    set capture_sign [expr { $role eq "capture" ? 1 : -1 }]
+    foreach { name sign } [list hold $capture_sign setup $capture_sign other_hold [expr { -$capture_sign }] \
+                              other_setup [expr { -$capture_sign }]] {
+      set kind [expr { [string match *hold $name] ? "hold" : "setup" }]
+      set scene [expr { $kind eq "hold" ? $hold_scene : $setup_scene }]
+      # A sink that captures is late for hold and early for setup, and one that launches
+      # the other way round.
+      set edge [expr { ($sign > 0) == ($kind eq "hold") ? "max" : "min" }]
+      set $name [moved [set $name] [expr { $kind eq "hold" ? -$sign : $sign }] [dict get $shift "$scene $edge"]]
     }
-    set launched [moved $launched -1 [dict get $shift "$setup_scene max"] $offset]
 
     # hold buffers in the fan-in of the row's path ends, in the built and the reference run
     set run_cells [fanin_cells [db_loads $block $ends]]
@@ -453,7 +459,7 @@ if { [catch {
     }
     lappend results [dict merge $row [dict create role $role ends [llength $ends] \
       built $built built_fast $built_fast reference_built $reference_built \
-      hold $hold setup $setup launched $launched \
+      hold $hold setup $setup other_hold $other_hold other_setup $other_setup \
       cells [llength $run_cells] reference_cells [llength $reference_cells] \
       buffers $buffers reference_buffers $reference_buffers saved [expr { $reference_buffers - $buffers }]]]
   }
@@ -475,16 +481,12 @@ foreach result $results {
       lappend misses [format "offset_built  %.0f ps built at %s, planned %.0f ps; tolerance %.0f ps" \
         $built $sink $offset $build_tolerance]
     }
-    foreach { kind scene } [list hold $hold_scene setup $setup_scene] {
-      set with [dict get [set $kind] with]
-      if { $with < 0 } {
-        lappend misses [format "offset_path  %.0f ps of %s slack at %s on %s with the offset of %s" \
-          $with $kind [string toupper $scene] $path $sink]
-      }
-      set as_built [dict get [set $kind] slack]
+    foreach { name kind scene side } [list hold hold $hold_scene $path setup setup $setup_scene $path \
+        other_hold hold $hold_scene "the paths on the other side" other_setup setup $setup_scene "the paths on the other side"] {
+      set as_built [dict get [set $name] slack]
       if { $as_built < 0 } {
         lappend misses [format "offset_path  %.0f ps of %s slack at %s on %s as built at %s" \
-          $as_built $kind [string toupper $scene] $path $sink]
+          $as_built $kind [string toupper $scene] $side $sink]
       }
     }
     if { $saved <= 0 && [dict get $hold without] >= 0 && [dict get $setup without] >= 0 } {
@@ -498,7 +500,6 @@ set verdict [expr { [llength $misses] == 0 ? "PASS" : "FAIL" }]
 proc figures_json { figures } {
   return [json::write object from [json::write string [dict get $figures from]] \
     to [json::write string [dict get $figures to]] \
-    slack_with_ps [format %.1f [dict get $figures with]] \
     slack_without_ps [format %.1f [dict get $figures without]] \
     slack_as_built_ps [format %.1f [dict get $figures slack]]]
 }
@@ -510,7 +511,8 @@ set entries [lmap result $results {
       reference_built_ps [expr { $reference_built eq "null" ? "null" : [format %.1f $reference_built] }] \
       path [json::write string $path] path_ends $ends role [json::write string $role] \
       reason [json::write string $reason] \
-      hold_ff [figures_json $hold] setup_ss [figures_json $setup] launched_setup_ss [figures_json $launched] \
+      hold_ff [figures_json $hold] setup_ss [figures_json $setup] \
+      other_side_hold_ff [figures_json $other_hold] other_side_setup_ss [figures_json $other_setup] \
       fanin_cells $cells reference_fanin_cells $reference_cells \
       hold_buffers $buffers reference_hold_buffers $reference_buffers hold_buffers_saved $saved
   }
@@ -572,10 +574,12 @@ if { $fault eq "" } {
   } else {
     puts $channel "Each scheduled sink of $clock_name below is clocked apart from the mean arrival"
     puts $channel "of the other sinks to serve one class of paths, whose ends the offset table"
-    puts $channel "gives as a pin pattern. An early clock at a sink that captures these paths"
-    puts $channel "gives them hold time at FF and takes the same time from their setup at SS."
-    puts $channel "Each figure is given with the planned offset, with the sink at the mean"
-    puts $channel "arrival of the sinks without an offset, and as the tree was built."
+    puts $channel "gives as a pin pattern. A sink clocked d early gives d of hold to the paths"
+    puts $channel "that end at it and takes d from their setup, and the paths that start at it"
+    puts $channel "move the other way. A tree builds an offset from wire and buffer delay, which"
+    puts $channel "scales with the corner, so every figure uses the offset as built at its corner."
+    puts $channel "Each slack is given as built, which is with the offset, and with the sink"
+    puts $channel "moved to the mean arrival of the sinks without an offset."
     puts $channel ""
     puts $channel "Offsets"
     puts $channel "-------"
@@ -592,21 +596,26 @@ if { $fault eq "" } {
           list ``$sink`` [ps $offset] [ps $built] [ps $built_fast] [ps $reference_built] ``$path`` $ends $reason
         }
       }]
-    puts $channel "Hold and setup of the paths served"
-    puts $channel "----------------------------------"
+    puts $channel "Paths on both sides"
+    puts $channel "-------------------"
     puts $channel ""
-    puts $channel "The worst hold path at FF and the worst setup slack at SS over the paths"
-    puts $channel "served, in ps."
+    puts $channel "The worst hold slack at FF and the worst setup slack at SS, in ps, of the"
+    puts $channel "paths served and of the paths on the sink's other side (those that it launches"
+    puts $channel "where it captures the paths served). With is the slack as built, at the"
+    puts $channel "offset that the tree built at that corner."
     puts $channel ""
-    list_table $channel {Sink {Worst hold path} {Hold with} {Hold without} {Hold as built} \
-        {Setup with} {Setup without} {Setup as built}} \
-      [lmap result $results {
+    list_table $channel {Sink {Side} {Worst hold path} {Hold with} {Hold without} \
+        {Setup with} {Setup without}} \
+      [concat {*}[lmap result $results {
         dict with result {
-          list ``$sink`` "``[dict get $hold from]`` to ``[dict get $hold to]``" \
-            [ps [dict get $hold with]] [ps [dict get $hold without]] [ps [dict get $hold slack]] \
-            [ps [dict get $setup with]] [ps [dict get $setup without]] [ps [dict get $setup slack]]
+          list [list ``$sink`` served "``[dict get $hold from]`` to ``[dict get $hold to]``" \
+              [ps [dict get $hold slack]] [ps [dict get $hold without]] \
+              [ps [dict get $setup slack]] [ps [dict get $setup without]]] \
+            [list "" other "``[dict get $other_hold from]`` to ``[dict get $other_hold to]``" \
+              [ps [dict get $other_hold slack]] [ps [dict get $other_hold without]] \
+              [ps [dict get $other_setup slack]] [ps [dict get $other_setup without]]]
         }
-      }]
+      }]]
     puts $channel "Hold buffers"
     puts $channel "------------"
     puts $channel ""
@@ -625,19 +634,6 @@ if { $fault eq "" } {
         }
       }] [list [list "Every scheduled sink" $cone_buffers $reference_cone_buffers \
         [expr { $reference_cone_buffers - $cone_buffers }]]]]
-    puts $channel "Launched paths"
-    puts $channel "--------------"
-    puts $channel ""
-    puts $channel "The worst path that each sink launches, the read data at a bank, with its"
-    puts $channel "setup slack at SS in ps."
-    puts $channel ""
-    list_table $channel {Sink {Worst path} {Setup with} {Setup without} {Setup as built}} \
-      [lmap result $results {
-        dict with result {
-          list ``$sink`` "``[dict get $launched from]`` to ``[dict get $launched to]``" \
-            [ps [dict get $launched with]] [ps [dict get $launched without]] [ps [dict get $launched slack]]
-        }
-      }]
   }
   puts $channel "Measured on ``$def_file`` (layout run $run_name) and"
   puts $channel "``$reference_def``, hold at FF and setup at SS with the"

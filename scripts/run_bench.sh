@@ -1,12 +1,15 @@
 #!/usr/bin/env bash
-# Builds the testbench with Verilator and runs every plusargs entry of design.json.
+# Builds the testbench with Verilator and runs every plusargs entry of the design description
+# (BENCH_DESIGN, design.json by default; designs/cardigan_seq_1200.json for speed grade 1200).
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench
+design=${BENCH_DESIGN:-design.json}
+out=${BENCH_OUT:-build/bench}
 jobs=${BENCH_JOBS:-4}
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 2
+export BENCH_DESIGN=$design
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ["BENCH_DESIGN"]))["clocks"][0]["period_ns"])') || exit 2
 
 for tool in verilator python3 make bc; do
   if ! command -v "$tool" >/dev/null; then
@@ -19,9 +22,9 @@ done
 mkdir -p "$out"
 
 # file list: RTL, macro models, bench
-python3 - "$out/files.f" <<'PY' || { echo "run_bench: cannot read design.json"; echo "0 passed, 1 failed"; exit 2; }
+python3 - "$out/files.f" <<'PY' || { echo "run_bench: cannot read $design"; echo "0 passed, 1 failed"; exit 2; }
 import json, os, sys
-design = json.load(open("design.json"))
+design = json.load(open(os.environ["BENCH_DESIGN"]))
 lines = []
 for path in design["files"]:
     if not os.path.exists(path):
@@ -34,12 +37,12 @@ lines += design["bench"]["files"]
 open(sys.argv[1], "w").write("\n".join(lines) + "\n")
 PY
 
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-# runs named on the command line replace those of design.json
+top=$(python3 -c 'import json, os; print(json.load(open(os.environ["BENCH_DESIGN"]))["bench"]["top"])')
+# runs named on the command line replace those of the design description
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
-  mapfile -t runs < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+  mapfile -t runs < <(python3 -c 'import json, os; [print(p) for p in json.load(open(os.environ["BENCH_DESIGN"]))["bench"]["plusargs"]]')
 fi
 
 if [ ${#runs[@]} -eq 0 ]; then

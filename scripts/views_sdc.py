@@ -10,8 +10,8 @@ SIGNOFF_HELPER = "source /opt/signoff/sdc.tcl"
 REFERENCE = re.compile(r"set outside \[at_mean_arrival (\w+)\]$")
 PORT_DELAY = re.compile(r"(set_input_delay|set_output_delay) \{\*\}\$outside -(max|min) (-?[\d.]+) (.+)$")
 ARRIVAL = re.compile(r"clock (\w+) registers (\d+) mean ([\d.]+) reference (\S+) early ([\d.]+) late ([\d.]+)$")
-GRADE_SOURCE = re.compile(r"source \[file join (\$constraints_dir|\[file dirname \[info script\]\]) grade\.tcl\]$")
-GRADE_LOOKUP = ("set constraints_dir ", "if {![file exists [file join $constraints_dir grade.tcl]]")
+GRADE_SOURCE = "source $grade_script"
+GRADE_LOOKUP = ("set grade_script ", "if {![file exists $grade_script]")
 DROPPED = ("set_driving_cell", "set_timing_derate")
 FORBIDDEN = ("at_mean_arrival", "mean_clock_arrival", "$outside", "source ", "/opt/", "clock_tree_built")
 
@@ -91,7 +91,7 @@ def transform(command, state, arrivals, corner):
     """Return the lines that stand for one command of the block's constraints."""
     if command.startswith(GRADE_LOOKUP):
         return []
-    if GRADE_SOURCE.match(command):
+    if command == GRADE_SOURCE:
         period, bound = state["grade"]
         return [f"set core_period {period}", f"set crossing_bound {bound}"]
     if command.startswith("if {![info exists ::clock_tree_built]}"):
@@ -169,7 +169,7 @@ def main():
             kept_command = False
             for item in group:
                 if item.lstrip().startswith("#"):
-                    if not any(word in item for word in ("grade.tcl", "LAYOUT_SDC", "results")):
+                    if not any(word in item for word in ("grade.tcl", "GRADE_SCRIPT", "results folder")):
                         block.append(RELABELED.get(item, item))
                     continue
                 state["commands"] = kept_command

@@ -92,7 +92,7 @@ needs = ["build/layout/final/cardigan_seq.def"]
 name = "offsets_bank_late"
 patch = "tests/faults/offset_bank_late.patch"
 command = "make check-clock-tree check-offsets"
-says = "of hold slack at FF"
+says = "offset_built"
 needs = ["build/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/*/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
 
