@@ -5,7 +5,7 @@ equiv_placed_default_goal := $(.DEFAULT_GOAL)
 EQUIV_PLACED_DIR ?= build/equiv_placed
 
 # Repair in the layout may also use SLVT buffers and gates.
-equiv_placed_slvt = $(foreach lib,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)),'$(lib)', )
+equiv_placed_slvt = $(foreach lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)),'$(lib)', )
 
 .PHONY: equiv-placed
 

@@ -7,6 +7,7 @@
 #   make layout-grt        global route with repair, from 4_cts.odb (5_1_grt.odb)
 #   make layout-route      detailed route and filler cells, from 5_1_grt.odb (5_route.odb)
 #   make layout-final      final report, DEF, netlist and GDS merge, from 5_route.odb
+#   make layout-eco        slew ECO: faster threshold voltages on 5_route.odb, then layout-final again
 #   make layout-signoff    copies the final DEF, GDS and netlist to build/layout/final/
 #   make layout-check      scripts/check_floorplan.py on the placed design
 #   make layout-timing     placed timing at SS and FF, worst paths
@@ -25,7 +26,6 @@
 
 layout_default_goal := $(.DEFAULT_GOAL)
 
-FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_DIR ?= $(GRADE_BUILD)/layout
 LAYOUT_RUN ?= base
 LAYOUT_NETLIST ?= $(SYNTH_DIR)/rtl/cardigan_seq.v
@@ -52,7 +52,7 @@ layout_def = ODB_FILE=$(layout_results)/$(1).odb DEF_FILE=$(layout_results)/$(1)
   $(LAYOUT_PNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl > $(layout_logs)/$(1)_def.log 2>&1
 
 .PHONY: layout-import layout-floorplan layout-place layout-check layout-timing layout-ir layout-picture
-.PHONY: layout-cts layout-grt layout-route layout-final layout-signoff layout-picture-routed
+.PHONY: layout-cts layout-grt layout-route layout-final layout-eco layout-signoff layout-picture-routed
 .PHONY: layout-picture-units
 .PHONY: layout-clean-floorplan layout-clean-place layout-clean-cts layout-clean-route layout-clean-final
 
@@ -80,6 +80,26 @@ layout-route:
 layout-final:
 	$(layout_flow) do-finish do-gds
 
+# laypnr's timer reads far lower slews than extraction on resistive nets, so OpenROAD
+# reads them from the final layout. Drivers that leave a load over the slew limit less
+# LAYOUT_ECO_MARGIN percent take a faster threshold voltage in the routed database, which
+# needs no new routing, and the final stage runs again. A run without swaps stays as it is.
+LAYOUT_ECO_MARGIN ?= 10
+layout_eco_swaps = $(layout_results)/6_eco_swaps.txt
+layout-eco:
+	ECO_DEF=$(layout_results)/6_final.def ECO_SDC=$(abspath $(or $(LAYOUT_SDC),constraints/func.sdc)) \
+	  ECO_SWAPS=$(layout_eco_swaps) ECO_MARGIN=$(LAYOUT_ECO_MARGIN) \
+	  openroad -exit -no_init -threads 4 flow/eco_slew.tcl > $(layout_logs)/6_eco_slew.log 2>&1 \
+	  || (tail -20 $(layout_logs)/6_eco_slew.log; false)
+	grep '^eco_slew: ' $(layout_logs)/6_eco_slew.log
+	if [ -s $(layout_eco_swaps) ]; then \
+	  cp $(layout_results)/5_route.odb $(layout_results)/5_route_pre_eco.odb && \
+	  ECO_ODB=$(layout_results)/5_route.odb ECO_SWAPS=$(layout_eco_swaps) \
+	    $(LAYOUT_PNR) -exit -no_init flow/eco_apply.tcl > $(layout_logs)/6_eco_apply.log 2>&1 && \
+	  grep '^eco_apply: ' $(layout_logs)/6_eco_apply.log && \
+	  $(layout_flow) do-finish do-gds; \
+	fi
+
 # the files that signoff/cardigan_seq.toml names
 LAYOUT_FINAL_DIR ?= $(LAYOUT_DIR)/final
 layout-signoff:
@@ -92,7 +112,7 @@ layout-signoff:
 layout-check:
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(layout_results)/2_floorplan.def --placed $(layout_results)/3_place.def \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --lef-dir $(PLATFORM_DIR)/lef
 
 layout-timing:
 	RUN_DIR=$(layout_results) $(LAYOUT_PNR) -exit -threads 8 tools/layout_timing.tcl \
@@ -126,7 +146,7 @@ layout-picture-routed:
 layout-picture-units:
 	mkdir -p $(LAYOUT_PICTURES)
 	python3 scripts/layout_picture_units.py --def $(layout_results)/3_place.def \
-	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef --png $(LAYOUT_PICTURES)/placed_units.png
+	  --lef-dir $(PLATFORM_DIR)/lef --png $(LAYOUT_PICTURES)/placed_units.png
 
 layout-clean-floorplan:
 	$(layout_flow) clean_floorplan clean_place clean_cts clean_route clean_finish

@@ -2,7 +2,7 @@
 #   RUN_DIR=... LAYOUT_SDC=... OUT=... laypnr -exit -threads 8 tools/layout_ir.tcl
 
 set run $::env(RUN_DIR)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 foreach vt {RVT LVT} {
   foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
@@ -17,7 +17,7 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 # The written SDC names the SS library in set_driving_cell, so the source file is read.
 read_db $run/3_place.odb
 read_sdc $::env(LAYOUT_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The platform gives M8 and M9 no resistance; these are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

@@ -2,7 +2,7 @@
 #   RUN_DIR=build/layout/results/asap7/cardigan_seq/RUN laypnr -exit -threads 8 tools/layout_timing.tcl
 
 set run $::env(RUN_DIR)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # libraries, as the flow reads them
 define_corners slow fast
@@ -21,7 +21,7 @@ foreach macro {fakeram7_64x28 fakeregfile_64x64} {
 
 read_db $run/3_place.odb
 read_sdc $run/3_place.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # summary

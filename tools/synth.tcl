@@ -7,7 +7,12 @@ file mkdir $out_dir
 set_thread_count 8
 
 # libraries, RVT ahead of LVT, macros last because the first file sets the units
-set platform /opt/orfs/flow/platforms/asap7
+foreach name {PLATFORM_DIR SIGNOFF_HOME} {
+  if { ![info exists ::env($name)] } {
+    error "$name is not set; the Makefile sets it"
+  }
+}
+set platform $::env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 foreach vt {RVT LVT} {
   read_liberty \
@@ -70,7 +75,7 @@ if {$view eq "units"} {
 }
 
 # constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/func.sdc
 
 # An always-enabled clock gate would otherwise be folded into its clock net.
 set clock_gates [get_cells -hierarchical *u_icg]

@@ -2,7 +2,6 @@
 
 views_default_goal := $(.DEFAULT_GOAL)
 
-FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_DIR ?= $(GRADE_BUILD)/layout
 LAYOUT_PNR ?= /usr/local/bin/laypnr
 VIEWS_DIR ?= $(GRADE_BUILD)/views
@@ -138,7 +137,7 @@ views-check-bad: $(views_files)
 	sed -i -e 's/^  SIZE \([0-9.]*\) BY \([0-9.]*\) ;/  SIZE \1 BY 119.07 ;/' \
 	  -e '/^  PIN core_clk/,/^  END core_clk/s/RECT  0 /RECT  0.012 /' $(views_bad)/cardigan_seq.lef
 	$(views_add) $(views_bad)/cardigan_seq_func_SS.sdc '^(set_input_delay -clock core_clk -max )([\d.]+)' 20
-	sed -i '2i source /opt/signoff/sdc.tcl' $(views_bad)/cardigan_seq_shift_FF.sdc
+	sed -i '2i source $(SIGNOFF_HOME)/sdc.tcl' $(views_bad)/cardigan_seq_shift_FF.sdc
 	sed 's/cardigan_seq_capture_FF/cardigan_seq_capture_SS/' $(VIEWS_DIR)/cardigan_seq_capture_FF.lib \
 	  > $(views_bad)/cardigan_seq_capture_SS.lib
 	sed 's/cardigan_seq_capture_SS/cardigan_seq_capture_FF/' $(VIEWS_DIR)/cardigan_seq_capture_SS.lib \

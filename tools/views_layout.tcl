@@ -14,7 +14,7 @@ write_verilog -include_pwr_gnd $::env(VIEWS_PHYSICAL)
 # parasitics
 # ASAP7's rules hold one process corner, so the three files carry the same
 # wires. Each is named by its corner, to be read beside that corner's view.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 foreach corner {SS TT FF} {
   write_spef $::env(VIEWS_SPEF_STEM)_$corner.spef
 }

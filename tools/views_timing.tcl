@@ -4,7 +4,7 @@
 
 set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # libraries of this corner alone
 # With a second corner in the session, the fast view takes the slow corner's
