@@ -2,6 +2,12 @@
 
 .DEFAULT_GOAL := help
 
+# The installed kit platform and sign-off command, set here once and passed to every step
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
+
 include flow/grade.mk
 include tools/synth.mk
 include tools/layout.mk
@@ -15,12 +21,51 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: help bench ci ci-function ci-layout signoff-early mutants
 
+# GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/
 help:
-	@echo "make bench        testbench runs on the RTL"
-	@echo "make synth        full-size synthesis"
-	@echo "make layout-place floorplan, power grid, scan and placement"
-	@echo "make ci           what CI runs on every landing"
-	@echo "make signoff      every level from a clean checkout to GDS, then sign-off"
+	@echo "Every target builds the released grade, or speed grade 1200 with GRADE=cardigan_seq_1200."
+	@echo ""
+	@echo "Function"
+	@echo "  make bench                  testbench runs on the RTL at the grade's period"
+	@echo "  make xcheck                 four-state reset check of the RTL (xcheck-bad: on a spoiled copy)"
+	@echo "  make check-gates            clock gates against their units' activity (check-gates-bad: on faults)"
+	@echo "  make ci-function            sign-off's lock, design, bench, coverage and mutants"
+	@echo "Synthesis"
+	@echo "  make synth                  full-size synthesis against the grade's period"
+	@echo "  make synth-units            cells and area by unit"
+	@echo "  make synth-widths           trial coefficient widths"
+	@echo "  make equiv                  synthesized netlist against the RTL"
+	@echo "  make grade-design           design description of speed grade 1200 (grade-design-update commits it)"
+	@echo "Layout"
+	@echo "  make layout-import, layout-floorplan, layout-place, layout-cts, layout-grt, layout-route,"
+	@echo "       layout-final, layout-eco, layout-signoff    the stages, each from the one before"
+	@echo "  make layout-check           floorplan, pins, layers and chains of the placed design"
+	@echo "  make layout-timing          placed timing at SS and FF"
+	@echo "  make layout-ir              static drop of the placed design"
+	@echo "  make layout-picture         floorplan, placement and congestion pictures"
+	@echo "  make layout-picture-routed  picture of the final layout"
+	@echo "  make layout-picture-units   placed cells coloured by unit"
+	@echo "  make layout-clean-STAGE     drops STAGE and what follows"
+	@echo "  make equiv-placed           placed netlist against the RTL"
+	@echo "  make signoff-early          sign-off's early checks on the placed design"
+	@echo "Own checks on the final layout"
+	@echo "  make check-clock-tree       insertion delay and skew at every sink"
+	@echo "  make check-offsets          offset table of the scheduled sinks"
+	@echo "  make check-cells            hold buffers, SLVT share and utilization"
+	@echo "  make check-scan             scan shift and capture simulation of every chain"
+	@echo "  make worst-paths            worst paths by class from the last sign-off run"
+	@echo "Hand-off"
+	@echo "  make views                  abstract, timing models and top constraints, then their check"
+	@echo "  make views-check-bad        the views check on spoiled copies"
+	@echo "  make views-update           copies the checked views into views/"
+	@echo "  make power-modes            power per mode from simulated activity (power-modes-bad: spoiled reports)"
+	@echo "Whole runs"
+	@echo "  make ci                     what CI runs on every landing, both grades"
+	@echo "  make signoff                both grades from a clean checkout to GDS, sign-off and the own checks"
+
+# builds of the faults that sign-off plants in a copy of the project (tests/faults/NAME.py)
+fault-%:
+	python3 tests/faults/$*.py $(GRADE_BUILD)
 
 bench:
 	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_OUT=$(GRADE_BUILD)/bench bash scripts/run_bench.sh

@@ -49,7 +49,7 @@ set_timing_derate -early -cell_delay 0.90 $banks
 set_timing_derate -late -cell_delay 1.10 $banks
 
 # sample ports
-source /opt/signoff/sdc.tcl
+source $signoff_helper
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 330 [get_ports in_*]
 set_input_delay {*}$outside -min 0 [get_ports in_*]

@@ -20,3 +20,19 @@ if {$core_period eq ""} {
 # One core period, in whole ps, bounds the crossings between the clocks and the resets'
 # spread across their synchronizers.
 set crossing_bound [expr {int(floor($core_period))}]
+
+# Sign-off's helper for port budgets from the mean clock arrival. SIGNOFF_HOME, which the
+# build exports, names its folder; without it, the folder above the installed command's.
+if {[info exists ::env(SIGNOFF_HOME)] && $::env(SIGNOFF_HOME) ne ""} {
+  set signoff_home $::env(SIGNOFF_HOME)
+} else {
+  set signoff_command [lindex [auto_execok signoff] 0]
+  if {$signoff_command eq ""} {
+    error "no signoff command on the path, and SIGNOFF_HOME is not set"
+  }
+  while {[file type $signoff_command] eq "link"} {
+    set signoff_command [file join [file dirname $signoff_command] [file readlink $signoff_command]]
+  }
+  set signoff_home [file dirname [file dirname $signoff_command]]
+}
+set signoff_helper [file join $signoff_home sdc.tcl]

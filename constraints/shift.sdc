@@ -45,7 +45,7 @@ set_timing_derate -late -cell_delay 1.10 $banks
 
 # tester ports
 set tester_inputs [get_ports {in_* reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
-source /opt/signoff/sdc.tcl
+source $signoff_helper
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 4000 $tester_inputs
 set_input_delay {*}$outside -min 0 $tester_inputs

@@ -52,6 +52,10 @@ export MACRO_ROWS_HALO_Y = 2
 
 # power grid
 export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
+export PDN_M6_M7_PITCH = 5.4
+ifeq ($(GRADE),cardigan_seq_1200)
+export PDN_M6_M7_PITCH = 2.7
+endif
 
 # placement
 export PLACE_DENSITY = 0.62

@@ -4,7 +4,9 @@ set check cells
 source [file join [file dirname [info script]] check_common.tcl]
 
 set hold_limit_pct 10.0
-set slvt_limit_pct 32.0
+# The specification allows 32% SLVT. The project keeps its own budget of 20% of the cells,
+# so that leakage and the hold that the fast corner needs stay reasonable.
+set slvt_limit_pct 20.0
 
 proc overlap { first second } {
   lassign $first ax0 ay0 ax1 ay1
@@ -104,6 +106,7 @@ if { [catch {
   set counts [dict create cells 0 macros 0 taps 0 fill 0 hold 0 delay 0 R 0 L 0 SL 0]
   set areas [dict create cells 0.0 macros 0.0 taps 0.0 hold 0.0 R 0.0 L 0.0 SL 0.0]
   set hold_masters {}
+  set hold_insts {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set master_name [$master getName]
@@ -162,6 +165,7 @@ if { [catch {
       dict incr counts hold
       dict set areas hold [expr { [dict get $areas hold] + $area }]
       dict incr hold_masters $master_name
+      lappend hold_insts $inst
     }
   }
   if { [dict get $counts cells] == 0 } {
@@ -188,6 +192,53 @@ if { [catch {
     if { $named > $inserted || ($inserted > 0 && $named == 0) } {
       error "$named cells named as hold buffers, where the repair logs tell of $inserted"
     }
+  }
+
+  # Hold buffers by the paths that they serve, from the pins that their buffer chains
+  # end at: scan inputs and outputs for shift, the crossing registers of the register port (whose
+  # hold only the test modes time, with both trees on scan_clk) for capture, the rest
+  # functional. A chain that ends at pins of two kinds counts as shared.
+  set path_kinds [dict create shift {0 0.0} capture {0 0.0} functional {0 0.0} shared {0 0.0}]
+  foreach inst $hold_insts {
+    set kinds {}
+    set front [list $inst]
+    set seen [dict create [$inst getName] 1]
+    while { [llength $front] > 0 } {
+      set front [lassign $front current]
+      foreach output [$current getITerms] {
+        if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+          continue
+        }
+        foreach port [[$output getNet] getBTerms] {
+          dict set kinds [expr { [string match scan_out* [$port getName]] ? "shift" : "functional" }] 1
+        }
+        foreach load [[$output getNet] getITerms] {
+          if { ![$load isInputSignal] } {
+            continue
+          }
+          set load_inst [$load getInst]
+          if { [regexp {^(BUF|HB)} [[$load_inst getMaster] getName]] } {
+            if { ![dict exists $seen [$load_inst getName]] } {
+              dict set seen [$load_inst getName] 1
+              lappend front $load_inst
+            }
+          } elseif { [[$load getMTerm] getName] eq "SI" } {
+            dict set kinds shift 1
+          } elseif { [regexp {^u_reg_port\.(cmd_|rdata_q)} [$load_inst getName]] } {
+            dict set kinds capture 1
+          } else {
+            dict set kinds functional 1
+          }
+        }
+      }
+    }
+    if { [dict size $kinds] == 0 } {
+      error "hold buffer [$inst getName] drives no pin"
+    }
+    set kind [expr { [dict size $kinds] == 1 ? [lindex [dict keys $kinds] 0] : "shared" }]
+    lassign [dict get $path_kinds $kind] kind_count kind_area
+    dict set path_kinds $kind [list [incr kind_count] \
+      [expr { $kind_area + [[$inst getMaster] getArea] / $area_unit }]]
   }
 
   set core [$block getCoreArea]
@@ -250,6 +301,10 @@ write_result $verdict [dict create \
   hold_buffer_area_um2 [format %.1f [dict get $areas hold]] \
   hold_buffer_area_pct $hold_pct \
   hold_buffer_limit_pct $hold_limit_pct \
+  hold_buffers_by_path [json::write object {*}[concat {*}[lmap { kind figures } $path_kinds {
+    list $kind [json::write object buffers [lindex $figures 0] area_um2 [format %.1f [lindex $figures 1]] \
+      area_pct [percent [lindex $figures 1] $cell_area]]
+  }]]] \
   hold_buffer_masters [json::write object {*}[concat {*}[lmap { name count } $hold_masters { list $name $count }]]] \
   delay_cells [dict get $counts delay] \
   rvt_cells [dict get $counts R] \
@@ -275,6 +330,9 @@ foreach row $rows {
 set band_text [join [lmap { band totals } $band_totals {
   format "%s %s%%" $band [dict get $totals utilization]
 }] ", "]
+puts "hold buffers by path: [join [lmap { kind figures } $path_kinds {
+  format "%s %d (%s%%)" $kind [lindex $figures 0] [percent [lindex $figures 1] $cell_area]
+}] {, }]"
 puts [format "CHECK %s %s hold %s/%.0f%% (%d buffers) slvt %s/%.0f%% utilization %s%% (%s)%s%s" \
   $check $verdict $hold_pct $hold_limit_pct [dict get $counts hold] $slvt_pct $slvt_limit_pct \
   [percent [expr { $placed_area + $macro_area }] $core_area] $band_text \

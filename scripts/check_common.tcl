@@ -8,7 +8,10 @@ set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
 set stem [expr { $fault eq "" ? $check : "$check.fault" }]
 file mkdir $out_dir
 
-set platform /opt/orfs/flow/platforms/asap7
+if { ![info exists ::env(PLATFORM_DIR)] } {
+  error "PLATFORM_DIR names no kit platform; the Makefile sets it"
+}
+set platform $::env(PLATFORM_DIR)
 set offset_header sink,offset_ps,path,reason
 
 # results

@@ -233,7 +233,8 @@ def write_wrapper(layout, path):
 def run_openroad(step, environment, log_path):
     command = ["openroad", "-exit", "-no_init", "-threads", "1", "scripts/check_views.tcl"]
     environment = dict(os.environ, CHECK_STEP=step, **environment)
-    environment.setdefault("FLOW_HOME", "/opt/orfs/flow")
+    if "PLATFORM_DIR" not in environment:
+        raise InputError("PLATFORM_DIR names no kit platform; the Makefile sets it")
     with open(log_path, "w") as log:
         result = subprocess.run(command, env=environment, stdout=log, stderr=subprocess.STDOUT, timeout=1800)
     text = read_text(log_path, "OpenROAD log")

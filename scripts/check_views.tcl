@@ -2,7 +2,10 @@
 #   CHECK_STEP=flat: the routed netlist with one corner's parasitics and the block's constraints of one mode
 #   CHECK_STEP=model: the abstract and one timing view around a wrapper, with the top's constraints of that mode
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+if { ![info exists ::env(PLATFORM_DIR)] } {
+  error "PLATFORM_DIR names no kit platform; the Makefile sets it"
+}
+set platform $::env(PLATFORM_DIR)
 set macros {fakeram7_64x28 fakeregfile_64x64}
 set corner $::env(CHECK_CORNER)
 

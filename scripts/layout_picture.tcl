@@ -2,7 +2,7 @@
 #   LAYOUT_DEF=x.def LAYOUT_PNG=x.png [LAYOUT_VIEW=cells|grid|congestion|density] [LAYOUT_RESOLUTION=um] \
 #   QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
 
-foreach name {LAYOUT_DEF LAYOUT_PNG FLOW_HOME} {
+foreach name {LAYOUT_DEF LAYOUT_PNG PLATFORM_DIR} {
   if { ![info exists ::env($name)] } {
     puts stderr "layout_picture: $name is not set"
     exit 1
@@ -17,7 +17,7 @@ if { [info exists ::env(LAYOUT_VIEW)] } {
   set view $::env(LAYOUT_VIEW)
 }
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef

@@ -5,7 +5,6 @@ import os
 import re
 import sys
 
-MODEL_DIR = "/opt/orfs/flow/platforms/asap7/verilog/stdcell"
 MODEL_FILES = [
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
@@ -13,6 +12,13 @@ MODEL_FILES = [
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
 ]
+
+
+def model_dir():
+    """The kit's cell models, under PLATFORM_DIR, which the Makefile sets."""
+    if "PLATFORM_DIR" not in os.environ:
+        sys.exit("power_modes: PLATFORM_DIR names no kit platform; the Makefile sets it")
+    return os.path.join(os.environ["PLATFORM_DIR"], "verilog/stdcell")
 BANK_MODELS = {
     "fakeram7_64x28": ("models/fakeram7_64x28.sv", "rd_out", 28),
     "fakeregfile_64x64": ("models/fakeregfile_64x64.sv", "rdata_out", 64),
@@ -36,7 +42,7 @@ def write(path, text):
 def model_ports():
     ports = {}
     for name in MODEL_FILES:
-        text = open(os.path.join(MODEL_DIR, name)).read()
+        text = open(os.path.join(model_dir(), name)).read()
         for match in re.finditer(r"^module\s+(\w+)\s*\(([^)]*)\);(.*?)^endmodule", text, re.M | re.S):
             module, names, body = match.groups()
             directions = {}
@@ -108,7 +114,7 @@ def prepare(args):
     write(os.path.join(args.out, "power_banks.svh"),
           "  task automatic fill_banks();\n" + "\n".join(deposits) + "\n  endtask\n")
 
-    models = [os.path.join(MODEL_DIR, name) for name in MODEL_FILES]
+    models = [os.path.join(model_dir(), name) for name in MODEL_FILES]
     models += [os.path.join(args.out, "vt_cells.v")] + [path for path, _, _ in BANK_MODELS.values()]
     models.append(args.netlist)
     write(os.path.join(args.out, "workload.f"),

@@ -3,7 +3,10 @@
 #   POWER_STEP=power POWER_MODE=idle POWER_NETLIST=... POWER_SPEF=... POWER_SDC=... POWER_SAIF=...
 #     POWER_SCOPE=power_modes_tb/dut POWER_REPORT=... openroad -exit -no_init scripts/power_modes.tcl
 
-set platform /opt/orfs/flow/platforms/asap7
+if { ![info exists ::env(PLATFORM_DIR)] } {
+  error "PLATFORM_DIR names no kit platform; the Makefile sets it"
+}
+set platform $::env(PLATFORM_DIR)
 set macros {fakeram7_64x28 fakeregfile_64x64}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -7,7 +7,10 @@ set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
 if { $fault ni {"" se_tied cut_link capture_flip gate_open} } {
   error "unknown fault $fault"
 }
-set platform /opt/orfs/flow/platforms/asap7
+if { ![info exists ::env(PLATFORM_DIR)] } {
+  error "PLATFORM_DIR names no kit platform; the Makefile sets it"
+}
+set platform $::env(PLATFORM_DIR)
 set models $platform/verilog/stdcell
 set model_files [list \
   $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v \

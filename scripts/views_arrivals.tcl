@@ -2,7 +2,10 @@
 #   VIEWS_CORNER=SS VIEWS_NETLIST=... VIEWS_SPEF=... VIEWS_SDC=... VIEWS_ARRIVALS=...
 #   openroad -exit -no_init scripts/views_arrivals.tcl
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+if { ![info exists ::env(PLATFORM_DIR)] } {
+  error "PLATFORM_DIR names no kit platform; the Makefile sets it"
+}
+set platform $::env(PLATFORM_DIR)
 set macros {fakeram7_64x28 fakeregfile_64x64}
 set corner $::env(VIEWS_CORNER)
 

@@ -6,7 +6,7 @@ import math
 import re
 import sys
 
-SIGNOFF_HELPER = "source /opt/signoff/sdc.tcl"
+SIGNOFF_HELPER = "source $signoff_helper"
 REFERENCE = re.compile(r"set outside \[at_mean_arrival (\w+)\]$")
 PORT_DELAY = re.compile(r"(set_input_delay|set_output_delay) \{\*\}\$outside -(max|min) (-?[\d.]+) (.+)$")
 ARRIVAL = re.compile(r"clock (\w+) registers (\d+) mean ([\d.]+) reference (\S+) early ([\d.]+) late ([\d.]+)$")

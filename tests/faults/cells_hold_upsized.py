@@ -1,8 +1,11 @@
 # Plants a deliberate fault: every hold buffer in the routed DEF is sized up to BUFx24.
 
 import re
+import sys
 
-DEF_FILE = "build/layout/final/cardigan_seq.def"
+# the speed grade's build folder, build/ by default
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
+DEF_FILE = f"{BUILD}/layout/final/cardigan_seq.def"
 
 with open(DEF_FILE) as handle:
     text = handle.read()

@@ -2,10 +2,14 @@
 
 import os
 import re
+import sys
 
-DEF_FILE = "build/layout/final/cardigan_seq.def"
-SLVT_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
-                        "platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef")
+# the speed grade's build folder, build/ by default
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
+DEF_FILE = f"{BUILD}/layout/final/cardigan_seq.def"
+if "PLATFORM_DIR" not in os.environ:
+    sys.exit("PLATFORM_DIR names no kit platform; the Makefile sets it")
+SLVT_LEF = os.path.join(os.environ["PLATFORM_DIR"], "lef/asap7sc7p5t_28_SL_1x_220121a.lef")
 
 with open(SLVT_LEF) as handle:
     slvt = set(re.findall(r"^MACRO (\S+)", handle.read(), re.M))

@@ -8,8 +8,12 @@ import os
 import re
 import sys
 
-DEF_FILE = "build/layout/final/cardigan_seq.def"
-LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+# the speed grade's build folder, build/ by default
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
+DEF_FILE = f"{BUILD}/layout/final/cardigan_seq.def"
+if "PLATFORM_DIR" not in os.environ:
+    sys.exit("PLATFORM_DIR names no kit platform; the Makefile sets it")
+LEF_DIR = os.path.join(os.environ["PLATFORM_DIR"], "lef")
 SITE = 54
 ROW_PAIR = 540
 UP = {"M1": "VIA12", "M2": "VIA23", "M3": "VIA34"}

@@ -1,10 +1,13 @@
 # Plants a deliberate fault: out_valid is placed on the west edge, among the inputs, in the placed DEF of the final run.
 
 import re
+import sys
 
-with open("build/layout/final/run.txt") as handle:
+# the speed grade's build folder, build/ by default
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
+with open(f"{BUILD}/layout/final/run.txt") as handle:
     run = handle.read().strip()
-def_file = f"build/layout/results/asap7/cardigan_seq/{run}/3_place.def"
+def_file = f"{BUILD}/layout/results/asap7/cardigan_seq/{run}/3_place.def"
 
 with open(def_file) as handle:
     text = handle.read()

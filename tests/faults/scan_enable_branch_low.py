@@ -1,8 +1,11 @@
 # Plants a deliberate fault: one buffer of the scan_en tree in the routed DEF takes its input from a tie-low cell.
 
 import re
+import sys
 
-DEF_FILE = "build/layout/final/cardigan_seq.def"
+# the speed grade's build folder, build/ by default
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
+DEF_FILE = f"{BUILD}/layout/final/cardigan_seq.def"
 
 with open(DEF_FILE) as handle:
     text = handle.read()

@@ -4,7 +4,9 @@
 import re
 import sys
 
-PATH = "build/views/cardigan_seq.lef"
+# the speed grade's build folder, build/ by default
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
+PATH = f"{BUILD}/views/cardigan_seq.lef"
 
 with open(PATH) as handle:
     text = handle.read()
