@@ -20,7 +20,7 @@ mkdir -p "$steps_dir"
 export GRADE=$grade
 echo "signoff: speed grade $grade, layout run $run"
 
-stages=("${design[@]}" synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-signoff views-files)
+stages=("${design[@]}" synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-eco layout-signoff views-files)
 reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
 checks=(sign-off worst-paths xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
 

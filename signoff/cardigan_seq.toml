@@ -43,21 +43,21 @@ built = "build/views/cardigan_seq_*.sdc"
 # faults of the own checks on the layout
 [[fault]]
 name = "clock_tree_leaf_far"
-build = "python3 tests/faults/clock_leaf_far.py"
+build = "make --no-print-directory fault-clock_leaf_far"
 command = "make check-clock-tree"
 says = "clock_skew"
 needs = ["build/layout/final/cardigan_seq.def"]
 
 [[fault]]
 name = "cells_lane_band_slvt"
-build = "python3 tests/faults/cells_lane_band_slvt.py"
+build = "make --no-print-directory fault-cells_lane_band_slvt"
 command = "make check-cells"
 says = "slvt_share"
 needs = ["build/layout/final/cardigan_seq.def"]
 
 [[fault]]
 name = "cells_hold_upsized"
-build = "python3 tests/faults/cells_hold_upsized.py"
+build = "make --no-print-directory fault-cells_hold_upsized"
 command = "make check-cells"
 says = "hold_buffer_area"
 needs = ["build/layout/final/cardigan_seq.def"]
@@ -69,19 +69,19 @@ name = "floorplan_signal_layer_m8"
 patch = "tests/faults/signal_layer_m8.patch"
 command = "make layout-check 'LAYOUT_RUN=$(CHECK_RUN)'"
 says = "signals routed from M2 to M8"
-needs = ["build/layout/results/asap7/cardigan_seq/*/2_floorplan.def", "build/layout/results/asap7/cardigan_seq/*/3_place.def"]
+needs = ["build/layout/results/asap7/cardigan_seq/signoff/2_floorplan.def", "build/layout/results/asap7/cardigan_seq/signoff/3_place.def"]
 
 [[fault]]
 name = "floorplan_pin_out_valid_west"
-build = "python3 tests/faults/pin_out_valid_west.py"
+build = "make --no-print-directory fault-pin_out_valid_west"
 command = "make layout-check 'LAYOUT_RUN=$(CHECK_RUN)'"
 says = "out_valid on the west edge"
-needs = ["build/layout/results/asap7/cardigan_seq/*/2_floorplan.def", "build/layout/results/asap7/cardigan_seq/*/3_place.def"]
+needs = ["build/layout/results/asap7/cardigan_seq/signoff/2_floorplan.def", "build/layout/results/asap7/cardigan_seq/signoff/3_place.def"]
 
 # The scan check traces the chains in the routed DEF alone.
 [[fault]]
 name = "scan_enable_branch_low"
-build = "python3 tests/faults/scan_enable_branch_low.py"
+build = "make --no-print-directory fault-scan_enable_branch_low"
 command = "make check-scan"
 says = "the chain does not shift"
 needs = ["build/layout/final/cardigan_seq.def"]
@@ -93,15 +93,15 @@ name = "offsets_bank_late"
 patch = "tests/faults/offset_bank_late.patch"
 command = "make check-clock-tree check-offsets"
 says = "offset_built"
-needs = ["build/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/*/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+needs = ["build/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/signoff/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
 
 # The views check reads the built views and the routed DEF of their run.
 [[fault]]
 name = "views_lef_taller"
-build = "python3 tests/faults/views_lef_taller.py"
+build = "make --no-print-directory fault-views_lef_taller"
 command = "make views-check"
 says = "lef_size"
-needs = ["build/views/*", "build/layout/results/asap7/cardigan_seq/*/6_final.def"]
+needs = ["build/views/*", "build/layout/results/asap7/cardigan_seq/signoff/6_final.def"]
 release = true
 
