@@ -6,7 +6,9 @@ the plan alone. Concrete cases were worked through the plan, and only faults
 that a failing case could show were kept. A second reading of the plan added
 R16 to R20, and writing the specification added R21 and R22. Closing the
 layout in the capture mode, reading the offset table against the paths it
-serves and testing the surviving mutants added R23 to R27. Each fault below is
+serves and testing the surviving mutants added R23 to R27. The plan for speed
+grade 1200 (``core_clk`` at 1.2 GHz) was read the same way and added R28 to
+R32. Each fault below is
 fixed in the Cardigan-SEQ specification, the interface specification, the
 constraints, the flow or the testbenches. The last column names the testbench
 run (``+test=NAME``), the check or the layout run that covers it; runs are
@@ -234,3 +236,56 @@ listed in ``runs/``.
      - The clock-gate testbench asserts it on 233 accesses, 32 of them within
        38 cycles of a swap.
      - ``make check-gates``; sign-off fault ``coef_access_no_swap_wait``
+   * - R28
+     - high
+     - A late clock was said to take hold from the paths that leave a register,
+       where it takes hold from those that end there, and an offset on a loop
+       register was taken to move time inside the loop alone. A carry register
+       clocked 60 ps late to rescue the carry add takes 60 ps from all seven
+       correction products as well.
+     - The rule is stated the right way round, and each loop's offsets are
+       chosen with every path into and out of its registers, once their total
+       slack allows it.
+     - ``make check-offsets``, which writes the offset table of each grade with
+       hold at FF and setup at SS on both sides of every scheduled sink, as
+       built and without the offset (``doc/offset_table_1200.rst``)
+   * - R29
+     - medium
+     - A tree offset shrinks at FF (-43 ps at SS is -25 ps at FF), so an offset
+       that rescues setup at SS gives back about half of it in hold at FF. Hold
+       buffers where a short path meets the failing adder path at one pin slow
+       the adder path as well.
+     - Every offset is judged with its built value at each corner. The
+       read-add-write is closed by synthesis, threshold voltage and placement
+       first, with hold repair kept on the short branch; registered write data
+       with one more forwarding position is the RTL change if it stays negative.
+     - ``runs/g1200_trial.rst`` (paths by class before and after each step);
+       ``runs/g1200_closure.rst`` (hold buffers on the accumulator inputs)
+   * - R30
+     - medium
+     - The drop of the grade was planned from the clock ratio alone, while SLVT
+       leakage, upsizing and hold buffers add current, and a workload simulated
+       at the released period reads its toggle rates 11.5% low.
+     - The grade's period reaches the bench through its period plusarg, and the
+       grid is planned from the grade's first routed run, with the straps'
+       track cost read from the congestion map.
+     - Sign-off's power and drop checks on the grade's workload;
+       ``runs/g1200_closure.rst`` (drop per rail and track cost)
+   * - R31
+     - low
+     - The stage budget of the grade was given as about 700 ps, where the
+       released derate and overhead terms leave about 675 ps a stage and
+       1,350 ps a loop.
+     - The budget is corrected in the plan.
+     - Synthesis against 833.333 ps; ``runs/g1200_trial.rst``
+   * - R32
+     - low
+     - Offsets on loop and pipeline flip-flops break chains stitched by clock
+       cluster: a link between flip-flops 120 ps apart at SS needs about 50 ps
+       of hold delay in shift.
+     - Chains are ordered after the offsets, from the later to the earlier
+       clock within a segment. Neither grade puts an offset on a flip-flop
+       (only the coefficient banks' clocks have one, and banks are in no
+       chain), so the chains stitched at placement stand. The hold-buffer
+       share is given for the shift and capture paths apart.
+     - ``make check-scan`` and ``make check-cells`` on the grade's layout

@@ -33,6 +33,20 @@ vars = { GRADE = "cardigan_seq_1200" }
 committed = "designs/cardigan_seq_1200.json"
 built = "build/g1200/design.json"
 
+# the grade's views that the top reads, as make views builds them and make views-update
+# commits them
+[[rebuilt]]
+committed = "views/cardigan_seq_1200/cardigan_seq.lef"
+built = "build/g1200/views/cardigan_seq.lef"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_1200/cardigan_seq_*.lib"
+built = "build/g1200/views/cardigan_seq_*.lib"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_1200/cardigan_seq_*.sdc"
+built = "build/g1200/views/cardigan_seq_*.sdc"
+
 # faults of the own checks on the layout
 [[fault]]
 name = "clock_tree_leaf_far"
