@@ -305,6 +305,17 @@ from 3.1% to 1.0% on VDD and from 2.1% to 1.0% on VSS, and sign-off finds
 1.75% on VDD and 1.64% on VSS, at the coefficient banks of lanes 0 and 4, so
 the layout's estimate reads low by about 40%.
 
+Speed grade 1200 draws 132 mW at its workload, simulated at 833 ps. With the
+grid of the table its first routed runs dropped 1.91% on VDD and 1.78% on VSS
+in sign-off, 95% of the limit, and the drop stood at 9 to 13 mV over the whole
+two columns of coefficient banks, against 1 to 3 mV elsewhere. Over the banks
+only M5 to M7 carry signals, and M5 already stands at 1.08 um there, so the
+grade's grid puts the M6 and M7 straps at 2.7 um in place of 5.4 um. That
+took 17% of the M6 tracks and 33% of the M7 tracks, where global routing had
+used 24% and 12%, and routing stayed clean. Sign-off then found 0.93% on VDD
+and 0.91% on VSS (layout run ``g1200``). The released grade keeps the grid of
+the table.
+
 Scan
 ----
 

@@ -308,7 +308,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``core_clk``
-     - 0.941176 ns
+     - 0.941176 ns (grade 1200: 0.833333 ns)
      - data path, banks, coefficient unit, register decode
    * - ``reg_clk``
      - 10 ns, asynchronous
@@ -316,6 +316,31 @@ Clocks, resets and modes
    * - ``scan_clk``
      - 10 ns
      - every flip-flop in test
+
+The block comes in two speed grades, built from the same RTL, outline, pins
+and macro places, which differ in the period of ``core_clk`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``core_clk``
+     - Converter
+   * - ``cardigan_seq`` (released grade)
+     - 1.0625 GHz, 0.941176 ns
+     - 8.5 GS/s
+   * - ``cardigan_seq_1200``
+     - 1.2 GHz, 0.833333 ns
+     - 9.6 GS/s
+
+Everything else holds for both grades: ``reg_clk`` and ``scan_clk`` at 10 ns,
+the three modes, the port budgets (330 ps in and 470 ps out on the sample
+ports, counted from the mean arrival at the registers, and 4 ns on the register
+and test ports), the uncertainties, the 350 ps insertion limit and the skew and
+offset bounds. The crossings between ``core_clk`` and ``reg_clk`` and the
+spread of the resets are bounded by one core period of the grade, in whole ps
+(941 ps and 833 ps). The period of each grade is set in one table of the
+constraints, which the layout flow and the bench read as well.
 
 There are three timed modes. In ``func``, ``scan_mode`` = 0 and ``scan_en`` =
 0. In ``shift``, ``scan_mode`` = 1 and ``scan_en`` = 1. In ``capture``,

@@ -199,8 +199,12 @@ if { [catch {
   # hold only the test modes time, with both trees on scan_clk) for capture, the rest
   # functional. A chain that ends at pins of two kinds counts as shared.
   set path_kinds [dict create shift {0 0.0} capture {0 0.0} functional {0 0.0} shared {0 0.0}]
+  # Those in front of the accumulator banks of the adaptation lanes, whose read-add-write
+  # is the tightest loop of the lanes, are counted apart as well.
+  set accumulator_buffers 0
   foreach inst $hold_insts {
     set kinds {}
+    set accumulator 0
     set front [list $inst]
     set seen [dict create [$inst getName] 1]
     while { [llength $front] > 0 } {
@@ -222,6 +226,9 @@ if { [catch {
               dict set seen [$load_inst getName] 1
               lappend front $load_inst
             }
+          } elseif { [regexp {^g_lane\\?\[\d\\?\]\.u_adapt\.u_bank\.u_macro$} [$load_inst getName]] } {
+            set accumulator 1
+            dict set kinds functional 1
           } elseif { [[$load getMTerm] getName] eq "SI" } {
             dict set kinds shift 1
           } elseif { [regexp {^u_reg_port\.(cmd_|rdata_q)} [$load_inst getName]] } {
@@ -235,6 +242,7 @@ if { [catch {
     if { [dict size $kinds] == 0 } {
       error "hold buffer [$inst getName] drives no pin"
     }
+    incr accumulator_buffers $accumulator
     set kind [expr { [dict size $kinds] == 1 ? [lindex [dict keys $kinds] 0] : "shared" }]
     lassign [dict get $path_kinds $kind] kind_count kind_area
     dict set path_kinds $kind [list [incr kind_count] \
@@ -305,6 +313,7 @@ write_result $verdict [dict create \
     list $kind [json::write object buffers [lindex $figures 0] area_um2 [format %.1f [lindex $figures 1]] \
       area_pct [percent [lindex $figures 1] $cell_area]]
   }]]] \
+  hold_buffers_on_accumulator_inputs $accumulator_buffers \
   hold_buffer_masters [json::write object {*}[concat {*}[lmap { name count } $hold_masters { list $name $count }]]] \
   delay_cells [dict get $counts delay] \
   rvt_cells [dict get $counts R] \
@@ -332,7 +341,7 @@ set band_text [join [lmap { band totals } $band_totals {
 }] ", "]
 puts "hold buffers by path: [join [lmap { kind figures } $path_kinds {
   format "%s %d (%s%%)" $kind [lindex $figures 0] [percent [lindex $figures 1] $cell_area]
-}] {, }]"
+}] {, }]; on the accumulator banks' inputs $accumulator_buffers"
 puts [format "CHECK %s %s hold %s/%.0f%% (%d buffers) slvt %s/%.0f%% utilization %s%% (%s)%s%s" \
   $check $verdict $hold_pct $hold_limit_pct [dict get $counts hold] $slvt_pct $slvt_limit_pct \
   [percent [expr { $placed_area + $macro_area }] $core_area] $band_text \

@@ -2,6 +2,7 @@
 
 # core_clk
 set core_period 941.176
+set crossing_bound 941
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -64,9 +65,7 @@ set_input_delay -clock reg_clk -min 76.96 $register_inputs
 set_output_delay -clock reg_clk -max 3908.89 $register_outputs
 set_output_delay -clock reg_clk -min -76.96 $register_outputs
 
-# register port crossing
-set crossing_bound 941
-
+# register port crossing, bounded by one core period
 # Requests enter core_clk through two-flop synchronizers, and the command words are held
 # until the core acknowledges, so one core period bounds them.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks core_clk]
