@@ -52,11 +52,9 @@ $(POWER_DIR)/func/activity.saif: $(power_inputs) tb/cardigan_seq_tb.sv tb/seq_mo
 	  +test=workload +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS) > $(@D)/sim.log 2>&1 || (tail -20 $(@D)/sim.log; rm -f $@; false)
 	grep -qx 'BENCH PASS' $(@D)/sim.log || (tail -20 $(@D)/sim.log; rm -f $@; false)
 
-# The modes' bench holds core_clk at the released grade's period, so the high and low
-# times of the grade's period, rounded as the main bench rounds them, replace them.
-power_core_high = $(shell awk 'BEGIN {printf "%.3f", int($(GRADE_PERIOD_PS) / 2 + 0.5) / 1000}')
-power_core_low = $(shell awk 'BEGIN {printf "%.3f", int($(GRADE_PERIOD_PS) + 0.5) / 1000 - int($(GRADE_PERIOD_PS) / 2 + 0.5) / 1000}')
-
+# The modes' bench runs core_clk at the released grade's period, a local parameter that
+# the simulator can't override, so the idle mode of speed grade 1200 is simulated at
+# 941.176 ps. The test modes run on the tester clock alone.
 # windows in ps (start, length, end): idle after reset and one register write,
 # shift over 400 tester cycles, capture over the one tester cycle of the pulse
 power_window_idle = 1000000 2000000 3000000
@@ -69,7 +67,6 @@ $(POWER_DIR)/$(1)/activity.saif: $(power_inputs) tb/power_modes_tb.sv
 	rm -f $$@
 	$(call power_poppy,power_modes_tb) -f $(power_sim)/modes.f --top power_modes_tb \
 	  -sdf max:power_modes_tb.dut=$(power_sim)/flops.sdf --activity $$@ \
-	  -G CORE_HIGH=$(power_core_high) -G CORE_LOW=$(power_core_low) \
 	  --activity-from $(word 1,$(power_window_$(1))) +mode=$(1) +seed=$(POWER_SEED) \
 	  +window_from_ps=$(word 1,$(power_window_$(1))) +window_ps=$(word 2,$(power_window_$(1))) \
 	  > $$(@D)/sim.log 2>&1 || (tail -20 $$(@D)/sim.log; rm -f $$@; false)
