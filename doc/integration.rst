@@ -730,6 +730,115 @@ What the top must do
 The abstract blocks every metal layer over the block, so no signal of the top
 crosses it.
 
+Speed grade 1200
+----------------
+
+Speed grade 1200 is the level ``cardigan_seq_1200``: the same RTL, outline,
+pins, macro places and supply pins as the released grade, with ``core_clk`` at
+833.333 ps (1.2 GHz) for a converter at 9.6 GS/s. Its routed layout is run
+``g1200``, built by ``make signoff`` with ``GRADE=cardigan_seq_1200`` in
+``build/g1200/``. Its views stand in ``views/cardigan_seq_1200/`` under the
+released names (abstract, a timing model and the top's constraints for each
+mode and corner), checked against flat timing of run ``g1200`` at most
+0.40 ps better and 9.04 ps worse than the block's own timing.
+
+What the top does differently:
+
+* Run ``core_clk`` at 833.333 ps and read the views and constraints of
+  ``views/cardigan_seq_1200/``. The top's constraints bound the crossings and
+  the resets' spread by 833 ps in place of 941 ps.
+* Plan the supply for 132.0 mW per block at the workload (sign-off of run
+  ``g1200``), 528.1 mW for four.
+* Nothing else changes at the top: pins, footprint, port budgets, drivers and
+  loads, the supply pins on M9 and the test sequence are those of the released
+  grade. Inside the block the M6 and M7 straps stand twice as dense, which the
+  abstract, blocking every layer, does not show.
+
+The mean clock arrivals of run ``g1200``, as the views read them from the
+clock pin at every register of the clock (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - SS
+     - TT
+     - FF
+   * - func
+     - ``core_clk``
+     - 216.2
+     - 165.8
+     - 139.7
+   * - func
+     - ``reg_clk``
+     - 111.8
+     - 83.1
+     - 67.7
+   * - shift
+     - ``scan_clk``
+     - 245.3
+     -
+     - 163.5
+   * - capture
+     - ``scan_clk``
+     - 246.8
+     -
+     - 163.9
+
+Sign-off of run ``g1200`` reads the mean arrival at the registers on port
+paths, with the driver of the clock port: ``core_clk`` 227.1, 173.2 and
+145.3 ps at SS, TT and FF, ``reg_clk`` 120.7, 88.9 and 71.9 ps, and
+``scan_clk`` 259.7, 201.8 and 171.2 ps in both test modes. The clock tree
+check of the same layout finds the 16 coefficient banks built 39.7 to 43.0 ps
+ahead of the mean at SS and 23.8 to 26.4 ps at FF, a skew of 32.0 ps among the
+other sinks, a mean of 240.2 ps and a latest sink of 266.2 ps at SS, again
+behind the clock gate of adaptation lane 4.
+
+The port budgets were closed as in the table of "Port budgets", from the
+grade's mean arrivals. Power per mode at TT, from ``make power-modes`` on run
+``g1200`` with the workload simulated at 833.333 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Cells (mW)
+     - Banks, Liberty (mW)
+     - Banks, specification (mW)
+     - Total (mW)
+     - Four blocks (mW)
+   * - workload
+     - 27.00
+     - 65.64
+     - 39.2
+     - 131.84
+     - 527.4
+   * - idle, ``core_clk`` at 941.176 ps
+     - 15.39
+     - 48.83
+     - 39.2
+     - 103.42
+     - 413.7
+   * - shift
+     - 4.55
+     - 11.71
+     - 39.2
+     - 55.46
+     - 221.8
+   * - capture
+     - 5.59
+     - 11.76
+     - 39.2
+     - 56.55
+     - 226.2
+
+The bench of the test modes runs ``core_clk`` at the released period, so
+the idle figure is that of 941.176 ps. Scaling its dynamic part by the ratio
+of the clocks gives about 111 mW at 833.333 ps, an estimate that no run made.
+The capture cycle takes 173.5 pJ by the Liberty views alone. Four blocks take
+83,654 um2, as for the released grade.
+
 Not covered
 -----------
 

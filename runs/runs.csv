@@ -19,3 +19,8 @@ layout-r18,5ef5d2c,final,19.3,0,12.6,0,0,11571,capture mode in sign-off and in t
 layout-offsets_zero,2606e8a,final,,,,0,,11583,reference of the offset check with every bank offset at 0 ps; 173 hold buffers in front of the coefficient banks against none in run signoff
 layout-signoff,2606e8a,final,19.3,0,12.6,0,0,11571,make signoff from a clean checkout in three modes: SIGNOFF PASS (29 checks with rebuilt views and 10 faults) and all 9 own checks; insertion 264 ps and skew 35 ps at SS; 3257 hold buffers (3.18%); 5 in front of the banks against 173 with offsets at 0
 release-1.0,8ec8261,final,19.3,0,12.6,0,0,11571,release run from a clean clone beside the locked limits: make signoff 31 checks and 9 own checks; signoff --release SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass)
+trial-released-833,77c8bbc,final,-88.5,-21470,,,,11571,speed grade 1200 trial: the released layout (run signoff) timed at 833.333 ps by sign-off's timing checks; 647 of 22481 endpoints miss setup at SS
+layout-g1200_r1,77c8bbc,final,27.5,0,11.5,12,0,11666,grade 1200 synthesized against 833.333 ps in the released flow: placed WNS +34.1 ps; routed sign-off fails slew on one resistive net (331.6 ps) and the testbench's resets run; drop 1.91%
+layout-g1200_r2,86bfca0,final,17.0,0,12.5,1,0,11670,10% slew margin in repair: the same net still at 327.5 ps; with the slew ECO (one threshold-voltage swap) slew passes
+layout-g1200_r3,7e78f0d,final,21.3,0,7.2,2,0,11668,M6 and M7 straps at 2.7 um: drop 0.93% VDD and 0.91% VSS against 1.91% and 1.78%; two ECO swaps
+layout-g1200-offsets_zero,7e78f0d,final,,,,1,0,11679,reference of the grade's offset check with every bank offset at 0 ps; 164 hold buffers in front of the coefficient banks against 13 in run g1200

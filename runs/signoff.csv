@@ -13,3 +13,17 @@ cardigan_seq,setup_slack_ns,0.019306
 cardigan_seq,synth_cells,46170
 cardigan_seq,timed_endpoints,67696
 cardigan_seq,wire_length_um,271750
+cardigan_seq_1200,bench_samples_per_cycle,8
+cardigan_seq_1200,cell_area_um2,8267.11
+cardigan_seq_1200,core_area_um2,19658.5
+cardigan_seq_1200,die_area_um2,20913.6
+cardigan_seq_1200,excepted_endpoints,170
+cardigan_seq_1200,exceptions,19
+cardigan_seq_1200,hold_slack_ns,0.007155
+cardigan_seq_1200,max_delays_ns,0.833
+cardigan_seq_1200,period_ns,0.833333
+cardigan_seq_1200,power_mw,132.034
+cardigan_seq_1200,setup_slack_ns,0.021276
+cardigan_seq_1200,synth_cells,47926
+cardigan_seq_1200,timed_endpoints,67696
+cardigan_seq_1200,wire_length_um,273697

@@ -1,92 +1,125 @@
 # Cardigan-SEQ
 
 Cardigan-SEQ is the settling and input-history equalizer of one interleaved
-RF-sampling ADC. It takes 8 samples of 12 bits in every cycle of `core_clk`
-(1.0625 GHz), removes the charge that each of the 16 track-and-hold phases
-keeps from its last conversion and the leak of each sample into the next one,
-and delivers 8 corrected samples of 14 bits per cycle, never stalling. Software
-adapts the coefficients through a 32-bit register port on `reg_clk`. The block
-is one flat level in ASAP7 with 24 SRAM macros.
+RF-sampling ADC. It takes 8 samples of 12 bits in every cycle of `core_clk`,
+removes the charge that each of the 16 track-and-hold phases keeps from its
+last conversion and the leak of each sample into the next one, and delivers
+8 corrected samples of 14 bits per cycle, never stalling. Software adapts the
+coefficients through a 32-bit register port on `reg_clk`. The block is one
+flat level in ASAP7 with 24 SRAM macros, in two speed grades built from the
+same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
+(released as 1.0) and `cardigan_seq_1200` at 1.2 GHz. The table
+`constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
+takes any make target to the faster grade, which builds in `build/g1200/`.
 
 ![Routed layout](doc/pictures/routed_small.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 8ec8261. A clean checkout of it rebuilt every stage
-with `make signoff`, and the release run `signoff run
+Release 1.0 is commit 8ec8261 (grade `cardigan_seq`). A clean checkout of it
+rebuilt every stage with `make signoff`, and the release run `signoff run
 signoff/cardigan_seq.toml --release` on that build ended in **SIGNOFF PASS**
 (31 checks, all 12 faults caught, the record within its bounds, nothing
-pending; `runs/release_r1.rst`). What it holds,
-and how to rebuild it, is in the document "Cardigan-SEQ release 1.0"; how the
-top level uses it is in "Cardigan-SEQ integration" (both in `doc/`).
+pending; `runs/release_r1.rst`). What a release holds, and how to rebuild it,
+is in the document "Cardigan-SEQ release notes"; how the top level uses the
+block is in "Cardigan-SEQ integration" (both in `doc/`).
+
+Release 1.1 adds speed grade 1200 beside the released grade; its release run
+is the next step (see Status).
 
 ## Targets and results
 
-The figures come from the release run on commit 8ec8261 and the own checks
-of its rebuild (layout run `signoff`), which repeated those of the whole
-sign-off of commit 2606e8a (`runs/signoff_r2.rst`) exactly. The macros have
-typical-only views, so every timing, power and drop figure that involves them
-is an estimate.
+The released grade's figures come from the release run of 1.0 and the own
+checks of its rebuild (layout run `signoff`). Its layout has not changed
+since: the flow of this commit rebuilds run `signoff` with the same DEF, and
+its own checks repeat those figures. The grade 1200 figures come from the
+whole sign-off of layout run `g1200` (`signoff run
+signoff/cardigan_seq_1200.toml`, commit 17755d7) and the own checks on the same
+layout. The macros have typical-only views, so every timing, power and drop
+figure that involves them is an estimate.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Throughput | 8 samples per cycle | 8 (bench `workload`) |
-| Cells | about 50,000 | 46,170 after synthesis, 52,266 placed with taps, buffers and tree |
-| Outline | die at most 20,913.6 um2, 1.5:1 | 176.04 x 118.80 um (20,913.55 um2), 58.9% of the core used |
-| Setup at SS, three modes | no negative slack | +19.3 ps (`func`), +835.9 ps (`shift`, `capture`) |
-| Hold at SS/TT/FF, three modes | no negative slack | +12.6 ps at FF (`func`), +12.8 ps at FF (`shift`, `capture`) |
-| `core_clk` insertion delay | at most 350 ps at every sink, offsets included | 263.9 ps, over 10,598 sinks including 32 macro clock pins |
-| Skew among unscheduled sinks | at most 80 ps | 34.7 ps |
-| Scheduled offsets | within +-120 ps | 16 coefficient-bank clocks, planned -50 ps, built -42 to -44 ps |
-| Hold buffers | under 10% of cell area | 3.18% (3,257 buffers) |
-| SLVT share | at most 32% of cells | 0.87% |
-| Static IR drop | at most 2% per rail | 1.75% (VDD, 12.3 mV) |
-| Routing | M1 to M7, no violation | 0 router violations, 0 DRC beyond the stock markers, LVS clean |
-| Coverage | 90% lines and branches | 99.6% and 99.0% |
-| Mutants | 85% all, 70% control | 29 of 30 (97%) and 19 of 20 (95%) |
-| Power at the workload | reported | 122.8 mW, of which 98.7 mW in the banks (59.5 mW of Liberty power and the specification's 39.2 mW) |
+| Target | Specification | `cardigan_seq`, run `signoff` | `cardigan_seq_1200`, run `g1200` |
+|---|---|---|---|
+| `core_clk` | 1.0625 GHz, 1.2 GHz | 941.176 ps | 833.333 ps |
+| Throughput | 8 samples per cycle | 8 (bench `workload`) | 8 (bench `workload` at 833 ps) |
+| Cells | about 50,000 | 46,170 after synthesis, 52,266 placed | 47,926 after synthesis, 53,709 placed |
+| Outline | die at most 20,913.6 um2, 1.5:1 | 176.04 x 118.80 um, 58.9% of the core used | the same outline, 59.4% used |
+| Setup at SS, three modes | no negative slack | +19.3 ps (`func`), +835.9 ps (`shift`, `capture`) | +21.3 ps (`func`), +709.8 ps (`shift`, `capture`) |
+| Hold at SS/TT/FF, three modes | no negative slack | +12.6 ps at FF (`func`), +12.8 ps (`shift`, `capture`) | +7.2 ps at FF (`func`), +12.2 ps (`shift`, `capture`) |
+| `core_clk` insertion delay | at most 350 ps at every sink | 263.9 ps over 10,598 sinks | 266.2 ps over 10,598 sinks |
+| Skew among unscheduled sinks | at most 80 ps | 34.7 ps | 32.0 ps |
+| Scheduled offsets | within +-120 ps | 16 bank clocks, planned -50 ps, built -42 to -44 ps at SS, -25 to -26 ps at FF | the same 16, built -40 to -43 ps at SS, -24 to -26 ps at FF |
+| Hold buffers | under 10% of cell area | 3.18% (3,257; shift 1,023, capture 163) | 3.22% (3,351; shift 1,144, capture 110) |
+| SLVT share | at most 32% of cells (own budget 20%) | 0.87% | 0.79% |
+| Static IR drop | at most 2% per rail | 1.75% VDD, 1.64% VSS | 0.93% VDD, 0.91% VSS |
+| Routing | M1 to M7, no violation | 0 router violations, DRC clean beyond the stock markers, LVS clean | the same |
+| Coverage | 90% lines and branches | 99.6% and 99.0% | open: the testbench's `resets` run stops at 833 ps (see Status) |
+| Mutants | 85% all, 70% control | 29 of 30 (97%) and 19 of 20 (95%) | open, for the same reason |
+| Power at the workload | reported | 122.8 mW (98.7 mW in the banks) | 132.0 mW (104.9 mW in the banks) |
 
-The offset table in `doc/offset_table.rst`, written by the offset check, gives
-each scheduled sink with the bank inputs that it serves, their hold at FF and
-setup at SS with the offset, without it and as built, and the hold buffers
-that it saves against a layout with every offset at 0. The figures that
-sign-off compares on every run stand in `runs/signoff.csv`, and
-`runs/worst_paths.rst` lists the five worst setup and hold paths of each mode
-by class.
+Each grade's offset table (`doc/offset_table.rst`, `doc/offset_table_1200.rst`),
+written by the offset check, gives every scheduled sink with the hold at FF
+and the setup at SS of the paths on both sides of it, as built at each corner
+and without the offset, and the hold buffers that the offsets save against a
+layout with every offset at 0 (168 in the released grade, 151 in grade 1200).
+The figures that sign-off compares on every run stand in `runs/signoff.csv`,
+and `runs/worst_paths.rst` and `runs/worst_paths_1200.rst` list the worst setup
+and hold paths of each mode by class.
 
-Setup at SS is now limited by the carry of the history inversion as it fans
-out into the correction products (+19.3 ps), then by the coefficient unit's
-product sequencer (+22.0 ps) and the history inversion's look-ahead sum
-(+22.7 ps). Hold at FF is limited by the register port's inputs (+12.6 ps) and
-by scan paths between neighbouring flip-flops (+12.8 ps), which repair pads
-alike in all three modes. The test modes keep over 800 ps of setup.
+In grade 1200, setup at SS is limited by the history chain's correction
+products (+21.3 ps), then by the residue lanes and the residue loop. The
+records `runs/g1200_trial.rst` and `runs/g1200_closure.rst` follow the grade
+from the released layout timed at 833 ps (-88.5 ps at 647 endpoints) through
+synthesis against the period, a slew ECO on the routed database and a denser
+grid to the signed-off layout.
 
 ## Status
 
 RTL freeze: the RTL was frozen at commit c10e0c2 (the last change to `rtl/`),
-and with it the outline above, which the limits now hold as a goal.
+and with it the outline above, which the limits hold as a goal for both
+grades.
 
 Closed: specification and interface specification, the design review (R1 to
-R27), the reference model, the full-size RTL and its testbenches, constraints
-for the functional, shift and capture modes, synthesis at `COEF_WIDTH` = 14,
-floorplan, power grid, scan (16 chains, shift and capture simulated), clock
-tree with scheduled offsets, routing, GDS, the whole sign-off in three modes at
-SS, TT and FF, the project's own checks and their faults in sign-off, the
-hand-off views for the top, the integration notes, CI and release 1.0.
+R32), the reference model, the full-size RTL and its testbenches, constraints
+for the functional, shift and capture modes with the period set per grade in
+one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
+chains, shift and capture simulated), clock tree with scheduled offsets,
+routing, GDS, the whole sign-off in three modes at SS, TT and FF, the
+project's own checks and their faults in sign-off, the hand-off views for the
+top, the integration notes, CI and release 1.0. For grade 1200: synthesis,
+layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS, views and
+every own check.
 
-Open: nothing is pending in sign-off. Known weaknesses, none of which is a
-target of the specification:
+Open:
 
-- The latest unscheduled `core_clk` sink arrives at 264 ps, over the plan's
-  230 ps budget, so a future late offset can be at most 86 ps rather than
-  120 ps. No late offset is used today.
-- Two mutants survive the sign-off bench. The clock-gate testbench
-  (`make check-gates`) catches one and holds the other equivalent under its
-  shadow-set assertion (`runs/function_r2.rst`).
+- Grade 1200 is not signed off. Its sign-off ends OPEN on four pending rows
+  (`signoff/pending`), all from one run of the locked testbench:
+  `+test=resets` fails at 833.333 ps in the bench, coverage, mutant and
+  netlist checks. The bench's `wait_core(0)` computes a negative delay when it
+  is called more than a quarter cycle after a falling edge of `core_clk`, which
+  happens at 833 ps (and at every other period tried) but not at 941.176 ps.
+  Verilator stops on it and the project's simulator hangs. The RTL is not
+  involved; the fix is in the testbench, which is locked (`runs/g1200_closure.rst`).
+- Release 1.1 (both grades from a clean checkout, then the release runs) is
+  not yet run.
+
+Known weaknesses, none of which is a target of the specification:
+
+- The latest unscheduled `core_clk` sink arrives at 264 ps (266 ps in grade
+  1200), over the plan's 230 ps budget, so a future late offset can be at most
+  84 to 86 ps rather than 120 ps. No late offset is used.
+- The router's own timer reads slew on resistive nets far below extraction
+  (96 ps against 328 ps on one net), so the flow ends with a slew ECO that
+  reads the extracted layout in OpenROAD.
+- Two mutants survive the sign-off bench of the released grade. The clock-gate
+  testbench (`make check-gates`) catches one and holds the other equivalent
+  under its shadow-set assertion (`runs/function_r2.rst`).
 - The capture cycle is simulated for one random pattern; there are no ATPG
   patterns and no fault coverage figure.
-- The accumulator banks sit behind their lanes' clock gates and get no
-  scheduled offset; hold repair pads their inputs instead.
+- The modes' power bench runs `core_clk` at the released period, so grade
+  1200's idle power is simulated at 941 ps.
+- The equivalence job file in `tools/` still names the kit's Liberty files by
+  their installed path.
 
 ## Building and testing
 
@@ -98,10 +131,10 @@ It runs the function checks of sign-off (lock, design, bench, coverage,
 mutants), the four-state reset check, the clock-gate testbench, synthesis,
 floorplan and placement with the floorplan check, equivalence of the placed
 netlist with the RTL, and the early sign-off of the placed design, and ends
-with a pass/fail count (about 7 minutes). `make signoff` rebuilds every stage
-from the netlist to GDS and the views, runs the whole sign-off and the own
-checks (about 40 minutes). Other targets: `make bench`, `make synth`,
-`make layout-place`, `make views`, `make power-modes`, `make help`.
+with a pass/fail count; it then synthesizes and places grade 1200 and runs its
+early sign-off (about 11 minutes in all). `make signoff` rebuilds both grades
+from the netlist to GDS and the views, and runs the whole sign-off and the own
+checks of each (about 80 minutes). `make help` lists every target.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools that the tools' README in `tools/` lists
@@ -114,12 +147,13 @@ with the step each one runs.
 | `rtl/` | SystemVerilog, one module per file |
 | `models/` | simulation models of the two macros and the clock-gate cell |
 | `tb/` | reference model, testbench, four-state reset check, clock-gate and power testbenches |
-| `constraints/` | one SDC per mode: `func`, `shift` and `capture` |
+| `constraints/` | one SDC per mode (`func`, `shift`, `capture`) and the period of each grade |
 | `flow/` | layout settings and scripts by stage, and the offset tables |
 | `scripts/` | the project's own checks and small utilities |
 | `tools/` | everything that names the tools: make includes, synthesis script, hooks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `views/` | the abstract, timing views and constraints that the top reads |
+| `signoff/` | sign-off configuration of each grade, their shared part, the locked limits and the pending list |
+| `designs/` | the design description of grade 1200, written from `design.json` by `make grade-design` |
+| `views/` | the abstract, timing views and constraints that the top reads; grade 1200's in `views/cardigan_seq_1200/` |
 | `tests/` | the faults that sign-off plants to see the own checks fail |
 | `doc/` | specification, interface, floorplan, integration notes, design review, release notes |
 | `runs/` | run table and records |
