@@ -314,7 +314,10 @@ grade's grid puts the M6 and M7 straps at 2.7 um in place of 5.4 um. That
 took 17% of the M6 tracks and 33% of the M7 tracks, where global routing had
 used 24% and 12%, and routing stayed clean. Sign-off then found 0.93% on VDD
 and 0.91% on VSS (layout run ``g1200``). The released grade keeps the grid of
-the table.
+the table. The congestion map of the grade's placed design
+(``doc/pictures/placed_congestion_1200.png``) shows the banks at full use, since
+they block M1 to M4, and the channels between the coefficient banks as the
+busiest logic; the routed grade is in ``doc/pictures/routed_1200_small.png``.
 
 Scan
 ----

@@ -1,5 +1,119 @@
-Cardigan-SEQ release 1.0
-========================
+Cardigan-SEQ release notes
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 adds speed grade 1200 beside the released grade. A faster part
+pairs the block with a converter at 9.6 GS/s, so the level
+``cardigan_seq_1200`` runs ``core_clk`` at 833.333 ps (1.2 GHz) from the frozen
+RTL, in the released outline with the released pins and macro places. The
+released grade ``cardigan_seq`` at 1.0625 GHz keeps building from the same
+commit with the same layout.
+
+RELEASE_RUN_TEXT
+
+What changed
+~~~~~~~~~~~~
+
+* One table, ``constraints/grades.txt``, sets the core period of each grade.
+  The functional, shift and capture constraints, the layout flow, the crossing
+  and reset bounds and the bench's period (through the grade's design
+  description, ``designs/cardigan_seq_1200.json``) all read it, and
+  ``GRADE=cardigan_seq_1200`` takes every make target to the grade, which
+  builds in ``build/g1200/``.
+* ``signoff/cardigan_seq_1200.toml`` judges layout run ``g1200`` in the three
+  modes at SS, TT and FF against the grade's locked limits. Both grades share
+  ``signoff/common.toml`` (macros, inserted scan, crossings, the faults of the
+  RTL's own checks), and each has the faults of the layout checks on its own
+  layout. ``make signoff`` rebuilds and judges both grades, and CI places the
+  grade and runs its early sign-off.
+* The grade is synthesized against its period, and the repair after the tree
+  takes LVT where it needs it. Its grid puts the M6 and M7 straps at 2.7 um,
+  which halves its static drop, and its repair keeps a 10% slew margin.
+* The flow ends with a slew ECO on the routed database: OpenROAD reads the
+  extracted layout, and drivers that leave a load over 90% of the slew limit
+  take the next faster threshold voltage in place. It swaps two cells in run
+  ``g1200`` and none in run ``signoff``.
+* The offset table judges every offset as built at each corner and gives hold
+  at FF and setup at SS on both sides of each scheduled sink. The cell check
+  splits the hold buffers by shift, capture and functional paths and counts
+  those on the accumulator inputs, and holds SLVT to the project's own budget
+  of 20%.
+* The kit platform and the sign-off helper are set once in the Makefile and
+  passed to every script, and ``make help`` lists every target.
+* The grade's views stand in ``views/cardigan_seq_1200/``; the released views'
+  constraints were rewritten from the grade table with the same timing.
+
+Figures of both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - ``cardigan_seq``, run ``signoff``
+     - ``cardigan_seq_1200``, run ``g1200``
+   * - Setup at SS
+     - no negative slack in any mode
+     - +19.3 ps (``func``), +835.9 ps (test modes)
+     - +21.3 ps (``func``), +709.8 ps (test modes)
+   * - Hold at SS, TT and FF
+     - no negative slack in any mode
+     - +12.6 ps (``func``), +12.8 ps (test modes), at FF
+     - +7.2 ps (``func``), +12.2 ps (test modes), at FF
+   * - ``core_clk`` insertion delay, skew
+     - at most 350 ps, 80 ps
+     - 263.9 ps, 34.7 ps
+     - 266.2 ps, 32.0 ps
+   * - Scheduled offsets
+     - within +-120 ps
+     - 16 bank clocks, built -42 to -44 ps at SS
+     - 16 bank clocks, built -40 to -43 ps at SS
+   * - Hold buffers
+     - under 10% of cell area
+     - 3.18% (shift 0.95%, capture 0.17%)
+     - 3.22% (shift 1.03%, capture 0.11%)
+   * - SLVT share
+     - at most 32% (own budget 20%)
+     - 0.87%
+     - 0.79%
+   * - Static IR drop
+     - at most 2% per rail
+     - 1.75% VDD, 1.64% VSS
+     - 0.93% VDD, 0.91% VSS
+   * - Cells, utilization
+     - about 50,000
+     - 46,170 synthesized, 52,266 placed, 58.9%
+     - 47,926 synthesized, 53,709 placed, 59.4%
+   * - Power at the workload, TT
+     - reported
+     - 122.8 mW
+     - 132.0 mW
+   * - Coverage, mutants
+     - 90%; 85% and 70%
+     - 99.6% and 99.0%; 97% and 95%
+     - open (below)
+
+Known weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Grade 1200 is not signed off. The locked testbench's ``resets`` run fails
+  at 833.333 ps in the bench, coverage, mutant and netlist checks, because its
+  ``wait_core(0)`` computes a negative delay when called more than a quarter
+  cycle after a falling edge of ``core_clk``. The RTL is not involved; the
+  fix belongs to the testbench. The four checks stand on the pending list.
+* The router's own timer reads slew on resistive nets far below extraction,
+  so the slew ECO reads them in OpenROAD after routing.
+* Grade 1200's idle power is simulated at the released period, since the
+  modes' bench fixes ``core_clk``.
+* The latest unscheduled sink of grade 1200 arrives at 266 ps, over the plan's
+  230 ps.
+* The weaknesses of release 1.0 below still hold for both grades.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of Cardigan-SEQ to chip integration: the
 settling and input-history equalizer of one interleaved RF-sampling ADC, one
@@ -18,7 +132,7 @@ own checks of the same rebuild, and equal those of the whole sign-off of
 commit 2606e8a, the last commit that changed a file of the build.
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +165,7 @@ Deliverables
      - ``runs/``
 
 Figures
--------
+~~~~~~~
 
 Every figure below is from the release run or the own checks of its rebuild.
 The banks have typical-only timing and power views, so every timing, power and
@@ -119,7 +233,7 @@ every mode and corner. The worst paths of each mode, by class, are in
 ``runs/worst_paths.rst``.
 
 What limits timing
-------------------
+~~~~~~~~~~~~~~~~~~
 
 At SS the functional mode is limited by the carry of the history inversion as
 it fans out into the correction products (+19.3 ps), then by the coefficient
@@ -130,7 +244,7 @@ repair pads alike in all three modes. The test modes have over 800 ps of setup
 to spare.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 * The latest unscheduled ``core_clk`` sink arrives at 264 ps, over the plan's
   budget of 230 ps, so a later late offset can be at most 86 ps rather than
@@ -153,7 +267,7 @@ Known weaknesses
   uncovered.
 
 Not covered
------------
+~~~~~~~~~~~
 
 No silicon exists. The banks are the platform's fakeram and fakeregfile views,
 empty in the GDS, with typical-only timing and power. ASAP7 has no antenna
@@ -162,7 +276,7 @@ which the sign-off command runs. The top-level timing of four instances has
 not been run.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools that the tools' README (in ``tools/``)
 lists and the sign-off command installed:
