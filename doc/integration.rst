@@ -848,4 +848,6 @@ at SS and FF. The IR drop and power figures rest on the banks' Liberty power,
 the specification's per-bank figures and activity without glitches. The
 abstract blocks the whole block, so the top cannot route over it even where
 the block leaves tracks free. The spoiled-copy test of the views check was not
-run on the views of run ``signoff``.
+run on the views of run ``signoff``; on those of run ``g1200`` it failed on each
+of its eight spoiled copies (``make views-check-bad GRADE=cardigan_seq_1200``).
+Grade 1200's idle power is simulated at the released period.

@@ -24,3 +24,4 @@ layout-g1200_r1,77c8bbc,final,27.5,0,11.5,12,0,11666,grade 1200 synthesized agai
 layout-g1200_r2,86bfca0,final,17.0,0,12.5,1,0,11670,10% slew margin in repair: the same net still at 327.5 ps; with the slew ECO (one threshold-voltage swap) slew passes
 layout-g1200_r3,7e78f0d,final,21.3,0,7.2,2,0,11668,M6 and M7 straps at 2.7 um: drop 0.93% VDD and 0.91% VSS against 1.91% and 1.78%; two ECO swaps
 layout-g1200-offsets_zero,7e78f0d,final,,,,1,0,11679,reference of the grade's offset check with every bank offset at 0 ps; 164 hold buffers in front of the coefficient banks against 13 in run g1200
+layout-g1200,17755d7,final,21.3,0,7.2,2,0,11668,grade 1200 whole sign-off OPEN (26 checks pass; faults 10 of 10; bench coverage mutants gatesim open on the testbench's resets run at 833 ps) and all own checks pass; insertion 266 ps and skew 32 ps; 3351 hold buffers (3.22%); drop 0.93%; byte for byte the DEF of g1200_r3
