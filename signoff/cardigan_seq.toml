@@ -93,7 +93,7 @@ name = "offsets_bank_late"
 patch = "tests/faults/offset_bank_late.patch"
 command = "make check-clock-tree check-offsets"
 says = "offset_built"
-needs = ["build/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/signoff/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+needs = ["build/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/signoff/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
 
 # The views check reads the built views and the routed DEF of their run.

@@ -100,7 +100,7 @@ name = "offsets_bank_late"
 patch = "tests/faults/offset_bank_late.patch"
 command = "make GRADE=cardigan_seq_1200 check-clock-tree check-offsets"
 says = "offset_built"
-needs = ["build/g1200/layout/final/cardigan_seq.def", "build/g1200/layout/results/asap7/cardigan_seq/g1200/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+needs = ["build/g1200/layout/final/cardigan_seq.def", "build/g1200/layout/results/asap7/cardigan_seq/g1200/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
 
 # The views check reads the built views and the routed DEF of their run.
