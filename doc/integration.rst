@@ -6,7 +6,10 @@ routed layout of run ``signoff``, 176.04 by 118.80 um, with its pins on the die
 edge and its supplies on M9 straps. The top level places it as a macro, routes
 to its pins, feeds its straps and times it through the views below.
 
-Every figure here is of that layout and names its source:
+Release 1.1 adds speed grade 1200 (``core_clk`` at 1.2 GHz), the same block in
+the same footprint, described under "Speed grade 1200" near the end. Until
+that section, every figure here is of the released grade's layout and names
+its source:
 
 * the sign-off of commit 2606e8a, a whole rebuild in a clean checkout that
   built the same layout byte for byte and ended in SIGNOFF PASS with the

@@ -11,7 +11,18 @@ RTL, in the released outline with the released pins and macro places. The
 released grade ``cardigan_seq`` at 1.0625 GHz keeps building from the same
 commit with the same layout.
 
-RELEASE_RUN_TEXT
+The release is commit d25646b. A clean checkout, placed beside the locked
+limits, rebuilt both grades with ``make signoff`` (at commit 9702c84, whose
+build inputs are those of d25646b; the later commit only completes the list
+of files that the offset fault copies). The released grade's release run
+(``signoff run signoff/cardigan_seq.toml --release``) ended in SIGNOFF PASS
+with 31 checks, all 12 faults caught and the record and lock met, and its
+figures equal those of release 1.0. Grade 1200's release run ended in SIGNOFF
+FAIL on bench, coverage, mutants and gatesim alone, the four listed misses of
+the testbench's ``resets`` run at 833.333 ps (below). Its other 27 checks
+passed, all 12 faults were caught and its record and lock were met. Grade
+1200 is released with those misses and is not signed off. The run is recorded
+in ``runs/release_r2.rst``.
 
 What changed
 ~~~~~~~~~~~~
@@ -95,6 +106,17 @@ Figures of both grades
      - 90%; 85% and 70%
      - 99.6% and 99.0%; 97% and 95%
      - open (below)
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   ln -s /var/cache/cardigan-seq/build build     # any folder with about 40 GB free
+   make signoff                                  # both grades to GDS, views, sign-off, own checks
+   signoff run signoff/cardigan_seq.toml --release
+   signoff run signoff/cardigan_seq_1200.toml --release
+   make power-modes GRADE=cardigan_seq_1200      # the grade's power per mode
 
 Known weaknesses of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,3 +25,5 @@ layout-g1200_r2,86bfca0,final,17.0,0,12.5,1,0,11670,10% slew margin in repair: t
 layout-g1200_r3,7e78f0d,final,21.3,0,7.2,2,0,11668,M6 and M7 straps at 2.7 um: drop 0.93% VDD and 0.91% VSS against 1.91% and 1.78%; two ECO swaps
 layout-g1200-offsets_zero,7e78f0d,final,,,,1,0,11679,reference of the grade's offset check with every bank offset at 0 ps; 164 hold buffers in front of the coefficient banks against 13 in run g1200
 layout-g1200,17755d7,final,21.3,0,7.2,2,0,11668,grade 1200 whole sign-off OPEN (26 checks pass; faults 10 of 10; bench coverage mutants gatesim open on the testbench's resets run at 833 ps) and all own checks pass; insertion 266 ps and skew 32 ps; 3351 hold buffers (3.22%); drop 0.93%; byte for byte the DEF of g1200_r3
+release-1.1,d25646b,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq from a clean clone beside the locked limits (built by make signoff at 9702c84): SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass)
+release-1.1-g1200,d25646b,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200 on the same build: SIGNOFF FAIL only on bench coverage mutants gatesim (the testbench's resets run at 833 ps); 27 checks pass; faults 12 of 12; record 16 of 16

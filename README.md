@@ -8,7 +8,8 @@ last conversion and the leak of each sample into the next one, and delivers
 coefficients through a 32-bit register port on `reg_clk`. The block is one
 flat level in ASAP7 with 24 SRAM macros, in two speed grades built from the
 same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
-(released as 1.0) and `cardigan_seq_1200` at 1.2 GHz. The table
+(released as 1.0 and again in 1.1) and `cardigan_seq_1200` at 1.2 GHz (added
+in 1.1). The table
 `constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
 takes any make target to the faster grade, which builds in `build/g1200/`.
 
@@ -24,18 +25,21 @@ pending; `runs/release_r1.rst`). What a release holds, and how to rebuild it,
 is in the document "Cardigan-SEQ release notes"; how the top level uses the
 block is in "Cardigan-SEQ integration" (both in `doc/`).
 
-Release 1.1 adds speed grade 1200 beside the released grade; its release run
-is the next step (see Status).
+Release 1.1 is commit d25646b. It adds speed grade 1200 beside the released
+grade. A clean checkout placed beside the locked limits rebuilt both grades
+with `make signoff` (at 9702c84, whose build inputs are those of d25646b), and
+the release runs on that build gave **SIGNOFF PASS** for `cardigan_seq` (31
+checks, 12 of 12 faults, record and lock met) and SIGNOFF FAIL for
+`cardigan_seq_1200` on its four listed misses alone (27 checks passed, 12 of
+12 faults, record and lock met; `runs/release_r2.rst`). Grade 1200 is released
+with those misses and is not signed off.
 
 ## Targets and results
 
-The released grade's figures come from the release run of 1.0 and the own
-checks of its rebuild (layout run `signoff`). Its layout has not changed
-since: the flow of this commit rebuilds run `signoff` with the same DEF, and
-its own checks repeat those figures. The grade 1200 figures come from the
-whole sign-off of layout run `g1200` (`signoff run
-signoff/cardigan_seq_1200.toml`, commit 17755d7) and the own checks on the same
-layout. The macros have typical-only views, so every timing, power and drop
+Every figure below comes from the release runs of 1.1 (commit d25646b) and
+the own checks of the same rebuild, which repeated the figures of release 1.0
+for the released grade and those of the whole sign-off of layout run `g1200`
+at commit 17755d7 for grade 1200. The macros have typical-only views, so every timing, power and drop
 figure that involves them is an estimate.
 
 | Target | Specification | `cardigan_seq`, run `signoff` | `cardigan_seq_1200`, run `g1200` |
@@ -55,7 +59,7 @@ figure that involves them is an estimate.
 | Routing | M1 to M7, no violation | 0 router violations, DRC clean beyond the stock markers, LVS clean | the same |
 | Coverage | 90% lines and branches | 99.6% and 99.0% | open: the testbench's `resets` run stops at 833 ps (see Status) |
 | Mutants | 85% all, 70% control | 29 of 30 (97%) and 19 of 20 (95%) | open, for the same reason |
-| Power at the workload | reported | 122.8 mW (98.7 mW in the banks) | 132.0 mW (104.9 mW in the banks) |
+| Power at the workload | reported | 122.8 mW (98.7 mW in the banks) | 132.0 mW (105.0 mW in the banks) |
 
 Each grade's offset table (`doc/offset_table.rst`, `doc/offset_table_1200.rst`),
 written by the offset check, gives every scheduled sink with the hold at FF
@@ -92,7 +96,7 @@ every own check.
 
 Open:
 
-- Grade 1200 is not signed off. Its sign-off ends OPEN on four pending rows
+- Grade 1200 is not signed off (release 1.1 ships it with this miss listed). Its sign-off ends OPEN on four pending rows
   (`signoff/pending`), all from one run of the locked testbench:
   `+test=resets` fails at 833.333 ps in the bench, coverage, mutant and
   netlist checks. The bench's `wait_core(0)` computes a negative delay when it
@@ -100,8 +104,6 @@ Open:
   happens at 833 ps (and at every other period tried) but not at 941.176 ps.
   Verilator stops on it and the project's simulator hangs. The RTL is not
   involved; the fix is in the testbench, which is locked (`runs/g1200_closure.rst`).
-- Release 1.1 (both grades from a clean checkout, then the release runs) is
-  not yet run.
 
 Known weaknesses, none of which is a target of the specification:
 
