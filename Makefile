@@ -19,7 +19,7 @@ include tools/power.mk
 SIGNOFF_CONFIG = $(GRADE_SIGNOFF)
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help bench ci ci-function ci-layout signoff-early mutants
+.PHONY: help bench bench-periods ci ci-function ci-layout signoff-early mutants
 
 # GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/
 help:
@@ -27,6 +27,7 @@ help:
 	@echo ""
 	@echo "Function"
 	@echo "  make bench                  testbench runs on the RTL at the grade's period"
+	@echo "  make bench-periods          the resets run on the RTL at nine core_clk periods"
 	@echo "  make xcheck                 four-state reset check of the RTL (xcheck-bad: on a spoiled copy)"
 	@echo "  make check-gates            clock gates against their units' activity (check-gates-bad: on faults)"
 	@echo "  make ci-function            sign-off's lock, design, bench, coverage and mutants"
@@ -69,6 +70,15 @@ fault-%:
 
 bench:
 	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_OUT=$(GRADE_BUILD)/bench bash scripts/run_bench.sh
+
+# The resets run on the RTL at periods around both grades' and beyond, each of which
+# must pass, so that a wait whose length depends on the phase of core_clk at the call
+# fails here whatever the grades' own periods happen to hit.
+BENCH_PERIOD_LIST = 0.80 0.8333 0.833333 0.834 0.90 0.91 0.94 0.941176 1.00
+
+bench-periods:
+	BENCH_DESIGN=design.json BENCH_OUT=build/bench_periods BENCH_PERIODS="$(BENCH_PERIOD_LIST)" \
+	  bash scripts/run_bench.sh '+test=resets'
 
 # function: lock, design description and testbench, then mutants
 ci-function:

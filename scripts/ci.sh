@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 # steps of the released grade, then those of speed grade 1200 (prefix 1200:)
-steps=(ci-function xcheck check-gates synth layout-import layout-floorplan layout-place layout-check equiv-placed
+steps=(ci-function bench-periods xcheck check-gates synth layout-import layout-floorplan layout-place layout-check equiv-placed
   signoff-early 1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
   1200:grade-design 1200:signoff-early)
 passed=0

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Builds the testbench with Verilator and runs every plusargs entry of the design description
 # (BENCH_DESIGN, design.json by default; designs/cardigan_seq_1200.json for speed grade 1200).
+# Runs named as arguments replace that list. BENCH_PERIODS, a list of core_clk periods in ns,
+# repeats every run at each of them in place of the design's own period.
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +12,14 @@ out=${BENCH_OUT:-build/bench}
 jobs=${BENCH_JOBS:-4}
 export BENCH_DESIGN=$design
 period=$(python3 -c 'import json, os; print(json.load(open(os.environ["BENCH_DESIGN"]))["clocks"][0]["period_ns"])') || exit 2
+read -r -a periods <<< "${BENCH_PERIODS:-$period}"
+for p in "${periods[@]}"; do
+  if ! [[ "$p" =~ ^[0-9]+(\.[0-9]+)?$ ]] || [ "$(echo "$p > 0" | bc)" != 1 ]; then
+    echo "run_bench: period '$p' is no positive number of ns"
+    echo "0 passed, 1 failed"
+    exit 2
+  fi
+done
 
 for tool in verilator python3 make bc; do
   if ! command -v "$tool" >/dev/null; then
@@ -57,7 +67,7 @@ if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
     --Mdir "$out/obj" -o bench -f "$out/files.f" >"$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
   echo "run_bench: build failed, see $out/build.log"
-  echo "0 passed, ${#runs[@]} failed"
+  echo "0 passed, $(( ${#runs[@]} * ${#periods[@]} )) failed"
   exit 1
 fi
 printf 'build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
@@ -65,8 +75,13 @@ printf 'build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 passed=0
 failed=0
 total=0
-for args in "${runs[@]}"; do
+for run in "${runs[@]}"; do
+for period in "${periods[@]}"; do
+  args=$run
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  if [ -n "${BENCH_PERIODS:-}" ]; then
+    name="$name,period_ns=$period"
+  fi
   log="$out/$(echo "$name" | tr ',=' '__').log"
   t0=$(date +%s.%N)
   # shellcheck disable=SC2086
@@ -76,7 +91,7 @@ for args in "${runs[@]}"; do
   total=$(echo "$total + $t" | bc)
   # the simulator's own closing report is not part of the run's output
   last=$(grep -v '^- ' "$log" | tail -n 1)
-  if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+  if [ "$code" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' -e 'Assertion failed' "$log"; then
     verdict=PASS
     passed=$((passed + 1))
   else
@@ -86,8 +101,9 @@ for args in "${runs[@]}"; do
   figure=$(grep -m 1 '^FIGURE' "$log" || true)
   printf '%-28s %s %6.2f s %s\n' "$name" "$verdict" "$t" "$figure"
   if [ "$verdict" = FAIL ]; then
-    grep -m 5 -e ERROR -e '%Error' "$log" | sed 's/^/    /'
+    grep -m 5 -e ERROR -e '%Error' -e '%Fatal' "$log" | sed 's/^/    /'
   fi
+done
 done
 printf 'runs %.1f s together\n' "$total"
 echo "$passed passed, $failed failed"

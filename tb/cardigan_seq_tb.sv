@@ -834,14 +834,34 @@ module cardigan_seq_tb;
     reg_access(1, addr, data, rd, aborted);
   endtask
 
-  // Falling edges of core_clk lie on a fixed grid, so a wait is one delay
-  // that ends a quarter cycle after the n-th falling edge, clear of both edges.
+  // Falling edges of core_clk lie on a fixed grid, so a wait is one delay that
+  // ends at a quarter point, a quarter cycle after a falling edge, clear of both
+  // edges. wait_core(n) with n >= 1 ends a quarter cycle after the n-th falling
+  // edge still to come. wait_core(0) ends at the next quarter point not yet
+  // passed: the one of the current cycle if the call comes before it, else the
+  // one after the next falling edge; a call at a quarter point waits a whole
+  // cycle. So every wait ends after the call, whatever the period and the phase
+  // of the call. A delay that is not positive stops the run.
   task automatic wait_core(int n);
     real now;
+    real delay;
     longint fall;
     now = $realtime;
-    fall = longint'($floor((now + 0.0001) / core_cycle)) + longint'(n);
-    #(real'(fall) * core_cycle + core_cycle / 4.0 - now);
+    if (n < 0) begin
+      $fatal(1, "wait_core(%0d) called at %0.3f ns: no wait has a negative count", n, now);
+    end
+    if (n == 0) begin
+      // quarter points within a time step of the call count as passed
+      fall = longint'($floor((now + 0.001 - core_cycle / 4.0) / core_cycle)) + 1;
+    end else begin
+      fall = longint'($floor((now + 0.0001) / core_cycle)) + longint'(n);
+    end
+    delay = real'(fall) * core_cycle + core_cycle / 4.0 - now;
+    if (delay <= 0.0) begin
+      $fatal(1, "wait_core(%0d) called at %0.3f ns computes a delay of %0.3f ns, which is not positive",
+             n, now, delay);
+    end
+    #(delay);
   endtask
 
   task automatic wait_reg(int n);
@@ -2136,7 +2156,9 @@ module cardigan_seq_tb;
     wait_core(300);
     stream_on = 0;
 
-    // core reset at each phase of a register read
+    // core reset at each phase of a register read; the waits start at a
+    // falling edge of reg_clk, at any phase of core_clk, and off = 0 pulses
+    // the reset from the next quarter point not yet passed
     start_stream(70, 0);
     for (int off = -12; off < 96; off++) begin
       logic [9:0] addr;
