@@ -286,6 +286,8 @@ set cell_count [dict get $counts cells]
 set cell_area [dict get $areas cells]
 set hold_pct [percent [dict get $areas hold] $cell_area]
 set slvt_pct [percent [dict get $counts SL] $cell_count]
+# LVT has no limit of its own; its share is reported beside SLVT's
+set lvt_pct [percent [dict get $counts L] $cell_count]
 
 set rows {}
 if { $hold_pct > $hold_limit_pct } {
@@ -322,6 +324,8 @@ write_result $verdict [dict create \
   slvt_pct $slvt_pct \
   slvt_area_pct [percent [dict get $areas SL] $cell_area] \
   slvt_limit_pct $slvt_limit_pct \
+  lvt_pct $lvt_pct \
+  lvt_area_pct [percent [dict get $areas L] $cell_area] \
   taps [dict get $counts taps] \
   fill_decap_and_diodes [dict get $counts fill] \
   macros [dict get $counts macros] \
@@ -342,8 +346,9 @@ set band_text [join [lmap { band totals } $band_totals {
 puts "hold buffers by path: [join [lmap { kind figures } $path_kinds {
   format "%s %d (%s%%)" $kind [lindex $figures 0] [percent [lindex $figures 1] $cell_area]
 }] {, }]; on the accumulator banks' inputs $accumulator_buffers"
-puts [format "CHECK %s %s hold %s/%.0f%% (%d buffers) slvt %s/%.0f%% utilization %s%% (%s)%s%s" \
+puts [format "CHECK %s %s hold %s/%.0f%% (%d buffers) slvt %s/%.0f%% (%d cells) lvt %s%% (%d cells) utilization %s%% (%s)%s%s" \
   $check $verdict $hold_pct $hold_limit_pct [dict get $counts hold] $slvt_pct $slvt_limit_pct \
+  [dict get $counts SL] $lvt_pct [dict get $counts L] \
   [percent [expr { $placed_area + $macro_area }] $core_area] $band_text \
   [expr { $routed ? "" : " unrouted" }] [expr { $fault eq "" ? "" : " fault $fault" }]]
 exit [expr { $verdict eq "PASS" ? 0 : 1 }]
