@@ -17,14 +17,15 @@ equiv-placed:
 	ODB=$(layout_results)/3_place.odb OUT=$(EQUIV_PLACED_DIR)/placed_full.v \
 	  $(LAYOUT_PNR) -exit -no_init tools/write_netlist.tcl > $(EQUIV_PLACED_DIR)/write_netlist.log 2>&1
 	python3 scripts/drop_output_port.py scan_out $(EQUIV_PLACED_DIR)/placed_full.v $(EQUIV_PLACED_DIR)/in/placed.v
-	gatesyn ref --top cardigan_seq $(patsubst %,--lib %,$(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" tools/eqcheck.yaml | tr -d "',")) \
+	gatesyn ref --top cardigan_seq $(patsubst %,--lib %,$(eqcheck_libs)) \
 	  --remove-port scan_out -o $(EQUIV_PLACED_DIR)/in/ref.v \
 	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
 	  > $(EQUIV_PLACED_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/rtl/stages $(EQUIV_PLACED_DIR)/in/
-	sed -e 's#in/cardigan_seq.v#in/placed.v#' -e 's#constants: {scan_en: 0}#constants: {scan_en: 0, scan_mode: 0}#' \
+	$(eqcheck_job) | sed -e 's#in/cardigan_seq.v#in/placed.v#' -e 's#constants: {scan_en: 0}#constants: {scan_en: 0, scan_mode: 0}#' \
 	  -e "s#^liberty_files: \[#liberty_files: [$(equiv_placed_slvt)#" \
-	  tools/eqcheck.yaml > $(EQUIV_PLACED_DIR)/job.yaml
+	  > $(EQUIV_PLACED_DIR)/job.yaml
+	! grep -n 'PLATFORM_DIR' $(EQUIV_PLACED_DIR)/job.yaml
 	cd $$(readlink -f $(EQUIV_PLACED_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } ; \
 	  grep Verdict run.log; exit $$status
 

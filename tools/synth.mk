@@ -41,13 +41,20 @@ synth-widths:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) synth synth-units COEF_WIDTH=$$width || exit 1; \
 	done
 
+# The equivalence job's settings with the kit's folder written in for $$PLATFORM_DIR,
+# and the Liberty files that they name.
+eqcheck_job = sed -e 's|\$$PLATFORM_DIR|$(PLATFORM_DIR)|g' tools/eqcheck.yaml
+eqcheck_libs = $(shell sed -n "s/^liberty_files: \[\(.*\)\]/\1/p" tools/eqcheck.yaml | tr -d "'," \
+  | sed 's|\$$PLATFORM_DIR|$(PLATFORM_DIR)|g')
+
 # eqcheck takes no path through a link and no input in its own folder, so the job runs in the
 # real folder with its inputs one level down.
 equiv: $(SYNTH_NETLIST)
 	rm -rf $(synth_out)/equiv
 	mkdir -p $(synth_out)/equiv/in
 	cp -r $(synth_out)/cardigan_seq.v $(synth_out)/ref.v $(synth_out)/ref.v.boxes $(synth_out)/stages $(synth_out)/equiv/in/
-	cp tools/eqcheck.yaml $(synth_out)/equiv/job.yaml
+	$(eqcheck_job) > $(synth_out)/equiv/job.yaml
+	! grep -n 'PLATFORM_DIR' $(synth_out)/equiv/job.yaml
 	cd $$(readlink -f $(synth_out)/equiv) && start=$$(date +%s) && \
 	  { eqcheck --config job.yaml > run.log 2>&1; status=$$?; } ; \
 	  echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s" | tee time.txt; \
