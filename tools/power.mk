@@ -52,9 +52,8 @@ $(POWER_DIR)/func/activity.saif: $(power_inputs) tb/cardigan_seq_tb.sv tb/seq_mo
 	  +test=workload +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS) > $(@D)/sim.log 2>&1 || (tail -20 $(@D)/sim.log; rm -f $@; false)
 	grep -qx 'BENCH PASS' $(@D)/sim.log || (tail -20 $(@D)/sim.log; rm -f $@; false)
 
-# The modes' bench runs core_clk at the released grade's period, a local parameter that
-# the simulator can't override, so the idle mode of speed grade 1200 is simulated at
-# 941.176 ps. The test modes run on the tester clock alone.
+# The modes' bench runs core_clk at the grade's period from constraints/grades.txt,
+# passed as +period_ns like the workload's; the test modes run on the tester clock alone.
 # windows in ps (start, length, end): idle after reset and one register write,
 # shift over 400 tester cycles, capture over the one tester cycle of the pulse
 power_window_idle = 1000000 2000000 3000000
@@ -67,7 +66,7 @@ $(POWER_DIR)/$(1)/activity.saif: $(power_inputs) tb/power_modes_tb.sv
 	rm -f $$@
 	$(call power_poppy,power_modes_tb) -f $(power_sim)/modes.f --top power_modes_tb \
 	  -sdf max:power_modes_tb.dut=$(power_sim)/flops.sdf --activity $$@ \
-	  --activity-from $(word 1,$(power_window_$(1))) +mode=$(1) +seed=$(POWER_SEED) \
+	  --activity-from $(word 1,$(power_window_$(1))) +mode=$(1) +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS) \
 	  +window_from_ps=$(word 1,$(power_window_$(1))) +window_ps=$(word 2,$(power_window_$(1))) \
 	  > $$(@D)/sim.log 2>&1 || (tail -20 $$(@D)/sim.log; rm -f $$@; false)
 	grep -qx 'POWER WINDOW $(1) from $(word 1,$(power_window_$(1))) ps to $(word 3,$(power_window_$(1))) ps' $$(@D)/sim.log \
