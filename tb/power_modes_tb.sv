@@ -4,8 +4,6 @@ module power_modes_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam real CORE_HIGH = 0.471;
-  localparam real CORE_LOW = 0.470;
   localparam real REG_PERIOD = 10.0;
   localparam real TESTER_PERIOD = 10.0;
   localparam logic [9:0] A_CTRL = 10'h001;
@@ -40,6 +38,9 @@ module power_modes_tb;
   longint window_from_ps;
   longint window_ps;
   bit functional_clocks = 0;
+  real core_period;
+  real core_high;
+  real core_low;
 
   function automatic logic [63:0] random_word();
     return {$urandom(), $urandom()};
@@ -47,12 +48,18 @@ module power_modes_tb;
 
   `include "power_banks.svh"
 
-  // functional clocks at the bench's periods, reg_clk offset as in the bench
+  // functional clocks: core_clk at the grade's period (+period_ns), split into
+  // high and low phases as the main bench does, and reg_clk offset as there
   initial begin
+    if (!$value$plusargs("period_ns=%f", core_period) || core_period <= 0.0) begin
+      $fatal(1, "POWER no +period_ns for core_clk");
+    end
+    core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    core_low = $floor((core_period - core_high) * 1000.0 + 0.5) / 1000.0;
     wait (functional_clocks);
     forever begin
-      #(CORE_LOW) core_clk = 1;
-      #(CORE_HIGH) core_clk = 0;
+      #(core_low) core_clk = 1;
+      #(core_high) core_clk = 0;
     end
   end
 
@@ -105,12 +112,22 @@ module power_modes_tb;
     end
   endtask
 
+  // The idle set-up ends at an arbitrary time, so its wait is computed, and a
+  // wait that is not positive stops the run. The test modes' set-up is whole
+  // tester cycles from time 0, which must end exactly at the window start.
   task automatic wait_window();
-    if ($realtime * 1000.0 > window_from_ps) begin
-      $fatal(1, "POWER %s set-up ran to %0.3f ns, past the window start at %0d ps", mode, $realtime,
+    real delay_ps;
+    if (mode == "idle") begin
+      delay_ps = real'(window_from_ps) - $realtime * 1000.0;
+      if (delay_ps <= 0.0) begin
+        $fatal(1, "POWER %s set-up ran to %0.3f ns, which leaves a wait of %0.0f ps to the window start at %0d ps",
+               mode, $realtime, delay_ps, window_from_ps);
+      end
+      #(delay_ps * 1ps);
+    end else if (longint'($realtime * 1000.0) != window_from_ps) begin
+      $fatal(1, "POWER %s set-up ended at %0.3f ns, not at the window start at %0d ps", mode, $realtime,
              window_from_ps);
     end
-    #((window_from_ps - $realtime * 1000.0) * 1ps);
   endtask
 
   task automatic close_window();
@@ -131,6 +148,9 @@ module power_modes_tb;
     end
     if (mode != "idle" && window_ps % longint'(TESTER_PERIOD * 1000.0) != 0) begin
       $fatal(1, "POWER the %s window of %0d ps is no whole number of tester cycles", mode, window_ps);
+    end
+    if (mode != "idle" && window_from_ps % longint'(TESTER_PERIOD * 1000.0) != 0) begin
+      $fatal(1, "POWER the %s window starts at %0d ps, not on a tester cycle", mode, window_from_ps);
     end
     if (mode == "capture" && window_ps != longint'(TESTER_PERIOD * 1000.0)) begin
       $fatal(1, "POWER the capture window must be one tester cycle, not %0d ps", window_ps);
@@ -166,7 +186,7 @@ module power_modes_tb;
         in_data = {$urandom(), $urandom(), $urandom()};
         scan_mode = 1;
         scan_en = 1;
-        while ($realtime * 1000.0 + TESTER_PERIOD * 1000.0 <= window_from_ps) begin
+        while ($realtime * 1000.0 < real'(window_from_ps)) begin
           tester_cycle(1, 0);
         end
         wait_window();
