@@ -8,7 +8,8 @@ R16 to R20, and writing the specification added R21 and R22. Closing the
 layout in the capture mode, reading the offset table against the paths it
 serves and testing the surviving mutants added R23 to R27. The plan for speed
 grade 1200 (``core_clk`` at 1.2 GHz) was read the same way and added R28 to
-R32. Each fault below is
+R32. R33 was found after release 1.1 by the grade's own sign-off, not by a
+reading of the plan. Each fault below is
 fixed in the Cardigan-SEQ specification, the interface specification, the
 constraints, the flow or the testbenches. The last column names the testbench
 run (``+test=NAME``), the check or the layout run that covers it; runs are
@@ -289,3 +290,22 @@ listed in ``runs/``.
        chain), so the chains stitched at placement stand. The hold-buffer
        share is given for the shift and capture paths apart.
      - ``make check-scan`` and ``make check-cells`` on the grade's layout
+   * - R33
+     - high
+     - The testbench's core-clock wait computes its delay from the current
+       time and the period, and a zero-cycle wait called more than a quarter
+       cycle after a falling edge gets a negative delay. At 833.333 ps the
+       ``resets`` run reaches it at 13,270.313 ns (-0.415 ns): Verilator stops
+       and the project's simulator hangs, so the bench, coverage, mutant and
+       netlist runs of grade 1200 fail. The released grade passes only by the
+       phase that its period happens to hit.
+     - Every wait of the bench on ``core_clk`` ends a quarter cycle after a
+       falling edge, after the call, at any period and phase: a zero-cycle
+       wait ends at the next quarter point not yet passed. A computed delay
+       that is not positive stops the run with a message naming the call and
+       the time. The power-mode bench takes the grade's period like the main
+       bench, and its computed wait has the same guard.
+     - ``make bench-periods`` (CI): the ``resets`` run at nine periods from
+       0.80 to 1.00 ns, which fails at eight of them with the old wait;
+       the guard seen to fire on the old wait; both grades' whole sign-off;
+       ``runs/release_r3.rst``
