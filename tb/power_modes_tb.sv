@@ -56,6 +56,7 @@ module power_modes_tb;
     end
     core_high = $floor(core_period * 500.0 + 0.5) / 1000.0;
     core_low = $floor((core_period - core_high) * 1000.0 + 0.5) / 1000.0;
+    $display("POWER core_clk %0.6f ns (high %0.3f ns, low %0.3f ns)", core_period, core_high, core_low);
     wait (functional_clocks);
     forever begin
       #(core_low) core_clk = 1;
