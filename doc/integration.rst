@@ -799,8 +799,9 @@ other sinks, a mean of 240.2 ps and a latest sink of 266.2 ps at SS, again
 behind the clock gate of adaptation lane 4.
 
 The port budgets were closed as in the table of "Port budgets", from the
-grade's mean arrivals. Power per mode at TT, from ``make power-modes`` on run
-``g1200`` with the workload simulated at 833.333 ps:
+grade's mean arrivals. Power per mode at TT, from ``make power-modes
+GRADE=cardigan_seq_1200`` on run ``g1200`` at commit 1a58007, with
+``core_clk`` at 833.333 ps in the workload and idle simulations:
 
 .. list-table::
    :header-rows: 1
@@ -817,12 +818,12 @@ grade's mean arrivals. Power per mode at TT, from ``make power-modes`` on run
      - 39.2
      - 131.84
      - 527.4
-   * - idle, ``core_clk`` at 941.176 ps
-     - 15.39
-     - 48.83
+   * - idle
+     - 17.37
+     - 54.76
      - 39.2
-     - 103.42
-     - 413.7
+     - 111.33
+     - 445.3
    * - shift
      - 4.55
      - 11.71
@@ -836,10 +837,9 @@ grade's mean arrivals. Power per mode at TT, from ``make power-modes`` on run
      - 56.55
      - 226.2
 
-The bench of the test modes runs ``core_clk`` at the released period, so
-the idle figure is that of 941.176 ps. Scaling its dynamic part by the ratio
-of the clocks gives about 111 mW at 833.333 ps, an estimate that no run made.
-The capture cycle takes 173.5 pJ by the Liberty views alone. Four blocks take
+The shift and capture figures run on the tester clock alone and equal those
+of the earlier run, whose idle simulation ran ``core_clk`` at the released
+period (103.42 mW). The capture cycle takes 173.5 pJ by the Liberty views alone. Four blocks take
 83,654 um2, as for the released grade.
 
 Not covered
@@ -853,4 +853,3 @@ abstract blocks the whole block, so the top cannot route over it even where
 the block leaves tracks free. The spoiled-copy test of the views check was not
 run on the views of run ``signoff``; on those of run ``g1200`` it failed on each
 of its eight spoiled copies (``make views-check-bad GRADE=cardigan_seq_1200``).
-Grade 1200's idle power is simulated at the released period.
