@@ -1,6 +1,97 @@
 Cardigan-SEQ release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 signs speed grade 1200 off and releases both grades again. The
+layouts, the RTL and the limits are those of release 1.1; the testbench's
+core-clock wait and the power-mode bench changed, and with them nothing that
+the layout is built from.
+
+A clean checkout of commit c14e4f3, placed beside the locked limits, rebuilt
+both grades with ``make signoff``. Both ended in SIGNOFF PASS with 31 checks,
+every own check passing and nothing pending, and every recorded figure as in
+release 1.1. The release runs on that build are recorded in
+``runs/release_r3.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* The testbench's ``wait_core(n)`` ends a quarter cycle after a falling edge
+  of ``core_clk``, after the call, at any period and at any phase of the call.
+  ``wait_core(0)``, which the ``resets`` run calls at any phase, ends at the
+  next quarter point not yet passed; in release 1.1 it computed a negative
+  delay when called more than a quarter cycle after a falling edge, which
+  stopped grade 1200's bench, coverage, mutant and netlist runs. A negative
+  count or a delay that is not positive stops the run with ``$fatal``, naming
+  the call and the time (design review R33). At 941.176 ps the bench runs as
+  before, line for line.
+* ``make bench-periods``, in CI, runs the ``resets`` run on the RTL at nine
+  periods from 0.80 to 1.00 ns; all nine pass, where release 1.1's bench
+  passed only at 941.176 ps.
+* The power-mode bench takes ``core_clk`` from the grade's period, as the main
+  bench does, so ``make power-modes GRADE=cardigan_seq_1200`` simulates the
+  idle mode at 833.333 ps: 111.3 mW, against 103.4 mW at the released period.
+  Its wait to the power window has the same guard. The released grade's four
+  figures are unchanged.
+* Grade 1200's four pending rows are gone; nothing is pending in either grade.
+* The cell check gives the LVT share beside the SLVT share, and the
+  equivalence job reaches the kit's Liberty files through the kit setting.
+
+Figures of both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of the table of release 1.1 holds for both grades, from the
+release runs of 1.2 and the own checks of the same rebuild. Added or changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - ``cardigan_seq``, run ``signoff``
+     - ``cardigan_seq_1200``, run ``g1200``
+   * - Coverage, lines and branches
+     - 90%
+     - 99.60%, 98.97%
+     - 99.60%, 98.97%
+   * - Mutants, all and control
+     - 85%, 70%
+     - 29 of 30 (96.7%), 19 of 20 (95.0%)
+     - 29 of 30 (96.7%), 19 of 20 (95.0%)
+   * - LVT share
+     - reported
+     - 10.60% (5,540 cells)
+     - 14.67% (7,877 cells)
+   * - Power per mode at TT (workload, idle, shift, capture)
+     - reported
+     - 122.6, 103.2, 55.4, 56.4 mW
+     - 131.8, 111.3, 55.5, 56.6 mW
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   ln -s /var/cache/cardigan-seq/build build     # any folder with about 40 GB free
+   make signoff                                  # both grades to GDS, views, sign-off, own checks
+   signoff run signoff/cardigan_seq.toml --release
+   signoff run signoff/cardigan_seq_1200.toml --release
+   make power-modes                              # power per mode, released grade
+   make power-modes GRADE=cardigan_seq_1200      # and grade 1200
+
+Known weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The router's own timer reads slew on resistive nets far below extraction,
+  so the slew ECO reads them in OpenROAD after routing.
+* The latest unscheduled sink arrives at 264 ps (266 ps in grade 1200), over
+  the plan's 230 ps.
+* The locked clock-gate testbench runs ``core_clk`` at 941 ps in both grades;
+  it judges the gates against activity, not timing.
+* The weaknesses of release 1.0 below still hold for both grades.
+
 Release 1.1
 -----------
 

@@ -8,8 +8,8 @@ last conversion and the leak of each sample into the next one, and delivers
 coefficients through a 32-bit register port on `reg_clk`. The block is one
 flat level in ASAP7 with 24 SRAM macros, in two speed grades built from the
 same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
-(released as 1.0 and again in 1.1) and `cardigan_seq_1200` at 1.2 GHz (added
-in 1.1). The table
+(released as 1.0, 1.1 and 1.2) and `cardigan_seq_1200` at 1.2 GHz (added in
+1.1 and signed off in 1.2). The table
 `constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
 takes any make target to the faster grade, which builds in `build/g1200/`.
 
@@ -34,12 +34,22 @@ checks, 12 of 12 faults, record and lock met) and SIGNOFF FAIL for
 12 faults, record and lock met; `runs/release_r2.rst`). Grade 1200 is released
 with those misses and is not signed off.
 
+Release 1.2 signs grade 1200 off. The testbench's core-clock wait no longer
+depends on the phase at which it is called (design review R33), and the
+power-mode bench runs at the grade's period. A clean checkout of commit
+c14e4f3, placed beside the locked limits, rebuilt both grades with `make
+signoff`: **SIGNOFF PASS** for `cardigan_seq` (31 checks) and **SIGNOFF
+PASS** for `cardigan_seq_1200` (31 checks), every own check passing in both,
+nothing pending (`runs/release_r3.rst`). The release runs on that build are
+recorded there.
+
 ## Targets and results
 
-Every figure below comes from the release runs of 1.1 (commit d25646b) and
-the own checks of the same rebuild, which repeated the figures of release 1.0
-for the released grade and those of the whole sign-off of layout run `g1200`
-at commit 17755d7 for grade 1200. The macros have typical-only views, so every timing, power and drop
+Every figure below comes from the whole sign-off and own checks of release
+1.2's rebuild (clean checkout of commit c14e4f3), which repeated the figures
+of release 1.1 for both grades; coverage and mutants come from the same
+sign-off, the LVT share from the cell check at commit 3118775 and the power
+per mode from `make power-modes` of each grade at commit 1a58007. The macros have typical-only views, so every timing, power and drop
 figure that involves them is an estimate.
 
 | Target | Specification | `cardigan_seq`, run `signoff` | `cardigan_seq_1200`, run `g1200` |
@@ -54,12 +64,14 @@ figure that involves them is an estimate.
 | Skew among unscheduled sinks | at most 80 ps | 34.7 ps | 32.0 ps |
 | Scheduled offsets | within +-120 ps | 16 bank clocks, planned -50 ps, built -42 to -44 ps at SS, -25 to -26 ps at FF | the same 16, built -40 to -43 ps at SS, -24 to -26 ps at FF |
 | Hold buffers | under 10% of cell area | 3.18% (3,257; shift 1,023, capture 163) | 3.22% (3,351; shift 1,144, capture 110) |
-| SLVT share | at most 32% of cells (own budget 20%) | 0.87% | 0.79% |
+| SLVT share | at most 32% of cells (own budget 20%) | 0.87% (454 cells) | 0.79% (423 cells) |
+| LVT share | reported | 10.60% (5,540 cells) | 14.67% (7,877 cells) |
 | Static IR drop | at most 2% per rail | 1.75% VDD, 1.64% VSS | 0.93% VDD, 0.91% VSS |
 | Routing | M1 to M7, no violation | 0 router violations, DRC clean beyond the stock markers, LVS clean | the same |
-| Coverage | 90% lines and branches | 99.6% and 99.0% | open: the testbench's `resets` run stops at 833 ps (see Status) |
-| Mutants | 85% all, 70% control | 29 of 30 (97%) and 19 of 20 (95%) | open, for the same reason |
+| Coverage | 90% lines and branches | 99.60% and 98.97% | 99.60% and 98.97% |
+| Mutants | 85% all, 70% control | 29 of 30 (96.7%) and 19 of 20 (95.0%) | 29 of 30 (96.7%) and 19 of 20 (95.0%) |
 | Power at the workload | reported | 122.8 mW (98.7 mW in the banks) | 132.0 mW (105.0 mW in the banks) |
+| Power per mode at TT, `make power-modes` | reported | workload 122.6, idle 103.2, shift 55.4, capture 56.4 mW | workload 131.8, idle 111.3, shift 55.5, capture 56.6 mW |
 
 Each grade's offset table (`doc/offset_table.rst`, `doc/offset_table_1200.rst`),
 written by the offset check, gives every scheduled sink with the hold at FF
@@ -84,26 +96,18 @@ and with it the outline above, which the limits hold as a goal for both
 grades.
 
 Closed: specification and interface specification, the design review (R1 to
-R32), the reference model, the full-size RTL and its testbenches, constraints
+R33), the reference model, the full-size RTL and its testbenches, constraints
 for the functional, shift and capture modes with the period set per grade in
 one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
 routing, GDS, the whole sign-off in three modes at SS, TT and FF, the
 project's own checks and their faults in sign-off, the hand-off views for the
-top, the integration notes, CI and release 1.0. For grade 1200: synthesis,
-layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS, views and
-every own check.
+top, the integration notes, CI and releases 1.0 and 1.1. For grade 1200:
+synthesis, layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS,
+views, every own check, the bench, coverage and mutants at 833.333 ps, and the
+whole sign-off.
 
-Open:
-
-- Grade 1200 is not signed off (release 1.1 ships it with this miss listed). Its sign-off ends OPEN on four pending rows
-  (`signoff/pending`), all from one run of the locked testbench:
-  `+test=resets` fails at 833.333 ps in the bench, coverage, mutant and
-  netlist checks. The bench's `wait_core(0)` computes a negative delay when it
-  is called more than a quarter cycle after a falling edge of `core_clk`, which
-  happens at 833 ps (and at every other period tried) but not at 941.176 ps.
-  Verilator stops on it and the project's simulator hangs. The RTL is not
-  involved; the fix is in the testbench, which is locked (`runs/g1200_closure.rst`).
+Open: nothing of the specification; no pending row in either grade.
 
 Known weaknesses, none of which is a target of the specification:
 
@@ -118,10 +122,6 @@ Known weaknesses, none of which is a target of the specification:
   under its shadow-set assertion (`runs/function_r2.rst`).
 - The capture cycle is simulated for one random pattern; there are no ATPG
   patterns and no fault coverage figure.
-- The modes' power bench runs `core_clk` at the released period, so grade
-  1200's idle power is simulated at 941 ps.
-- The equivalence job file in `tools/` still names the kit's Liberty files by
-  their installed path.
 
 ## Building and testing
 
@@ -130,11 +130,13 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the function checks of sign-off (lock, design, bench, coverage,
-mutants), the four-state reset check, the clock-gate testbench, synthesis,
+mutants), the testbench's `resets` run at nine `core_clk` periods from 0.80
+to 1.00 ns (`make bench-periods`), the four-state reset check, the clock-gate testbench, synthesis,
 floorplan and placement with the floorplan check, equivalence of the placed
 netlist with the RTL, and the early sign-off of the placed design, and ends
 with a pass/fail count; it then synthesizes and places grade 1200 and runs its
-early sign-off (about 11 minutes in all). `make signoff` rebuilds both grades
+early sign-off (about 11 minutes in all; 18 steps passed in 665 s on a clean
+clone of commit 6fb482f with an empty HOME). `make signoff` rebuilds both grades
 from the netlist to GDS and the views, and runs the whole sign-off and the own
 checks of each (about 80 minutes). `make help` lists every target.
 
