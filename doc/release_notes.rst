@@ -9,11 +9,16 @@ layouts, the RTL and the limits are those of release 1.1; the testbench's
 core-clock wait and the power-mode bench changed, and with them nothing that
 the layout is built from.
 
-A clean checkout of commit c14e4f3, placed beside the locked limits, rebuilt
-both grades with ``make signoff``. Both ended in SIGNOFF PASS with 31 checks,
-every own check passing and nothing pending, and every recorded figure as in
-release 1.1. The release runs on that build are recorded in
-``runs/release_r3.rst``.
+The release is commit 35ceedf. A clean checkout, placed beside the locked
+limits, rebuilt both grades with ``make signoff`` (at commit c14e4f3, whose
+build inputs are those of 35ceedf; the later commits change documents, the
+tools' README and a log line of the power-mode bench). Both ended in SIGNOFF
+PASS with 31 checks, every own check passing and nothing pending, and every
+recorded figure as in release 1.1. With the checkout at 35ceedf, both release
+runs on that build (``signoff run signoff/cardigan_seq.toml --release`` and
+``signoff run signoff/cardigan_seq_1200.toml --release``) ended in SIGNOFF
+PASS: 31 checks each, all 12 faults caught, record and lock met. The runs are
+recorded in ``runs/release_r3.rst``.
 
 What changed
 ~~~~~~~~~~~~

@@ -473,10 +473,47 @@ were the two worst-path listings, by the commit named in their first line.
 Release runs
 ------------
 
-The clone was then moved to the commit that adds this record; between
-c14e4f3 and it only documents, the tools' README and the power-mode bench's
-log line changed, none of which ``make signoff`` builds from. The release
-runs on the same build follow in the next commit.
+The clone was then moved to commit 35ceedf, which adds this record; between
+c14e4f3 and 35ceedf only documents, the tools' README and the power-mode
+bench's log line changed, none of which ``make signoff`` builds from. Both
+release runs were made on the same build, side by side at ``-j 7`` (about 40
+minutes each).
+
+``signoff run signoff/cardigan_seq.toml --release``:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      15 of 15 items passed, 4 s
+   PASS  bench        15 of 15 items passed, 589 s
+   PASS  slack        63 of 63 items passed, 780 s
+   PASS  coverage     3 of 3 items passed, 981 s
+   PASS  gatesim      20 of 20 items passed, 1177 s
+   PASS  mutants      2 of 2 items passed, 1264 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 428 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS cardigan_seq: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff run signoff/cardigan_seq_1200.toml --release``:
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      16 of 16 items passed, 3 s
+   PASS  slack        63 of 63 items passed, 456 s
+   PASS  coverage     3 of 3 items passed, 908 s
+   PASS  bench        15 of 15 items passed, 964 s
+   PASS  gatesim      20 of 20 items passed, 1127 s
+   PASS  mutants      2 of 2 items passed, 1230 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  faults       12 of 12 items passed, 444 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_samples_per_cycle=8 synth_cells=47926 die_area_um2=20914 core_area_um2=19659 cell_area_um2=8267.1 wire_length_um=2.737e+05 power_mw=132.03 period_ns=0.83333 setup_slack_ns=0.021276 hold_slack_ns=0.007155 timed_endpoints=67696 exceptions=19 excepted_endpoints=170 max_delays_ns=0.833
+   SIGNOFF PASS cardigan_seq_1200: 31 passed; not applicable: frozen, antenna, levels
+
+Both reports give lines 99.60%, branches 98.97%, mutants 96.7% (29 of 30) and
+control mutants 95.0% (19 of 20). Release 1.2 is commit 35ceedf.
 
 Not run
 -------

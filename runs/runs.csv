@@ -29,3 +29,5 @@ release-1.1,d25646b,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq from
 release-1.1-g1200,d25646b,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200 on the same build: SIGNOFF FAIL only on bench coverage mutants gatesim (the testbench's resets run at 833 ps); 27 checks pass; faults 12 of 12; record 16 of 16
 signoff-1.2,c14e4f3,final,19.3,0,12.6,0,0,11571,make signoff of cardigan_seq from a clean clone beside the locked limits: SIGNOFF PASS (31 checks; faults 10 of 10; record 16 of 16) and all 9 own checks pass; lines 99.60% branches 98.97% mutants 29 of 30 and 19 of 20
 signoff-1.2-g1200,c14e4f3,final,21.3,0,7.2,2,0,11668,make signoff of cardigan_seq_1200 on the same clone: SIGNOFF PASS (31 checks; faults 10 of 10; record 16 of 16) and all 9 own checks pass; the bench's core_clk wait fixed; lines 99.60% branches 98.97% mutants 29 of 30 and 19 of 20
+release-1.2,35ceedf,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq from a clean clone beside the locked limits (built by make signoff at c14e4f3): SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass)
+release-1.2-g1200,35ceedf,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200 on the same build: SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass); lines 99.60% branches 98.97% mutants 29 of 30 and 19 of 20

@@ -34,14 +34,15 @@ checks, 12 of 12 faults, record and lock met) and SIGNOFF FAIL for
 12 faults, record and lock met; `runs/release_r2.rst`). Grade 1200 is released
 with those misses and is not signed off.
 
-Release 1.2 signs grade 1200 off. The testbench's core-clock wait no longer
-depends on the phase at which it is called (design review R33), and the
-power-mode bench runs at the grade's period. A clean checkout of commit
-c14e4f3, placed beside the locked limits, rebuilt both grades with `make
-signoff`: **SIGNOFF PASS** for `cardigan_seq` (31 checks) and **SIGNOFF
-PASS** for `cardigan_seq_1200` (31 checks), every own check passing in both,
-nothing pending (`runs/release_r3.rst`). The release runs on that build are
-recorded there.
+Release 1.2 is commit 35ceedf. It signs grade 1200 off: the testbench's
+core-clock wait no longer depends on the phase at which it is called (design
+review R33), and the power-mode bench runs at the grade's period. A clean
+checkout placed beside the locked limits rebuilt both grades with `make
+signoff` (at c14e4f3, whose build inputs are those of 35ceedf), and the
+release runs on that build, with the checkout at 35ceedf, gave **SIGNOFF
+PASS** for `cardigan_seq` and **SIGNOFF PASS** for `cardigan_seq_1200` (31
+checks each, 12 of 12 faults, record and lock met, nothing pending; every own
+check passing in both; `runs/release_r3.rst`).
 
 ## Targets and results
 
