@@ -103,7 +103,7 @@ one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
 routing, GDS, the whole sign-off in three modes at SS, TT and FF, the
 project's own checks and their faults in sign-off, the hand-off views for the
-top, the integration notes, CI and releases 1.0 and 1.1. For grade 1200:
+top, the integration notes, CI and releases 1.0, 1.1 and 1.2. For grade 1200:
 synthesis, layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS,
 views, every own check, the bench, coverage and mutants at 833.333 ps, and the
 whole sign-off.
@@ -118,9 +118,14 @@ Known weaknesses, none of which is a target of the specification:
 - The router's own timer reads slew on resistive nets far below extraction
   (96 ps against 328 ps on one net), so the flow ends with a slew ECO that
   reads the extracted layout in OpenROAD.
-- Two mutants survive the sign-off bench of the released grade. The clock-gate
+- Two mutants survive the sign-off bench of each grade. The clock-gate
   testbench (`make check-gates`) catches one and holds the other equivalent
   under its shadow-set assertion (`runs/function_r2.rst`).
+- The clock-gate testbench, which is locked, runs `core_clk` at 941 ps in
+  both grades; it judges the gates against activity, not timing.
+- The reg_clk tree is not balanced against the core tree in the test modes;
+  hold repair pads those paths instead (163 capture hold buffers in the
+  released grade, 110 in grade 1200).
 - The capture cycle is simulated for one random pattern; there are no ATPG
   patterns and no fault coverage figure.
 
