@@ -141,8 +141,8 @@ to 1.00 ns (`make bench-periods`), the four-state reset check, the clock-gate te
 floorplan and placement with the floorplan check, equivalence of the placed
 netlist with the RTL, and the early sign-off of the placed design, and ends
 with a pass/fail count; it then synthesizes and places grade 1200 and runs its
-early sign-off (about 11 minutes in all; 18 steps passed in 665 s on a clean
-clone of commit 6fb482f with an empty HOME). `make signoff` rebuilds both grades
+early sign-off (about 11 minutes in all; 18 steps passed in 663 s on a clean
+clone of commit 3d0ea7d with an empty HOME). `make signoff` rebuilds both grades
 from the netlist to GDS and the views, and runs the whole sign-off and the own
 checks of each (about 80 minutes). `make help` lists every target.
 
