@@ -9,6 +9,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export SIGNOFF_HOME := $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
 
 include flow/grade.mk
+include eco/eco.mk
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
@@ -69,7 +70,7 @@ fault-%:
 	python3 tests/faults/$*.py $(GRADE_BUILD)
 
 bench:
-	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_OUT=$(GRADE_BUILD)/bench bash scripts/run_bench.sh
+	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_OUT=$(LEVEL_BUILD)/bench bash scripts/run_bench.sh
 
 # The resets run on the RTL at periods around both grades' and beyond, each of which
 # must pass, so that a wait whose length depends on the phase of core_clk at the call
@@ -93,9 +94,9 @@ ci:
 	bash scripts/ci.sh
 
 # own checks on the final layout
-CHECK_DEF = $(LAYOUT_DIR)/final/cardigan_seq.def
-CHECK_RUN = $(shell cat $(LAYOUT_DIR)/final/run.txt 2>/dev/null)
-export CHECK_OUT = $(GRADE_BUILD)/checks
+CHECK_DEF = $(LAYOUT_FINAL_DIR)/cardigan_seq.def
+CHECK_RUN = $(shell cat $(LAYOUT_FINAL_DIR)/run.txt 2>/dev/null)
+export CHECK_OUT = $(LEVEL_BUILD)/checks
 
 .PHONY: check-clock-tree check-offsets check-cells check-scan worst-paths checks signoff
 

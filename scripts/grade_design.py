@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Write the design description of a speed grade from design.json and constraints/grades.txt."""
+"""Write the design description of a speed grade from design.json and constraints/grades.txt.
+
+With --rtl-dir, the design's files under rtl/ are taken from that folder instead: the ECO
+levels name the patched copy that make eco-rtl writes (build/eco1/rtl)."""
 
 import argparse
 import json
@@ -30,6 +33,7 @@ def main():
     parser.add_argument("--grade", required=True)
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--grades", default="constraints/grades.txt")
+    parser.add_argument("--rtl-dir", default="")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -52,6 +56,16 @@ def main():
     grade_ns = round(grades[args.grade] / 1000.0, 6)
     core[0]["period_ns"] = grade_ns
     core[0]["target_ns"] = grade_ns
+
+    if args.rtl_dir:
+        folder = args.rtl_dir.rstrip("/")
+        moved = 0
+        for index, path in enumerate(design["files"]):
+            if path.startswith("rtl/"):
+                design["files"][index] = folder + "/" + path[len("rtl/"):]
+                moved += 1
+        if moved == 0:
+            sys.exit(f"{args.design}: no file under rtl/ to take from {folder}")
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
