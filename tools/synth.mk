@@ -11,7 +11,13 @@ synth_tag = $(if $(COEF_WIDTH),w$(COEF_WIDTH),rtl)
 synth_out = $(SYNTH_DIR)/$(synth_tag)
 SYNTH_NETLIST = $(synth_out)/cardigan_seq.v
 
-synth_sources := design.json $(wildcard rtl/*.sv) constraints/func.sdc constraints/grade.tcl constraints/grades.txt tools/synth.tcl
+# The level's design description and the sources that it lists: design.json and rtl/,
+# or with ECO=eco1 the ECO level's description and the patched copy. tools/synth.tcl
+# reads the same description through SYNTH_DESIGN.
+SYNTH_DESIGN ?= design.json
+synth_design_files := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SYNTH_DESIGN) 2>/dev/null)
+
+synth_sources := $(SYNTH_DESIGN) $(synth_design_files) constraints/func.sdc constraints/grade.tcl constraints/grades.txt tools/synth.tcl
 
 .PHONY: synth synth-units synth-widths equiv
 

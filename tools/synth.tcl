@@ -46,27 +46,54 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# sources
-set channel [open design.json]
+# sources, from the design description that SYNTH_DESIGN names
+set design_file design.json
+if {[info exists ::env(SYNTH_DESIGN)] && $::env(SYNTH_DESIGN) ne ""} {
+  set design_file $::env(SYNTH_DESIGN)
+}
+if {![file isfile $design_file]} {
+  error "design description $design_file not found"
+}
+set channel [open $design_file]
 set design [read $channel]
 close $channel
-regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list
+if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design -> file_list]} {
+  error "$design_file has no list of files"
+}
 set sources [regexp -all -inline {[^\s",]+} $file_list]
+if {[llength $sources] == 0} {
+  error "$design_file lists no files"
+}
+set missing {}
+foreach source $sources {
+  if {![file isfile $source]} {
+    lappend missing $source
+  }
+}
+if {[llength $missing] > 0} {
+  error "$design_file lists sources that are missing: [join $missing {, }]"
+}
+puts "design description $design_file, [llength $sources] sources"
 
 # A trial width is set in a copy of the package, so the RTL stays untouched.
 if {$coef_width ne ""} {
-  set channel [open rtl/seq_pkg.sv]
+  set package_index [lsearch -glob $sources */seq_pkg.sv]
+  if {$package_index < 0} {
+    error "$design_file lists no seq_pkg.sv"
+  }
+  set package_file [lindex $sources $package_index]
+  set channel [open $package_file]
   set package [read $channel]
   close $channel
   set count [regsub {(parameter int COEF_WIDTH = )\d+;} $package "\\1$coef_width;" package]
   if {$count != 1} {
-    error "COEF_WIDTH not found in rtl/seq_pkg.sv"
+    error "COEF_WIDTH not found in $package_file"
   }
   set package_copy $out_dir/seq_pkg.sv
   set channel [open $package_copy w]
   puts -nonewline $channel $package
   close $channel
-  lset sources [lsearch -exact $sources rtl/seq_pkg.sv] $package_copy
+  lset sources $package_index $package_copy
 }
 read_rtl -top cardigan_seq {*}$sources
 
