@@ -19,6 +19,13 @@ synth_design_files := $(shell python3 -c 'import json, sys; print(" ".join(json.
 
 synth_sources := $(SYNTH_DESIGN) $(synth_design_files) constraints/func.sdc constraints/grade.tcl constraints/grades.txt tools/synth.tcl
 
+# A missing description or source stops the build with its own name, not the netlist's.
+synth_missing := $(filter-out $(wildcard $(synth_sources)),$(synth_sources))
+ifneq ($(synth_missing),)
+$(synth_missing):
+	@echo "synthesis: $@ is missing$(if $(filter $(ECO_RTL_DIR)/%,$@), (make eco-rtl writes the patched copy))" >&2; false
+endif
+
 .PHONY: synth synth-units synth-widths equiv
 
 # The package width's netlist is also the one that sign-off reads.
