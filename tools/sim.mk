@@ -53,4 +53,44 @@ $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
 	grep -m 3 -e 'GATE CHECK ERROR' $(@D)/gates.log
 	grep -x 'GATE CHECK FAIL' $(@D)/gates.log > $@
 
+# ECO 1: every coefficient bank clocked in exactly the cycles in which its chip enable is
+# high (tb/bank_gate_tb.sv), on the level's design files at the grade's core period. With
+# ECO=eco1 these are the patched copy in build/eco1/rtl (make eco-rtl writes it); without
+# it they are the frozen rtl/, where every bank is clocked in every cycle and the check
+# fails. BANK_GATES_SOURCE names the folder that holds the files, so that a patched copy
+# can stand in for the design.
+BANK_GATES_DIR ?= $(LEVEL_BUILD)/bank_gates
+BANK_GATES_SOURCE ?= .
+BANK_GATE_FAULTS = bank_gate_enable_high bank_gate_enable_late bank_gate_crossed
+
+.PHONY: check-bank-gates check-bank-gates-bad
+
+check-bank-gates:
+	mkdir -p $(BANK_GATES_DIR)
+	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN) $(BANK_GATES_SOURCE) > $(BANK_GATES_DIR)/files.f
+	for file in $$(cat $(BANK_GATES_DIR)/files.f); do test -f $$file || { echo "check-bank-gates: $$file is missing (make eco-rtl?)"; exit 1; }; done
+	ls models/*.sv >> $(BANK_GATES_DIR)/files.f
+	echo tb/bank_gate_tb.sv >> $(BANK_GATES_DIR)/files.f
+	timeout 300 poppy sim -f $(BANK_GATES_DIR)/files.f --top bank_gate_tb --seed 1 +period_ns=$(GRADE_PERIOD_NS) > $(BANK_GATES_DIR)/bank_gates.log 2>&1 || (grep -m 10 'BANK GATE ERROR' $(BANK_GATES_DIR)/bank_gates.log; grep -m 4 'BANK GATE DIAGNOSIS' $(BANK_GATES_DIR)/bank_gates.log; tail -3 $(BANK_GATES_DIR)/bank_gates.log; false)
+	tail -1 $(BANK_GATES_DIR)/bank_gates.log | grep -qx 'BENCH PASS' || (grep -m 10 'BANK GATE ERROR' $(BANK_GATES_DIR)/bank_gates.log; grep -m 4 'BANK GATE DIAGNOSIS' $(BANK_GATES_DIR)/bank_gates.log; tail -3 $(BANK_GATES_DIR)/bank_gates.log; false)
+	tail -2 $(BANK_GATES_DIR)/bank_gates.log
+
+# Demonstration that the check fails: each fault patch of tests/faults changes a scratch
+# copy of the ECO's patch, which is applied to a copy of rtl/ there.
+check-bank-gates-bad: $(BANK_GATE_FAULTS:%=$(BANK_GATES_DIR)/%/verdict)
+
+$(BANK_GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
+	$(if $(ECO),,$(error check-bank-gates-bad needs ECO=eco1: its faults change the ECO's patch))
+	rm -rf $(@D)
+	mkdir -p $(@D)/patching $(@D)/$(ECO_RTL_DIR)
+	cp -r eco $(@D)/eco
+	patch -p1 -s --no-backup-if-mismatch -d $(@D) < $<
+	cp -r rtl $(@D)/patching/rtl
+	patch -p1 -s --no-backup-if-mismatch -d $(@D)/patching < $(@D)/$(ECO_PATCH)
+	cp $(@D)/patching/rtl/* $(@D)/$(ECO_RTL_DIR)/
+	! $(MAKE) --no-print-directory check-bank-gates BANK_GATES_DIR=$(@D) BANK_GATES_SOURCE=$(@D) > $(@D)/make.log 2>&1
+	grep -m 3 'BANK GATE ERROR' $(@D)/bank_gates.log
+	grep -m 1 'BANK GATE DIAGNOSIS' $(@D)/bank_gates.log
+	grep -x 'BENCH FAIL' $(@D)/bank_gates.log > $@
+
 .DEFAULT_GOAL := $(sim_default_goal)
