@@ -1,1 +1,33 @@
 # Cardigan-SEQ ECO 1: the bank clock gates' own bench and its faults, shared by both ECO levels
+
+# The bank gates' bench (tb/bank_gate_tb.sv): every bank's clk pulses in exactly the cycles
+# in which its ce_in is high, in function, around resets and in both test modes. A probe
+# bound into the macro fakeram7_64x28 watches its clk and ce_in pins.
+[[extra_bench]]
+top = "bank_gate_tb"
+files = ["tb/bank_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2 +reg_ns=3.1"]
+
+# Faults of the gates, each a change of the ECO's patch that make eco-rtl applies in the
+# copy. The bench check runs design.json's bench alone (no extra bench), so each is judged
+# by the bank gates' own check, which runs this bench in Poppy and prints the diagnosis of
+# the first failing bank. Its period is the released grade's in both levels, whose
+# design files are the same patched copy.
+[[fault]]
+patch = "tests/faults/bank_gate_enable_high.patch"
+build = "make --no-print-directory eco-rtl"
+command = "make ECO=eco1 check-bank-gates"
+says = "best fit: a pulse in every cycle"
+
+[[fault]]
+patch = "tests/faults/bank_gate_enable_late.patch"
+build = "make --no-print-directory eco-rtl"
+command = "make ECO=eco1 check-bank-gates"
+says = "best fit: its own ce_in one cycle late"
+
+[[fault]]
+patch = "tests/faults/bank_gate_crossed.patch"
+build = "make --no-print-directory eco-rtl"
+command = "make ECO=eco1 check-bank-gates"
+says = "best fit: the ce_in of lane 0 bank B"
