@@ -628,6 +628,47 @@ module bank_gate_tb;
     reg_rst_n = 1'b1;
   endtask
 
+  // Resets beside an access of the run: armed by the run, each waits its delay
+  // (core_clk or reg_clk cycles) and pulses its reset while the run goes on.
+  bit  core_reset_armed = 1'b0;
+  int  core_reset_delay = 0;
+  real core_reset_offset = 0.0;
+  int  core_reset_cycles = 2;
+  bit  reg_reset_armed = 1'b0;
+  int  reg_reset_delay = 0;
+  int  reg_reset_cycles = 2;
+
+  task automatic core_reset_beside(int delay, real offset_ns, int cycles);
+    core_reset_delay = delay;
+    core_reset_offset = offset_ns;
+    core_reset_cycles = cycles;
+    core_reset_armed = 1'b1;
+  endtask
+
+  task automatic reg_reset_beside(int delay, int cycles);
+    reg_reset_delay = delay;
+    reg_reset_cycles = cycles;
+    reg_reset_armed = 1'b1;
+  endtask
+
+  initial begin
+    forever begin
+      wait (core_reset_armed);
+      wait_core(core_reset_delay);
+      pulse_core_reset(core_reset_offset, core_reset_cycles);
+      core_reset_armed = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      wait (reg_reset_armed);
+      repeat (reg_reset_delay) @(posedge reg_clk);
+      pulse_reg_reset(reg_reset_cycles);
+      reg_reset_armed = 1'b0;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // parts of the run
 
@@ -704,13 +745,9 @@ module bank_gate_tb;
     // a coefficient write held across the reset, amid blocks
     traffic = 60;
     for (int i = 0; i < 4; i++) begin
-      fork
-        coef_write(i, 40 + i, 28'(draw()));
-        begin
-          repeat (1 + i) @(posedge reg_clk);
-          pulse_reg_reset(2);
-        end
-      join
+      reg_reset_beside(1 + i, 2);
+      coef_write(i, 40 + i, 28'(draw()));
+      wait (!reg_reset_armed);
       coef_read(i, 40 + i);
     end
   endtask
@@ -726,27 +763,18 @@ module bank_gate_tb;
     // blocks in the first cycles after it
     traffic = 100;
     wait_core(20);
-    fork
-      begin
-        pulse_core_reset(0.27, 30);
-        window_open("blocks and a waiting coefficient read after a core reset in blocks");
-      end
-      begin
-        wait_core(1);
-        coef_read(3, fill_row(3, 0));
-      end
-    join
+    window_open("a core reset in blocks, a coefficient read waiting through it");
+    core_reset_beside(0, 0.27, 30);
+    wait_core(2);
+    coef_read(3, fill_row(3, 0));
+    wait (!core_reset_armed);
     window_close('0, '0, 16'h0080);
     wait_core(20);
     // at each phase of a coefficient write, the write abandoned and done again
     for (int offset = 0; offset < 12; offset++) begin
-      fork
-        coef_write(offset % LANES, 50 + offset % 8, 28'(draw()));
-        begin
-          wait_core(offset);
-          pulse_core_reset(0.05 * (offset % 7), 2);
-        end
-      join
+      core_reset_beside(offset, 0.05 * (offset % 7), 2);
+      coef_write(offset % LANES, 50 + offset % 8, 28'(draw()));
+      wait (!core_reset_armed);
       coef_read(offset % LANES, 50 + offset % 8);
     end
   endtask
@@ -797,6 +825,17 @@ module bank_gate_tb;
   // ---------------------------------------------------------------------------
   // run
 
+  // watchdog, from the settings on
+  bit watchdog_armed = 1'b0;
+
+  initial begin
+    wait (watchdog_armed);
+    #(limit_us * 1000.0);
+    if (!finished) begin
+      verdict_fail($sformatf("watchdog: the run did not end within %0.1f us", limit_us));
+    end
+  end
+
   initial begin
     string missing;
     logic [31:0] value;
@@ -809,14 +848,7 @@ module bank_gate_tb;
     void'($value$plusargs("limit_us=%f", limit_us));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
-    fork
-      begin
-        #(limit_us * 1000.0);
-        if (!finished) begin
-          verdict_fail($sformatf("watchdog: the run did not end within %0.1f us", limit_us));
-        end
-      end
-    join_none
+    watchdog_armed = 1'b1;
     rng = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
     for (int i = 0; i < 8; i++) begin
       void'(draw());
