@@ -1,0 +1,49 @@
+# ECO 1 power per mode against the level's bounds in eco/power_targets.txt
+
+power_check_default_goal := $(.DEFAULT_GOAL)
+
+POWER_TARGETS = eco/power_targets.txt
+power_level = $(if $(ECO),$(ECO_LEVEL),$(GRADE))
+power_check = python3 scripts/check_power.py --targets $(POWER_TARGETS)
+
+.PHONY: check-power check-power-bad
+
+# reads the table of make power-modes and runs nothing itself
+check-power:
+	$(power_check) --level $(power_level) --modes $(power_table) --netlist $(POWER_NETLIST) \
+	  --out $(CHECK_OUT)/power.json
+
+# The check on bad input, each of which must fail with its own message: the level's table
+# with idle just over its bound, without its capture row, and with a shift figure that is no
+# number; the grade's table without the gates; no table; and the grade, which has no bounds.
+power_check_bad = $(CHECK_OUT)/power_bad
+power_table = $(POWER_DIR)/modes.txt
+power_ungated = --modes $(GRADE_BUILD)/power/modes.txt --netlist $(GRADE_BUILD)/layout/final/cardigan_seq.v
+
+# case, what the check must say, then the check's options
+define power_bad_case
+	! $(power_check) $(3) --out $(power_check_bad)/$(1)/power.json > $(power_check_bad)/$(1)/check.log 2>&1
+	cat $(power_check_bad)/$(1)/check.log
+	grep -q '$(2)' $(power_check_bad)/$(1)/check.log
+	grep -q '^CHECK power FAIL ' $(power_check_bad)/$(1)/check.log
+	grep -q '"verdict": "FAIL"' $(power_check_bad)/$(1)/power.json
+endef
+
+check-power-bad:
+	$(if $(ECO),,$(error check-power-bad needs ECO=eco1: only the ECO levels have bounds))
+	test -f $(power_table) || { echo "check-power-bad: no $(power_table) (make ECO=eco1 power-modes)"; exit 1; }
+	rm -rf $(power_check_bad)
+	mkdir -p $(foreach case,over missing unparsed ungated absent level,$(power_check_bad)/$(case))
+	bound=$$(awk '$$1 == "$(power_level)" && $$2 == "idle" {print $$3}' $(POWER_TARGETS)); test -n "$$bound"; \
+	  awk -v bound=$$bound '$$1 == "idle" {over = bound + 0.01; $$2 = sprintf("%.2f", $$2 + over - $$8); \
+	    $$8 = sprintf("%.2f", over)} {print}' $(power_table) > $(power_check_bad)/over/modes.txt
+	sed '/^capture /d' $(power_table) > $(power_check_bad)/missing/modes.txt
+	sed 's/^\(shift \+[^ ]\+ \+[^ ]\+ \+[^ ]\+ \+[^ ]\+ \+\)[^ ]\+/\1n\/a/' $(power_table) > $(power_check_bad)/unparsed/modes.txt
+	$(call power_bad_case,over,^check_power: idle: .* over its bound,--level $(power_level) --modes $(power_check_bad)/over/modes.txt)
+	$(call power_bad_case,missing,^check_power: capture: no row,--level $(power_level) --modes $(power_check_bad)/missing/modes.txt)
+	$(call power_bad_case,unparsed,^check_power: unparsed line .*: shift ,--level $(power_level) --modes $(power_check_bad)/unparsed/modes.txt)
+	$(call power_bad_case,ungated,^check_power: idle: .* over its bound,--level $(power_level) $(power_ungated))
+	$(call power_bad_case,absent,cannot read the power table,--level $(power_level) --modes $(power_check_bad)/absent/modes.txt)
+	$(call power_bad_case,level,has no bounds,--level $(GRADE) --modes $(power_table))
+
+.DEFAULT_GOAL := $(power_check_default_goal)
