@@ -100,6 +100,27 @@ layout-eco:
 	  $(layout_flow) do-finish do-gds; \
 	fi
 
+# ECO 1 (ECO=eco1): flow/eco_gates.tcl puts the bank clock gates into a copy of the grade's
+# routed database, after its slew ECO, as 5_route.odb of the ECO's own run; the final stage
+# follows. The flow's run target pipes the log through tee, so success is read from the log.
+ECO_GATE_CELLS ?= $(foreach size,1 2 3 4 5,ICGx$(size)_ASAP7_75t_R ICGx$(size)_ASAP7_75t_SL)
+ECO_TIE_CELL ?= TIELOx1_ASAP7_75t_R
+eco_base_results = $(LAYOUT_DIR)/results/asap7/cardigan_seq/$(ECO_BASE_RUN)
+.PHONY: layout-gates
+layout-gates:
+	$(if $(ECO),,$(error layout-gates needs ECO=eco1))
+	mkdir -p $(layout_results) $(layout_logs)
+	rm -f $(layout_results)/5_route.odb $(layout_results)/6_*
+	cp $(eco_base_results)/5_route.odb $(layout_results)/5_route_base.odb
+	cp $(eco_base_results)/5_route.sdc $(layout_results)/5_route_base.sdc
+	cp $(eco_base_results)/5_route.sdc $(layout_results)/5_route.sdc
+	ECO_GATE_CELLS="$(ECO_GATE_CELLS)" ECO_TIE_CELL=$(ECO_TIE_CELL) \
+	  $(layout_flow) run RUN_SCRIPT=$(CURDIR)/flow/eco_gates.tcl RUN_LOG_NAME_STEM=5_4_eco_gates > /dev/null 2>&1 || true
+	grep '^eco_gates: ' $(layout_logs)/5_4_eco_gates.log | tail -4
+	grep -q '^eco_gates: .* router violations' $(layout_logs)/5_4_eco_gates.log || (tail -20 $(layout_logs)/5_4_eco_gates.log; false)
+	test -s $(layout_results)/5_route.odb
+	$(layout_flow) do-finish do-gds
+
 # the files that signoff/cardigan_seq.toml names
 LAYOUT_FINAL_DIR ?= $(LAYOUT_DIR)/final
 layout-signoff:
