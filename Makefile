@@ -20,7 +20,7 @@ include tools/power.mk
 SIGNOFF_CONFIG = $(GRADE_SIGNOFF)
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help bench bench-periods ci ci-function ci-layout signoff-early mutants
+.PHONY: help bench bench-periods ci ci-function ci-eco ci-layout signoff-early mutants
 
 # GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/
 help:
@@ -67,7 +67,7 @@ help:
 
 # builds of the faults that sign-off plants in a copy of the project (tests/faults/NAME.py)
 fault-%:
-	python3 tests/faults/$*.py $(GRADE_BUILD)
+	python3 tests/faults/$*.py $(LEVEL_BUILD)
 
 bench:
 	BENCH_DESIGN=$(GRADE_DESIGN) BENCH_OUT=$(LEVEL_BUILD)/bench bash scripts/run_bench.sh
@@ -84,6 +84,11 @@ bench-periods:
 # function: lock, design description and testbench, then mutants
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function_$(GRADE)
+
+# an ECO level's lock, design description and testbench, on the patched copy of the RTL
+ci-eco:
+	$(if $(ECO),,$(error ci-eco needs ECO=eco1))
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(ECO_LEVEL)
 
 # early sign-off of the placed design's constraints and taps
 signoff-early:
@@ -107,17 +112,19 @@ check-clock-tree:
 # reads the parasitics that check-clock-tree extracted, and the reference run laid out with flow/offsets_zero.csv
 OFFSETS_REFERENCE_RUN = offsets_zero
 check_run_dirs = $(LAYOUT_DIR)/results/asap7/cardigan_seq/$(1) $(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(1)
+# An ECO level's netlist and repair logs are those of the grade's run that it starts from.
+CHECK_NETLIST_RUN = $(if $(ECO),$(ECO_BASE_RUN),$(CHECK_RUN))
 check-offsets:
 	rm -f $(CHECK_OUT)/offset_table.json
 	CHECK_DEF=$(CHECK_DEF) CHECK_PARASITICS=$(CHECK_OUT)/clock_tree.spef \
-	  CHECK_RUN_DIRS='$(call check_run_dirs,$(CHECK_RUN))' \
+	  CHECK_RUN_DIRS='$(call check_run_dirs,$(CHECK_NETLIST_RUN))' \
 	  CHECK_REFERENCE_DIRS='$(call check_run_dirs,$(OFFSETS_REFERENCE_RUN))' \
 	  CHECK_DOC=doc/offset_table$(GRADE_SUFFIX).rst \
 	  timeout 1500 openroad -exit -no_init -threads 4 scripts/offset_table.tcl
 
 check-cells:
 	rm -f $(CHECK_OUT)/cells.json
-	CHECK_DEF=$(CHECK_DEF) CHECK_REPAIR_LOGS='$(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(CHECK_RUN)/*.log' \
+	CHECK_DEF=$(CHECK_DEF) CHECK_REPAIR_LOGS='$(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(CHECK_NETLIST_RUN)/*.log' \
 	  timeout 900 openroad -exit -no_init -threads 4 scripts/check_cells.tcl
 
 check-scan:
@@ -141,8 +148,10 @@ grade-design-update: grade-design
 	cp $(GRADE_BUILD)/design.json $(GRADE_DESIGN)
 
 # every stage from the netlist to GDS, the sign-off command and the own checks, for
-# both speed grades
+# both speed grades, then ECO 1 on each of them
 signoff:
 	bash scripts/signoff.sh cardigan_seq; released=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_1200; grade=$$?; \
-	  [ $$released -eq 0 ] && [ $$grade -eq 0 ]
+	  bash scripts/signoff.sh cardigan_seq eco1; released_eco=$$?; \
+	  bash scripts/signoff.sh cardigan_seq_1200 eco1; grade_eco=$$?; \
+	  [ $$released -eq 0 ] && [ $$grade -eq 0 ] && [ $$released_eco -eq 0 ] && [ $$grade_eco -eq 0 ]

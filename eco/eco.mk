@@ -16,7 +16,7 @@ ECO ?=
 ECO_PATCH = eco/coef_bank_gates.patch
 ECO_RTL_DIR = build/eco1/rtl
 
-.PHONY: eco-rtl eco-design eco-design-update
+.PHONY: eco-rtl eco-design eco-design-file eco-design-update
 
 # The copy is written afresh and replaces the old one only where a file's content changed.
 eco-rtl:
@@ -62,12 +62,17 @@ GATES_SOURCE = build/eco1
 XCHECK_DIR = $(ECO_BUILD)/xcheck
 VIEWS_DIR = $(ECO_BUILD)/views
 VIEWS_RUN = $(LAYOUT_RUN)
+VIEWS_COMMITTED = views/$(ECO_LEVEL)
 endif
 
-eco-design:
-	$(if $(ECO),,$(error eco-design needs ECO=eco1))
+eco-design-file:
+	$(if $(ECO),,$(error the ECO design description needs ECO=eco1))
 	mkdir -p $(ECO_BUILD)
 	python3 scripts/grade_design.py --grade $(GRADE) --rtl-dir $(ECO_RTL_DIR) --out $(ECO_BUILD)/design.json
 
-eco-design-update: eco-design
+# the committed description must be the one written from design.json and the grade's period
+eco-design: eco-design-file
+	diff $(GRADE_DESIGN) $(ECO_BUILD)/design.json
+
+eco-design-update: eco-design-file
 	cp $(ECO_BUILD)/design.json $(GRADE_DESIGN)

@@ -4,20 +4,34 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# steps of the released grade, then those of speed grade 1200 (prefix 1200:)
+# steps of the released grade, then those of speed grade 1200 (prefix 1200:), then those of
+# ECO 1 on each grade (prefixes eco1: and 1200eco1:), on the patched copy of the RTL
 steps=(ci-function bench-periods xcheck check-gates synth layout-import layout-floorplan layout-place layout-check equiv-placed
   signoff-early 1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
-  1200:grade-design 1200:signoff-early)
+  1200:grade-design 1200:signoff-early
+  eco1:eco-rtl eco1:eco-design eco1:ci-eco eco1:check-bank-gates 1200eco1:eco-design 1200eco1:ci-eco
+  1200eco1:check-bank-gates)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
   start=$(date +%s)
   target=${step#*:}
+  prefix=${step%%:*}
   grade=cardigan_seq
+  eco=
   if [ "$target" != "$step" ]; then
-    grade=cardigan_seq_${step%%:*}
+    case $prefix in
+      eco1) eco=eco1 ;;
+      *eco1) grade=cardigan_seq_${prefix%eco1}; eco=eco1 ;;
+      *) grade=cardigan_seq_$prefix ;;
+    esac
   fi
-  if make --no-print-directory "$target" GRADE="$grade" LAYOUT_RUN=ci > "build/ci/${step/:/_}.log" 2>&1; then
+  if [ -n "$eco" ]; then
+    run=(make --no-print-directory "$target" GRADE="$grade" ECO="$eco")
+  else
+    run=(make --no-print-directory "$target" GRADE="$grade" LAYOUT_RUN=ci)
+  fi
+  if "${run[@]}" > "build/ci/${step/:/_}.log" 2>&1; then
     passed=$((passed + 1))
     verdict=PASS
   else

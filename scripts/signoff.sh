@@ -1,9 +1,14 @@
 #!/usr/bin/env bash
-# Rebuilds every stage of one speed grade to GDS, runs the sign-off command and the own checks.
-#   scripts/signoff.sh [GRADE]    cardigan_seq (default) or cardigan_seq_1200
+# Rebuilds every stage of one level to GDS, runs the sign-off command and the own checks.
+#   scripts/signoff.sh [GRADE [eco1]]    cardigan_seq (default) or cardigan_seq_1200; eco1 for its ECO
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 grade=${1:-cardigan_seq}
+eco=${2:-}
+if [ -n "$eco" ]; then
+  [ "$eco" = eco1 ] || { echo "signoff: unknown ECO $eco"; exit 2; }
+  exec bash scripts/signoff_eco.sh "$grade"
+fi
 if [ "$grade" = cardigan_seq ]; then
   run=${SIGNOFF_LAYOUT_RUN:-signoff}
   build=build

@@ -40,3 +40,72 @@ start = "build/g1200/layout/final/cardigan_seq.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER_*"]
 reason = "fill cells are removed around the bank clock pins and inserted again after the gates are placed"
+
+# the design description, written from design.json, the grade's period and the patched copy
+[[rebuilt]]
+committed = "designs/cardigan_seq_1200_eco1.json"
+built = "build/g1200/eco1/design.json"
+
+# the level's views that the top reads, as make ECO=eco1 views builds them and views-update
+# commits them
+[[rebuilt]]
+committed = "views/cardigan_seq_1200_eco1/cardigan_seq.lef"
+built = "build/g1200/eco1/views/cardigan_seq.lef"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_1200_eco1/cardigan_seq_*.lib"
+built = "build/g1200/eco1/views/cardigan_seq_*.lib"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_1200_eco1/cardigan_seq_*.sdc"
+built = "build/g1200/eco1/views/cardigan_seq_*.sdc"
+
+# faults of the own checks on the ECO layout
+[[fault]]
+name = "clock_tree_leaf_far"
+build = "make --no-print-directory GRADE=cardigan_seq_1200 ECO=eco1 fault-clock_leaf_far"
+command = "make GRADE=cardigan_seq_1200 ECO=eco1 check-clock-tree"
+says = "clock_skew"
+needs = ["build/g1200/eco1/layout/final/cardigan_seq.def"]
+
+[[fault]]
+name = "cells_lane_band_slvt"
+build = "make --no-print-directory GRADE=cardigan_seq_1200 ECO=eco1 fault-cells_lane_band_slvt"
+command = "make GRADE=cardigan_seq_1200 ECO=eco1 check-cells"
+says = "slvt_share"
+needs = ["build/g1200/eco1/layout/final/cardigan_seq.def"]
+
+[[fault]]
+name = "cells_hold_upsized"
+build = "make --no-print-directory GRADE=cardigan_seq_1200 ECO=eco1 fault-cells_hold_upsized"
+command = "make GRADE=cardigan_seq_1200 ECO=eco1 check-cells"
+says = "hold_buffer_area"
+needs = ["build/g1200/eco1/layout/final/cardigan_seq.def"]
+
+# The scan check traces the chains in the routed DEF alone.
+[[fault]]
+name = "scan_enable_branch_low"
+build = "make --no-print-directory GRADE=cardigan_seq_1200 ECO=eco1 fault-scan_enable_branch_low"
+command = "make GRADE=cardigan_seq_1200 ECO=eco1 check-scan"
+says = "the chain does not shift"
+needs = ["build/g1200/eco1/layout/final/cardigan_seq.def"]
+
+# The offset check reads the parasitics that the clock tree check extracts, the netlist of
+# the grade's run that the ECO starts from, and the reference run laid out with every
+# offset at 0 ps.
+[[fault]]
+name = "offsets_bank_late"
+patch = "tests/faults/offset_bank_late.patch"
+command = "make GRADE=cardigan_seq_1200 ECO=eco1 check-clock-tree check-offsets"
+says = "offset_built"
+needs = ["build/g1200/eco1/layout/final/cardigan_seq.def", "build/g1200/layout/results/asap7/cardigan_seq/g1200/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+release = true
+
+# The views check reads the built views and the routed DEF of their run.
+[[fault]]
+name = "views_lef_taller"
+build = "make --no-print-directory GRADE=cardigan_seq_1200 ECO=eco1 fault-views_lef_taller"
+command = "make GRADE=cardigan_seq_1200 ECO=eco1 views-check"
+says = "lef_size"
+needs = ["build/g1200/eco1/views/*", "build/g1200/layout/results/asap7/cardigan_seq/g1200_eco1/6_final.def"]
+release = true

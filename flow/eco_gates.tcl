@@ -1,0 +1,408 @@
+# Cardigan-SEQ ECO 1: a clock gate in front of each coefficient bank's clock pin
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route_base.odb 5_route_base.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+set_propagated_clock [all_clocks]
+
+set gate_masters {}
+foreach name $::env(ECO_GATE_CELLS) {
+  lappend gate_masters [$db findMaster $name]
+}
+set tie_master [$db findMaster $::env(ECO_TIE_CELL)]
+foreach master [concat $gate_masters [list $tie_master]] {
+  if { $master eq "NULL" } {
+    error "eco_gates: a cell of ECO_GATE_CELLS or ECO_TIE_CELL is not in the libraries"
+  }
+}
+
+proc pin_of { inst direction } {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type eq "POWER" || $type eq "GROUND" } {
+      continue
+    }
+    if { ($direction eq "in" && [$iterm isInputSignal]) || ($direction eq "out" && [$iterm isOutputSignal]) } {
+      return $iterm
+    }
+  }
+  error "eco_gates: [$inst getName] has no signal $direction pin"
+}
+
+proc arrival { iterm } {
+  set value [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+  if { ![string is double -strict $value] || abs($value) > 1e6 } {
+    error "eco_gates: no clock arrives at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $value
+}
+
+proc sinks { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc plain { name } {
+  return [string map {\\ ""} $name]
+}
+
+# banks and the gate names of the register-transfer level
+set banks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "fakeram7_64x28" } {
+    continue
+  }
+  if { ![regexp {^(.*)u_bank_([ab])\.u_macro$} [$inst getName] -> prefix side] } {
+    error "eco_gates: bank [$inst getName] is not named as a lane's bank A or B"
+  }
+  lappend banks [list $inst "${prefix}u_bank_${side}_gate.u_icg" "${prefix}bank_${side}_clk"]
+}
+if { [llength $banks] != 16 } {
+  error "eco_gates: [llength $banks] coefficient banks found, not 16"
+}
+
+# A gate between the leaf buffer and the pin delays the bank by the gate. Where
+# the leaf buffer clocks the bank alone, the gate can instead go ahead of it and
+# take its clock one level up the tree. A gate in place of the leaf buffer would
+# leave the buffer driving nothing, since the placement is frozen, so that form
+# is not tried. Each bank gets the form and gate cell of ECO_GATE_CELLS whose
+# arrival comes closest to the bank's arrival as built.
+proc connect_gate { form bank gate tie gate_net tie_net } {
+  set clock_pin [$bank findITerm clk]
+  set enable [[$bank findITerm ce_in] getNet]
+  set leaf_net [$clock_pin getNet]
+  if { $form eq "after_leaf" } {
+    $clock_pin disconnect
+    [$gate findITerm CLK] connect $leaf_net
+    $clock_pin connect $gate_net
+  } else {
+    set leaf_input [pin_of [[$leaf_net getFirstOutput] getInst] in]
+    set parent [$leaf_input getNet]
+    $leaf_input disconnect
+    [$gate findITerm CLK] connect $parent
+    $leaf_input connect $gate_net
+  }
+  [$gate findITerm GCLK] connect $gate_net
+  [$gate findITerm ENA] connect $enable
+  [$gate findITerm SE] connect $tie_net
+  [pin_of $tie out] connect $tie_net
+}
+
+proc place_at_pin { inst iterm } {
+  set box [$iterm getBBox]
+  $inst setLocation [expr { [$box xMin] - [[$inst getMaster] getWidth] }] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+proc build_gate { form master entry } {
+  lassign $entry bank gate_name net_name
+  set block [ord::get_db_block]
+  set gate [odb::dbInst_create $block $master $gate_name]
+  set tie [odb::dbInst_create $block $::tie_master "[string range $gate_name 0 end-6]_test_en_tie"]
+  set gate_net [odb::dbNet_create $block $net_name]
+  set tie_net [odb::dbNet_create $block "[string range $gate_name 0 end-6]_test_en"]
+  connect_gate $form $bank $gate $tie $gate_net $tie_net
+  place_at_pin $gate [$bank findITerm clk]
+  place_at_pin $tie [$bank findITerm clk]
+  return [list $gate $tie $gate_net $tie_net]
+}
+
+# The global router records every net that the edits touch from here on.
+global_route -start_incremental
+
+estimate_parasitics -placement
+set as_built {}
+foreach entry $banks {
+  dict set as_built [lindex $entry 0] [arrival [[lindex $entry 0] findITerm clk]]
+}
+set built {}
+foreach entry $banks {
+  set bank [lindex $entry 0]
+  set clock_pin [$bank findITerm clk]
+  set before [dict get $as_built $bank]
+  set forms {after_leaf}
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  if { [get_property [lindex [get_lib_cells */[[$leaf getMaster] getName]] 0] is_buffer]
+       && [llength [sinks [$clock_pin getNet]]] == 1 } {
+    lappend forms ahead_of_leaf
+  }
+  set tries {}
+  foreach form $forms {
+    foreach master $gate_masters {
+      begin_trial
+      build_gate $form $master $entry
+      estimate_parasitics -placement
+      set after [arrival $clock_pin]
+      end_trial -undo
+      lappend tries [list [expr { abs($after - $before) }] $form $master $after]
+      puts [format "eco_gates: %s %s %s: bank clock %.1f ps as built, %.1f ps with the gate" \
+        [plain [$bank getName]] $form [$master getName] $before $after]
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $tries] 0] - form master after
+  dict set built [$bank getName] [list $form $before [build_gate $form $master $entry]]
+  puts [format "eco_gates: %s takes %s %s, bank clock %.1f ps against %.1f ps as built" \
+    [plain [$bank getName]] [$master getName] $form $after $before]
+}
+
+# The bank branch now has a gate more than when it was built. A buffer of the
+# branch that clocks every bank is bypassed, with its loads hung on its input,
+# where that brings the banks closest to their arrivals as built; each
+# picosecond that a bypass delays the registers counts three times. The buffer
+# stays placed, since the placement is frozen, and drives nothing.
+proc bank_error { originals } {
+  set total 0.0
+  dict for { bank before } $originals {
+    set total [expr { $total + abs([arrival [$bank findITerm clk]] - $before) }]
+  }
+  return [expr { $total / [dict size $originals] }]
+}
+
+proc register_mean { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+proc clock_input { inst } {
+  set iterm [$inst findITerm CLK]
+  return [expr { $iterm ne "NULL" ? $iterm : [pin_of $inst in] }]
+}
+
+proc bypass { buffer } {
+  set input [[pin_of $buffer in] getNet]
+  foreach iterm [sinks [[pin_of $buffer out] getNet]] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+# buffers above the gates, with the banks that each one clocks
+set originals {}
+set clocked {}
+dict for { name record } $built {
+  set bank [$block findInst $name]
+  dict set originals $bank [lindex $record 1]
+  set net [[$bank findITerm clk] getNet]
+  while { [$net getFirstOutput] ne "NULL" } {
+    set driver [[$net getFirstOutput] getInst]
+    if { [$driver findITerm GCLK] eq "NULL"
+         && ![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer] } {
+      break
+    }
+    dict lappend clocked $driver $bank
+    set net [[clock_input $driver] getNet]
+  }
+}
+set candidates {}
+dict for { driver banks_below } $clocked {
+  if { [$driver findITerm GCLK] eq "NULL" && [llength [lsort -unique $banks_below]] == [dict size $originals] } {
+    lappend candidates $driver
+  }
+}
+
+set register_pins {}
+foreach pin [all_registers -clock_pins -clock core_clk] {
+  if { ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+    lappend register_pins $pin
+  }
+}
+estimate_parasitics -placement
+set register_before [register_mean $register_pins]
+set tries [list [list [bank_error $originals] "" 0.0]]
+foreach buffer $candidates {
+  begin_trial
+  bypass $buffer
+  estimate_parasitics -placement
+  set delay [expr { [register_mean $register_pins] - $register_before }]
+  lappend tries [list [expr { [bank_error $originals] + 3 * max(0, $delay) }] $buffer $delay]
+  end_trial -undo
+}
+foreach try $tries {
+  lassign $try score buffer delay
+  puts [format "eco_gates: %s: banks %.1f ps from their arrivals as built on average, registers %+.1f ps" \
+    [expr { $buffer eq "" ? "no bypass" : "bypass of [plain [$buffer getName]]" }] $score $delay]
+}
+lassign [lindex [lsort -real -index 0 $tries] 0] - bypassed
+set bypass_nets {}
+if { $bypassed ne "" } {
+  set bypass_nets [list [[pin_of $bypassed in] getNet] [[pin_of $bypassed out] getNet]]
+  bypass $bypassed
+  puts "eco_gates: [plain [$bypassed getName]] bypassed; it stays placed and drives nothing"
+}
+estimate_parasitics -placement
+dict for { bank before } $originals {
+  puts [format "eco_gates: %s: bank clock %.1f ps, %.1f ps as built" [plain [$bank getName]] [arrival [$bank findITerm clk]] $before]
+}
+
+# placement: fill out around each clock pin, the new cells legalized there
+set window_x [expr { round(10.0 * $dbu) }]
+set window_y [expr { round(1.35 * $dbu) }]
+set fill_removed 0
+foreach entry $banks {
+  set box [[[lindex $entry 0] findITerm clk] getBBox]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell xMax] > [$box xMin] - $window_x && [$cell xMin] < [$box xMin]
+         && [$cell yMax] > [$box yMin] - $window_y && [$cell yMin] < [$box yMin] + $window_y } {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
+}
+
+set new_cells {}
+dict for { name record } $built {
+  lassign [lindex $record 2] gate tie
+  lappend new_cells $gate $tie
+}
+set held {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $new_cells $inst] < 0 } {
+    dict set held $inst [list [$inst getPlacementStatus] [$inst getLocation]]
+    if { ![$inst isFixed] } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+dict for { inst state } $held {
+  lassign $state status location
+  if { [$inst getLocation] ne $location } {
+    error "eco_gates: [$inst getName] moved in legalization"
+  }
+  $inst setPlacementStatus $status
+}
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  puts [format "eco_gates: %s placed at (%.3f, %.3f)" [plain [$inst getName]] [expr { $x / $dbu }] [expr { $y / $dbu }]]
+}
+check_placement
+
+# nets whose pins changed
+set changed {}
+dict for { name record } $built {
+  lassign [lindex $record 2] gate tie gate_net tie_net
+  foreach iterm [$gate getITerms] {
+    if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
+      dict set changed [$iterm getNet] 1
+    }
+  }
+}
+
+foreach net $bypass_nets {
+  dict set changed $net 1
+}
+
+# nets with wire or via shapes on M1 to M2 over a new cell
+set boxes [lmap inst $new_cells { $inst getBBox }]
+proc over_new_cell { x y } {
+  foreach box $::boxes {
+    if { $x >= [$box xMin] - 100 && $x <= [$box xMax] + 100 && $y >= [$box yMin] - 100 && $y <= [$box yMax] + 100 } {
+      return 1
+    }
+  }
+  return 0
+}
+proc segment_over_new_cell { x1 y1 x2 y2 } {
+  foreach box $::boxes {
+    if { max($x1, $x2) >= [$box xMin] - 100 && min($x1, $x2) <= [$box xMax] + 100
+         && max($y1, $y2) >= [$box yMin] - 100 && min($y1, $y2) <= [$box yMax] + 100 } {
+      return 1
+    }
+  }
+  return 0
+}
+set low_layers {M1 M2}
+set obstructed {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire eq "NULL" || [dict exists $changed $net] } {
+    continue
+  }
+  $decoder begin $wire
+  set layer ""
+  set last ""
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    } elseif { $op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE] } {
+      set layer [[$decoder getLayer] getName]
+      set last ""
+    } elseif { $op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT } {
+      lassign [$decoder getPoint] x y
+      if { $layer in $low_layers && ($last eq "" ? [over_new_cell $x $y] : [segment_over_new_cell {*}$last $x $y]) } {
+        dict set obstructed $net 1
+        break
+      }
+      set last [list $x $y]
+    } elseif { $op == $::odb::dbWireDecoder_TECH_VIA } {
+      set via [$decoder getTechVia]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      if { ($bottom in $low_layers || $top in $low_layers) && $last ne "" && [over_new_cell {*}$last] } {
+        dict set obstructed $net 1
+        break
+      }
+      set layer [expr { $layer eq $bottom ? $top : $bottom }]
+    }
+  }
+}
+
+# rerouting
+set rerouted [concat [dict keys $changed] [dict keys $obstructed]]
+foreach net $rerouted {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+foreach net [dict keys $changed] {
+  puts "eco_gates: pins changed on [plain [$net getName]]"
+}
+foreach net [dict keys $obstructed] {
+  puts "eco_gates: obstructed by a new cell: [plain [$net getName]]"
+}
+global_route -end_incremental
+set drc_report $::env(REPORTS_DIR)/5_eco_gates_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+set violations 0
+if { [file exists $drc_report] } {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+if { $violations > 0 } {
+  error "eco_gates: the router left $violations violations ($drc_report)"
+}
+
+# fill and supplies
+set before_fill [llength [$block getInsts]]
+filler_placement $::env(FILL_CELLS)
+set fill_added [expr { [llength [$block getInsts]] - $before_fill }]
+global_connect
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL" } {
+      error "eco_gates: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+check_placement
+
+puts "eco_gates: [dict size $built] gates, [llength $new_cells] cells added, $fill_removed fill cells removed, $fill_added inserted"
+puts "eco_gates: [dict size $changed] nets with changed pins and [dict size $obstructed] obstructed nets rerouted, $violations router violations"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
