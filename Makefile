@@ -16,6 +16,7 @@ include tools/sim.mk
 include tools/equiv_placed.mk
 include tools/views.mk
 include tools/power.mk
+include eco/power.mk
 
 SIGNOFF_CONFIG = $(GRADE_SIGNOFF)
 SIGNOFF_JOBS ?= 8
