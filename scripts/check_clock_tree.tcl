@@ -58,8 +58,22 @@ if { [catch {
   if { $counts != 2 } {
     error "report_parasitic_annotation gave no counts"
   }
+
+  # A tree buffer that an ECO bypassed keeps its place and its input, and its output net
+  # has neither a load nor a wire, so nothing there is timed and no parasitics are due.
+  set unloaded_drivers {}
   foreach driver $tree_drivers {
-    if { [dict exists $unannotated $driver] } {
+    set pin [get_pins -quiet $driver]
+    if { [llength $pin] == 1 } {
+      set net [get_nets -of_objects $pin]
+      if { [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+           && [llength [get_ports -quiet -of_objects $net]] == 0 } {
+        lappend unloaded_drivers $driver
+      }
+    }
+  }
+  foreach driver $tree_drivers {
+    if { $driver ni $unloaded_drivers && [dict exists $unannotated $driver] } {
       error "the clock net of $driver has no parasitics"
     }
   }
@@ -175,6 +189,7 @@ write_result $verdict [dict create \
   fault [json::write string $fault] \
   sinks [llength $sinks] \
   tree_nets [llength $tree_drivers] \
+  unloaded_tree_drivers [json::write array {*}[lmap driver $unloaded_drivers { json::write string $driver }]] \
   macro_sinks $macro_sinks \
   scheduled_sinks [dict size $planned] \
   insertion_ps [format %.1f $insertion] \
