@@ -1,5 +1,6 @@
 # Cardigan-SEQ layout picture from a DEF
 #   LAYOUT_DEF=x.def LAYOUT_PNG=x.png [LAYOUT_VIEW=cells|grid|congestion|density] [LAYOUT_RESOLUTION=um] \
+#   [LAYOUT_AREA='x1 y1 x2 y2' in um] \
 #   QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
 
 foreach name {LAYOUT_DEF LAYOUT_PNG PLATFORM_DIR} {
@@ -54,7 +55,15 @@ set resolution 0.15
 if { [info exists ::env(LAYOUT_RESOLUTION)] } {
   set resolution $::env(LAYOUT_RESOLUTION)
 }
-save_image -resolution $resolution {*}$options $::env(LAYOUT_PNG)
+set area {}
+if { [info exists ::env(LAYOUT_AREA)] } {
+  if { [llength $::env(LAYOUT_AREA)] != 4 } {
+    puts stderr "layout_picture: LAYOUT_AREA needs four numbers"
+    exit 1
+  }
+  set area [list -area $::env(LAYOUT_AREA)]
+}
+save_image -resolution $resolution {*}$area {*}$options $::env(LAYOUT_PNG)
 if { ![file exists $::env(LAYOUT_PNG)] } {
   puts stderr "layout_picture: no picture was written"
   exit 1

@@ -29,17 +29,17 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 vars = { GRADE = "cardigan_seq" }
 
-# The ECO changes the released layout only where the gates go in. Ports, pin shapes, pin
-# order, the outline and the placement of every cell of the signed-off layout stay. Fill
-# cells are excepted: the ECO removes the fill around each bank's clock pin, places the
-# gates in those sites and fills again. The netlist, the logic and the clock tree change by
-# design (a clock gate in front of each coefficient bank's clock pin, fed from an earlier
-# point of the tree), so they are not kept.
+# The ECO changes the grade's layout only where the gates go in. Ports, pin shapes, pin
+# order, the outline and the placement of every cell of the signed-off layout stay. The fill
+# around each bank's clock pin is removed and inserted again once the gates are placed; the
+# placement comparison counts no fill cell as changed, so fill needs no exception here (an
+# exception for FILLER_* matched no change and failed). The netlist, the logic and the clock
+# tree change by design: a clock gate ahead of each coefficient bank's leaf buffer, and the
+# bank branch hung one buffer higher, so they are not kept.
 [frozen]
 start = "build/layout/final/cardigan_seq.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are removed around the bank clock pins and inserted again after the gates are placed"
+reason = "the ECO adds the 16 bank clock gates and their ties, rewires the bank clock branch and reroutes the touched nets; every cell of the start keeps its place"
 
 # the design description, written from design.json, the grade's period and the patched copy
 [[rebuilt]]
