@@ -9,7 +9,8 @@ layout in the capture mode, reading the offset table against the paths it
 serves and testing the surviving mutants added R23 to R27. The plan for speed
 grade 1200 (``core_clk`` at 1.2 GHz) was read the same way and added R28 to
 R32. R33 was found after release 1.1 by the grade's own sign-off, not by a
-reading of the plan. Each fault below is
+reading of the plan. The plan of ECO 1 (clock gates on the coefficient banks)
+was read the same way and added R34 to R39. Each fault below is
 fixed in the Cardigan-SEQ specification, the interface specification, the
 constraints, the flow or the testbenches. The last column names the testbench
 run (``+test=NAME``), the check or the layout run that covers it; runs are
@@ -309,3 +310,71 @@ listed in ``runs/``.
        0.80 to 1.00 ns, which fails at eight of them with the old wait;
        the guard seen to fire on the old wait; both grades' whole sign-off;
        ``runs/release_r3.rst``
+   * - R34
+     - high
+     - The ECO's power targets were not derived by one rule, and grade 1200
+       had none. At 1.0625 GHz they left 6.5 mW idle and 5.3 mW on the
+       workload over the expected figure, so one or two gates stuck open
+       (2.86 mW each) still passed. Scaled from the released figure by the
+       clock, the 1.2 GHz workload target sat below the expected figure.
+     - Each target is the grade's measured figure, less the bank clock energy
+       that the gates remove (all 16 banks idle, the 8 shadow banks on the
+       workload), plus at most 1 mW for the gates, plus a margin under one
+       bank's clock power: idle 61 and workload 103 mW at 1.0625 GHz, idle 63
+       and workload 110 mW at 1.2 GHz.
+     - ``make ECO=eco1 power-modes check-power`` on both ECO levels, with
+       ``check-power-bad``; ``runs/eco1.rst``
+   * - R35
+     - low
+     - The plan said that the drop falls with the power. Sign-off's drop
+       carries the specification's fixed figure for every bank, and the gates
+       add cells and clock wire beside the banks, so the drop need not fall.
+     - The claim is dropped. The drop is run again on each ECO level and
+       recorded.
+     - Whole sign-off of both ECO levels (``ir``); ``runs/eco1.rst``
+   * - R36
+     - medium
+     - Equivalence of the ECO netlist with the resynthesized patched RTL shows
+       only that the ECO put in what the patch says. It cannot show the gates
+       harmless, because the bank is a black box whose clock pin changes. A
+       mutant that holds a gate's enable high changes no port, so the locked
+       testbench cannot kill it.
+     - The ECO netlist is also compared with the patched RTL. The patched RTL
+       is proved against the frozen RTL with the bank model in place of the
+       macro, and a new bench of the gates shows each bank clocked in exactly
+       the cycles in which its ``ce_in`` is high. Each ECO level runs that
+       bench with faults that it catches.
+     - ``equiv`` and ``rtl`` of both ECO levels; ``make eco-prove`` and
+       ``eco-prove-bad``; ``make ECO=eco1 check-bank-gates`` and
+       ``check-bank-gates-bad``; the bench as extra bench of the ECO levels'
+       coverage and mutants
+   * - R37
+     - medium
+     - The sites beside each bank's clock pin hold fill in the routed
+       database. A gate placed there removes fill, which a frozen placement
+       rule could count as a removed cell, and a wire of another net over the
+       new cell is left as a short or blocks its pins.
+     - The fill around each clock pin is removed and inserted again once the
+       gates are placed. The ECO stage also reroutes every net with a wire or
+       via on M1 or M2 over a new cell. Sign-off's placement comparison turned
+       out not to count fill at all, so the frozen table needs no exception.
+     - ``frozen``, ``routing`` and ``drc`` of both ECO levels; the ECO stage's
+       log
+   * - R38
+     - medium
+     - Each gate's clock pin is fed from earlier in the tree to give its bank
+       its built offset back, so it is an early point of its own and takes
+       that time from the enable path into it. The plan entered only the banks
+       in the offset table.
+     - Every gate's clock pin is entered in the ECO level's offset table with
+       its arrival at SS and FF and the slack of its enable path with and
+       without the offset.
+     - ``make ECO=eco1 check-offsets`` on both ECO levels
+       (``doc/offset_table_eco1.rst``, ``doc/offset_table_1200_eco1.rst``)
+   * - R39
+     - low
+     - Had grade 1200 ended with a setup miss, it would have had no
+       signed-off database to start the ECO from.
+     - None needed: grade 1200 was signed off in release 1.2, and its
+       signed-off database is the start.
+     - Both grades' whole sign-off before the ECO (``runs/release_r3.rst``)
