@@ -1,4 +1,4 @@
-# Scheduled core_clk offsets: hold and setup of the paths they serve, and the hold buffers they save (fault run: CHECK_FAULT=wrong_sign)
+# Scheduled core_clk offsets: hold and setup of the paths they serve, and the hold buffers they save (fault runs: CHECK_FAULT=wrong_sign or late_gate)
 
 set check offset_table
 source [file join [file dirname [info script]] check_common.tcl]
@@ -251,6 +251,62 @@ proc hold_rule_count { block logs_dir } {
   return [list $named $inserted]
 }
 
+set buffer_masters {}
+proc is_buffer_cell { cell } {
+  set name [get_property $cell ref_name]
+  if { ![dict exists $::buffer_masters $name] } {
+    set cells [get_lib_cells -quiet */$name]
+    if { [llength $cells] == 0 } {
+      error "no library cell $name"
+    }
+    dict set ::buffer_masters $name [get_property [lindex $cells 0] is_buffer]
+  }
+  return [dict get $::buffer_masters $name]
+}
+
+# Bank clock gates: cells with a GCLK pin whose net reaches one of the bank clock pins
+# through buffers, each with the bank pins below it
+proc bank_gates { bank_pins } {
+  set gates {}
+  foreach output [get_pins -quiet */GCLK] {
+    set reached {}
+    set seen {}
+    set nets [get_nets -quiet -of_objects $output]
+    while { [llength $nets] > 0 } {
+      set nets [lassign $nets net]
+      if { [dict exists $seen [get_full_name $net]] } {
+        continue
+      }
+      dict set seen [get_full_name $net] 1
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if { [get_full_name $load] in $bank_pins } {
+          lappend reached [get_full_name $load]
+        } elseif { [is_buffer_cell $cell] } {
+          foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+            lappend nets {*}[get_nets -quiet -of_objects $pin]
+          }
+        }
+      }
+    }
+    if { [llength $reached] > 0 } {
+      set cell [get_cells -of_objects $output]
+      set pins {}
+      foreach pin [get_pins -of_objects $cell] {
+        dict set pins [get_property $pin lib_pin_name] $pin
+      }
+      foreach name {CLK ENA} {
+        if { ![dict exists $pins $name] } {
+          error "clock gate [get_full_name $cell] has no $name pin"
+        }
+      }
+      lappend gates [dict create gate [get_full_name $cell] banks [lsort $reached] \
+        clock_pin [dict get $pins CLK] enable [dict get $pins ENA]]
+    }
+  }
+  return [lsort -command { apply { { a b } { string compare [dict get $a banks] [dict get $b banks] } } } $gates]
+}
+
 proc read_text { file } {
   set channel [open $file]
   set text [read $channel]
@@ -340,33 +396,63 @@ if { [catch {
   lassign [hold_rule_count $block $run_logs] run_named run_logged
   lassign [hold_rule_count $reference_block $reference_logs] reference_named reference_logged
 
-  # A fault run schedules the capture clock of the worst path 100 ps early, which robs
-  # the path that it claims to serve.
-  if { $fault ne "" } {
-    if { $fault ne "wrong_sign" } {
+  # sinks, and the clock gates in front of the scheduled banks among them
+  set sinks [lindex [clock_sinks $block $clock_name] 0]
+  set scheduled [lmap row $rows { dict get $row sink }]
+  set bank_pins {}
+  foreach pin $sinks {
+    if { [get_full_name $pin] in $scheduled
+         && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] } {
+      lappend bank_pins [get_full_name $pin]
+    }
+  }
+  set gates [bank_gates $bank_pins]
+
+  # A fault run of wrong_sign schedules the capture clock of the worst path 100 ps early,
+  # which robs the path that it claims to serve. One of late_gate delays the wire into the
+  # clock pin of the first bank gate by 250 ps at both corners, which takes its bank along.
+  switch -- $fault {
+    "" {}
+    wrong_sign {
+      set capture ""
+      foreach path [find_timing_paths -path_delay max -scenes $setup_scene -group_path_count 100 -sort_by_slack] {
+        set endpoint [get_property $path endpoint]
+        set capture [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_clock == 1"]
+        if { [get_name [get_property $path endpoint_clock]] eq $clock_name && [llength $capture] == 1 } {
+          break
+        }
+        set capture ""
+      }
+      if { $capture eq "" } {
+        error "no $clock_name path for the fault run"
+      }
+      lappend rows [dict create sink [get_full_name $capture] offset -100 \
+        path [get_full_name $endpoint] reason "fault run"]
+    }
+    late_gate {
+      if { [llength $gates] == 0 } {
+        error "no bank clock gate for the fault run"
+      }
+      set victim [dict get [lindex $gates 0] clock_pin]
+      set driver [get_pins -of_objects [get_nets -of_objects $victim] -filter "direction == output"]
+      if { [llength $driver] != 1 } {
+        error "the clock net of [get_full_name $victim] has [llength $driver] drivers"
+      }
+      foreach scene [list $setup_scene $hold_scene] {
+        set_assigned_delay -net -scene $scene -from $driver -to $victim 250.0
+      }
+      sta::find_timing 0
+    }
+    default {
       error "unknown fault $fault"
     }
-    set capture ""
-    foreach path [find_timing_paths -path_delay max -scenes $setup_scene -group_path_count 100 -sort_by_slack] {
-      set endpoint [get_property $path endpoint]
-      set capture [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_clock == 1"]
-      if { [get_name [get_property $path endpoint_clock]] eq $clock_name && [llength $capture] == 1 } {
-        break
-      }
-      set capture ""
-    }
-    if { $capture eq "" } {
-      error "no $clock_name path for the fault run"
-    }
-    lappend rows [dict create sink [get_full_name $capture] offset -100 \
-      path [get_full_name $endpoint] reason "fault run"]
   }
 
   # reference arrival by scene: the mean of the sinks without an offset
   set scheduled [lmap row $rows { dict get $row sink }]
   set totals {}
   set count 0
-  foreach pin [lindex [clock_sinks $block $clock_name] 0] {
+  foreach pin $sinks {
     if { [get_full_name $pin] in $scheduled } {
       continue
     }
@@ -464,6 +550,35 @@ if { [catch {
       buffers $buffers reference_buffers $reference_buffers saved [expr { $reference_buffers - $buffers }]]]
   }
   set cone_buffers [hold_buffers_in [dict values $run_cone]]
+
+  # each bank clock gate: its clock pin against the reference arrival, and the enable
+  # that it captures there
+  set gate_results {}
+  foreach gate $gates {
+    set clock_pin [dict get $gate clock_pin]
+    set enable [dict get $gate enable]
+    if { $clock_name ni [clock_names $clock_pin] } {
+      error "clock gate [dict get $gate gate] takes no $clock_name"
+    }
+    set own [scene_arrivals $clock_pin]
+    set shift [dict map { key arrival } $reference { expr { $arrival - [dict get $own $key] } }]
+    # The gate captures its enable, so hold moves with its late clock and setup with its early one.
+    set hold [moved [worst_path min $hold_scene [list -to $enable]] -1 [dict get $shift "$hold_scene max"]]
+    set setup [moved [worst_path max $setup_scene [list -to $enable]] 1 [dict get $shift "$setup_scene min"]]
+    set enable_cells [fanin_cells [db_loads $block [list $enable]]]
+    lappend gate_results [dict merge $gate [dict create \
+      clock [get_full_name $clock_pin] enable_pin [get_full_name $enable] \
+      arrival [dict get $own "$setup_scene max"] arrival_fast [dict get $own "$hold_scene max"] \
+      built [expr { [dict get $own "$setup_scene max"] - [dict get $reference "$setup_scene max"] }] \
+      built_fast [expr { [dict get $own "$hold_scene max"] - [dict get $reference "$hold_scene max"] }] \
+      hold $hold setup $setup cells [llength $enable_cells] buffers [hold_buffers_in $enable_cells]]]
+  }
+  set gated_banks {}
+  foreach gate $gate_results {
+    foreach bank [dict get $gate banks] {
+      dict lappend gated_banks $bank [dict get $gate gate]
+    }
+  }
   set reference_cone_buffers [hold_buffers_in [dict values $reference_cone]]
 } message] } {
   fail_to_run $message
@@ -495,6 +610,34 @@ foreach result $results {
     }
   }
 }
+# A gate has no planned offset: where it sits in the tree sets its arrival, so its clock
+# pin is judged against the offset limit alone, and the enable that it captures as built.
+foreach entry $gate_results {
+  dict with entry {
+    foreach { value corner } [list $built SS $built_fast FF] {
+      if { abs($value) > $offset_limit } {
+        lappend misses [format "gate_offset  %.0f ps built at %s at %s, the clock gate of %s; limit %.0f ps either way" \
+          $value $clock $corner [join $banks ", "] $offset_limit]
+      }
+    }
+    foreach { name scene } [list hold $hold_scene setup $setup_scene] {
+      set as_built [dict get [set $name] slack]
+      if { $as_built < 0 } {
+        lappend misses [format "gate_path  %.0f ps of %s slack at %s on %s as built, from %s" \
+          $as_built $name [string toupper $scene] $enable_pin [dict get [set $name] from]]
+      }
+    }
+  }
+}
+if { [llength $gate_results] > 0 } {
+  foreach result $results {
+    set sink [dict get $result sink]
+    if { $sink in $bank_pins && ![dict exists $gated_banks $sink] } {
+      lappend misses [format "gate_missing  no clock gate in front of %s, where %d banks have one" \
+        $sink [dict size $gated_banks]]
+    }
+  }
+}
 set verdict [expr { [llength $misses] == 0 ? "PASS" : "FAIL" }]
 
 proc figures_json { figures } {
@@ -517,6 +660,17 @@ set entries [lmap result $results {
       hold_buffers $buffers reference_hold_buffers $reference_buffers hold_buffers_saved $saved
   }
 }]
+set gate_entries [lmap entry $gate_results {
+  dict with entry {
+    json::write object gate [json::write string $gate] clock_pin [json::write string $clock] \
+      banks [json::write array {*}[lmap bank $banks { json::write string $bank }]] \
+      arrival_ss_ps [format %.1f $arrival] arrival_ff_ps [format %.1f $arrival_fast] \
+      built_ps [format %.1f $built] built_ff_ps [format %.1f $built_fast] \
+      enable [json::write string $enable_pin] \
+      enable_hold_ff [figures_json $hold] enable_setup_ss [figures_json $setup] \
+      enable_fanin_cells $cells enable_hold_buffers $buffers
+  }
+}]
 write_result $verdict [dict create \
   def [json::write string $def_file] \
   reference_def [json::write string $reference_def] \
@@ -532,6 +686,10 @@ write_result $verdict [dict create \
   hold_buffers_before_scheduled_sinks $cone_buffers \
   reference_hold_buffers_before_scheduled_sinks $reference_cone_buffers \
   offsets [json::write array {*}$entries] \
+  mean_arrival_ss_ps [format %.1f [dict get $reference "$setup_scene max"]] \
+  mean_arrival_ff_ps [format %.1f [dict get $reference "$hold_scene max"]] \
+  bank_gates [llength $gate_results] \
+  gates [json::write array {*}$gate_entries] \
   misses [json::write array {*}[lmap miss $misses { json::write string $miss }]]]
 
 write_pending $misses
@@ -635,14 +793,64 @@ if { $fault eq "" } {
       }] [list [list "Every scheduled sink" $cone_buffers $reference_cone_buffers \
         [expr { $reference_cone_buffers - $cone_buffers }]]]]
   }
-  puts $channel "Measured on ``$def_file`` (layout run $run_name) and"
+  if { [llength $gate_results] > 0 } {
+    puts $channel "Bank clock gates"
+    puts $channel "----------------"
+    puts $channel ""
+    puts $channel "The layout clocks [dict size $gated_banks] scheduled banks through clock gates of their own. The"
+    puts $channel "check finds them as the cells whose gated clock (GCLK) reaches the clock pin of"
+    puts $channel "a scheduled bank through buffers, so the gates of other macros are not"
+    puts $channel "entered. A gate's clock pin (CLK) sits above the bank's leaf buffer, or in its"
+    puts $channel "place, and so ahead of the bank; it captures the gate's enable (ENA). The bank"
+    puts $channel "rows above give the banks' offsets as built behind the gates. The mean arrival"
+    puts $channel "of the sinks without an offset, which every offset counts from, is"
+    puts $channel "[ps [dict get $reference "$setup_scene max"]] ps at SS and [ps [dict get $reference "$hold_scene max"]] ps at FF."
+    puts $channel ""
+    puts $channel "A gate is not in the offset table. Its arrival follows from where it sits in"
+    puts $channel "the tree, so it has no plan and no build tolerance. The check holds each gate's"
+    puts $channel "clock pin within the offset limit of +-[ps $offset_limit] ps from the mean arrival at both"
+    puts $channel "corners, wants its enable to meet setup at SS and hold at FF as built, and"
+    puts $channel "wants a gate in front of every scheduled bank once one bank has a gate. The"
+    puts $channel "slack with the clock pin moved to the mean arrival is given for comparison and"
+    puts $channel "is not judged. The last column counts the hold buffers in the enable's fan-in."
+    puts $channel ""
+    list_table $channel {{Clock gate} {Banks} {Arrival at SS (ps)} {Built at SS (ps)} \
+        {Arrival at FF (ps)} {Built at FF (ps)} {Hold buffers on ENA}} \
+      [lmap entry $gate_results {
+        dict with entry {
+          list ``$clock`` [join [lmap bank $banks { string cat ``$bank`` }] ", "] [ps $arrival] [ps $built] \
+            [ps $arrival_fast] [ps $built_fast] $buffers
+        }
+      }]
+    puts $channel "The worst hold slack at FF and the worst setup slack at SS, in ps, of the"
+    puts $channel "paths into each gate's enable, with the gate's clock pin as built and moved to"
+    puts $channel "the mean arrival. The paths start where the columns say."
+    puts $channel ""
+    list_table $channel {{Clock gate} {Worst hold path from} {Hold with} {Hold without} \
+        {Worst setup path from} {Setup with} {Setup without}} \
+      [lmap entry $gate_results {
+        dict with entry {
+          list ``$clock`` ``[dict get $hold from]`` [ps [dict get $hold slack]] [ps [dict get $hold without]] \
+            ``[dict get $setup from]`` [ps [dict get $setup slack]] [ps [dict get $setup without]]
+        }
+      }]
+  }
+  set layout_name $run_name
+  if { [file readable [file dirname $def_file]/run.txt] } {
+    set layout_name [string trim [read_text [file dirname $def_file]/run.txt]]
+  }
+  if { $layout_name ne $run_name } {
+    set layout_name "$layout_name, on the netlist and hold repair of run $run_name"
+  }
+  puts $channel "Measured on ``$def_file`` (layout run $layout_name) and"
   puts $channel "``$reference_def``, hold at FF and setup at SS with the"
   puts $channel "derates of the constraints, parasitics $parasitics_note and clocks propagated"
   puts $channel "through the built tree."
   close $channel
 }
 
-puts [format "CHECK %s %s scheduled %d misses %d hold buffers %d/%d (reference %d/%d)%s" $check $verdict \
+puts [format "CHECK %s %s scheduled %d misses %d hold buffers %d/%d (reference %d/%d)%s%s" $check $verdict \
   [llength $results] [llength $misses] $cone_buffers $run_named $reference_cone_buffers $reference_named \
+  [expr { [llength $gate_results] == 0 ? "" : " bank gates [llength $gate_results]" }] \
   [expr { $fault eq "" ? "" : " fault $fault" }]]
 exit [expr { $verdict eq "PASS" ? 0 : 1 }]
