@@ -15,6 +15,8 @@
 #   make layout-picture    pictures of the floorplan and the placed design
 #   make layout-picture-routed  picture of the final layout
 #   make layout-picture-units   placed cells coloured by unit, with a legend
+#   make layout-picture-small   small picture of the level's final layout, from its final DEF
+#   make layout-picture-bank    close-up of a coefficient bank with its clock gate (ECO=eco1)
 #   make layout-clean-STAGE   drops STAGE and what follows, so that it runs again
 #
 # From the clock tree on, each target starts from the database of the step
@@ -53,7 +55,7 @@ layout_def = ODB_FILE=$(layout_results)/$(1).odb DEF_FILE=$(layout_results)/$(1)
 
 .PHONY: layout-import layout-floorplan layout-place layout-check layout-timing layout-ir layout-picture
 .PHONY: layout-cts layout-grt layout-route layout-final layout-eco layout-signoff layout-picture-routed
-.PHONY: layout-picture-units
+.PHONY: layout-picture-units layout-picture-small layout-picture-bank
 .PHONY: layout-clean-floorplan layout-clean-place layout-clean-cts layout-clean-route layout-clean-final
 
 layout-import:
@@ -168,6 +170,29 @@ layout-picture-units:
 	mkdir -p $(LAYOUT_PICTURES)
 	python3 scripts/layout_picture_units.py --def $(layout_results)/3_place.def \
 	  --lef-dir $(PLATFORM_DIR)/lef --png $(LAYOUT_PICTURES)/placed_units.png
+
+# The level's final DEF: build/layout/final for a grade, its ECO folder with ECO=eco1.
+# Pictures are named after the level (routed_1200_eco1_small.png), so that
+# LAYOUT_PICTURES=doc/pictures writes them in place.
+layout_level_def = $(LAYOUT_FINAL_DIR)/cardigan_seq.def
+layout_level_name = $(if $(ECO),$(ECO_LEVEL),$(GRADE))
+LAYOUT_BANK_LANE ?= 3
+LAYOUT_BANK ?= a
+
+layout-picture-small:
+	mkdir -p $(LAYOUT_PICTURES) $(layout_logs)
+	LAYOUT_DEF=$(layout_level_def) LAYOUT_PNG=$(LAYOUT_PICTURES)/routed$(GRADE_SUFFIX)_small.png \
+	  LAYOUT_VIEW=cells LAYOUT_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(layout_logs)/picture_small.log 2>&1 \
+	  || (tail -20 $(layout_logs)/picture_small.log; false)
+	test -s $(LAYOUT_PICTURES)/routed$(GRADE_SUFFIX)_small.png
+
+# KLayout draws the bank; OpenROAD's highlighted nets drown in the other routing.
+layout-picture-bank:
+	mkdir -p $(LAYOUT_PICTURES)
+	python3 scripts/layout_picture_bank.py --def $(layout_level_def) --lef-dir $(PLATFORM_DIR)/lef \
+	  --lane $(LAYOUT_BANK_LANE) --bank $(LAYOUT_BANK) --title $(layout_level_name) \
+	  --png $(LAYOUT_PICTURES)/$(patsubst _%,%,$(GRADE_SUFFIX)_bank_gate.png)
 
 layout-clean-floorplan:
 	$(layout_flow) clean_floorplan clean_place clean_cts clean_route clean_finish
