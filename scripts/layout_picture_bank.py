@@ -38,7 +38,7 @@ NETS = [
 PINS = [("clk", "#000000"), ("ce_in", "#808080")]
 
 # picture sizes in um
-TITLE_TEXT = 0.26
+TITLE_TEXT = 0.22
 LEGEND_TEXT = 0.19
 NAME_TEXT = 0.13
 CALLOUT_TEXT = 0.19
@@ -510,7 +510,7 @@ def draw(design, sizes, tech, found, pin_shapes, window, args):
         picture.text(detail, left + LEGEND_DETAIL, middle, NAME_TEXT, db.Text.HAlignLeft)
     legend_bottom = legend_top - (len(rows) - 1) * LEGEND_PITCH - LEGEND_TEXT * 1.5
 
-    area = db.DBox(window.left - 0.2, legend_bottom, window.right + 0.2, window.top + TITLE_TEXT * 2.5)
+    area = db.DBox(window.left - 0.2, legend_bottom, window.right + 0.2, window.top + TITLE_TEXT * 3)
     picture.save(args.png, area, args.pixels)
     return counts, layers_used
 
