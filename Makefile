@@ -133,7 +133,7 @@ check-scan:
 
 # worst setup and hold paths by class, from the last whole sign-off run
 worst-paths:
-	python3 scripts/worst_paths.py --timing build/signoff/$(GRADE)/timing \
+	python3 scripts/worst_paths.py --timing build/signoff/$(if $(ECO),$(ECO_LEVEL),$(GRADE))/timing \
 	  --run "layout run $(CHECK_RUN) (commit $(shell git rev-parse --short HEAD))" --out runs/worst_paths$(GRADE_SUFFIX).rst
 
 # The design description of a speed grade other than the released one is written from

@@ -79,13 +79,16 @@ module scan_capture_tb;
     // The banks are idle while scan_en is high, so their read registers are set here.
     state.deposit_macros();
     state.sample_cells();
-    state.sample_enables();
     $writememb({work, "/capture_loaded.mem"}, state.values);
-    $writememb({work, "/capture_enables.mem"}, state.enables);
 
     // capture
+    // The bank clock gates' enables include ~scan_en, so the enables are read
+    // once scan_en has fallen, as the gates' latches take them before the pulse.
     scan_en = 1'b0;
-    #(HALF_PERIOD) scan_clk = 1'b1;
+    #(HALF_PERIOD / 2);
+    state.sample_enables();
+    $writememb({work, "/capture_enables.mem"}, state.enables);
+    #(HALF_PERIOD - HALF_PERIOD / 2) scan_clk = 1'b1;
     #(HALF_PERIOD) scan_clk = 1'b0;
     state.sample_cells();
     $writememb({work, "/capture_taken.mem"}, state.values);
