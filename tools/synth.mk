@@ -74,3 +74,30 @@ equiv: $(SYNTH_NETLIST)
 	  grep Verdict run.log; exit $$status
 
 .DEFAULT_GOAL := $(synth_default_goal)
+
+# ECO 1's patched copy against the frozen RTL, with the models of the bank and the clock
+# gate in place of the macros. eco-prove-bad crosses bank A's gate onto bank B's enable
+# in a scratch copy, and passes only if the proof then fails on bank A.
+ECO_PROVE_DIR = build/eco1/prove
+eco_prove = ECO_PROVE_DESIGN=design.json ECO_PROVE_GOLDEN=rtl ECO_PROVE_REVISED=$(1) ECO_PROVE_OUT=$(2) \
+  timeout 1200 yosys -q -l $(2)/prove.log -c tools/eco_prove.tcl
+
+.PHONY: eco-prove eco-prove-bad
+
+eco-prove: eco-rtl
+	rm -rf $(ECO_PROVE_DIR)/good
+	mkdir -p $(ECO_PROVE_DIR)/good
+	start=$$(date +%s); $(call eco_prove,$(ECO_RTL_DIR),$(ECO_PROVE_DIR)/good) > /dev/null; status=$$?; \
+	  echo "eco-prove: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(ECO_PROVE_DIR)/good/time.txt; \
+	  grep -E '^eco-prove:|Of those|ERROR' $(ECO_PROVE_DIR)/good/prove.log; exit $$status
+
+eco-prove-bad: eco-rtl
+	rm -rf $(ECO_PROVE_DIR)/bad
+	mkdir -p $(ECO_PROVE_DIR)/bad
+	cp -r $(ECO_RTL_DIR) $(ECO_PROVE_DIR)/bad/rtl
+	sed -i '/u_bank_a_gate (/,/);/ s/\.en *(bank_a_ce)/.en     (bank_b_ce)/' $(ECO_PROVE_DIR)/bad/rtl/seq_residue_lane.sv
+	test "$$(diff $(ECO_RTL_DIR)/seq_residue_lane.sv $(ECO_PROVE_DIR)/bad/rtl/seq_residue_lane.sv | grep -c '^>')" = 1
+	start=$$(date +%s); $(call eco_prove,$(ECO_PROVE_DIR)/bad/rtl,$(ECO_PROVE_DIR)/bad) > /dev/null; status=$$?; \
+	  echo "eco-prove-bad: proof exit $$status after $$(( $$(date +%s) - start )) s" | tee $(ECO_PROVE_DIR)/bad/time.txt; \
+	  grep -E '^eco-prove:|Of those|ERROR' $(ECO_PROVE_DIR)/bad/prove.log; \
+	  test $$status = 1 && grep -q 'Unproven .*u_bank_a\.u_macro\.mem' $(ECO_PROVE_DIR)/bad/status.txt
