@@ -244,30 +244,94 @@ dict for { bank before } $originals {
   puts [format "eco_gates: %s: bank clock %.1f ps, %.1f ps as built" [plain [$bank getName]] [arrival [$bank findITerm clk]] $before]
 }
 
-# placement: fill out around each clock pin, the new cells legalized there
-set window_x [expr { round(10.0 * $dbu) }]
-set window_y [expr { round(1.35 * $dbu) }]
-set fill_removed 0
-foreach entry $banks {
-  set box [[[lindex $entry 0] findITerm clk] getBBox]
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
-      continue
-    }
-    set cell [$inst getBBox]
-    if { [$cell xMax] > [$box xMin] - $window_x && [$cell xMin] < [$box xMin]
-         && [$cell yMax] > [$box yMin] - $window_y && [$cell yMin] < [$box yMin] + $window_y } {
-      odb::dbInst_destroy $inst
-      incr fill_removed
-    }
-  }
-}
-
+# placement: each gate and its tie side by side in the row span nearest the
+# bank's clock pin that holds nothing but fill, and that fill taken out
 set new_cells {}
 dict for { name record } $built {
   lassign [lindex $record 2] gate tie
   lappend new_cells $gate $tie
 }
+set blocked {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" || [$inst getPlacementStatus] eq "NONE"
+       || $inst in $new_cells } {
+    continue
+  }
+  set box [$inst getBBox]
+  for { set y [$box yMin] } { $y < [$box yMax] } { incr y [expr { round(0.27 * $dbu) }] } {
+    dict lappend blocked $y [list [$box xMin] [$box xMax]]
+  }
+}
+proc free_span { row width pin_x pin_y } {
+  set box [$row getBBox]
+  set y [$box yMin]
+  set spans [lsort -integer -index 0 [expr { [dict exists $::blocked $y] ? [dict get $::blocked $y] : {} }]]
+  set site [[$row getSite] getWidth]
+  set best {}
+  set from [$box xMin]
+  foreach span [concat $spans [list [list [$box xMax] [$box xMax]]]] {
+    lassign $span left right
+    set gap_end [expr { min($left, [$box xMax]) }]
+    if { $gap_end - $from >= $width } {
+      set x [expr { min($gap_end - $width, max($from, $pin_x - $width)) }]
+      set x [expr { [$box xMin] + (($x - [$box xMin]) / $site) * $site }]
+      if { $x >= $from && $x + $width <= $gap_end } {
+        set distance [expr { abs($x + $width - $pin_x) + abs($y - $pin_y) }]
+        if { $best eq "" || $distance < [lindex $best 0] } {
+          set best [list $distance $x $y [$row getOrient]]
+        }
+      }
+    }
+    set from [expr { max($from, $right) }]
+  }
+  return $best
+}
+
+set fill_removed 0
+set rows [$block getRows]
+dict for { name record } $built {
+  lassign [lindex $record 2] gate tie
+  set pin [[[$block findInst $name] findITerm clk] getBBox]
+  set pin_x [$pin xMin]
+  set pin_y [$pin yMin]
+  set width [expr { [[$gate getMaster] getWidth] + [[$tie getMaster] getWidth] }]
+  set best {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if { abs([$box yMin] - $pin_y) > 4.0 * $dbu || [$box xMin] > $pin_x } {
+      continue
+    }
+    set found [free_span $row $width $pin_x $pin_y]
+    if { $found ne "" && ($best eq "" || [lindex $found 0] < [lindex $best 0]) } {
+      set best $found
+    }
+  }
+  if { $best eq "" } {
+    error "eco_gates: no span of fill beside [plain $name]'s clock pin holds its gate"
+  }
+  lassign $best - x y orient
+  set right [expr { $x + $width }]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
+      continue
+    }
+    set cell [$inst getBBox]
+    if { [$cell yMin] == $y && [$cell xMax] > $x && [$cell xMin] < $right } {
+      odb::dbInst_destroy $inst
+      incr fill_removed
+    }
+  }
+  $gate setOrient $orient
+  $gate setLocation $x $y
+  $tie setOrient $orient
+  $tie setLocation [expr { $x + [[$gate getMaster] getWidth] }] $y
+  foreach inst [list $gate $tie] {
+    $inst setPlacementStatus PLACED
+    dict lappend blocked $y [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+}
+
+# legalization as a check: every cell is locked but the new ones, which must stay
 set held {}
 foreach inst [$block getInsts] {
   if { [lsearch -exact $new_cells $inst] < 0 } {
@@ -277,7 +341,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set placed [lmap inst $new_cells { $inst getLocation }]
 detailed_placement
+if { [lmap inst $new_cells { $inst getLocation }] ne $placed } {
+  error "eco_gates: legalization moved a new cell"
+}
 dict for { inst state } $held {
   lassign $state status location
   if { [$inst getLocation] ne $location } {
