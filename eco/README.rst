@@ -1,0 +1,43 @@
+ECO 1: coefficient bank clock gates
+===================================
+
+The 16 coefficient banks (``fakeram7_64x28``) ran on the ungated core clock,
+and the bank view charges clock energy on every edge whatever ``ce_in`` is.
+ECO 1 gives each bank its own clock gate (``seq_clock_gate``), enabled by the
+same expression that drives the bank's ``ce_in``, so that a bank is clocked
+only in the cycles in which it is accessed. The test enable of these gates is
+tied low: the banks are on no scan chain and their chip enables are low while
+``scan_en`` is high, and in capture each gate follows its chip enable as in
+function.
+
+The register-transfer level in ``rtl/`` stays frozen, and so do the
+constraints and the grades' flow scripts, so ``make`` still rebuilds both
+grades' signed-off layouts. The change lives here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``coef_bank_gates.patch``
+     - The RTL change, to ``seq_residue_lane.sv`` alone
+   * - ``eco.mk``
+     - ``make eco-rtl`` writes the patched copy to ``build/eco1/rtl``;
+       ``ECO=eco1`` takes the bench, synthesis, layout and own checks to the
+       ECO level of the grade that ``GRADE`` names
+   * - ``power.mk``, ``power_targets.txt``
+     - The ECO levels' power bounds and ``make ECO=eco1 check-power``
+
+The layout change is ``flow/eco_gates.tcl``, run by ``make ECO=eco1
+layout-gates`` on a copy of the grade's routed database after its slew ECO.
+It finds the banks, their clock pins and the clock tree by query, puts each
+gate ahead of its bank's leaf clock buffer and takes the gate's clock one level
+up the tree, and bypasses the buffer of the bank branch whose removal brings
+the banks back to their arrivals as built. The gates go into the fill nearest
+each bank's clock pin, with every other cell locked, and the nets whose pins
+changed or that a new cell obstructs are rerouted.
+
+Each ECO is a sign-off level of its own, ``cardigan_seq_eco1`` and
+``cardigan_seq_1200_eco1``, with the same limits as its grade and a
+``[frozen]`` table whose start is the grade's signed-off layout. The record of
+the change and its figures is ``runs/eco1.rst``.
