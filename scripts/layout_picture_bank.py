@@ -453,7 +453,7 @@ def draw(design, sizes, tech, found, pin_shapes, window, args):
     gate = design["components"][names["gate"]]
     leaf = design["components"][names["leaf"]]
     callout(f"clock gate {gate['master'].split('_')[0]}", boxes[names["gate"]], -0.6, -1.1)
-    callout("tie", boxes[names["tie"]], 0.0, 1.0)
+    callout("tie", boxes[names["tie"]], 1.0, 0.9)
     callout(f"leaf buffer {leaf['master'].split('_')[0]}", boxes[names["leaf"]], -1.8, 0.9)
     for driver in drivers["enable"]:
         if driver in boxes:
