@@ -62,9 +62,18 @@ help:
 	@echo "  make views-check-bad        the views check on spoiled copies"
 	@echo "  make views-update           copies the checked views into views/"
 	@echo "  make power-modes            power per mode from simulated activity (power-modes-bad: spoiled reports)"
+	@echo "ECO 1 (ECO=eco1 takes a target to the ECO level of the grade; rtl/ stays frozen)"
+	@echo "  make eco-rtl                the patched copy of rtl/ in build/eco1/rtl"
+	@echo "  make ECO=eco1 eco-design    the level's design description against the committed one"
+	@echo "  make ECO=eco1 layout-gates  the bank clock gates on the grade's routed database, then the final stage"
+	@echo "  make ECO=eco1 check-bank-gates   each bank clocked exactly when its ce_in is high (check-bank-gates-bad: faults)"
+	@echo "  make ECO=eco1 check-power   the level's power per mode against its bounds (check-power-bad: spoiled tables)"
+	@echo "  make eco-prove              patched against frozen RTL with the bank model (eco-prove-bad: crossed gate)"
+	@echo "  make ECO=eco1 layout-picture-small layout-picture-bank    routed block and one bank with its gate"
+	@echo "  make ECO=eco1 ci-eco        the level's lock, design and testbench"
 	@echo "Whole runs"
 	@echo "  make ci                     what CI runs on every landing, both grades"
-	@echo "  make signoff                both grades from a clean checkout to GDS, sign-off and the own checks"
+	@echo "  make signoff                both grades, then ECO 1 on each, to GDS, sign-off and the own checks"
 
 # builds of the faults that sign-off plants in a copy of the project (tests/faults/NAME.py)
 fault-%:
