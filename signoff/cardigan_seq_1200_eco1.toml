@@ -101,6 +101,16 @@ says = "offset_built"
 needs = ["build/g1200/eco1/layout/final/cardigan_seq.def", "build/g1200/layout/results/asap7/cardigan_seq/g1200/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
 
+# The offset check also enters each bank clock gate's clock pin and fails on one beyond
+# the offset limit.
+[[fault]]
+name = "offsets_gate_late"
+patch = "tests/faults/offset_gate_late.patch"
+command = "make GRADE=cardigan_seq_1200 ECO=eco1 check-clock-tree check-offsets"
+says = "gate_offset"
+needs = ["build/g1200/eco1/layout/final/cardigan_seq.def", "build/g1200/layout/results/asap7/cardigan_seq/g1200/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/g1200/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+release = true
+
 # The views check reads the built views and the routed DEF of their run.
 [[fault]]
 name = "views_lef_taller"
