@@ -6,10 +6,11 @@ XCHECK_DIR ?= build/xcheck
 
 .PHONY: xcheck xcheck-bad
 
-# The files are the design's, the macro and clock-gate models, then the check's bench.
-$(XCHECK_DIR)/files.f: design.json
+# The files are the level's design's (the patched copy on an ECO level), the macro and
+# clock-gate models, then the check's bench.
+$(XCHECK_DIR)/files.f: $(GRADE_DESIGN) FORCE
 	mkdir -p $(@D)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN) > $@
 	ls models/*.sv >> $@
 	echo tb/xcheck_tb.sv >> $@
 
