@@ -1,5 +1,5 @@
 # Cardigan-SEQ sign-off, one flat level
-include = ["signoff/cardigan_seq.limits.toml", "signoff/common.toml"]
+include = ["signoff/cardigan_seq.limits.toml", "signoff/common.toml", "signoff/rtl_faults.toml"]
 design = "design.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy

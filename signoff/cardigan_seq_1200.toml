@@ -1,5 +1,5 @@
 # Cardigan-SEQ speed grade 1200 sign-off, one flat level
-include = ["signoff/cardigan_seq_1200.limits.toml", "signoff/common.toml"]
+include = ["signoff/cardigan_seq_1200.limits.toml", "signoff/common.toml", "signoff/rtl_faults.toml"]
 design = "designs/cardigan_seq_1200.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy

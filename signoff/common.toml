@@ -62,28 +62,3 @@ reason = "no register has a field in bits 31 to 28; the register map ignores the
 
 [power]
 workload = "test=workload"
-
-# faults of the own checks on the RTL
-[[fault]]
-name = "xcheck_active_set_unreset"
-patch = "tests/faults/active_set_no_reset.patch"
-command = "make xcheck"
-says = "XCHECK FAIL"
-
-# The clock-gate testbench catches what the main bench can't see at the ports.
-[[fault]]
-name = "gate_lane2_test_enable"
-patch = "tests/faults/gate_lane2_test_enable.patch"
-command = "make check-gates"
-says = "GATE CHECK FAIL"
-
-[[fault]]
-name = "coef_access_no_swap_wait"
-patch = "tests/faults/coef_access_no_swap_wait.patch"
-command = "make check-gates"
-says = "GATE CHECK FAIL"
-
-[[fault]]
-name = "ack_sync_falling_edge"
-patch = "tests/faults/ack_sync_falling_edge.patch"
-fails = "bench"

@@ -31,3 +31,18 @@ patch = "tests/faults/bank_gate_crossed.patch"
 build = "make --no-print-directory eco-rtl"
 command = "make ECO=eco1 check-bank-gates"
 says = "best fit: the ce_in of lane 0 bank B"
+
+# faults of the own checks on the patched copy of the RTL: each patch goes to rtl/, and
+# make eco-rtl writes the patched copy again on top of it
+[[fault]]
+name = "xcheck_active_set_unreset"
+patch = "tests/faults/active_set_no_reset.patch"
+build = "make --no-print-directory eco-rtl"
+command = "make ECO=eco1 xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "ack_sync_falling_edge"
+patch = "tests/faults/ack_sync_falling_edge.patch"
+build = "make --no-print-directory eco-rtl"
+fails = "bench"
