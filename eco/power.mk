@@ -8,17 +8,18 @@ power_check = python3 scripts/check_power.py --targets $(POWER_TARGETS)
 
 .PHONY: check-power check-power-bad
 
-# reads the table of make power-modes and runs nothing itself
+# The check reads the table of make power-modes and builds nothing. make -q tells it
+# whether the table is older than the layout, the parasitics or the scripts.
 check-power:
-	$(power_check) --level $(power_level) --modes $(power_table) --netlist $(POWER_NETLIST) \
-	  --out $(CHECK_OUT)/power.json
+	status=0; $(MAKE) --no-print-directory -q $(power_table) || status=$$?; \
+	  $(power_check) --level $(power_level) --modes $(power_table) --make-status $$status --out $(CHECK_OUT)/power.json
 
 # The check on bad input, each of which must fail with its own message: the level's table
-# with idle just over its bound, without its capture row, and with a shift figure that is no
-# number; the grade's table without the gates; no table; and the grade, which has no bounds.
+# with idle just over its bound, without its capture row, with a shift figure that is no
+# number, and as make sees it with the DEF taken as new; the grade's table without the
+# gates; no table; and the grade, which has no bounds.
 power_check_bad = $(CHECK_OUT)/power_bad
 power_table = $(POWER_DIR)/modes.txt
-power_ungated = --modes $(GRADE_BUILD)/power/modes.txt --netlist $(GRADE_BUILD)/layout/final/cardigan_seq.v
 
 # case, what the check must say, then the check's options
 define power_bad_case
@@ -33,7 +34,7 @@ check-power-bad:
 	$(if $(ECO),,$(error check-power-bad needs ECO=eco1: only the ECO levels have bounds))
 	test -f $(power_table) || { echo "check-power-bad: no $(power_table) (make ECO=eco1 power-modes)"; exit 1; }
 	rm -rf $(power_check_bad)
-	mkdir -p $(foreach case,over missing unparsed ungated absent level,$(power_check_bad)/$(case))
+	mkdir -p $(foreach case,over missing unparsed stale ungated absent level,$(power_check_bad)/$(case))
 	bound=$$(awk '$$1 == "$(power_level)" && $$2 == "idle" {print $$3}' $(POWER_TARGETS)); test -n "$$bound"; \
 	  awk -v bound=$$bound '$$1 == "idle" {over = bound + 0.01; $$2 = sprintf("%.2f", $$2 + over - $$8); \
 	    $$8 = sprintf("%.2f", over)} {print}' $(power_table) > $(power_check_bad)/over/modes.txt
@@ -42,7 +43,13 @@ check-power-bad:
 	$(call power_bad_case,over,^check_power: idle: .* over its bound,--level $(power_level) --modes $(power_check_bad)/over/modes.txt)
 	$(call power_bad_case,missing,^check_power: capture: no row,--level $(power_level) --modes $(power_check_bad)/missing/modes.txt)
 	$(call power_bad_case,unparsed,^check_power: unparsed line .*: shift ,--level $(power_level) --modes $(power_check_bad)/unparsed/modes.txt)
-	$(call power_bad_case,ungated,^check_power: idle: .* over its bound,--level $(power_level) $(power_ungated))
+	status=0; $(MAKE) --no-print-directory -q -W $(POWER_DEF) $(power_table) || status=$$?; \
+	  ! $(power_check) --level $(power_level) --modes $(power_table) --make-status $$status \
+	  --out $(power_check_bad)/stale/power.json > $(power_check_bad)/stale/check.log 2>&1
+	cat $(power_check_bad)/stale/check.log
+	grep -q '^check_power: .* is older than its inputs' $(power_check_bad)/stale/check.log
+	grep -q '"verdict": "FAIL"' $(power_check_bad)/stale/power.json
+	$(call power_bad_case,ungated,^check_power: idle: .* over its bound,--level $(power_level) --modes $(GRADE_BUILD)/power/modes.txt)
 	$(call power_bad_case,absent,cannot read the power table,--level $(power_level) --modes $(power_check_bad)/absent/modes.txt)
 	$(call power_bad_case,level,has no bounds,--level $(GRADE) --modes $(power_table))
 

@@ -109,7 +109,8 @@ def main():
     parser.add_argument("--targets", required=True, help="bounds of the ECO levels")
     parser.add_argument("--level", required=True, help="the level whose bounds apply")
     parser.add_argument("--modes", required=True, help="power table of make power-modes")
-    parser.add_argument("--netlist", help="routed netlist that the table must be newer than")
+    parser.add_argument("--make-status", type=int,
+                        help="status of make -q on the table: 0 up to date, 1 out of date")
     parser.add_argument("--out", required=True, help="result in JSON")
     args = parser.parse_args()
 
@@ -117,7 +118,7 @@ def main():
     rows = {}
     bounds = {}
     result = {"check": "power", "level": args.level, "modes_file": args.modes, "targets_file": args.targets,
-              "netlist": args.netlist, "figure": "with_spec_mW"}
+              "make_status": args.make_status, "figure": "with_spec_mW"}
     try:
         levels = read_targets(args.targets)
         if args.level not in levels:
@@ -134,12 +135,12 @@ def main():
     except InputError as error:
         misses.append(f"cannot run: {error}")
 
-    # A table from before the layout's last change would judge another netlist.
-    if args.netlist and os.path.isfile(args.modes):
-        if not os.path.isfile(args.netlist):
-            misses.append(f"no netlist {args.netlist}")
-        elif os.path.getmtime(args.modes) < os.path.getmtime(args.netlist):
-            misses.append(f"{args.modes} is older than {args.netlist}; run make power-modes again")
+    # A table that make would build again judges an older layout or older scripts.
+    if args.make_status == 1:
+        misses.append(f"{args.modes} is older than its inputs (layout, parasitics or scripts); "
+                      f"run make power-modes again")
+    elif args.make_status not in (None, 0):
+        misses.append(f"make could not tell whether {args.modes} is up to date (status {args.make_status})")
 
     for mode, bound in bounds.items():
         if mode in rows and rows[mode]["with_spec_mW"] > bound:
