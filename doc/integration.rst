@@ -853,3 +853,87 @@ abstract blocks the whole block, so the top cannot route over it even where
 the block leaves tracks free. The spoiled-copy test of the views check was not
 run on the views of run ``signoff``; on those of run ``g1200`` it failed on each
 of its eight spoiled copies (``make views-check-bad GRADE=cardigan_seq_1200``).
+
+ECO 1: coefficient bank clock gates
+-----------------------------------
+
+Release 1.3 hands off both grades with ECO 1, the levels
+``cardigan_seq_eco1`` and ``cardigan_seq_1200_eco1``. Each coefficient bank
+now has its own clock gate, enabled by the bank's chip enable, so a bank is
+clocked only when it is accessed. The routed layouts are runs
+``signoff_eco1`` (``build/eco1/``) and ``g1200_eco1`` (``build/g1200/eco1/``),
+each built by ``make signoff`` from its grade's signed-off layout, and their
+views stand in ``views/cardigan_seq_eco1/`` and
+``views/cardigan_seq_1200_eco1/`` under the released names. The views check
+found them at most 0.33 ps better and 7.49 ps worse than the block's flat
+timing (0.40 and 9.04 ps in grade 1200). A part that carries ECO 1 reads those
+views; the grades' own layouts and views stay as released.
+
+What the top sees:
+
+* The footprint, pins, pin order, supply pins, port budgets, drivers, loads
+  and the test sequence are those of the grade. The top's constraints are
+  unchanged but for the mean clock arrivals they carry.
+* The mean ``core_clk`` arrival at the registers moves 2.2 to 2.8 ps later
+  (2.5 to 3.0 ps in grade 1200), because the bank branch of the clock tree now
+  hangs on the tree's root net. ``scan_clk`` moves by the same amount in the
+  test modes; ``reg_clk`` moves by less than 0.2 ps.
+* The supply can be planned for far less power, as below.
+
+Mean clock arrivals at the registers as the views read them (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``core_clk`` SS / TT / FF
+     - ``reg_clk`` SS / TT / FF
+     - ``scan_clk`` shift SS / FF
+     - ``scan_clk`` capture SS / FF
+   * - ``cardigan_seq_eco1``
+     - 217.4 / 166.1 / 139.6
+     - 113.4 / 84.3 / 68.8
+     - 239.5 / 158.1
+     - 241.9 / 159.4
+   * - ``cardigan_seq_1200_eco1``
+     - 219.2 / 168.5 / 142.1
+     - 111.8 / 83.1 / 67.7
+     - 248.4 / 165.9
+     - 249.8 / 166.4
+
+Power per mode at TT, from ``make ECO=eco1 power-modes`` on each ECO level
+(the banks' Liberty power and the specification's 39.2 mW a block included, so
+every figure is an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``cardigan_seq_eco1`` (mW)
+     - Four blocks (mW)
+     - ``cardigan_seq_1200_eco1`` (mW)
+     - Four blocks (mW)
+   * - workload
+     - 81.88
+     - 327.5
+     - 85.25
+     - 341.0
+   * - idle
+     - 57.14
+     - 228.6
+     - 59.27
+     - 237.1
+   * - shift
+     - 51.04
+     - 204.2
+     - 51.12
+     - 204.5
+   * - capture
+     - 54.55
+     - 218.2
+     - 54.39
+     - 217.6
+
+An idle chip of four blocks takes 228.6 mW in place of 412.9 mW (237.1 mW in
+place of 445.3 mW at 1.2 GHz). The record ``runs/eco1.rst`` gives how the ECO
+was made and what it changed.
