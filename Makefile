@@ -21,7 +21,7 @@ include eco/power.mk
 SIGNOFF_CONFIG = $(GRADE_SIGNOFF)
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help bench bench-periods ci ci-function ci-eco ci-layout signoff-early mutants
+.PHONY: help bench bench-periods ci ci-function ci-eco ci-layout signoff-early signoff-early-synth mutants
 
 # GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/
 help:
@@ -103,6 +103,11 @@ ci-eco:
 # early sign-off of the placed design's constraints and taps
 signoff-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(layout_results)/3_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_early_$(GRADE)
+
+# early sign-off of a level that CI does not place (the ECO levels), on its synthesized netlist
+signoff-early-synth:
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_DIR)/cardigan_seq.v -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/ci_early_$(if $(ECO),$(ECO_LEVEL),$(GRADE))_synth
 
 # every CI step with a closing count
 ci:

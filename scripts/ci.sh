@@ -9,8 +9,8 @@ mkdir -p build/ci
 steps=(ci-function bench-periods xcheck check-gates synth layout-import layout-floorplan layout-place layout-check equiv-placed
   signoff-early 1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
   1200:grade-design 1200:signoff-early
-  eco1:eco-rtl eco1:eco-design eco1:ci-eco eco1:check-bank-gates 1200eco1:eco-design 1200eco1:ci-eco
-  1200eco1:check-bank-gates)
+  eco1:eco-rtl eco1:eco-design eco1:ci-eco eco1:check-bank-gates eco1:synth eco1:signoff-early-synth
+  1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-bank-gates 1200eco1:synth 1200eco1:signoff-early-synth)
 passed=0
 failed=0
 for step in "${steps[@]}"; do
