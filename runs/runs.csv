@@ -31,3 +31,8 @@ signoff-1.2,c14e4f3,final,19.3,0,12.6,0,0,11571,make signoff of cardigan_seq fro
 signoff-1.2-g1200,c14e4f3,final,21.3,0,7.2,2,0,11668,make signoff of cardigan_seq_1200 on the same clone: SIGNOFF PASS (31 checks; faults 10 of 10; record 16 of 16) and all 9 own checks pass; the bench's core_clk wait fixed; lines 99.60% branches 98.97% mutants 29 of 30 and 19 of 20
 release-1.2,35ceedf,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq from a clean clone beside the locked limits (built by make signoff at c14e4f3): SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass)
 release-1.2-g1200,35ceedf,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200 on the same build: SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass); lines 99.60% branches 98.97% mutants 29 of 30 and 19 of 20
+eco1-try2,uncommitted,final,,,,0,,,ECO 1 on run signoff: gates ahead of the leaf buffers with the best of ten ICG cells; banks 15 to 25 ps late at SS (extracted) against their arrivals as built
+eco1-try3,uncommitted,final,,,,0,,,ECO 1 trial of gates in place of the leaf buffers: banks still 15 to 19 ps late by placement estimates and 16 leaf buffers left driving nothing; form dropped
+eco1-try6,ed8ee64,final,19.3,0,12.5,0,,,ECO 1 with the bank branch root bypassed: slack clocks routing electrical pass; frozen failed on the fill exception matching nothing; lane 4 bank B 17 ps late (gate legalized 28 um away)
+signoff_eco1,864a4cb,final,19.3,0,12.5,0,0,,ECO 1 with each gate in the fill span nearest its bank's pin: whole sign-off 29 passed; failed rebuilt (views not yet committed) faults (the bench fault planted in rtl/ alone) record (no row yet); power per mode 81.88 57.14 51.04 54.55 mW
+g1200_eco1,c77984f,final,21.3,0,7.1,0,0,,ECO 1 on run g1200: whole sign-off 31 passed; failed record alone (no row yet); faults 9 of 9; power per mode 85.25 59.27 51.12 54.39 mW

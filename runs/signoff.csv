@@ -27,3 +27,31 @@ cardigan_seq_1200,setup_slack_ns,0.021276
 cardigan_seq_1200,synth_cells,47926
 cardigan_seq_1200,timed_endpoints,67696
 cardigan_seq_1200,wire_length_um,273697
+cardigan_seq_1200_eco1,bench_samples_per_cycle,8
+cardigan_seq_1200_eco1,cell_area_um2,8272.59
+cardigan_seq_1200_eco1,core_area_um2,19658.5
+cardigan_seq_1200_eco1,die_area_um2,20913.6
+cardigan_seq_1200_eco1,excepted_endpoints,170
+cardigan_seq_1200_eco1,exceptions,19
+cardigan_seq_1200_eco1,hold_slack_ns,0.007052
+cardigan_seq_1200_eco1,max_delays_ns,0.833
+cardigan_seq_1200_eco1,period_ns,0.833333
+cardigan_seq_1200_eco1,power_mw,85.4458
+cardigan_seq_1200_eco1,setup_slack_ns,0.021273
+cardigan_seq_1200_eco1,synth_cells,47996
+cardigan_seq_1200_eco1,timed_endpoints,66720
+cardigan_seq_1200_eco1,wire_length_um,273832
+cardigan_seq_eco1,bench_samples_per_cycle,8
+cardigan_seq_eco1,cell_area_um2,8175.97
+cardigan_seq_eco1,core_area_um2,19658.5
+cardigan_seq_eco1,die_area_um2,20913.6
+cardigan_seq_eco1,excepted_endpoints,170
+cardigan_seq_eco1,exceptions,19
+cardigan_seq_eco1,hold_slack_ns,0.012521
+cardigan_seq_eco1,max_delays_ns,0.941
+cardigan_seq_eco1,period_ns,0.941176
+cardigan_seq_eco1,power_mw,82.0755
+cardigan_seq_eco1,setup_slack_ns,0.019306
+cardigan_seq_eco1,synth_cells,46679
+cardigan_seq_eco1,timed_endpoints,66720
+cardigan_seq_eco1,wire_length_um,271859

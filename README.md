@@ -12,6 +12,11 @@ same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
 1.1 and signed off in 1.2). The table
 `constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
 takes any make target to the faster grade, which builds in `build/g1200/`.
+ECO 1 gives each of the 16 coefficient banks a clock gate on its chip enable,
+as a patch to a copy of the frozen RTL and a scripted stage on each grade's
+signed-off layout; `ECO=eco1` takes a target to the ECO level of the grade
+(`cardigan_seq_eco1`, `cardigan_seq_1200_eco1`), which builds in `build/eco1/`
+and `build/g1200/eco1/` (`eco/README.rst`).
 
 ![Routed layout](doc/pictures/routed_small.png)
 
@@ -90,6 +95,42 @@ from the released layout timed at 833 ps (-88.5 ps at 647 endpoints) through
 synthesis against the period, a slew ECO on the routed database and a denser
 grid to the signed-off layout.
 
+### ECO 1 levels
+
+Each ECO level is judged on its own layout run, `signoff_eco1` and
+`g1200_eco1`, with the same limits as its grade and its own power targets.
+The figures come from the whole sign-off and own checks of those runs
+(`runs/eco1.rst`), power per mode from
+`make ECO=eco1 power-modes` at TT. Every power figure includes the banks and
+is an estimate.
+
+| Target | Specification | `cardigan_seq_eco1` | `cardigan_seq_1200_eco1` |
+|---|---|---|---|
+| Power, workload | at most 103 mW, 110 mW | 81.88 mW | 85.25 mW |
+| Power, idle | at most 61 mW, 63 mW | 57.14 mW | 59.27 mW |
+| Power, shift and capture | reported | 51.04 and 54.55 mW | 51.12 and 54.39 mW |
+| Setup at SS, three modes | no negative slack | +19.3 ps (`func`), +835.9 ps | +21.3 ps (`func`), +709.8 ps |
+| Hold at FF, three modes | no negative slack | +12.5 ps (`func`), +12.8 ps | +7.1 ps (`func`), +12.2 ps |
+| `core_clk` insertion delay | at most 350 ps | 266.8 ps | 269.2 ps |
+| Skew among unscheduled sinks | at most 80 ps | 34.7 ps | 32.0 ps |
+| Bank offsets as built | within +-120 ps | -38 to -46 ps at SS, -22 to -27 ps at FF | -37 to -44 ps at SS, -22 to -27 ps at FF |
+| Gate clock pins | within +-120 ps | -91 to -95 ps at SS, -54 to -57 ps at FF | -88 to -92 ps at SS, -53 to -56 ps at FF |
+| Hold buffers | under 10% of cell area | 3.18% (3,257), none added | 3.22% (3,351), none added |
+| SLVT and LVT share | at most 32% | 0.90% and 10.59% | 0.82% and 14.66% |
+| Static IR drop | at most 2% | 0.81% | 0.42% |
+| Frozen layout | ports, pins, outline, placement kept | 32 cells added, none removed, resized or moved; 104 nets rerouted | the same; 118 nets rerouted |
+| DRC, LVS, router | clean | clean, clean, 0 violations | the same |
+| Coverage | 90% lines and branches | 99.60% and 99.49% | 99.60% and 99.49% |
+| Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
+
+Four blocks take 327.5 mW on the workload and 228.6 mW idle at 1.0625 GHz,
+341.0 and 237.1 mW at 1.2 GHz. The offset tables `doc/offset_table_eco1.rst`
+and `doc/offset_table_1200_eco1.rst` give every bank and gate with the paths
+that it serves, and `runs/worst_paths_eco1.rst` and
+`runs/worst_paths_1200_eco1.rst` the worst paths by class. The pictures
+`doc/pictures/routed_eco1_small.png` and `doc/pictures/eco1_bank_gate.png`
+show the routed block and one bank with its gate.
+
 ## Status
 
 RTL freeze: the RTL was frozen at commit c10e0c2 (the last change to `rtl/`),
@@ -106,9 +147,17 @@ project's own checks and their faults in sign-off, the hand-off views for the
 top, the integration notes, CI and releases 1.0, 1.1 and 1.2. For grade 1200:
 synthesis, layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS,
 views, every own check, the bench, coverage and mutants at 833.333 ps, and the
-whole sign-off.
+whole sign-off. For ECO 1 on both grades: the patch, synthesis and equivalence
+of the patched copy, the proof of the patched against the frozen RTL, the ECO
+stage, the bank gate bench and its faults, the whole sign-off of both ECO
+levels with their frozen tables, the power targets, the offset tables with the
+gates, the views, the integration notes and the design review (R34 to R39).
 
-Open: nothing of the specification; no pending row in either grade.
+Open: `make check-gates` on both ECO levels, in `signoff/pending`. The locked
+clock-gate testbench maps every `seq_clock_gate` to one of its ten units and
+fails the 16 bank gates as belonging to none (16 errors); the bank gate bench
+judges them instead. Nothing else is open, and no row of the sign-off command
+is pending at any level.
 
 Known weaknesses, none of which is a target of the specification:
 
@@ -128,6 +177,24 @@ Known weaknesses, none of which is a target of the specification:
   released grade, 110 in grade 1200).
 - The capture cycle is simulated for one random pattern; there are no ATPG
   patterns and no fault coverage figure.
+- The testbench's `resets` run pulses the core reset in the same cycle for
+  off = 0 and off = 1 at periods where the call falls past the quarter point,
+  so one phase point fewer is tried there than intended (release 1.2). The
+  testbench is locked.
+- The idle power bounds of ECO 1 would not catch one gate left open: 57.14 +
+  2.86 = 60.0 mW under 61 at 1.0625 GHz, 62.5 mW under 63 at 1.2 GHz, because
+  the gates cost 0.01 to 0.02 mW of the 1 mW allowed for them. Two open gates
+  fail, and the bank gate bench catches an enable held high.
+- ECO 1 bypasses the root buffer of the bank clock branch, which stays placed
+  (the placement is frozen) on the clock root net and drives nothing
+  (about 0.01 mW).
+- The proof of the patched against the frozen RTL covers the residue lane,
+  the only source that the patch changes; three proofs of the whole block
+  gave no answer within 30 minutes. The bank model ignores an edge with
+  `ce_in` low, so that proof cannot see an extra clock edge; the gate bench
+  can.
+- The bank gate bench counts in the ECO levels' coverage and mutants but not
+  at a release, where the main bench alone must meet the bars.
 
 ## Building and testing
 
@@ -141,10 +208,14 @@ to 1.00 ns (`make bench-periods`), the four-state reset check, the clock-gate te
 floorplan and placement with the floorplan check, equivalence of the placed
 netlist with the RTL, and the early sign-off of the placed design, and ends
 with a pass/fail count; it then synthesizes and places grade 1200 and runs its
-early sign-off (about 11 minutes in all; 18 steps passed in 663 s on a clean
-clone of commit 3d0ea7d with an empty HOME). `make signoff` rebuilds both grades
-from the netlist to GDS and the views, and runs the whole sign-off and the own
-checks of each (about 80 minutes). `make help` lists every target.
+early sign-off, and for both ECO levels writes the patched copy, checks the
+design descriptions, runs sign-off's lock, design and bench checks and the
+bank gate bench, synthesizes the patched copy and runs the early sign-off on
+that netlist (18 steps passed in 663 s on a clean clone of commit 3d0ea7d with
+an empty HOME, before the eleven ECO steps were added). `make signoff`
+rebuilds both grades from the netlist to GDS and the views, then ECO 1 on each,
+and runs the whole sign-off and the own checks of all four levels. `make help`
+lists every target.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools that the tools' README in `tools/` lists
@@ -162,8 +233,9 @@ with the step each one runs.
 | `scripts/` | the project's own checks and small utilities |
 | `tools/` | everything that names the tools: make includes, synthesis script, hooks |
 | `signoff/` | sign-off configuration of each grade, their shared part, the locked limits and the pending list |
-| `designs/` | the design description of grade 1200, written from `design.json` by `make grade-design` |
-| `views/` | the abstract, timing views and constraints that the top reads; grade 1200's in `views/cardigan_seq_1200/` |
+| `designs/` | the design descriptions of grade 1200 and of both ECO levels, written from `design.json` by `make grade-design` and `make ECO=eco1 eco-design-update` |
+| `eco/` | ECO 1: the RTL patch, its make include and the power bounds |
+| `views/` | the abstract, timing views and constraints that the top reads; grade 1200's and the ECO levels' in subfolders |
 | `tests/` | the faults that sign-off plants to see the own checks fail |
 | `doc/` | specification, interface, floorplan, integration notes, design review, release notes |
 | `runs/` | run table and records |
