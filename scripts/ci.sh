@@ -4,16 +4,23 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# steps of the released grade, then those of speed grade 1200 (prefix 1200:), then those of
-# ECO 1 on each grade (prefixes eco1: and 1200eco1:), on the patched copy of the RTL
+# steps of the released grade, then those of speed grade 1200 (prefix 1200:), then the
+# patched copy of the RTL that ECO 1 reads
 steps=(ci-function bench-periods xcheck check-gates synth layout-import layout-floorplan layout-place layout-check equiv-placed
   signoff-early 1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
   1200:grade-design 1200:signoff-early
-  eco1:eco-rtl eco1:eco-design eco1:ci-eco eco1:check-bank-gates eco1:synth eco1:signoff-early-synth
-  1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-bank-gates 1200eco1:synth 1200eco1:signoff-early-synth)
-passed=0
-failed=0
-for step in "${steps[@]}"; do
+  eco1:eco-rtl)
+# then ECO 1 on each grade (prefixes eco1: and 1200eco1:), the two chains side by side:
+# each builds in its own folder (build/eco1, build/g1200/eco1 and its own sign-off
+# folder) and only reads the patched copy, which no step of either chain writes
+eco_chain=(eco1:eco-design eco1:ci-eco eco1:check-bank-gates eco1:synth eco1:signoff-early-synth)
+eco_1200_chain=(1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-bank-gates 1200eco1:synth
+  1200eco1:signoff-early-synth)
+
+# runs one step; writes its line to build/ci/STEP.result and, if it failed, the end of its log
+run_step() {
+  local step=$1 start target prefix grade eco verdict
+  local name=${step/:/_}
   start=$(date +%s)
   target=${step#*:}
   prefix=${step%%:*}
@@ -26,23 +33,66 @@ for step in "${steps[@]}"; do
       *) grade=cardigan_seq_$prefix ;;
     esac
   fi
+  local run
   if [ -n "$eco" ]; then
     run=(make --no-print-directory "$target" GRADE="$grade" ECO="$eco")
   else
     run=(make --no-print-directory "$target" GRADE="$grade" LAYOUT_RUN=ci)
   fi
-  if "${run[@]}" > "build/ci/${step/:/_}.log" 2>&1; then
-    passed=$((passed + 1))
+  if "${run[@]}" > "build/ci/$name.log" 2>&1; then
     verdict=PASS
   else
-    failed=$((failed + 1))
     verdict=FAIL
   fi
-  echo "$verdict $step ($(( $(date +%s) - start )) s)"
+  echo "$verdict $step ($(( $(date +%s) - start )) s)" > "build/ci/$name.result"
   if [ "$verdict" = FAIL ]; then
-    tail -25 "build/ci/${step/:/_}.log" | sed 's/^/    /'
+    tail -25 "build/ci/$name.log" | sed 's/^/    /' >> "build/ci/$name.result"
   fi
+}
+
+run_chain() {
+  local step
+  for step in "$@"; do
+    run_step "$step"
+  done
+}
+
+passed=0
+failed=0
+# counts one step from its result file; a step that left none counts as failed
+count_step() {
+  local name=${1/:/_}
+  if [ ! -s "build/ci/$name.result" ]; then
+    echo "FAIL $1 (no result)"
+    failed=$((failed + 1))
+    return
+  fi
+  cat "build/ci/$name.result"
+  if head -1 "build/ci/$name.result" | grep -q '^PASS '; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+}
+
+for step in "${steps[@]}" "${eco_chain[@]}" "${eco_1200_chain[@]}"; do
+  rm -f "build/ci/${step/:/_}.result"
 done
+for step in "${steps[@]}"; do
+  run_step "$step"
+  count_step "$step"
+done
+start=$(date +%s)
+run_chain "${eco_chain[@]}" &
+eco_pid=$!
+run_chain "${eco_1200_chain[@]}" &
+eco_1200_pid=$!
+wait "$eco_pid"
+wait "$eco_1200_pid"
+for step in "${eco_chain[@]}" "${eco_1200_chain[@]}"; do
+  count_step "$step"
+done
+echo "ci: ECO 1 chains side by side took $(( $(date +%s) - start )) s"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
