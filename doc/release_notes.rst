@@ -1,6 +1,141 @@
 Cardigan-SEQ release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 adds ECO 1, clock gates on the 16 coefficient banks, as two new
+levels on the signed-off layouts of release 1.2: ``cardigan_seq_eco1`` on run
+``signoff`` and ``cardigan_seq_1200_eco1`` on run ``g1200``. The grades
+themselves, their RTL, constraints, flow scripts and layouts are those of
+release 1.2, and they are released again unchanged.
+
+The release is commit ea09721. A clean checkout of it, placed beside the
+locked limits, rebuilt all four levels with ``make signoff``: both grades, then
+ECO 1 on each grade's layout just built. Each level ended in SIGNOFF PASS (31
+checks for the grades, 32 for the ECO levels, whose record rows were written
+at commit 51ed81b with the same build inputs), and every own check passed but
+``make check-gates`` on the ECO levels (see "Open"). The four release runs on
+that build (``signoff run signoff/LEVEL.toml --release``) ended in SIGNOFF
+PASS: 31 checks for each grade and 32 for each ECO level, all 12 faults
+caught, record and lock met and nothing open at every level. The runs are recorded in
+``runs/release_r4.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* ``eco/coef_bank_gates.patch`` gives each coefficient bank a
+  ``seq_clock_gate`` enabled by the bank's chip enable, with its test enable
+  tied low. ``make eco-rtl`` applies it to a copy of ``rtl/``, and
+  ``ECO=eco1`` takes synthesis, the bench and the own checks to that copy.
+* ``make ECO=eco1 layout-gates`` puts the gates into each grade's routed
+  database (``flow/eco_gates.tcl``): each gate ahead of its bank's leaf clock
+  buffer, in the fill beside the bank's clock pin, with the bank branch's
+  root buffer bypassed so that the banks keep their built offsets. Every
+  cell of the grade's layout keeps its place; 32 cells are added.
+* The bank gate bench (``tb/bank_gate_tb.sv``, ``make ECO=eco1
+  check-bank-gates``) shows every bank clocked in exactly the cycles in which
+  its ``ce_in`` is high, and catches an enable held high, an enable one cycle
+  late and bank A's gate on bank B's enable.
+* ``make eco-prove`` proves the patched RTL against the frozen RTL with the
+  bank model in place of the macro.
+* ``make ECO=eco1 check-power`` holds each ECO level's power to its bounds.
+* The offset tables of the ECO levels enter every gate's clock pin.
+* ``make signoff`` builds and signs off all four levels, and CI runs the ECO
+  levels' lock, design and bench checks and the gate bench.
+
+What changed for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A part with ECO 1 reads ``views/cardigan_seq_eco1/`` or
+``views/cardigan_seq_1200_eco1/``. Footprint, pins, port budgets and the test
+sequence are the grade's. The mean ``core_clk`` arrival moves 2.2 to 3.0 ps
+later, which those views carry, and the power falls as below. The document
+"Cardigan-SEQ integration", section "ECO 1: coefficient bank clock gates",
+gives the details.
+
+Figures of the ECO levels
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - ``cardigan_seq_eco1``
+     - ``cardigan_seq_1200_eco1``
+   * - Power per mode at TT (workload, idle, shift, capture)
+     - workload 103 / 110 mW, idle 61 / 63 mW
+     - 81.9, 57.1, 51.0, 54.6 mW
+     - 85.3, 59.3, 51.1, 54.4 mW
+   * - Setup at SS, func
+     - >= 0
+     - +19.3 ps
+     - +21.3 ps
+   * - Hold at FF, func
+     - >= 0
+     - +12.5 ps
+     - +7.1 ps
+   * - Insertion, skew
+     - 350 ps, 80 ps
+     - 266.8 ps, 34.7 ps
+     - 269.2 ps, 32.0 ps
+   * - Banks and gates' clock pins at SS
+     - +-120 ps
+     - -38 to -46 ps, -91 to -95 ps
+     - -37 to -44 ps, -88 to -92 ps
+   * - Static drop
+     - 2%
+     - 0.81%
+     - 0.42%
+   * - Coverage, lines and branches
+     - 90%
+     - 99.60%, 99.49%
+     - 99.60%, 99.49%
+   * - Mutants, all and control
+     - 85%, 70%
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+Every power figure includes the banks and is an estimate.
+
+Open
+~~~~
+
+``make check-gates`` fails on the ECO levels, because the locked clock-gate
+testbench knows no unit for the bank gates; it stands in ``signoff/pending``.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   ln -s /var/cache/cardigan-seq/build build     # any folder with about 40 GB free
+   make signoff                                  # both grades, then ECO 1 on each, with the own checks
+   signoff run signoff/cardigan_seq.toml --release
+   signoff run signoff/cardigan_seq_1200.toml --release
+   signoff run signoff/cardigan_seq_eco1.toml --release
+   signoff run signoff/cardigan_seq_1200_eco1.toml --release
+
+``make signoff`` runs ``make ECO=eco1 power-modes`` and the power bounds on
+each ECO level among its own checks.
+
+Known weaknesses of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The idle bounds of the ECO levels would not catch one gate left open (60.0
+  and 62.5 mW against 61 and 63 mW); the bank gate bench catches an enable
+  held high.
+* The bank branch's root buffer, bypassed by the ECO, stays placed and drives
+  nothing (about 0.01 mW), since the placement is frozen.
+* The proof of the patched against the frozen RTL covers the residue lane
+  alone, and its bank model cannot see an extra clock edge; the bank gate
+  bench can.
+* The testbench's ``resets`` run pulses the core reset in the same cycle for
+  off = 0 and off = 1 where the call falls past the quarter point.
+* The weaknesses of release 1.2 below still hold for all four levels.
+
+
 Release 1.2
 -----------
 

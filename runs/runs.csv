@@ -36,3 +36,11 @@ eco1-try3,uncommitted,final,,,,0,,,ECO 1 trial of gates in place of the leaf buf
 eco1-try6,ed8ee64,final,19.3,0,12.5,0,,,ECO 1 with the bank branch root bypassed: slack clocks routing electrical pass; frozen failed on the fill exception matching nothing; lane 4 bank B 17 ps late (gate legalized 28 um away)
 signoff_eco1,864a4cb,final,19.3,0,12.5,0,0,,ECO 1 with each gate in the fill span nearest its bank's pin: whole sign-off 29 passed; failed rebuilt (views not yet committed) faults (the bench fault planted in rtl/ alone) record (no row yet); power per mode 81.88 57.14 51.04 54.55 mW
 g1200_eco1,c77984f,final,21.3,0,7.1,0,0,,ECO 1 on run g1200: whole sign-off 31 passed; failed record alone (no row yet); faults 9 of 9; power per mode 85.25 59.27 51.12 54.39 mW
+signoff-1.3,ea09721,final,19.3,0,12.6,0,0,11571,make signoff of cardigan_seq from a clean clone beside the locked limits: SIGNOFF PASS (31 checks; faults 10 of 10; record 16 of 16) and all 9 own checks pass
+signoff-1.3-g1200,ea09721,final,21.3,0,7.2,2,0,11668,make signoff of cardigan_seq_1200 on the same clone: SIGNOFF PASS (31 checks; faults 10 of 10; record 16 of 16) and all 9 own checks pass
+signoff-1.3-eco1,ea09721,final,19.3,0,12.5,0,0,,make signoff of cardigan_seq_eco1 on the same clone: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 9 of 9; record 16 of 16); own checks 10 pass and check-gates fails as listed; power per mode 81.88 57.14 51.04 54.55 mW
+signoff-1.3-g1200-eco1,ea09721,final,21.3,0,7.1,0,0,,make signoff of cardigan_seq_1200_eco1 on the same clone: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 9 of 9; record 16 of 16); own checks 10 pass and check-gates fails as listed; power per mode 85.25 59.27 51.12 54.39 mW
+release-1.3,ea09721,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq on that build: SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass)
+release-1.3-g1200,ea09721,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200 on that build: SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass)
+release-1.3-eco1,ea09721,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1 on that build: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 16 of 16; lock pass); lines 99.60% branches 98.97% mutants 30 of 30 and 19 of 20
+release-1.3-g1200-eco1,ea09721,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1 on that build: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 16 of 16; lock pass); lines 99.60% branches 98.97% mutants 30 of 30 and 19 of 20

@@ -8,15 +8,16 @@ last conversion and the leak of each sample into the next one, and delivers
 coefficients through a 32-bit register port on `reg_clk`. The block is one
 flat level in ASAP7 with 24 SRAM macros, in two speed grades built from the
 same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
-(released as 1.0, 1.1 and 1.2) and `cardigan_seq_1200` at 1.2 GHz (added in
-1.1 and signed off in 1.2). The table
+(released as 1.0 to 1.3) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
+signed off in 1.2 and 1.3). The table
 `constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
 takes any make target to the faster grade, which builds in `build/g1200/`.
 ECO 1 gives each of the 16 coefficient banks a clock gate on its chip enable,
 as a patch to a copy of the frozen RTL and a scripted stage on each grade's
 signed-off layout; `ECO=eco1` takes a target to the ECO level of the grade
 (`cardigan_seq_eco1`, `cardigan_seq_1200_eco1`), which builds in `build/eco1/`
-and `build/g1200/eco1/` (`eco/README.rst`).
+and `build/g1200/eco1/` (`eco/README.rst`). Both ECO levels were released in
+1.3.
 
 ![Routed layout](doc/pictures/routed_small.png)
 
@@ -49,11 +50,23 @@ PASS** for `cardigan_seq` and **SIGNOFF PASS** for `cardigan_seq_1200` (31
 checks each, 12 of 12 faults, record and lock met, nothing pending; every own
 check passing in both; `runs/release_r3.rst`).
 
+Release 1.3 is commit ea09721. It adds ECO 1, the clock gates of the 16
+coefficient banks, as the levels `cardigan_seq_eco1` and
+`cardigan_seq_1200_eco1` on the two grades' signed-off layouts, and releases
+both grades again unchanged. A clean checkout of ea09721 placed beside the
+locked limits rebuilt all four levels with `make signoff` (SIGNOFF PASS at
+each level: 31 checks for the grades, 32 for the ECO levels), and the four
+release runs on that build gave **SIGNOFF PASS** at all four levels (31
+checks for each grade, 32 for each ECO level with its frozen table; 12 of 12
+faults, record and lock met and nothing open at each; `runs/release_r4.rst`). Every own check passed but `make check-gates` on the
+two ECO levels, which is listed under "Open" below.
+
 ## Targets and results
 
 Every figure below comes from the whole sign-off and own checks of release
 1.2's rebuild (clean checkout of commit c14e4f3), which repeated the figures
-of release 1.1 for both grades; coverage and mutants come from the same
+of release 1.1 for both grades, and which release 1.3's rebuild (clean
+checkout of commit ea09721) repeated to the digits that sign-off prints; coverage and mutants come from the same
 sign-off, the LVT share from the cell check at commit 3118775 and the power
 per mode from `make power-modes` of each grade at commit 1a58007. The macros have typical-only views, so every timing, power and drop
 figure that involves them is an estimate.
@@ -101,7 +114,8 @@ Each ECO level is judged on its own layout run, `signoff_eco1` and
 `g1200_eco1`, with the same limits as its grade and its own power targets.
 The figures come from the whole sign-off and own checks of those runs
 (`runs/eco1.rst`), power per mode from
-`make ECO=eco1 power-modes` at TT. Every power figure includes the banks and
+`make ECO=eco1 power-modes` at TT; release 1.3's rebuild (commit ea09721)
+gave the same sign-off figures and the same power per mode. Every power figure includes the banks and
 is an estimate.
 
 | Target | Specification | `cardigan_seq_eco1` | `cardigan_seq_1200_eco1` |
@@ -120,7 +134,7 @@ is an estimate.
 | Static IR drop | at most 2% | 0.81% | 0.42% |
 | Frozen layout | ports, pins, outline, placement kept | 32 cells added, none removed, resized or moved; 104 nets rerouted | the same; 118 nets rerouted |
 | DRC, LVS, router | clean | clean, clean, 0 violations | the same |
-| Coverage | 90% lines and branches | 99.60% and 99.49% | 99.60% and 99.49% |
+| Coverage | 90% lines and branches | 99.60% and 99.49% (98.97% branches in the release run, where the main bench alone counts) | the same |
 | Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
 
 Four blocks take 327.5 mW on the workload and 228.6 mW idle at 1.0625 GHz,
@@ -144,7 +158,7 @@ one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
 routing, GDS, the whole sign-off in three modes at SS, TT and FF, the
 project's own checks and their faults in sign-off, the hand-off views for the
-top, the integration notes, CI and releases 1.0, 1.1 and 1.2. For grade 1200:
+top, the integration notes, CI and releases 1.0 to 1.3. For grade 1200:
 synthesis, layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS,
 views, every own check, the bench, coverage and mutants at 833.333 ps, and the
 whole sign-off. For ECO 1 on both grades: the patch, synthesis and equivalence
