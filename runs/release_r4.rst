@@ -126,3 +126,15 @@ RTL left one survivor at each ECO level, the lane-1 bank-select load
 (equivalent under the shadow-set assertion, as in every release); the grades'
 two survivors are those of release 1.0. Every release run's printed figures
 equal those of the rebuild's sign-off.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 24dbd9d (this record's commit, with the
+ECO levels' CI steps side by side since commit 05db13c), with an empty HOME
+and nothing else running on the machine: 29 passed, 0 failed, in 950 s (15 min
+50 s); the two ECO levels' chains took 161 s side by side. An earlier run of
+the same steps one after another, on a clean clone of ea09721 while two
+grades' sign-off ran beside it, passed all 29 in 32 min 37 s, of which the ECO
+steps took 1,429 s; that run's time is not CI's figure, since the machine was
+shared.

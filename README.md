@@ -225,8 +225,9 @@ with a pass/fail count; it then synthesizes and places grade 1200 and runs its
 early sign-off, and for both ECO levels writes the patched copy, checks the
 design descriptions, runs sign-off's lock, design and bench checks and the
 bank gate bench, synthesizes the patched copy and runs the early sign-off on
-that netlist (18 steps passed in 663 s on a clean clone of commit 3d0ea7d with
-an empty HOME, before the eleven ECO steps were added). `make signoff`
+that netlist, the two ECO levels' steps side by side. On a clean clone of
+commit 24dbd9d with an empty HOME and nothing else running, all 29 steps
+passed in 950 s, of which the ECO levels' steps took 161 s. `make signoff`
 rebuilds both grades from the netlist to GDS and the views, then ECO 1 on each,
 and runs the whole sign-off and the own checks of all four levels. `make help`
 lists every target.
