@@ -98,9 +98,9 @@ Figures of the ECO levels
      - 30 of 30, 19 of 20
 
 The figures come from the whole sign-off and own checks of the ECO layout runs
-``signoff_eco1`` and ``g1200_eco1`` (``runs/eco1.rst``), which the rebuild of
-the release repeated; coverage and mutants there count the bank gate bench
-too, and the release runs, which count the main bench alone, gave 99.60% of
+``signoff_eco1`` and ``g1200_eco1`` (``runs/eco1.rst``), whose sign-off
+figures and power per mode the rebuild of the release repeated; coverage and
+mutants there count the bank gate bench too, and the release runs, which count the main bench alone, gave 99.60% of
 lines and 98.97% of branches with the same mutant scores. Every power figure
 includes the banks and is an estimate.
 
