@@ -60,5 +60,10 @@ what = "unread_input"
 names = ["reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field in bits 31 to 28; the register map ignores them on writes"
 
+# The workload run counts power between the start and the end of its throughput window,
+# which it prints as FIGURE lines: the stream, with valid in every cycle, and not the
+# register writes and read-backs on reg_clk before and after it.
 [power]
 workload = "test=workload"
+from_ns = "stream_from_ns"
+to_ns = "stream_to_ns"

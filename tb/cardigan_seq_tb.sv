@@ -1470,8 +1470,11 @@ module cardigan_seq_tb;
     start_stream(100, 0);
     wait_core(LATENCY + 4);
     window_on = 1;
+    // the window's start and end in ns, which the power figures of the stream count between
+    $display("FIGURE stream_from_ns %0.3f", $realtime);
     wait_core(cycles);
     window_on = 0;
+    $display("FIGURE stream_to_ns %0.3f", $realtime);
     stream_on = 0;
     if (window_cycles == 0) begin
       fail("empty figure window");
