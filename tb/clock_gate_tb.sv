@@ -50,6 +50,15 @@ module clock_gate_tb;
   localparam logic [UNITS-1:0] BANK = 10'h200;
   localparam int EVERY = -1;
 
+  // Units 10 to 25 are the coefficient banks, bank A (set 0) of lanes 0 to 7,
+  // then bank B. Only the ECO copy of the design gates them, on the chip enables
+  // alone, so their gates stay closed through reset and scan shift.
+  localparam int COEF_BANKS = 2 * LANES;
+  localparam int GATE_UNITS = UNITS + COEF_BANKS;
+  localparam logic [GATE_UNITS-1:0] SET0_BANKS = GATE_UNITS'({LANES{1'b1}}) << UNITS;
+  localparam logic [GATE_UNITS-1:0] SET1_BANKS = SET0_BANKS << LANES;
+  localparam logic [GATE_UNITS-1:0] COEF_BANK_UNITS = SET0_BANKS | SET1_BANKS;
+
   // register addresses
   localparam logic [9:0] A_CTRL = 10'h001;
   localparam logic [9:0] A_STATUS = 10'h002;
@@ -127,7 +136,10 @@ module clock_gate_tb;
   endfunction
 
   function automatic string unit_name(int unit);
-    if (unit == SEQUENCER) begin
+    if (unit >= UNITS) begin
+      return $sformatf("coefficient bank %s of lane %0d", (unit >= UNITS + LANES) ? "B" : "A",
+                       (unit - UNITS) % LANES);
+    end else if (unit == SEQUENCER) begin
       return "product sequencer";
     end else if (unit == REG_BANK) begin
       return "register bank";
@@ -155,6 +167,7 @@ module clock_gate_tb;
   function automatic int unit_of(string path);
     int at;
     int close;
+    int lane;
     if (find(path, ".u_coef_unit.") >= 0) begin
       return SEQUENCER;
     end
@@ -162,30 +175,64 @@ module clock_gate_tb;
       return REG_BANK;
     end
     at = find(path, ".g_lane[");
-    if (at >= 0 && find(path, ".u_adapt.") > at) begin
-      close = find(path.substr(at, path.len() - 1), "]") + at;
-      return path.substr(at + 8, close - 1).atoi();
+    if (at < 0) begin
+      return -1;
+    end
+    close = find(path.substr(at, path.len() - 1), "]") + at;
+    lane = path.substr(at + 8, close - 1).atoi();
+    if (lane < 0 || lane >= LANES) begin
+      return -1;
+    end
+    if (find(path, ".u_adapt.") > at) begin
+      return lane;
+    end
+    if (find(path, ".u_residue.u_bank_a_gate.") > at) begin
+      return UNITS + lane;
+    end
+    if (find(path, ".u_residue.u_bank_b_gate.") > at) begin
+      return UNITS + LANES + lane;
     end
     return -1;
   endfunction
 
   task automatic map_gates();
-    bit [UNITS-1:0] found;
+    bit [GATE_UNITS-1:0] found;
+    int bank_gates;
+    int bank_gates_found;
+    if (!$value$plusargs("bank_gates=%d", bank_gates)) begin
+      bank_gates = 0;
+    end
     found = '0;
+    bank_gates_found = 0;
     foreach (gate_path[g]) begin
       gate_unit.push_back(unit_of(gate_path[g]));
       judged_still.push_back(1'b0);
       judged_busy.push_back(1'b0);
-      if (gate_unit[g] < 0 || gate_unit[g] >= UNITS) begin
+      if (gate_unit[g] < 0 || gate_unit[g] >= GATE_UNITS) begin
         fail($sformatf("clock gate %s belongs to no clock-gated unit", gate_path[g]));
         gate_unit[g] = -1;
       end else begin
         found[gate_unit[g]] = 1'b1;
       end
+      if (gate_unit[g] >= UNITS) begin
+        bank_gates_found++;
+      end
     end
     for (int unit = 0; unit < UNITS; unit++) begin
       if (!found[unit]) begin
         fail($sformatf("no clock gate found in the %s", unit_name(unit)));
+      end
+    end
+
+    // coefficient bank gates
+    if (bank_gates_found != bank_gates) begin
+      fail($sformatf("%0d coefficient bank clock gates found, %0d expected", bank_gates_found, bank_gates));
+    end
+    if (bank_gates != 0) begin
+      for (int unit = UNITS; unit < GATE_UNITS; unit++) begin
+        if (!found[unit]) begin
+          fail($sformatf("no clock gate found in the %s", unit_name(unit)));
+        end
       end
     end
     $display("%0d clock gates", gate_path.size());
@@ -202,8 +249,8 @@ module clock_gate_tb;
   string window_name;
   longint window_edges [$];
   longint window_start;
-  logic [UNITS-1:0] want_still;
-  int want_edges [UNITS];
+  logic [GATE_UNITS-1:0] want_still;
+  int want_edges [GATE_UNITS];
   int windows = 0;
 
   task automatic window_open(string name);
@@ -212,18 +259,18 @@ module clock_gate_tb;
     window_edges = gate_edges;
     window_start = core_cycles;
     want_still = '0;
-    for (int unit = 0; unit < UNITS; unit++) begin
+    for (int unit = 0; unit < GATE_UNITS; unit++) begin
       want_edges[unit] = 0;
     end
   endtask
 
-  function automatic void expect_still(logic [UNITS-1:0] units);
+  function automatic void expect_still(logic [GATE_UNITS-1:0] units);
     want_still |= units;
   endfunction
 
   // at least this many edges, or EVERY cycle of the window
-  function automatic void expect_edges(logic [UNITS-1:0] units, int count);
-    for (int unit = 0; unit < UNITS; unit++) begin
+  function automatic void expect_edges(logic [GATE_UNITS-1:0] units, int count);
+    for (int unit = 0; unit < GATE_UNITS; unit++) begin
       if (units[unit]) begin
         want_edges[unit] = count;
       end
@@ -354,6 +401,22 @@ module clock_gate_tb;
     shadow = !shadow;
   endtask
 
+  function automatic logic [GATE_UNITS-1:0] set_banks(bit set);
+    return set ? SET1_BANKS : SET0_BANKS;
+  endfunction
+
+  // each block reads its lane's bank of the active set
+  function automatic void expect_block_reads();
+    expect_edges(set_banks(!shadow), EVERY);
+    expect_still(set_banks(shadow));
+  endfunction
+
+  // at least one edge for each register access to the lane
+  function automatic void expect_coef_accesses(int per_lane);
+    expect_edges(set_banks(shadow), per_lane);
+    expect_still(set_banks(!shadow));
+  endfunction
+
   // rows of bins 15 and 16 in both halves of every lane
   task automatic load_rows();
     for (int lane = 0; lane < 8; lane++) begin
@@ -436,6 +499,7 @@ module clock_gate_tb;
     window_open("idle, no blocks");
     wait_core(100);
     expect_still(ALL);
+    expect_still(COEF_BANK_UNITS);
     window_close();
   endtask
 
@@ -447,6 +511,7 @@ module clock_gate_tb;
     expect_edges(ADAPT, 64);
     expect_edges(BANK, 1);
     expect_still(SEQ);
+    expect_still(COEF_BANK_UNITS);
     window_close();
 
     write_reg(A_CTRL, 32'h0000_0001);
@@ -455,6 +520,7 @@ module clock_gate_tb;
     window_open("corrected blocks, adaptation halted");
     wait_core(400);
     expect_still(ALL);
+    expect_block_reads();
     window_close();
 
     write_reg(A_CTRL, 32'h0000_5501);
@@ -463,6 +529,7 @@ module clock_gate_tb;
     wait_core(300);
     expect_edges(ADAPT & 10'h055, EVERY);
     expect_still((ADAPT & 10'h0aa) | SEQ | BANK);
+    expect_block_reads();
     window_close();
 
     write_reg(A_CTRL, 32'h0000_aa01);
@@ -472,6 +539,7 @@ module clock_gate_tb;
     wait_core(300);
     expect_edges(ADAPT & 10'h0aa, EVERY);
     expect_still((ADAPT & 10'h055) | SEQ | BANK);
+    expect_block_reads();
     window_close();
 
     write_reg(A_CTRL, 32'h0000_0001);
@@ -480,6 +548,7 @@ module clock_gate_tb;
     window_open("corrected blocks after the halt");
     wait_core(300);
     expect_still(ALL);
+    expect_block_reads();
     window_close();
 
     // accumulator access of each halted lane
@@ -489,11 +558,13 @@ module clock_gate_tb;
       expect_edges(ADAPT & (10'd1 << lane), 1);
       expect_edges(BANK, 1);
       expect_still((ADAPT & ~(10'd1 << lane)) | SEQ);
+      expect_block_reads();
       window_close();
       window_open($sformatf("ACC_POLE after lane %0d", lane));
       read_reg(A_ACC_POLE, value);
       expect_edges(BANK, 1);
       expect_still(ADAPT | SEQ);
+      expect_block_reads();
       window_close();
     end
 
@@ -503,6 +574,7 @@ module clock_gate_tb;
     wait_core(20);
     expect_edges(BANK, 1);
     expect_still(ADAPT | SEQ);
+    expect_block_reads();
     window_close();
     write_reg(A_FLAGS, 32'h0000_0001);
   endtask
@@ -560,7 +632,7 @@ module clock_gate_tb;
   task automatic reset_windows();
     logic [31:0] value;
 
-    // every gate enable holds the reset term
+    // every gate enable but the banks' holds the reset term
     traffic = 1'b1;
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -568,6 +640,7 @@ module clock_gate_tb;
     window_open("core reset in traffic");
     wait_core(12);
     expect_edges(ALL, EVERY);
+    expect_still(COEF_BANK_UNITS);
     window_close();
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -584,10 +657,17 @@ module clock_gate_tb;
       join
       wait_core(4);
     end
+
+    // blocks of set 0, active since the resets
+    wait_core(LATENCY + 10);
+    window_open("blocks after the core resets");
+    wait_core(200);
+    expect_block_reads();
+    window_close();
     quiet_windows();
   endtask
 
-  // every gate is open while scan_en is 1
+  // every gate but the banks' is open while scan_en is 1
   task automatic scan_windows();
     scan_mode = 1'b1;
     scan_en = 1'b1;
@@ -598,6 +678,7 @@ module clock_gate_tb;
       #5 scan_clk = 1'b0;
     end
     expect_edges(ALL, 8);
+    expect_still(COEF_BANK_UNITS);
     window_close();
     scan_en = 1'b0;
     scan_mode = 1'b0;
@@ -624,12 +705,13 @@ module clock_gate_tb;
       end
     join_none
 
-    // both resets from power-up, every gate open on the reset term
+    // both resets from power-up, every gate but the banks' open on the reset term
     wait_core(8);
     map_gates();
     window_open("core reset from power-up");
     wait_core(12);
     expect_edges(ALL, EVERY);
+    expect_still(COEF_BANK_UNITS);
     window_close();
     reg_rst_n = 1'b1;
     core_rst_n = 1'b1;
@@ -641,6 +723,7 @@ module clock_gate_tb;
     load_rows();
     expect_edges(BANK, 32);
     expect_still(ADAPT | SEQ);
+    expect_coef_accesses(4);
     window_close();
     window_open("history writes");
     load_history(64);
@@ -648,13 +731,20 @@ module clock_gate_tb;
     expect_edges(SEQ, 48);
     expect_edges(BANK, 16);
     expect_still(ADAPT);
+    expect_still(COEF_BANK_UNITS);
     window_close();
     window_open("swap");
     swap_sets();
     expect_edges(BANK, 2);
     expect_still(ADAPT | SEQ);
+    expect_still(COEF_BANK_UNITS);
     window_close();
+    window_open("coefficient writes to set 0");
     load_rows();
+    expect_edges(BANK, 32);
+    expect_still(ADAPT | SEQ);
+    expect_coef_accesses(4);
+    window_close();
     load_history(32);
     await_status(32'h4, 32'h0, "the sequencer idle");
     quiet_windows();
