@@ -26,10 +26,14 @@ xcheck-bad: $(XCHECK_DIR)/files.f
 
 # Clock gates against the activity of their units, with the shadow set held
 # during coefficient accesses. GATES_SOURCE names the folder whose rtl/ is
-# simulated, so that a patched copy can stand in for the design.
+# simulated, so that a patched copy can stand in for the design. On an ECO
+# level each of the 16 coefficient banks has a gate of its own, and the bench
+# fails unless it finds exactly that many.
 GATES_DIR ?= build/gates
 GATES_SOURCE ?= .
+GATES_BANK_GATES = $(if $(ECO),16,0)
 GATE_FAULTS = gate_lane2_test_enable gate_register_bank_open coef_access_no_swap_wait
+GATE_BANK_FAULTS = bank_gate_enable_high bank_gate_crossed
 
 .PHONY: check-gates check-gates-bad FORCE
 
@@ -38,20 +42,35 @@ check-gates:
 	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' $(GATES_SOURCE) > $(GATES_DIR)/files.f
 	ls models/*.sv >> $(GATES_DIR)/files.f
 	echo tb/clock_gate_tb.sv >> $(GATES_DIR)/files.f
-	timeout 120 poppy sim -f $(GATES_DIR)/files.f --top clock_gate_tb --seed 1 > $(GATES_DIR)/gates.log 2>&1 || (tail -20 $(GATES_DIR)/gates.log; false)
+	timeout 120 poppy sim -f $(GATES_DIR)/files.f --top clock_gate_tb --seed 1 +bank_gates=$(GATES_BANK_GATES) > $(GATES_DIR)/gates.log 2>&1 || (tail -20 $(GATES_DIR)/gates.log; false)
 	tail -1 $(GATES_DIR)/gates.log | grep -qx 'GATE CHECK PASS' || (tail -20 $(GATES_DIR)/gates.log; false)
 	tail -2 $(GATES_DIR)/gates.log
 
-# Demonstration that the check fails: each patch of tests/faults on a copy of rtl/.
-check-gates-bad: $(GATE_FAULTS:%=$(GATES_DIR)/%/verdict)
+# Demonstration that the check fails: each patch of tests/faults on a copy of the
+# level's rtl/ (the patched copy on an ECO level). An ECO level also takes each
+# bank gate fault, which changes a scratch copy of the ECO's patch, and one of the
+# errors must name a bank gate.
+check-gates-bad: $(GATE_FAULTS:%=$(GATES_DIR)/%/verdict) $(if $(ECO),$(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict))
 
 $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r rtl $(@D)/rtl
+	cp -r $(GATES_SOURCE)/rtl $(@D)/rtl
 	patch -p1 -s -d $(@D) < $<
 	! $(MAKE) --no-print-directory check-gates GATES_DIR=$(@D) GATES_SOURCE=$(@D) > $(@D)/make.log 2>&1
 	grep -m 3 -e 'GATE CHECK ERROR' $(@D)/gates.log
+	grep -x 'GATE CHECK FAIL' $(@D)/gates.log > $@
+
+$(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict): $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
+	$(if $(ECO),,$(error the bank gate faults of check-gates-bad need ECO=eco1: they change the ECO's patch))
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r eco $(@D)/eco
+	patch -p1 -s --no-backup-if-mismatch -d $(@D) < $<
+	cp -r rtl $(@D)/rtl
+	patch -p1 -s --no-backup-if-mismatch -d $(@D) < $(@D)/$(ECO_PATCH)
+	! $(MAKE) --no-print-directory check-gates GATES_DIR=$(@D) GATES_SOURCE=$(@D) > $(@D)/make.log 2>&1
+	grep -m 3 -E 'GATE CHECK ERROR .*\.u_bank_[ab]_gate\.' $(@D)/gates.log
 	grep -x 'GATE CHECK FAIL' $(@D)/gates.log > $@
 
 # ECO 1: every coefficient bank clocked in exactly the cycles in which its chip enable is
