@@ -13,8 +13,8 @@ steps=(ci-function bench-periods xcheck check-gates synth layout-import layout-f
 # then ECO 1 on each grade (prefixes eco1: and 1200eco1:), the two chains side by side:
 # each builds in its own folder (build/eco1, build/g1200/eco1 and its own sign-off
 # folder) and only reads the patched copy, which no step of either chain writes
-eco_chain=(eco1:eco-design eco1:ci-eco eco1:check-bank-gates eco1:synth eco1:signoff-early-synth)
-eco_1200_chain=(1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-bank-gates 1200eco1:synth
+eco_chain=(eco1:eco-design eco1:ci-eco eco1:check-gates eco1:check-bank-gates eco1:synth eco1:signoff-early-synth)
+eco_1200_chain=(1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-gates 1200eco1:check-bank-gates 1200eco1:synth
   1200eco1:signoff-early-synth)
 
 # runs one step; writes its line to build/ci/STEP.result and, if it failed, the end of its log
