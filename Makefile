@@ -57,6 +57,7 @@ help:
 	@echo "  make check-cells            hold buffers, SLVT share and utilization"
 	@echo "  make check-scan             scan shift and capture simulation of every chain"
 	@echo "  make worst-paths            worst paths by class from the last sign-off run"
+	@echo "  make drop-map               binned static drop of the last sign-off run (drop-map-bad: spoiled copies)"
 	@echo "Hand-off"
 	@echo "  make views                  abstract, timing models and top constraints, then their check"
 	@echo "  make views-check-bad        the views check on spoiled copies"
@@ -149,6 +150,36 @@ check-scan:
 worst-paths:
 	python3 scripts/worst_paths.py --timing build/signoff/$(if $(ECO),$(ECO_LEVEL),$(GRADE))/timing \
 	  --run "layout run $(CHECK_RUN) (commit $(shell git rev-parse --short HEAD))" --out runs/worst_paths$(GRADE_SUFFIX).rst
+
+# binned static drop of the level's last whole sign-off run (or DROP_MAP_RUN), as a table and
+# a picture of VDD
+DROP_MAP_RUN ?= build/signoff/$(if $(ECO),$(ECO_LEVEL),$(GRADE))
+drop_map_bad = $(CHECK_OUT)/drop_map_bad
+.PHONY: drop-map drop-map-bad
+drop-map:
+	mkdir -p $(CHECK_OUT)
+	python3 scripts/drop_map.py --run $(DROP_MAP_RUN) --out-table $(CHECK_OUT)/drop_map.txt \
+	  --out-picture $(CHECK_OUT)/drop_map_vdd.png
+
+# The map on bad copies of the run, each of which must fail: a VDD voltage that is no
+# number, and no VSS voltages.
+drop-map-bad:
+	rm -rf $(drop_map_bad)
+	for case in unparsed missing; do \
+	  mkdir -p $(drop_map_bad)/$$case/ir && \
+	  ln -s $(abspath $(DROP_MAP_RUN))/report.json $(drop_map_bad)/$$case/report.json && \
+	  ln -s $(abspath $(DROP_MAP_RUN))/ir/VDD.tcl $(drop_map_bad)/$$case/ir/VDD.tcl && \
+	  cp $(DROP_MAP_RUN)/ir/VDD.voltage.csv $(DROP_MAP_RUN)/ir/VSS.voltage.csv $(drop_map_bad)/$$case/ir/ || exit 1; \
+	done
+	sed -i '1000s/,[^,]*$$/,x/' $(drop_map_bad)/unparsed/ir/VDD.voltage.csv
+	rm $(drop_map_bad)/missing/ir/VSS.voltage.csv
+	for case in unparsed missing; do \
+	  ! python3 scripts/drop_map.py --run $(drop_map_bad)/$$case --def $(CHECK_DEF) \
+	    --out-table $(drop_map_bad)/$$case/map.txt > $(drop_map_bad)/$$case/map.log 2>&1 || exit 1; \
+	  cat $(drop_map_bad)/$$case/map.log; test ! -e $(drop_map_bad)/$$case/map.txt || exit 1; \
+	done
+	grep -q 'cannot read .*,x$$' $(drop_map_bad)/unparsed/map.log
+	grep -q 'cannot read the VSS voltages' $(drop_map_bad)/missing/map.log
 
 # The design description of a speed grade other than the released one is written from
 # design.json and constraints/grades.txt; grade-design-update commits it.
