@@ -10,7 +10,7 @@ POWER_JOBS ?= 4
 
 power_sim = $(POWER_DIR)/sim
 power_spef = $(POWER_DIR)/cardigan_seq_TT.spef
-power_modes = func idle shift capture
+power_modes = func stream idle shift capture
 power_reports = $(foreach mode,$(power_modes),$(POWER_DIR)/$(mode)/power.txt)
 power_inputs = $(power_sim)/vt_cells.v $(power_sim)/flops.sdf $(power_sim)/power_banks.svh \
   $(power_sim)/workload.f $(power_sim)/modes.f
@@ -52,6 +52,38 @@ $(POWER_DIR)/func/activity.saif: $(power_inputs) tb/cardigan_seq_tb.sv tb/seq_mo
 	  +test=workload +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS) > $(@D)/sim.log 2>&1 || (tail -20 $(@D)/sim.log; rm -f $@; false)
 	grep -qx 'BENCH PASS' $(@D)/sim.log || (tail -20 $(@D)/sim.log; rm -f $@; false)
 
+# The stream is the workload's throughput window. The simulator counts activity from a
+# given time to the end of the run, so a plain run finds the window in the lines that the
+# bench prints, two counting runs start at its start and at its end, and their difference
+# is the window. All three are the same run, which the lines in each log show.
+power_stream = $(POWER_DIR)/stream
+power_workload_sources = tb/cardigan_seq_tb.sv tb/seq_model_pkg.sv tb/power_workload_banks.sv
+power_workload_run = poppy sim -notimingchecks --threads 1 --build-threads 1 -initreg random:$(POWER_SEED) \
+  -f $(power_sim)/workload.f --top cardigan_seq_tb -sdf max:cardigan_seq_tb.dut=$(power_sim)/flops.sdf \
+  +test=workload +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS)
+
+$(power_stream)/window.log: $(power_inputs) $(power_workload_sources)
+	mkdir -p $(@D)
+	rm -f $@
+	$(power_workload_run) > $@.part 2>&1 || (tail -20 $@.part; false)
+	mv $@.part $@
+
+$(power_stream)/window.txt: $(power_stream)/window.log scripts/power_modes.py
+	rm -f $@
+	python3 scripts/power_modes.py window --log $< --out $@
+
+$(power_stream)/from.saif $(power_stream)/to.saif: $(power_stream)/%.saif: $(power_stream)/window.txt
+	rm -f $@
+	$(power_workload_run) --activity-scope cardigan_seq_tb.dut --activity $@ \
+	  --activity-from $$(awk '$$1 == "$*_ps" {print $$2}' $<) > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; rm -f $@; false)
+	grep -qx 'BENCH PASS' $(@D)/$*.log || (tail -20 $(@D)/$*.log; rm -f $@; false)
+
+$(power_stream)/activity.saif: $(power_stream)/from.saif $(power_stream)/to.saif scripts/power_modes.py
+	rm -f $@
+	python3 scripts/power_modes.py difference --window $(@D)/window.txt --from-saif $(@D)/from.saif \
+	  --to-saif $(@D)/to.saif --logs $(@D)/window.log $(@D)/from.log $(@D)/to.log \
+	  --scope cardigan_seq_tb/dut --out $@
+
 # The modes' bench runs core_clk at the grade's period from constraints/grades.txt,
 # passed as +period_ns like the workload's; the test modes run on the tester clock alone.
 # windows in ps (start, length, end): idle after reset and one register write,
@@ -77,7 +109,9 @@ $(foreach mode,idle shift capture,$(eval $(call power_test_mode,$(mode))))
 
 # activity of every pin, then the report of the mode at TT
 power_scope_func = cardigan_seq_tb/dut
+power_scope_stream = cardigan_seq_tb/dut
 power_sdc_func = constraints/func.sdc
+power_sdc_stream = constraints/func.sdc
 power_sdc_idle = constraints/func.sdc
 power_sdc_shift = constraints/shift.sdc
 power_sdc_capture = constraints/capture.sdc
@@ -101,10 +135,11 @@ $(foreach mode,$(power_modes),$(eval $(call power_report,$(mode))))
 
 # The table on spoiled copies of the reports, which must fail on each: the idle
 # report missing, the shift report without its figures, and the capture report
-# with a figure that is no number.
+# with a figure that is no number. The stream's difference must fail with its
+# two counts swapped.
 power_bad = $(POWER_DIR)/bad
 
-power-modes-bad: $(power_reports)
+power-modes-bad: $(power_reports) $(power_stream)/activity.saif
 	rm -rf $(power_bad)
 	$(foreach mode,func shift capture,mkdir -p $(power_bad)/$(mode) && cp $(POWER_DIR)/$(mode)/power.txt $(power_bad)/$(mode)/;)
 	sed -i '/^POWER shift /d' $(power_bad)/shift/power.txt
@@ -115,5 +150,11 @@ power-modes-bad: $(power_reports)
 	grep -q 'shift: no POWER line' $(power_bad)/summary.log
 	grep -q 'capture: unparsed line' $(power_bad)/summary.log
 	test ! -e $(power_bad)/modes.txt
+	! python3 scripts/power_modes.py difference --window $(power_stream)/window.txt --from-saif $(power_stream)/to.saif \
+	  --to-saif $(power_stream)/from.saif --logs $(power_stream)/window.log --scope cardigan_seq_tb/dut \
+	  --out $(power_bad)/stream.saif > $(power_bad)/difference.log 2>&1
+	cat $(power_bad)/difference.log
+	grep -q "not the window's" $(power_bad)/difference.log
+	test ! -e $(power_bad)/stream.saif
 
 .DEFAULT_GOAL := $(power_default_goal)
