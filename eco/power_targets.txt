@@ -1,7 +1,15 @@
 # ECO 1 power bounds at TT, held against with_spec_mW of make power-modes (banks' Liberty and specification power included)
-# bound = release 1.2 figure - 1.345 pJ x 2 edges x f per gated bank (16 idle, 8 shadow on the workload) + 1 mW for the gates + a margin under one bank's clock power
-level                   mode  bound_mW
-cardigan_seq_eco1       func  103
-cardigan_seq_eco1       idle  61
-cardigan_seq_1200_eco1  func  110
-cardigan_seq_1200_eco1  idle  63
+# func is the whole workload run and keeps its bounds; stream is the same run's throughput window.
+# stream and idle: the grade's figure, less one bank's clock power (1.345 pJ x 2 edges x f: 2.858 mW at
+# 1.0625 GHz, 3.228 mW at 1.2 GHz) for each bank that the gates stop (8 shadow banks in the stream, all 16
+# idle), plus the gates' measured cost in that mode, plus a margin of 1.4 or 1.6 mW, under half a bank's
+# clock power, so that one gate held open misses a bound. Grade figures of make power-modes on runs
+# signoff and g1200 (released 169.80 stream, 103.23 idle; grade 1200 186.55 and 111.33 mW); gates 0.037
+# and 0.010 mW, 0.041 and 0.012 mW. Bounds rounded down to 10 uW.
+level                   mode    bound_mW
+cardigan_seq_eco1       func    103
+cardigan_seq_eco1       stream  148.37
+cardigan_seq_eco1       idle    58.91
+cardigan_seq_1200_eco1  func    110
+cardigan_seq_1200_eco1  stream  162.36
+cardigan_seq_1200_eco1  idle    61.29

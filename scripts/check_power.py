@@ -7,12 +7,12 @@ import os
 import re
 import sys
 
-MODES = ["func", "idle", "shift", "capture"]
+MODES = ["func", "stream", "idle", "shift", "capture"]
 COLUMNS = ["mode", "total_mW", "internal_mW", "switching_mW", "leakage_mW", "banks_lib_mW",
            "banks_spec_mW", "with_spec_mW", "window_ns", "annotated", "activity"]
 NUMBER_COLUMNS = COLUMNS[1:9]
 ACTIVITIES = {"simulated", "simulated_and_propagated"}
-BOUNDED_MODES = ["func", "idle"]
+BOUNDED_MODES = ["func", "stream", "idle"]
 TARGET_HEADER = ["level", "mode", "bound_mW"]
 NUMBER = re.compile(r"^-?\d+(\.\d+)?$")
 

@@ -29,7 +29,8 @@ CLOCK_TO_OUTPUT_PS = 100
 # specification's figure per bank, added to its Liberty power
 BANK_SPEC_MW = {"fakeram7_64x28": 1.2, "fakeregfile_64x64": 2.5}
 
-MODES = ["func", "idle", "shift", "capture"]
+MODES = ["func", "stream", "idle", "shift", "capture"]
+WINDOW_FIGURES = ("stream_from_ns", "stream_to_ns")
 MIN_ANNOTATED_SHARE = 0.95
 CAPTURE_CYCLE_NS = 10.0
 
@@ -226,12 +227,99 @@ def pin_saif(args):
     return 0
 
 
+def read_window_log(path):
+    """The stream window that a passing workload run printed, in ns."""
+    lines = [line.strip() for line in open(path)]
+    verdicts = [line for line in lines if line.startswith("BENCH ")]
+    if not verdicts or verdicts[-1] != "BENCH PASS" or "BENCH FAIL" in verdicts:
+        sys.exit(f"power_modes: {path} does not end its run in BENCH PASS")
+    figures = {}
+    for line in lines:
+        fields = line.split()
+        if len(fields) >= 2 and fields[0] == "FIGURE" and fields[1] in WINDOW_FIGURES:
+            if len(fields) != 3 or not re.match(r"^\d+(\.\d+)?$", fields[2]):
+                sys.exit(f"power_modes: unparsed line in {path}: {line}")
+            if fields[1] in figures:
+                sys.exit(f"power_modes: {path} prints {fields[1]} twice")
+            figures[fields[1]] = float(fields[2])
+    missing = [name for name in WINDOW_FIGURES if name not in figures]
+    if missing:
+        sys.exit(f"power_modes: {path} prints no {' or '.join(missing)}")
+    if figures["stream_to_ns"] <= figures["stream_from_ns"]:
+        sys.exit(f"power_modes: the window of {path} ends before it starts")
+    return figures
+
+
+def window(args):
+    figures = read_window_log(args.log)
+    start = round(figures["stream_from_ns"] * 1000)
+    end = round(figures["stream_to_ns"] * 1000)
+    write(args.out, f"stream_from_ns {figures['stream_from_ns']:.3f}\nstream_to_ns {figures['stream_to_ns']:.3f}\n"
+                    f"from_ps {start}\nto_ps {end}\n")
+    print(f"power_modes: stream from {start} ps to {end} ps ({(end - start) / 1000:.3f} ns)")
+    return 0
+
+
+def read_window(path):
+    values = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) != 2 or not re.match(r"^\d+(\.\d+)?$", fields[1]):
+            sys.exit(f"power_modes: unparsed line in {path}: {line.strip()}")
+        values[fields[0]] = float(fields[1])
+    if "from_ps" not in values or "to_ps" not in values:
+        sys.exit(f"power_modes: {path} holds no from_ps or to_ps")
+    return int(values["from_ps"]), int(values["to_ps"])
+
+
+def difference(args):
+    """Activity of the window as that counted from its start less that counted from its end,
+    both of one run to its end; each state's time and each toggle count add over time."""
+    start, end = read_window(args.window)
+    for log in args.logs:
+        figures = read_window_log(log)
+        if (round(figures["stream_from_ns"] * 1000), round(figures["stream_to_ns"] * 1000)) != (start, end):
+            sys.exit(f"power_modes: {log} printed another window than {args.window}")
+    scope = args.scope.split("/")
+    timescale, from_duration, from_nets = net_activity(args.from_saif, scope)
+    other_timescale, to_duration, to_nets = net_activity(args.to_saif, scope)
+    if timescale != "(TIMESCALE 1 ps)" or other_timescale != timescale:
+        sys.exit(f"power_modes: the activity files are not both in 1 ps ({timescale}, {other_timescale})")
+    duration = from_duration - to_duration
+    if duration != end - start:
+        sys.exit(f"power_modes: the files cover {duration} ps between them, not the window's {end - start} ps")
+    if set(from_nets) != set(to_nets):
+        sys.exit("power_modes: the two activity files hold different nets")
+
+    lines = ["(SAIFILE", '(SAIFVERSION "2.0")', '(DIRECTION "backward")', "(DESIGN )", "(DIVIDER / )",
+             timescale, f"(DURATION {duration})"]
+    lines += [f"(INSTANCE {name}" for name in scope]
+    lines.append("(NET")
+    for name in sorted(from_nets):
+        early, late = from_nets[name], to_nets[name]
+        if set(early) != set(late):
+            sys.exit(f"power_modes: {name} has other states in the two files")
+        states = {state: early[state] - late[state] for state in early}
+        if min(states.values()) < 0:
+            sys.exit(f"power_modes: {name} has less activity from the window's start than from its end")
+        held = sum(ticks for state, ticks in states.items() if state in ("T0", "T1", "TX", "TZ"))
+        if held != duration:
+            sys.exit(f"power_modes: {name} holds its states for {held} ps of the window's {duration} ps")
+        lines.append(f"({saif_name(name)} {' '.join(f'({state} {ticks})' for state, ticks in states.items())})")
+    lines.append(")")
+    lines += [")"] * len(scope) + [")"]
+    write(args.out, "\n".join(lines) + "\n")
+    print(f"power_modes: {len(from_nets)} nets over {duration} ps")
+    return 0
+
+
 # one line of the report written by scripts/power_modes.tcl
 REPORT_LINE = re.compile(
     r"^POWER (\w+) total ([-\d.eE+]+) internal ([-\d.eE+]+) switching ([-\d.eE+]+) "
     r"leakage ([-\d.eE+]+) banks ([-\d.eE+]+) window_ns ([\d.eE+]+) activity (\w+)$")
 BANK_LINE = re.compile(r"^BANKS (\w+) (\w+) (\d+)$")
 ANNOTATED_LINE = re.compile(r"^ANNOTATED (\w+) (\d+) of (\d+)$")
+GATES_LINE = re.compile(r"^GATES (\w+) (\d+) ([\d.eE+-]+)$")
 
 
 def read_report(path, mode):
@@ -240,6 +328,7 @@ def read_report(path, mode):
     figures = None
     counts = {}
     annotated = None
+    gates = None
     for line in open(path):
         line = line.strip()
         match = REPORT_LINE.match(line)
@@ -255,6 +344,11 @@ def read_report(path, mode):
         match = ANNOTATED_LINE.match(line)
         if match and match.group(1) == mode:
             annotated = (int(match.group(2)), int(match.group(3)))
+        match = GATES_LINE.match(line)
+        if match and match.group(1) == mode:
+            gates = (int(match.group(2)), float(match.group(3)))
+        elif line.startswith("GATES "):
+            raise ValueError(f"{mode}: unparsed line in {path}: {line}")
     if figures is None:
         raise ValueError(f"{mode}: no POWER line in {path}")
     if set(counts) != set(BANK_SPEC_MW):
@@ -268,8 +362,16 @@ def read_report(path, mode):
         raise ValueError(f"{mode}: the activity covers no time")
     if mode == "capture" and abs(figures["window_ns"] - CAPTURE_CYCLE_NS) > 1e-6:
         raise ValueError(f"{mode}: the activity covers {figures['window_ns']} ns, not one tester cycle")
+    if mode == "stream":
+        start, end = read_window(os.path.join(os.path.dirname(path), "window.txt"))
+        if abs(figures["window_ns"] - (end - start) / 1000.0) > 0.05:
+            raise ValueError(f"{mode}: the activity covers {figures['window_ns']} ns, not the window's "
+                             f"{(end - start) / 1000.0:.3f} ns")
+    if gates is None:
+        raise ValueError(f"{mode}: no GATES line in {path}")
     figures["counts"] = counts
     figures["annotated"] = annotated
+    figures["gates"] = gates
     return figures
 
 
@@ -305,6 +407,12 @@ def summary(args):
             energy = figures["total"] * figures["window_ns"]
             notes.append(f"capture: {energy:.1f} pJ per capture cycle of {CAPTURE_CYCLE_NS:.0f} ns "
                          f"({figures['total']:.2f} mW at that tester rate), Liberty only")
+    gated = [(mode, figures["gates"]) for mode, figures in rows if figures["gates"][0] > 0]
+    if gated:
+        notes.append("bank clock gates and their ties: " + ", ".join(
+            f"{mode} {count} cells {power:.4f} mW" for mode, (count, power) in gated))
+    notes.append("func counts the whole workload run; stream counts the same run between its "
+                 "FIGURE lines stream_from_ns and stream_to_ns, where valid is high in every cycle")
     notes.append("total, internal, switching and leakage hold the banks' Liberty power; banks_spec is the "
                  "specification's per-bank figure, which with_spec adds")
     write(args.out, "\n".join(lines + [""] + notes) + "\n")
@@ -323,6 +431,16 @@ def main():
     activity.add_argument("--activity", required=True)
     activity.add_argument("--scope", required=True)
     activity.add_argument("--out", required=True)
+    bounds = commands.add_parser("window", help="the stream window that a workload run printed")
+    bounds.add_argument("--log", required=True)
+    bounds.add_argument("--out", required=True)
+    part = commands.add_parser("difference", help="activity of the stream window from two counts of one run")
+    part.add_argument("--window", required=True)
+    part.add_argument("--from-saif", required=True)
+    part.add_argument("--to-saif", required=True)
+    part.add_argument("--logs", nargs="+", required=True)
+    part.add_argument("--scope", required=True)
+    part.add_argument("--out", required=True)
     table = commands.add_parser("summary", help="one line per mode from the power reports")
     table.add_argument("--dir", required=True)
     table.add_argument("--out", required=True)
@@ -332,6 +450,10 @@ def main():
         return 0
     if args.command == "pins":
         return pin_saif(args)
+    if args.command == "window":
+        return window(args)
+    if args.command == "difference":
+        return difference(args)
     return summary(args)
 
 

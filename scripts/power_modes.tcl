@@ -88,6 +88,29 @@ set pins [expr { $annotated + $unannotated }]
 # Pins left out of the file take activity propagated through the logic.
 set origin [expr { $unannotated == 0 ? "simulated" : "simulated_and_propagated" }]
 
+# the coefficient bank clock gates and their ties, which only the ECO levels have
+set gates [get_cells -quiet {*u_residue.u_bank_?_gate*}]
+set gates_power 0.0
+if { [llength $gates] > 0 } {
+  # The instance report bypasses with_output_to_variable, so it goes through a file.
+  set gate_file $::env(POWER_REPORT).gates
+  report_power -instances $gates -digits 6 > $gate_file
+  set channel [open $gate_file]
+  set gate_report [read $channel]
+  close $channel
+  set rows [regexp -all -line -inline {^[ \t]*(\S+)[ \t]+(\S+)[ \t]+(\S+)[ \t]+([-0-9.eE+]+)[ \t]+(\S+)$} $gate_report]
+  set counted 0
+  foreach { line internal_gate switching_gate leakage_gate total_gate name } $rows {
+    if { [string is double -strict $total_gate] } {
+      set gates_power [expr { $gates_power + $total_gate }]
+      incr counted
+    }
+  }
+  if { $counted != [llength $gates] } {
+    error "the power report of $mode lists $counted of the [llength $gates] bank gate cells"
+  }
+}
+
 lassign [dict get $power Total] internal switching leakage total
 set lines {}
 lappend lines [format "POWER %s total %.4f internal %.4f switching %.4f leakage %.4f banks %.4f window_ns %.1f activity %s" \
@@ -97,6 +120,7 @@ foreach macro $macros {
   lappend lines "BANKS $mode $macro [llength [get_cells -filter ref_name==$macro *]]"
 }
 lappend lines "ANNOTATED $mode $annotated of $pins"
+lappend lines [format "GATES %s %d %.6f" $mode [llength $gates] [expr { $gates_power * 1e3 }]]
 
 set channel [open $::env(POWER_REPORT) w]
 puts $channel [join [list $annotation $report {*}$lines] "\n"]
