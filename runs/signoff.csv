@@ -8,7 +8,7 @@ cardigan_seq,exceptions,19
 cardigan_seq,hold_slack_ns,0.01257
 cardigan_seq,max_delays_ns,0.941
 cardigan_seq,period_ns,0.941176
-cardigan_seq,power_mw,122.788
+cardigan_seq,power_mw,170.424
 cardigan_seq,setup_slack_ns,0.019306
 cardigan_seq,synth_cells,46170
 cardigan_seq,timed_endpoints,67696
@@ -22,7 +22,7 @@ cardigan_seq_1200,exceptions,19
 cardigan_seq_1200,hold_slack_ns,0.007155
 cardigan_seq_1200,max_delays_ns,0.833
 cardigan_seq_1200,period_ns,0.833333
-cardigan_seq_1200,power_mw,132.034
+cardigan_seq_1200,power_mw,187.186
 cardigan_seq_1200,setup_slack_ns,0.021276
 cardigan_seq_1200,synth_cells,47926
 cardigan_seq_1200,timed_endpoints,67696
@@ -36,7 +36,7 @@ cardigan_seq_1200_eco1,exceptions,19
 cardigan_seq_1200_eco1,hold_slack_ns,0.007052
 cardigan_seq_1200_eco1,max_delays_ns,0.833
 cardigan_seq_1200_eco1,period_ns,0.833333
-cardigan_seq_1200_eco1,power_mw,85.4458
+cardigan_seq_1200_eco1,power_mw,161.189
 cardigan_seq_1200_eco1,setup_slack_ns,0.021273
 cardigan_seq_1200_eco1,synth_cells,47996
 cardigan_seq_1200_eco1,timed_endpoints,66720
@@ -50,7 +50,7 @@ cardigan_seq_eco1,exceptions,19
 cardigan_seq_eco1,hold_slack_ns,0.012521
 cardigan_seq_eco1,max_delays_ns,0.941
 cardigan_seq_eco1,period_ns,0.941176
-cardigan_seq_eco1,power_mw,82.0755
+cardigan_seq_eco1,power_mw,147.406
 cardigan_seq_eco1,setup_slack_ns,0.019306
 cardigan_seq_eco1,synth_cells,46679
 cardigan_seq_eco1,timed_endpoints,66720
