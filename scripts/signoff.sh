@@ -27,7 +27,7 @@ echo "signoff: speed grade $grade, layout run $run"
 
 stages=("${design[@]}" synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-eco layout-signoff views-files)
 reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
-checks=(sign-off worst-paths xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
+checks=(sign-off worst-paths drop-map xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
 
 step() {
   local name=$1
