@@ -10,7 +10,9 @@ serves and testing the surviving mutants added R23 to R27. The plan for speed
 grade 1200 (``core_clk`` at 1.2 GHz) was read the same way and added R28 to
 R32. R33 was found after release 1.1 by the grade's own sign-off, not by a
 reading of the plan. The plan of ECO 1 (clock gates on the coefficient banks)
-was read the same way and added R34 to R39. Each fault below is
+was read the same way and added R34 to R39. R40 was found after release 1.3
+in the released power figures themselves, and the plan's section on power at
+the sustained workload, read the same way, added R41 to R44. Each fault below is
 fixed in the Cardigan-SEQ specification, the interface specification, the
 constraints, the flow or the testbenches. The last column names the testbench
 run (``+test=NAME``), the check or the layout run that covers it; runs are
@@ -378,3 +380,64 @@ listed in ``runs/``.
      - None needed: grade 1200 was signed off in release 1.2, and its
        signed-off database is the start.
      - Both grades' whole sign-off before the ECO (``runs/release_r3.rst``)
+   * - R40
+     - high
+     - The workload run's activity was counted over the whole run, with no
+       window in the sign-off power table. About 38 of the run's 49.7 us at
+       1.0625 GHz are register writes and read-backs on ``reg_clk``, so every
+       released power figure, the four-block figures and the static drop
+       were those of a block streaming less than a quarter of the time
+       (122.8 mW in sign-off where the stream draws 170.4 mW).
+     - The testbench prints the stream window's start and end as the
+       figures ``stream_from_ns`` and ``stream_to_ns``. Sign-off counts power
+       and drop between them at every level, and ``make power-modes`` adds
+       the stream as a mode beside the whole run.
+     - Sign-off power and drop of all four levels on the stream window;
+       ``make power-modes`` with its ``stream`` row (``runs/power_stream.rst``)
+   * - R41
+     - high
+     - The plan expected the drop not to follow the total. ECO 1 halved the
+       drop by removing bank clock power, so the stream could put the
+       released grade over 2%. In an ECO level the stream clocks only the
+       active set, so the other set's column is not judged.
+     - The grid decision rests on each grade's measured stream drop: 1.757%
+       and 0.949%, both within 2%. The stream's extra power is in the
+       accumulator banks, away from the residue bank column that sets the
+       drop. The ECO level with the other set active is bounded by its
+       grade's stream drop, in which every bank is clocked on the same grid
+       and placement (1.757% against 1.689%, 0.949% against 0.949%).
+     - Sign-off ``ir`` of all four levels on the stream window;
+       ``make drop-map``; the record's side-by-side table
+   * - R42
+     - medium
+     - One gate held open could pass every power target. On the stream an
+       active-set bank is clocked every cycle, so its open gate adds nothing,
+       and idle the 1 mW gate allowance and a 2.5 mW margin left 61 mW
+       against 60.0 mW with one gate open.
+     - The allowance became the gates' measured cost (0.01 mW idle, 0.04 mW
+       on the stream) and the margin 1.4 and 1.6 mW, under half a bank's
+       clock power: idle 58.91 and 61.29 mW, stream 148.37 and 162.36 mW. An
+       open gate of either set misses idle, and one of the shadow set also
+       misses the stream.
+     - ``make ECO=eco1 power-modes check-power`` on both ECO levels;
+       ``check-power-bad``, which adds one bank's clock power to idle and to
+       the stream
+   * - R43
+     - medium
+     - A new grid would change the released grade's layout, which ECO 1
+       starts from and whose views, offset table and chain order the top
+       already holds.
+     - The grid changes only if a grade's measured stream drop exceeds 2%.
+       Neither does, so no layout, view or table changes and release 1.3's
+       layouts are released again.
+     - Sign-off drop of both grades on the stream window; the rebuild of
+       release 1.4 (``runs/release_r5.rst``)
+   * - R44
+     - low
+     - Under the same name, the stream window would raise the ECO's workload
+       bound from 103 to about 167 mW (110 to about 185 mW), which reads as a
+       relaxed target.
+     - The whole run keeps the row ``func`` and its bounds of 103 and 110 mW.
+       The stream is the row ``stream`` with a bound of its own by the rule.
+     - ``make ECO=eco1 power-modes check-power`` of both ECO levels, which
+       holds all three rows to their bounds

@@ -17,6 +17,15 @@ its source:
 * the views of run ``signoff`` and their check, which the same rebuild wrote,
 * ``make power-modes`` on run ``signoff``.
 
+Release 1.4 counts power and drop on the stream, the part of the
+testbench's workload run in which a block arrives in every cycle, where
+earlier releases counted the whole run with its register writes and
+read-backs. The power and drop figures below are those of release 1.4, from
+sign-off's power and drop checks on the layouts of release 1.3 with the
+stream window (commit 6ba2808) and ``make power-modes`` at commit 9a589b7.
+No layout, view, offset table or chain order changed, so the top takes
+nothing again.
+
 Views
 -----
 
@@ -252,10 +261,8 @@ the two nets alternate every 5.4 um.
 
 Static drops of the two levels add at the cells. Sign-off holds the block to
 2% per rail with the supply ideal at every M9 strap, at TT (0.70 V) and the
-122.8 mW of the workload, 98.7 mW of it in the banks: 59.5 mW from their
-Liberty views and 39.2 mW from the specification's per-bank figures (see
-"Power"). The
-sign-off of commit 2606e8a finds the drops below. They are estimates, since
+170.4 mW of the stream, 134.3 mW of it in the banks (see "Power"). It finds
+the drops below. They are estimates, since
 the banks' power comes from their typical-only Liberty views and the
 specification's per-bank figures.
 
@@ -267,19 +274,26 @@ specification's per-bank figures.
      - Worst at
      - The top may lose
    * - ``VDD``
-     - 1.75% (12.3 mV)
+     - 1.76% (12.3 mV)
      - coefficient bank A of lane 0
-     - 0.25% (1.7 mV)
+     - 0.24% (1.7 mV)
    * - ``VSS``
-     - 1.64% (11.5 mV)
+     - 1.65% (11.5 mV)
      - coefficient bank B of lane 4
-     - 0.36% (2.5 mV)
+     - 0.35% (2.5 mV)
 
 The last column is what is left of 2% (14.0 mV) between the top's bumps and
 the block's straps, if the cells are to see no more than 2% from the bumps.
 That is little for M9 alone, so the top should feed the straps over the
 block's area, with bumps or pads on the straps themselves rather than at the
 block's edge.
+
+The column of residue banks carries the drop, and the rest of the core stays
+under 0.5% away from the macros (``doc/pictures/drop_map_vdd.png``;
+``make drop-map`` gives the map as a table). Over the whole workload run the
+drops were 1.75% and 1.64%: each residue bank is clocked in every cycle
+either way, and the stream's extra power falls on the accumulator banks in
+the east columns.
 
 Clocks
 ------
@@ -623,13 +637,13 @@ reference that takes one pulse on ``core_clk`` and ``reg_clk`` together.
 Power
 -----
 
-The block's power is given at TT. The sign-off of commit 2606e8a counts
-122.8 mW on the bench's workload test, 24.1 mW in the cells and 98.7 mW in the
-24 banks. Sign-off adds the specification's figure for each bank (1.2 mW per
-``fakeram7_64x28`` and 2.5 mW per ``fakeregfile_64x64``, 39.2 mW for all 24,
-given in the Cardigan-SEQ specification, section "Memories")
-to the bank's Liberty power, so the banks' 98.7 mW holds 59.5 mW from their
-Liberty views and 39.2 mW from the specification.
+The block's power is given at TT. Sign-off counts 170.4 mW on the stream of
+the bench's workload test, 36.1 mW in the cells and 134.3 mW in the 24 banks
+(122.8 mW over the whole run). Sign-off adds the specification's figure for
+each bank (1.2 mW per ``fakeram7_64x28`` and 2.5 mW per ``fakeregfile_64x64``,
+39.2 mW for all 24, given in the Cardigan-SEQ specification, section
+"Memories") to the bank's Liberty power, so the banks' 134.3 mW holds 95.1 mW
+from their Liberty views and 39.2 mW from the specification.
 
 ``make power-modes`` on run ``signoff`` simulates the routed netlist in four
 modes and reports each at TT with the same two parts of the banks' power
@@ -644,8 +658,14 @@ named apart:
      - Banks, Liberty (mW)
      - Banks, specification (mW)
      - Total (mW)
-   * - workload
-     - the bench's workload test, 8 samples per cycle
+   * - stream
+     - the stream of the bench's workload test, 8 samples per cycle
+     - 36.03
+     - 94.57
+     - 39.2
+     - 169.80
+   * - workload, whole run
+     - the whole workload test, with its register writes and read-backs
      - 24.05
      - 59.34
      - 39.2
@@ -692,10 +712,13 @@ power:
    * - die area
      - 20,914 um2
      - 83,654 um2
-   * - power at the workload, sign-off
-     - 122.8 mW
-     - 491.2 mW
-   * - power at the workload, ``make power-modes``
+   * - power on the stream, sign-off
+     - 170.4 mW
+     - 681.7 mW
+   * - power on the stream, ``make power-modes``
+     - 169.8 mW
+     - 679.2 mW
+   * - power over the whole workload run, ``make power-modes``
      - 122.6 mW
      - 490.4 mW
    * - power idle
@@ -722,7 +745,7 @@ What the top must do
   minimum of their budgets, where the hold margin is smallest.
 * Keep M8 and M9 over the block free for the block's grid, and join the top's
   supply to the M9 straps with the drop budget above. Plan the supply for
-  122.8 mW per block at the workload, 491.2 mW for four.
+  170.4 mW per block on the stream, 681.7 mW for four.
 * Hold ``scan_mode`` and ``scan_en`` at 0 and ``scan_clk`` low in functional
   operation. In test, follow the sequence of the interface specification,
   section "Scan".
@@ -750,8 +773,9 @@ What the top does differently:
 * Run ``core_clk`` at 833.333 ps and read the views and constraints of
   ``views/cardigan_seq_1200/``. The top's constraints bound the crossings and
   the resets' spread by 833 ps in place of 941 ps.
-* Plan the supply for 132.0 mW per block at the workload (sign-off of run
-  ``g1200``), 528.1 mW for four.
+* Plan the supply for 187.2 mW per block on the stream (sign-off of run
+  ``g1200``), 748.7 mW for four. The drop there is 0.95% on ``VDD``, at the
+  accumulator bank of lane 3, and 0.92% on ``VSS``.
 * Nothing else changes at the top: pins, footprint, port budgets, drivers and
   loads, the supply pins on M9 and the test sequence are those of the released
   grade. Inside the block the M6 and M7 straps stand twice as dense, which the
@@ -800,7 +824,7 @@ behind the clock gate of adaptation lane 4.
 
 The port budgets were closed as in the table of "Port budgets", from the
 grade's mean arrivals. Power per mode at TT, from ``make power-modes
-GRADE=cardigan_seq_1200`` on run ``g1200`` at commit 1a58007, with
+GRADE=cardigan_seq_1200`` on run ``g1200`` at commit 9a589b7, with
 ``core_clk`` at 833.333 ps in the workload and idle simulations:
 
 .. list-table::
@@ -812,7 +836,13 @@ GRADE=cardigan_seq_1200`` on run ``g1200`` at commit 1a58007, with
      - Banks, specification (mW)
      - Total (mW)
      - Four blocks (mW)
-   * - workload
+   * - stream
+     - 40.92
+     - 106.43
+     - 39.2
+     - 186.55
+     - 746.2
+   * - workload, whole run
      - 27.00
      - 65.64
      - 39.2
@@ -901,9 +931,9 @@ Mean clock arrivals at the registers as the views read them (ps):
      - 248.4 / 165.9
      - 249.8 / 166.4
 
-Power per mode at TT, from ``make ECO=eco1 power-modes`` on each ECO level
-(the banks' Liberty power and the specification's 39.2 mW a block included, so
-every figure is an estimate):
+Power per mode at TT, from ``make ECO=eco1 power-modes`` on each ECO level at
+commit 9a589b7 (the banks' Liberty power and the specification's 39.2 mW a
+block included, so every figure is an estimate):
 
 .. list-table::
    :header-rows: 1
@@ -913,7 +943,12 @@ every figure is an estimate):
      - Four blocks (mW)
      - ``cardigan_seq_1200_eco1`` (mW)
      - Four blocks (mW)
-   * - workload
+   * - stream
+     - 146.78
+     - 587.1
+     - 160.56
+     - 642.2
+   * - workload, whole run
      - 81.88
      - 327.5
      - 85.25
@@ -935,5 +970,11 @@ every figure is an estimate):
      - 217.6
 
 An idle chip of four blocks takes 228.6 mW in place of 412.9 mW (237.1 mW in
-place of 445.3 mW at 1.2 GHz). The record ``runs/eco1.rst`` gives how the ECO
+place of 445.3 mW at 1.2 GHz), and a streaming one 587.1 mW in place of
+679.2 mW (642.2 in place of 746.2 mW). Sign-off counts 147.4 and 161.2 mW a
+block on the stream. The drop on the stream is 1.69% on ``VDD`` and 1.64% on
+``VSS`` (0.95% and 0.90% at 1.2 GHz), at the active set's residue banks.
+With the other set active the drop stays within the grade's stream drop, in
+which every bank is clocked, on the same grid and placement: plan the top's
+budget from the grade's figures. The record ``runs/eco1.rst`` gives how the ECO
 was made and what it changed.
