@@ -4,7 +4,7 @@ layout-r3,6c637d1,place,40.7,0,-12.4,0.099,,11295,outline 171.72 x 114.48 at 56.
 layout-r4,1ed303a,place,41.5,0,-12.2,0.099,,11303,equal logic strips west of the accumulator banks; trial global route 17.9% with no overflow; scan ports constrained in a copy of func.sdc
 layout-r5,cf56b9d,place,,,,,,,stops at the check after placement: 32 scan ports unconstrained in func.sdc
 layout-r7,b26a351,place,43.5,0,-12.2,0.099,,11303,M5 straps at 1.08 um over the banks: static drop 1.22% VDD and 1.12% VSS (1.83 and 1.69 in r4); scan ports constrained in a copy of func.sdc
-layout-r8,2bec031,place,57.7,0,-12.1,0.099,,11255,new netlist of 46,216 cells at 55.7%; trial global route 17.7% with no overflow; static drop 1.22% VDD and 1.16% VSS; scan ports constrained in a copy of func.sdc
+layout-r8,2bec031,place,57.7,0,-12.1,0.099,,11255,new netlist of 46216 cells at 55.7%; trial global route 17.7% with no overflow; static drop 1.22% VDD and 1.16% VSS; scan ports constrained in a copy of func.sdc
 layout-r9,a1ff934,place,57.7,0,-12.1,0.099,,11255,committed func.sdc with scan port budgets: the check after placement passes; same as r8 otherwise
 layout-r11,uncommitted,cts,23.4,0,10.5,,,11432,SLVT tree from the root muxes at their ports; coefficient banks on a branch of their own 45 ps early; mean clock arrival 237 ps at SS (estimate); 1737 hold buffers
 layout-r11,uncommitted,grt,9.5,0,11.5,0,,11503,18.1% of tracks; 2667 hold buffers
@@ -44,3 +44,9 @@ release-1.3,ea09721,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq on t
 release-1.3-g1200,ea09721,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200 on that build: SIGNOFF PASS (31 checks; faults 12 of 12; record 16 of 16; lock pass)
 release-1.3-eco1,ea09721,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1 on that build: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 16 of 16; lock pass); lines 99.60% branches 98.97% mutants 30 of 30 and 19 of 20
 release-1.3-g1200-eco1,ea09721,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1 on that build: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 16 of 16; lock pass); lines 99.60% branches 98.97% mutants 30 of 30 and 19 of 20
+grid27,uncommitted,final,,,,,,,released grade with M6 and M7 straps at 2.7 um built to the slew ECO before the stream drop was measured; not judged and not used since the measured drop stayed within 2%
+stream-signoff,6ba2808,final,,,,,,,sign-off power and ir of the release 1.3 layout of cardigan_seq on the stream window (11292 ns): 170.42 mW; drop 1.757% VDD and 1.648% VSS at the residue banks
+stream-g1200,6ba2808,final,,,,,,,the same for cardigan_seq_1200 (9996 ns): 187.19 mW; drop 0.949% VDD and 0.916% VSS
+stream-signoff-eco1,6ba2808,final,,,,,,,the same for cardigan_seq_eco1: 147.41 mW; drop 1.689% VDD and 1.636% VSS at the active set's residue banks
+stream-g1200-eco1,6ba2808,final,,,,,,,the same for cardigan_seq_1200_eco1: 161.19 mW; drop 0.949% VDD and 0.900% VSS
+power-modes-stream,9a589b7,final,,,,,,,make power-modes of the four levels with the stream: stream 169.80 186.55 146.78 160.56 mW; whole run 122.59 131.84 81.88 85.25 mW; idle 103.23 111.33 57.14 59.27 mW
