@@ -26,7 +26,8 @@ grades' signed-off layouts. The change lives here:
        ``ECO=eco1`` takes the bench, synthesis, layout and own checks to the
        ECO level of the grade that ``GRADE`` names
    * - ``power.mk``, ``power_targets.txt``
-     - The ECO levels' power bounds and ``make ECO=eco1 check-power``
+     - The ECO levels' power bounds on the whole workload run, the stream and
+       idle, and ``make ECO=eco1 check-power``
 
 The layout change is ``flow/eco_gates.tcl``, run by ``make ECO=eco1
 layout-gates`` on a copy of the grade's routed database after its slew ECO.
