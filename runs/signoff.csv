@@ -1,5 +1,7 @@
 name,figure,value
 cardigan_seq,bench_samples_per_cycle,8
+cardigan_seq,bench_stream_from_ns,32152.3
+cardigan_seq,bench_stream_to_ns,43444.3
 cardigan_seq,cell_area_um2,8170.49
 cardigan_seq,core_area_um2,19658.5
 cardigan_seq,die_area_um2,20913.6
@@ -14,6 +16,8 @@ cardigan_seq,synth_cells,46170
 cardigan_seq,timed_endpoints,67696
 cardigan_seq,wire_length_um,271750
 cardigan_seq_1200,bench_samples_per_cycle,8
+cardigan_seq_1200,bench_stream_from_ns,32138.2
+cardigan_seq_1200,bench_stream_to_ns,42134.2
 cardigan_seq_1200,cell_area_um2,8267.11
 cardigan_seq_1200,core_area_um2,19658.5
 cardigan_seq_1200,die_area_um2,20913.6
@@ -28,6 +32,8 @@ cardigan_seq_1200,synth_cells,47926
 cardigan_seq_1200,timed_endpoints,67696
 cardigan_seq_1200,wire_length_um,273697
 cardigan_seq_1200_eco1,bench_samples_per_cycle,8
+cardigan_seq_1200_eco1,bench_stream_from_ns,32138.2
+cardigan_seq_1200_eco1,bench_stream_to_ns,42134.2
 cardigan_seq_1200_eco1,cell_area_um2,8272.59
 cardigan_seq_1200_eco1,core_area_um2,19658.5
 cardigan_seq_1200_eco1,die_area_um2,20913.6
@@ -42,6 +48,8 @@ cardigan_seq_1200_eco1,synth_cells,47996
 cardigan_seq_1200_eco1,timed_endpoints,66720
 cardigan_seq_1200_eco1,wire_length_um,273832
 cardigan_seq_eco1,bench_samples_per_cycle,8
+cardigan_seq_eco1,bench_stream_from_ns,32152.3
+cardigan_seq_eco1,bench_stream_to_ns,43444.3
 cardigan_seq_eco1,cell_area_um2,8175.97
 cardigan_seq_eco1,core_area_um2,19658.5
 cardigan_seq_eco1,die_area_um2,20913.6
