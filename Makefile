@@ -158,7 +158,7 @@ drop_map_bad = $(CHECK_OUT)/drop_map_bad
 .PHONY: drop-map drop-map-bad
 drop-map:
 	mkdir -p $(CHECK_OUT)
-	python3 scripts/drop_map.py --run $(DROP_MAP_RUN) --out-table $(CHECK_OUT)/drop_map.txt \
+	python3 scripts/drop_map.py --run $(DROP_MAP_RUN) --def $(CHECK_DEF) --out-table $(CHECK_OUT)/drop_map.txt \
 	  --out-picture $(CHECK_OUT)/drop_map_vdd.png
 
 # The map on bad copies of the run, each of which must fail: a VDD voltage that is no

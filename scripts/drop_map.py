@@ -70,10 +70,10 @@ def read_report(run):
             raise InputError(f"{path} has no drop/{rail} item like '1.2 % (at most 2), ...'")
         drops[rail] = (float(match.group(1)), float(match.group(2)), text)
     designs = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
-    if len(designs) != 1:
-        raise InputError(f"{path} names {len(designs)} DEF inputs, not one")
+    if not designs:
+        raise InputError(f"{path} names no DEF input")
     return {"name": report.get("name") or os.path.basename(os.path.normpath(run)),
-            "drops": drops, "def": next(iter(designs.items()))}
+            "drops": drops, "designs": designs}
 
 
 def file_digest(path):
@@ -425,11 +425,15 @@ def main():
     # inputs
     try:
         report = read_report(args.run)
-        judged, digest = report["def"]
+        # An ECO level's run also reads the frozen start's DEF, so the level's own DEF must be named.
+        designs = report["designs"]
         if args.def_file is None:
-            args.def_file = os.path.relpath(os.path.join(PROJECT, judged))
-        if file_digest(args.def_file) != digest:
-            raise InputError(f"{args.def_file} is not the DEF that the run judged, {judged}")
+            if len(designs) != 1:
+                raise InputError(f"the run read {len(designs)} DEF files ({', '.join(sorted(designs))}); give --def")
+            args.def_file = os.path.relpath(os.path.join(PROJECT, next(iter(designs))))
+        if file_digest(args.def_file) not in designs.values():
+            raise InputError(f"{args.def_file} is none of the DEF files that the run read, "
+                             f"{', '.join(sorted(designs))}")
         lef_dir = args.lef_dir
         if lef_dir is None:
             if not os.environ.get("PLATFORM_DIR"):
