@@ -1,6 +1,168 @@
 Cardigan-SEQ release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 counts the power and the static drop of all four levels on the
+stream, the part of the testbench's workload run in which a block arrives
+in every cycle, and releases the four levels of release 1.3 again. No RTL,
+constraint, flow script, layout or view changed: both grades' stream drops
+are within 2% (1.757% and 0.949%), so the grids stay as they are.
+
+The release is commit 3116e85. A clean checkout placed beside the locked limits rebuilt all four
+levels with ``make signoff`` at commit 4cde113; the checkout moved to 3116e85,
+which adds only the record rows of the stream window that the grades'
+sign-off had missed, before the ECO levels' sign-off, and the grades'
+sign-off ran again there with SIGNOFF PASS. Every layout came out
+as in release 1.3, and every own check passed. The four release runs on that
+build at 3116e85 ended in SIGNOFF PASS: 31 checks for each grade and 32 for
+each ECO level, all 12 faults caught, record 18 of 18 and lock met, nothing
+open. The runs are recorded in
+``runs/release_r5.rst``, and the cause, the window and every figure of the
+change in ``runs/power_stream.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* The testbench's workload run prints the start and end of its throughput
+  window (``FIGURE stream_from_ns`` and ``stream_to_ns``). Sign-off counts
+  power and drop between them at every level, and records both figures.
+* ``make power-modes`` adds the stream as the mode ``stream`` beside the
+  whole run (``func``), and reports the bank gates' own power on the ECO
+  levels.
+* ECO 1's bounds are set again by the rule of R34 with the gates' measured
+  cost and a margin under half a bank's clock power: the stream 148.37 and
+  idle 58.91 mW at 1.0625 GHz, 162.36 and 61.29 mW at 1.2 GHz. The whole run
+  keeps 103 and 110 mW. One gate held open misses a bound.
+* The clock-gate testbench knows the 16 bank gates as units of their own,
+  so ``make check-gates`` passes on all four levels and the pending list is
+  gone. CI runs it on the ECO levels too.
+* ``make drop-map`` bins a sign-off run's drop over the die, and ``make
+  signoff`` writes it for each level.
+* The design review adds R40 to R44.
+
+What changed for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing to take again: the GDS, LEF, Liberty, SPEF, SDC, offset tables and
+chain orders are those of release 1.3. The supply must be planned for the
+stream, which takes far more than the whole-run figures of earlier releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - One block, stream (sign-off)
+     - Four blocks
+     - Drop VDD / VSS in the block
+   * - ``cardigan_seq``
+     - 170.4 mW
+     - 681.7 mW
+     - 1.76% / 1.65%
+   * - ``cardigan_seq_1200``
+     - 187.2 mW
+     - 748.7 mW
+     - 0.95% / 0.92%
+   * - ``cardigan_seq_eco1``
+     - 147.4 mW
+     - 589.6 mW
+     - 1.69% / 1.64%
+   * - ``cardigan_seq_1200_eco1``
+     - 161.2 mW
+     - 644.8 mW
+     - 0.95% / 0.90%
+
+With the other bank set active, an ECO level's drop stays within its
+grade's, which the top should budget for. The document "Cardigan-SEQ
+integration" gives the power per mode and the drop budget.
+
+Figures of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cardigan_seq``
+     - ``cardigan_seq_1200``
+     - ``cardigan_seq_eco1``
+     - ``cardigan_seq_1200_eco1``
+   * - Power on the stream, sign-off
+     - 170.42 mW
+     - 187.19 mW
+     - 147.41 mW
+     - 161.19 mW
+   * - Power over the whole run, release 1.3
+     - 122.79 mW
+     - 132.03 mW
+     - 82.08 mW
+     - 85.45 mW
+   * - ``make power-modes``: stream, whole run, idle
+     - 169.80, 122.59, 103.23 mW
+     - 186.55, 131.84, 111.33 mW
+     - 146.78, 81.88, 57.14 mW
+     - 160.56, 85.25, 59.27 mW
+   * - ECO bounds: stream, whole run, idle
+     -
+     -
+     - 148.37, 103, 58.91 mW
+     - 162.36, 110, 61.29 mW
+   * - Drop on the stream, VDD / VSS (limit 2%)
+     - 1.757 / 1.648%
+     - 0.949 / 0.916%
+     - 1.689 / 1.636%
+     - 0.949 / 0.900%
+   * - Grid (M6 and M7 strap pitch)
+     - 5.4 um, unchanged
+     - 2.7 um, unchanged
+     - the grade's
+     - the grade's
+   * - ``make check-gates``
+     - pass, 10 gates
+     - pass, 10 gates
+     - pass, 26 gates
+     - pass, 26 gates
+   * - Coverage, lines and branches (release run)
+     - 99.60%, 98.97%
+     - 99.60%, 98.97%
+     - 99.60%, 98.97%
+     - 99.60%, 98.97%
+   * - Mutants, all and control (release run)
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+     - 30 of 30, 19 of 20
+
+Every other figure of release 1.3 holds, from the same layouts. Every power
+and drop figure includes the banks and is an estimate.
+
+Rebuilding release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   ln -s /var/cache/cardigan-seq/build build     # any folder with about 40 GB free
+   make signoff                                  # both grades, then ECO 1 on each, with the own checks
+   signoff run signoff/cardigan_seq.toml --release
+   signoff run signoff/cardigan_seq_1200.toml --release
+   signoff run signoff/cardigan_seq_eco1.toml --release
+   signoff run signoff/cardigan_seq_1200_eco1.toml --release
+
+Each whole sign-off takes 5 to 6 GB in its own process and about 1.7 GB for
+each timing job, so on a 48 GB machine run at most three side by side at
+``-j 4``; four, two of them at ``-j 8``, ran out of memory.
+
+Known weaknesses of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An ECO level's drop with the other bank set active is bounded by its
+  grade's stream drop, not run.
+* The simulator counts activity only to the end of a run, so ``make
+  power-modes`` simulates the workload three more times for the stream.
+* The weaknesses of release 1.3 below hold, but for the idle bounds, which
+  now catch one open gate.
+
 Release 1.3
 -----------
 

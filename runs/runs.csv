@@ -50,3 +50,11 @@ stream-g1200,6ba2808,final,,,,,,,the same for cardigan_seq_1200 (9996 ns): 187.1
 stream-signoff-eco1,6ba2808,final,,,,,,,the same for cardigan_seq_eco1: 147.41 mW; drop 1.689% VDD and 1.636% VSS at the active set's residue banks
 stream-g1200-eco1,6ba2808,final,,,,,,,the same for cardigan_seq_1200_eco1: 161.19 mW; drop 0.949% VDD and 0.900% VSS
 power-modes-stream,9a589b7,final,,,,,,,make power-modes of the four levels with the stream: stream 169.80 186.55 146.78 160.56 mW; whole run 122.59 131.84 81.88 85.25 mW; idle 103.23 111.33 57.14 59.27 mW
+signoff-1.4,4cde113,final,19.3,0,12.6,0,0,11571,make signoff of cardigan_seq from a clean clone beside the locked limits: SIGNOFF FAIL on record alone (the two window rows not yet recorded; 30 passed) and SIGNOFF PASS (31 checks; record 18 of 18) when run again at 3116e85 on the same build; all 9 own checks pass; layout as in release 1.3
+signoff-1.4-g1200,4cde113,final,21.3,0,7.2,2,0,11668,make signoff of cardigan_seq_1200 on the same clone: the same record miss alone and SIGNOFF PASS (31 checks; record 18 of 18) when run again at 3116e85; all 9 own checks pass
+signoff-1.4-eco1,3116e85,final,19.3,0,12.5,0,0,,make signoff of cardigan_seq_eco1 on the same clone moved to 3116e85: sign-off stopped for memory and run again: SIGNOFF PASS (32 checks; frozen 5 of 5; record 18 of 18); 11 own checks pass (drop map with the script of 04c523a); power stream 146.78 idle 57.14 whole run 81.88 mW
+signoff-1.4-g1200-eco1,3116e85,final,21.3,0,7.1,0,0,,make signoff of cardigan_seq_1200_eco1 on the same clone: SIGNOFF PASS (32 checks; frozen 5 of 5; record 18 of 18); 11 own checks pass (drop map with the script of 04c523a); power stream 160.56 idle 59.27 whole run 85.25 mW
+release-1.4,3116e85,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq on that build: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 170.42 mW and 1.757% drop on the stream; lines 99.60% branches 98.97% mutants 29 of 30 and 19 of 20
+release-1.4-g1200,3116e85,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200 on that build: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 187.19 mW and 0.949% drop on the stream; lines 99.60% branches 98.97% mutants 29 of 30 and 19 of 20
+release-1.4-eco1,3116e85,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1 on that build: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18; lock pass); 147.41 mW and 1.689% drop on the stream; lines 99.60% branches 98.97% mutants 30 of 30 and 19 of 20
+release-1.4-g1200-eco1,3116e85,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1 on that build: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18; lock pass); 161.19 mW and 0.949% drop on the stream; lines 99.60% branches 98.97% mutants 30 of 30 and 19 of 20

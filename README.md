@@ -8,8 +8,8 @@ last conversion and the leak of each sample into the next one, and delivers
 coefficients through a 32-bit register port on `reg_clk`. The block is one
 flat level in ASAP7 with 24 SRAM macros, in two speed grades built from the
 same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
-(released as 1.0 to 1.3) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
-signed off in 1.2 and 1.3). The table
+(released as 1.0 to 1.4) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
+signed off in 1.2 to 1.4). The table
 `constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
 takes any make target to the faster grade, which builds in `build/g1200/`.
 ECO 1 gives each of the 16 coefficient banks a clock gate on its chip enable,
@@ -17,7 +17,9 @@ as a patch to a copy of the frozen RTL and a scripted stage on each grade's
 signed-off layout; `ECO=eco1` takes a target to the ECO level of the grade
 (`cardigan_seq_eco1`, `cardigan_seq_1200_eco1`), which builds in `build/eco1/`
 and `build/g1200/eco1/` (`eco/README.rst`). Both ECO levels were released in
-1.3.
+1.3 and 1.4. Since 1.4, power and static drop are counted on the stream, the
+part of the testbench's workload run in which a block arrives in every
+cycle (`runs/power_stream.rst`).
 
 ![Routed layout](doc/pictures/routed_small.png)
 
@@ -59,16 +61,33 @@ each level: 31 checks for the grades, 32 for the ECO levels), and the four
 release runs on that build gave **SIGNOFF PASS** at all four levels (31
 checks for each grade, 32 for each ECO level with its frozen table; 12 of 12
 faults, record and lock met and nothing open at each; `runs/release_r4.rst`). Every own check passed but `make check-gates` on the
-two ECO levels, which is listed under "Open" below.
+two ECO levels, which release 1.4 mends.
+
+Release 1.4 is commit 3116e85. It counts power and static drop on the
+stream, releases all four levels of 1.3 again with their layouts and views
+unchanged (both grades' stream drops are within 2%, so the grids stay), sets
+ECO 1's power bounds again, and teaches the clock-gate testbench the bank
+gates. A clean checkout placed beside the locked limits rebuilt all four
+levels with `make signoff` (at 4cde113, moved to 3116e85, which adds only the
+window's record rows, before the ECO levels' sign-off, where the grades'
+sign-off ran again with SIGNOFF PASS; the details are in
+`runs/release_r5.rst`), and every own check passed, the ECO levels' drop
+maps with the script as mended in 04c523a. The four release runs on
+that build at 3116e85 gave **SIGNOFF PASS** at all four levels: 31 checks for
+each grade and 32 for each ECO level, 12 of 12 faults, record 18 of 18 and
+lock met, nothing open.
 
 ## Targets and results
 
 Every figure below comes from the whole sign-off and own checks of release
 1.2's rebuild (clean checkout of commit c14e4f3), which repeated the figures
-of release 1.1 for both grades, and which release 1.3's rebuild (clean
-checkout of commit ea09721) repeated to the digits that sign-off prints; coverage and mutants come from the same
-sign-off, the LVT share from the cell check at commit 3118775 and the power
-per mode from `make power-modes` of each grade at commit 1a58007. The macros have typical-only views, so every timing, power and drop
+of release 1.1 for both grades, and which the rebuilds of release 1.3
+(commit ea09721) and release 1.4 (commit 3116e85) repeated to the digits that
+sign-off prints; coverage and mutants come from the same sign-off, the LVT share from the cell check at commit 3118775. Power and drop
+come from sign-off's power and drop checks on the stream window, run on the
+layouts of release 1.3 at commit 6ba2808 and repeated by the rebuild of
+release 1.4, and the power per mode from `make power-modes` of each grade at
+commit 9a589b7. The macros have typical-only views, so every timing, power and drop
 figure that involves them is an estimate.
 
 | Target | Specification | `cardigan_seq`, run `signoff` | `cardigan_seq_1200`, run `g1200` |
@@ -85,19 +104,22 @@ figure that involves them is an estimate.
 | Hold buffers | under 10% of cell area | 3.18% (3,257; shift 1,023, capture 163) | 3.22% (3,351; shift 1,144, capture 110) |
 | SLVT share | at most 32% of cells (own budget 20%) | 0.87% (454 cells) | 0.79% (423 cells) |
 | LVT share | reported | 10.60% (5,540 cells) | 14.67% (7,877 cells) |
-| Static IR drop | at most 2% per rail | 1.75% VDD, 1.64% VSS | 0.93% VDD, 0.91% VSS |
+| Static IR drop on the stream | at most 2% per rail | 1.76% VDD, 1.65% VSS (whole run: 1.75%, 1.64%) | 0.95% VDD, 0.92% VSS (whole run: 0.93%, 0.91%) |
 | Routing | M1 to M7, no violation | 0 router violations, DRC clean beyond the stock markers, LVS clean | the same |
 | Coverage | 90% lines and branches | 99.60% and 98.97% | 99.60% and 98.97% |
 | Mutants | 85% all, 70% control | 29 of 30 (96.7%) and 19 of 20 (95.0%) | 29 of 30 (96.7%) and 19 of 20 (95.0%) |
-| Power at the workload | reported | 122.8 mW (98.7 mW in the banks) | 132.0 mW (105.0 mW in the banks) |
-| Power per mode at TT, `make power-modes` | reported | workload 122.6, idle 103.2, shift 55.4, capture 56.4 mW | workload 131.8, idle 111.3, shift 55.5, capture 56.6 mW |
+| Power on the stream | reported | 170.4 mW (134.3 mW in the banks; whole run 122.8 mW) | 187.2 mW (146.2 mW in the banks; whole run 132.0 mW) |
+| Power per mode at TT, `make power-modes` | reported | stream 169.8, whole run 122.6, idle 103.2, shift 55.4, capture 56.4 mW | stream 186.6, whole run 131.8, idle 111.3, shift 55.5, capture 56.6 mW |
 
 Each grade's offset table (`doc/offset_table.rst`, `doc/offset_table_1200.rst`),
 written by the offset check, gives every scheduled sink with the hold at FF
 and the setup at SS of the paths on both sides of it, as built at each corner
 and without the offset, and the hold buffers that the offsets save against a
 layout with every offset at 0 (168 in the released grade, 151 in grade 1200).
-The figures that sign-off compares on every run stand in `runs/signoff.csv`,
+The drop map `doc/pictures/drop_map_vdd.png` shows the released grade's VDD
+drop on the stream, highest at the column of residue banks; neither grade
+exceeds 2%, so both keep their grids and layouts. The figures that sign-off
+compares on every run stand in `runs/signoff.csv`,
 and `runs/worst_paths.rst` and `runs/worst_paths_1200.rst` list the worst setup
 and hold paths of each mode by class.
 
@@ -113,15 +135,17 @@ grid to the signed-off layout.
 Each ECO level is judged on its own layout run, `signoff_eco1` and
 `g1200_eco1`, with the same limits as its grade and its own power targets.
 The figures come from the whole sign-off and own checks of those runs
-(`runs/eco1.rst`), power per mode from
-`make ECO=eco1 power-modes` at TT; release 1.3's rebuild (commit ea09721)
-gave the same sign-off figures and the same power per mode. Every power figure includes the banks and
-is an estimate.
+(`runs/eco1.rst`), which release 1.3's rebuild (commit ea09721) repeated;
+power and drop on the stream from sign-off at commit 6ba2808, and power per
+mode from `make ECO=eco1 power-modes` at TT at commit 9a589b7, with the
+bounds of `eco/power_targets.txt` (`runs/power_stream.rst`). Every power
+figure includes the banks and is an estimate.
 
 | Target | Specification | `cardigan_seq_eco1` | `cardigan_seq_1200_eco1` |
 |---|---|---|---|
-| Power, workload | at most 103 mW, 110 mW | 81.88 mW | 85.25 mW |
-| Power, idle | at most 61 mW, 63 mW | 57.14 mW | 59.27 mW |
+| Power on the stream | at most 148.37 mW, 162.36 mW | 146.78 mW (sign-off 147.4 mW) | 160.56 mW (sign-off 161.2 mW) |
+| Power, whole workload run | at most 103 mW, 110 mW | 81.88 mW | 85.25 mW |
+| Power, idle | at most 58.91 mW, 61.29 mW | 57.14 mW | 59.27 mW |
 | Power, shift and capture | reported | 51.04 and 54.55 mW | 51.12 and 54.39 mW |
 | Setup at SS, three modes | no negative slack | +19.3 ps (`func`), +835.9 ps | +21.3 ps (`func`), +709.8 ps |
 | Hold at FF, three modes | no negative slack | +12.5 ps (`func`), +12.8 ps | +7.1 ps (`func`), +12.2 ps |
@@ -131,14 +155,15 @@ is an estimate.
 | Gate clock pins | within +-120 ps | -91 to -95 ps at SS, -54 to -57 ps at FF | -88 to -92 ps at SS, -53 to -56 ps at FF |
 | Hold buffers | under 10% of cell area | 3.18% (3,257), none added | 3.22% (3,351), none added |
 | SLVT and LVT share | at most 32% | 0.90% and 10.59% | 0.82% and 14.66% |
-| Static IR drop | at most 2% | 0.81% | 0.42% |
+| Static IR drop on the stream | at most 2% | 1.69% VDD, 1.64% VSS; with the other set active, within the grade's 1.76% | 0.95% VDD, 0.90% VSS; within the grade's 0.95% |
 | Frozen layout | ports, pins, outline, placement kept | 32 cells added, none removed, resized or moved; 104 nets rerouted | the same; 118 nets rerouted |
 | DRC, LVS, router | clean | clean, clean, 0 violations | the same |
 | Coverage | 90% lines and branches | 99.60% and 99.49% (98.97% branches in the release run, where the main bench alone counts) | the same |
 | Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
 
-Four blocks take 327.5 mW on the workload and 228.6 mW idle at 1.0625 GHz,
-341.0 and 237.1 mW at 1.2 GHz. The offset tables `doc/offset_table_eco1.rst`
+Four blocks take 587.1 mW on the stream and 228.6 mW idle at 1.0625 GHz,
+642.2 and 237.1 mW at 1.2 GHz. One bank gate held open misses the idle bound
+of its level, and one of the shadow set also misses the stream bound. The offset tables `doc/offset_table_eco1.rst`
 and `doc/offset_table_1200_eco1.rst` give every bank and gate with the paths
 that it serves, and `runs/worst_paths_eco1.rst` and
 `runs/worst_paths_1200_eco1.rst` the worst paths by class. The pictures
@@ -152,13 +177,13 @@ and with it the outline above, which the limits hold as a goal for both
 grades.
 
 Closed: specification and interface specification, the design review (R1 to
-R33), the reference model, the full-size RTL and its testbenches, constraints
+R44), the reference model, the full-size RTL and its testbenches, constraints
 for the functional, shift and capture modes with the period set per grade in
 one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
 routing, GDS, the whole sign-off in three modes at SS, TT and FF, the
 project's own checks and their faults in sign-off, the hand-off views for the
-top, the integration notes, CI and releases 1.0 to 1.3. For grade 1200:
+top, the integration notes, CI and releases 1.0 to 1.4. For grade 1200:
 synthesis, layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS,
 views, every own check, the bench, coverage and mutants at 833.333 ps, and the
 whole sign-off. For ECO 1 on both grades: the patch, synthesis and equivalence
@@ -166,12 +191,14 @@ of the patched copy, the proof of the patched against the frozen RTL, the ECO
 stage, the bank gate bench and its faults, the whole sign-off of both ECO
 levels with their frozen tables, the power targets, the offset tables with the
 gates, the views, the integration notes and the design review (R34 to R39).
+For the power at the sustained workload (R40 to R44): the stream window in the
+testbench, sign-off and `make power-modes`, power and drop of all four levels
+on it, the drop maps, the grid decision (no change, both grades within 2%),
+the ECO bounds set again, and the bank gates in the clock-gate testbench, so
+that `make check-gates` passes on all four levels.
 
-Open: `make check-gates` on both ECO levels, in `signoff/pending`. The locked
-clock-gate testbench maps every `seq_clock_gate` to one of its ten units and
-fails the 16 bank gates as belonging to none (16 errors); the bank gate bench
-judges them instead. Nothing else is open, and no row of the sign-off command
-is pending at any level.
+Open: nothing. There is no pending list, and no row of the sign-off command is
+pending at any level.
 
 Known weaknesses, none of which is a target of the specification:
 
@@ -184,8 +211,8 @@ Known weaknesses, none of which is a target of the specification:
 - Two mutants survive the sign-off bench of each grade. The clock-gate
   testbench (`make check-gates`) catches one and holds the other equivalent
   under its shadow-set assertion (`runs/function_r2.rst`).
-- The clock-gate testbench, which is locked, runs `core_clk` at 941 ps in
-  both grades; it judges the gates against activity, not timing.
+- The clock-gate testbench runs `core_clk` at 941 ps in both grades; it
+  judges the gates against activity, not timing.
 - The reg_clk tree is not balanced against the core tree in the test modes;
   hold repair pads those paths instead (163 capture hold buffers in the
   released grade, 110 in grade 1200).
@@ -195,10 +222,12 @@ Known weaknesses, none of which is a target of the specification:
   off = 0 and off = 1 at periods where the call falls past the quarter point,
   so one phase point fewer is tried there than intended (release 1.2). The
   testbench is locked.
-- The idle power bounds of ECO 1 would not catch one gate left open: 57.14 +
-  2.86 = 60.0 mW under 61 at 1.0625 GHz, 62.5 mW under 63 at 1.2 GHz, because
-  the gates cost 0.01 to 0.02 mW of the 1 mW allowed for them. Two open gates
-  fail, and the bank gate bench catches an enable held high.
+- An ECO level's drop with the other set of banks active is not run; it is
+  bounded by the grade's stream drop, in which every bank is clocked on the
+  same grid and placement.
+- The simulator counts activity only to the end of a run, so `make
+  power-modes` simulates the workload three more times to count the stream
+  as the difference of two counts.
 - ECO 1 bypasses the root buffer of the bank clock branch, which stays placed
   (the placement is frozen) on the clock root net and drives nothing
   (about 0.01 mW).
@@ -225,9 +254,11 @@ with a pass/fail count; it then synthesizes and places grade 1200 and runs its
 early sign-off, and for both ECO levels writes the patched copy, checks the
 design descriptions, runs sign-off's lock, design and bench checks and the
 bank gate bench, synthesizes the patched copy and runs the early sign-off on
-that netlist, the two ECO levels' steps side by side. On a clean clone of
-commit 24dbd9d with an empty HOME and nothing else running, all 29 steps
-passed in 950 s, of which the ECO levels' steps took 161 s. `make signoff`
+that netlist, the two ECO levels' steps side by side, each with the
+clock-gate testbench. On a clean clone of commit 2dd5ec2 with an empty HOME,
+run at low priority beside the rebuild of release 1.4, all 31 steps passed in
+1,450 s, of which the ECO levels' steps took 664 s; with nothing else
+running, release 1.3's 29 steps had taken 950 s (commit 24dbd9d). `make signoff`
 rebuilds both grades from the netlist to GDS and the views, then ECO 1 on each,
 and runs the whole sign-off and the own checks of all four levels. `make help`
 lists every target.
