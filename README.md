@@ -221,7 +221,7 @@ Known weaknesses, none of which is a target of the specification:
 - The testbench's `resets` run pulses the core reset in the same cycle for
   off = 0 and off = 1 at periods where the call falls past the quarter point,
   so one phase point fewer is tried there than intended (release 1.2). The
-  testbench is locked.
+  testbench is locked but for the stream window of release 1.4.
 - An ECO level's drop with the other set of banks active is not run; it is
   bounded by the grade's stream drop, in which every bank is clocked on the
   same grid and placement.
@@ -278,7 +278,7 @@ with the step each one runs.
 | `flow/` | layout settings and scripts by stage, and the offset tables |
 | `scripts/` | the project's own checks and small utilities |
 | `tools/` | everything that names the tools: make includes, synthesis script, hooks |
-| `signoff/` | sign-off configuration of each grade, their shared part, the locked limits and the pending list |
+| `signoff/` | sign-off configuration of each level, their shared part and the locked limits |
 | `designs/` | the design descriptions of grade 1200 and of both ECO levels, written from `design.json` by `make grade-design` and `make ECO=eco1 eco-design-update` |
 | `eco/` | ECO 1: the RTL patch, its make include and the power bounds |
 | `views/` | the abstract, timing views and constraints that the top reads; grade 1200's and the ECO levels' in subfolders |
