@@ -1,6 +1,8 @@
 # Speed grade of a build, included first by the Makefile.
 #
-# GRADE names the level: cardigan_seq, the released grade, or cardigan_seq_1200.
+# GRADE names the level: cardigan_seq, the released grade, cardigan_seq_1200, or the
+# compact derivative cardigan_seq_compact, which builds in build/compact/ (layout run
+# compact) from ECO 1's patched copy of rtl/ in a smaller outline.
 # constraints/grades.txt gives its core_clk period; the constraints read the same
 # table through GRADE, which is exported to every step. The released grade builds
 # in build/, any other grade in build/gNNNN/, where its layout run is gNNNN.
@@ -18,6 +20,16 @@ ifeq ($(GRADE),cardigan_seq)
 GRADE_BUILD = build
 GRADE_DESIGN = design.json
 GRADE_SUFFIX =
+else ifeq ($(GRADE),cardigan_seq_compact)
+GRADE_TAG = compact
+GRADE_BUILD = build/compact
+GRADE_DESIGN = designs/$(GRADE).json
+GRADE_SUFFIX = _compact
+LAYOUT_RUN ?= compact
+GRADE_COMPACT = 1
+# the design reads the patched copy that make eco-rtl writes
+SYNTH_DESIGN = $(GRADE_DESIGN)
+export SYNTH_DESIGN
 else
 GRADE_TAG = g$(patsubst cardigan_seq_%,%,$(GRADE))
 GRADE_BUILD = build/$(GRADE_TAG)
@@ -26,3 +38,4 @@ GRADE_SUFFIX = _$(patsubst cardigan_seq_%,%,$(GRADE))
 LAYOUT_RUN ?= $(GRADE_TAG)
 endif
 GRADE_SIGNOFF = signoff/$(GRADE).toml
+
