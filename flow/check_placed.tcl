@@ -26,7 +26,9 @@ if { [catch { check_placement } message] } {
   lappend faults "placement: $message"
 }
 
-# macros: locked, turned N or FS only, inside the core, on the rows and sites
+# macros: locked, turned N or FS only (the compact derivative's B banks also FN, mirrored to
+# face east, which abut their lane's A bank rather than stand on the site grid), inside the
+# core, on the rows and sites
 set core [$block getCoreArea]
 set site_w [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_h [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -41,15 +43,27 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] ni {LOCKED FIRM} } {
     lappend faults "macro $name is [$inst getPlacementStatus], not fixed"
   }
-  if { [$inst getOrient] ni {R0 MX} } {
+  set orients {R0 MX}
+  if { [info exists ::env(GRADE)] && $::env(GRADE) eq "cardigan_seq_compact"
+       && [string match {*.u_residue.u_bank_b.u_macro} $name] } {
+    lappend orients MY
+  }
+  if { [$inst getOrient] ni $orients } {
     lappend faults "macro $name is turned [$inst getOrient]"
   }
   if { [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
     lappend faults "macro $name reaches outside the core"
   }
-  lassign [$inst getOrigin] x y
-  if { ($x - [$core xMin]) % $site_w != 0 || ($y - [$core yMin]) % $row_h != 0 } {
+  # the lower left corner, which is the origin of a macro turned N
+  set x [$box xMin]
+  set y [$box yMin]
+  set on_sites [expr { ($x - [$core xMin]) % $site_w == 0 }]
+  if { [lsearch -exact $orients MY] >= 0 } {
+    set partner [$block findInst [string map {u_bank_b u_bank_a} $name]]
+    set on_sites [expr { $partner != "NULL" && $x == [[$partner getBBox] xMax] }]
+  }
+  if { !$on_sites || ($y - [$core yMin]) % $row_h != 0 } {
     lappend faults "macro $name at ([expr { $x / $dbu }], [expr { $y / $dbu }]) is off the placement grid"
   }
 }

@@ -100,15 +100,20 @@ proc register_pins { clock } {
 
 # Puts delay buffers in front of pins until they arrive within the tolerance
 # of the target. A buffer that overshoots by more than it gains is taken back.
-proc pad_to { iterms target } {
+# With measured pins, the buffers go in front of the pins but the arrival is read at the
+# measured pins: a bank behind a clock gate of its own is padded at the gate's clock pin.
+proc pad_to { iterms target { measured {} } } {
+  if { [llength $measured] == 0 } {
+    set measured $iterms
+  }
   estimate_parasitics -placement
-  set arrival [max_arrival $iterms]
+  set arrival [max_arrival $measured]
   while { $target - $arrival > $::tolerance } {
     begin_trial
     insert_buffer -buffer_cell $::delay_buffer -load_pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }] \
       -location [location_of [lindex $iterms 0]] -buffer_name clock_delay -net_name clock_delay
     estimate_parasitics -placement
-    set padded [max_arrival $iterms]
+    set padded [max_arrival $measured]
     if { abs($padded - $target) >= abs($arrival - $target) } {
       end_trial -undo
       break
@@ -234,6 +239,63 @@ dict for { root_name iterms } $plain {
   build_branch $name [$block findNet [lindex [lsort -real -index 0 $tries] 0 1]] $iterms
 }
 
+# Banks behind a clock gate of their own (the compact derivative's coefficient banks): the
+# gates' clock pins hang on a branch in the same way, which is chosen by the arrival at the
+# banks behind them, and each gate's clock pin gets the delay buffers that set its bank to
+# the bank's offset.
+set own_gated {}
+set gated_banks {}
+foreach entry [expr { [info exists ::bank_gate_pins] ? $::bank_gate_pins : {} }] {
+  lassign $entry gate_name gate_pin net_name bank_name bank_pin
+  set gate_iterm [[$block findInst $gate_name] findITerm $gate_pin]
+  set bank_iterm [[$block findInst $bank_name] findITerm $bank_pin]
+  dict lappend own_gated [[domain_root [$block findNet $net_name]] getName] [list $gate_iterm $bank_iterm]
+  dict set gated_banks [plain_name $bank_iterm] [list $gate_iterm $bank_iterm]
+}
+dict for { root_name pairs } $own_gated {
+  set gates [lmap pair $pairs { lindex $pair 0 }]
+  set banks [lmap pair $pairs { lindex $pair 1 }]
+  set root [$block findNet $root_name]
+  set clock [get_name [lindex [get_property [sta::db_to_sta_pin [$root getFirstOutput]] clocks] 0]]
+  set mean [dict get $reference $clock]
+  set offset [tcl::mathfunc::min {*}[lmap iterm $banks {
+    expr { [dict exists $offsets [plain_name $iterm]] ? [dict get $offsets [plain_name $iterm]] : 0.0 }
+  }]]
+  set name "bank_gate_clock$root_name"
+
+  set tries {}
+  foreach iterm [$root getITerms] {
+    if { ![$iterm isInputSignal] || ![cell_is [$iterm getInst] is_buffer] } {
+      continue
+    }
+    foreach net [upper_nets [[output_of [$iterm getInst]] getNet] [expr { 0.6 * $mean }]] {
+      begin_trial
+      build_branch $name $net $gates
+      estimate_parasitics -placement
+      set registers_mean [mean_arrival [dict get $unscheduled $clock]]
+      set built [expr { [max_arrival $banks] - $registers_mean }]
+      end_trial -undo
+      lappend tries [list [expr { abs($built - $offset) + 3 * max(0, $registers_mean - $mean) }] [$net getName]]
+      utl::info FLW 974 [format "Gated banks from %s at %+.0f ps, planned %+.0f ps; registers %+.1f ps." \
+        [$net getName] $built $offset [expr { $registers_mean - $mean }]]
+    }
+  }
+  if { [llength $tries] == 0 } {
+    utl::error FLW 975 "No net of the tree below $root_name can carry the bank gates' branch."
+  }
+  build_branch $name [$block findNet [lindex [lsort -real -index 0 $tries] 0 1]] $gates
+}
+dict for { sink pair } $gated_banks {
+  lassign $pair gate_iterm bank_iterm
+  set clock [get_name [lindex [get_property [sta::db_to_sta_pin $bank_iterm] clocks] 0]]
+  set offset [expr { [dict exists $offsets $sink] ? [dict get $offsets $sink] : 0.0 }]
+  set target [expr { [dict get $reference $clock] + $offset }]
+  set arrival [pad_to [list $gate_iterm] $target [list $bank_iterm]]
+  if { $arrival - $target > $::tolerance } {
+    utl::warn FLW 962 [format "%s arrives at %.0f ps, later than its target of %.0f ps." $sink $arrival $target]
+  }
+}
+
 # Delay buffers set each bank to its offset.
 set by_instance {}
 dict for { name iterm } $bank_pins {
@@ -255,7 +317,7 @@ dict for { inst iterms } $by_instance {
 # An early register moves up to the net ahead of its own. A late offset is
 # capped so that the register's arrival stays within the insertion limit.
 dict for { sink offset } $offsets {
-  if { [dict exists $bank_pins $sink] } {
+  if { [dict exists $bank_pins $sink] || [dict exists $gated_banks $sink] } {
     continue
   }
   if { ![dict exists $registers $sink] } {
@@ -280,11 +342,51 @@ dict for { sink offset } $offsets {
   }
 }
 
+# reg_clk tree against the core tree
+# In the test modes scan_clk runs through both root muxes, and the reg_clk tree, far smaller,
+# arrives about 100 ps before the core tree. The paths between the two then take hold
+# buffers in capture. The compact derivative (BALANCE_REG_CLK = 1) delays the whole reg_clk
+# tree at its root instead, which costs nothing in the functional mode, where reg_clk has
+# a period of 10 ns and meets core_clk only at synchronizers.
+if { [info exists ::env(BALANCE_REG_CLK)] && $::env(BALANCE_REG_CLK) == 1 } {
+  set reg_pins [dict get $unscheduled reg_clk]
+  set reg_root [domain_root [[lindex $reg_pins 0] getNet]]
+  estimate_parasitics -placement
+  set core_mean [mean_arrival [dict get $unscheduled core_clk]]
+  set reg_mean [mean_arrival $reg_pins]
+  utl::info FLW 976 [format "reg_clk: mean arrival %.1f ps against %.1f ps of core_clk, tree from %s." \
+    $reg_mean $core_mean [$reg_root getName]]
+  while { $core_mean - $reg_mean > $::tolerance } {
+    set loads {}
+    foreach iterm [$reg_root getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
+    }
+    begin_trial
+    insert_buffer -buffer_cell $::delay_buffer -load_pins $loads \
+      -location [location_of [$reg_root getFirstOutput]] -buffer_name reg_clock_delay -net_name reg_clock_delay
+    estimate_parasitics -placement
+    set padded [mean_arrival $reg_pins]
+    if { abs($core_mean - $padded) >= abs($core_mean - $reg_mean) } {
+      end_trial -undo
+      break
+    }
+    end_trial -keep
+    set reg_mean $padded
+  }
+  utl::info FLW 977 [format "reg_clk: mean arrival %.1f ps after the delay at its root." $reg_mean]
+}
+
 # offsets as built, against the mean of the registers without one
 estimate_parasitics -placement
 set mean [mean_arrival [dict get $unscheduled core_clk]]
-dict for { sink iterm } [dict merge $registers $bank_pins] {
-  if { [dict exists $bank_pins $sink] || [dict exists $offsets $sink] } {
+set measured_banks $bank_pins
+dict for { sink pair } $gated_banks {
+  dict set measured_banks $sink [lindex $pair 1]
+}
+dict for { sink iterm } [dict merge $registers $measured_banks] {
+  if { [dict exists $measured_banks $sink] || [dict exists $offsets $sink] } {
     set planned [expr { [dict exists $offsets $sink] ? [dict get $offsets $sink] : 0 }]
     utl::info FLW 970 [format "%s: planned %+.0f ps, built %+.1f ps." $sink $planned \
       [expr { [late_arrival $iterm] - $mean }]]

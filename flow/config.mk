@@ -50,17 +50,40 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# The compact derivative: a core of 2,820 sites by 376 rows (152.28 x 101.52 um) in a die of
+# 156.60 x 105.84 um, 1 um halos, and a lane band of FLOORPLAN_LANE_BAND um (the floorplan
+# document, "Compact derivative", derives them). It takes grade 1200's grid.
+ifeq ($(GRADE),cardigan_seq_compact)
+export DIE_AREA = 0 0 156.6 105.84
+export CORE_AREA = 2.16 2.16 154.44 103.68
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export FLOORPLAN_LANE_BAND = 42.0
+endif
+
 # power grid
 export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
 export PDN_M6_M7_PITCH = 5.4
-ifeq ($(GRADE),cardigan_seq_1200)
+ifneq ($(filter cardigan_seq_1200 cardigan_seq_compact,$(GRADE)),)
 export PDN_M6_M7_PITCH = 2.7
 endif
+export PDN_MACRO_HALO = $(firstword $(MACRO_PLACE_HALO))
 
 # placement
 export PLACE_DENSITY = 0.62
+ifeq ($(GRADE),cardigan_seq_compact)
+export PLACE_DENSITY = 0.80
+endif
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
+# The compact derivative's base carries spare cells, placed after the stitch on a grid of
+# 8 by 6 points (19.0 by 16.9 um).
+ifeq ($(GRADE),cardigan_seq_compact)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/place_compact.tcl
+export SPARE_COLUMNS = 8
+export SPARE_ROWS = 6
+endif
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/check_placed.tcl
 
 # clock tree
@@ -72,10 +95,16 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/check_placed.tcl
 CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -max_skew 40 -buf_list {$(CTS_BUFFERS)}
 export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/cts_prepare.tcl
+ifeq ($(GRADE),cardigan_seq_compact)
+LAYOUT_OFFSETS ?= $(FLOW_SETTINGS_DIR)/offsets_compact.csv
+endif
 LAYOUT_OFFSETS ?= $(FLOW_SETTINGS_DIR)/offsets.csv
 export OFFSET_TABLE = $(LAYOUT_OFFSETS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/post_cts.tcl
+ifeq ($(GRADE),cardigan_seq_compact)
+export BALANCE_REG_CLK = 1
+endif
 export HOLD_SLACK_MARGIN = 10
 
 # Speed grade 1200 ends more nets near the 320 ps slew limit. Repair before routing reads

@@ -122,7 +122,31 @@ detailed_placement
 # The tree builder would give the banks a tree of their own, balanced apart
 # from the registers. Their clock pins are taken off here, and the offset
 # script hangs them on the register tree at the arrivals that it plans.
+#
+# A bank behind a clock gate of its own, whose gated clock drives bank clock pins alone (the
+# coefficient banks of the compact derivative), keeps its pin on the gate. The gate's clock
+# pin comes off the tree instead, and the offset script hangs it on the bank branch, early
+# enough that the bank behind it arrives at its offset.
+proc own_bank_gate { net } {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" } {
+    return ""
+  }
+  set gate [$driver getInst]
+  set cells [get_lib_cells -quiet */[[$gate getMaster] getName]]
+  if { [llength $cells] == 0 || ![get_property [lindex $cells 0] is_clock_gate] } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if { $iterm != $driver && ![[[$iterm getInst] getMaster] isBlock] } {
+      return ""
+    }
+  }
+  return $gate
+}
+
 set ::bank_clock_pins {}
+set ::bank_gate_pins {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -131,8 +155,22 @@ foreach inst [$block getInsts] {
     if { [[$iterm getMTerm] getSigType] != "CLOCK" || [$iterm getNet] == "NULL" } {
       continue
     }
+    set gate [own_bank_gate [$iterm getNet]]
+    if { $gate != "" } {
+      set gate_clock [$gate findITerm CLK]
+      if { $gate_clock == "NULL" || [$gate_clock getNet] == "NULL" } {
+        utl::error FLW 954 "The clock gate [$gate getName] of [$inst getName] has no clock pin CLK on a net."
+      }
+      lappend ::bank_gate_pins [list [$gate getName] CLK [[$gate_clock getNet] getName] \
+        [$inst getName] [[$iterm getMTerm] getName]]
+      $gate_clock disconnect
+      continue
+    }
     lappend ::bank_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
 utl::info FLW 953 "Took [llength $::bank_clock_pins] bank clock pins off the tree."
+if { [llength $::bank_gate_pins] > 0 } {
+  utl::info FLW 955 "Took the clock pins of [llength $::bank_gate_pins] bank clock gates off the tree."
+}

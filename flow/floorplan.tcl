@@ -44,17 +44,44 @@ set halo 2.0
 set coef_w 14.63
 set coef_h 6.0
 set coef_gap 6.0
+set coef_b_orient R0
+set acc_w 8.36
+set acc_h 28.0
+
+# The compact derivative (GRADE cardigan_seq_compact) has its own outline in flow/config.mk
+# and packs the bands: 1 um halos, a lane band of FLOORPLAN_LANE_BAND um, and bank B
+# mirrored to abut bank A, its pins facing east. The coefficient banks keep the 2.16 um grid
+# and stand at a pitch of 12.96 um from 2.16 um above the core's south edge, so that the
+# channels between the pairs are all 4.96 um wide; each bank stays inside its lane's stripe
+# of 12.69 um.
+set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) eq "cardigan_seq_compact" }]
+if { $compact } {
+  set halo 1.0
+  set coef_gap 0.0
+  set coef_b_orient MY
+  set lane_band_x1 [snap_to [expr { $core_x0 + $::env(FLOORPLAN_LANE_BAND) }] $core_x0 $site_w]
+}
 set coef_pair_w [expr { 2 * $coef_w + $coef_gap }]
-set coef_a_x [snap_to \
-  [expr { $lane_band_x1 + ($coef_band_x1 - $lane_band_x1 - $coef_pair_w) / 2 }] \
-  $core_x0 $site_w]
+if { $compact } {
+  set coef_a_x [snap_to [expr { $lane_band_x1 + $halo }] $core_x0 $site_w]
+} else {
+  set coef_a_x [snap_to \
+    [expr { $lane_band_x1 + ($coef_band_x1 - $lane_band_x1 - $coef_pair_w) / 2 }] \
+    $core_x0 $site_w]
+}
 set coef_b_x [snap_to [expr { $coef_a_x + $coef_w + $coef_gap }] $core_x0 $site_w]
+# Bank B abuts bank A exactly. Their blockages on M1 to M4 reach the macro edges, and the
+# gap of 4 nm that the site grid leaves broke the metal spacing rule on every layer.
+if { $compact } {
+  set coef_b_x [expr { $coef_a_x + $coef_w }]
+}
+if { $compact } {
+  set coef_band_x1 [expr { $coef_b_x + $coef_w + $halo }]
+}
 
 # Accumulator banks: the last one stands at the core's east edge, and the
 # four share what is left east of bank B so that each has the same strip of
 # adaptation logic to its west.
-set acc_w 8.36
-set acc_h 28.0
 set acc_west_limit [expr { $coef_b_x + $coef_w + $halo }]
 set acc_logic_w [expr { ($core_x1 - $acc_west_limit - 4 * $acc_w - 7 * $halo) / 4 }]
 set acc_pitch [expr { $acc_w + 2 * $halo + $acc_logic_w }]

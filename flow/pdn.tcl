@@ -31,7 +31,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The macros' supply pins are horizontal M4 bars. The banks draw 39 of the
 # 45 mW, so over each macro the M5 straps stand five times as dense as in the
 # core grid, which took the worst static drop from 1.8% to 1.2%.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 2.0
+define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo $::env(PDN_MACRO_HALO)
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

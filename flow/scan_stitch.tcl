@@ -62,9 +62,18 @@ proc is_crossing_stage { inst } {
       return 0
     }
     set source [$driver getInst]
-    if { [[$source getMaster] isSequential] } {
+    if { [[$source getMaster] isSequential] || [[$source getMaster] isBlock] } {
+      # a flip-flop's CLK, or a bank's clock pin (clk), which the compact derivative's
+      # chain ends can meet
+      set clock_pin [$source findITerm CLK]
+      if { $clock_pin == "NULL" } {
+        set clock_pin [$source findITerm clk]
+      }
+      if { $clock_pin == "NULL" } {
+        utl::error FLW 937 "[$source getName] drives a chain end and has no clock pin CLK or clk."
+      }
       set source_clocks [lmap clock \
-        [get_property [sta::db_to_sta_pin [$source findITerm CLK]] clocks] { get_name $clock }]
+        [get_property [sta::db_to_sta_pin $clock_pin] clocks] { get_name $clock }]
       return [expr { $source_clocks != $clocks }]
     }
     set inputs {}
