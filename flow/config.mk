@@ -60,6 +60,8 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export FLOORPLAN_LANE_BAND = 42.0
+FLOORPLAN_PIN_STRIP ?= 2.0
+export FLOORPLAN_PIN_STRIP
 endif
 
 # power grid
@@ -117,6 +119,11 @@ endif
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+ifeq ($(GRADE),cardigan_seq_compact)
+export FASTROUTE_TCL = $(FLOW_SETTINGS_DIR)/fastroute.tcl
+GRT_M6_ADJUSTMENT ?= 0.15
+export GRT_M6_ADJUSTMENT
+endif
 
 # finish
 # Filler cells go in after detailed routing. Decap cells carry M1 shapes that

@@ -2,3 +2,14 @@
 # spare clusters, which therefore join no chain
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]
+
+# The pin strips west of the A banks only steer global placement. DEF holds no blockage
+# that is both soft and partial, so they go before any stage writes one.
+set strips 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if { [$blockage isSoft] && [$blockage getMaxDensity] > 0 } {
+    odb::dbBlockage_destroy $blockage
+    incr strips
+  }
+}
+utl::info FLW 984 "Removed $strips pin strips after global placement."
