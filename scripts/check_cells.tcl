@@ -29,6 +29,41 @@ proc floorplan_edges { file } {
   return $edges
 }
 
+# Area of clip that the boxes cover, each point once
+proc covered_area { boxes clip } {
+  lassign $clip cx0 cy0 cx1 cy1
+  set clipped {}
+  set xs [list $cx0 $cx1]
+  set ys [list $cy0 $cy1]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr { max($x0, $cx0) }]
+    set y0 [expr { max($y0, $cy0) }]
+    set x1 [expr { min($x1, $cx1) }]
+    set y1 [expr { min($y1, $cy1) }]
+    if { $x1 > $x0 && $y1 > $y0 } {
+      lappend clipped [list $x0 $y0 $x1 $y1]
+      lappend xs $x0 $x1
+      lappend ys $y0 $y1
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set area 0.0
+  foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+    foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+      foreach box $clipped {
+        lassign $box bx0 by0 bx1 by1
+        if { $bx0 <= $x0 && $x1 <= $bx1 && $by0 <= $y0 && $y1 <= $by1 } {
+          set area [expr { $area + double($x1 - $x0) * ($y1 - $y0) }]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
 proc percent { part whole } {
   return [format %.2f [expr { 100.0 * $part / $whole }]]
 }
@@ -41,6 +76,18 @@ if { [catch {
   set floorplan_file [expr { [info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "flow/floorplan.tcl" }]
   set allow_unrouted [expr { [info exists ::env(CHECK_UNROUTED)] && $::env(CHECK_UNROUTED) }]
   require_files [list $def_file $floorplan_file]
+
+  # The compact derivative's spare cells (spare_cRC_KIND, spare_cRC_tie) are counted apart
+  # from the function's cells. Its floorplan reads the lane band's width from the flow
+  # settings, which only the layout flow exports.
+  set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) eq "cardigan_seq_compact" }]
+  if { $compact && ![info exists ::env(FLOORPLAN_LANE_BAND)] } {
+    set ::env(FLOORPLAN_LANE_BAND) [exec make --no-print-directory -s -f flow/config.mk GRADE=$::env(GRADE) \
+      --eval {flow-setting: ; @echo $(FLOORPLAN_LANE_BAND)} flow-setting]
+    if { ![string is double -strict $::env(FLOORPLAN_LANE_BAND)] } {
+      error "flow/config.mk sets no FLOORPLAN_LANE_BAND for $::env(GRADE)"
+    }
+  }
 
   read_lef_libraries
   read_def $def_file
@@ -99,12 +146,13 @@ if { [catch {
     dict set band_totals $band [dict create \
       box [list [expr { round($x0 * $dbu) }] [expr { round($core_y0 * $dbu) }] \
                [expr { round($x1 * $dbu) }] [expr { round($core_y1 * $dbu) }]] \
-      cells 0.0 taps 0.0 macros 0.0 halos 0.0]
+      cells 0.0 taps 0.0 macros 0.0 halos 0.0 spares 0.0]
   }
 
   # every instance by kind
-  set counts [dict create cells 0 macros 0 taps 0 fill 0 hold 0 delay 0 R 0 L 0 SL 0]
-  set areas [dict create cells 0.0 macros 0.0 taps 0.0 hold 0.0 R 0.0 L 0.0 SL 0.0]
+  set counts [dict create cells 0 macros 0 taps 0 fill 0 hold 0 delay 0 R 0 L 0 SL 0 spares 0 spare_ties 0]
+  set areas [dict create cells 0.0 macros 0.0 taps 0.0 hold 0.0 R 0.0 L 0.0 SL 0.0 spares 0.0 spare_ties 0.0]
+  set halo_boxes {}
   set hold_masters {}
   set hold_insts {}
   foreach inst [$block getInsts] {
@@ -125,6 +173,13 @@ if { [catch {
       }
       default {
         set kind cells
+        if { $compact && [regexp {^spare_c\d\d_(\w+)$} [$inst getName] -> spare_kind] } {
+          set kind spares
+          if { $spare_kind eq "tie" } {
+            dict incr counts spare_ties
+            dict set areas spare_ties [expr { [dict get $areas spare_ties] + $area }]
+          }
+        }
       }
     }
     dict incr counts $kind
@@ -142,6 +197,9 @@ if { [catch {
         set blocked [expr { [overlap $grown [dict get $totals box]] / $area_unit }]
         dict set band_totals $band halos [expr { [dict get $band_totals $band halos] + $blocked }]
       }
+    }
+    if { $kind eq "macros" } {
+      lappend halo_boxes $grown
     }
 
     if { $kind ne "cells" } {
@@ -249,10 +307,17 @@ if { [catch {
       [expr { $kind_area + [[$inst getMaster] getArea] / $area_unit }]]
   }
 
+  # The halos of the compact derivative's abutting banks overlap and count once.
+  if { $compact } {
+    dict for { band totals } $band_totals {
+      dict set band_totals $band halos [expr { [covered_area $halo_boxes [dict get $totals box]] / $area_unit }]
+    }
+  }
+
   set core [$block getCoreArea]
   set core_area [expr { double([$core dx]) * [$core dy] / $area_unit }]
   set macro_area [dict get $areas macros]
-  set placed_area [expr { [dict get $areas cells] + [dict get $areas taps] }]
+  set placed_area [expr { [dict get $areas cells] + [dict get $areas taps] + [dict get $areas spares] }]
   set band_cells 0.0
   set blocked_area 0.0
   set band_rows {}
@@ -260,18 +325,20 @@ if { [catch {
     lassign [dict get $totals box] x0 y0 x1 y1
     set band_area [expr { double($x1 - $x0) * ($y1 - $y0) / $area_unit }]
     set cells [expr { [dict get $totals cells] + [dict get $totals taps] }]
+    set spares [dict get $totals spares]
     set macros [dict get $totals macros]
     set free_area [expr { $band_area - [dict get $totals halos] }]
-    set band_cells [expr { $band_cells + $cells }]
+    set band_cells [expr { $band_cells + $cells + $spares }]
     set blocked_area [expr { $blocked_area + [dict get $totals halos] }]
+    set spare_fields [expr { $compact ? [list spare_area_um2 [format %.1f $spares]] : {} }]
     lappend band_rows $band [json::write object \
       x0_um [format %.3f [expr { $x0 / $dbu }]] x1_um [format %.3f [expr { $x1 / $dbu }]] \
-      area_um2 [format %.1f $band_area] cell_area_um2 [format %.1f $cells] \
+      area_um2 [format %.1f $band_area] cell_area_um2 [format %.1f $cells] {*}$spare_fields \
       macro_area_um2 [format %.1f $macros] free_area_um2 [format %.1f $free_area] \
-      utilization_pct [percent [expr { $cells + $macros }] $band_area] \
-      cell_density_pct [percent $cells $free_area]]
-    dict set band_totals $band utilization [percent [expr { $cells + $macros }] $band_area]
-    dict set band_totals $band density [percent $cells $free_area]
+      utilization_pct [percent [expr { $cells + $spares + $macros }] $band_area] \
+      cell_density_pct [percent [expr { $cells + $spares }] $free_area]]
+    dict set band_totals $band utilization [percent [expr { $cells + $spares + $macros }] $band_area]
+    dict set band_totals $band density [percent [expr { $cells + $spares }] $free_area]
   }
 
   # The bands must hold every cell, or the floorplan script and the layout disagree.
@@ -300,12 +367,25 @@ if { $slvt_pct > $slvt_limit_pct } {
 }
 set verdict [expr { [llength $rows] == 0 ? "PASS" : "FAIL" }]
 
+# spare cells and their tie cells, which no share above counts
+set spare_result {}
+set spare_text ""
+if { $compact } {
+  set spare_cells [expr { [dict get $counts spares] - [dict get $counts spare_ties] }]
+  set spare_area [expr { [dict get $areas spares] - [dict get $areas spare_ties] }]
+  set spare_result [list spare_cells $spare_cells spare_cell_area_um2 [format %.1f $spare_area] \
+    spare_tie_cells [dict get $counts spare_ties] spare_tie_area_um2 [format %.1f [dict get $areas spare_ties]]]
+  set spare_text [format " spares %d cells (%.1f um2) and %d ties (%.1f um2) apart from %d function cells (%.1f um2)" \
+    $spare_cells $spare_area [dict get $counts spare_ties] [dict get $areas spare_ties] $cell_count $cell_area]
+}
+
 write_result $verdict [dict create \
   def [json::write string $def_file] \
   routed [expr { $routed ? "true" : "false" }] \
   fault [json::write string $fault] \
   cells $cell_count \
   cell_area_um2 [format %.1f $cell_area] \
+  {*}$spare_result \
   hold_buffers [dict get $counts hold] \
   hold_buffers_logged [expr { $inserted eq "" ? "null" : $inserted }] \
   hold_buffer_area_um2 [format %.1f [dict get $areas hold]] \
@@ -346,9 +426,9 @@ set band_text [join [lmap { band totals } $band_totals {
 puts "hold buffers by path: [join [lmap { kind figures } $path_kinds {
   format "%s %d (%s%%)" $kind [lindex $figures 0] [percent [lindex $figures 1] $cell_area]
 }] {, }]; on the accumulator banks' inputs $accumulator_buffers"
-puts [format "CHECK %s %s hold %s/%.0f%% (%d buffers) slvt %s/%.0f%% (%d cells) lvt %s%% (%d cells) utilization %s%% (%s)%s%s" \
+puts [format "CHECK %s %s hold %s/%.0f%% (%d buffers) slvt %s/%.0f%% (%d cells) lvt %s%% (%d cells) utilization %s%% (%s)%s%s%s" \
   $check $verdict $hold_pct $hold_limit_pct [dict get $counts hold] $slvt_pct $slvt_limit_pct \
   [dict get $counts SL] $lvt_pct [dict get $counts L] \
-  [percent [expr { $placed_area + $macro_area }] $core_area] $band_text \
+  [percent [expr { $placed_area + $macro_area }] $core_area] $band_text $spare_text \
   [expr { $routed ? "" : " unrouted" }] [expr { $fault eq "" ? "" : " fault $fault" }]]
 exit [expr { $verdict eq "PASS" ? 0 : 1 }]

@@ -5,6 +5,7 @@ import argparse
 import collections
 import os
 import re
+import subprocess
 import sys
 
 UTILIZATION_TARGET = 56.0
@@ -33,6 +34,33 @@ UNITS = [
     ("history inversion", r"u_history\.", "history"),
 ]
 
+# The compact derivative keeps the released rules but for these targets of its own.
+COMPACT = "cardigan_seq_compact"
+COMPACT_UTILIZATION_TARGET = 70.9
+COMPACT_HALO_UM = 1.0
+COMPACT_BAND_DENSITY_LIMIT = 0.78
+COMPACT_ROWS = 376
+# The compact plan puts the coefficient unit in the channels between the bank pairs up to
+# this fill of the coefficient band, and the rest beside it in the history band.
+COMPACT_CHANNEL_FILL = 0.75
+CAPTURE_REGISTER = r"g_lane\[\d\]\.u_residue\.capture_[ab]\["
+
+# spare clusters of the compact derivative, by kind
+SPARE_KINDS = {
+    "inv2": "INVx2_ASAP7_75t_R", "inv4": "INVx4_ASAP7_75t_R",
+    "buf2": "BUFx2_ASAP7_75t_R", "buf4": "BUFx4_ASAP7_75t_R",
+    "nand2": "NAND2x1_ASAP7_75t_R", "nor2": "NOR2x1_ASAP7_75t_R",
+    "aoi21": "AOI21x1_ASAP7_75t_R", "oai21": "OAI21x1_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R", "oai22": "OAI22x1_ASAP7_75t_R",
+    "xor2": "XOR2x1_ASAP7_75t_R", "sdfh": "SDFHx1_ASAP7_75t_R", "icg": "ICGx1_ASAP7_75t_R",
+}
+SPARE_TIE = "TIELOx1_ASAP7_75t_R"
+SPARE_NAME = re.compile(r"spare_c(\d)(\d)_(\w+)")
+SPARE_PITCH_UM = (19.0, 17.0)
+SPARE_PITCH_TOLERANCE = 0.5
+# The flow sets a cluster in two rows of 3.6 um; detailed placement spreads it a little.
+SPARE_CLUSTER_UM = (8.0, 3.0)
+
 PIN_SIDES = [
     (r"in_.*|core_clk|core_rst_n", "west"),
     (r"out_.*", "east"),
@@ -53,17 +81,33 @@ def read_text(path, what):
         raise InputError(f"cannot read the {what} {path}: {error.strerror}")
 
 
-def read_config(path):
-    text = read_text(path, "flow settings")
+def read_config(path, grade):
+    """The flow settings as make sets them for the level, conditionals included."""
+    names = ["DIE_AREA", "CORE_AREA", "MACRO_PLACE_HALO", "MACRO_ROWS_HALO_X",
+             "MACRO_ROWS_HALO_Y", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
+    if grade == COMPACT:
+        names += ["FLOORPLAN_LANE_BAND", "SPARE_COLUMNS", "SPARE_ROWS"]
+    if not os.path.isfile(path):
+        raise InputError(f"cannot read the flow settings {path}")
+    rule = ("flow-settings: ; $(foreach name," + " ".join(names)
+            + ",$(info setting $(name)=$($(name))))@:")
+    try:
+        result = subprocess.run(["make", "--no-print-directory", "-s", "-f", path, f"GRADE={grade}",
+                                 "--eval", rule, "flow-settings"],
+                                capture_output=True, text=True, timeout=60)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise InputError(f"cannot evaluate the flow settings {path}: {error}")
+    if result.returncode != 0:
+        raise InputError(f"make cannot evaluate {path}: {result.stderr.strip()}")
     settings = {}
-    for line in text.splitlines():
-        match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    for name in ["DIE_AREA", "CORE_AREA", "MACRO_PLACE_HALO", "MACRO_ROWS_HALO_X",
-                 "MACRO_ROWS_HALO_Y", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]:
-        if name not in settings:
-            raise InputError(f"{path} does not set {name}")
+    for line in result.stdout.splitlines():
+        match = re.match(r"setting ([A-Z_0-9]+)=(.*)$", line)
+        if not match:
+            raise InputError(f"unexpected line from make on {path}: {line}")
+        settings[match.group(1)] = match.group(2).strip()
+    for name in names:
+        if not settings.get(name):
+            raise InputError(f"{path} does not set {name} for {grade}")
     return settings
 
 
@@ -83,6 +127,31 @@ def read_lef_sizes(lef_dir):
     if not sizes:
         raise InputError(f"no cell sizes in the LEF folder {lef_dir}")
     return sizes
+
+
+def read_lef_pins(lef_dir, masters):
+    """Signal pins of the given cells by direction (INPUT, OUTPUT)."""
+    pins = {}
+    for name in sorted(os.listdir(lef_dir)):
+        if not name.endswith(".lef"):
+            continue
+        text = read_text(os.path.join(lef_dir, name), "LEF")
+        for master in masters:
+            body = re.search(rf"^MACRO {re.escape(master)}\s(.*?)^END {re.escape(master)}\b",
+                             text, re.S | re.M)
+            if not body:
+                continue
+            directions = collections.defaultdict(list)
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s(.*?)^\s*END \1\b", body.group(1), re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                if direction and not (use and use.group(1) in ("POWER", "GROUND")):
+                    directions[direction.group(1)].append(pin)
+            pins[master] = dict(directions)
+    missing = sorted(set(masters) - set(pins))
+    if missing:
+        raise InputError(f"no pins in the LEF folder {lef_dir} for {', '.join(missing)}")
+    return pins
 
 
 def section(text, name, path):
@@ -175,6 +244,40 @@ class Report:
         print("      " + text)
 
 
+class Level:
+    """The targets of the level that the design is built for."""
+
+    def __init__(self, grade, settings):
+        self.grade = grade
+        self.settings = settings
+        self.compact = grade == COMPACT
+        self.utilization = COMPACT_UTILIZATION_TARGET if self.compact else UTILIZATION_TARGET
+        self.halo = COMPACT_HALO_UM if self.compact else HALO_UM
+        self.band_limit = COMPACT_BAND_DENSITY_LIMIT if self.compact else BAND_DENSITY_LIMIT
+        self.bands = BANDS
+
+    def set_compact_bands(self, report, core, macro_boxes):
+        """Lane band of FLOORPLAN_LANE_BAND um on the site grid, coefficient band to the
+        east edge of bank B and its halo, as the floorplan script draws them."""
+        site_w = 0.054
+        lane_x1 = core[0] + round(float(self.settings["FLOORPLAN_LANE_BAND"]) / site_w) * site_w
+        coefficient = {name: box for name, box in macro_boxes.items() if ".u_residue.u_bank_" in name}
+        if not coefficient:
+            raise InputError("no coefficient banks, so the bands cannot be drawn")
+        coefficient_x1 = max(box[2] for name, box in coefficient.items() if "u_bank_b" in name) + self.halo
+        width = core[2] - core[0]
+        self.bands = [("lane", 0.0, (lane_x1 - core[0]) / width),
+                      ("coefficient", (lane_x1 - core[0]) / width, (coefficient_x1 - core[0]) / width),
+                      ("history", (coefficient_x1 - core[0]) / width, 1.0)]
+        outside = [name for name, box in coefficient.items()
+                   if box[0] - self.halo < lane_x1 - 1e-3 or box[2] + self.halo > coefficient_x1 + 1e-3]
+        if report is None:
+            return
+        report.check(not outside, f"bands: lane {core[0]:.3f} to {lane_x1:.3f} um, coefficient to "
+                     f"{coefficient_x1:.3f} um, history to {core[2]:.3f} um; the coefficient banks and "
+                     f"their halos inside the coefficient band" + (f", but not {outside[0]}" if outside else ""))
+
+
 def box_overlap(first, second):
     return (min(first[2], second[2]) - max(first[0], second[0]) > 1e-6
             and min(first[3], second[3]) - max(first[1], second[1]) > 1e-6)
@@ -195,7 +298,8 @@ def is_physical(master):
     return master.startswith(("TAPCELL", "FILLER", "DECAP"))
 
 
-def check_outline(report, settings, design):
+def check_outline(report, level, design):
+    settings = level.settings
     die = [float(value) for value in settings["DIE_AREA"].split()]
     core = [float(value) for value in settings["CORE_AREA"].split()]
     report.check(all(abs(a - b) < 1e-3 for a, b in zip(die, design["die"])),
@@ -210,10 +314,14 @@ def check_outline(report, settings, design):
     aspect = width / height
     report.check(abs(aspect - ASPECT_TARGET) <= ASPECT_TOLERANCE,
                  f"core {width:.3f} x {height:.3f} um is {aspect:.3f} times wider than tall")
+    if level.compact:
+        heights = {round(row[1] / 0.27) for row in design["rows"]}
+        report.check(len(heights) == COMPACT_ROWS and round(height / 0.27) == COMPACT_ROWS,
+                     f"{len(heights)} rows over a core {round(height / 0.27)} rows high, {COMPACT_ROWS} planned")
     return core
 
 
-def check_utilization(report, design, sizes, core):
+def check_utilization(report, level, design, sizes, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     area = collections.Counter()
     for component in design["components"].values():
@@ -223,19 +331,26 @@ def check_utilization(report, design, sizes, core):
         kind = "macros" if is_macro(master) else "taps" if is_physical(master) else "cells"
         area[kind] += sizes[master][0] * sizes[master][1]
     utilization = 100 * (area["cells"] + area["macros"]) / core_area
-    report.check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+    report.check(abs(utilization - level.utilization) <= UTILIZATION_TOLERANCE,
                  f"utilization at the floorplan {utilization:.1f}% (cells with scan "
                  f"{area['cells']:.0f} um2 and macros {area['macros']:.0f} um2 over "
-                 f"{core_area:.0f} um2), target {UTILIZATION_TARGET:.0f}%")
+                 f"{core_area:.0f} um2), target {level.utilization:g}%")
     report.note(f"taps and end caps add {area['taps']:.0f} um2, "
                 f"{100 * area['taps'] / core_area:.1f}% of the core")
 
 
-def check_macros(report, settings, design, sizes, core):
+def macro_orientations(level, name):
+    if level.compact and ".u_residue.u_bank_b." in name:
+        return ("FN",)
+    return ("N", "FS")
+
+
+def check_macros(report, level, design, sizes, core):
+    settings = level.settings
     halo = [float(value) for value in settings["MACRO_PLACE_HALO"].split()]
     rows_halo = [float(settings["MACRO_ROWS_HALO_X"]), float(settings["MACRO_ROWS_HALO_Y"])]
-    report.check(halo == [HALO_UM, HALO_UM] and rows_halo == [HALO_UM, HALO_UM],
-                 f"macro halos {halo} and row keep-outs {rows_halo} are {HALO_UM} um")
+    report.check(halo == [level.halo, level.halo] and rows_halo == [level.halo, level.halo],
+                 f"macro halos {halo} and row keep-outs {rows_halo} are {level.halo} um")
 
     macros = {name: component for name, component in design["components"].items()
               if is_macro(component["master"])}
@@ -249,11 +364,19 @@ def check_macros(report, settings, design, sizes, core):
         faults = []
         if macro["status"] != "FIXED":
             faults.append(f"is {macro['status']}")
-        if macro["orient"] not in ("N", "FS"):
+        if macro["orient"] not in macro_orientations(level, name):
             faults.append(f"is turned {macro['orient']}")
         steps_x = (macro["x"] - core[0]) / site_w
         steps_y = (macro["y"] - core[1]) / row_h
-        if abs(steps_x - round(steps_x)) > 1e-3 or abs(steps_y - round(steps_y)) > 1e-3:
+        on_sites = abs(steps_x - round(steps_x)) <= 1e-3
+        # The compact derivative's bank B stands against the east edge of bank A, off the sites.
+        if level.compact and ".u_residue.u_bank_b." in name:
+            partner = macros.get(name.replace(".u_bank_b.", ".u_bank_a."))
+            if partner is None or abs(macro["x"] - cell_box(partner, sizes)[2]) > 1e-6 \
+                    or abs(macro["y"] - partner["y"]) > 1e-6:
+                faults.append("does not abut bank A")
+            on_sites = True
+        if not on_sites or abs(steps_y - round(steps_y)) > 1e-3:
             faults.append("is off the placement grid")
         if box[0] < core[0] - 1e-3 or box[1] < core[1] - 1e-3 or box[2] > core[2] + 1e-3 \
                 or box[3] > core[3] + 1e-3:
@@ -262,7 +385,11 @@ def check_macros(report, settings, design, sizes, core):
             faulty += 1
             report.check(False, f"macro {name} " + ", ".join(faults))
     if macros and not faulty:
-        report.check(True, "every macro is fixed, N or FS, on the placement grid and inside the core")
+        if level.compact:
+            report.check(True, "every macro is fixed and inside the core, bank B turned FN against the east "
+                         "edge of bank A, the others N or FS on the placement grid")
+        else:
+            report.check(True, "every macro is fixed, N or FS, on the placement grid and inside the core")
 
     names = sorted(boxes)
     overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
@@ -271,8 +398,9 @@ def check_macros(report, settings, design, sizes, core):
     return boxes
 
 
-def check_keep_outs(report, design, sizes, macro_boxes):
-    halos = [(name, (box[0] - HALO_UM, box[1] - HALO_UM, box[2] + HALO_UM, box[3] + HALO_UM))
+def check_keep_outs(report, level, design, sizes, macro_boxes):
+    halo_um = level.halo
+    halos = [(name, (box[0] - halo_um, box[1] - halo_um, box[2] + halo_um, box[3] + halo_um))
              for name, box in macro_boxes.items()]
     rows_inside = 0
     for x, y, width in design["rows"]:
@@ -342,7 +470,11 @@ def check_layers(report, settings, design):
                  "M8 and M9 carry only VDD and VSS")
 
 
-def check_scan(report, design):
+def is_spare(level, name):
+    return level.compact and SPARE_NAME.fullmatch(name) is not None
+
+
+def check_scan(report, level, design):
     components = design["components"]
     nets = design["nets"]
     net_of = {}
@@ -366,7 +498,9 @@ def check_scan(report, design):
         return reached
 
     scan_flops = {name for name, component in components.items()
-                  if component["master"].startswith("SDF")}
+                  if component["master"].startswith("SDF") and not is_spare(level, name)}
+    spare_flops = {name for name, component in components.items()
+                   if component["master"].startswith("SDF") and is_spare(level, name)}
     on_chain = collections.Counter()
     complete = 0
     for chain in range(SCAN_CHAINS):
@@ -391,24 +525,50 @@ def check_scan(report, design):
                  f"each of {len(scan_flops)} scan flip-flops on exactly one chain"
                  + (f"; {len(missing)} on none" if missing else "")
                  + (f"; {len(twice)} on two" if twice else ""))
+    if level.compact:
+        chained = sorted(spare_flops & set(on_chain))
+        report.check(spare_flops and not chained, f"{len(spare_flops)} spare flip-flops, on no chain"
+                     + (f"; {len(chained)} on one, such as {chained[0]}" if chained else ""))
 
 
-def band_of(x, core):
+def band_of(x, core, bands=BANDS):
     share = (x - core[0]) / (core[2] - core[0])
-    for name, low, high in BANDS:
+    for name, low, high in bands:
         if low <= share < high or (high == 1.0 and share >= high):
             return name
-    return BANDS[0][0] if share < 0 else BANDS[-1][0]
+    return bands[0][0] if share < 0 else bands[-1][0]
 
 
-def band_free_area(core, macro_boxes):
+def covered_area(boxes, clip):
+    """Area of clip that the boxes cover, each point once."""
+    boxes = [(max(box[0], clip[0]), max(box[1], clip[1]), min(box[2], clip[2]), min(box[3], clip[3]))
+             for box in boxes]
+    boxes = [box for box in boxes if box[2] > box[0] and box[3] > box[1]]
+    xs = sorted({edge for box in boxes for edge in (box[0], box[2])})
+    ys = sorted({edge for box in boxes for edge in (box[1], box[3])})
+    area = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(box[0] <= x0 and x1 <= box[2] and box[1] <= y0 and y1 <= box[3] for box in boxes):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def band_free_area(core, macro_boxes, bands=BANDS, halo_um=HALO_UM):
+    halos = [(box[0] - halo_um, box[1] - halo_um, box[2] + halo_um, box[3] + halo_um)
+             for box in macro_boxes.values()]
+    # Where halos overlap, as those of the compact derivative's abutting banks do, the
+    # blocked area is counted once.
+    shared = any(box_overlap(first, second) for i, first in enumerate(halos) for second in halos[i + 1:])
     free = {}
-    for name, low, high in BANDS:
+    for name, low, high in bands:
         x0 = core[0] + low * (core[2] - core[0])
         x1 = core[0] + high * (core[2] - core[0])
         area = (x1 - x0) * (core[3] - core[1])
-        for box in macro_boxes.values():
-            halo = (box[0] - HALO_UM, box[1] - HALO_UM, box[2] + HALO_UM, box[3] + HALO_UM)
+        if shared:
+            free[name] = area - covered_area(halos, (x0, core[1], x1, core[3]))
+            continue
+        for halo in halos:
             overlap_x = max(0.0, min(x1, halo[2], core[2]) - max(x0, halo[0], core[0]))
             overlap_y = max(0.0, min(core[3], halo[3]) - max(core[1], halo[1]))
             area -= overlap_x * overlap_y
@@ -448,10 +608,28 @@ def label_units(design, rounds=12, widest_net=16):
     return {name: unit or "other" for name, unit in labels.items()}
 
 
-def check_bands(report, floorplan, placed, sizes, core, macro_boxes):
-    free = band_free_area(core, macro_boxes)
+def placed_bands(level, placed, sizes, core):
+    """Bands of the cells that the compact derivative's plan counts where the placer puts
+    them: the bank capture registers, and the spare cells, which the flow adds after the
+    first global placement."""
+    bands = {}
+    if level.compact:
+        for name, component in placed["components"].items():
+            counted_apart = re.match(CAPTURE_REGISTER, name) or is_spare(level, name)
+            if component["status"] != "UNPLACED" and counted_apart:
+                width = sizes[component["master"]][0]
+                bands[name] = band_of(component["x"] + width / 2, core, level.bands)
+    return bands
+
+
+def band_densities(level, floorplan, placed, sizes, core, macro_boxes):
+    """Free area, cells by the plan and as placed for each band, with the units' areas and
+    where the placer put them."""
+    bands = level.bands
+    free = band_free_area(core, macro_boxes, bands, level.halo)
     floorplan_units = label_units(floorplan)
     placed_units = label_units(placed)
+    moved = placed_bands(level, placed, sizes, core)
     planned = collections.Counter()
     unit_area = collections.Counter()
     for name, component in floorplan["components"].items():
@@ -463,38 +641,176 @@ def check_bands(report, floorplan, placed, sizes, core, macro_boxes):
         unit_area[unit] += area
         band = dict((u, b) for u, _, b in UNITS).get(unit)
         if is_physical(master):
-            band = band_of(component["x"], core)
+            band = band_of(component["x"], core, bands)
+        band = moved.get(name, band)
+        if level.compact and unit == "coefficient unit" and name not in moved:
+            band = "channels"
         planned[band or "spread"] += area
+    for name in sorted(set(moved) - set(floorplan["components"])):
+        master = placed["components"][name]["master"]
+        area = sizes[master][0] * sizes[master][1]
+        unit_area["spare cells" if is_spare(level, name) else floorplan_units.get(name, "other")] += area
+        planned[moved[name]] += area
     spread = planned.pop("spread", 0.0)
     total_free = sum(free.values())
     for band in free:
         planned[band] += spread * free[band] / total_free
-    for band, _, _ in BANDS:
-        density = planned[band] / free[band]
-        report.check(density <= BAND_DENSITY_LIMIT,
-                     f"{band} band by plan: {planned[band]:.0f} um2 of cells on {free[band]:.0f} um2, "
-                     f"density {100 * density:.0f}% (limit {100 * BAND_DENSITY_LIMIT:.0f}%)")
+    channels = planned.pop("channels", 0.0)
+    room = max(0.0, COMPACT_CHANNEL_FILL * free.get("coefficient", 0.0) - planned["coefficient"])
+    planned["coefficient"] += min(room, channels)
+    planned["history"] += channels - min(room, channels)
 
     placed_area = collections.Counter()
     unit_bands = collections.defaultdict(collections.Counter)
+    capture_bands = collections.Counter()
     for name, component in placed["components"].items():
         master = component["master"]
         if is_macro(master) or component["status"] == "UNPLACED":
             continue
         width, height = sizes[master]
-        band = band_of(component["x"] + width / 2, core)
+        band = band_of(component["x"] + width / 2, core, bands)
         placed_area[band] += width * height
-        unit_bands[placed_units[name]][band] += width * height
-    for band, _, _ in BANDS:
+        unit = "spare cells" if is_spare(level, name) else placed_units[name]
+        unit_bands[unit][band] += width * height
+        if level.compact and re.match(CAPTURE_REGISTER, name):
+            capture_bands[band] += width * height
+    return dict(free=free, planned=planned, placed=placed_area, unit_area=unit_area,
+                unit_bands=unit_bands, capture_bands=capture_bands)
+
+
+def check_bands(report, level, floorplan, placed, sizes, core, macro_boxes):
+    bands = level.bands
+    limit = level.band_limit
+    figures = band_densities(level, floorplan, placed, sizes, core, macro_boxes)
+    free, planned, placed_area = figures["free"], figures["planned"], figures["placed"]
+    unit_area, unit_bands = figures["unit_area"], figures["unit_bands"]
+    for band, _, _ in bands:
+        density = planned[band] / free[band]
+        report.check(density <= limit,
+                     f"{band} band by plan: {planned[band]:.0f} um2 of cells on {free[band]:.0f} um2, "
+                     f"density {100 * density:.0f}% (limit {100 * limit:.0f}%)")
+
+    for band, _, _ in bands:
         density = placed_area[band] / free[band]
-        report.check(density <= BAND_DENSITY_LIMIT,
-                     f"{band} band as placed: density {100 * density:.0f}% (limit {100 * BAND_DENSITY_LIMIT:.0f}%)")
-    for unit in [u for u, _, _ in UNITS] + ["other"]:
+        report.check(density <= limit,
+                     f"{band} band as placed: density {100 * density:.0f}% (limit {100 * limit:.0f}%)")
+    spares = ["spare cells"] if level.compact else []
+    for unit in [u for u, _, _ in UNITS] + spares + ["other"]:
         total = sum(unit_bands[unit].values())
         if total:
             shares = ", ".join(f"{band} {100 * unit_bands[unit][band] / total:.0f}%"
-                               for band, _, _ in BANDS)
+                               for band, _, _ in bands)
             report.note(f"{unit}: {unit_area[unit]:.0f} um2 in the netlist, placed {shares}")
+    capture = figures["capture_bands"]
+    if capture:
+        shares = ", ".join(f"{band} {100 * capture[band] / sum(capture.values()):.0f}%" for band, _, _ in bands)
+        report.note(f"bank capture registers: {sum(capture.values()):.0f} um2, counted where placed: {shares}")
+
+
+def spare_clusters(level, placed, sizes, core):
+    """The spare clusters by grid row and column, with their cells, box and distance from
+    their grid point; names that fit no cluster go under None."""
+    settings = level.settings
+    columns, rows = int(settings["SPARE_COLUMNS"]), int(settings["SPARE_ROWS"])
+    pitch_x, pitch_y = (core[2] - core[0]) / columns, (core[3] - core[1]) / rows
+    clusters = collections.defaultdict(lambda: dict(members={}))
+    for name, component in placed["components"].items():
+        match = SPARE_NAME.fullmatch(name) if level.compact else None
+        if not match:
+            continue
+        row, column, kind = int(match.group(1)), int(match.group(2)), match.group(3)
+        if row >= rows or column >= columns or (kind != "tie" and kind not in SPARE_KINDS):
+            clusters[None]["members"][name] = name
+        else:
+            clusters[(row, column)]["members"][kind] = name
+    for key, cluster in clusters.items():
+        if key is None:
+            continue
+        row, column = key
+        boxes = [cell_box(placed["components"][name], sizes) for name in cluster["members"].values()
+                 if placed["components"][name]["status"] != "UNPLACED"]
+        if len(boxes) < len(cluster["members"]):
+            cluster["box"] = None
+            continue
+        box = (min(b[0] for b in boxes), min(b[1] for b in boxes),
+               max(b[2] for b in boxes), max(b[3] for b in boxes))
+        grid = (core[0] + (column + 0.5) * pitch_x, core[1] + (row + 0.5) * pitch_y)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        cluster.update(box=box, grid=grid, offset=(centre[0] - grid[0], centre[1] - grid[1]))
+    return dict(clusters), (pitch_x, pitch_y), (columns, rows)
+
+
+def check_spares(report, level, placed, sizes, pins, core):
+    components = placed["components"]
+    nets = placed["nets"]
+    net_of = {(inst, pin): net for net, members in nets.items() for inst, pin in members}
+    clusters, pitch, grid = spare_clusters(level, placed, sizes, core)
+    strays = sorted(clusters.pop(None, {"members": {}})["members"])
+    expected = set(SPARE_KINDS) | {"tie"}
+    incomplete = [f"spare_c{row}{column}" for (row, column), cluster in sorted(clusters.items())
+                  if set(cluster["members"]) != expected]
+    wrong_master = sorted(name for cluster in clusters.values() for kind, name in cluster["members"].items()
+                          if components[name]["master"] != SPARE_KINDS.get(kind, SPARE_TIE))
+    faults = ([f"{len(incomplete)} incomplete, such as {incomplete[0]}"] if incomplete else []) \
+        + ([f"{len(strays)} cells of no cluster, such as {strays[0]}"] if strays else []) \
+        + ([f"{wrong_master[0]} is a {components[wrong_master[0]]['master']}"] if wrong_master else [])
+    report.check(len(clusters) == grid[0] * grid[1] and not faults,
+                 f"{len(clusters)} spare clusters of {len(SPARE_KINDS)} cells and a tie cell each, on a grid "
+                 f"of {grid[0]} by {grid[1]}" + (f"; {'; '.join(faults)}" if faults else ""))
+
+    # inputs on the cluster's own tie net, outputs open
+    faults = []
+    for (row, column), cluster in sorted(clusters.items()):
+        net = f"spare_c{row}{column}_tie_net"
+        wanted = set()
+        for kind, name in cluster["members"].items():
+            cell_pins = pins.get(components[name]["master"], {})
+            wanted |= {(name, pin) for pin in cell_pins.get("OUTPUT" if kind == "tie" else "INPUT", [])}
+            if kind != "tie":
+                faults += [f"{name} {pin} drives {net_of[(name, pin)]}"
+                           for pin in cell_pins.get("OUTPUT", []) if (name, pin) in net_of]
+        have = set(nets.get(net, []))
+        faults += [f"{name} {pin} is not on {net}" for name, pin in sorted(wanted - have)]
+        faults += [f"{net} also reaches {name} {pin}" for name, pin in sorted(have - wanted)]
+    report.check(clusters and not faults, "every spare input on its cluster's tie net, driven by the cluster's "
+                 "tie cell alone, and every spare output open"
+                 + "".join(f"; {fault}" for fault in faults[:3])
+                 + (f"; and {len(faults) - 3} more" if len(faults) > 3 else ""))
+
+    report.check(all(abs(value - planned) <= SPARE_PITCH_TOLERANCE
+                     for value, planned in zip(pitch, SPARE_PITCH_UM)),
+                 f"spare grid pitch {pitch[0]:.2f} x {pitch[1]:.2f} um, about {SPARE_PITCH_UM[0]:g} x "
+                 f"{SPARE_PITCH_UM[1]:g} um planned")
+    astray = []
+    farthest = (0.0, None)
+    for (row, column), cluster in sorted(clusters.items()):
+        name = f"spare_c{row}{column}"
+        if cluster["box"] is None:
+            astray.append(f"{name} is not placed")
+            continue
+        box, offset = cluster["box"], cluster["offset"]
+        if box[2] - box[0] > SPARE_CLUSTER_UM[0] or box[3] - box[1] > SPARE_CLUSTER_UM[1]:
+            astray.append(f"{name} spreads over {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um")
+        if abs(offset[0]) > pitch[0] / 2 or abs(offset[1]) > pitch[1] / 2:
+            astray.append(f"{name} lies outside its grid cell")
+        distance = (offset[0] ** 2 + offset[1] ** 2) ** 0.5
+        if distance > farthest[0]:
+            farthest = (distance, name)
+    report.check(clusters and not astray,
+                 f"every spare cluster inside its grid cell and within {SPARE_CLUSTER_UM[0]:g} x "
+                 f"{SPARE_CLUSTER_UM[1]:g} um; the farthest, {farthest[1]}, is {farthest[0]:.1f} um "
+                 f"from its grid point"
+                 + (f"; {'; '.join(astray[:3])}" if astray else ""))
+
+    area = collections.Counter()
+    count = collections.Counter()
+    for cluster in clusters.values():
+        for kind, name in cluster["members"].items():
+            width, height = sizes[components[name]["master"]]
+            area[kind == "tie"] += width * height
+            count[kind == "tie"] += 1
+    report.note(f"spare cells: {count[False]} cells of {area[False]:.1f} um2 and {count[True]} tie cells "
+                f"of {area[True]:.1f} um2")
 
 
 def main():
@@ -505,22 +821,29 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
+    parser.add_argument("--grade", default=os.environ.get("GRADE", "cardigan_seq"),
+                        help="level whose targets apply (GRADE, by default cardigan_seq)")
     args = parser.parse_args()
 
     try:
-        settings = read_config(args.config)
+        level = Level(args.grade, read_config(args.config, args.grade))
+        settings = level.settings
         sizes = read_lef_sizes(args.lef_dir)
         floorplan = read_def(args.floorplan)
         placed = read_def(args.placed)
         report = Report()
-        core = check_outline(report, settings, placed)
-        check_utilization(report, floorplan, sizes, core)
-        macro_boxes = check_macros(report, settings, placed, sizes, core)
-        check_keep_outs(report, placed, sizes, macro_boxes)
+        core = check_outline(report, level, placed)
+        check_utilization(report, level, floorplan, sizes, core)
+        macro_boxes = check_macros(report, level, placed, sizes, core)
+        check_keep_outs(report, level, placed, sizes, macro_boxes)
         check_pins(report, placed)
         check_layers(report, settings, placed)
-        check_scan(report, placed)
-        check_bands(report, floorplan, placed, sizes, core, macro_boxes)
+        check_scan(report, level, placed)
+        if level.compact:
+            level.set_compact_bands(report, core, macro_boxes)
+            pins = read_lef_pins(args.lef_dir, sorted(set(SPARE_KINDS.values()) | {SPARE_TIE}))
+            check_spares(report, level, placed, sizes, pins, core)
+        check_bands(report, level, floorplan, placed, sizes, core, macro_boxes)
     except InputError as error:
         print(f"check_floorplan: {error}", file=sys.stderr)
         return 2

@@ -4,7 +4,7 @@ package require json::write
 
 set out_dir $::env(CHECK_SCAN_DIR)
 set fault [expr { [info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : "" }]
-if { $fault ni {"" se_tied cut_link capture_flip gate_open} } {
+if { $fault ni {"" se_tied cut_link capture_flip gate_open spare_loose} } {
   error "unknown fault $fault"
 }
 if { ![info exists ::env(PLATFORM_DIR)] } {
@@ -30,6 +30,37 @@ proc write_file { path text } {
 
 proc is_scan_flop { master } {
   return [expr { [$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL" }]
+}
+
+# The compact derivative's spare cells (spare_cRC_KIND) hang every input, clock pins
+# included, on the net of their cluster's tie cell (spare_cRC_tie_net) and join no chain.
+set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) eq "cardigan_seq_compact" }]
+
+proc is_tied_spare { inst kind } {
+  if { !$::compact || ![regexp {^(spare_c\d\d)_(\w+)$} [$inst getName] -> cluster found] || $found ne $kind } {
+    return 0
+  }
+  set tie_net ${cluster}_tie_net
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} || ![$iterm isInputSignal] } {
+      continue
+    }
+    incr inputs
+    if { [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $tie_net } {
+      return 0
+    }
+  }
+  set driver [[$inst getBlock] findInst ${cluster}_tie]
+  if { $inputs == 0 || $driver eq "NULL" || ![regexp {^TIELO} [[$driver getMaster] getName]] } {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $tie_net } {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Where a value on net goes in shift: scan inputs and scan_out ports, through buffers and
@@ -159,6 +190,18 @@ if { $fault eq "cut_link" } {
   [[$block findInst [lindex [lsort $names] 0]] findITerm SI] disconnect
 }
 
+# A fault run hangs the clock pin of one spare flip-flop of the compact derivative on
+# scan_clk's net, so that it is a tied spare no longer.
+if { $fault eq "spare_loose" } {
+  set spare [$block findInst spare_c00_sdfh]
+  if { $spare eq "NULL" } {
+    error "fault $fault cannot be placed"
+  }
+  set clock_pin [$spare findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$block findBTerm scan_clk] getNet]
+}
+
 # chains, from each scan_in port to the scan_out port where the trace ends
 set problems {}
 set chains {}
@@ -207,10 +250,16 @@ if { [dict size $chains] == 0 } {
 
 set unchained {}
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   if { [is_scan_flop [$inst getMaster]] } {
     incr scan_flops
-    if { ![dict exists $on_chain [$inst getName]] } {
+    if { [dict exists $on_chain [$inst getName]] } {
+      continue
+    }
+    if { [is_tied_spare $inst sdfh] } {
+      lappend spare_flops [$inst getName]
+    } else {
       lappend unchained [$inst getName]
     }
   }
@@ -386,7 +435,8 @@ set others {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master getType] ne "BLOCK" && [$master findMTerm CLK] ne "NULL" &&
-       ![regexp {^ICG} [$master getName]] && ![dict exists $on_chain [$inst getName]] } {
+       ![regexp {^ICG} [$master getName]] && ![dict exists $on_chain [$inst getName]] &&
+       [lsearch -exact $spare_flops [$inst getName]] < 0 } {
     lappend others [$inst getName]
   }
 }
@@ -397,7 +447,7 @@ foreach name [lsort $others] {
 # clock gates, in name order, and the state cells that each one clocks
 set gates {}
 foreach inst [$block getInsts] {
-  if { [regexp {^ICG} [[$inst getMaster] getName]] } {
+  if { [regexp {^ICG} [[$inst getMaster] getName]] && ![is_tied_spare $inst icg] } {
     lappend gates [$inst getName]
   }
 }
@@ -506,11 +556,16 @@ dict for { chain facts } $chains {
       last [json::write string [string map {\\ ""} [lindex $flops end]]]]
   }
 }
+set spare_fields {}
+if { $compact } {
+  set spare_fields [list spare_flops [llength $spare_flops]]
+}
 write_file $out_dir/chains.json [json::write object \
   def [json::write string $::env(CHECK_DEF)] \
   fault [json::write string $fault] \
   scan_flops $scan_flops \
   chained_flops [dict size $on_chain] \
+  {*}$spare_fields \
   renamed_nets [json::write array {*}[lmap name $renamed { json::write string $name }]] \
   chains [json::write object {*}$entries] \
   problems [json::write array {*}[lmap problem $problems { json::write string $problem }]]]
