@@ -137,6 +137,32 @@ layout-check:
 	  --floorplan $(layout_results)/2_floorplan.def --placed $(layout_results)/3_place.def \
 	  --lef-dir $(PLATFORM_DIR)/lef
 
+# The floorplan check on spoiled copies of the placed design, each of which must fail on
+# its own fault: the coefficient unit moved into the middle of the coefficient band, and
+# on the compact derivative one input of a spare NAND cut from its cluster's tie net.
+layout_check_bad = $(CHECK_OUT)/layout_check_bad
+layout_check_crowd_x = $(if $(GRADE_COMPACT),59800,73400)
+layout_check_faults = crowded $(if $(GRADE_COMPACT),untied)
+
+.PHONY: layout-check-bad
+layout-check-bad:
+	rm -rf $(layout_check_bad)
+	mkdir -p $(layout_check_bad)
+	sed -E '/^ *- u_coef_unit\./s/\+ PLACED \( -?[0-9]+ /+ PLACED ( $(layout_check_crowd_x) /' \
+	  $(layout_results)/3_place.def > $(layout_check_bad)/crowded.def
+	$(if $(GRADE_COMPACT),sed 's/ ( spare_c23_nand2 B )//' $(layout_results)/3_place.def \
+	  > $(layout_check_bad)/untied.def)
+	for case in $(layout_check_faults); do \
+	  python3 scripts/check_floorplan.py --config flow/config.mk \
+	    --floorplan $(layout_results)/2_floorplan.def --placed $(layout_check_bad)/$$case.def \
+	    --lef-dir $(PLATFORM_DIR)/lef > $(layout_check_bad)/$$case.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(layout_check_bad)/$$case.log | sed "s/^/$$case: /"; \
+	  test $$status -eq 1 || { echo "$$case: exit status $$status, not 1"; exit 1; }; \
+	done
+	grep -q '^FAIL  coefficient band as placed' $(layout_check_bad)/crowded.log
+	$(if $(GRADE_COMPACT),grep -q '^FAIL  every spare input .*spare_c23_nand2 B is not on spare_c23_tie_net' \
+	  $(layout_check_bad)/untied.log)
+
 layout-timing:
 	RUN_DIR=$(layout_results) $(LAYOUT_PNR) -exit -threads 8 tools/layout_timing.tcl \
 	  > $(layout_logs)/3_place_timing.txt 2>&1

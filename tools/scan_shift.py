@@ -280,9 +280,10 @@ def capture_plan(args, work_dir, trace):
             if not 0 <= cell["position"] < lengths.get(cell["chain"], 0):
                 raise CannotRun(f"{cell['name']} is at position {cell['position']} of chain {cell['chain']}")
             seen.add((cell["chain"], cell["position"]))
-    if len(seen) != sum(lengths.values()) or len(seen) != trace["scan_flops"]:
+    chainable = trace["scan_flops"] - trace.get("spare_flops", 0)
+    if len(seen) != sum(lengths.values()) or len(seen) != chainable:
         raise CannotRun(f"{len(seen)} chain positions in the cell table, "
-                        f"{sum(lengths.values())} in the trace, {trace['scan_flops']} scan flip-flops")
+                        f"{sum(lengths.values())} in the trace, {chainable} scan flip-flops")
 
     # Reset synchronizers are on no chain. With both resets high through the load they are
     # released (QN low), and the capture run's sample before the pulse confirms it.
@@ -435,6 +436,8 @@ def report_shift(args, paths, trace, results, shifts, seconds):
             passed += 1
     verdict = "PASS" if not rows and passed == len(chains) and chains else "FAIL"
 
+    # The compact derivative's spare flip-flops, tied and on no chain, are counted apart.
+    spares = {"spare_flops": trace["spare_flops"]} if "spare_flops" in trace else {}
     write_json(result_path, {
         "check": CHECK,
         "verdict": verdict,
@@ -443,6 +446,7 @@ def report_shift(args, paths, trace, results, shifts, seconds):
         "mode": "scan_mode=1 scan_en=1, scan_clk at 10 ns, flip-flops from unknown",
         "scan_flops": trace["scan_flops"],
         "chained_flops": trace["chained_flops"],
+        **spares,
         "chains": len(chains),
         "chains_passed": passed,
         "shifts": shifts,
@@ -459,9 +463,10 @@ def report_shift(args, paths, trace, results, shifts, seconds):
             print(row)
     wrong = sum(result["wrong"] for result in results.values())
     fault_note = f" fault {args.fault}" if args.fault else ""
+    spare_note = f" spare flops {spares['spare_flops']} tied" if spares else ""
     print(f"CHECK {CHECK} {verdict} chains {passed}/{len(chains)} flops "
-          f"{trace['chained_flops']}/{trace['scan_flops']} shifts {shifts} wrong bits {wrong} "
-          f"renamed nets {len(trace['renamed_nets'])}{fault_note}")
+          f"{trace['chained_flops']}/{trace['scan_flops'] - spares.get('spare_flops', 0)} shifts {shifts} "
+          f"wrong bits {wrong} renamed nets {len(trace['renamed_nets'])}{spare_note}{fault_note}")
     return verdict == "PASS"
 
 
@@ -544,7 +549,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", default="build/checks")
-    parser.add_argument("--fault", choices=["se_tied", "cut_link", "capture_flip", "gate_open"])
+    parser.add_argument("--fault", choices=["se_tied", "cut_link", "capture_flip", "gate_open", "spare_loose"])
     parser.add_argument("--capture", action="store_true",
                         help="also one capture cycle (implied by capture_flip and gate_open)")
     parser.add_argument("--seed", type=int, default=1, help="of the loaded state, the inputs and the macro words")
