@@ -23,9 +23,11 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: help bench bench-periods ci ci-function ci-eco ci-layout signoff-early signoff-early-synth mutants
 
-# GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/
+# GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/, and
+# GRADE=cardigan_seq_compact to the compact derivative, in build/compact/
 help:
-	@echo "Every target builds the released grade, or speed grade 1200 with GRADE=cardigan_seq_1200."
+	@echo "Every target builds the released grade, or speed grade 1200 with GRADE=cardigan_seq_1200,"
+	@echo "or the compact derivative with GRADE=cardigan_seq_compact (ECO 1's patched copy in a smaller outline)."
 	@echo ""
 	@echo "Function"
 	@echo "  make bench                  testbench runs on the RTL at the grade's period"
@@ -38,7 +40,8 @@ help:
 	@echo "  make synth-units            cells and area by unit"
 	@echo "  make synth-widths           trial coefficient widths"
 	@echo "  make equiv                  synthesized netlist against the RTL"
-	@echo "  make grade-design           design description of speed grade 1200 (grade-design-update commits it)"
+	@echo "  make grade-design           design description of speed grade 1200 or the compact derivative"
+	@echo "                              (grade-design-update commits it)"
 	@echo "Layout"
 	@echo "  make layout-import, layout-floorplan, layout-place, layout-cts, layout-grt, layout-route,"
 	@echo "       layout-final, layout-eco, layout-signoff    the stages, each from the one before"
@@ -67,14 +70,16 @@ help:
 	@echo "  make eco-rtl                the patched copy of rtl/ in build/eco1/rtl"
 	@echo "  make ECO=eco1 eco-design    the level's design description against the committed one"
 	@echo "  make ECO=eco1 layout-gates  the bank clock gates on the grade's routed database, then the final stage"
-	@echo "  make ECO=eco1 check-bank-gates   each bank clocked exactly when its ce_in is high (check-bank-gates-bad: faults)"
+	@echo "  make ECO=eco1 check-bank-gates   each bank clocked exactly when its ce_in is high (check-bank-gates-bad: faults);"
+	@echo "                              GRADE=cardigan_seq_compact runs it and check-gates with the same 16 gates"
 	@echo "  make ECO=eco1 check-power   the level's power per mode against its bounds (check-power-bad: spoiled tables)"
 	@echo "  make eco-prove              patched against frozen RTL with the bank model (eco-prove-bad: crossed gate)"
 	@echo "  make ECO=eco1 layout-picture-small layout-picture-bank    routed block and one bank with its gate"
-	@echo "  make ECO=eco1 ci-eco        the level's lock, design and testbench"
+	@echo "  make ECO=eco1 ci-eco        the level's lock, design and testbench (also GRADE=cardigan_seq_compact)"
 	@echo "Whole runs"
-	@echo "  make ci                     what CI runs on every landing, both grades"
-	@echo "  make signoff                both grades, then ECO 1 on each, to GDS, sign-off and the own checks"
+	@echo "  make ci                     what CI runs on every landing, all five levels"
+	@echo "  make signoff                both grades, then ECO 1 on each, then the compact derivative, to GDS,"
+	@echo "                              sign-off and the own checks"
 
 # builds of the faults that sign-off plants in a copy of the project (tests/faults/NAME.py)
 fault-%:
@@ -96,10 +101,11 @@ bench-periods:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function_$(GRADE)
 
-# an ECO level's lock, design description and testbench, on the patched copy of the RTL
+# lock, design description and testbench of a level on the patched copy of the RTL: an ECO
+# level or the compact derivative
 ci-eco:
-	$(if $(ECO),,$(error ci-eco needs ECO=eco1))
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(ECO_LEVEL)
+	$(if $(LEVEL_PATCHED),,$(error ci-eco needs ECO=eco1 or GRADE=cardigan_seq_compact))
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/ci_$(if $(ECO),$(ECO_LEVEL),$(GRADE))
 
 # early sign-off of the placed design's constraints and taps
 signoff-early:
@@ -127,6 +133,10 @@ check-clock-tree:
 
 # reads the parasitics that check-clock-tree extracted, and the reference run laid out with flow/offsets_zero.csv
 OFFSETS_REFERENCE_RUN = offsets_zero
+# the compact derivative's layout plans its offsets from a table of its own
+ifeq ($(GRADE_COMPACT),1)
+export CHECK_OFFSETS = flow/offsets_compact.csv
+endif
 check_run_dirs = $(LAYOUT_DIR)/results/asap7/cardigan_seq/$(1) $(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(1)
 # An ECO level's netlist and repair logs are those of the grade's run that it starts from.
 CHECK_NETLIST_RUN = $(if $(ECO),$(ECO_BASE_RUN),$(CHECK_RUN))
@@ -187,17 +197,20 @@ drop-map-bad:
 grade-design:
 	$(if $(filter cardigan_seq,$(GRADE)),$(error the released grade is described by design.json itself))
 	mkdir -p $(GRADE_BUILD)
-	python3 scripts/grade_design.py --grade $(GRADE) --out $(GRADE_BUILD)/design.json
+	python3 scripts/grade_design.py --grade $(GRADE) $(if $(GRADE_COMPACT),--rtl-dir $(ECO_RTL_DIR)) \
+	  --out $(GRADE_BUILD)/design.json
 
 grade-design-update: grade-design
 	mkdir -p $(dir $(GRADE_DESIGN))
 	cp $(GRADE_BUILD)/design.json $(GRADE_DESIGN)
 
 # every stage from the netlist to GDS, the sign-off command and the own checks, for
-# both speed grades, then ECO 1 on each of them
+# both speed grades, then ECO 1 on each of them, then the compact derivative
 signoff:
 	bash scripts/signoff.sh cardigan_seq; released=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_1200; grade=$$?; \
 	  bash scripts/signoff.sh cardigan_seq eco1; released_eco=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_1200 eco1; grade_eco=$$?; \
-	  [ $$released -eq 0 ] && [ $$grade -eq 0 ] && [ $$released_eco -eq 0 ] && [ $$grade_eco -eq 0 ]
+	  bash scripts/signoff.sh cardigan_seq_compact; compact=$$?; \
+	  [ $$released -eq 0 ] && [ $$grade -eq 0 ] && [ $$released_eco -eq 0 ] && [ $$grade_eco -eq 0 ] && \
+	  [ $$compact -eq 0 ]

@@ -37,9 +37,23 @@ eco-rtl:
 # the build folder of the level: the grade's, or its ECO's
 LEVEL_BUILD = $(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD))
 
+# The compact derivative's design is the patched copy too, so the checks of the RTL read it
+# as they do on an ECO level. They and the equivalence of the placed netlist write into the
+# derivative's own folder.
+LEVEL_PATCHED = $(if $(ECO)$(GRADE_COMPACT),1)
+ifeq ($(GRADE_COMPACT),1)
+GATES_DIR = $(GRADE_BUILD)/gates
+GATES_SOURCE = build/eco1
+XCHECK_DIR = $(GRADE_BUILD)/xcheck
+EQUIV_PLACED_DIR = $(GRADE_BUILD)/equiv_placed
+endif
+
 ifneq ($(ECO),)
 ifneq ($(ECO),eco1)
 $(error ECO=$(ECO): the only ECO is eco1)
+endif
+ifeq ($(GRADE_COMPACT),1)
+$(error ECO=eco1: the compact derivative carries ECO 1's function in its own design already)
 endif
 ECO_LEVEL = $(GRADE)_eco1
 ECO_BUILD = $(GRADE_BUILD)/eco1

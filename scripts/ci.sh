@@ -5,17 +5,20 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 # steps of the released grade, then those of speed grade 1200 (prefix 1200:), then the
-# patched copy of the RTL that ECO 1 reads
+# patched copy of the RTL that ECO 1 and the compact derivative read
 steps=(ci-function bench-periods xcheck check-gates synth layout-import layout-floorplan layout-place layout-check equiv-placed
   signoff-early 1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
   1200:grade-design 1200:signoff-early
   eco1:eco-rtl)
-# then ECO 1 on each grade (prefixes eco1: and 1200eco1:), the two chains side by side:
-# each builds in its own folder (build/eco1, build/g1200/eco1 and its own sign-off
-# folder) and only reads the patched copy, which no step of either chain writes
+# then ECO 1 on each grade (prefixes eco1: and 1200eco1:) and the compact derivative
+# (prefix compact:), the three chains side by side: each builds in its own folder
+# (build/eco1, build/g1200/eco1, build/compact and its own sign-off folder) and only
+# reads the patched copy, which no step of any chain writes
 eco_chain=(eco1:eco-design eco1:ci-eco eco1:check-gates eco1:check-bank-gates eco1:synth eco1:signoff-early-synth)
 eco_1200_chain=(1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-gates 1200eco1:check-bank-gates 1200eco1:synth
   1200eco1:signoff-early-synth)
+compact_chain=(compact:ci-eco compact:synth compact:layout-import compact:layout-floorplan compact:layout-place
+  compact:layout-check compact:signoff-early compact:equiv-placed)
 
 # runs one step; writes its line to build/ci/STEP.result and, if it failed, the end of its log
 run_step() {
@@ -75,7 +78,7 @@ count_step() {
   fi
 }
 
-for step in "${steps[@]}" "${eco_chain[@]}" "${eco_1200_chain[@]}"; do
+for step in "${steps[@]}" "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}"; do
   rm -f "build/ci/${step/:/_}.result"
 done
 for step in "${steps[@]}"; do
@@ -87,12 +90,15 @@ run_chain "${eco_chain[@]}" &
 eco_pid=$!
 run_chain "${eco_1200_chain[@]}" &
 eco_1200_pid=$!
+run_chain "${compact_chain[@]}" &
+compact_pid=$!
 wait "$eco_pid"
 wait "$eco_1200_pid"
-for step in "${eco_chain[@]}" "${eco_1200_chain[@]}"; do
+wait "$compact_pid"
+for step in "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}"; do
   count_step "$step"
 done
-echo "ci: ECO 1 chains side by side took $(( $(date +%s) - start )) s"
+echo "ci: ECO 1 and compact chains side by side took $(( $(date +%s) - start )) s"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

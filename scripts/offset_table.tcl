@@ -271,7 +271,8 @@ proc bank_gates { bank_pins } {
   foreach output [get_pins -quiet */GCLK] {
     set reached {}
     set seen {}
-    set nets [get_nets -quiet -of_objects $output]
+    # spare gates leave GCLK open
+    set nets [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $output] NULL]
     while { [llength $nets] > 0 } {
       set nets [lassign $nets net]
       if { [dict exists $seen [get_full_name $net]] } {

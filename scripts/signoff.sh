@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Rebuilds every stage of one level to GDS, runs the sign-off command and the own checks.
-#   scripts/signoff.sh [GRADE [eco1]]    cardigan_seq (default) or cardigan_seq_1200; eco1 for its ECO
+#   scripts/signoff.sh [GRADE [eco1]]    cardigan_seq (default), cardigan_seq_1200 or cardigan_seq_compact;
+#                                        eco1 for a grade's ECO
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 grade=${1:-cardigan_seq}
@@ -9,10 +10,16 @@ if [ -n "$eco" ]; then
   [ "$eco" = eco1 ] || { echo "signoff: unknown ECO $eco"; exit 2; }
   exec bash scripts/signoff_eco.sh "$grade"
 fi
+level="speed grade $grade"
 if [ "$grade" = cardigan_seq ]; then
   run=${SIGNOFF_LAYOUT_RUN:-signoff}
   build=build
   design=()
+elif [ "$grade" = cardigan_seq_compact ]; then
+  level="compact derivative $grade"
+  run=${SIGNOFF_LAYOUT_RUN:-compact}
+  build=build/compact
+  design=(eco-rtl grade-design)
 else
   tag=g${grade#cardigan_seq_}
   run=${SIGNOFF_LAYOUT_RUN:-$tag}
@@ -23,11 +30,15 @@ reference_run=offsets_zero
 steps_dir=$build/signoff_steps
 mkdir -p "$steps_dir"
 export GRADE=$grade
-echo "signoff: speed grade $grade, layout run $run"
+echo "signoff: $level, layout run $run"
 
 stages=("${design[@]}" synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-eco layout-signoff views-files)
 reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
 checks=(sign-off worst-paths drop-map xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
+# The compact derivative carries the bank clock gates and has power bounds of its own.
+if [ "$grade" = cardigan_seq_compact ]; then
+  checks+=(check-bank-gates power)
+fi
 
 step() {
   local name=$1
@@ -63,6 +74,14 @@ for check in "${checks[@]}"; do
     if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
       command+=(--record)
     fi
+    # The bank gate faults that the derivative shares with ECO 1 call make with ECO=eco1,
+    # which GRADE=cardigan_seq_compact refuses, so sign-off runs without GRADE in its
+    # environment. Each mode sets GRADE for its constraints itself.
+    if [ "$grade" = cardigan_seq_compact ]; then
+      command=(env -u GRADE "${command[@]}")
+    fi
+  elif [ "$check" = power ]; then
+    command=(make --no-print-directory power-modes check-power POWER_JOBS=4)
   else
     command=(make --no-print-directory "$check" LAYOUT_RUN="$run" OFFSETS_REFERENCE_RUN="$reference_run")
   fi

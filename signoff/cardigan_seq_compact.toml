@@ -1,0 +1,115 @@
+# Cardigan-SEQ compact derivative: ECO 1's patched RTL laid out from synthesis in a smaller
+# outline, one flat level
+#
+# Run it without GRADE in the environment. The bank gate faults and the faults of the
+# patched copy come from eco1_bank_gates.toml and call make with ECO=eco1, which
+# GRADE=cardigan_seq_compact refuses; each mode below sets GRADE for its constraints.
+include = ["signoff/cardigan_seq_compact.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml"]
+design = "designs/cardigan_seq_compact.json"
+
+# the routed layout that is judged; -D layout=DIR judges another copy
+[vars]
+layout = "build/compact/layout/final"
+
+# the patched register-transfer level, synthesized at the released grade's period
+[files]
+synth = "build/compact/synth/cardigan_seq.v"
+def = "$layout/cardigan_seq.def"
+gds = "$layout/cardigan_seq.gds"
+
+# GRADE sets the core period in the constraints (constraints/grades.txt): the released grade's
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "cardigan_seq_compact" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "cardigan_seq_compact" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "cardigan_seq_compact" }
+
+# the design description, which make grade-design writes from design.json, the period and
+# the patched copy
+[[rebuilt]]
+committed = "designs/cardigan_seq_compact.json"
+built = "build/compact/design.json"
+
+# the views that the top reads, as make views builds them and make views-update commits them
+[[rebuilt]]
+committed = "views/cardigan_seq_compact/cardigan_seq.lef"
+built = "build/compact/views/cardigan_seq.lef"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_compact/cardigan_seq_*.lib"
+built = "build/compact/views/cardigan_seq_*.lib"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_compact/cardigan_seq_*.sdc"
+built = "build/compact/views/cardigan_seq_*.sdc"
+
+# faults of the own checks on the layout
+# The leaf buffer goes to the east corner of the derivative's own core, which
+# clock_leaf_far.py, written for the released outline, would overshoot.
+[[fault]]
+name = "clock_tree_leaf_far"
+build = "make --no-print-directory GRADE=cardigan_seq_compact fault-clock_leaf_far_compact"
+command = "make GRADE=cardigan_seq_compact check-clock-tree"
+says = "clock_skew"
+needs = ["build/compact/layout/final/cardigan_seq.def"]
+
+[[fault]]
+name = "cells_lane_band_slvt"
+build = "make --no-print-directory GRADE=cardigan_seq_compact fault-cells_lane_band_slvt"
+command = "make GRADE=cardigan_seq_compact check-cells"
+says = "slvt_share"
+needs = ["build/compact/layout/final/cardigan_seq.def"]
+
+[[fault]]
+name = "cells_hold_upsized"
+build = "make --no-print-directory GRADE=cardigan_seq_compact fault-cells_hold_upsized"
+command = "make GRADE=cardigan_seq_compact check-cells"
+says = "hold_buffer_area"
+needs = ["build/compact/layout/final/cardigan_seq.def"]
+
+# The scan check traces the chains in the routed DEF alone.
+[[fault]]
+name = "scan_enable_branch_low"
+build = "make --no-print-directory GRADE=cardigan_seq_compact fault-scan_enable_branch_low"
+command = "make GRADE=cardigan_seq_compact check-scan"
+says = "the chain does not shift"
+needs = ["build/compact/layout/final/cardigan_seq.def"]
+
+# The offset check reads the parasitics that the clock tree check extracts, the level's own
+# offset table (flow/offsets_compact.csv) and the reference run laid out with every offset
+# at 0 ps.
+[[fault]]
+name = "offsets_bank_late"
+patch = "tests/faults/offset_bank_late_compact.patch"
+command = "make GRADE=cardigan_seq_compact check-clock-tree check-offsets"
+says = "offset_built"
+needs = ["build/compact/layout/final/cardigan_seq.def", "build/compact/layout/results/asap7/cardigan_seq/compact/1_2_yosys.v", "build/compact/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/compact/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+release = true
+
+# The offset check also enters each bank clock gate's clock pin and fails on one beyond
+# the offset limit.
+[[fault]]
+name = "offsets_gate_late"
+patch = "tests/faults/offset_gate_late.patch"
+command = "make GRADE=cardigan_seq_compact check-clock-tree check-offsets"
+says = "gate_offset"
+needs = ["build/compact/layout/final/cardigan_seq.def", "build/compact/layout/results/asap7/cardigan_seq/compact/1_2_yosys.v", "build/compact/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/compact/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+release = true
+
+# The views check reads the built views and the routed DEF of their run.
+[[fault]]
+name = "views_lef_taller"
+build = "make --no-print-directory GRADE=cardigan_seq_compact fault-views_lef_taller"
+command = "make GRADE=cardigan_seq_compact views-check"
+says = "lef_size"
+needs = ["build/compact/views/*", "build/compact/layout/results/asap7/cardigan_seq/compact/6_final.def"]
+release = true
