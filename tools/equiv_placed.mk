@@ -9,7 +9,8 @@ equiv_placed_slvt = $(foreach lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asa
 
 .PHONY: equiv-placed
 
-# The placed design has scan chains that the RTL lacks: scan_en and scan_mode are held
+# The reference is the level's own design description (the patched copy on the compact
+# derivative). The placed design has scan chains that the RTL lacks: scan_en and scan_mode are held
 # at 0, and scan_out is taken off both sides.
 equiv-placed:
 	rm -rf $(EQUIV_PLACED_DIR)
@@ -19,7 +20,7 @@ equiv-placed:
 	python3 scripts/drop_output_port.py scan_out $(EQUIV_PLACED_DIR)/placed_full.v $(EQUIV_PLACED_DIR)/in/placed.v
 	gatesyn ref --top cardigan_seq $(patsubst %,--lib %,$(eqcheck_libs)) \
 	  --remove-port scan_out -o $(EQUIV_PLACED_DIR)/in/ref.v \
-	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("$(SYNTH_DESIGN)"))["files"]))') \
 	  > $(EQUIV_PLACED_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/rtl/stages $(EQUIV_PLACED_DIR)/in/
 	$(eqcheck_job) | sed -e 's#in/cardigan_seq.v#in/placed.v#' -e 's#constants: {scan_en: 0}#constants: {scan_en: 0, scan_mode: 0}#' \

@@ -6,8 +6,8 @@ XCHECK_DIR ?= build/xcheck
 
 .PHONY: xcheck xcheck-bad
 
-# The files are the level's design's (the patched copy on an ECO level), the macro and
-# clock-gate models, then the check's bench.
+# The files are the level's design's (the patched copy on an ECO level and on the compact
+# derivative), the macro and clock-gate models, then the check's bench.
 $(XCHECK_DIR)/files.f: $(GRADE_DESIGN) FORCE
 	mkdir -p $(@D)
 	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN) > $@
@@ -27,11 +27,11 @@ xcheck-bad: $(XCHECK_DIR)/files.f
 # Clock gates against the activity of their units, with the shadow set held
 # during coefficient accesses. GATES_SOURCE names the folder whose rtl/ is
 # simulated, so that a patched copy can stand in for the design. On an ECO
-# level each of the 16 coefficient banks has a gate of its own, and the bench
-# fails unless it finds exactly that many.
+# level and on the compact derivative each of the 16 coefficient banks has a
+# gate of its own, and the bench fails unless it finds exactly that many.
 GATES_DIR ?= build/gates
 GATES_SOURCE ?= .
-GATES_BANK_GATES = $(if $(ECO),16,0)
+GATES_BANK_GATES = $(if $(LEVEL_PATCHED),16,0)
 GATE_FAULTS = gate_lane2_test_enable gate_register_bank_open coef_access_no_swap_wait
 GATE_BANK_FAULTS = bank_gate_enable_high bank_gate_crossed
 
@@ -47,10 +47,10 @@ check-gates:
 	tail -2 $(GATES_DIR)/gates.log
 
 # Demonstration that the check fails: each patch of tests/faults on a copy of the
-# level's rtl/ (the patched copy on an ECO level). An ECO level also takes each
-# bank gate fault, which changes a scratch copy of the ECO's patch, and one of the
-# errors must name a bank gate.
-check-gates-bad: $(GATE_FAULTS:%=$(GATES_DIR)/%/verdict) $(if $(ECO),$(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict))
+# level's rtl/ (the patched copy on an ECO level and on the compact derivative).
+# These levels also take each bank gate fault, which changes a scratch copy of the
+# ECO's patch, and one of the errors must name a bank gate.
+check-gates-bad: $(GATE_FAULTS:%=$(GATES_DIR)/%/verdict) $(if $(LEVEL_PATCHED),$(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict))
 
 $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
 	rm -rf $(@D)
@@ -62,7 +62,7 @@ $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
 	grep -x 'GATE CHECK FAIL' $(@D)/gates.log > $@
 
 $(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict): $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
-	$(if $(ECO),,$(error the bank gate faults of check-gates-bad need ECO=eco1: they change the ECO's patch))
+	$(if $(LEVEL_PATCHED),,$(error the bank gate faults of check-gates-bad need ECO=eco1 or GRADE=cardigan_seq_compact: they change the ECO's patch))
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r eco $(@D)/eco
@@ -75,10 +75,10 @@ $(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict): $(GATES_DIR)/%/verdict: tests/faul
 
 # ECO 1: every coefficient bank clocked in exactly the cycles in which its chip enable is
 # high (tb/bank_gate_tb.sv), on the level's design files at the grade's core period. With
-# ECO=eco1 these are the patched copy in build/eco1/rtl (make eco-rtl writes it); without
-# it they are the frozen rtl/, where every bank is clocked in every cycle and the check
-# fails. BANK_GATES_SOURCE names the folder that holds the files, so that a patched copy
-# can stand in for the design.
+# ECO=eco1 and on the compact derivative these are the patched copy in build/eco1/rtl (make
+# eco-rtl writes it); on a grade they are the frozen rtl/, where every bank is clocked in
+# every cycle and the check fails. BANK_GATES_SOURCE names the folder that holds the
+# files, so that a patched copy can stand in for the design.
 BANK_GATES_DIR ?= $(LEVEL_BUILD)/bank_gates
 BANK_GATES_SOURCE ?= .
 BANK_GATE_FAULTS = bank_gate_enable_high bank_gate_enable_late bank_gate_crossed
@@ -100,7 +100,7 @@ check-bank-gates:
 check-bank-gates-bad: $(BANK_GATE_FAULTS:%=$(BANK_GATES_DIR)/%/verdict)
 
 $(BANK_GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
-	$(if $(ECO),,$(error check-bank-gates-bad needs ECO=eco1: its faults change the ECO's patch))
+	$(if $(LEVEL_PATCHED),,$(error check-bank-gates-bad needs ECO=eco1 or GRADE=cardigan_seq_compact: its faults change the ECO's patch))
 	rm -rf $(@D)
 	mkdir -p $(@D)/patching $(@D)/$(ECO_RTL_DIR)
 	cp -r eco $(@D)/eco
