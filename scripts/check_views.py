@@ -335,7 +335,9 @@ def check_flat(text, corner, layout, misses):
     if not re.search(r"^Found \d+ unannotated drivers", text, re.M):
         raise InputError(f"no annotation report for the {corner} parasitics")
     unannotated = re.findall(r"^ (\S+)/(\S+)$", text, re.M)
-    dangling = [pin for pin in unannotated if layout["connections"].get((unescape(pin[0]), unescape(pin[1]))) == 1]
+    # a driver alone on its net, or on none (the open outputs of the spare cells), loads nothing
+    dangling = [pin for pin in unannotated
+                if layout["connections"].get((unescape(pin[0]), unescape(pin[1])), 1) == 1]
     lost = len(unannotated) - len(dangling)
     if lost:
         misses.append(f"spef {corner}: {lost} loaded nets without parasitics")
