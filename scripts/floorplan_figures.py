@@ -91,7 +91,9 @@ def band_tables(level, floorplan, placed, sizes, core, macro_boxes):
     width = core[2] - core[0]
     edges = {band: (core[0] + low * width, core[0] + high * width) for band, low, high in level.bands}
 
-    unit_rows = [[unit.capitalize(), area(figures["unit_area"][unit]), band] for unit, _, band in plan.UNITS]
+    channels = f"coefficient channels up to {100 * plan.COMPACT_CHANNEL_FILL:.0f}% of the band, the rest history"
+    unit_rows = [[unit.capitalize(), area(figures["unit_area"][unit]),
+                  channels if unit == "coefficient unit" else band] for unit, _, band in plan.UNITS]
     capture = figures["capture_bands"]
     capture_area = sum(capture.values())
     shares = ", ".join(f"{band} {percent(capture[band], capture_area)}" for band in bands)
