@@ -82,6 +82,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 # The compact derivative's base carries spare cells, placed after the stitch on a grid of
 # 8 by 6 points (19.0 by 16.9 um).
 ifeq ($(GRADE),cardigan_seq_compact)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS_DIR)/pin_strips.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/place_compact.tcl
 export SPARE_COLUMNS = 8
 export SPARE_ROWS = 6

@@ -41,19 +41,6 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] location_x location_y
     $inst setLocation [expr { $location_x + round($x * $dbu) - [[$inst getBBox] xMin] }] $location_y
   }
-  # The A banks' 65 pins face the lane band across a 1 um halo, and global routing found
-  # the strip west of that halo the fullest of the core. A partial blockage there keeps
-  # the placer to half density, so that the pins' wires have room to fan out.
-  if { $compact && $bank == "residue.u_bank_a" && $::env(FLOORPLAN_PIN_STRIP) > 0 } {
-    set box [[$block findInst $name] getBBox]
-    set strip [odb::dbBlockage_create $block \
-      [expr { round(([$box xMin] / $dbu - $halo - $::env(FLOORPLAN_PIN_STRIP)) * $dbu) }] \
-      [expr { round(([$box yMin] / $dbu - $halo) * $dbu) }] \
-      [expr { round(([$box xMin] / $dbu - $halo) * $dbu) }] \
-      [expr { round(([$box yMax] / $dbu + $halo) * $dbu) }]]
-    $strip setMaxDensity 50
-    $strip setSoft
-  }
   incr placed
 }
 

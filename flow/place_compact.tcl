@@ -3,8 +3,7 @@
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] spares.tcl]
 
-# The pin strips west of the A banks only steer global placement. DEF holds no blockage
-# that is both soft and partial, so they go before any stage writes one.
+# the pin strips of flow/pin_strips.tcl
 set strips 0
 foreach blockage [[ord::get_db_block] getBlockages] {
   if { [$blockage isSoft] && [$blockage getMaxDensity] > 0 } {
