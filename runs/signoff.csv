@@ -47,6 +47,22 @@ cardigan_seq_1200_eco1,setup_slack_ns,0.021273
 cardigan_seq_1200_eco1,synth_cells,47996
 cardigan_seq_1200_eco1,timed_endpoints,66720
 cardigan_seq_1200_eco1,wire_length_um,273832
+cardigan_seq_compact,bench_samples_per_cycle,8
+cardigan_seq_compact,bench_stream_from_ns,32152.3
+cardigan_seq_compact,bench_stream_to_ns,43444.3
+cardigan_seq_compact,cell_area_um2,8269.15
+cardigan_seq_compact,core_area_um2,15459.5
+cardigan_seq_compact,die_area_um2,16574.5
+cardigan_seq_compact,excepted_endpoints,170
+cardigan_seq_compact,exceptions,19
+cardigan_seq_compact,hold_slack_ns,0.013278
+cardigan_seq_compact,max_delays_ns,0.941
+cardigan_seq_compact,period_ns,0.941176
+cardigan_seq_compact,power_mw,147.279
+cardigan_seq_compact,setup_slack_ns,0.03034
+cardigan_seq_compact,synth_cells,46679
+cardigan_seq_compact,timed_endpoints,66720
+cardigan_seq_compact,wire_length_um,251431
 cardigan_seq_eco1,bench_samples_per_cycle,8
 cardigan_seq_eco1,bench_stream_from_ns,32152.3
 cardigan_seq_eco1,bench_stream_to_ns,43444.3
