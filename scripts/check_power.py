@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold an ECO level's power per mode to its bounds."""
+"""Hold a level's power per mode to its bounds: the ECO levels and a level with bank gates from synthesis."""
 
 import argparse
 import json
@@ -106,7 +106,7 @@ def verdict_line(verdict, level, rows, bounds, misses):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--targets", required=True, help="bounds of the ECO levels")
+    parser.add_argument("--targets", required=True, help="bounds of the levels with bank clock gates")
     parser.add_argument("--level", required=True, help="the level whose bounds apply")
     parser.add_argument("--modes", required=True, help="power table of make power-modes")
     parser.add_argument("--make-status", type=int,
