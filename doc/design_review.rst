@@ -12,7 +12,9 @@ R32. R33 was found after release 1.1 by the grade's own sign-off, not by a
 reading of the plan. The plan of ECO 1 (clock gates on the coefficient banks)
 was read the same way and added R34 to R39. R40 was found after release 1.3
 in the released power figures themselves, and the plan's section on power at
-the sustained workload, read the same way, added R41 to R44. Each fault below is
+the sustained workload, read the same way, added R41 to R44. The plan of the
+compact derivative (``cardigan_seq_compact``, ECO 1's function in a die of at
+most 16,730 um2) added R45 to R51. Each fault below is
 fixed in the Cardigan-SEQ specification, the interface specification, the
 constraints, the flow or the testbenches. The last column names the testbench
 run (``+test=NAME``), the check or the layout run that covers it; runs are
@@ -441,3 +443,72 @@ listed in ``runs/``.
        The stream is the row ``stream`` with a bound of its own by the rule.
      - ``make ECO=eco1 power-modes check-power`` of both ECO levels, which
        holds all three rows to their bounds
+   * - R45
+     - low
+     - The derivative was to keep every limit of the released grade, which
+       includes the released outline, so a floorplan check that held it to
+       the released keep-outs would fail on every landing.
+     - Every limit but the outline stays. The derivative's die of at most
+       16,730 um2 is its own goal, and the released levels keep their outline
+       and 56% at the floorplan.
+     - The level's locked die-area goal in its sign-off; ``make
+       GRADE=cardigan_seq_compact layout-check`` in CI with the derivative's
+       outline, 1 um halos and spare clusters
+   * - R46
+     - medium
+     - The bank pairs and their 1 um halos fill the coefficient band, so the
+       448 capture registers find no room beside the banks, and counted west
+       of bank A the lane band would start near 80%.
+     - The capture registers and the spare cells are counted where the placer
+       puts them. Bank B is mirrored to abut bank A, the edge halos go, and
+       the coefficient unit is planned in the channels between the pairs up
+       to 75% of the band, with the rest in the history band. No band starts
+       above 75% or ends above 73%.
+     - The floorplan check's density by region, by the plan and as placed
+       (document "Compact derivative floorplan"; ``runs/compact.rst``)
+   * - R47
+     - medium
+     - The plan expected the latest unscheduled sink at 230 ps in the
+       smaller die, which buffer and gate delays do not allow, so a late
+       offset of 120 ps would not fit under 350 ps.
+     - The offset table is planned against the released arrival of about
+       269 ps and checked against the derivative's own tree before the
+       offsets go in. It schedules only the 16 banks, 50 ps early. The latest
+       sink is at 273 ps.
+     - ``make GRADE=cardigan_seq_compact check-clock-tree check-offsets``
+       (``doc/offset_table_compact.rst``)
+   * - R48
+     - high
+     - Copying ECO 1's bounds would let a smaller block pass with a gate held
+       open (an idle figure of 56 mW plus one open gate stays under
+       58.91 mW), and the whole-run bound passes about seven open gates.
+     - The bounds follow ECO 1's rule on the derivative's own layout, from a
+       reference run with all 16 gate enables held high from outside the
+       locked benches, capped at ECO 1's bounds. The whole-run bound is a
+       cap only.
+     - ``make GRADE=cardigan_seq_compact power-modes check-power`` and its
+       ``check-power-bad``
+   * - R49
+     - medium
+     - Had all three floorplans failed at global route, none would be routed,
+       and release 1.5 would have no routed database for the level.
+     - Attempts differ inside the one outline, the best is routed through to
+       sign-off, and the next outline up (384 rows) is the fallback. The
+       first floorplan closed, so neither was needed.
+     - The run record of the derivative (``runs/compact.rst``) and its whole
+       sign-off
+   * - R50
+     - low
+     - With the gates, the stream clocks only the active set, so the other
+       set's column is not judged by the level's drop run.
+     - The other set's drop is bounded by the drop with all 16 gates held
+       open, from the reference activity, and the record gives both.
+     - The drop of the reference activity beside the level's sign-off drop
+       (``runs/compact.rst``)
+   * - R51
+     - low
+     - A mutant that holds a bank gate's enable high changes no port or
+       register, so the main bench alone cannot kill it.
+     - The bank gate bench and its faults belong to the level's sign-off
+       configuration, as on the ECO levels.
+     - Mutants and faults in the level's whole sign-off

@@ -19,7 +19,11 @@ signed-off layout; `ECO=eco1` takes a target to the ECO level of the grade
 and `build/g1200/eco1/` (`eco/README.rst`). Both ECO levels were released in
 1.3 and 1.4. Since 1.4, power and static drop are counted on the stream, the
 part of the testbench's workload run in which a block arrives in every
-cycle (`runs/power_stream.rst`).
+cycle (`runs/power_stream.rst`). The compact derivative `cardigan_seq_compact`
+carries ECO 1's function, synthesized from the patched copy, in a die of
+156.60 by 105.84 um (80% of the released die) with spare cells in its base;
+`GRADE=cardigan_seq_compact` takes a target to it, in `build/compact/`
+(document "Compact derivative floorplan", `runs/compact.rst`).
 
 ![Routed layout](doc/pictures/routed_small.png)
 
@@ -170,6 +174,41 @@ that it serves, and `runs/worst_paths_eco1.rst` and
 `doc/pictures/routed_eco1_small.png` and `doc/pictures/eco1_bank_gate.png`
 show the routed block and one bank with its gate.
 
+### Compact derivative
+
+The derivative is judged on its own layout run, `compact`, with every limit of
+the released grade but the outline and its own power bounds. The figures come
+from its whole sign-off with `--record` and its own checks at commit 8eafbc5
+(the layout of commit ced15d9), and power per mode from `make
+GRADE=cardigan_seq_compact power-modes` on the same layout
+(`runs/compact.rst`). Every power figure includes the banks and is an
+estimate.
+
+| Target | Specification | `cardigan_seq_compact`, run `compact` |
+|---|---|---|
+| Outline | die at most 16,730 um2, 1.5:1 | 156.60 x 105.84 um, 16,574.5 um2; 70.8% of the core at the floorplan, 75.3% placed and routed |
+| Cells | about 50,000 | 46,679 after synthesis; 52,740 function cells placed, and apart from them 624 spare cells (87.5 um2) and 48 tie cells |
+| Density by region | about 78% | by the plan 72, 75, 69%; as placed 71, 72, 73% (lane, coefficient, history) |
+| Setup at SS, three modes | no negative slack | +30.3 ps (`func`) |
+| Hold at FF, three modes | no negative slack | +13.3 ps |
+| `core_clk` insertion delay | at most 350 ps at every sink | 273 ps |
+| Skew among unscheduled sinks | at most 80 ps | 33 ps |
+| Bank offsets as built | within +-120 ps | -53 to -55 ps at SS, -31 to -34 ps at FF |
+| Gate clock pins | within +-120 ps | -84 to -86 ps at SS, -48 to -51 ps at FF |
+| Hold buffers | under 10% of cell area | 3.03% (3,225; shift 1,288, capture 64) |
+| SLVT share | at most 32% | 1.19% (629 cells) |
+| Static IR drop on the stream | at most 2% | 1.09% VDD, 1.29% VSS; with all 16 gates open 1.15%, 1.40% |
+| Power on the stream | at most 148.35 mW | 146.65 mW (sign-off 147.28 mW) |
+| Power, idle | at most 58.91 mW | 57.25 mW |
+| Power, whole workload run | at most 103 mW | 81.83 mW |
+| Routing | M1 to M7, no violation | no overflow in global routing, 0 router violations, DRC and LVS clean |
+
+Four blocks give back 17,356 um2 of die against the released outline. The
+offset table `doc/offset_table_compact.rst`, the worst paths
+`runs/worst_paths_compact.rst`, the drop map
+`doc/pictures/drop_map_vdd_compact.png` and the routed block
+`doc/pictures/routed_compact_small.png` belong to the level.
+
 ## Status
 
 RTL freeze: the RTL was frozen at commit c10e0c2 (the last change to `rtl/`),
@@ -177,7 +216,7 @@ and with it the outline above, which the limits hold as a goal for both
 grades.
 
 Closed: specification and interface specification, the design review (R1 to
-R44), the reference model, the full-size RTL and its testbenches, constraints
+R51), the reference model, the full-size RTL and its testbenches, constraints
 for the functional, shift and capture modes with the period set per grade in
 one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
@@ -195,10 +234,17 @@ For the power at the sustained workload (R40 to R44): the stream window in the
 testbench, sign-off and `make power-modes`, power and drop of all four levels
 on it, the drop maps, the grid decision (no change, both grades within 2%),
 the ECO bounds set again, and the bank gates in the clock-gate testbench, so
-that `make check-gates` passes on all four levels.
+that `make check-gates` passes on all four levels. For the compact derivative
+(R45 to R51): its level, floorplan in the smaller outline, spare cells, grid,
+tree through the bank gates with its own offset table, layout with no
+overflow and no router violation, whole sign-off (SIGNOFF PASS), every own
+check, views, power bounds by ECO 1's rule and the drop with every gate open.
 
-Open: nothing. There is no pending list, and no row of the sign-off command is
-pending at any level.
+Open: release 1.5 of all five levels (rebuild and release runs in progress);
+the derivative's section of the integration notes.
+
+There is no pending list, and no row of the sign-off command is pending at any
+level.
 
 Known weaknesses, none of which is a target of the specification:
 
@@ -213,9 +259,10 @@ Known weaknesses, none of which is a target of the specification:
   under its shadow-set assertion (`runs/function_r2.rst`).
 - The clock-gate testbench runs `core_clk` at 941 ps in both grades; it
   judges the gates against activity, not timing.
-- The reg_clk tree is not balanced against the core tree in the test modes;
-  hold repair pads those paths instead (163 capture hold buffers in the
-  released grade, 110 in grade 1200).
+- The reg_clk tree of the released levels is not balanced against the core
+  tree in the test modes; hold repair pads those paths instead (163 capture
+  hold buffers in the released grade, 110 in grade 1200). The compact
+  derivative delays its reg_clk tree at the root and needs 64.
 - The capture cycle is simulated for one random pattern; there are no ATPG
   patterns and no fault coverage figure.
 - The testbench's `resets` run pulses the core reset in the same cycle for
