@@ -978,3 +978,89 @@ With the other set active the drop stays within the grade's stream drop, in
 which every bank is clocked, on the same grid and placement: plan the top's
 budget from the grade's figures. The record ``runs/eco1.rst`` gives how the ECO
 was made and what it changed.
+
+Compact derivative
+------------------
+
+Release 1.5 adds the compact derivative ``cardigan_seq_compact``, for a chip
+that wants ECO 1's function in a smaller footprint. It is the same function
+as ``cardigan_seq_eco1``, synthesized from ECO 1's patched RTL and laid out
+anew, at 1.0625 GHz with the released grade's constraints, port budgets,
+drivers, loads and test sequence. The routed layout is run ``compact``
+(``build/compact/``), built by ``make signoff``, and its views stand in
+``views/cardigan_seq_compact/`` under the released names. The views check
+found them at most 0.70 ps better and 7.24 ps worse than the block's flat
+timing. The document "Compact derivative floorplan" gives every macro, pin
+and spare cluster.
+
+What the top changes against the released block:
+
+* The footprint is 156.60 by 105.84 um (16,574.5 um2) in place of 176.04 by
+  118.80 um. Four blocks give back 17,356 um2.
+* The pins keep their edges, layers and order, at new positions: ``in_data``
+  at y = 3.66 to 102.20 um on the west edge, with the clock, reset, valid and
+  phase at 52.04 to 53.82 um, ``out_data`` at y = 31.64 to 74.08 um and
+  ``out_valid`` at 52.86 um on the east edge, the register port at x = 44.65
+  to 74.94 um on the north edge, and the scan pairs at x = 6.73 to 144.59 um
+  with ``scan_clk``, ``scan_mode`` and ``scan_en`` at 41.77 to 43.79 um on the
+  south edge.
+* The supply pins are M9 straps at the released pitch of 10.8 um, over a
+  denser grid inside (M6 and M7 at 2.7 um).
+* ``reg_clk`` arrives much later than in the released block, because its
+  tree is delayed at the root to the core tree's arrival, which cuts the hold
+  buffers that the test modes need. The top's constraints take the arrivals
+  below.
+* The base carries 48 clusters of spare cells (inverters, buffers, NAND2,
+  NOR2, AOI, OAI, XOR2, a scan flip-flop and a clock gate, all with their
+  inputs tied low), so that a later fix can be made in the metal layers.
+  A spare flip-flop's clock pin is tied too and must be moved to a leaf net
+  of the tree by such a fix.
+
+Mean clock arrivals at the registers as the views read them (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``core_clk`` SS / TT / FF
+     - ``reg_clk`` SS / TT / FF
+     - ``scan_clk`` shift SS / FF
+     - ``scan_clk`` capture SS / FF
+   * - ``cardigan_seq_compact``
+     - 224.1 / 172.1 / 144.5
+     - 240.4 / 173.4 / 135.7
+     - 250.3 / 164.6
+     - 252.5 / 166.3
+
+Power per mode at TT, from ``make GRADE=cardigan_seq_compact power-modes`` on
+run ``compact`` (the banks' Liberty power and the specification's power a
+block included, so every figure is an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``cardigan_seq_compact`` (mW)
+     - Four blocks (mW)
+   * - stream
+     - 146.65
+     - 586.6
+   * - workload, whole run
+     - 81.83
+     - 327.3
+   * - idle
+     - 57.25
+     - 229.0
+   * - shift
+     - 51.08
+     - 204.3
+   * - capture
+     - 54.54
+     - 218.2
+
+Sign-off counts 147.28 mW on the stream. The drop on the stream is 1.09% on
+``VDD`` and 1.29% on ``VSS``, at the B banks of lanes 0 to 3, and with all 16
+bank gates held open, which bounds the other set's column, 1.15% and 1.40%.
+The power density is about a quarter higher than the released block's, so
+the top's bumps over the block should not be thinned. The record
+``runs/compact.rst`` gives how the layout was closed.
