@@ -1,6 +1,113 @@
 Cardigan-SEQ release notes
 ==========================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative ``cardigan_seq_compact``, ECO 1's
+function synthesized from the patched RTL and laid out in a die of 156.60 by
+105.84 um (16,574.5 um2 against the goal of at most 16,730 um2), with 48
+clusters of spare cells in its base, and releases the four levels of release
+1.4 again. Their layouts, netlists and views rebuilt byte for byte, so the top
+takes nothing again for them.
+
+The release is commit 1d96b03. A clean checkout placed beside the locked
+limits rebuilt all five levels with the scripts of ``make signoff``, up to
+three side by side, at commit 6038379. The released grade's sign-off failed
+its faults check alone, on a fault patch that no longer applied, which
+1d96b03 writes again, and it passed on the same build at 1d96b03, where the
+other sign-offs ran. Every own check passed. The five release runs on that
+build at 1d96b03 ended in SIGNOFF PASS: 31 checks for each grade and for the
+derivative and 32 for each ECO level, all 12 faults caught, record 18 of 18
+and lock met, nothing open. The runs are recorded in ``runs/release_r6.rst``, and how the
+derivative was laid out and closed in ``runs/compact.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* ``GRADE=cardigan_seq_compact`` takes any target to the derivative, which
+  builds in ``build/compact/`` from the patched copy that ``make eco-rtl``
+  writes. ``rtl/`` stays frozen.
+* The floorplan packs the released data flow into the smaller outline: 1 um
+  halos, bank B of each lane mirrored to abut bank A, and grade 1200's grid.
+  Half-density strips west of the A banks steer global placement away from
+  their pins, and global routing derates M6 by 15%. The document "Compact
+  derivative floorplan" derives every figure.
+* The clock tree reaches each coefficient bank through its own gate, with the
+  gate's clock pin on the early bank branch, and the ``reg_clk`` tree is
+  delayed at its root to the core tree's arrival for the test modes.
+* The derivative's power bounds follow ECO 1's rule on its own layout, from a
+  reference run with all 16 bank gates held open.
+* The own checks know the derivative: the floorplan check (outline, halos,
+  bands at 78%, spare clusters), the scan check (tied spare flip-flops apart),
+  the cell check (spare cells apart), the views check (open spare outputs) and
+  the offset check (spare clock gates). CI runs the derivative's chain.
+* The design review adds R45 to R51.
+
+What changed for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing for the four released levels. A part that takes the derivative reads
+``views/cardigan_seq_compact/`` and the section "Compact derivative" of the
+document "Cardigan-SEQ integration", which gives the new footprint, the pin
+positions, the later ``reg_clk`` arrival and the power.
+
+Figures of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cardigan_seq_compact``
+   * - Die, core at the floorplan
+     - 16,574.5 um2, 70.8% of the core
+   * - Setup at SS, hold at FF (sign-off)
+     - +30.3 ps, +13.3 ps
+   * - Power on the stream (sign-off), ``make power-modes`` stream, whole run, idle
+     - 147.28 mW; 146.65, 81.83, 57.25 mW
+   * - Bounds: stream, whole run, idle
+     - 148.35, 103, 58.91 mW
+   * - Drop on the stream, VDD / VSS, and with all gates open
+     - 1.094 / 1.286%, 1.145 / 1.402%
+   * - Insertion, skew, offsets at SS
+     - 273 ps, 33 ps, banks -53 to -55 ps, gates -84 to -86 ps
+   * - Hold buffers, SLVT
+     - 3.03% (3,225; capture 64), 1.19%
+   * - Spare cells
+     - 624 cells and 48 tie cells, 89.6 um2 (1.1% of the cells)
+   * - Coverage, mutants (release run)
+     - 99.60%, 98.97%; 30 of 30, 19 of 20
+
+Every power and drop figure includes the banks and is an estimate.
+
+Rebuilding release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   ln -s /var/cache/cardigan-seq/build build     # any folder with about 30 GB free
+   make signoff                                  # five levels with their own checks
+   signoff run signoff/cardigan_seq.toml --release
+   signoff run signoff/cardigan_seq_1200.toml --release
+   signoff run signoff/cardigan_seq_eco1.toml --release
+   signoff run signoff/cardigan_seq_1200_eco1.toml --release
+   env -u GRADE signoff run signoff/cardigan_seq_compact.toml --release
+
+The derivative's sign-off runs without ``GRADE`` in the environment, because
+the bank gate faults that it shares with ECO 1 call make with ``ECO=eco1``,
+which the derivative refuses. On a 48 GB machine run at most three whole
+sign-offs side by side, and at most two of them at ``-j 8``.
+
+Known weaknesses of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* An open shadow gate of the derivative on the stream is counted from its
+  bank's clock power, not simulated.
+* The drop with all 16 gates open is the derivative's bound on the other set's
+  column, which the stream does not clock.
+* The weaknesses of release 1.4 below hold for the four released levels.
+
 Release 1.4
 -----------
 

@@ -58,3 +58,13 @@ release-1.4,3116e85,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq on t
 release-1.4-g1200,3116e85,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200 on that build: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 187.19 mW and 0.949% drop on the stream; lines 99.60% branches 98.97% mutants 29 of 30 and 19 of 20
 release-1.4-eco1,3116e85,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1 on that build: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18; lock pass); 147.41 mW and 1.689% drop on the stream; lines 99.60% branches 98.97% mutants 30 of 30 and 19 of 20
 release-1.4-g1200-eco1,3116e85,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1 on that build: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18; lock pass); 161.19 mW and 0.949% drop on the stream; lines 99.60% branches 98.97% mutants 30 of 30 and 19 of 20
+compact-r1,uncommitted,route,6.3,0,11.8,0,32,,compact derivative first run: place_macro snapped bank B 4 nm off bank A; 32 Metal Spacing violations on M1 to M4 at the eight pair seams
+compact-r3,71d25e9,final,35.5,0,11.4,2,0,,banks abutting exactly and reg_clk delayed at its root: router clean; 2 tracks of overflow on M3 at the A banks' pins; whole sign-off passed but for views and record
+compact-r4,uncommitted,route,19.9,0,15.4,1,0,,half-density strips west of the A banks during global placement: one track of overflow left on M6
+compact,ced15d9,final,30.3,0,13.3,0,0,11638,the level's run: M6 derated 15%; no overflow, router clean; whole sign-off with --record SIGNOFF PASS (30 checks) and all own checks; 146.65 mW stream 57.25 idle; drop 1.094 / 1.286%
+signoff-1.5,6038379,final,30.3,0,13.3,0,0,11638,make signoff of all five levels on a clean clone: SIGNOFF PASS at each (the released grade's again at 1d96b03 after its faults check failed on the m8 patch alone) and every own check
+release-1.5,1d96b03,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass)
+release-1.5-g1200,1d96b03,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass)
+release-1.5-eco1,1d96b03,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18)
+release-1.5-g1200-eco1,1d96b03,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18)
+release-1.5-compact,1d96b03,final,30.3,0,13.3,0,0,11638,release run of cardigan_seq_compact: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 147.28 mW and 1.094% drop on the stream; mutants 30 of 30 and 19 of 20

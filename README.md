@@ -81,6 +81,18 @@ that build at 3116e85 gave **SIGNOFF PASS** at all four levels: 31 checks for
 each grade and 32 for each ECO level, 12 of 12 faults, record 18 of 18 and
 lock met, nothing open.
 
+Release 1.5 is commit 1d96b03. It adds the compact derivative
+`cardigan_seq_compact` and releases the four levels of 1.4 again with their
+layouts, netlists and views unchanged. A clean checkout placed beside the
+locked limits rebuilt all five levels with the scripts of `make signoff` (at
+6038379, moved to 1d96b03, which rewrites one fault's patch that no longer
+applied, before the ECO levels' and grade 1200's sign-off; the released
+grade's sign-off ran again there with SIGNOFF PASS), and every own check
+passed at every level. The five release runs on that build at 1d96b03 gave
+**SIGNOFF PASS** at all five levels: 31 checks for each grade and for the
+derivative, 32 for each ECO level, 12 of 12 faults, record 18 of 18 and lock
+met, nothing open (`runs/release_r6.rst`).
+
 ## Targets and results
 
 Every figure below comes from the whole sign-off and own checks of release
@@ -222,7 +234,7 @@ one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
 routing, GDS, the whole sign-off in three modes at SS, TT and FF, the
 project's own checks and their faults in sign-off, the hand-off views for the
-top, the integration notes, CI and releases 1.0 to 1.4. For grade 1200:
+top, the integration notes, CI and releases 1.0 to 1.5. For grade 1200:
 synthesis, layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS,
 views, every own check, the bench, coverage and mutants at 833.333 ps, and the
 whole sign-off. For ECO 1 on both grades: the patch, synthesis and equivalence
@@ -238,10 +250,10 @@ that `make check-gates` passes on all four levels. For the compact derivative
 (R45 to R51): its level, floorplan in the smaller outline, spare cells, grid,
 tree through the bank gates with its own offset table, layout with no
 overflow and no router violation, whole sign-off (SIGNOFF PASS), every own
-check, views, power bounds by ECO 1's rule and the drop with every gate open.
+check, views, power bounds by ECO 1's rule, the drop with every gate open,
+the integration notes, CI and release 1.5.
 
-Open: release 1.5 of all five levels (rebuild and release runs in progress);
-the derivative's section of the integration notes.
+Open: nothing.
 
 There is no pending list, and no row of the sign-off command is pending at any
 level.
