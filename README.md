@@ -8,8 +8,8 @@ last conversion and the leak of each sample into the next one, and delivers
 coefficients through a 32-bit register port on `reg_clk`. The block is one
 flat level in ASAP7 with 24 SRAM macros, in two speed grades built from the
 same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
-(released as 1.0 to 1.4) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
-signed off in 1.2 to 1.4). The table
+(released as 1.0 to 1.5) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
+signed off in 1.2 to 1.5). The table
 `constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
 takes any make target to the faster grade, which builds in `build/g1200/`.
 ECO 1 gives each of the 16 coefficient banks a clock gate on its chip enable,
@@ -17,7 +17,7 @@ as a patch to a copy of the frozen RTL and a scripted stage on each grade's
 signed-off layout; `ECO=eco1` takes a target to the ECO level of the grade
 (`cardigan_seq_eco1`, `cardigan_seq_1200_eco1`), which builds in `build/eco1/`
 and `build/g1200/eco1/` (`eco/README.rst`). Both ECO levels were released in
-1.3 and 1.4. Since 1.4, power and static drop are counted on the stream, the
+1.3 to 1.5. Since 1.4, power and static drop are counted on the stream, the
 part of the testbench's workload run in which a block arrives in every
 cycle (`runs/power_stream.rst`). The compact derivative `cardigan_seq_compact`
 carries ECO 1's function, synthesized from the patched copy, in a die of
@@ -98,8 +98,8 @@ met, nothing open (`runs/release_r6.rst`).
 Every figure below comes from the whole sign-off and own checks of release
 1.2's rebuild (clean checkout of commit c14e4f3), which repeated the figures
 of release 1.1 for both grades, and which the rebuilds of release 1.3
-(commit ea09721) and release 1.4 (commit 3116e85) repeated to the digits that
-sign-off prints; coverage and mutants come from the same sign-off, the LVT share from the cell check at commit 3118775. Power and drop
+(commit ea09721), release 1.4 (commit 3116e85) and release 1.5 (commit
+1d96b03) repeated to the digits that sign-off prints; coverage and mutants come from the same sign-off, the LVT share from the cell check at commit 3118775. Power and drop
 come from sign-off's power and drop checks on the stream window, run on the
 layouts of release 1.3 at commit 6ba2808 and repeated by the rebuild of
 release 1.4, and the power per mode from `make power-modes` of each grade at
@@ -297,6 +297,15 @@ Known weaknesses, none of which is a target of the specification:
   can.
 - The bank gate bench counts in the ECO levels' coverage and mutants but not
   at a release, where the main bench alone must meet the bars.
+- The compact derivative's sign-off must run without `GRADE` in the
+  environment, because the bank gate faults that it shares with ECO 1 call
+  make with `ECO=eco1`, which the derivative refuses (`make signoff` does so).
+- An open shadow gate of the derivative on the stream is counted from its
+  bank's clock power, not simulated; an idle run with one gate open was
+  simulated once by hand (60.13 mW) and is not a make target.
+- The derivative's coefficient band holds only the channels between the
+  abutting bank pairs (1,176 um2), so its planned density rests on the
+  coefficient unit going to the history band, as the placer puts it.
 
 ## Building and testing
 
