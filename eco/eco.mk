@@ -10,13 +10,18 @@
 #   make ECO=eco1 eco-design         the ECO level's design description (eco-design-update commits it)
 #   make ECO=eco1 layout-gates       the ECO stage on the grade's routed database, then the final stage
 #
+# ECO 2, metal-only on the compact derivative: make eco2-rtl applies eco/output_clamp.patch
+# on top of ECO 1's patched copy, in build/eco2/rtl. GRADE=cardigan_seq_compact ECO=eco2
+# takes the targets to the level cardigan_seq_compact_eco2, in build/compact/eco2, whose
+# layout starts from the derivative's signed-off routed database (layout run compact).
+#
 # Included after flow/grade.mk and before the tools' includes, whose folders it sets.
 
 ECO ?=
 ECO_PATCH = eco/coef_bank_gates.patch
 ECO_RTL_DIR = build/eco1/rtl
 
-.PHONY: eco-rtl eco-design eco-design-file eco-design-update
+.PHONY: eco-rtl eco2-rtl eco-design eco-design-file eco-design-update
 
 # The copy is written afresh and replaces the old one only where a file's content changed.
 eco-rtl:
@@ -34,6 +39,24 @@ eco-rtl:
 	rm -rf build/eco1/patching
 	diff -q rtl $(ECO_RTL_DIR) | sed 's/^/eco-rtl: /'
 
+# ECO 2's copy: ECO 1's patched copy with the output clamp and the metal revision on top
+ECO2_PATCH = eco/output_clamp.patch
+ECO2_RTL_DIR = build/eco2/rtl
+eco2-rtl: eco-rtl
+	rm -rf build/eco2/patching
+	mkdir -p build/eco2/patching $(ECO2_RTL_DIR)
+	cp -r $(ECO_RTL_DIR) build/eco2/patching/rtl
+	patch -p1 -s --no-backup-if-mismatch -d build/eco2/patching < $(ECO2_PATCH)
+	! find build/eco2/patching -name '*.rej' -o -name '*.orig' | grep .
+	for file in build/eco2/patching/rtl/*; do \
+	  cmp -s $$file $(ECO2_RTL_DIR)/$$(basename $$file) || cp $$file $(ECO2_RTL_DIR)/; \
+	done
+	for file in $(ECO2_RTL_DIR)/*; do \
+	  test -e build/eco2/patching/rtl/$$(basename $$file) || rm $$file; \
+	done
+	rm -rf build/eco2/patching
+	diff -q $(ECO_RTL_DIR) $(ECO2_RTL_DIR) | sed 's/^/eco2-rtl: /'
+
 # the build folder of the level: the grade's, or its ECO's
 LEVEL_BUILD = $(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD))
 
@@ -48,31 +71,47 @@ XCHECK_DIR = $(GRADE_BUILD)/xcheck
 EQUIV_PLACED_DIR = $(GRADE_BUILD)/equiv_placed
 endif
 
-ifneq ($(ECO),)
-ifneq ($(ECO),eco1)
-$(error ECO=$(ECO): the only ECO is eco1)
+ifneq ($(filter-out eco1 eco2,$(ECO)),)
+$(error ECO=$(ECO): the ECOs are eco1 and eco2)
 endif
+ifeq ($(ECO),eco1)
 ifeq ($(GRADE_COMPACT),1)
 $(error ECO=eco1: the compact derivative carries ECO 1's function in its own design already)
 endif
 ECO_LEVEL = $(GRADE)_eco1
 ECO_BUILD = $(GRADE_BUILD)/eco1
+ECO_DESIGN_RTL = $(ECO_RTL_DIR)
+endif
+ifeq ($(ECO),eco2)
+ifneq ($(GRADE),cardigan_seq_compact)
+$(error ECO=eco2 is the compact derivative's metal-only ECO: it needs GRADE=cardigan_seq_compact)
+endif
+ECO_LEVEL = cardigan_seq_compact_eco2
+ECO_BUILD = $(GRADE_BUILD)/eco2
+ECO_DESIGN_RTL = $(ECO2_RTL_DIR)
+# the bench's setting of the level: the clamp and the metal revision
+ECO_BENCH_SETTING = +eco2=1
+ECO_BENCH_TESTS = +test=clamp
+EQUIV_PLACED_DIR = $(ECO_BUILD)/equiv_placed
+endif
+
+ifneq ($(ECO),)
 ECO_BASE_RUN = $(if $(GRADE_TAG),$(GRADE_TAG),signoff)
 ECO_BASE_FINAL = $(GRADE_BUILD)/layout/final
 
 GRADE_DESIGN := designs/$(ECO_LEVEL).json
 GRADE_SIGNOFF := signoff/$(ECO_LEVEL).toml
-GRADE_SUFFIX := $(GRADE_SUFFIX)_eco1
+GRADE_SUFFIX := $(GRADE_SUFFIX)_$(ECO)
 SYNTH_DIR = $(ECO_BUILD)/synth
 SYNTH_DESIGN = $(GRADE_DESIGN)
 export SYNTH_DESIGN
-LAYOUT_RUN = $(ECO_BASE_RUN)_eco1
+LAYOUT_RUN = $(ECO_BASE_RUN)_$(ECO)
 LAYOUT_FINAL_DIR = $(ECO_BUILD)/layout/final
 POWER_DIR = $(ECO_BUILD)/power
 POWER_NETLIST = $(LAYOUT_FINAL_DIR)/cardigan_seq.v
 POWER_DEF = $(LAYOUT_FINAL_DIR)/cardigan_seq.def
 GATES_DIR = $(ECO_BUILD)/gates
-GATES_SOURCE = build/eco1
+GATES_SOURCE = $(patsubst %/rtl,%,$(ECO_DESIGN_RTL))
 XCHECK_DIR = $(ECO_BUILD)/xcheck
 VIEWS_DIR = $(ECO_BUILD)/views
 VIEWS_RUN = $(LAYOUT_RUN)
@@ -80,9 +119,11 @@ VIEWS_COMMITTED = views/$(ECO_LEVEL)
 endif
 
 eco-design-file:
-	$(if $(ECO),,$(error the ECO design description needs ECO=eco1))
+	$(if $(ECO),,$(error the ECO design description needs ECO=eco1 or ECO=eco2))
 	mkdir -p $(ECO_BUILD)
-	python3 scripts/grade_design.py --grade $(GRADE) --rtl-dir $(ECO_RTL_DIR) --out $(ECO_BUILD)/design.json
+	python3 scripts/grade_design.py --grade $(GRADE) --rtl-dir $(ECO_DESIGN_RTL) \
+	  $(if $(ECO_BENCH_SETTING),--bench-setting '$(ECO_BENCH_SETTING)' --bench-tests '$(ECO_BENCH_TESTS)') \
+	  --out $(ECO_BUILD)/design.json
 
 # the committed description must be the one written from design.json and the grade's period
 eco-design: eco-design-file

@@ -2,7 +2,10 @@
 """Write the design description of a speed grade from design.json and constraints/grades.txt.
 
 With --rtl-dir, the design's files under rtl/ are taken from that folder instead: the ECO
-levels name the patched copy that make eco-rtl writes (build/eco1/rtl)."""
+levels name the patched copy that make eco-rtl writes (build/eco1/rtl).
+
+With --bench-setting, every run of the bench gets that setting too (ECO 2's level runs the
+bench with +eco2=1), and --bench-tests adds runs of its own, each with the setting."""
 
 import argparse
 import json
@@ -34,6 +37,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--grades", default="constraints/grades.txt")
     parser.add_argument("--rtl-dir", default="")
+    parser.add_argument("--bench-setting", default="")
+    parser.add_argument("--bench-tests", default="", help="runs to add, separated by ';'")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -66,6 +71,12 @@ def main():
                 moved += 1
         if moved == 0:
             sys.exit(f"{args.design}: no file under rtl/ to take from {folder}")
+    if args.bench_tests and not args.bench_setting:
+        sys.exit("--bench-tests needs --bench-setting")
+    if args.bench_setting:
+        runs = design["bench"]["plusargs"]
+        added = [run.strip() for run in args.bench_tests.split(";") if run.strip()]
+        design["bench"]["plusargs"] = [f"{run} {args.bench_setting}" for run in runs + added]
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
