@@ -1,0 +1,54 @@
+# Cardigan-SEQ ECO 2: the symmetric output clamp and the metal revision, made from the spare
+# cells of the compact derivative's signed-off routed layout, one flat level
+include = ["signoff/cardigan_seq_compact_eco2.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml"]
+design = "designs/cardigan_seq_compact_eco2.json"
+
+# the routed layout that is judged; -D layout=DIR judges another copy
+[vars]
+layout = "build/compact/eco2/layout/final"
+
+# the patched copy (ECO 1 and ECO 2), synthesized at the released grade's period
+[files]
+synth = "build/compact/eco2/synth/cardigan_seq.v"
+def = "$layout/cardigan_seq.def"
+gds = "$layout/cardigan_seq.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { GRADE = "cardigan_seq_compact" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "cardigan_seq_compact" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+vars = { GRADE = "cardigan_seq_compact" }
+
+# The ECO is made in the metal layers alone: the spare cells' inputs leave their tie nets
+# for the clamp and the identifier's cone, and only the changed nets are routed again.
+# Every cell of the derivative's layout keeps its master and place, fill included, and the
+# ports, pins, outline and clock tree stay. The netlist and logic change by design.
+[frozen]
+start = "build/compact/layout/final/cardigan_seq.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "a metal-only change: the base layers of the derivative are committed, so only the spares' connections and the changed nets' wires may differ"
+
+[[rebuilt]]
+committed = "designs/cardigan_seq_compact_eco2.json"
+built = "build/compact/eco2/design.json"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_compact_eco2/cardigan_seq.lef"
+built = "build/compact/eco2/views/cardigan_seq.lef"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_compact_eco2/cardigan_seq_*.lib"
+built = "build/compact/eco2/views/cardigan_seq_*.lib"
+
+[[rebuilt]]
+committed = "views/cardigan_seq_compact_eco2/cardigan_seq_*.sdc"
+built = "build/compact/eco2/views/cardigan_seq_*.sdc"
