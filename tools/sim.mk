@@ -32,6 +32,11 @@ xcheck-bad: $(XCHECK_DIR)/files.f
 GATES_DIR ?= build/gates
 GATES_SOURCE ?= .
 GATES_BANK_GATES = $(if $(LEVEL_PATCHED),16,0)
+
+# the level's patched copy and the ECO patches that make it, in order
+LEVEL_RTL_DIR = $(if $(filter eco2,$(ECO)),$(ECO2_RTL_DIR),$(ECO_RTL_DIR))
+LEVEL_PATCHES = $(ECO_PATCH) $(if $(filter eco2,$(ECO)),$(ECO2_PATCH))
+
 GATE_FAULTS = gate_lane2_test_enable gate_register_bank_open coef_access_no_swap_wait
 GATE_BANK_FAULTS = bank_gate_enable_high bank_gate_crossed
 
@@ -48,8 +53,9 @@ check-gates:
 
 # Demonstration that the check fails: each patch of tests/faults on a copy of the
 # level's rtl/ (the patched copy on an ECO level and on the compact derivative).
-# These levels also take each bank gate fault, which changes a scratch copy of the
-# ECO's patch, and one of the errors must name a bank gate.
+# These levels also take each bank gate fault, which changes a scratch copy of ECO 1's
+# patch, and one of the errors must name a bank gate. On ECO 2 its own patch then goes
+# on top, as make eco2-rtl does.
 check-gates-bad: $(GATE_FAULTS:%=$(GATES_DIR)/%/verdict) $(if $(LEVEL_PATCHED),$(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict))
 
 $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
@@ -68,7 +74,7 @@ $(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict): $(GATES_DIR)/%/verdict: tests/faul
 	cp -r eco $(@D)/eco
 	patch -p1 -s --no-backup-if-mismatch -d $(@D) < $<
 	cp -r rtl $(@D)/rtl
-	patch -p1 -s --no-backup-if-mismatch -d $(@D) < $(@D)/$(ECO_PATCH)
+	for file in $(LEVEL_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D) < $(@D)/$$file || exit 1; done
 	! $(MAKE) --no-print-directory check-gates GATES_DIR=$(@D) GATES_SOURCE=$(@D) > $(@D)/make.log 2>&1
 	grep -m 3 -E 'GATE CHECK ERROR .*\.u_bank_[ab]_gate\.' $(@D)/gates.log
 	grep -x 'GATE CHECK FAIL' $(@D)/gates.log > $@
@@ -76,38 +82,57 @@ $(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict): $(GATES_DIR)/%/verdict: tests/faul
 # ECO 1: every coefficient bank clocked in exactly the cycles in which its chip enable is
 # high (tb/bank_gate_tb.sv), on the level's design files at the grade's core period. With
 # ECO=eco1 and on the compact derivative these are the patched copy in build/eco1/rtl (make
-# eco-rtl writes it); on a grade they are the frozen rtl/, where every bank is clocked in
-# every cycle and the check fails. BANK_GATES_SOURCE names the folder that holds the
-# files, so that a patched copy can stand in for the design.
+# eco-rtl writes it), with ECO=eco2 ECO 2's copy in build/eco2/rtl (make eco2-rtl); on a
+# grade they are the frozen rtl/, where every bank is clocked in every cycle and the check
+# fails. BANK_GATES_SOURCE names the folder that holds the files, so that a patched copy
+# can stand in for the design.
 BANK_GATES_DIR ?= $(LEVEL_BUILD)/bank_gates
 BANK_GATES_SOURCE ?= .
 BANK_GATE_FAULTS = bank_gate_enable_high bank_gate_enable_late bank_gate_crossed
 
 .PHONY: check-bank-gates check-bank-gates-bad
 
+bank_gates_log = $(BANK_GATES_DIR)/bank_gates.log
+bank_gates_show = (grep -m 10 'BANK GATE ERROR' $(bank_gates_log); grep -m 4 'BANK GATE DIAGNOSIS' $(bank_gates_log); \
+  tail -3 $(bank_gates_log); false)
+
+# The bench holds ID to ECO 1's 0x53455101 after power-up, and ECO 2 moves the metal revision
+# to 0x02. On that level the run passes when ECO 2's ID is its one error and the run reached
+# its end; a second error, another ID or a run cut short fails as before.
+ifeq ($(ECO),eco2)
+bank_gates_id = 53455102
+bank_gates_verdict = test $$status -eq 1 && test $$(grep -c 'BANK GATE ERROR' $(bank_gates_log)) -eq 1 && \
+  grep -q 'BANK GATE ERROR @[0-9.]*ns ID reads $(bank_gates_id)$$' $(bank_gates_log) && \
+  grep -qF 'banks clocked otherwise than their chip enables; 1 errors, the first: ID reads $(bank_gates_id)' $(bank_gates_log)
+else
+bank_gates_verdict = test $$status -eq 0 && tail -1 $(bank_gates_log) | grep -qx 'BENCH PASS'
+endif
+
 check-bank-gates:
 	mkdir -p $(BANK_GATES_DIR)
 	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN) $(BANK_GATES_SOURCE) > $(BANK_GATES_DIR)/files.f
-	for file in $$(cat $(BANK_GATES_DIR)/files.f); do test -f $$file || { echo "check-bank-gates: $$file is missing (make eco-rtl?)"; exit 1; }; done
+	for file in $$(cat $(BANK_GATES_DIR)/files.f); do test -f $$file || { echo "check-bank-gates: $$file is missing (make $(if $(filter eco2,$(ECO)),eco2-rtl,eco-rtl)?)"; exit 1; }; done
 	ls models/*.sv >> $(BANK_GATES_DIR)/files.f
 	echo tb/bank_gate_tb.sv >> $(BANK_GATES_DIR)/files.f
-	timeout 300 poppy sim -f $(BANK_GATES_DIR)/files.f --top bank_gate_tb --seed 1 +period_ns=$(GRADE_PERIOD_NS) > $(BANK_GATES_DIR)/bank_gates.log 2>&1 || (grep -m 10 'BANK GATE ERROR' $(BANK_GATES_DIR)/bank_gates.log; grep -m 4 'BANK GATE DIAGNOSIS' $(BANK_GATES_DIR)/bank_gates.log; tail -3 $(BANK_GATES_DIR)/bank_gates.log; false)
-	tail -1 $(BANK_GATES_DIR)/bank_gates.log | grep -qx 'BENCH PASS' || (grep -m 10 'BANK GATE ERROR' $(BANK_GATES_DIR)/bank_gates.log; grep -m 4 'BANK GATE DIAGNOSIS' $(BANK_GATES_DIR)/bank_gates.log; tail -3 $(BANK_GATES_DIR)/bank_gates.log; false)
-	tail -2 $(BANK_GATES_DIR)/bank_gates.log
+	status=0; timeout 300 poppy sim -f $(BANK_GATES_DIR)/files.f --top bank_gate_tb --seed 1 +period_ns=$(GRADE_PERIOD_NS) > $(bank_gates_log) 2>&1 || status=$$?; \
+	  $(bank_gates_verdict) || $(bank_gates_show)
+	grep 'root edges judged' $(bank_gates_log)
+	$(if $(bank_gates_id),echo 'check-bank-gates: ECO 2 ID $(bank_gates_id) is the one error',tail -1 $(bank_gates_log))
 
 # Demonstration that the check fails: each fault patch of tests/faults changes a scratch
-# copy of the ECO's patch, which is applied to a copy of rtl/ there.
+# copy of ECO 1's patch, which is applied to a copy of rtl/ there, with ECO 2's on top on
+# that level.
 check-bank-gates-bad: $(BANK_GATE_FAULTS:%=$(BANK_GATES_DIR)/%/verdict)
 
 $(BANK_GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
 	$(if $(LEVEL_PATCHED),,$(error check-bank-gates-bad needs ECO=eco1 or GRADE=cardigan_seq_compact: its faults change the ECO's patch))
 	rm -rf $(@D)
-	mkdir -p $(@D)/patching $(@D)/$(ECO_RTL_DIR)
+	mkdir -p $(@D)/patching $(@D)/$(LEVEL_RTL_DIR)
 	cp -r eco $(@D)/eco
 	patch -p1 -s --no-backup-if-mismatch -d $(@D) < $<
 	cp -r rtl $(@D)/patching/rtl
-	patch -p1 -s --no-backup-if-mismatch -d $(@D)/patching < $(@D)/$(ECO_PATCH)
-	cp $(@D)/patching/rtl/* $(@D)/$(ECO_RTL_DIR)/
+	for file in $(LEVEL_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(@D)/patching < $(@D)/$$file || exit 1; done
+	cp $(@D)/patching/rtl/* $(@D)/$(LEVEL_RTL_DIR)/
 	! $(MAKE) --no-print-directory check-bank-gates BANK_GATES_DIR=$(@D) BANK_GATES_SOURCE=$(@D) > $(@D)/make.log 2>&1
 	grep -m 3 'BANK GATE ERROR' $(@D)/bank_gates.log
 	grep -m 1 'BANK GATE DIAGNOSIS' $(@D)/bank_gates.log
