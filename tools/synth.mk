@@ -101,3 +101,41 @@ eco-prove-bad: eco-rtl
 	  echo "eco-prove-bad: proof exit $$status after $$(( $$(date +%s) - start )) s" | tee $(ECO_PROVE_DIR)/bad/time.txt; \
 	  grep -E '^eco-prove:|Of those|ERROR' $(ECO_PROVE_DIR)/bad/prove.log; \
 	  test $$status = 1 && grep -q 'Unproven .*u_bank_a\.u_macro\.mem' $(ECO_PROVE_DIR)/bad/status.txt
+
+# ECO 2's patched copy against the compact derivative's, at the two modules that the patch
+# changes. eco2-prove-bad runs the proof on two scratch copies and passes only if each fails
+# on its own rules: a clamp whose zero detect leaves out bit 1, so that it also fires on
+# -8190, and an identifier whose byte 1 changes too.
+ECO2_PROVE_DIR = build/eco2/prove
+eco2_prove = ECO2_PROVE_DESIGN=designs/cardigan_seq_compact_eco2.json ECO2_PROVE_DERIVATIVE=$(ECO_RTL_DIR) \
+  ECO2_PROVE_PATCHED=$(1) ECO2_PROVE_OUT=$(2) timeout 600 yosys -q -l $(2)/prove.log -c tools/eco2_prove.tcl
+eco2_prove_run = start=$$(date +%s); $(call eco2_prove,$(1),$(2)) > /dev/null; status=$$?; \
+  echo "$(3): exit $$status after $$(( $$(date +%s) - start )) s" | tee $(2)/time.txt; \
+  grep -E '^eco2-prove:|ERROR' $(2)/prove.log
+
+.PHONY: eco2-prove eco2-prove-bad
+
+eco2-prove: eco2-rtl
+	rm -rf $(ECO2_PROVE_DIR)/good
+	mkdir -p $(ECO2_PROVE_DIR)/good
+	$(call eco2_prove_run,$(ECO2_RTL_DIR),$(ECO2_PROVE_DIR)/good,eco2-prove); exit $$status
+
+eco2-prove-bad: eco2-rtl
+	rm -rf $(ECO2_PROVE_DIR)/bad_clamp $(ECO2_PROVE_DIR)/bad_id
+	mkdir -p $(ECO2_PROVE_DIR)/bad_clamp $(ECO2_PROVE_DIR)/bad_id
+	cp -r $(ECO2_RTL_DIR) $(ECO2_PROVE_DIR)/bad_clamp/rtl
+	sed -i 's/\[OUT_WIDTH\*slot + 1 +: OUT_WIDTH - 2\]/[OUT_WIDTH*slot + 2 +: OUT_WIDTH - 3]/' \
+	  $(ECO2_PROVE_DIR)/bad_clamp/rtl/cardigan_seq.sv
+	test "$$(diff $(ECO2_RTL_DIR)/cardigan_seq.sv $(ECO2_PROVE_DIR)/bad_clamp/rtl/cardigan_seq.sv | grep -c '^>')" = 1
+	cp -r $(ECO2_RTL_DIR) $(ECO2_PROVE_DIR)/bad_id/rtl
+	sed -i "s/{BLOCK_ID\[31:8\], METAL_REVISION}/{BLOCK_ID[31:16], 8'h52, METAL_REVISION}/" \
+	  $(ECO2_PROVE_DIR)/bad_id/rtl/seq_regs.sv
+	test "$$(diff $(ECO2_RTL_DIR)/seq_regs.sv $(ECO2_PROVE_DIR)/bad_id/rtl/seq_regs.sv | grep -c '^>')" = 1
+	$(call eco2_prove_run,$(ECO2_PROVE_DIR)/bad_clamp/rtl,$(ECO2_PROVE_DIR)/bad_clamp,eco2-prove-bad clamp); \
+	  test $$status = 1 && \
+	  test "$$(grep -v ' PASS$$' $(ECO2_PROVE_DIR)/bad_clamp/results.txt)" = "cardigan_seq clamp_only_on_minimum FAIL" && \
+	  grep -q 'clamp_only_on_minimum fails at slot [0-7], whose register holds -8190$$' $(ECO2_PROVE_DIR)/bad_clamp/prove.log
+	$(call eco2_prove_run,$(ECO2_PROVE_DIR)/bad_id/rtl,$(ECO2_PROVE_DIR)/bad_id,eco2-prove-bad identifier); \
+	  test $$status = 1 && \
+	  test "$$(grep -v ' PASS$$' $(ECO2_PROVE_DIR)/bad_id/results.txt | tr '\n' ' ')" = "seq_regs rdata_upper FAIL seq_regs id_value FAIL " && \
+	  grep -q "id_value counterexample patched_cmd_rdata__d = 32'h53455202$$" $(ECO2_PROVE_DIR)/bad_id/prove.log
