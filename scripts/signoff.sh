@@ -74,12 +74,6 @@ for check in "${checks[@]}"; do
     if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
       command+=(--record)
     fi
-    # The bank gate faults that the derivative shares with ECO 1 call make with ECO=eco1,
-    # which GRADE=cardigan_seq_compact refuses, so sign-off runs without GRADE in its
-    # environment. Each mode sets GRADE for its constraints itself.
-    if [ "$grade" = cardigan_seq_compact ]; then
-      command=(env -u GRADE "${command[@]}")
-    fi
   elif [ "$check" = power ]; then
     command=(make --no-print-directory power-modes check-power POWER_JOBS=4)
   else

@@ -6,6 +6,10 @@ design = "designs/cardigan_seq_1200.json"
 [vars]
 layout = "build/g1200/layout/final"
 
+# the level that the shared faults pass to make
+grade = "cardigan_seq_1200"
+eco = ""
+
 [files]
 synth = "build/g1200/synth/cardigan_seq.v"
 def = "$layout/cardigan_seq.def"

@@ -7,6 +7,11 @@ design = "designs/cardigan_seq_1200_eco1.json"
 [vars]
 layout = "build/g1200/eco1/layout/final"
 
+# the level that the shared faults pass to make
+grade = "cardigan_seq_1200"
+eco = "eco1"
+patched_copy = "eco-rtl"
+
 # the patched register-transfer level, synthesized at the grade's period
 [files]
 synth = "build/g1200/eco1/synth/cardigan_seq.v"

@@ -1,15 +1,16 @@
 # Cardigan-SEQ compact derivative: ECO 1's patched RTL laid out from synthesis in a smaller
 # outline, one flat level
-#
-# Run it without GRADE in the environment. The bank gate faults and the faults of the
-# patched copy come from eco1_bank_gates.toml and call make with ECO=eco1, which
-# GRADE=cardigan_seq_compact refuses; each mode below sets GRADE for its constraints.
 include = ["signoff/cardigan_seq_compact.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml"]
 design = "designs/cardigan_seq_compact.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy
 [vars]
 layout = "build/compact/layout/final"
+
+# the level that the shared faults pass to make
+grade = "cardigan_seq_compact"
+eco = ""
+patched_copy = "eco-rtl"
 
 # the patched register-transfer level, synthesized at the released grade's period
 [files]

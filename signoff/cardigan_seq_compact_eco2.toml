@@ -7,6 +7,11 @@ design = "designs/cardigan_seq_compact_eco2.json"
 [vars]
 layout = "build/compact/eco2/layout/final"
 
+# the level that the shared faults pass to make
+grade = "cardigan_seq_compact"
+eco = "eco2"
+patched_copy = "eco2-rtl"
+
 # the patched copy (ECO 1 and ECO 2), synthesized at the released grade's period
 [files]
 synth = "build/compact/eco2/synth/cardigan_seq.v"

@@ -7,6 +7,11 @@ design = "designs/cardigan_seq_eco1.json"
 [vars]
 layout = "build/eco1/layout/final"
 
+# the level that the shared faults pass to make
+grade = "cardigan_seq"
+eco = "eco1"
+patched_copy = "eco-rtl"
+
 # the patched register-transfer level, synthesized at the grade's period
 [files]
 synth = "build/eco1/synth/cardigan_seq.v"
@@ -63,30 +68,30 @@ built = "build/eco1/views/cardigan_seq_*.sdc"
 # faults of the own checks on the ECO layout
 [[fault]]
 name = "clock_tree_leaf_far"
-build = "make --no-print-directory ECO=eco1 fault-clock_leaf_far"
-command = "make ECO=eco1 check-clock-tree"
+build = "make --no-print-directory GRADE=cardigan_seq ECO=eco1 fault-clock_leaf_far"
+command = "make GRADE=cardigan_seq ECO=eco1 check-clock-tree"
 says = "clock_skew"
 needs = ["build/eco1/layout/final/cardigan_seq.def"]
 
 [[fault]]
 name = "cells_lane_band_slvt"
-build = "make --no-print-directory ECO=eco1 fault-cells_lane_band_slvt"
-command = "make ECO=eco1 check-cells"
+build = "make --no-print-directory GRADE=cardigan_seq ECO=eco1 fault-cells_lane_band_slvt"
+command = "make GRADE=cardigan_seq ECO=eco1 check-cells"
 says = "slvt_share"
 needs = ["build/eco1/layout/final/cardigan_seq.def"]
 
 [[fault]]
 name = "cells_hold_upsized"
-build = "make --no-print-directory ECO=eco1 fault-cells_hold_upsized"
-command = "make ECO=eco1 check-cells"
+build = "make --no-print-directory GRADE=cardigan_seq ECO=eco1 fault-cells_hold_upsized"
+command = "make GRADE=cardigan_seq ECO=eco1 check-cells"
 says = "hold_buffer_area"
 needs = ["build/eco1/layout/final/cardigan_seq.def"]
 
 # The scan check traces the chains in the routed DEF alone.
 [[fault]]
 name = "scan_enable_branch_low"
-build = "make --no-print-directory ECO=eco1 fault-scan_enable_branch_low"
-command = "make ECO=eco1 check-scan"
+build = "make --no-print-directory GRADE=cardigan_seq ECO=eco1 fault-scan_enable_branch_low"
+command = "make GRADE=cardigan_seq ECO=eco1 check-scan"
 says = "the chain does not shift"
 needs = ["build/eco1/layout/final/cardigan_seq.def"]
 
@@ -96,7 +101,7 @@ needs = ["build/eco1/layout/final/cardigan_seq.def"]
 [[fault]]
 name = "offsets_bank_late"
 patch = "tests/faults/offset_bank_late.patch"
-command = "make ECO=eco1 check-clock-tree check-offsets"
+command = "make GRADE=cardigan_seq ECO=eco1 check-clock-tree check-offsets"
 says = "offset_built"
 needs = ["build/eco1/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/signoff/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
@@ -106,7 +111,7 @@ release = true
 [[fault]]
 name = "offsets_gate_late"
 patch = "tests/faults/offset_gate_late.patch"
-command = "make ECO=eco1 check-clock-tree check-offsets"
+command = "make GRADE=cardigan_seq ECO=eco1 check-clock-tree check-offsets"
 says = "gate_offset"
 needs = ["build/eco1/layout/final/cardigan_seq.def", "build/layout/results/asap7/cardigan_seq/signoff/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
@@ -114,8 +119,8 @@ release = true
 # The views check reads the built views and the routed DEF of their run.
 [[fault]]
 name = "views_lef_taller"
-build = "make --no-print-directory ECO=eco1 fault-views_lef_taller"
-command = "make ECO=eco1 views-check"
+build = "make --no-print-directory GRADE=cardigan_seq ECO=eco1 fault-views_lef_taller"
+command = "make GRADE=cardigan_seq ECO=eco1 views-check"
 says = "lef_size"
 needs = ["build/eco1/views/*", "build/layout/results/asap7/cardigan_seq/signoff_eco1/6_final.def"]
 release = true
