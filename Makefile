@@ -21,19 +21,21 @@ include eco/power.mk
 SIGNOFF_CONFIG = $(GRADE_SIGNOFF)
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help bench bench-periods ci ci-function ci-eco ci-layout signoff-early signoff-early-synth mutants
+.PHONY: help help-check help-check-bad bench bench-periods ci ci-function ci-eco ci-layout signoff-early signoff-early-synth mutants
 
 # GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/, and
 # GRADE=cardigan_seq_compact to the compact derivative, in build/compact/
 help:
 	@echo "Every target builds the released grade, or speed grade 1200 with GRADE=cardigan_seq_1200,"
 	@echo "or the compact derivative with GRADE=cardigan_seq_compact (ECO 1's patched copy in a smaller outline)."
+	@echo "ECO=eco1 takes a target to the ECO 1 level of a grade, and GRADE=cardigan_seq_compact ECO=eco2"
+	@echo "to ECO 2 on the derivative."
 	@echo ""
 	@echo "Function"
 	@echo "  make bench                  testbench runs on the RTL at the grade's period"
 	@echo "  make bench-periods          the resets run on the RTL at nine core_clk periods"
-	@echo "  make xcheck                 four-state reset check of the RTL (xcheck-bad: on a spoiled copy)"
-	@echo "  make check-gates            clock gates against their units' activity (check-gates-bad: on faults)"
+	@echo "  make xcheck, xcheck-bad     four-state reset check of the RTL, and the check on a spoiled copy"
+	@echo "  make check-gates, check-gates-bad  clock gates against their units' activity, and the check on faults"
 	@echo "  make ci-function            sign-off's lock, design, bench, coverage and mutants"
 	@echo "Synthesis"
 	@echo "  make synth                  full-size synthesis against the grade's period"
@@ -41,45 +43,74 @@ help:
 	@echo "  make synth-widths           trial coefficient widths"
 	@echo "  make equiv                  synthesized netlist against the RTL"
 	@echo "  make grade-design           design description of speed grade 1200 or the compact derivative"
-	@echo "                              (grade-design-update commits it)"
+	@echo "  make grade-design-update    the same, copied into designs/ to be committed"
 	@echo "Layout"
-	@echo "  make layout-import, layout-floorplan, layout-place, layout-cts, layout-grt, layout-route,"
-	@echo "       layout-final, layout-eco, layout-signoff    the stages, each from the one before"
+	@echo "  make layout-import, layout-floorplan, layout-place, layout-cts  the stages, each from the one before,"
+	@echo "  make layout-grt, layout-route, layout-final, layout-eco  to the routed layout and its slew ECO"
+	@echo "  make layout-signoff         copies the final layout to where sign-off reads it"
 	@echo "  make layout-check           floorplan, pins, layers and chains of the placed design"
+	@echo "  make layout-check-bad       the floorplan check on spoiled placed designs"
 	@echo "  make layout-timing          placed timing at SS and FF"
 	@echo "  make layout-ir              static drop of the placed design"
 	@echo "  make layout-picture         floorplan, placement and congestion pictures"
 	@echo "  make layout-picture-routed  picture of the final layout"
 	@echo "  make layout-picture-units   placed cells coloured by unit"
-	@echo "  make layout-clean-STAGE     drops STAGE and what follows"
+	@echo "  make layout-picture-small, layout-picture-bank  routed block, and one bank with its gate"
+	@echo "  make layout-clean-floorplan, layout-clean-place, layout-clean-cts  drops that stage and what follows"
+	@echo "  make layout-clean-route, layout-clean-final  the same for the later stages"
 	@echo "  make equiv-placed           placed netlist against the RTL"
 	@echo "  make signoff-early          sign-off's early checks on the placed design"
+	@echo "  make signoff-early-synth    the same on the synthesized netlist, for a level that CI does not place"
 	@echo "Own checks on the final layout"
 	@echo "  make check-clock-tree       insertion delay and skew at every sink"
 	@echo "  make check-offsets          offset table of the scheduled sinks"
 	@echo "  make check-cells            hold buffers, SLVT share and utilization"
 	@echo "  make check-scan             scan shift and capture simulation of every chain"
 	@echo "  make worst-paths            worst paths by class from the last sign-off run"
-	@echo "  make drop-map               binned static drop of the last sign-off run (drop-map-bad: spoiled copies)"
+	@echo "  make drop-map, drop-map-bad  binned static drop of the last sign-off run, and the map on spoiled copies"
 	@echo "Hand-off"
 	@echo "  make views                  abstract, timing models and top constraints, then their check"
+	@echo "  make views-files, views-check  the views alone, and the check alone on the views as they stand"
 	@echo "  make views-check-bad        the views check on spoiled copies"
 	@echo "  make views-update           copies the checked views into views/"
-	@echo "  make power-modes            power per mode from simulated activity (power-modes-bad: spoiled reports)"
-	@echo "ECO 1 (ECO=eco1 takes a target to the ECO level of the grade; rtl/ stays frozen)"
+	@echo "  make power-modes, power-modes-bad  power per mode from simulated activity, and the table on spoiled reports"
+	@echo "ECO 1 (rtl/ stays frozen)"
 	@echo "  make eco-rtl                the patched copy of rtl/ in build/eco1/rtl"
 	@echo "  make ECO=eco1 eco-design    the level's design description against the committed one"
+	@echo "  make ECO=eco1 eco-design-update  the same, copied into designs/ to be committed"
 	@echo "  make ECO=eco1 layout-gates  the bank clock gates on the grade's routed database, then the final stage"
-	@echo "  make ECO=eco1 check-bank-gates   each bank clocked exactly when its ce_in is high (check-bank-gates-bad: faults);"
-	@echo "                              GRADE=cardigan_seq_compact runs it and check-gates with the same 16 gates"
-	@echo "  make ECO=eco1 check-power   the level's power per mode against its bounds (check-power-bad: spoiled tables)"
-	@echo "  make eco-prove              patched against frozen RTL with the bank model (eco-prove-bad: crossed gate)"
-	@echo "  make ECO=eco1 layout-picture-small layout-picture-bank    routed block and one bank with its gate"
-	@echo "  make ECO=eco1 ci-eco        the level's lock, design and testbench (also GRADE=cardigan_seq_compact)"
+	@echo "  make ECO=eco1 check-bank-gates, check-bank-gates-bad  each bank clocked exactly with its ce_in, and the check on faults"
+	@echo "  make ECO=eco1 check-power, check-power-bad  power per mode against the level's bounds, and the check on spoiled tables"
+	@echo "  make eco-prove, eco-prove-bad  patched against frozen RTL with the bank model, and on a crossed gate"
+	@echo "  make ECO=eco1 ci-eco        the level's lock, design and testbench"
+	@echo "Compact derivative (GRADE=cardigan_seq_compact, where check-bank-gates, check-power and ci-eco need no ECO)"
+	@echo "  make power-bounds           power bounds from the gates-open reference run, into eco/power_targets.txt"
+	@echo "  make drop-reference, drop-reference-bad  power and drop with every bank gate held open, and the table on spoiled copies"
+	@echo "ECO 2 (GRADE=cardigan_seq_compact ECO=eco2, in build/compact/eco2)"
+	@echo "  make eco2-rtl               ECO 1's patched copy with eco/output_clamp.patch on top, in build/eco2/rtl"
 	@echo "Whole runs"
 	@echo "  make ci                     what CI runs on every landing, all five levels"
+	@echo "  make help-check, help-check-bad  this list against the phony targets, and the check on a spoiled copy"
 	@echo "  make signoff                both grades, then ECO 1 on each, then the compact derivative, to GDS,"
 	@echo "                              sign-off and the own checks"
+
+# the help against the phony targets, then the check on a spoiled copy of this Makefile
+# (one help line dropped, one target that does not exist listed), which must fail on both
+help_check_bad = build/help_check_bad
+help-check:
+	python3 scripts/check_make_help.py
+
+help-check-bad:
+	rm -rf $(help_check_bad)
+	mkdir -p $(help_check_bad)
+	sed -e '/^\t@echo "  make layout-check-bad /d' \
+	  -e 's/^\t@echo "  make layout-timing /\t@echo "  make layout-timing, layout-check-worse /' Makefile > $(help_check_bad)/Makefile
+	test $$(diff Makefile $(help_check_bad)/Makefile | grep -c '^[<>]') -eq 3
+	! python3 scripts/check_make_help.py --makefile $(help_check_bad)/Makefile > $(help_check_bad)/check.log 2>&1
+	cat $(help_check_bad)/check.log
+	grep -qx 'HELP CHECK ERROR layout-check-bad is a phony target that make help does not list' $(help_check_bad)/check.log
+	grep -qx 'HELP CHECK ERROR make help lists layout-check-worse, which is no phony target with a rule' $(help_check_bad)/check.log
+	grep -q '^HELP CHECK FAIL: ' $(help_check_bad)/check.log
 
 # builds of the faults that sign-off plants in a copy of the project (tests/faults/NAME.py)
 fault-%:

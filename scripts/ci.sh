@@ -4,10 +4,11 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# steps of the released grade, then those of speed grade 1200 (prefix 1200:), then the
-# patched copy of the RTL that ECO 1 and the compact derivative read
-steps=(ci-function bench-periods xcheck check-gates synth layout-import layout-floorplan layout-place layout-check equiv-placed
-  signoff-early 1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
+# make help against the targets, steps of the released grade, then those of speed grade 1200
+# (prefix 1200:), then the patched copy of the RTL that ECO 1 and the compact derivative read
+steps=(help-check help-check-bad ci-function bench-periods xcheck check-gates synth layout-import layout-floorplan
+  layout-place layout-check layout-check-bad equiv-placed signoff-early
+  1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
   1200:grade-design 1200:signoff-early
   eco1:eco-rtl)
 # then ECO 1 on each grade (prefixes eco1: and 1200eco1:) and the compact derivative
@@ -18,7 +19,7 @@ eco_chain=(eco1:eco-design eco1:ci-eco eco1:check-gates eco1:check-bank-gates ec
 eco_1200_chain=(1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-gates 1200eco1:check-bank-gates 1200eco1:synth
   1200eco1:signoff-early-synth)
 compact_chain=(compact:ci-eco compact:synth compact:layout-import compact:layout-floorplan compact:layout-place
-  compact:layout-check compact:signoff-early compact:equiv-placed)
+  compact:layout-check compact:layout-check-bad compact:signoff-early compact:equiv-placed)
 
 # runs one step; writes its line to build/ci/STEP.result and, if it failed, the end of its log
 run_step() {
