@@ -25,6 +25,10 @@ module cardigan_seq_tb;
   localparam logic [9:0] A_HIST = 10'h020;
   localparam logic [9:0] A_COEF = 10'h200;
 
+  // ID by level: the released value, and ECO 2's metal revision 0x02
+  localparam logic [31:0] ID_RELEASE = 32'h5345_5101;
+  localparam logic [31:0] ID_ECO2 = 32'h5345_5102;
+
   // ports
   logic         core_clk;
   logic         core_rst_n;
@@ -79,6 +83,7 @@ module cardigan_seq_tb;
   real limit_us;
   int run_cycles;
   int verbose;
+  int eco2;
 
   seq_model model;
   seq_random stim_rng;
@@ -256,6 +261,13 @@ module cardigan_seq_tb;
   longint window_cycles;
   longint window_valid;
 
+  // blocks whose outputs a directed test checks itself
+  longint watch_from;
+  longint watch_to;
+  logic [111:0] watch_expected [longint];
+  logic [111:0] watch_observed [longint];
+  int watch_checked;
+
   function automatic event_t blank_event(event_kind_t kind);
     event_t ev;
     ev.kind = kind;
@@ -393,6 +405,10 @@ module cardigan_seq_tb;
       // core_rst_n fell after this edge; outputs may already be forced low
       if (ob.partial && !ob.valid && ob.data == '0) begin
         continue;
+      end
+      if (ex.valid && ex.index >= watch_from && ex.index < watch_to) begin
+        watch_expected[ex.index] = ex.data;
+        watch_observed[ex.index] = ob.data;
       end
       if (ex.valid && ex.index >= shown_from && ex.index < shown_to) begin
         note($sformatf("block %0d: y7 = Y[b] = %0d observed, %0d expected", ex.index,
@@ -997,7 +1013,7 @@ module cardigan_seq_tb;
     alt = '0;
     has_alt = 0;
     case (addr)
-      A_ID: value = BLOCK_ID;
+      A_ID: value = (eco2 != 0) ? ID_ECO2 : ID_RELEASE;
       A_CTRL: value = ctrl_q;
       A_STATUS: begin
         value = {16'd0, ~ctrl_q[15:8], 5'd0, 1'b0, 1'b0, act_q};
@@ -1878,6 +1894,160 @@ module cardigan_seq_tb;
     stream(600, 80, 0);
   endtask
 
+  // A watched block against the values that the test means it to give. The model's
+  // expectation is checked as well, so that a change of stimulus or model cannot
+  // move the test off the values it was written for.
+  function automatic void check_watched(longint index, lane_vec_t want, string what);
+    logic [111:0] want_data;
+    for (int k = 0; k < 8; k++) begin
+      want_data[14 * k +: 14] = 14'(want[k]);
+    end
+    if (!watch_expected.exists(index)) begin
+      fail($sformatf("clamp: block %0d (%s) never reached the outputs", index, what));
+      return;
+    end
+    if (watch_expected[index] != want_data) begin
+      fail($sformatf("clamp: the model gives block %0d (%s) other values than the test intends:%s",
+                     index, what, slot_diff(want_data, watch_expected[index])));
+    end
+    if (watch_observed[index] != want_data) begin
+      fail($sformatf("clamp: out_data of block %0d (%s):%s", index, what, slot_diff(want_data, watch_observed[index])));
+    end
+    watch_checked++;
+  endfunction
+
+  // one bin of the shadow set in both halves of every lane
+  task automatic write_bin_rows(input int bin, input logic [27:0] value);
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int half = 0; half < 2; half++) begin
+        write_reg(A_COEF | 10'(lane << 6) | 10'(half << 5) | 10'(bin), {4'd0, value});
+      end
+    end
+  endtask
+
+  // ECO 2 output clamp at its edges, and the metal revision in ID. Without +eco2=1 the
+  // level has no clamp, so the run stops with an error instead of checking anything.
+  task automatic test_clamp();
+    logic [31:0] got;
+    bit aborted;
+    int errors_before;
+    longint first;
+    logic [95:0] data;
+    lane_vec_t want;
+    logic [27:0] residue;
+    longint steps [$];
+    longint results [$];
+
+    if (eco2 == 0) begin
+      $error("test clamp needs +eco2=1: only the ECO 2 level has the output clamp");
+      fail("test clamp run without +eco2=1");
+      return;
+    end
+    errors_before = errors;
+
+    // identifier
+    port_access(0, A_ID, '0, got, aborted);
+    if (got !== ID_ECO2) begin
+      fail($sformatf("clamp: ID reads %h, expected %h", got, ID_ECO2));
+    end
+
+    // Set 1 takes r = V in bins 15 and 16 (a = 0, g = 0.25) and no history, so that
+    // corrected outputs are z = x14 - V exactly. Set 0 has no residue and the
+    // history of the clipping example.
+    residue = {field_of(ONE / 4), field_of(0)};
+    write_bin_rows(0, '0);
+    write_bin_rows(15, residue);
+    write_bin_rows(16, residue);
+    write_bin_rows(31, '0);
+    swap_to(1);
+    write_bin_rows(14, '0);
+    write_bin_rows(16, '0);
+    write_bin_rows(17, '0);
+    for (int p = 0; p < 16; p++) begin
+      write_reg(A_HIST + 10'(p), {18'd0, field_of((p % 8 == 0) ? -ONE / 2 : -ONE)});
+    end
+
+    // uncorrected: -2048 in every slot, then -8192 + 2^j for j = 2 to 12 in every slot
+    set_ctrl(0, 8'h00);
+    first = gidx;
+    watch_from = first;
+    watch_to = first + 12;
+    send(1, 0, fill(12'h800));
+    for (int i = 0; i < 11; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        data[12 * k +: 12] = 12'(-2048 + (1 << ((i + k) % 11)));
+      end
+      send(1, i % 2 == 0, data);
+    end
+    drain_stim();
+    wait_core(QUIET_CYCLES);
+    want = '{default: -8191};
+    check_watched(first, want, "-2048 uncorrected");
+    for (int i = 0; i < 11; i++) begin
+      for (int k = 0; k < 8; k++) begin
+        want[k] = -8192 + (longint'(4) << ((i + k) % 11));
+      end
+      check_watched(first + 1 + i, want, "-8192 + 2^j uncorrected");
+    end
+
+    // Corrected, one sample per block in every slot, halves alternating: each step is
+    // (x, expected y) with y = sat14(4x - V), V being the phase's sample two blocks back.
+    steps = '{-1, -2, -2048, -2048, -2, -1, -2048, -2048, 5, -4, -2048, 2047, -3, 0, 2047, -2048, 0};
+    results = '{-4, -8, -8191, -8190, -8, -4, -8190, -8191, 20, -16, -8191, 8191, -12, 0, 8191, -8191, 0};
+    set_ctrl(1, 8'h00);
+    first = gidx;
+    watch_from = first;
+    watch_to = first + steps.size();
+    foreach (steps[i]) begin
+      send(1, i % 2, fill(12'(steps[i])));
+    end
+    drain_stim();
+    wait_core(QUIET_CYCLES);
+    foreach (results[i]) begin
+      for (int k = 0; k < 8; k++) begin
+        want[k] = results[i];
+      end
+      check_watched(first + i, want, $sformatf("x = %0d corrected", steps[i]));
+    end
+
+    // clipping example of the look-ahead, and its mirror, where Y[1] = -8192 leaves
+    // as -8191 and still carries as -8192 into the next block
+    swap_to(0);
+    for (int sign = 1; sign >= -1; sign -= 2) begin
+      set_ctrl(0, 8'h00);
+      set_ctrl(1, 8'h00);
+      first = gidx;
+      watch_from = first;
+      watch_to = first + 3;
+      send(1, 0, fill(12'(sign * 250)));
+      send(1, 1, lane_data(12'(sign * 188), 12'(sign * 187)));
+      send(1, 0, fill(12'd0));
+      send(1, 1, fill(12'd0));
+      drain_stim();
+      wait_core(QUIET_CYCLES);
+      for (int k = 0; k < 8; k++) begin
+        want[k] = sign * 1000 * (k + 1);
+      end
+      check_watched(first, want, "clipping example, block 0");
+      want = '{4752, 5504, 6256, 7008, 7756, 8191, 8191, 8191};
+      if (sign < 0) begin
+        want = '{-4752, -5504, -6256, -7008, -7756, -8191, -8191, -8191};
+      end
+      check_watched(first + 1, want, "clipping example, block 1");
+      for (int k = 0; k < 7; k++) begin
+        want[k] = sign * 4096;
+      end
+      want[7] = sign * 5000;
+      check_watched(first + 2, want, "clipping example, block 2");
+    end
+    watch_to = watch_from;
+    note($sformatf("clamp: %0d blocks checked against their intended values", watch_checked));
+
+    if (errors != errors_before) begin
+      $error("clamp: %0d checks failed", errors - errors_before);
+    end
+  endtask
+
   // accumulator forwarding, halt, read, clear and resume
   task automatic test_adapt();
     logic [31:0] bin_mask;
@@ -2351,9 +2521,13 @@ module cardigan_seq_tb;
     if (!$value$plusargs("limit_us=%f", limit_us)) begin
       limit_us = 400.0;
     end
+    if (!$value$plusargs("eco2=%d", eco2)) begin
+      eco2 = 0;
+    end
 
     // bench state, explicitly, for starts from random values
     model = new();
+    model.output_clamp = (eco2 != 0);
     stim_rng = new(longint'(seed) * 2 + 1);
     test_rng = new(longint'(seed) * 2 + 2);
     core_rst_n = 0;
@@ -2406,6 +2580,11 @@ module cardigan_seq_tb;
     window_on = 0;
     window_cycles = 0;
     window_valid = 0;
+    watch_from = 0;
+    watch_to = 0;
+    watch_expected.delete();
+    watch_observed.delete();
+    watch_checked = 0;
     quiet = 0;
     stream_on = 0;
     valid_pct = 100;
@@ -2461,6 +2640,12 @@ module cardigan_seq_tb;
     if (self_errors != 0) begin
       fail($sformatf("reference model fails %0d hand-worked cases", self_errors));
     end
+    if (eco2 != 0) begin
+      self_errors = clamp_self_test();
+      if (self_errors != 0) begin
+        fail($sformatf("reference model fails %0d hand-worked cases of the output clamp", self_errors));
+      end
+    end
 
     note($sformatf("test %s seed %0d core_clk %0.6f ns reg_clk %0.3f ns COEF_WIDTH %0d",
                    test_name, seed, core_period, reg_period, W));
@@ -2491,6 +2676,7 @@ module cardigan_seq_tb;
       "saturate": test_saturate();
       "resets": test_resets();
       "random": test_random();
+      "clamp": test_clamp();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -61,6 +61,16 @@ package seq_model_pkg;
     return f;
   endfunction
 
+  // ECO 2 output clamp: every slot is max(v, -8191)
+  function automatic logic [111:0] clamp_outputs(logic [111:0] data);
+    for (int k = 0; k < 8; k++) begin
+      if ($signed(data[14 * k +: 14]) < -8191) begin
+        data[14 * k +: 14] = 14'(-8191);
+      end
+    end
+    return data;
+  endfunction
+
   // look-ahead products of one half of one set
   function automatic lane_vec_t lookahead(lane_vec_t h);
     lane_vec_t c;
@@ -142,6 +152,9 @@ package seq_model_pkg;
     int updates_dropped;
 
     logic [111:0] last_out;
+
+    // ECO 2 setting: clamp at the outputs alone, never in the carry
+    bit output_clamp;
 
     // last corrected block, for messages
     longint last_z [8];
@@ -319,6 +332,9 @@ package seq_model_pkg;
           for (int k = 0; k < 8; k++) begin
             last_out[14 * k +: 14] = 14'(sample(data[12 * k +: 12]) * 4);
           end
+          if (output_clamp) begin
+            last_out = clamp_outputs(last_out);
+          end
         end
         out_data = last_out;
         return;
@@ -418,6 +434,9 @@ package seq_model_pkg;
         last_z[k] = z[k];
         last_f[k] = f[k];
         last_c[k] = c[k];
+      end
+      if (output_clamp) begin
+        last_out = clamp_outputs(last_out);
       end
       last_g = g;
       last_q = q;
@@ -603,6 +622,72 @@ package seq_model_pkg;
     model.step(1, 0, data, 1, 1, 8'h01, ov, od);
     if (model.hit_sat[0] != 1 || model.acc_count[0][16] != 16'hffff || model.acc_pole[0][16] != 24'd0) begin
       errors++;
+    end
+
+    return errors;
+  endfunction
+
+  // Hand-worked cases of the ECO 2 clamp; returns the number of mismatches.
+  function automatic int clamp_self_test();
+    seq_model model;
+    int errors;
+    bit ov;
+    logic [111:0] od;
+    logic [95:0] data;
+    longint expect_y [8];
+
+    errors = 0;
+    model = new();
+    model.output_clamp = 1;
+
+    // uncorrected: x14 = -8192 leaves as -8191, the next values unchanged
+    for (int k = 0; k < 8; k++) begin
+      data[12 * k +: 12] = 12'(-2048 + k);
+    end
+    model.step(1, 0, data, 0, 0, '0, ov, od);
+    for (int k = 0; k < 8; k++) begin
+      if ($signed(od[14 * k +: 14]) != ((k == 0) ? -8191 : -8192 + 4 * k)) begin
+        errors++;
+      end
+    end
+
+    // the held block stays clamped
+    model.step(0, 0, '0, 0, 0, '0, ov, od);
+    if (ov || $signed(od[13:0]) != -8191) begin
+      errors++;
+    end
+
+    // clipping case mirrored: Y[1] = -8192 leaves as -8191 but carries as -8192
+    for (int p = 0; p < 16; p++) begin
+      model.write_hist(0, p, field_of((p % 8 == 0) ? -ONE / 2 : -ONE));
+    end
+    for (int k = 0; k < 8; k++) begin
+      for (int r = 0; r < 64; r++) begin
+        model.write_coef(0, k, r, '0);
+      end
+    end
+    data = {8{12'(-250)}};
+    model.step(1, 0, data, 1, 0, '0, ov, od);
+    for (int k = 0; k < 8; k++) begin
+      data[12 * k +: 12] = (k < 4) ? 12'(-188) : 12'(-187);
+    end
+    model.step(1, 1, data, 1, 0, '0, ov, od);
+    expect_y = '{-4752, -5504, -6256, -7008, -7756, -8191, -8191, -8191};
+    for (int k = 0; k < 8; k++) begin
+      if ($signed(od[14 * k +: 14]) != expect_y[k]) begin
+        errors++;
+      end
+    end
+    if (model.prev_y != -8192) begin
+      errors++;
+    end
+    model.step(1, 0, '0, 1, 0, '0, ov, od);
+    // 0.5 * -8192 from the carry; a clamped carry would give -4095
+    expect_y = '{-4096, -4096, -4096, -4096, -4096, -4096, -4096, -5000};
+    for (int k = 0; k < 8; k++) begin
+      if ($signed(od[14 * k +: 14]) != expect_y[k]) begin
+        errors++;
+      end
     end
 
     return errors;
