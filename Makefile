@@ -12,6 +12,7 @@ include flow/grade.mk
 include eco/eco.mk
 include tools/synth.mk
 include tools/layout.mk
+include tools/eco2.mk
 include tools/sim.mk
 include tools/equiv_placed.mk
 include tools/views.mk

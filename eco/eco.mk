@@ -131,3 +131,18 @@ eco-design: eco-design-file
 
 eco-design-update: eco-design-file
 	cp $(ECO_BUILD)/design.json $(GRADE_DESIGN)
+
+# ECO 2's spare mapping from the cones (make eco2-cones) and the derivative's routed DEF;
+# eco2-map-update commits it, eco2-map-check compares the committed table with a fresh one
+ECO2_MAP_DIR = build/compact/eco2/map
+.PHONY: eco2-map eco2-map-update eco2-map-check
+eco2-map:
+	mkdir -p $(ECO2_MAP_DIR)
+	python3 scripts/eco2_plan.py --def build/compact/layout/final/cardigan_seq.def --cones build/compact/eco2/cones \
+	  --map $(ECO2_MAP_DIR)/eco2_spare_map.csv --table $(ECO2_MAP_DIR)/reach.rst
+
+eco2-map-update: eco2-map
+	cp $(ECO2_MAP_DIR)/eco2_spare_map.csv eco/eco2_spare_map.csv
+
+eco2-map-check: eco2-map
+	diff eco/eco2_spare_map.csv $(ECO2_MAP_DIR)/eco2_spare_map.csv
