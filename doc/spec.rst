@@ -376,3 +376,27 @@ Full scan in 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by
 location after the first global placement, each chain inside one clock tree,
 and the ``reg_clk`` flip-flops on a chain of their own. The RTL has the scan
 ports with ``scan_out`` tied low.
+
+Metal revision (ECO 2)
+----------------------
+
+The level ``cardigan_seq_compact_eco2`` is the compact derivative with a change
+made in the metal layers alone. The down-converter east of the block negates
+the corrected samples, and -8192 has no 14-bit negation, so every output sample
+of this level is
+
+``y_k = max(sat_14(v), -8191)``
+
+in every block, with ``corr`` 1 or 0. The value 8191 is kept. The clamp acts
+after the output registers, on ``out_data`` alone. The carry ``Y[b]``, the
+look-ahead and every register keep ``sat_14`` exactly as above, so no later
+block changes. ``out_data`` still keeps the last valid block while
+``out_valid`` is low (zero after a core reset, which the clamp leaves at zero).
+
+For example, a block with ``corr`` = 0 and ``-2048`` in every slot has
+``x14 = -8192``, so ``out_data`` carries -8191 in every slot. A block whose
+``sat_14`` result is -8190 or -8191 leaves unchanged.
+
+The identifier reads 0x53455102: its low byte, the metal revision, is 2.
+Nothing else changes, neither a register, the latency nor a port. The other
+levels keep the outputs and identifier given above.

@@ -93,6 +93,8 @@ ECO_DESIGN_RTL = $(ECO2_RTL_DIR)
 ECO_BENCH_SETTING = +eco2=1
 ECO_BENCH_TESTS = +test=clamp
 EQUIV_PLACED_DIR = $(ECO_BUILD)/equiv_placed
+# the derivative's bounds, as they stand in eco/power_targets.txt; no reference run of its own
+POWER_REFERENCE :=
 endif
 
 ifneq ($(ECO),)
@@ -146,3 +148,23 @@ eco2-map-update: eco2-map
 
 eco2-map-check: eco2-map
 	diff eco/eco2_spare_map.csv $(ECO2_MAP_DIR)/eco2_spare_map.csv
+
+# ECO 2's own wiring check: the nets whose wiring differs between the derivative's routed
+# DEF and the level's are exactly those that the mapping changed, and their layers are
+# listed (the masks that a respin would buy). eco2-wires-bad moves one wire of a net that
+# the ECO did not touch, in a copy, and the check must name that net.
+eco2_results = build/compact/layout/results/asap7/cardigan_seq/compact_eco2
+eco2_wires = python3 scripts/eco2_def.py compare --before build/compact/layout/final/cardigan_seq.def \
+  --changed $(eco2_results)/5_4_eco2_changed.txt --max-beyond 0
+.PHONY: eco2-wires eco2-wires-bad
+eco2-wires:
+	$(eco2_wires) --after $(eco2_results)/6_final.def
+
+eco2-wires-bad:
+	mkdir -p $(ECO2_MAP_DIR)/wires_bad
+	awk 'BEGIN { done = 0 } /^NETS /{ nets = 1 } nets && !done && /^    - _000002_ /{ net = 1 } \
+	  net && !done && /NEW M3 / { sub(/NEW M3 \( [0-9]+ /, "NEW M3 ( 1 "); done = 1 } { print }' \
+	  $(eco2_results)/6_final.def > $(ECO2_MAP_DIR)/wires_bad/moved.def
+	! $(eco2_wires) --after $(ECO2_MAP_DIR)/wires_bad/moved.def > $(ECO2_MAP_DIR)/wires_bad/check.log 2>&1
+	cat $(ECO2_MAP_DIR)/wires_bad/check.log
+	grep -q 'rerouted beyond the changed nets: _000002_$$' $(ECO2_MAP_DIR)/wires_bad/check.log

@@ -43,7 +43,7 @@ check-power:
 # adds each bank's measured clock power in turn, takes its reference as the table without
 # gates, and holds its bounds check to a bound moved by 10 uW and to a missing block.
 power_check_bad = $(CHECK_OUT)/power_bad
-power_ungated_table = $(if $(POWER_REFERENCE),$(power_open_table),$(GRADE_BUILD)/power/modes.txt)
+power_ungated_table = $(if $(POWER_REFERENCE),$(power_open_table),$(if $(filter eco2,$(ECO)),$(GRADE_BUILD)/power_open/modes.txt,$(GRADE_BUILD)/power/modes.txt))
 power_unbounded_level = $(if $(filter $(GRADE),$(power_level)),cardigan_seq,$(GRADE))
 power_bad_cases = over missing unparsed stale ungated absent level stream_over \
   $(if $(POWER_REFERENCE),bounds_moved bounds_missing,open_gate_idle open_gate_stream)

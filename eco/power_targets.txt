@@ -13,6 +13,10 @@ cardigan_seq_eco1       idle    58.91
 cardigan_seq_1200_eco1  func    110
 cardigan_seq_1200_eco1  stream  162.36
 cardigan_seq_1200_eco1  idle    61.29
+# ECO 2 on the compact derivative keeps the derivative's bounds, as its limits say; set by hand.
+cardigan_seq_compact_eco2 func  103
+cardigan_seq_compact_eco2 stream 148.35
+cardigan_seq_compact_eco2 idle  58.91
 # cardigan_seq_compact: written by scripts/power_bounds.py from make power-modes of the level, as built and with the 16 bank gates held open.
 # Each bank's clock power is its idle power with its gate open less that with it shut: 2.859 mW (2.691 pJ a cycle at 0.941176 ns) for each of the 16.
 # Margin 1.4 mW, under half the smallest bank's clock power. Each bound is rounded down to 10 uW and capped at cardigan_seq_eco1's; func stays a cap only.
