@@ -1,6 +1,6 @@
 # Cardigan-SEQ compact derivative: ECO 1's patched RTL laid out from synthesis in a smaller
 # outline, one flat level
-include = ["signoff/cardigan_seq_compact.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml"]
+include = ["signoff/cardigan_seq_compact.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml", "signoff/bank_gate_bench.toml"]
 design = "designs/cardigan_seq_compact.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy

@@ -1,6 +1,6 @@
 # Cardigan-SEQ ECO 1 of the released grade: coefficient bank clock gates on the grade's
 # signed-off routed layout, one flat level
-include = ["signoff/cardigan_seq_eco1.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml"]
+include = ["signoff/cardigan_seq_eco1.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml", "signoff/bank_gate_bench.toml"]
 design = "designs/cardigan_seq_eco1.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy

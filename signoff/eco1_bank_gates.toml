@@ -1,20 +1,12 @@
-# Cardigan-SEQ ECO 1: the bank clock gates' own bench and its faults, shared by every level
-# that carries the gates (both ECO 1 levels, the compact derivative and ECO 2)
+# Cardigan-SEQ ECO 1: the bank clock gates' faults, shared by every level that carries the
+# gates (both ECO 1 levels, the compact derivative and ECO 2); their bench is in
+# signoff/bank_gate_bench.toml
 #
 # The including configuration names its level in [vars]: grade, eco (empty on the
 # derivative) and patched_copy, the target that writes the level's patched copy (eco-rtl,
 # or eco2-rtl, which runs eco-rtl first and puts ECO 2's patch on top). Every build and
 # command passes them to make, so the faults judge that level whatever GRADE or ECO the
 # environment holds.
-
-# The bank gates' bench (tb/bank_gate_tb.sv): every bank's clk pulses in exactly the cycles
-# in which its ce_in is high, in function, around resets and in both test modes. A probe
-# bound into the macro fakeram7_64x28 watches its clk and ce_in pins.
-[[extra_bench]]
-top = "bank_gate_tb"
-files = ["tb/bank_gate_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2 +reg_ns=3.1"]
 
 # Faults of the gates, each a change of ECO 1's patch that the level's patched copy is
 # written with. The bench check runs design.json's bench alone (no extra bench), so each is

@@ -1,0 +1,12 @@
+# Cardigan-SEQ ECO 1: the bank clock gates' own bench, run by sign-off on both ECO 1 levels and
+# the compact derivative. ECO 2 runs it as its own check (make check-bank-gates) instead,
+# because the bench reads the identifier and holds it to the base revision's 0x53455101.
+
+# The bank gates' bench (tb/bank_gate_tb.sv): every bank's clk pulses in exactly the cycles
+# in which its ce_in is high, in function, around resets and in both test modes. A probe
+# bound into the macro fakeram7_64x28 watches its clk and ce_in pins.
+[[extra_bench]]
+top = "bank_gate_tb"
+files = ["tb/bank_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2 +reg_ns=3.1"]
