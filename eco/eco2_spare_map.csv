@@ -1,60 +1,58 @@
 # ECO 2 spare mapping, written by scripts/eco2_plan.py from the cones of make eco2-cones
 # and the derivative's routed DEF (make GRADE=cardigan_seq_compact ECO=eco2 eco2-map).
-# connect: pin:INST/PIN is the net on that pin before the change, net:NAME a new net
+# connect: pin:INST/PIN is the net on that pin before the change, net:NAME a new net, tie the
+# cluster's tie net; kind port: the input of the port's buffer, or the port where it has none
 instance,kind,pin,connect
-spare_c34_nand2,nand2,A,pin:u_reg_port.cmd_addr\[9\]$_DFFE_PP_/QN
-spare_c34_nand2,nand2,B,pin:u_reg_port.cmd_addr\[8\]$_DFFE_PP_/QN
-spare_c34_nand2,nand2,Y,net:eco2_id_01
-spare_c34_oai21,oai21,A1,pin:u_reg_port.cmd_addr\[3\]$_DFFE_PP_/QN
-spare_c34_oai21,oai21,A2,pin:u_reg_port.cmd_addr\[3\]$_DFFE_PP_/QN
-spare_c34_oai21,oai21,B,pin:u_reg_port.cmd_addr\[2\]$_DFFE_PP_/QN
-spare_c34_oai21,oai21,Y,net:eco2_id_02
-spare_c34_oai22,oai22,A1,pin:u_reg_port.cmd_addr\[0\]$_DFFE_PP_/QN
-spare_c34_oai22,oai22,A2,pin:u_reg_port.cmd_addr\[0\]$_DFFE_PP_/QN
-spare_c34_oai22,oai22,B1,pin:u_reg_port.cmd_addr\[1\]$_DFFE_PP_/QN
-spare_c34_oai22,oai22,B2,pin:u_reg_port.cmd_addr\[1\]$_DFFE_PP_/QN
-spare_c34_oai22,oai22,Y,net:eco2_id_03
-spare_c44_inv2,inv2,A,net:eco2_id_03
-spare_c44_inv2,inv2,Y,net:eco2_id_04
-spare_c34_aoi22,aoi22,A1,pin:u_reg_port.cmd_valid$_SDFF_PP0_/QN
-spare_c34_aoi22,aoi22,A2,pin:u_regs.waiting$_SDFF_PP0_/QN
-spare_c34_aoi22,aoi22,B1,net:eco2_id_02
-spare_c34_aoi22,aoi22,B2,net:eco2_id_02
-spare_c34_aoi22,aoi22,Y,net:eco2_id_05
-spare_c44_nand2,nand2,A,net:eco2_id_04
-spare_c44_nand2,nand2,B,net:eco2_id_05
-spare_c44_nand2,nand2,Y,net:eco2_id_06
+spare_c34_oai21,oai21,A1,pin:u_reg_port.cmd_addr\[7\]$_DFFE_PP_/QN
+spare_c34_oai21,oai21,A2,pin:u_reg_port.cmd_addr\[7\]$_DFFE_PP_/QN
+spare_c34_oai21,oai21,B,pin:u_reg_port.cmd_addr\[6\]$_DFFE_PP_/QN
+spare_c34_oai21,oai21,Y,net:eco2_id_01
+spare_c34_aoi22,aoi22,A1,pin:u_reg_port.cmd_addr\[2\]$_DFFE_PP_/QN
+spare_c34_aoi22,aoi22,A2,pin:u_reg_port.cmd_addr\[3\]$_DFFE_PP_/QN
+spare_c34_aoi22,aoi22,B1,tie
+spare_c34_aoi22,aoi22,B2,tie
+spare_c34_aoi22,aoi22,Y,net:eco2_id_02
+spare_c24_nand2,nand2,A,pin:u_reg_port.cmd_addr\[1\]$_DFFE_PP_/QN
+spare_c24_nand2,nand2,B,pin:u_reg_port.cmd_addr\[0\]$_DFFE_PP_/QN
+spare_c24_nand2,nand2,Y,net:eco2_id_03
+spare_c24_inv2,inv2,A,net:eco2_id_03
+spare_c24_inv2,inv2,Y,net:eco2_id_04
+spare_c34_aoi21,aoi21,A1,pin:u_regs.waiting$_SDFF_PP0_/QN
+spare_c34_aoi21,aoi21,A2,pin:u_reg_port.cmd_valid$_SDFF_PP0_/QN
+spare_c34_aoi21,aoi21,B,net:eco2_id_02
+spare_c34_aoi21,aoi21,Y,net:eco2_id_05
+spare_c33_nand2,nand2,A,net:eco2_id_04
+spare_c33_nand2,nand2,B,net:eco2_id_05
+spare_c33_nand2,nand2,Y,net:eco2_id_06
 spare_c34_inv2,inv2,A,pin:u_reg_port.cmd_we$_DFFE_PP_/QN
 spare_c34_inv2,inv2,Y,net:eco2_id_07
-spare_c34_aoi21,aoi21,A1,pin:u_reg_port.cmd_addr\[6\]$_DFFE_PP_/QN
-spare_c34_aoi21,aoi21,A2,pin:u_reg_port.cmd_addr\[7\]$_DFFE_PP_/QN
-spare_c34_aoi21,aoi21,B,tie
-spare_c34_aoi21,aoi21,Y,net:eco2_id_08
+spare_c34_nand2,nand2,A,pin:u_reg_port.cmd_addr\[5\]$_DFFE_PP_/QN
+spare_c34_nand2,nand2,B,pin:u_reg_port.cmd_addr\[4\]$_DFFE_PP_/QN
+spare_c34_nand2,nand2,Y,net:eco2_id_08
+spare_c44_nor2,nor2,A,net:eco2_id_01
+spare_c44_nor2,nor2,B,net:eco2_id_08
+spare_c44_nor2,nor2,Y,net:eco2_id_09
+spare_c34_oai22,oai22,A1,pin:u_reg_port.cmd_addr\[8\]$_DFFE_PP_/QN
+spare_c34_oai22,oai22,A2,pin:u_reg_port.cmd_addr\[8\]$_DFFE_PP_/QN
+spare_c34_oai22,oai22,B1,pin:u_reg_port.cmd_addr\[9\]$_DFFE_PP_/QN
+spare_c34_oai22,oai22,B2,pin:u_reg_port.cmd_addr\[9\]$_DFFE_PP_/QN
+spare_c34_oai22,oai22,Y,net:eco2_id_10
 spare_c34_nor2,nor2,A,net:eco2_id_07
-spare_c34_nor2,nor2,B,net:eco2_id_01
-spare_c34_nor2,nor2,Y,net:eco2_id_09
-spare_c33_aoi21,aoi21,A1,pin:u_reg_port.cmd_addr\[5\]$_DFFE_PP_/QN
-spare_c33_aoi21,aoi21,A2,pin:u_reg_port.cmd_addr\[4\]$_DFFE_PP_/QN
-spare_c33_aoi21,aoi21,B,tie
-spare_c33_aoi21,aoi21,Y,net:eco2_id_10
-spare_c33_nor2,nor2,A,net:eco2_id_10
-spare_c33_nor2,nor2,B,net:eco2_id_08
-spare_c33_nor2,nor2,Y,net:eco2_id_11
-spare_c33_nand2,nand2,A,net:eco2_id_09
-spare_c33_nand2,nand2,B,net:eco2_id_11
-spare_c33_nand2,nand2,Y,net:eco2_id_12
+spare_c34_nor2,nor2,B,net:eco2_id_10
+spare_c34_nor2,nor2,Y,net:eco2_id_11
+spare_c44_nand2,nand2,A,net:eco2_id_11
+spare_c44_nand2,nand2,B,net:eco2_id_09
+spare_c44_nand2,nand2,Y,net:eco2_id_12
 spare_c33_oai21,oai21,A1,net:eco2_id_06
 spare_c33_oai21,oai21,A2,net:eco2_id_12
 spare_c33_oai21,oai21,B,pin:u_regs.cmd_rdata\[0\]$_DFFE_PP_/D
 spare_c33_oai21,oai21,Y,net:eco2_id_13
-spare_c33_inv4,inv4,A,net:eco2_id_13
-spare_c33_inv4,inv4,Y,net:eco2_id_d0
-spare_c33_inv2,inv2,A,pin:u_regs.cmd_rdata\[1\]$_DFFE_PP_/D
-spare_c33_inv2,inv2,Y,net:eco2_id_14
+spare_c33_inv2,inv2,A,net:eco2_id_13
+spare_c33_inv2,inv2,Y,net:eco2_id_d0
 spare_c33_oai22,oai22,A1,net:eco2_id_06
 spare_c33_oai22,oai22,A2,net:eco2_id_12
-spare_c33_oai22,oai22,B1,net:eco2_id_14
-spare_c33_oai22,oai22,B2,net:eco2_id_14
+spare_c33_oai22,oai22,B1,pin:_053780_/A
+spare_c33_oai22,oai22,B2,pin:_053780_/A
 spare_c33_oai22,oai22,Y,net:eco2_id_d1
 u_regs.cmd_rdata\[0\]$_DFFE_PP_,SDFHx1_ASAP7_75t_R,D,net:eco2_id_d0
 u_regs.cmd_rdata\[1\]$_DFFE_PP_,SDFHx1_ASAP7_75t_R,D,net:eco2_id_d1
@@ -108,7 +106,7 @@ spare_c07_oai21,oai21,A1,net:eco2_slot0_12
 spare_c07_oai21,oai21,A2,net:eco2_slot0_09
 spare_c07_oai21,oai21,B,pin:u_history.out_data\[0\]$_SDFFE_PP0P_/QN
 spare_c07_oai21,oai21,Y,net:eco2_slot0_y
-port_buffer_100,BUFx4f_ASAP7_75t_R,A,net:eco2_slot0_y
+out_data\[0\],port,driver_input,net:eco2_slot0_y
 spare_c16_oai22,oai22,A1,pin:u_history.out_data\[15\]$_SDFFE_PP0P_/QN
 spare_c16_oai22,oai22,A2,pin:u_history.out_data\[15\]$_SDFFE_PP0P_/QN
 spare_c16_oai22,oai22,B1,pin:u_history.out_data\[16\]$_SDFFE_PP0P_/QN
@@ -159,7 +157,7 @@ spare_c06_oai21,oai21,A1,net:eco2_slot1_12
 spare_c06_oai21,oai21,A2,net:eco2_slot1_09
 spare_c06_oai21,oai21,B,pin:u_history.out_data\[14\]$_SDFFE_PP0P_/QN
 spare_c06_oai21,oai21,Y,net:eco2_slot1_y
-port_buffer_117,BUFx4f_ASAP7_75t_R,A,net:eco2_slot1_y
+out_data\[14\],port,driver_input,net:eco2_slot1_y
 spare_c27_aoi21,aoi21,A1,pin:u_history.out_data\[29\]$_SDFFE_PP0P_/QN
 spare_c27_aoi21,aoi21,A2,pin:u_history.out_data\[30\]$_SDFFE_PP0P_/QN
 spare_c27_aoi21,aoi21,B,tie
@@ -210,7 +208,7 @@ spare_c15_oai21,oai21,A1,net:eco2_slot2_12
 spare_c15_oai21,oai21,A2,net:eco2_slot2_09
 spare_c15_oai21,oai21,B,pin:u_history.out_data\[28\]$_SDFFE_PP0P_/QN
 spare_c15_oai21,oai21,Y,net:eco2_slot2_y
-port_buffer_132,BUFx4f_ASAP7_75t_R,A,net:eco2_slot2_y_buffered
+out_data\[28\],port,driver_input,net:eco2_slot2_y_buffered
 spare_c26_oai22,oai22,A1,pin:u_history.out_data\[43\]$_SDFFE_PP0P_/QN
 spare_c26_oai22,oai22,A2,pin:u_history.out_data\[43\]$_SDFFE_PP0P_/QN
 spare_c26_oai22,oai22,B1,pin:u_history.out_data\[44\]$_SDFFE_PP0P_/QN
@@ -261,7 +259,7 @@ spare_c25_oai21,oai21,A1,net:eco2_slot3_12
 spare_c25_oai21,oai21,A2,net:eco2_slot3_09
 spare_c25_oai21,oai21,B,pin:u_history.out_data\[42\]$_SDFFE_PP0P_/QN
 spare_c25_oai21,oai21,Y,net:eco2_slot3_y
-port_buffer_148,BUFx4f_ASAP7_75t_R,A,net:eco2_slot3_y
+out_data\[42\],port,driver_input,net:eco2_slot3_y
 spare_c35_aoi21,aoi21,A1,pin:u_history.out_data\[57\]$_SDFFE_PP0P_/QN
 spare_c35_aoi21,aoi21,A2,pin:u_history.out_data\[58\]$_SDFFE_PP0P_/QN
 spare_c35_aoi21,aoi21,B,tie
@@ -312,7 +310,7 @@ spare_c36_oai22,oai22,A2,net:eco2_slot4_09
 spare_c36_oai22,oai22,B1,pin:u_history.out_data\[56\]$_SDFFE_PP0P_/QN
 spare_c36_oai22,oai22,B2,pin:u_history.out_data\[56\]$_SDFFE_PP0P_/QN
 spare_c36_oai22,oai22,Y,net:eco2_slot4_y
-port_buffer_163,BUFx4f_ASAP7_75t_R,A,net:eco2_slot4_y
+out_data\[56\],port,driver_input,net:eco2_slot4_y
 spare_c37_oai22,oai22,A1,pin:u_history.out_data\[71\]$_SDFFE_PP0P_/QN
 spare_c37_oai22,oai22,A2,pin:u_history.out_data\[71\]$_SDFFE_PP0P_/QN
 spare_c37_oai22,oai22,B1,pin:u_history.out_data\[72\]$_SDFFE_PP0P_/QN
@@ -363,7 +361,7 @@ spare_c37_oai21,oai21,A1,net:eco2_slot5_12
 spare_c37_oai21,oai21,A2,net:eco2_slot5_09_buffered
 spare_c37_oai21,oai21,B,pin:u_history.out_data\[70\]$_SDFFE_PP0P_/QN
 spare_c37_oai21,oai21,Y,net:eco2_slot5_y
-port_buffer_179,BUFx4f_ASAP7_75t_R,A,net:eco2_slot5_y
+out_data\[70\],port,driver_input,net:eco2_slot5_y
 spare_c46_nand2,nand2,A,pin:u_history.out_data\[85\]$_SDFFE_PP0P_/QN
 spare_c46_nand2,nand2,B,pin:u_history.out_data\[86\]$_SDFFE_PP0P_/QN
 spare_c46_nand2,nand2,Y,net:eco2_slot6_01
@@ -414,7 +412,7 @@ spare_c46_oai21,oai21,A1,net:eco2_slot6_12
 spare_c46_oai21,oai21,A2,net:eco2_slot6_09
 spare_c46_oai21,oai21,B,pin:u_history.out_data\[84\]$_SDFFE_PP0P_/QN
 spare_c46_oai21,oai21,Y,net:eco2_slot6_y
-port_buffer_194,BUFx4f_ASAP7_75t_R,A,net:eco2_slot6_y
+out_data\[84\],port,driver_input,net:eco2_slot6_y
 spare_c57_nand2,nand2,A,pin:u_history.out_data\[99\]$_SDFFE_PP0P_/QN
 spare_c57_nand2,nand2,B,pin:u_history.out_data\[100\]$_SDFFE_PP0P_/QN
 spare_c57_nand2,nand2,Y,net:eco2_slot7_01
@@ -465,7 +463,7 @@ spare_c56_oai21,oai21,A1,net:eco2_slot7_12
 spare_c56_oai21,oai21,A2,net:eco2_slot7_09
 spare_c56_oai21,oai21,B,pin:u_history.out_data\[98\]$_SDFFE_PP0P_/QN
 spare_c56_oai21,oai21,Y,net:eco2_slot7_y
-port_buffer_209,BUFx4f_ASAP7_75t_R,A,net:eco2_slot7_y
+out_data\[98\],port,driver_input,net:eco2_slot7_y
 spare_c15_buf4,buf4,A,net:eco2_slot2_y
 spare_c15_buf4,buf4,Y,net:eco2_slot2_y_buffered
 spare_c45_buf4,buf4,A,net:eco2_slot5_09

@@ -69,11 +69,46 @@ foreach row $rows {
   }
 }
 
+# The pin that a port row names: the input of the buffer that drives the port, or, where
+# the port has no buffer yet (a placed database), the port itself.
+proc eco2_port_pin { port_name } {
+  set bterm [$::block findBTerm $port_name]
+  if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" } {
+    error "eco2_spares: no connected port $port_name"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set master [[$iterm getInst] getMaster]
+      if { [string match BUF* [$master getName]] } {
+        return [[$iterm getInst] findITerm A]
+      }
+      return $bterm
+    }
+  }
+  error "eco2_spares: port $port_name has no driver"
+}
+
 set changed {}
 set created 0
 set spares {}
 foreach row $rows {
   lassign $row inst_name kind pin connect
+  if { $kind eq "port" } {
+    set port_pin [eco2_port_pin [string map {\\ {}} $inst_name]]
+    set net_name [dict get $target $inst_name/$pin]
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } {
+      set net [odb::dbNet_create $block $net_name]
+      $net setSigType SIGNAL
+      incr created
+    }
+    set old [$port_pin getNet]
+    dict set changed [$old getName] 1
+    dict set changed $net_name 1
+    $port_pin disconnect
+    $port_pin connect $net
+    continue
+  }
   set iterm [eco2_iterm $inst_name $pin]
   set inst [$iterm getInst]
   if { [string match "spare_c*" $inst_name] } {

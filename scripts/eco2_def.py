@@ -191,27 +191,33 @@ def splice(args):
     routed_text = open(args.routed).read()
     _, routed_body, _ = split_sections(routed_text, "NETS")
     routed = {}
+    single = set()
     for name, block in net_blocks(routed_body):
         if name in changed:
-            _, wiring = header_and_wiring(block)
+            header, wiring = header_and_wiring(block)
             if wiring is None:
+                # a net left with its driver alone has nothing to route
+                if len(re.findall(r"\(\s*\S+\s+\S+\s*\)", header)) < 2:
+                    single.add(name)
+                    continue
                 sys.exit(f"the router left {name} unrouted")
             routed[name] = wiring
-    missing = changed - set(routed)
+    missing = changed - set(routed) - single
     if missing:
         sys.exit(f"changed nets missing from the routed DEF: {sorted(missing)[:5]}")
     text = open(args.def_path).read()
     before, body, after = split_sections(text, "NETS")
     blocks = []
     for name, block in net_blocks(body):
-        if name in changed:
+        if name in changed and name not in single:
             header, wiring = header_and_wiring(block)
             if wiring is not None:
                 sys.exit(f"{name} still has wires in the patched DEF")
             block = f"{header}\n      + ROUTED {routed[name].strip()} ;"
         blocks.append(block.rstrip() + "\n")
     open(args.out, "w").write(before + f"NETS {len(blocks)} ;\n" + "".join(blocks) + after)
-    print(f"eco2_def splice: wiring of {len(routed)} changed nets spliced in")
+    print(f"eco2_def splice: wiring of {len(routed)} changed nets spliced in; "
+          f"{len(single)} left with one pin and no wire: {' '.join(sorted(single))}")
 
 
 def wiring_by_net(path):

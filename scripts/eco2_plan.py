@@ -119,6 +119,7 @@ class Plan:
         self.used = {}
         self.rows = []
         self.cones = []
+        self.port_anchor = {}
 
     def options(self, cell, spare):
         kind = self.free[spare][1]
@@ -176,6 +177,8 @@ class Plan:
         return result
 
     def position(self, inst):
+        # a port row stands where the port's buffer stands
+        inst = self.port_anchor.get(inst, inst)
         if inst not in self.components:
             sys.exit(f"{inst} is not in the DEF")
         _, x, y = self.components[inst]
@@ -202,6 +205,8 @@ class Plan:
         for port, (kind, inst, pin) in ports.items():
             net_name[port] = f"pin:{inst}/{pin}" if kind == "pin" else f"net:eco2_{tag}_{port}"
             fixed[net_name[port]].append(self.position(inst))
+            if kind not in ("pin", "load", "output"):
+                sys.exit(f"port {port} of {tag}: unknown kind {kind}")
         for target, source in assigns.items():
             net_name[source] = net_name[target]
         named = []
@@ -296,6 +301,9 @@ class Plan:
             for port, (kind, inst, pin) in ports.items():
                 if kind == "load":
                     self.rows.append((inst, self.components[inst][0], pin, f"net:eco2_{tag}_{port}"))
+                elif kind == "output":
+                    self.port_anchor[pin] = inst
+                    self.rows.append((pin, "port", "driver_input", f"net:eco2_{tag}_{port}"))
         return {net: round(net_length(net), 1) for net in members}
 
     def nearest_clusters(self, centre, count, taken):
@@ -382,7 +390,9 @@ def main():
     cone_of = {}
     for slot, (registers, buffer) in enumerate(slots):
         ports = {f"qn[{bit}]": ("pin", registers[bit][0], "QN") for bit in range(WIDTH)}
-        ports["y"] = ("load", buffer, "A")
+        # the output port's buffer takes the clamp in place of the register's inverter (a
+        # placed database without port buffers gives the port itself to the clamp)
+        ports["y"] = ("output", buffer, f"out_data\\[{WIDTH * slot}\\]")
         gates, assigns = cones["eco2_clamp_qn"]
         cone_of[f"slot{slot}"] = (f"slot{slot}", gates, assigns, ports)
 
@@ -391,8 +401,13 @@ def main():
     ports["valid_qn"] = ("pin", "u_reg_port.cmd_valid$_SDFF_PP0_", "QN")
     ports["waiting_qn"] = ("pin", "u_regs.waiting$_SDFF_PP0_", "QN")
     for bit in (0, 1):
-        ports[f"d{bit}_old"] = ("pin", f"u_regs.cmd_rdata\\[{bit}\\]$_DFFE_PP_", "D")
         ports[f"d{bit}"] = ("load", f"u_regs.cmd_rdata\\[{bit}\\]$_DFFE_PP_", "D")
+    ports["d0_old"] = ("pin", "u_regs.cmd_rdata\\[0\\]$_DFFE_PP_", "D")
+    # bit 1's next state comes from an inverter, whose input the cone takes
+    driver, _ = plan.driver_of(plan.net_of("u_regs.cmd_rdata\\[1\\]$_DFFE_PP_", "D"))
+    if not components[driver][0].startswith("INV"):
+        sys.exit(f"cmd_rdata[1]'s D is driven by {components[driver][0]}, not an inverter")
+    ports["d1_old_n"] = ("pin", driver, "A")
     gates, assigns = cones["eco2_id"]
     cone_of["id"] = ("id", gates, assigns, ports)
 
@@ -470,7 +485,8 @@ def main():
     with open(args.map, "w") as handle:
         handle.write("# ECO 2 spare mapping, written by scripts/eco2_plan.py from the cones of make eco2-cones\n")
         handle.write("# and the derivative's routed DEF (make GRADE=cardigan_seq_compact ECO=eco2 eco2-map).\n")
-        handle.write("# connect: pin:INST/PIN is the net on that pin before the change, net:NAME a new net\n")
+        handle.write("# connect: pin:INST/PIN is the net on that pin before the change, net:NAME a new net, tie the\n")
+        handle.write("# cluster's tie net; kind port: the input of the port's buffer, or the port where it has none\n")
         handle.write("instance,kind,pin,connect\n")
         for inst, kind, pin, connect in plan.rows:
             handle.write(f"{inst},{kind},{pin},{connect}\n")
