@@ -71,3 +71,13 @@ eco2-timing:
 	    || { tail -20 $(ECO2_DIR)/map/timing_$$side.log; exit 1; }; \
 	  grep '^eco2_timing: ' $(ECO2_DIR)/map/timing_$$side.log || exit 1; \
 	done
+
+# CI: the committed mapping on the derivative's placed database of a run (EQUIV_PLACED_BASE_RUN,
+# ci in CI), then the equivalence of that netlist with the level's patched copy
+EQUIV_PLACED_BASE_RUN ?= compact
+.PHONY: eco2-equiv-placed
+eco2-equiv-placed:
+	$(MAKE) --no-print-directory equiv-placed \
+	  EQUIV_PLACED_ODB=$(LAYOUT_DIR)/results/asap7/cardigan_seq/$(EQUIV_PLACED_BASE_RUN)/3_place.odb \
+	  EQUIV_PLACED_MAPPING="ECO2_MAP=$(abspath $(ECO2_MAP)) ECO2_SCRIPT_DIR=$(CURDIR)/flow \
+	    ECO2_CHANGED=$(abspath $(EQUIV_PLACED_DIR))/changed.txt"

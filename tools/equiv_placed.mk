@@ -3,6 +3,7 @@
 equiv_placed_default_goal := $(.DEFAULT_GOAL)
 
 EQUIV_PLACED_DIR ?= build/equiv_placed
+EQUIV_PLACED_ODB ?= $(layout_results)/3_place.odb
 
 # Repair in the layout may also use SLVT buffers and gates.
 equiv_placed_slvt = $(foreach lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)),'$(lib)', )
@@ -15,8 +16,10 @@ equiv_placed_slvt = $(foreach lib,$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asa
 equiv-placed:
 	rm -rf $(EQUIV_PLACED_DIR)
 	mkdir -p $(EQUIV_PLACED_DIR)/in
-	ODB=$(layout_results)/3_place.odb OUT=$(EQUIV_PLACED_DIR)/placed_full.v \
-	  $(LAYOUT_PNR) -exit -no_init tools/write_netlist.tcl > $(EQUIV_PLACED_DIR)/write_netlist.log 2>&1
+	ODB=$(EQUIV_PLACED_ODB) OUT=$(EQUIV_PLACED_DIR)/placed_full.v $(EQUIV_PLACED_MAPPING) \
+	  $(LAYOUT_PNR) -exit -no_init tools/write_netlist.tcl > $(EQUIV_PLACED_DIR)/write_netlist.log 2>&1 \
+	  || { tail -20 $(EQUIV_PLACED_DIR)/write_netlist.log; exit 1; }
+	$(if $(EQUIV_PLACED_MAPPING),grep '^eco2_stage: ' $(EQUIV_PLACED_DIR)/write_netlist.log)
 	python3 scripts/drop_output_port.py scan_out $(EQUIV_PLACED_DIR)/placed_full.v $(EQUIV_PLACED_DIR)/in/placed.v
 	gatesyn ref --top cardigan_seq $(patsubst %,--lib %,$(eqcheck_libs)) \
 	  --remove-port scan_out -o $(EQUIV_PLACED_DIR)/in/ref.v \
