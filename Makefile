@@ -100,11 +100,12 @@ help:
 	@echo "  make layout-spares          the metal-only stage on a copy of the derivative's routed database,"
 	@echo "                              then the final stage"
 	@echo "  make eco2-wires, eco2-wires-bad  rewired nets against those the mapping changed, and on a moved wire"
+	@echo "  make eco2-equiv-placed      the mapping on the derivative's placed database, against the level's copy"
 	@echo "Whole runs"
-	@echo "  make ci                     what CI runs on every landing, all five levels"
+	@echo "  make ci                     what CI runs on every landing, all six levels"
 	@echo "  make help-check, help-check-bad  this list against the phony targets, and the check on a spoiled copy"
-	@echo "  make signoff                both grades, then ECO 1 on each, then the compact derivative, to GDS,"
-	@echo "                              sign-off and the own checks"
+	@echo "  make signoff                both grades, then ECO 1 on each, then the compact derivative and its"
+	@echo "                              ECO 2, to GDS, sign-off and the own checks"
 
 # the help against the phony targets, then the check on a spoiled copy of this Makefile
 # (one help line dropped, one target that does not exist listed), which must fail on both
@@ -255,5 +256,6 @@ signoff:
 	  bash scripts/signoff.sh cardigan_seq eco1; released_eco=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_1200 eco1; grade_eco=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_compact; compact=$$?; \
+	  bash scripts/signoff.sh cardigan_seq_compact eco2; compact_eco2=$$?; \
 	  [ $$released -eq 0 ] && [ $$grade -eq 0 ] && [ $$released_eco -eq 0 ] && [ $$grade_eco -eq 0 ] && \
-	  [ $$compact -eq 0 ]
+	  [ $$compact -eq 0 ] && [ $$compact_eco2 -eq 0 ]

@@ -20,6 +20,11 @@ eco_1200_chain=(1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-gates 1200eco
   1200eco1:signoff-early-synth)
 compact_chain=(compact:ci-eco compact:synth compact:layout-import compact:layout-floorplan compact:layout-place
   compact:layout-check compact:layout-check-bad compact:signoff-early compact:equiv-placed)
+# ECO 2 on the derivative (prefix eco2:): its copy, description and bench with the level's
+# setting beside the other chains, then, once the derivative is placed, the committed spare
+# mapping on that placed database and its equivalence with the level's copy
+eco2_chain=(eco2:eco2-rtl eco2:eco-design eco2:ci-eco eco2:synth)
+eco2_after=(eco2:eco2-equiv-placed)
 
 # runs one step; writes its line to build/ci/STEP.result and, if it failed, the end of its log
 run_step() {
@@ -33,13 +38,14 @@ run_step() {
   if [ "$target" != "$step" ]; then
     case $prefix in
       eco1) eco=eco1 ;;
+      eco2) grade=cardigan_seq_compact; eco=eco2 ;;
       *eco1) grade=cardigan_seq_${prefix%eco1}; eco=eco1 ;;
       *) grade=cardigan_seq_$prefix ;;
     esac
   fi
   local run
   if [ -n "$eco" ]; then
-    run=(make --no-print-directory "$target" GRADE="$grade" ECO="$eco")
+    run=(make --no-print-directory "$target" GRADE="$grade" ECO="$eco" EQUIV_PLACED_BASE_RUN=ci)
   else
     run=(make --no-print-directory "$target" GRADE="$grade" LAYOUT_RUN=ci)
   fi
@@ -79,7 +85,8 @@ count_step() {
   fi
 }
 
-for step in "${steps[@]}" "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}"; do
+for step in "${steps[@]}" "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${eco2_chain[@]}" \
+  "${eco2_after[@]}"; do
   rm -f "build/ci/${step/:/_}.result"
 done
 for step in "${steps[@]}"; do
@@ -93,13 +100,17 @@ run_chain "${eco_1200_chain[@]}" &
 eco_1200_pid=$!
 run_chain "${compact_chain[@]}" &
 compact_pid=$!
+run_chain "${eco2_chain[@]}" &
+eco2_pid=$!
 wait "$eco_pid"
 wait "$eco_1200_pid"
 wait "$compact_pid"
-for step in "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}"; do
+wait "$eco2_pid"
+run_chain "${eco2_after[@]}"
+for step in "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${eco2_chain[@]}" "${eco2_after[@]}"; do
   count_step "$step"
 done
-echo "ci: ECO 1 and compact chains side by side took $(( $(date +%s) - start )) s"
+echo "ci: ECO 1, compact and ECO 2 chains side by side took $(( $(date +%s) - start )) s"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,11 +1,16 @@
 #!/usr/bin/env bash
 # Rebuilds every stage of one level to GDS, runs the sign-off command and the own checks.
-#   scripts/signoff.sh [GRADE [eco1]]    cardigan_seq (default), cardigan_seq_1200 or cardigan_seq_compact;
-#                                        eco1 for a grade's ECO
+#   scripts/signoff.sh [GRADE [eco1|eco2]]    cardigan_seq (default), cardigan_seq_1200 or
+#                                             cardigan_seq_compact; eco1 for a grade's ECO 1,
+#                                             eco2 for the compact derivative's ECO 2
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 grade=${1:-cardigan_seq}
 eco=${2:-}
+if [ "$eco" = eco2 ]; then
+  [ "$grade" = cardigan_seq_compact ] || { echo "signoff: ECO 2 is the compact derivative's"; exit 2; }
+  exec bash scripts/signoff_eco2.sh
+fi
 if [ -n "$eco" ]; then
   [ "$eco" = eco1 ] || { echo "signoff: unknown ECO $eco"; exit 2; }
   exec bash scripts/signoff_eco.sh "$grade"
