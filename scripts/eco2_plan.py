@@ -216,6 +216,7 @@ class Plan:
         return named, fixed
 
     def place_group(self, cones, keys, weight=1.0):
+        args = self.args
         """The gates of cones (tag, gates, assigns, ports) onto the free cells of the
         clusters keys: a first matching, then moves and swaps while one shortens the
         cones' wires (half perimeter of every net, fixed points included)."""
@@ -228,6 +229,7 @@ class Plan:
                 fixed[net] += xy
         cells = [spare for key in keys for spare in self.clusters[key] if spare not in self.used]
         cell_of = {name: cell for name, cell, _ in gates}
+        pins_of = {name: nets for name, _, nets in gates}
         nets_of = {name: set(nets.values()) for name, _, nets in gates}
         members = defaultdict(set)
         for name, nets in nets_of.items():
@@ -260,7 +262,14 @@ class Plan:
                     + max(p[1] for p in points) - min(p[1] for p in points))
 
         def penalty(name):
-            return weight * min(p for _, p in self.options(cell_of[name], held[name]))
+            return weight * min(p + tap_penalty(name, pin_map) for pin_map, p in self.options(cell_of[name], held[name]))
+
+        # A layout net that reaches two inputs of one cell loads its driver twice; on a
+        # register's own output that costs the most.
+        def tap_penalty(name, pin_map):
+            pins = list(pin_map.values())
+            return sum(args.tap_penalty for pin in set(pins) if pin != "tie" and pins.count(pin) > 1
+                       and pins_of[name][pin].startswith("pin:"))
 
         improved = True
         while improved:
@@ -291,7 +300,7 @@ class Plan:
                         del owner[spare]
         for name, cell, nets in gates:
             spare = held[name]
-            pin_map, _ = min(self.options(cell, spare), key=lambda option: option[1])
+            pin_map, _ = min(self.options(cell, spare), key=lambda option: option[1] + tap_penalty(name, option[0]))
             self.used[spare] = (name.split("/")[0], name, cell)
             kind = self.free[spare][1]
             for spare_pin, gate_pin in pin_map.items():
@@ -352,6 +361,8 @@ def main():
     parser.add_argument("--cones", required=True, help="folder of the synthesized cones")
     parser.add_argument("--long-um", type=float, default=60.0)
     parser.add_argument("--slot-clusters", type=int, default=2)
+    parser.add_argument("--tap-penalty", type=float, default=0.0,
+                        help="um of wire that a register output tied to two inputs of one cell weighs")
     parser.add_argument("--joint", action="store_true", help="place all slots over their clusters together")
     parser.add_argument("--bottleneck", action="store_true",
                         help="choose the slots' clusters for the least farthest distance, then the least sum")
@@ -364,6 +375,7 @@ def main():
 
     components, nets, pin_net = read_def(args.def_path)
     plan = Plan(components, nets, pin_net)
+    plan.args = args
     cones = {name: read_cone(f"{args.cones}/{name}.v", name) for name in ("eco2_clamp_qn", "eco2_id")}
 
     # output registers, their inverters and the port buffers of the slots' bit 0
