@@ -168,3 +168,13 @@ eco2-wires-bad:
 	! $(eco2_wires) --after $(ECO2_MAP_DIR)/wires_bad/moved.def > $(ECO2_MAP_DIR)/wires_bad/check.log 2>&1
 	cat $(ECO2_MAP_DIR)/wires_bad/check.log
 	grep -q 'rerouted beyond the changed nets: _000002_$$' $(ECO2_MAP_DIR)/wires_bad/check.log
+
+# ECO 2's used spares coloured by cone on the level's final layout, with the changed nets'
+# routing. LAYOUT_PICTURES=doc/pictures writes the picture in place.
+.PHONY: layout-picture-spares
+layout-picture-spares:
+	$(if $(filter eco2,$(ECO)),,$(error layout-picture-spares needs GRADE=cardigan_seq_compact ECO=eco2))
+	mkdir -p $(LAYOUT_PICTURES)
+	python3 scripts/layout_picture_spares.py --def $(layout_level_def) --lef-dir $(PLATFORM_DIR)/lef \
+	  --map $(ECO2_MAP) --changed $(layout_results)/5_4_eco2_changed.txt --run $(LAYOUT_FINAL_DIR)/run.txt \
+	  --title $(layout_level_name) --png $(LAYOUT_PICTURES)/routed$(GRADE_SUFFIX)_spares.png
