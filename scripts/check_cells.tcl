@@ -89,6 +89,50 @@ if { [catch {
     }
   }
 
+  # On a metal-only ECO the spares that its mapping wires into the function count as
+  # function cells. The floorplan check judges their wiring.
+  set spare_map [expr { [info exists ::env(CHECK_SPARE_MAP)] ? $::env(CHECK_SPARE_MAP) : "" }]
+  set mapped_spares {}
+  if { $spare_map ne "" } {
+    if { !$compact } {
+      error "CHECK_SPARE_MAP is set, but only the compact derivative has spare cells"
+    }
+    require_files [list $spare_map]
+    set channel [open $spare_map]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set header_seen 0
+    set line_number 0
+    foreach line $lines {
+      incr line_number
+      set line [string trim $line]
+      if { $line eq "" || [string match "#*" $line] } {
+        continue
+      }
+      if { !$header_seen } {
+        if { $line ne "instance,kind,pin,connect" } {
+          error "$spare_map line $line_number is not the header instance,kind,pin,connect: $line"
+        }
+        set header_seen 1
+        continue
+      }
+      set fields [split $line ,]
+      if { [llength $fields] != 4 || ![regexp {^(pin:\S+/\w+|net:\S+|tie)$} [lindex $fields 3]] } {
+        error "$spare_map line $line_number is not instance,kind,pin,connect: $line"
+      }
+      lassign $fields name kind
+      if { [regexp {^spare_c\d\d_(\w+)$} $name -> name_kind] } {
+        if { $kind ne $name_kind || $kind in {sdfh icg tie} } {
+          error "$spare_map line $line_number puts $name to use as $kind"
+        }
+        dict set mapped_spares $name 0
+      }
+    }
+    if { [dict size $mapped_spares] == 0 } {
+      error "$spare_map maps no spare cell"
+    }
+  }
+
   read_lef_libraries
   read_def $def_file
   set db [ord::get_db]
@@ -150,8 +194,10 @@ if { [catch {
   }
 
   # every instance by kind
-  set counts [dict create cells 0 macros 0 taps 0 fill 0 hold 0 delay 0 R 0 L 0 SL 0 spares 0 spare_ties 0]
-  set areas [dict create cells 0.0 macros 0.0 taps 0.0 hold 0.0 R 0.0 L 0.0 SL 0.0 spares 0.0 spare_ties 0.0]
+  set counts [dict create cells 0 macros 0 taps 0 fill 0 hold 0 delay 0 R 0 L 0 SL 0 spares 0 spare_ties 0 \
+    used_spares 0]
+  set areas [dict create cells 0.0 macros 0.0 taps 0.0 hold 0.0 R 0.0 L 0.0 SL 0.0 spares 0.0 spare_ties 0.0 \
+    used_spares 0.0]
   set halo_boxes {}
   set hold_masters {}
   set hold_insts {}
@@ -173,11 +219,25 @@ if { [catch {
       }
       default {
         set kind cells
-        if { $compact && [regexp {^spare_c\d\d_(\w+)$} [$inst getName] -> spare_kind] } {
+        if { $compact && [regexp {^spare_c(\d\d)_(\w+)$} [$inst getName] -> cluster spare_kind] } {
           set kind spares
-          if { $spare_kind eq "tie" } {
+          if { [dict exists $mapped_spares [$inst getName]] } {
+            set kind cells
+            dict set mapped_spares [$inst getName] 1
+            dict incr counts used_spares
+            dict set areas used_spares [expr { [dict get $areas used_spares] + $area }]
+          } elseif { $spare_kind eq "tie" } {
             dict incr counts spare_ties
             dict set areas spare_ties [expr { [dict get $areas spare_ties] + $area }]
+          } elseif { $spare_map eq "" } {
+            # Without a mapping every spare must still be tied off, or its count would be wrong.
+            foreach iterm [$inst getITerms] {
+              if { [$iterm isInputSignal] && ([$iterm getNet] eq "NULL"
+                   || [[$iterm getNet] getName] ne "spare_c${cluster}_tie_net") } {
+                error "[$inst getName] [[$iterm getMTerm] getName] is off its tie net; a level with used\
+                  spares needs its mapping in CHECK_SPARE_MAP"
+              }
+            }
           }
         }
       }
@@ -228,6 +288,10 @@ if { [catch {
   }
   if { [dict get $counts cells] == 0 } {
     error "no standard cell in $def_file"
+  }
+  set missing [dict keys [dict filter $mapped_spares value 0]]
+  if { [llength $missing] > 0 } {
+    error "[llength $missing] spares of $spare_map are not in $def_file, such as [lindex $missing 0]"
   }
 
   # The repair logs tell how many hold buffers went in. Later steps may take some out,
@@ -377,6 +441,12 @@ if { $compact } {
     spare_tie_cells [dict get $counts spare_ties] spare_tie_area_um2 [format %.1f [dict get $areas spare_ties]]]
   set spare_text [format " spares %d cells (%.1f um2) and %d ties (%.1f um2) apart from %d function cells (%.1f um2)" \
     $spare_cells $spare_area [dict get $counts spare_ties] [dict get $areas spare_ties] $cell_count $cell_area]
+}
+if { $spare_map ne "" } {
+  lappend spare_result used_spare_cells [dict get $counts used_spares] \
+    used_spare_area_um2 [format %.1f [dict get $areas used_spares]]
+  append spare_text [format ", of which %d used spares (%.1f um2)" \
+    [dict get $counts used_spares] [dict get $areas used_spares]]
 }
 
 write_result $verdict [dict create \

@@ -60,6 +60,9 @@ SPARE_PITCH_UM = (19.0, 17.0)
 SPARE_PITCH_TOLERANCE = 0.5
 # The flow sets a cluster in two rows of 3.6 um; detailed placement spreads it a little.
 SPARE_CLUSTER_UM = (8.0, 3.0)
+# kinds that a metal-only ECO must leave on their tie nets
+HELD_KINDS = ("sdfh", "icg")
+SPARE_MAP_HEADER = "instance,kind,pin,connect"
 
 PIN_SIDES = [
     (r"in_.*|core_clk|core_rst_n", "west"),
@@ -161,6 +164,20 @@ def section(text, name, path):
     return match.group(1)
 
 
+def read_nets(text, path):
+    nets = {}
+    for statement in section(text, "NETS", path).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            continue
+        # The pins come before the first option, and a routed net's wire points after it.
+        connections = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+        members = [(inst.replace("\\", ""), pin)
+                   for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+        nets[match.group(1).replace("\\", "")] = members
+    return nets
+
+
 def read_def(path):
     text = read_text(path, "DEF")
     design = {"path": path}
@@ -209,15 +226,7 @@ def read_def(path):
             "at": (int(placed.group(1)) / scale, int(placed.group(2)) / scale) if placed else None}
     design["pins"] = pins
 
-    nets = {}
-    for statement in section(text, "NETS", path).split(";"):
-        match = re.match(r"\s*-\s+(\S+)", statement)
-        if not match:
-            continue
-        members = [(inst.replace("\\", ""), pin)
-                   for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)]
-        nets[match.group(1).replace("\\", "")] = members
-    design["nets"] = nets
+    design["nets"] = read_nets(text, path)
 
     special_layers = collections.defaultdict(set)
     special = re.search(r"^SPECIALNETS\b.*?;\s*$(.*?)^END SPECIALNETS", text, re.S | re.M)
@@ -229,6 +238,37 @@ def read_def(path):
                     special_layers[layer].add(match.group(1))
     design["special_layers"] = special_layers
     return design
+
+
+def read_spare_map(path):
+    """Rows of an ECO's spare mapping, names unescaped as read_def gives them."""
+    rows = []
+    header_seen = False
+    for number, line in enumerate(read_text(path, "spare map").splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if not header_seen:
+            if line != SPARE_MAP_HEADER:
+                raise InputError(f"{path} line {number} is not the header {SPARE_MAP_HEADER}: {line}")
+            header_seen = True
+            continue
+        fields = [field.replace("\\", "") for field in line.split(",")]
+        connect = fields[3] if len(fields) == 4 else ""
+        reference = re.fullmatch(r"pin:(\S+)/(\w+)", connect)
+        new_net = re.fullmatch(r"net:(\S+)", connect)
+        if not all(fields[:3]) or not (reference or new_net or connect == "tie"):
+            raise InputError(f"{path} line {number} is not {SPARE_MAP_HEADER}: {line}")
+        rows.append({"instance": fields[0], "kind": fields[1], "pin": fields[2],
+                     "connect": "pin" if reference else "net" if new_net else "tie",
+                     "target": reference.groups() if reference else new_net.group(1) if new_net else None})
+    if not rows:
+        raise InputError(f"{path} has no rows")
+    return rows
+
+
+def pin_nets(nets):
+    return {(inst, pin): net for net, members in nets.items() for inst, pin in members}
 
 
 class Report:
@@ -255,6 +295,8 @@ class Level:
         self.halo = COMPACT_HALO_UM if self.compact else HALO_UM
         self.band_limit = COMPACT_BAND_DENSITY_LIMIT if self.compact else BAND_DENSITY_LIMIT
         self.bands = BANDS
+        # spares that an ECO wired into the function, which count as function cells
+        self.used_spares = set()
 
     def set_compact_bands(self, report, core, macro_boxes):
         """Lane band of FLOORPLAN_LANE_BAND um on the site grid, coefficient band to the
@@ -296,6 +338,10 @@ def is_macro(master):
 
 def is_physical(master):
     return master.startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
+def is_fill(master):
+    return master.startswith(("FILLER", "DECAP"))
 
 
 def check_outline(report, level, design):
@@ -471,7 +517,7 @@ def check_layers(report, settings, design):
 
 
 def is_spare(level, name):
-    return level.compact and SPARE_NAME.fullmatch(name) is not None
+    return level.compact and SPARE_NAME.fullmatch(name) is not None and name not in level.used_spares
 
 
 def check_scan(report, level, design):
@@ -615,7 +661,7 @@ def placed_bands(level, placed, sizes, core):
     bands = {}
     if level.compact:
         for name, component in placed["components"].items():
-            counted_apart = re.match(CAPTURE_REGISTER, name) or is_spare(level, name)
+            counted_apart = re.match(CAPTURE_REGISTER, name) or SPARE_NAME.fullmatch(name)
             if component["status"] != "UNPLACED" and counted_apart:
                 width = sizes[component["master"]][0]
                 bands[name] = band_of(component["x"] + width / 2, core, level.bands)
@@ -649,7 +695,7 @@ def band_densities(level, floorplan, placed, sizes, core, macro_boxes):
     for name in sorted(set(moved) - set(floorplan["components"])):
         master = placed["components"][name]["master"]
         area = sizes[master][0] * sizes[master][1]
-        unit_area["spare cells" if is_spare(level, name) else floorplan_units.get(name, "other")] += area
+        unit_area["spare cells" if is_spare(level, name) else placed_units.get(name, "other")] += area
         planned[moved[name]] += area
     spread = planned.pop("spread", 0.0)
     total_free = sum(free.values())
@@ -665,7 +711,8 @@ def band_densities(level, floorplan, placed, sizes, core, macro_boxes):
     capture_bands = collections.Counter()
     for name, component in placed["components"].items():
         master = component["master"]
-        if is_macro(master) or component["status"] == "UNPLACED":
+        # Fill and decap cells take up the free room of a routed layout and are left out.
+        if is_macro(master) or is_fill(master) or component["status"] == "UNPLACED":
             continue
         width, height = sizes[master]
         band = band_of(component["x"] + width / 2, core, bands)
@@ -740,10 +787,8 @@ def spare_clusters(level, placed, sizes, core):
     return dict(clusters), (pitch_x, pitch_y), (columns, rows)
 
 
-def check_spares(report, level, placed, sizes, pins, core):
+def check_spares(report, level, placed, sizes, pins, core, mapping=None):
     components = placed["components"]
-    nets = placed["nets"]
-    net_of = {(inst, pin): net for net, members in nets.items() for inst, pin in members}
     clusters, pitch, grid = spare_clusters(level, placed, sizes, core)
     strays = sorted(clusters.pop(None, {"members": {}})["members"])
     expected = set(SPARE_KINDS) | {"tie"}
@@ -758,24 +803,11 @@ def check_spares(report, level, placed, sizes, pins, core):
                  f"{len(clusters)} spare clusters of {len(SPARE_KINDS)} cells and a tie cell each, on a grid "
                  f"of {grid[0]} by {grid[1]}" + (f"; {'; '.join(faults)}" if faults else ""))
 
-    # inputs on the cluster's own tie net, outputs open
-    faults = []
-    for (row, column), cluster in sorted(clusters.items()):
-        net = f"spare_c{row}{column}_tie_net"
-        wanted = set()
-        for kind, name in cluster["members"].items():
-            cell_pins = pins.get(components[name]["master"], {})
-            wanted |= {(name, pin) for pin in cell_pins.get("OUTPUT" if kind == "tie" else "INPUT", [])}
-            if kind != "tie":
-                faults += [f"{name} {pin} drives {net_of[(name, pin)]}"
-                           for pin in cell_pins.get("OUTPUT", []) if (name, pin) in net_of]
-        have = set(nets.get(net, []))
-        faults += [f"{name} {pin} is not on {net}" for name, pin in sorted(wanted - have)]
-        faults += [f"{net} also reaches {name} {pin}" for name, pin in sorted(have - wanted)]
-    report.check(clusters and not faults, "every spare input on its cluster's tie net, driven by the cluster's "
-                 "tie cell alone, and every spare output open"
-                 + "".join(f"; {fault}" for fault in faults[:3])
-                 + (f"; and {len(faults) - 3} more" if len(faults) > 3 else ""))
+    if mapping is not None:
+        used = check_spare_map(report, placed, clusters, pins, mapping)
+    else:
+        used = set()
+        check_spares_tied(report, placed, clusters, pins)
 
     report.check(all(abs(value - planned) <= SPARE_PITCH_TOLERANCE
                      for value, planned in zip(pitch, SPARE_PITCH_UM)),
@@ -807,10 +839,194 @@ def check_spares(report, level, placed, sizes, pins, core):
     for cluster in clusters.values():
         for kind, name in cluster["members"].items():
             width, height = sizes[components[name]["master"]]
-            area[kind == "tie"] += width * height
-            count[kind == "tie"] += 1
-    report.note(f"spare cells: {count[False]} cells of {area[False]:.1f} um2 and {count[True]} tie cells "
-                f"of {area[True]:.1f} um2")
+            group = "tie" if kind == "tie" else "used" if name in used else "spare"
+            area[group] += width * height
+            count[group] += 1
+    if mapping is None:
+        report.note(f"spare cells: {count['spare']} cells of {area['spare']:.1f} um2 and {count['tie']} tie cells "
+                    f"of {area['tie']:.1f} um2")
+    else:
+        report.note(f"spare cells: {count['used']} used as function cells ({area['used']:.1f} um2), "
+                    f"{count['spare']} unused ({area['spare']:.1f} um2) and {count['tie']} tie cells "
+                    f"({area['tie']:.1f} um2)")
+    return used
+
+
+def check_spares_tied(report, placed, clusters, pins):
+    """A level without an ECO: every spare input on its cluster's tie net, outputs open."""
+    components = placed["components"]
+    nets = placed["nets"]
+    net_of = pin_nets(nets)
+    faults = []
+    for (row, column), cluster in sorted(clusters.items()):
+        net = f"spare_c{row}{column}_tie_net"
+        wanted = set()
+        for kind, name in cluster["members"].items():
+            cell_pins = pins.get(components[name]["master"], {})
+            wanted |= {(name, pin) for pin in cell_pins.get("OUTPUT" if kind == "tie" else "INPUT", [])}
+            if kind != "tie":
+                faults += [f"{name} {pin} drives {net_of[(name, pin)]}"
+                           for pin in cell_pins.get("OUTPUT", []) if (name, pin) in net_of]
+        have = set(nets.get(net, []))
+        faults += [f"{name} {pin} is not on {net}" for name, pin in sorted(wanted - have)]
+        faults += [f"{net} also reaches {name} {pin}" for name, pin in sorted(have - wanted)]
+    report.check(clusters and not faults, "every spare input on its cluster's tie net, driven by the cluster's "
+                 "tie cell alone, and every spare output open"
+                 + "".join(f"; {fault}" for fault in faults[:3])
+                 + (f"; and {len(faults) - 3} more" if len(faults) > 3 else ""))
+
+
+def fault_list(faults, shown=3):
+    return "".join(f"; {fault}" for fault in faults[:shown]) \
+        + (f"; and {len(faults) - shown} more" if len(faults) > shown else "")
+
+
+def port_driver_input(design, pins, port):
+    """The input of the buffer that drives a port, or the port itself where no buffer does."""
+    for inst, pin in design["nets"].get(design["pins"][port]["net"], []):
+        master = design["components"].get(inst, {}).get("master", "")
+        if pin in pins.get(master, {}).get("OUTPUT", []):
+            return (inst, "A") if master.startswith("BUF") else ("PIN", port)
+    return ("PIN", port)
+
+
+def port_driver_masters(design, ports):
+    return {design["components"][inst]["master"] for port in ports if port in design["pins"]
+            for inst, _ in design["nets"].get(design["pins"][port]["net"], []) if inst in design["components"]}
+
+
+def check_spare_map(report, placed, clusters, pins, mapping):
+    """An ECO level's spares against its mapping table; returns the used spares."""
+    components = placed["components"]
+    nets = placed["nets"]
+    net_of = pin_nets(nets)
+    base = mapping["base"]
+    before = pin_nets(base["nets"])
+    spare_at = {name: (key, kind) for key, cluster in clusters.items() for kind, name in cluster["members"].items()}
+
+    def tie_net(name):
+        row, column = spare_at[name][0]
+        return f"spare_c{row}{column}_tie_net"
+
+    def cell_pins(name, direction=None):
+        directions = pins.get(components[name]["master"], {})
+        if direction:
+            return directions.get(direction, [])
+        return [pin for group in directions.values() for pin in group]
+
+    # the table
+    faults = []
+    wanted = collections.defaultdict(dict)
+    for row in mapping["rows"]:
+        name, kind, pin = row["instance"], row["kind"], row["pin"]
+        spare = spare_at.get(name)
+        if kind == "port":
+            if name not in base["pins"] or name not in placed["pins"] or pin != "driver_input":
+                faults.append(f"{name} {pin} is no port's driver input in the layout")
+                continue
+            name, pin = port_driver_input(base, pins, name)
+        elif spare is None and (SPARE_NAME.fullmatch(name) or name not in components):
+            faults.append(f"{name} is not in the layout")
+            continue
+        elif kind != (spare[1] if spare else components[name]["master"]):
+            faults.append(f"{name} is listed as {kind}")
+        elif spare and spare[1] == "tie":
+            faults.append(f"{name} is listed, a tie cell")
+        elif pin not in cell_pins(name):
+            faults.append(f"{name} has no signal pin {pin}")
+        if pin in wanted[name]:
+            faults.append(f"{name} {pin} is listed twice")
+        if row["connect"] == "pin":
+            net = before.get(row["target"])
+            if net is None:
+                faults.append(f"{'/'.join(row['target'])} is on no net of the derivative's layout")
+        elif row["connect"] == "net":
+            net = row["target"]
+            if net in mapping["base_nets"]:
+                faults.append(f"{name} {pin} goes to {net}, a net of the derivative's layout and not a new one")
+        elif spare:
+            net = tie_net(name)
+        else:
+            net = None
+            faults.append(f"{name} {pin} is tied, but only a spare pin can stay on a tie net")
+        wanted[name][pin] = net
+    used = sorted(name for name in wanted if name in spare_at and spare_at[name][1] not in HELD_KINDS + ("tie",))
+    function_pins = [(name, pin) for name in wanted if name not in spare_at for pin in wanted[name]]
+    for name in used:
+        faults += [f"{name} {pin} is not in the table" for pin in cell_pins(name) if pin not in wanted[name]]
+    report.check(not faults, f"spare map: {len(mapping['rows'])} rows for {len(used)} spares and "
+                 f"{len(function_pins)} pins of function cells, every signal pin of a used spare listed once"
+                 + fault_list(faults))
+
+    # A used spare that the ECO missed looks exactly like an unused one.
+    untouched = [name for name in used
+                 if all(net_of.get((name, pin)) == tie_net(name) for pin in cell_pins(name, "INPUT"))
+                 and not any((name, pin) in net_of for pin in cell_pins(name, "OUTPUT"))]
+    report.check(not untouched, "every spare in the table taken off its tie net"
+                 + fault_list([f"{name} is still tied off on {tie_net(name)}" for name in untouched]))
+
+    faults = [f"{name} {pin} is on {net_of.get((name, pin), 'no net')}, mapped to {net}"
+              for name in used if name not in untouched
+              for pin, net in sorted(wanted[name].items()) if net and net_of.get((name, pin)) != net]
+    new_nets = collections.defaultdict(set)
+    for name, targets in wanted.items():
+        for pin, net in targets.items():
+            if net and net not in mapping["base_nets"]:
+                new_nets[net].add((name, pin))
+    faults += [f"{net} also reaches {name} {pin}" for net, listed in sorted(new_nets.items())
+               for name, pin in sorted(set(nets.get(net, [])) - listed)]
+    report.check(not faults, f"{len(used)} used spares wired as the table maps them, and no other pin on "
+                 f"its {len(new_nets)} new nets" + fault_list(faults))
+    faults = [f"{name} {pin} is on {net_of.get((name, pin), 'no net')}, mapped to {wanted[name][pin]}"
+              for name, pin in function_pins if wanted[name][pin] and net_of.get((name, pin)) != wanted[name][pin]]
+    report.check(not faults, f"{len(function_pins)} pins of function cells rewired as the table maps them"
+                 + fault_list(faults))
+
+    # spares off the table and the held kinds stay tied off
+    groups = {"unused": [], "held": []}
+    for name, (_, kind) in sorted(spare_at.items()):
+        if kind in HELD_KINDS:
+            groups["held"].append(name)
+        elif kind != "tie" and name not in wanted:
+            groups["unused"].append(name)
+    tied_faults = {}
+    for group, names in groups.items():
+        faults = [f"{name} is in the table" for name in names if name in wanted]
+        for name in names:
+            faults += [f"{name} {pin} is on {net_of.get((name, pin), 'no net')}, not {tie_net(name)}"
+                       for pin in cell_pins(name, "INPUT") if net_of.get((name, pin)) != tie_net(name)]
+            faults += [f"{name} {pin} drives {net_of[(name, pin)]}"
+                       for pin in cell_pins(name, "OUTPUT") if (name, pin) in net_of]
+        tied_faults[group] = faults
+    report.check(not tied_faults["unused"], f"{len(groups['unused'])} unused spares with every input on their "
+                 f"cluster's tie net and every output open" + fault_list(tied_faults["unused"]))
+    held = collections.Counter(spare_at[name][1] for name in groups["held"])
+    report.check(groups["held"] and not tied_faults["held"],
+                 f"{held['sdfh']} spare flip-flops and {held['icg']} clock gates untouched, with every input on "
+                 f"their tie net, outputs open and none in the table" + fault_list(tied_faults["held"]))
+
+    # each tie net: its tie cell, the inputs of unused and held spares, and the table's tied pins
+    faults = []
+    total = 0
+    for (row, column), cluster in sorted(clusters.items()):
+        net = f"spare_c{row}{column}_tie_net"
+        members = cluster["members"]
+        expected = set()
+        if "tie" in members:
+            expected = {(members["tie"], pin) for pin in cell_pins(members["tie"], "OUTPUT")}
+        for name in members.values():
+            if name in groups["unused"] or name in groups["held"]:
+                expected |= {(name, pin) for pin in cell_pins(name, "INPUT")}
+            elif name in wanted:
+                expected |= {(name, pin) for pin, target in wanted[name].items() if target == net}
+        have = set(nets.get(net, []))
+        total += len(expected)
+        faults += [f"{net} misses {name} {pin}" for name, pin in sorted(expected - have)]
+        faults += [f"{net} also reaches {name} {pin}" for name, pin in sorted(have - expected)]
+    report.check(clusters and not faults, f"every tie net reaches exactly its tie cell, the inputs of the unused "
+                 f"and held spares and the table's tied pins ({total} pins on {len(clusters)} nets)"
+                 + fault_list(faults))
+    return set(used)
 
 
 def main():
@@ -823,7 +1039,13 @@ def main():
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--grade", default=os.environ.get("GRADE", "cardigan_seq"),
                         help="level whose targets apply (GRADE, by default cardigan_seq)")
+    parser.add_argument("--spare-map", help="spare mapping of a metal-only ECO (eco/eco2_spare_map.csv); "
+                        "without it every spare must be tied off")
+    parser.add_argument("--base-def", help="routed DEF of the level that the ECO starts from, whose nets "
+                        "the mapping's pin: entries name")
     args = parser.parse_args()
+    if bool(args.spare_map) != bool(args.base_def):
+        parser.error("--spare-map and --base-def go together")
 
     try:
         level = Level(args.grade, read_config(args.config, args.grade))
@@ -839,10 +1061,23 @@ def main():
         check_pins(report, placed)
         check_layers(report, settings, placed)
         check_scan(report, level, placed)
+        mapping = None
+        if args.spare_map:
+            if not level.compact:
+                raise InputError(f"{args.grade} has no spare cells to map")
+            rows = read_spare_map(args.spare_map)
+            base = read_def(args.base_def)
+            mapping = {"rows": rows, "base": base, "base_nets": set(base["nets"])}
         if level.compact:
             level.set_compact_bands(report, core, macro_boxes)
-            pins = read_lef_pins(args.lef_dir, sorted(set(SPARE_KINDS.values()) | {SPARE_TIE}))
-            check_spares(report, level, placed, sizes, pins, core)
+            masters = set(SPARE_KINDS.values()) | {SPARE_TIE}
+            if mapping:
+                masters |= {placed["components"][row["instance"]]["master"] for row in mapping["rows"]
+                            if row["instance"] in placed["components"]}
+                masters |= port_driver_masters(mapping["base"], [row["instance"] for row in mapping["rows"]
+                                                                 if row["kind"] == "port"])
+            pins = read_lef_pins(args.lef_dir, sorted(masters))
+            level.used_spares = check_spares(report, level, placed, sizes, pins, core, mapping)
         check_bands(report, level, floorplan, placed, sizes, core, macro_boxes)
     except InputError as error:
         print(f"check_floorplan: {error}", file=sys.stderr)
