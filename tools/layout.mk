@@ -132,10 +132,18 @@ layout-signoff:
 	cp $(layout_results)/6_final.v $(LAYOUT_FINAL_DIR)/cardigan_seq.v
 	echo $(LAYOUT_RUN) > $(LAYOUT_FINAL_DIR)/run.txt
 
+# ECO 2 places nothing of its own, so its check reads the level's routed DEF against the
+# derivative's floorplan, with the spare mapping. The mapping's pin: entries name nets of
+# the derivative's routed DEF.
+layout_check_eco2 = $(filter eco2,$(ECO))
+layout_check_floorplan = $(if $(layout_check_eco2),$(eco_base_results),$(layout_results))/2_floorplan.def
+layout_check_placed = $(if $(layout_check_eco2),$(layout_level_def),$(layout_results)/3_place.def)
+layout_check_map = $(if $(layout_check_eco2), --spare-map $(ECO2_MAP) --base-def $(ECO_BASE_FINAL)/cardigan_seq.def)
+
 layout-check:
 	python3 scripts/check_floorplan.py --config flow/config.mk \
-	  --floorplan $(layout_results)/2_floorplan.def --placed $(layout_results)/3_place.def \
-	  --lef-dir $(PLATFORM_DIR)/lef
+	  --floorplan $(layout_check_floorplan) --placed $(layout_check_placed) \
+	  --lef-dir $(PLATFORM_DIR)/lef$(layout_check_map)
 
 # The floorplan check on spoiled copies of the placed design, each of which must fail on
 # its own fault: the coefficient unit moved into the middle of the coefficient band, and
@@ -144,7 +152,85 @@ layout_check_bad = $(CHECK_OUT)/layout_check_bad
 layout_check_crowd_x = $(if $(GRADE_COMPACT),59800,73400)
 layout_check_faults = crowded $(if $(GRADE_COMPACT),untied)
 
+# On ECO 2 the copies are of the level's routed DEF or of the mapping, and the pins to spoil
+# are read from the mapping, so that a new mapping needs no new rule:
+#   mapped    the first mapped spare input, moved to the core_rst_n net
+#   rewired   the first rewired pin of a function cell, moved to the core_rst_n net
+#   untied    the B input of the first unused spare NAND, cut from its tie net
+#   held      the D input of the spare flip-flop in the cluster of the mapped input, moved
+#             to the core_rst_n net
+#   unmapped  the last spare of the mapping, left tied off as the derivative has it
+#   unknown   the mapping with its first spare renamed to spare_c99_KIND, which no layout holds
+# The cells check must fail on the level's DEF without the mapping and with the unknown spare.
+layout_check_eco2_faults = mapped rewired untied held unmapped unknown
+layout_check_map_rows = '$$4 ~ /^(pin:|net:|tie$$)/'
+layout_check_mapped = $(shell awk -F, $(layout_check_map_rows)' && $$1 ~ /^spare_c[0-9][0-9]_/ && $$3 != "Y" \
+  && $$4 != "tie" {print $$1, $$3; exit}' $(ECO2_MAP))
+layout_check_rewired = $(shell awk -F, $(layout_check_map_rows)' && $$1 !~ /^spare_/ && $$2 != "port" \
+  {print $$1, $$3; exit}' $(ECO2_MAP))
+# its escaped name as a pattern and as a replacement of sed, and as the check prints it
+layout_check_rewired_pattern = $(subst [,\[,$(subst \,\\,$(layout_check_rewired)))
+layout_check_rewired_text = $(subst \,\\,$(layout_check_rewired))
+layout_check_rewired_name = $(subst \,,$(layout_check_rewired))
+layout_check_untied = $(shell awk -F, '{used[$$1]} END {for (row = 0; row < 6; row++) for (column = 0; column < 8; \
+  column++) if (!(("spare_c" row column "_nand2") in used)) {print "spare_c" row column "_nand2"; exit}}' $(ECO2_MAP))
+layout_check_held = $(word 1,$(subst _, ,$(layout_check_mapped)))_$(word 2,$(subst _, ,$(layout_check_mapped)))_sdfh
+layout_check_unmapped = $(shell awk -F, $(layout_check_map_rows)' && $$1 ~ /^spare_c[0-9][0-9]_/ {name = $$1} \
+  END {print name}' $(ECO2_MAP))
+layout_check_cells = CHECK_DEF=$(layout_level_def) timeout 900 \
+  openroad -exit -no_init -threads 4 scripts/check_cells.tcl
+
 .PHONY: layout-check-bad
+ifeq ($(ECO),eco2)
+layout-check-bad:
+	rm -rf $(layout_check_bad)
+	mkdir -p $(layout_check_bad)
+	test -n "$(word 2,$(layout_check_mapped))" && test -n "$(word 2,$(layout_check_rewired))" \
+	  && test -n "$(layout_check_untied)" && test -n "$(layout_check_unmapped)"
+	sed -e 's/ ( $(layout_check_mapped) )//' -e 's/( PIN core_rst_n )/& ( $(layout_check_mapped) )/' \
+	  $(layout_level_def) > $(layout_check_bad)/mapped.def
+	sed -e 's/ ( $(layout_check_rewired_pattern) )//' \
+	  -e 's/( PIN core_rst_n )/& ( $(layout_check_rewired_text) )/' \
+	  $(layout_level_def) > $(layout_check_bad)/rewired.def
+	sed 's/ ( $(layout_check_untied) B )//' $(layout_level_def) > $(layout_check_bad)/untied.def
+	sed -e 's/ ( $(layout_check_held) D )//' -e 's/( PIN core_rst_n )/& ( $(layout_check_held) D )/' \
+	  $(layout_level_def) > $(layout_check_bad)/held.def
+	awk -F, -v spare=$(layout_check_unmapped) '$$1 == spare {print "s/ ( " spare " " $$3 " )//"; \
+	  if ($$3 != "Y") inputs = inputs " ( " spare " " $$3 " )"} \
+	  END {sub(/_[a-z0-9]+$$/, "", spare); print "s/( " spare "_tie L )/&" inputs "/"}' $(ECO2_MAP) \
+	  > $(layout_check_bad)/unmapped.sed
+	sed -f $(layout_check_bad)/unmapped.sed $(layout_level_def) > $(layout_check_bad)/unmapped.def
+	sed '0,/^spare_c[0-9][0-9]_/s//spare_c99_/' $(ECO2_MAP) > $(layout_check_bad)/unknown.csv
+	for case in $(layout_check_eco2_faults); do \
+	  def=$(layout_check_bad)/$$case.def; map=$(ECO2_MAP); \
+	  if [ $$case = unknown ]; then def=$(layout_level_def); map=$(layout_check_bad)/unknown.csv; fi; \
+	  ! cmp -s $$def $(layout_level_def) || ! cmp -s $$map $(ECO2_MAP) || { echo "$$case: not spoiled"; exit 1; }; \
+	  python3 scripts/check_floorplan.py --config flow/config.mk \
+	    --floorplan $(layout_check_floorplan) --placed $$def --lef-dir $(PLATFORM_DIR)/lef \
+	    --spare-map $$map --base-def $(ECO_BASE_FINAL)/cardigan_seq.def > $(layout_check_bad)/$$case.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(layout_check_bad)/$$case.log | sed "s/^/$$case: /"; \
+	  test $$status -eq 1 || { echo "$$case: exit status $$status, not 1"; exit 1; }; \
+	done
+	grep -q '^FAIL  .* used spares wired as the table maps them.*; $(layout_check_mapped) is on core_rst_n, mapped to ' \
+	  $(layout_check_bad)/mapped.log
+	grep '^FAIL  .* pins of function cells rewired as the table maps them; ' $(layout_check_bad)/rewired.log \
+	  | grep -qF '; $(layout_check_rewired_name) is on core_rst_n, '
+	grep -q "^FAIL  .* unused spares with every input on their cluster's tie .*; $(layout_check_untied) B is on no net" \
+	  $(layout_check_bad)/untied.log
+	grep -q '^FAIL  .* spare flip-flops and .* clock gates untouched.*; $(layout_check_held) D is on core_rst_n, not ' \
+	  $(layout_check_bad)/held.log
+	grep -q '^FAIL  every spare in the table taken off its tie net; $(layout_check_unmapped) is still tied off on ' \
+	  $(layout_check_bad)/unmapped.log
+	grep -q '^FAIL  spare map: .*; spare_c99_[a-z0-9]* is not in the layout' $(layout_check_bad)/unknown.log
+	! CHECK_OUT=$(layout_check_bad)/cells_no_map $(layout_check_cells) > $(layout_check_bad)/cells_no_map.log 2>&1
+	! CHECK_OUT=$(layout_check_bad)/cells_unknown CHECK_SPARE_MAP=$(layout_check_bad)/unknown.csv \
+	  $(layout_check_cells) > $(layout_check_bad)/cells_unknown.log 2>&1
+	grep '^CHECK cells' $(layout_check_bad)/cells_no_map.log $(layout_check_bad)/cells_unknown.log
+	grep -q '^CHECK cells FAIL cannot run: spare_c[0-9]*_[a-z0-9]* [A-Z0-9]* is off its tie net; .* CHECK_SPARE_MAP' \
+	  $(layout_check_bad)/cells_no_map.log
+	grep -q '^CHECK cells FAIL cannot run: 1 spares of .* are not in .*, such as spare_c99_' \
+	  $(layout_check_bad)/cells_unknown.log
+else
 layout-check-bad:
 	rm -rf $(layout_check_bad)
 	mkdir -p $(layout_check_bad)
@@ -162,6 +248,7 @@ layout-check-bad:
 	grep -q '^FAIL  coefficient band as placed' $(layout_check_bad)/crowded.log
 	$(if $(GRADE_COMPACT),grep -q '^FAIL  every spare input .*spare_c23_nand2 B is not on spare_c23_tie_net' \
 	  $(layout_check_bad)/untied.log)
+endif
 
 layout-timing:
 	RUN_DIR=$(layout_results) $(LAYOUT_PNR) -exit -threads 8 tools/layout_timing.tcl \
