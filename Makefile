@@ -196,6 +196,7 @@ check-offsets:
 check-cells:
 	rm -f $(CHECK_OUT)/cells.json
 	CHECK_DEF=$(CHECK_DEF) CHECK_REPAIR_LOGS='$(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(CHECK_NETLIST_RUN)/*.log' \
+	  $(if $(filter eco2,$(ECO)),CHECK_SPARE_MAP=$(ECO2_MAP)) \
 	  timeout 900 openroad -exit -no_init -threads 4 scripts/check_cells.tcl
 
 check-scan:

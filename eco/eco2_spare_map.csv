@@ -3,58 +3,77 @@
 # connect: pin:INST/PIN is the net on that pin before the change, net:NAME a new net, tie the
 # cluster's tie net; kind port: the input of the port's buffer, or the port where it has none
 instance,kind,pin,connect
+spare_c24_inv4,inv4,A,pin:u_regs.waiting$_SDFF_PP0_/QN
+spare_c24_inv4,inv4,Y,net:eco2_id_01
+spare_c24_inv2,inv2,A,pin:u_reg_port.cmd_valid$_SDFF_PP0_/QN
+spare_c24_inv2,inv2,Y,net:eco2_id_02
 spare_c34_oai21,oai21,A1,pin:u_reg_port.cmd_addr\[7\]$_DFFE_PP_/QN
 spare_c34_oai21,oai21,A2,pin:u_reg_port.cmd_addr\[7\]$_DFFE_PP_/QN
 spare_c34_oai21,oai21,B,pin:u_reg_port.cmd_addr\[6\]$_DFFE_PP_/QN
-spare_c34_oai21,oai21,Y,net:eco2_id_01
-spare_c34_aoi22,aoi22,A1,pin:u_reg_port.cmd_addr\[2\]$_DFFE_PP_/QN
-spare_c34_aoi22,aoi22,A2,pin:u_reg_port.cmd_addr\[3\]$_DFFE_PP_/QN
-spare_c34_aoi22,aoi22,B1,tie
-spare_c34_aoi22,aoi22,B2,tie
-spare_c34_aoi22,aoi22,Y,net:eco2_id_02
-spare_c24_nand2,nand2,A,pin:u_reg_port.cmd_addr\[1\]$_DFFE_PP_/QN
-spare_c24_nand2,nand2,B,pin:u_reg_port.cmd_addr\[0\]$_DFFE_PP_/QN
-spare_c24_nand2,nand2,Y,net:eco2_id_03
-spare_c24_inv2,inv2,A,net:eco2_id_03
-spare_c24_inv2,inv2,Y,net:eco2_id_04
-spare_c34_aoi21,aoi21,A1,pin:u_regs.waiting$_SDFF_PP0_/QN
-spare_c34_aoi21,aoi21,A2,pin:u_reg_port.cmd_valid$_SDFF_PP0_/QN
-spare_c34_aoi21,aoi21,B,net:eco2_id_02
-spare_c34_aoi21,aoi21,Y,net:eco2_id_05
-spare_c33_nand2,nand2,A,net:eco2_id_04
-spare_c33_nand2,nand2,B,net:eco2_id_05
-spare_c33_nand2,nand2,Y,net:eco2_id_06
+spare_c34_oai21,oai21,Y,net:eco2_id_03
+spare_c34_aoi21,aoi21,A1,pin:u_reg_port.cmd_addr\[4\]$_DFFE_PP_/QN
+spare_c34_aoi21,aoi21,A2,pin:u_reg_port.cmd_addr\[5\]$_DFFE_PP_/QN
+spare_c34_aoi21,aoi21,B,tie
+spare_c34_aoi21,aoi21,Y,net:eco2_id_04
+spare_c34_aoi22,aoi22,A1,net:eco2_id_03
+spare_c34_aoi22,aoi22,A2,net:eco2_id_03
+spare_c34_aoi22,aoi22,B1,net:eco2_id_04
+spare_c34_aoi22,aoi22,B2,net:eco2_id_04
+spare_c34_aoi22,aoi22,Y,net:eco2_id_05
+spare_c24_nand2,nand2,A,pin:u_reg_port.cmd_addr\[2\]$_DFFE_PP_/QN
+spare_c24_nand2,nand2,B,pin:u_reg_port.cmd_addr\[3\]$_DFFE_PP_/QN
+spare_c24_nand2,nand2,Y,net:eco2_id_06
+spare_c34_oai22,oai22,A1,pin:u_reg_port.cmd_addr\[0\]$_DFFE_PP_/QN
+spare_c34_oai22,oai22,A2,pin:u_reg_port.cmd_addr\[0\]$_DFFE_PP_/QN
+spare_c34_oai22,oai22,B1,pin:u_reg_port.cmd_addr\[1\]$_DFFE_PP_/QN
+spare_c34_oai22,oai22,B2,pin:u_reg_port.cmd_addr\[1\]$_DFFE_PP_/QN
+spare_c34_oai22,oai22,Y,net:eco2_id_07
+spare_c24_nor2,nor2,A,net:eco2_id_06
+spare_c24_nor2,nor2,B,net:eco2_id_07
+spare_c24_nor2,nor2,Y,net:eco2_id_08
+spare_c24_oai21,oai21,A1,net:eco2_id_01
+spare_c24_oai21,oai21,A2,net:eco2_id_02
+spare_c24_oai21,oai21,B,net:eco2_id_08
+spare_c24_oai21,oai21,Y,net:eco2_id_09
+spare_c33_nor2,nor2,A,net:eco2_id_09
+spare_c33_nor2,nor2,B,net:eco2_id_09
+spare_c33_nor2,nor2,Y,net:eco2_id_10
 spare_c34_inv2,inv2,A,pin:u_reg_port.cmd_we$_DFFE_PP_/QN
-spare_c34_inv2,inv2,Y,net:eco2_id_07
-spare_c34_nand2,nand2,A,pin:u_reg_port.cmd_addr\[5\]$_DFFE_PP_/QN
-spare_c34_nand2,nand2,B,pin:u_reg_port.cmd_addr\[4\]$_DFFE_PP_/QN
-spare_c34_nand2,nand2,Y,net:eco2_id_08
-spare_c44_nor2,nor2,A,net:eco2_id_01
-spare_c44_nor2,nor2,B,net:eco2_id_08
-spare_c44_nor2,nor2,Y,net:eco2_id_09
-spare_c34_oai22,oai22,A1,pin:u_reg_port.cmd_addr\[8\]$_DFFE_PP_/QN
-spare_c34_oai22,oai22,A2,pin:u_reg_port.cmd_addr\[8\]$_DFFE_PP_/QN
-spare_c34_oai22,oai22,B1,pin:u_reg_port.cmd_addr\[9\]$_DFFE_PP_/QN
-spare_c34_oai22,oai22,B2,pin:u_reg_port.cmd_addr\[9\]$_DFFE_PP_/QN
-spare_c34_oai22,oai22,Y,net:eco2_id_10
-spare_c34_nor2,nor2,A,net:eco2_id_07
-spare_c34_nor2,nor2,B,net:eco2_id_10
-spare_c34_nor2,nor2,Y,net:eco2_id_11
-spare_c44_nand2,nand2,A,net:eco2_id_11
-spare_c44_nand2,nand2,B,net:eco2_id_09
-spare_c44_nand2,nand2,Y,net:eco2_id_12
-spare_c33_oai21,oai21,A1,net:eco2_id_06
-spare_c33_oai21,oai21,A2,net:eco2_id_12
-spare_c33_oai21,oai21,B,pin:u_regs.cmd_rdata\[0\]$_DFFE_PP_/D
-spare_c33_oai21,oai21,Y,net:eco2_id_13
-spare_c33_inv2,inv2,A,net:eco2_id_13
-spare_c33_inv2,inv2,Y,net:eco2_id_d0
-spare_c33_oai22,oai22,A1,net:eco2_id_06
-spare_c33_oai22,oai22,A2,net:eco2_id_12
+spare_c34_inv2,inv2,Y,net:eco2_id_11
+spare_c34_nand2,nand2,A,pin:u_reg_port.cmd_addr\[9\]$_DFFE_PP_/QN
+spare_c34_nand2,nand2,B,pin:u_reg_port.cmd_addr\[8\]$_DFFE_PP_/QN
+spare_c34_nand2,nand2,Y,net:eco2_id_12
+spare_c34_nor2,nor2,A,net:eco2_id_11
+spare_c34_nor2,nor2,B,net:eco2_id_12
+spare_c34_nor2,nor2,Y,net:eco2_id_13
+spare_c33_oai21,oai21,A1,net:eco2_id_13
+spare_c33_oai21,oai21,A2,net:eco2_id_13
+spare_c33_oai21,oai21,B,net:eco2_id_05
+spare_c33_oai21,oai21,Y,net:eco2_id_14
+spare_c33_nand2,nand2,A,net:eco2_id_14
+spare_c33_nand2,nand2,B,net:eco2_id_14
+spare_c33_nand2,nand2,Y,net:eco2_id_15
+spare_c33_inv2,inv2,A,pin:_053712_/B2
+spare_c33_inv2,inv2,Y,net:eco2_id_16
+spare_c33_aoi21,aoi21,A1,net:eco2_id_10
+spare_c33_aoi21,aoi21,A2,net:eco2_id_15
+spare_c33_aoi21,aoi21,B,net:eco2_id_16
+spare_c33_aoi21,aoi21,Y,net:eco2_id_term_b_id
+spare_c33_inv4,inv4,A,pin:_053712_/A2
+spare_c33_inv4,inv4,Y,net:eco2_id_17
+spare_c33_aoi22,aoi22,A1,net:eco2_id_10
+spare_c33_aoi22,aoi22,A2,net:eco2_id_15
+spare_c33_aoi22,aoi22,B1,net:eco2_id_17
+spare_c33_aoi22,aoi22,B2,net:eco2_id_17
+spare_c33_aoi22,aoi22,Y,net:eco2_id_term_a_id
+spare_c33_oai22,oai22,A1,net:eco2_id_09
+spare_c33_oai22,oai22,A2,net:eco2_id_14
 spare_c33_oai22,oai22,B1,pin:_053780_/A
 spare_c33_oai22,oai22,B2,pin:_053780_/A
 spare_c33_oai22,oai22,Y,net:eco2_id_d1
-u_regs.cmd_rdata\[0\]$_DFFE_PP_,SDFHx1_ASAP7_75t_R,D,net:eco2_id_d0
+_053712_,AO332x1_ASAP7_75t_R,A2,net:eco2_id_term_a_id
+_053712_,AO332x1_ASAP7_75t_R,A3,net:eco2_id_term_a_id
+_053712_,AO332x1_ASAP7_75t_R,B2,net:eco2_id_term_b_id
 u_regs.cmd_rdata\[1\]$_DFFE_PP_,SDFHx1_ASAP7_75t_R,D,net:eco2_id_d1
 spare_c17_oai22,oai22,A1,pin:u_history.out_data\[1\]$_SDFFE_PP0P_/QN
 spare_c17_oai22,oai22,A2,pin:u_history.out_data\[1\]$_SDFFE_PP0P_/QN

@@ -205,7 +205,7 @@ class Plan:
         for port, (kind, inst, pin) in ports.items():
             net_name[port] = f"pin:{inst}/{pin}" if kind == "pin" else f"net:eco2_{tag}_{port}"
             fixed[net_name[port]].append(self.position(inst))
-            if kind not in ("pin", "load", "output"):
+            if kind not in ("pin", "load", "loads", "output"):
                 sys.exit(f"port {port} of {tag}: unknown kind {kind}")
         for target, source in assigns.items():
             net_name[source] = net_name[target]
@@ -308,8 +308,9 @@ class Plan:
             self.rows.append((spare, kind, "Y", nets["Y"]))
         for tag, cone_gates, assigns, ports in cones:
             for port, (kind, inst, pin) in ports.items():
-                if kind == "load":
-                    self.rows.append((inst, self.components[inst][0], pin, f"net:eco2_{tag}_{port}"))
+                if kind in ("load", "loads"):
+                    for one in pin.split():
+                        self.rows.append((inst, self.components[inst][0], one, f"net:eco2_{tag}_{port}"))
                 elif kind == "output":
                     self.port_anchor[pin] = inst
                     self.rows.append((pin, "port", "driver_input", f"net:eco2_{tag}_{port}"))
@@ -412,11 +413,21 @@ def main():
     ports["we_qn"] = ("pin", "u_reg_port.cmd_we$_DFFE_PP_", "QN")
     ports["valid_qn"] = ("pin", "u_reg_port.cmd_valid$_SDFF_PP0_", "QN")
     ports["waiting_qn"] = ("pin", "u_regs.waiting$_SDFF_PP0_", "QN")
-    for bit in (0, 1):
-        ports[f"d{bit}"] = ("load", f"u_regs.cmd_rdata\\[{bit}\\]$_DFFE_PP_", "D")
-    ports["d0_old"] = ("pin", "u_regs.cmd_rdata\\[0\\]$_DFFE_PP_", "D")
+    # bit 0: two load terms of the AND-OR cell that drives the D pin, gated at their inputs
+    rdata0 = "u_regs.cmd_rdata\\[0\\]$_DFFE_PP_"
+    driver, _ = plan.driver_of(plan.net_of(rdata0, "D"))
+    if not components[driver][0].startswith("AO332"):
+        sys.exit(f"cmd_rdata[0]'s D is driven by {components[driver][0]}, not an AO332 cell")
+    if plan.net_of(driver, "A2") != plan.net_of(driver, "A3"):
+        sys.exit(f"{driver}: A2 and A3 are on different nets")
+    ports["term_a"] = ("pin", driver, "A2")
+    ports["term_b"] = ("pin", driver, "B2")
+    ports["term_a_id"] = ("loads", driver, "A2 A3")
+    ports["term_b_id"] = ("load", driver, "B2")
     # bit 1's next state comes from an inverter, whose input the cone takes
-    driver, _ = plan.driver_of(plan.net_of("u_regs.cmd_rdata\\[1\\]$_DFFE_PP_", "D"))
+    rdata1 = "u_regs.cmd_rdata\\[1\\]$_DFFE_PP_"
+    ports["d1"] = ("load", rdata1, "D")
+    driver, _ = plan.driver_of(plan.net_of(rdata1, "D"))
     if not components[driver][0].startswith("INV"):
         sys.exit(f"cmd_rdata[1]'s D is driven by {components[driver][0]}, not an inverter")
     ports["d1_old_n"] = ("pin", driver, "A")
