@@ -14,7 +14,9 @@ was read the same way and added R34 to R39. R40 was found after release 1.3
 in the released power figures themselves, and the plan's section on power at
 the sustained workload, read the same way, added R41 to R44. The plan of the
 compact derivative (``cardigan_seq_compact``, ECO 1's function in a die of at
-most 16,730 um2) added R45 to R51. Each fault below is
+most 16,730 um2) added R45 to R51, and the plan of ECO 2 (the output clamp
+and the metal revision, made from the derivative's spare cells in the metal
+layers alone) added R52 to R56. Each fault below is
 fixed in the Cardigan-SEQ specification, the interface specification, the
 constraints, the flow or the testbenches. The last column names the testbench
 run (``+test=NAME``), the check or the layout run that covers it; runs are
@@ -512,3 +514,53 @@ listed in ``runs/``.
      - The bank gate bench and its faults belong to the level's sign-off
        configuration, as on the ECO levels.
      - Mutants and faults in the level's whole sign-off
+   * - R52
+     - high
+     - The clamp takes at least 12 NAND, NOR, AOI or OAI cells a slot, about
+       96 in all, and a cluster has six, so the mapping reaches some 16
+       clusters and up to 60 um west of the output registers through x1
+       cells, which can use up the output bus's slack.
+     - The placed output registers, each cluster within reach with its
+       distance, the cells that each slot takes and an SS setup estimate are
+       tabled before mapping; a net longer than 60 um is driven from a spare
+       buf4.
+     - The reach table and the timing before routing in ``runs/eco2.rst``;
+       the level's sign-off, whose output setup miss stands in the pending
+       list
+   * - R53
+     - high
+     - A clamp that drops one bit of its zero detect differs only at
+       -8192 + 2^j, which a test of -8192 and 8191 alone never drives.
+     - With corr 0 each slot takes -2048 + 2^(j-2) for j = 2 to 12, and with
+       corr 1 the outputs -8191 and -8190 are produced exactly; all must pass
+       unchanged.
+     - ``clamp`` with ``+eco2=1``; mutants in the level's sign-off
+   * - R54
+     - high
+     - The router on a routed database also moves neighbouring wires and
+       clock trunks, so offsets, skew and hold can move unseen.
+     - Every unchanged net is held as a special net in the router's session
+       and only the changed nets' wiring is spliced back; the record counts
+       the nets rerouted beyond the changed ones; the whole level is judged
+       again after routing.
+     - ``make eco2-wires`` (0 nets beyond the changed ones), the clock tree
+       and offset checks and the level's whole sign-off
+   * - R55
+     - medium
+     - An identifier change on the reg_clk side leaves the core-side read
+       data register loading the old value, and equivalence fails.
+     - The change goes in the register decode's read multiplexer on core_clk,
+       in the patch and in the mapping alike, as does the clamp after the
+       output registers.
+     - Equivalence in the level's sign-off, ``make eco2-prove`` and the
+       bench's identifier check against the specification's value
+   * - R56
+     - medium
+     - The derivative's floorplan check requires every spare input on its tie
+       net, so the used spares fail it by construction, and nothing checks
+       that the unused ones stay tied.
+     - The level's floorplan and cell checks read the committed mapping table:
+       used spares wired as mapped and counted as function cells, every other
+       spare input on its tie net, spare flip-flops and clock gates untouched.
+     - ``make layout-check`` and ``check-cells`` on the level, and
+       ``layout-check-bad`` with its spoiled copies
