@@ -42,3 +42,37 @@ Each ECO is a sign-off level of its own, ``cardigan_seq_eco1`` and
 ``cardigan_seq_1200_eco1``, with the same limits as its grade and a
 ``[frozen]`` table whose start is the grade's signed-off layout. The record of
 the change and its figures is ``runs/eco1.rst``.
+
+ECO 2: output clamp and metal revision on the compact derivative
+================================================================
+
+ECO 2 changes the compact derivative's function in the metal layers alone.
+Every output slot leaves the block as max(value, -8191), so that the
+down-converter can negate it, and the identifier reads 0x53455102. The base
+layers stay as the derivative's signed-off layout (run ``compact``) has them,
+and the logic is built from the spare cells that its base carries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``output_clamp.patch``
+     - The RTL change, on top of ECO 1's copy: the clamp after the output
+       registers in the top level, and the revision byte in the register
+       decode's read multiplexer. ``make eco2-rtl`` writes
+       ``build/eco2/rtl``
+   * - ``eco2_cones.sv``, ``eco2_cones.sdc``
+     - The changed cones over the nets that the layout already has, which
+       ``make eco2-cones`` synthesizes onto the spare kinds alone
+   * - ``eco2_spare_map.csv``
+     - The mapping of those cones onto spare cells, written by
+       ``scripts/eco2_plan.py`` (``make eco2-map-update``) and applied by
+       ``flow/eco2_spares.tcl``
+
+``GRADE=cardigan_seq_compact ECO=eco2`` takes the targets to the level
+``cardigan_seq_compact_eco2`` in ``build/compact/eco2``. ``make layout-spares``
+applies the mapping to a copy of the derivative's routed database, holds every
+other net as a special net while the router lays the changed ones, and splices
+their wiring back (``scripts/eco2_def.py``). ``make eco2-wires`` checks that
+no other net's wiring changed. The record of the change is ``runs/eco2.rst``.
