@@ -4,6 +4,8 @@ design = "design.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy
 [vars]
+# the bench run whose stream the power and drop checks read
+workload_run = "test=workload"
 layout = "build/layout/final"
 
 # the level that the shared faults pass to make

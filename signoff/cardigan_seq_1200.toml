@@ -4,6 +4,8 @@ design = "designs/cardigan_seq_1200.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy
 [vars]
+# the bench run whose stream the power and drop checks read
+workload_run = "test=workload"
 layout = "build/g1200/layout/final"
 
 # the level that the shared faults pass to make

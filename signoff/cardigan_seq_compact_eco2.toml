@@ -9,6 +9,8 @@ design = "designs/cardigan_seq_compact_eco2.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy
 [vars]
+# the bench run whose stream the power and drop checks read
+workload_run = "test=workload,eco2=1"
 layout = "build/compact/eco2/layout/final"
 
 # the level that the shared faults pass to make

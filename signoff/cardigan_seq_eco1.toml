@@ -5,6 +5,8 @@ design = "designs/cardigan_seq_eco1.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy
 [vars]
+# the bench run whose stream the power and drop checks read
+workload_run = "test=workload"
 layout = "build/eco1/layout/final"
 
 # the level that the shared faults pass to make

@@ -62,8 +62,9 @@ reason = "no register has a field in bits 31 to 28; the register map ignores the
 
 # The workload run counts power between the start and the end of its throughput window,
 # which it prints as FIGURE lines: the stream, with valid in every cycle, and not the
-# register writes and read-backs on reg_clk before and after it.
+# register writes and read-backs on reg_clk before and after it. Each level names that run
+# (workload_run in its [vars]), since ECO 2's runs carry the level's setting.
 [power]
-workload = "test=workload"
+workload = "$workload_run"
 from_ns = "stream_from_ns"
 to_ns = "stream_to_ns"
