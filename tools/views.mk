@@ -41,8 +41,13 @@ views-check:
 	$(views_check) --views $(VIEWS_DIR) --out $(VIEWS_DIR)/check
 
 # the small views that the top reads, into the committed folder
+# VIEWS_PENDING=KEY takes views whose check failed, where signoff/pending lists the miss
+# under KEY (ECO 2's views, pessimistic on the clamped pins)
+VIEWS_PENDING ?=
 views-update: $(views_small)
-	grep -qx 'CHECK views PASS run $(VIEWS_RUN) .*' $(VIEWS_DIR)/check/verdict.txt
+	$(if $(VIEWS_PENDING),grep -q '^$(VIEWS_PENDING) ' signoff/pending && \
+	  grep -qx 'CHECK views FAIL run $(VIEWS_RUN) .*' $(VIEWS_DIR)/check/verdict.txt, \
+	  grep -qx 'CHECK views PASS run $(VIEWS_RUN) .*' $(VIEWS_DIR)/check/verdict.txt)
 	mkdir -p $(VIEWS_COMMITTED)
 	cp $(views_small) $(VIEWS_COMMITTED)/
 
