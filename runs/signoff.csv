@@ -63,6 +63,22 @@ cardigan_seq_compact,setup_slack_ns,0.03034
 cardigan_seq_compact,synth_cells,46679
 cardigan_seq_compact,timed_endpoints,66720
 cardigan_seq_compact,wire_length_um,251431
+cardigan_seq_compact_eco2,bench_samples_per_cycle,8
+cardigan_seq_compact_eco2,bench_stream_from_ns,32152.3
+cardigan_seq_compact_eco2,bench_stream_to_ns,43444.3
+cardigan_seq_compact_eco2,cell_area_um2,8269.15
+cardigan_seq_compact_eco2,core_area_um2,15459.5
+cardigan_seq_compact_eco2,die_area_um2,16574.5
+cardigan_seq_compact_eco2,excepted_endpoints,170
+cardigan_seq_compact_eco2,exceptions,19
+cardigan_seq_compact_eco2,hold_slack_ns,0.013297
+cardigan_seq_compact_eco2,max_delays_ns,0.941
+cardigan_seq_compact_eco2,period_ns,0.941176
+cardigan_seq_compact_eco2,power_mw,147.418
+cardigan_seq_compact_eco2,setup_slack_ns,-0.061197
+cardigan_seq_compact_eco2,synth_cells,46522
+cardigan_seq_compact_eco2,timed_endpoints,66720
+cardigan_seq_compact_eco2,wire_length_um,256426
 cardigan_seq_eco1,bench_samples_per_cycle,8
 cardigan_seq_eco1,bench_stream_from_ns,32152.3
 cardigan_seq_eco1,bench_stream_to_ns,43444.3
