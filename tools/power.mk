@@ -75,7 +75,7 @@ $(POWER_DIR)/func/activity.saif: $(power_inputs) tb/cardigan_seq_tb.sv tb/seq_mo
 	rm -f $@
 	$(call power_poppy,cardigan_seq_tb) -f $(power_sim)/workload.f $(power_open_sources) --top cardigan_seq_tb \
 	  -sdf max:cardigan_seq_tb.dut=$(power_sim)/flops.sdf --activity $@ \
-	  +test=workload +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS) > $(@D)/sim.log 2>&1 || (tail -20 $(@D)/sim.log; rm -f $@; false)
+	  +test=workload $(ECO_BENCH_SETTING) +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS) > $(@D)/sim.log 2>&1 || (tail -20 $(@D)/sim.log; rm -f $@; false)
 	grep -qx 'BENCH PASS' $(@D)/sim.log || (tail -20 $(@D)/sim.log; rm -f $@; false)
 	$(call power_open_held,$(@D)/sim.log,$@)
 
@@ -87,7 +87,7 @@ power_stream = $(POWER_DIR)/stream
 power_workload_sources = tb/cardigan_seq_tb.sv tb/seq_model_pkg.sv tb/power_workload_banks.sv $(power_open_inputs)
 power_workload_run = poppy sim -notimingchecks --threads 1 --build-threads 1 -initreg random:$(POWER_SEED) \
   -f $(power_sim)/workload.f $(power_open_sources) --top cardigan_seq_tb -sdf max:cardigan_seq_tb.dut=$(power_sim)/flops.sdf \
-  +test=workload +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS)
+  +test=workload $(ECO_BENCH_SETTING) +seed=$(POWER_SEED) +period_ns=$(GRADE_PERIOD_NS)
 
 $(power_stream)/window.log: $(power_inputs) $(power_workload_sources)
 	mkdir -p $(@D)
