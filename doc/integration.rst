@@ -1064,3 +1064,54 @@ bank gates held open, which bounds the other set's column, 1.15% and 1.40%.
 The power density is about a quarter higher than the released block's, so
 the top's bumps over the block should not be thinned. The record
 ``runs/compact.rst`` gives how the layout was closed.
+
+ECO 2: output clamp and metal revision
+--------------------------------------
+
+Release 1.6 adds ``cardigan_seq_compact_eco2``, the compact derivative
+changed in the metal layers alone. Its base layers are the derivative's, cell
+for cell, and its ports, pins, footprint, supplies and clock tree are the
+derivative's too. Two things change for software and the east neighbour:
+
+* ``ID`` reads 0x53455102. The low byte, the metal revision, tells this level
+  from the derivative's base (0x53455101).
+* No output slot carries -8192. A slot whose output register holds -8192
+  leaves the block as -8191, so the down-converter can negate every sample.
+  The registers, the carry and every later block keep their values, so the
+  clamp shows at the pins alone.
+
+The clamp is logic between the output registers and the pins, built from the
+base's spare cells, so the outputs' clock-to-output moves. From the views at
+a 20 ps clock edge and 10 fF (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - ``cardigan_seq_compact`` SS / FF
+     - ``cardigan_seq_compact_eco2`` SS / FF
+   * - ``out_data[14k]``, the clamped bit of each slot
+     - 421 to 440 / 239 to 249
+     - 643 to 791 / 344 to 415
+   * - the other 104 ``out_data`` pins
+     - 429 to 450 / 238 to 251
+     - 434 to 566 / 247 to 300
+
+Five of the clamped pins miss the block's output budget of 470 ps against
+the mean clock arrival, by up to 61 ps at SS in flat timing
+(``out_data[56]``); ``out_data[0]``, ``[84]`` and ``[98]`` meet it. The
+level is not signed off for that reason, and the miss is on the pending list
+with its cause. A top that takes this level must give the clamped pins that
+time, in the east neighbour's input budget or by retiming its first stage.
+Hold at the top only gains, since every output is later at FF. The views read
+the clamped pins up to 34 ps later than flat timing in the functional mode
+(39 ps in the test modes), so timing from the views is pessimistic there.
+
+What the top changes: it reads ``views/cardigan_seq_compact_eco2/`` in place
+of the derivative's views, and allows for the clamped pins' later arrival
+above. The abstract holds the same pins and shapes as the derivative's.
+Mean clock arrivals, reset, scan and the register port are unchanged, and so
+are the power figures within 0.2 mW (147.42 mW on the stream at sign-off) and
+the drop (1.09% ``VDD``, 1.29% ``VSS``). The record ``runs/eco2.rst`` gives
+the mapping, the three attempts and the base-layer change that would close
+the miss.

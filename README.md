@@ -23,7 +23,12 @@ cycle (`runs/power_stream.rst`). The compact derivative `cardigan_seq_compact`
 carries ECO 1's function, synthesized from the patched copy, in a die of
 156.60 by 105.84 um (80% of the released die) with spare cells in its base;
 `GRADE=cardigan_seq_compact` takes a target to it, in `build/compact/`
-(document "Compact derivative floorplan", `runs/compact.rst`).
+(document "Compact derivative floorplan", `runs/compact.rst`). ECO 2 changes
+the derivative in the metal layers alone, from its spare cells: no output
+slot carries -8192, and the identifier reads 0x53455102
+(`cardigan_seq_compact_eco2`, `GRADE=cardigan_seq_compact ECO=eco2`, in
+`build/compact/eco2/`; `runs/eco2.rst`). It misses the output budget on five
+pins and is not signed off.
 
 ![Routed layout](doc/pictures/routed_small.png)
 
@@ -221,6 +226,44 @@ offset table `doc/offset_table_compact.rst`, the worst paths
 `doc/pictures/drop_map_vdd_compact.png` and the routed block
 `doc/pictures/routed_compact_small.png` belong to the level.
 
+### ECO 2 on the compact derivative
+
+`cardigan_seq_compact_eco2` is the derivative changed in the metal layers
+alone: a clamp that keeps every output slot at -8191 or above, and the
+identifier 0x53455102, made from 126 of the base's spare cells on a copy of
+the derivative's routed layout (layout run `compact_eco2`, `runs/eco2.rst`).
+The figures come from its whole sign-off with `--record` and its own checks
+on the build of commit 68c04bb, power per mode from `make
+GRADE=cardigan_seq_compact ECO=eco2 power-modes` on the same layout. The level
+is **not signed off**: five of the eight clamped pins miss the output budget,
+which the pending list holds with its cause.
+
+| Target | Specification | `cardigan_seq_compact_eco2`, run `compact_eco2` |
+|---|---|---|
+| Function | outputs max(sat_14, -8191), ID 0x53455102 | bench 11 of 11 runs with `+eco2=1` (`clamp` among them); equivalent to the resynthesized patched copy; `make eco2-prove` 11 of 11 |
+| Metal-only | base layers, ports, pins, outline and clock tree kept | frozen 6 of 6; 126 spares used, no cell added, removed, resized or moved; 282 nets rerouted, all of them changed ones (`make eco2-wires`); masks M1 to M7 and V1 to V6 |
+| Setup at SS, three modes | no negative slack | **-61.2 ps** at `out_data[56]` (output budget, 5 of 8 clamped pins; pending); every register path met |
+| Hold at FF, three modes | no negative slack | +13.3 ps |
+| `core_clk` insertion delay | at most 350 ps at every sink | 273 ps |
+| Skew among unscheduled sinks | at most 80 ps | 32 ps |
+| Bank and gate offsets as built | within +-120 ps | the derivative's within 1 ps; 0 hold buffers at the banks |
+| Hold buffers | under 10% of cell area | 3.03% (3,225), none added |
+| SLVT share | at most 32% | 1.19% (629 cells) |
+| Static IR drop on the stream | at most 2% | 1.09% VDD, 1.29% VSS |
+| Power on the stream | at most 148.35 mW | PWR_STREAM mW (sign-off 147.42 mW) |
+| Power, idle | at most 58.91 mW | PWR_IDLE mW |
+| Power, whole workload run | at most 103 mW | PWR_FUNC mW |
+| Routing | M1 to M7, no violation | 0 router violations, DRC and LVS clean |
+| Coverage | 90% lines and branches | 99.61% and 98.97% |
+| Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 |
+
+The views (`views/cardigan_seq_compact_eco2/`) read the clamped pins up to
+39 ps later than flat timing, so the views check fails on those 8 pins and
+stands in the pending list too. `doc/pictures/routed_compact_eco2_spares.png`
+shows the used spares and changed wires by cone, and
+`runs/worst_paths_compact_eco2.rst`, `doc/offset_table_compact_eco2.rst` and
+`runs/eco2_clock_to_output_SS.tsv` belong to the level.
+
 ## Status
 
 RTL freeze: the RTL was frozen at commit c10e0c2 (the last change to `rtl/`),
@@ -228,7 +271,7 @@ and with it the outline above, which the limits hold as a goal for both
 grades.
 
 Closed: specification and interface specification, the design review (R1 to
-R51), the reference model, the full-size RTL and its testbenches, constraints
+R56), the reference model, the full-size RTL and its testbenches, constraints
 for the functional, shift and capture modes with the period set per grade in
 one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
@@ -251,12 +294,26 @@ that `make check-gates` passes on all four levels. For the compact derivative
 tree through the bank gates with its own offset table, layout with no
 overflow and no router violation, whole sign-off (SIGNOFF PASS), every own
 check, views, power bounds by ECO 1's rule, the drop with every gate open,
-the integration notes, CI and release 1.5.
+the integration notes, CI and release 1.5. For ECO 2 on the derivative (R52
+to R56): the patch and its proof, the bench with the level's setting and its
+clamp run, the cones on the spare kinds, the reach table and mapping, the
+metal-only stage with every other net held, the level's whole sign-off
+(every check but the output budget and the views that it needs), every own
+check with the spare-aware floorplan and cell checks, the power within the
+derivative's bounds, the views, the integration notes and CI.
 
-Open: nothing.
+Open, in `signoff/pending`:
 
-There is no pending list, and no row of the sign-off command is pending at any
-level.
+- `cardigan_seq_compact_eco2`, output setup at SS: -61.2 ps on 5 of the 8
+  clamped pins. The clamp needs 12 logic cells a slot, and the base has 36
+  within 25 um of the output registers against 96, so five slots reach 30
+  to 50 um west. Three attempts are on record (`runs/eco2.rst`); a
+  base-layer change, the clamp cones beside the output registers, would
+  close it and was not made.
+- The level's views check: the timing views read the clamped pins up to 39 ps
+  later than flat timing (pessimistic at setup and hold).
+
+Every other level has nothing pending.
 
 Known weaknesses, none of which is a target of the specification:
 
@@ -297,9 +354,17 @@ Known weaknesses, none of which is a target of the specification:
   can.
 - The bank gate bench counts in the ECO levels' coverage and mutants but not
   at a release, where the main bench alone must meet the bars.
-- The compact derivative's sign-off must run without `GRADE` in the
-  environment, because the bank gate faults that it shares with ECO 1 call
-  make with `ECO=eco1`, which the derivative refuses (`make signoff` does so).
+- The locked bank gate bench holds the identifier to 0x53455101, so on ECO 2
+  it runs outside sign-off's bench, and `make check-bank-gates` passes there
+  when that identifier read is the run's one error.
+- ECO 2 reroutes the whole of each tapped register output, not just a branch
+  to its cluster, and the wires to the clusters slow the other 104 output
+  pins by up to 133 ps at SS (they keep 130 ps of slack).
+- ECO 2's identifier mapping rests on the derivative's netlist around the read
+  data register (an AND-OR cell on bit 0's D pin, an inverter on bit 1's),
+  which the planner checks; another derivative netlist needs a new mapping.
+- ECO 2's clusters are chosen by distance, not by timing; the clusters of
+  column 7 went to slots 0, 2, 5, 6 and 7 by the sum of distances.
 - An open shadow gate of the derivative on the stream is counted from its
   bank's clock power, not simulated; an idle run with one gate open was
   simulated once by hand (60.13 mW) and is not a make target.
@@ -313,23 +378,28 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the function checks of sign-off (lock, design, bench, coverage,
-mutants), the testbench's `resets` run at nine `core_clk` periods from 0.80
-to 1.00 ns (`make bench-periods`), the four-state reset check, the clock-gate testbench, synthesis,
-floorplan and placement with the floorplan check, equivalence of the placed
-netlist with the RTL, and the early sign-off of the placed design, and ends
-with a pass/fail count; it then synthesizes and places grade 1200 and runs its
-early sign-off, and for both ECO levels writes the patched copy, checks the
-design descriptions, runs sign-off's lock, design and bench checks and the
-bank gate bench, synthesizes the patched copy and runs the early sign-off on
-that netlist, the two ECO levels' steps side by side, each with the
-clock-gate testbench. On a clean clone of commit 2dd5ec2 with an empty HOME,
-run at low priority beside the rebuild of release 1.4, all 31 steps passed in
-1,450 s, of which the ECO levels' steps took 664 s; with nothing else
-running, release 1.3's 29 steps had taken 950 s (commit 24dbd9d). `make signoff`
-rebuilds both grades from the netlist to GDS and the views, then ECO 1 on each,
-and runs the whole sign-off and the own checks of all four levels. `make help`
-lists every target.
+It first holds `make help` to the make targets (`help-check`, which also
+runs on a spoiled copy), then runs the function checks of sign-off (lock,
+design, bench, coverage, mutants), the testbench's `resets` run at nine
+`core_clk` periods from 0.80 to 1.00 ns (`make bench-periods`), the
+four-state reset check, the clock-gate testbench, synthesis, floorplan and
+placement with the floorplan check and its spoiled copies
+(`layout-check-bad`), equivalence of the placed netlist with the RTL, and the
+early sign-off of the placed design; it then synthesizes and places grade
+1200 and runs its early sign-off. Four chains follow side by side: each ECO 1
+level (patched copy, design description, sign-off's lock, design and bench
+checks, the clock-gate and bank gate benches, synthesis and early sign-off),
+the compact derivative (its bench, synthesis, placement with the floorplan
+check and its spoiled copies, early sign-off and placed equivalence), and ECO
+2 (its copy, design description and bench with `+eco2=1`, and synthesis),
+after which the committed spare mapping is applied to the derivative's CI
+placement and proved equal to ECO 2's copy (`eco2-equiv-placed`). It ends
+with a pass/fail count. On a clean clone of commit 68c04bb with an empty
+HOME, run beside the rebuild of release 1.6, all 48 steps passed in 15
+minutes 4 seconds, of which the four chains took 272 s. `make signoff`
+rebuilds both grades from the netlist to GDS and the views, then ECO 1 on
+each, then the compact derivative and its ECO 2, and runs the whole sign-off
+and the own checks of all six levels. `make help` lists every target.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools that the tools' README in `tools/` lists
@@ -347,8 +417,8 @@ with the step each one runs.
 | `scripts/` | the project's own checks and small utilities |
 | `tools/` | everything that names the tools: make includes, synthesis script, hooks |
 | `signoff/` | sign-off configuration of each level, their shared part and the locked limits |
-| `designs/` | the design descriptions of grade 1200 and of both ECO levels, written from `design.json` by `make grade-design` and `make ECO=eco1 eco-design-update` |
-| `eco/` | ECO 1: the RTL patch, its make include and the power bounds |
+| `designs/` | the design descriptions of grade 1200, the compact derivative and the ECO levels, written from `design.json` by `make grade-design` and `make ECO=... eco-design-update` |
+| `eco/` | ECO 1 and ECO 2: the RTL patches, ECO 2's cones and spare mapping, the make include and the power bounds |
 | `views/` | the abstract, timing views and constraints that the top reads; grade 1200's and the ECO levels' in subfolders |
 | `tests/` | the faults that sign-off plants to see the own checks fail |
 | `doc/` | specification, interface, floorplan, integration notes, design review, release notes |
