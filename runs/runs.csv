@@ -68,3 +68,7 @@ release-1.5-g1200,1d96b03,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq
 release-1.5-eco1,1d96b03,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18)
 release-1.5-g1200-eco1,1d96b03,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18)
 release-1.5-compact,1d96b03,final,30.3,0,13.3,0,0,11638,release run of cardigan_seq_compact: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 147.28 mW and 1.094% drop on the stream; mutants 30 of 30 and 19 of 20
+eco2-attempt1,uncommitted,final,-199.0,-716.5,13.3,0,0,,ECO 2 attempt 1: mixed forms over four clusters a pair of slots; sign-off --only slack: output setup on all 8 clamped pins; read data -24.2 ps
+eco2-attempt2,aa50e09,final,-60.1,-186.5,13.3,0,0,,ECO 2 attempt 2: one four-level form, two whole clusters a slot; output setup on 5 of 8 pins; read data -16.1 ps
+eco2-attempt2-id,0046b99,final,-65.1,-197.3,13.3,0,0,,attempt 2 with bit 1 of the identifier from its inverter's input; read data -1.7 ps at bit 0
+compact_eco2,68c04bb,final,-61.2,-196.6,13.3,0,0,16574.5,ECO 2 level: whole sign-off with --record, 29 checks pass; output setup open on 5 of 8 clamped pins; 282 nets rerouted, none beyond the changed; 147.42 mW on the stream

@@ -63,3 +63,54 @@ built = "build/compact/eco2/views/cardigan_seq_*.lib"
 [[rebuilt]]
 committed = "views/cardigan_seq_compact_eco2/cardigan_seq_*.sdc"
 built = "build/compact/eco2/views/cardigan_seq_*.sdc"
+
+# faults of the own checks on the level's layout, as on the derivative, each on the
+# level's own final DEF in build/compact/eco2
+[[fault]]
+name = "clock_tree_leaf_far"
+build = "make --no-print-directory GRADE=cardigan_seq_compact ECO=eco2 fault-clock_leaf_far_compact"
+command = "make GRADE=cardigan_seq_compact ECO=eco2 check-clock-tree"
+says = "clock_skew"
+needs = ["build/compact/eco2/layout/final/cardigan_seq.def"]
+
+[[fault]]
+name = "cells_lane_band_slvt"
+build = "make --no-print-directory GRADE=cardigan_seq_compact ECO=eco2 fault-cells_lane_band_slvt"
+command = "make GRADE=cardigan_seq_compact ECO=eco2 check-cells"
+says = "slvt_share"
+needs = ["build/compact/eco2/layout/final/cardigan_seq.def"]
+
+[[fault]]
+name = "cells_hold_upsized"
+build = "make --no-print-directory GRADE=cardigan_seq_compact ECO=eco2 fault-cells_hold_upsized"
+command = "make GRADE=cardigan_seq_compact ECO=eco2 check-cells"
+says = "hold_buffer_area"
+needs = ["build/compact/eco2/layout/final/cardigan_seq.def"]
+
+# The scan check traces the chains in the routed DEF alone.
+[[fault]]
+name = "scan_enable_branch_low"
+build = "make --no-print-directory GRADE=cardigan_seq_compact ECO=eco2 fault-scan_enable_branch_low"
+command = "make GRADE=cardigan_seq_compact ECO=eco2 check-scan"
+says = "the chain does not shift"
+needs = ["build/compact/eco2/layout/final/cardigan_seq.def"]
+
+# The offset check reads the parasitics that the clock tree check extracts, the netlist of
+# the derivative's run that the ECO starts from and the reference run with every offset at
+# 0 ps. The views check has no fault here: it fails on the clamped pins already, as the
+# pending list says.
+[[fault]]
+name = "offsets_bank_late"
+patch = "tests/faults/offset_bank_late_compact.patch"
+command = "make GRADE=cardigan_seq_compact ECO=eco2 check-clock-tree check-offsets"
+says = "offset_built"
+needs = ["build/compact/eco2/layout/final/cardigan_seq.def", "build/compact/layout/results/asap7/cardigan_seq/compact/1_2_yosys.v", "build/compact/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/compact/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+release = true
+
+[[fault]]
+name = "offsets_gate_late"
+patch = "tests/faults/offset_gate_late.patch"
+command = "make GRADE=cardigan_seq_compact ECO=eco2 check-clock-tree check-offsets"
+says = "gate_offset"
+needs = ["build/compact/eco2/layout/final/cardigan_seq.def", "build/compact/layout/results/asap7/cardigan_seq/compact/1_2_yosys.v", "build/compact/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/compact/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
+release = true
