@@ -297,7 +297,38 @@ bank gate bench (which holds the identifier to the base revision, so the
 check takes that one difference), the drop map, ``eco2-wires`` and
 ``eco2-prove``. The views check fails on the clamped pins alone (see below).
 
-POWER
+Power per mode at TT from ``make GRADE=cardigan_seq_compact ECO=eco2
+power-modes`` on the same layout (banks' Liberty power and the
+specification's power a bank included, so estimates), against the
+derivative's bounds, which the level keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``cardigan_seq_compact`` (mW)
+     - ``cardigan_seq_compact_eco2`` (mW)
+     - Bound (mW)
+   * - stream
+     - 146.65
+     - 146.78
+     - 148.35
+   * - workload, whole run
+     - 81.83
+     - 81.87
+     - 103
+   * - idle
+     - 57.25
+     - 57.25
+     - 58.91
+   * - shift
+     - 51.08
+     - 51.10
+     -
+   * - capture
+     - 54.54
+     - 54.55
+     -
 
 Clock-to-output
 ---------------

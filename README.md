@@ -250,9 +250,9 @@ which the pending list holds with its cause.
 | Hold buffers | under 10% of cell area | 3.03% (3,225), none added |
 | SLVT share | at most 32% | 1.19% (629 cells) |
 | Static IR drop on the stream | at most 2% | 1.09% VDD, 1.29% VSS |
-| Power on the stream | at most 148.35 mW | PWR_STREAM mW (sign-off 147.42 mW) |
-| Power, idle | at most 58.91 mW | PWR_IDLE mW |
-| Power, whole workload run | at most 103 mW | PWR_FUNC mW |
+| Power on the stream | at most 148.35 mW | 146.78 mW (sign-off 147.42 mW) |
+| Power, idle | at most 58.91 mW | 57.25 mW |
+| Power, whole workload run | at most 103 mW | 81.87 mW |
 | Routing | M1 to M7, no violation | 0 router violations, DRC and LVS clean |
 | Coverage | 90% lines and branches | 99.61% and 98.97% |
 | Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 |
