@@ -1,6 +1,136 @@
 Cardigan-SEQ release notes
 ==========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``cardigan_seq_compact_eco2``, ECO 2 on the compact
+derivative: every output slot is clamped to -8191 or above after the output
+registers, and the identifier reads 0x53455102, both made in the metal
+layers alone from 126 of the base's spare cells on a copy of the
+derivative's routed layout. It releases the five levels of release 1.5 again;
+their layouts, netlists and views rebuilt byte for byte, so the top takes
+nothing again for them.
+
+ECO 2 is **not signed off**. Five of its eight clamped pins miss the output
+budget at SS by up to 61.2 ps, and its timing views read the clamped pins up
+to 39 ps later than flat timing, which the views check refuses. Both items
+stand in the pending list with their cause; three attempts at the mapping
+are on record in ``runs/eco2.rst``, with the base-layer change that would
+close the level.
+
+The release is commit 0401693. A clean checkout of it placed beside the
+locked limits rebuilt all six levels with the scripts of ``make signoff``, in
+three chains side by side. The five released levels passed their sign-off
+and every own check, and their views equal the committed ones. ECO 2's
+sign-off ended OPEN on its pending output setup alone, and its own checks
+passed but the views check. The release runs on that build ended in SIGNOFF
+PASS at the five released levels (31 checks for each grade and the
+derivative, 32 for each ECO 1 level, all 12 faults caught, record 18 of 18,
+lock met, nothing open) and in SIGNOFF FAIL at ECO 2 on its output setup
+alone, since a release run takes nothing as open. The runs are recorded in
+``runs/release_r7.rst``, with the digests of every level's final DEF and
+netlist.
+
+What changed
+~~~~~~~~~~~~
+
+* ``GRADE=cardigan_seq_compact ECO=eco2`` takes a target to ECO 2, which
+  builds in ``build/compact/eco2/`` from the patch ``eco/output_clamp.patch``
+  on top of ECO 1's patched copy (``make eco2-rtl``). ``rtl/`` stays frozen.
+  ``make eco2-prove`` proves that the patched copy differs from the
+  derivative's only at the clamped pin and at the identifier.
+* The main testbench and the model gain the level's setting ``+eco2=1`` and
+  the directed run ``clamp``; with the setting off they check what they
+  checked before. The bench checks the identifier against the
+  specification's value.
+* The cones are synthesized onto the spare kinds (``make eco2-cones``) and
+  mapped by a committed table, ``eco/eco2_spare_map.csv``; the metal-only
+  stage (``make layout-spares``) holds the clock nets and every unchanged
+  net, and ``make eco2-wires`` counts the nets rerouted beyond the changed
+  ones (none).
+* The floorplan and cell checks read the spare mapping; the layout picture
+  marks the used spares (``make layout-picture-spares``).
+* Every level's faults name their own level through the level's
+  ``[vars]``, so any level's sign-off runs from any environment: the
+  derivative's no longer needs ``GRADE`` unset.
+* ``make help`` lists every target, and ``make help-check`` holds it to the
+  Makefile's targets; CI runs it, ``layout-check-bad`` and ECO 2's chain up
+  to the spare mapping's equivalence on the derivative's placed database.
+* The bank gate bench's sign-off rows moved to a file of their own, which
+  the ECO 1 levels and the derivative include; ECO 2 does not, because the
+  locked bench checks the identifier of revision 0x01.
+* Every level names its power workload run in ``[vars]`` (``workload_run``),
+  since ECO 2's bench runs carry ``+eco2=1``.
+* The design review adds R52 to R56.
+
+What changed for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing for the five released levels. A part that takes ECO 2 reads
+``views/cardigan_seq_compact_eco2/`` and the section "ECO 2: output clamp and
+metal revision" of the document "Cardigan-SEQ integration": the new
+identifier, the clamp, the later clock-to-output of the clamped pins, and no
+change of footprint, pins or supplies.
+
+Figures of ECO 2
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cardigan_seq_compact_eco2``
+   * - Spare cells used, cells added, removed, resized or moved
+     - 126 in 19 clusters; none
+   * - Nets rerouted, beyond the changed ones; masks changed
+     - 282, none beyond; M1 to M7, V1 to V6
+   * - Setup at SS (sign-off)
+     - -61.2 ps at ``out_data[56]``, 5 of 8 clamped pins; other pins +130 ps
+   * - Hold at FF (sign-off)
+     - +13.3 ps
+   * - Clock-to-output at SS, clamped and other pins
+     - 643 to 791 ps, 434 to 566 ps (derivative 421 to 450 ps)
+   * - Insertion, skew
+     - 273 ps, 32 ps
+   * - Hold buffers, SLVT
+     - 3.03%, none added; 1.19%
+   * - Power on the stream (sign-off), ``make power-modes`` stream, whole run, idle
+     - 147.42 mW; 146.78, 81.87, 57.25 mW (bounds 148.35, 103, 58.91 mW)
+   * - Drop on the stream, VDD / VSS
+     - 1.094 / 1.286%
+   * - Coverage, mutants
+     - 99.61%, 98.97%; 30 of 30, 19 of 20
+
+Rebuilding release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   ln -s /var/cache/cardigan-seq/build build     # any folder with about 40 GB free
+   make signoff                                  # six levels with their own checks
+   signoff run signoff/cardigan_seq.toml --release
+   signoff run signoff/cardigan_seq_1200.toml --release
+   signoff run signoff/cardigan_seq_eco1.toml --release
+   signoff run signoff/cardigan_seq_1200_eco1.toml --release
+   signoff run signoff/cardigan_seq_compact.toml --release
+   signoff run signoff/cardigan_seq_compact_eco2.toml --release   # open: see the pending list
+
+No level needs ``GRADE`` unset any more. On a 48 GB machine run at most
+three whole sign-offs side by side.
+
+Known weaknesses of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ECO 2's identifier map relies on the derivative's netlist structure at the
+  read data register; a resynthesized derivative would need the map again.
+* ECO 2's clusters were chosen by distance from the output registers, not by
+  the routed wire of each net.
+* The locked bank gate bench checks the identifier of revision 0x01, so it
+  does not run in ECO 2's sign-off; ``make check-bank-gates`` on ECO 2
+  accepts only that identifier's error.
+* The weaknesses of release 1.5 below hold for the five released levels.
+
 Release 1.5
 -----------
 

@@ -61,7 +61,7 @@ release-1.4-g1200-eco1,3116e85,final,21.3,0,7.1,0,0,,release run of cardigan_seq
 compact-r1,uncommitted,route,6.3,0,11.8,0,32,,compact derivative first run: place_macro snapped bank B 4 nm off bank A; 32 Metal Spacing violations on M1 to M4 at the eight pair seams
 compact-r3,71d25e9,final,35.5,0,11.4,2,0,,banks abutting exactly and reg_clk delayed at its root: router clean; 2 tracks of overflow on M3 at the A banks' pins; whole sign-off passed but for views and record
 compact-r4,uncommitted,route,19.9,0,15.4,1,0,,half-density strips west of the A banks during global placement: one track of overflow left on M6
-compact,ced15d9,final,30.3,0,13.3,0,0,11638,the level's run: M6 derated 15%; no overflow, router clean; whole sign-off with --record SIGNOFF PASS (30 checks) and all own checks; 146.65 mW stream 57.25 idle; drop 1.094 / 1.286%
+compact,ced15d9,final,30.3,0,13.3,0,0,11638,"the level's run: M6 derated 15%; no overflow, router clean; whole sign-off with --record SIGNOFF PASS (30 checks) and all own checks; 146.65 mW stream 57.25 idle; drop 1.094 / 1.286%"
 signoff-1.5,6038379,final,30.3,0,13.3,0,0,11638,make signoff of all five levels on a clean clone: SIGNOFF PASS at each (the released grade's again at 1d96b03 after its faults check failed on the m8 patch alone) and every own check
 release-1.5,1d96b03,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass)
 release-1.5-g1200,1d96b03,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass)
@@ -69,6 +69,13 @@ release-1.5-eco1,1d96b03,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1
 release-1.5-g1200-eco1,1d96b03,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18)
 release-1.5-compact,1d96b03,final,30.3,0,13.3,0,0,11638,release run of cardigan_seq_compact: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 147.28 mW and 1.094% drop on the stream; mutants 30 of 30 and 19 of 20
 eco2-attempt1,uncommitted,final,-199.0,-716.5,13.3,0,0,,ECO 2 attempt 1: mixed forms over four clusters a pair of slots; sign-off --only slack: output setup on all 8 clamped pins; read data -24.2 ps
-eco2-attempt2,aa50e09,final,-60.1,-186.5,13.3,0,0,,ECO 2 attempt 2: one four-level form, two whole clusters a slot; output setup on 5 of 8 pins; read data -16.1 ps
+eco2-attempt2,aa50e09,final,-60.1,-186.5,13.3,0,0,,"ECO 2 attempt 2: one four-level form, two whole clusters a slot; output setup on 5 of 8 pins; read data -16.1 ps"
 eco2-attempt2-id,0046b99,final,-65.1,-197.3,13.3,0,0,,attempt 2 with bit 1 of the identifier from its inverter's input; read data -1.7 ps at bit 0
-compact_eco2,68c04bb,final,-61.2,-196.6,13.3,0,0,16574.5,ECO 2 level: whole sign-off with --record, 29 checks pass; output setup open on 5 of 8 clamped pins; 282 nets rerouted, none beyond the changed; 147.42 mW on the stream
+compact_eco2,68c04bb,final,-61.2,-196.6,13.3,0,0,,"ECO 2 level: whole sign-off with --record, 29 checks pass; output setup open on 5 of 8 clamped pins; 282 nets rerouted, none beyond the changed; 147.42 mW on the stream"
+signoff-1.6,0401693,final,30.3,0,13.3,0,0,11638,make signoff of all six levels on a clean clone: SIGNOFF PASS at the five released levels with every own check; ECO 2 SIGNOFF OPEN on its output setup (-61.2 ps; 31 passed) with 14 own checks passing and the views check failing; every level's final DEF and netlist as in the rebuild at 576993e
+release-1.6,0401693,final,19.3,0,12.6,0,0,11571,release run of cardigan_seq: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 31 min
+release-1.6-g1200,0401693,final,21.3,0,7.2,2,0,11668,release run of cardigan_seq_1200: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 25 min
+release-1.6-eco1,0401693,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18); 25 min
+release-1.6-g1200-eco1,0401693,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18); 26 min
+release-1.6-compact,0401693,final,30.3,0,13.3,0,0,11638,release run of cardigan_seq_compact: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 27 min
+release-1.6-compact-eco2,0401693,final,-61.2,-196.6,13.3,0,0,,release run of cardigan_seq_compact_eco2: SIGNOFF FAIL on slack alone (output setup at SS on 5 of 8 clamped pins; 31 passed; frozen 6 of 6; faults 11 of 11; record 18 of 18); not signed off; 23 min

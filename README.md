@@ -8,8 +8,8 @@ last conversion and the leak of each sample into the next one, and delivers
 coefficients through a 32-bit register port on `reg_clk`. The block is one
 flat level in ASAP7 with 24 SRAM macros, in two speed grades built from the
 same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
-(released as 1.0 to 1.5) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
-signed off in 1.2 to 1.5). The table
+(released as 1.0 to 1.6) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
+signed off in 1.2 to 1.6). The table
 `constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
 takes any make target to the faster grade, which builds in `build/g1200/`.
 ECO 1 gives each of the 16 coefficient banks a clock gate on its chip enable,
@@ -17,7 +17,7 @@ as a patch to a copy of the frozen RTL and a scripted stage on each grade's
 signed-off layout; `ECO=eco1` takes a target to the ECO level of the grade
 (`cardigan_seq_eco1`, `cardigan_seq_1200_eco1`), which builds in `build/eco1/`
 and `build/g1200/eco1/` (`eco/README.rst`). Both ECO levels were released in
-1.3 to 1.5. Since 1.4, power and static drop are counted on the stream, the
+1.3 to 1.6. Since 1.4, power and static drop are counted on the stream, the
 part of the testbench's workload run in which a block arrives in every
 cycle (`runs/power_stream.rst`). The compact derivative `cardigan_seq_compact`
 carries ECO 1's function, synthesized from the patched copy, in a die of
@@ -28,7 +28,7 @@ the derivative in the metal layers alone, from its spare cells: no output
 slot carries -8192, and the identifier reads 0x53455102
 (`cardigan_seq_compact_eco2`, `GRADE=cardigan_seq_compact ECO=eco2`, in
 `build/compact/eco2/`; `runs/eco2.rst`). It misses the output budget on five
-pins and is not signed off.
+pins and is not signed off; release 1.6 carries it as open.
 
 ![Routed layout](doc/pictures/routed_small.png)
 
@@ -98,13 +98,27 @@ passed at every level. The five release runs on that build at 1d96b03 gave
 derivative, 32 for each ECO level, 12 of 12 faults, record 18 of 18 and lock
 met, nothing open (`runs/release_r6.rst`).
 
+Release 1.6 is commit 0401693. It adds ECO 2 on the compact derivative,
+`cardigan_seq_compact_eco2`, which is **not signed off**, and releases the
+five levels of 1.5 again with their layouts, netlists and views unchanged. A
+clean checkout of it placed beside the locked limits rebuilt all six levels
+with the scripts of `make signoff`, three chains side by side; the five
+released levels passed sign-off and every own check, and every committed
+view equals the rebuilt one. The release runs on that build gave **SIGNOFF
+PASS** at the five released levels (31 checks for each grade and the
+derivative, 32 for each ECO 1 level, 12 of 12 faults, record 18 of 18 and
+lock met, nothing open) and SIGNOFF FAIL at ECO 2 on its output setup at SS
+alone (-61.2 ps, the pending row), with its other 31 checks passing
+(`runs/release_r7.rst`, which lists the digest of every level's final DEF
+and netlist).
+
 ## Targets and results
 
 Every figure below comes from the whole sign-off and own checks of release
 1.2's rebuild (clean checkout of commit c14e4f3), which repeated the figures
 of release 1.1 for both grades, and which the rebuilds of release 1.3
-(commit ea09721), release 1.4 (commit 3116e85) and release 1.5 (commit
-1d96b03) repeated to the digits that sign-off prints; coverage and mutants come from the same sign-off, the LVT share from the cell check at commit 3118775. Power and drop
+(commit ea09721), release 1.4 (commit 3116e85), release 1.5 (commit
+1d96b03) and release 1.6 (commit 0401693) repeated to the digits that sign-off prints; coverage and mutants come from the same sign-off, the LVT share from the cell check at commit 3118775. Power and drop
 come from sign-off's power and drop checks on the stream window, run on the
 layouts of release 1.3 at commit 6ba2808 and repeated by the rebuild of
 release 1.4, and the power per mode from `make power-modes` of each grade at
@@ -234,7 +248,9 @@ identifier 0x53455102, made from 126 of the base's spare cells on a copy of
 the derivative's routed layout (layout run `compact_eco2`, `runs/eco2.rst`).
 The figures come from its whole sign-off with `--record` and its own checks
 on the build of commit 68c04bb, power per mode from `make
-GRADE=cardigan_seq_compact ECO=eco2 power-modes` on the same layout. The level
+GRADE=cardigan_seq_compact ECO=eco2 power-modes` on the same layout; the
+rebuild of release 1.6 (commit 0401693) gave the same final DEF and netlist
+byte for byte, and its sign-off the same figures. The level
 is **not signed off**: five of the eight clamped pins miss the output budget,
 which the pending list holds with its cause.
 
@@ -277,7 +293,7 @@ one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
 routing, GDS, the whole sign-off in three modes at SS, TT and FF, the
 project's own checks and their faults in sign-off, the hand-off views for the
-top, the integration notes, CI and releases 1.0 to 1.5. For grade 1200:
+top, the integration notes, CI and releases 1.0 to 1.6. For grade 1200:
 synthesis, layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS,
 views, every own check, the bench, coverage and mutants at 833.333 ps, and the
 whole sign-off. For ECO 1 on both grades: the patch, synthesis and equivalence
@@ -394,9 +410,9 @@ check and its spoiled copies, early sign-off and placed equivalence), and ECO
 2 (its copy, design description and bench with `+eco2=1`, and synthesis),
 after which the committed spare mapping is applied to the derivative's CI
 placement and proved equal to ECO 2's copy (`eco2-equiv-placed`). It ends
-with a pass/fail count. On a clean clone of commit 68c04bb with an empty
-HOME, run beside the rebuild of release 1.6, all 48 steps passed in 15
-minutes 4 seconds, of which the four chains took 272 s. `make signoff`
+with a pass/fail count. On a clean clone of the release commit 0401693 with
+an empty HOME, run alone, all 48 steps passed in 10 minutes 48 seconds, of
+which the four chains took 213 s (`runs/release_r7.rst`). `make signoff`
 rebuilds both grades from the netlist to GDS and the views, then ECO 1 on
 each, then the compact derivative and its ECO 2, and runs the whole sign-off
 and the own checks of all six levels. `make help` lists every target.
