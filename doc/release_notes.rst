@@ -9,8 +9,10 @@ derivative: every output slot is clamped to -8191 or above after the output
 registers, and the identifier reads 0x53455102, both made in the metal
 layers alone from 126 of the base's spare cells on a copy of the
 derivative's routed layout. It releases the five levels of release 1.5 again;
-their layouts, netlists and views rebuilt byte for byte, so the top takes
-nothing again for them.
+their views rebuilt byte for byte and their sign-off figures equal release
+1.5's, so the top takes nothing again for them. Release 1.5 kept no digests
+of the final DEFs and netlists, so these were not compared byte for byte with
+it; release 1.6 records them.
 
 ECO 2 is **not signed off**. Five of its eight clamped pins miss the output
 budget at SS by up to 61.2 ps, and its timing views read the clamped pins up

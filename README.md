@@ -100,7 +100,9 @@ met, nothing open (`runs/release_r6.rst`).
 
 Release 1.6 is commit 0401693. It adds ECO 2 on the compact derivative,
 `cardigan_seq_compact_eco2`, which is **not signed off**, and releases the
-five levels of 1.5 again with their layouts, netlists and views unchanged. A
+five levels of 1.5 again with their views unchanged (their layouts and
+netlists were compared with 1.5's through the views and the record alone,
+since 1.5 kept no digests of them). A
 clean checkout of it placed beside the locked limits rebuilt all six levels
 with the scripts of `make signoff`, three chains side by side; the five
 released levels passed sign-off and every own check, and every committed
