@@ -180,7 +180,7 @@ check-clock-tree:
 OFFSETS_REFERENCE_RUN = offsets_zero
 # the compact derivative's layout plans its offsets from a table of its own
 ifeq ($(GRADE_COMPACT),1)
-export CHECK_OFFSETS = flow/offsets_compact.csv
+export CHECK_OFFSETS = flow/offsets$(GRADE_SUFFIX).csv
 endif
 check_run_dirs = $(LAYOUT_DIR)/results/asap7/cardigan_seq/$(1) $(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(1)
 # An ECO level's netlist and repair logs are those of the grade's run that it starts from.
@@ -243,7 +243,8 @@ drop-map-bad:
 grade-design:
 	$(if $(filter cardigan_seq,$(GRADE)),$(error the released grade is described by design.json itself))
 	mkdir -p $(GRADE_BUILD)
-	python3 scripts/grade_design.py --grade $(GRADE) $(if $(GRADE_COMPACT),--rtl-dir $(ECO_RTL_DIR)) \
+	python3 scripts/grade_design.py --grade $(GRADE) $(if $(GRADE_COMPACT),--rtl-dir $(LEVEL_DESIGN_RTL)) \
+	  $(if $(ECO_BENCH_SETTING),--bench-setting '$(ECO_BENCH_SETTING)' --bench-tests '$(ECO_BENCH_TESTS)') \
 	  --out $(GRADE_BUILD)/design.json
 
 grade-design-update: grade-design

@@ -66,9 +66,22 @@ LEVEL_BUILD = $(if $(ECO),$(ECO_BUILD),$(GRADE_BUILD))
 LEVEL_PATCHED = $(if $(ECO)$(GRADE_COMPACT),1)
 ifeq ($(GRADE_COMPACT),1)
 GATES_DIR = $(GRADE_BUILD)/gates
-GATES_SOURCE = build/eco1
+GATES_SOURCE = $(if $(GRADE_COMPACT_B),build/eco2,build/eco1)
 XCHECK_DIR = $(GRADE_BUILD)/xcheck
 EQUIV_PLACED_DIR = $(GRADE_BUILD)/equiv_placed
+endif
+
+# Base revision B of the derivative is ECO 2's patched copy synthesized from the start, so it
+# takes ECO 2's copy and bench setting.
+LEVEL_ECO2 = $(or $(filter eco2,$(ECO)),$(GRADE_COMPACT_B))
+LEVEL_DESIGN_RTL = $(if $(LEVEL_ECO2),$(ECO2_RTL_DIR),$(ECO_RTL_DIR))
+LEVEL_COPY_TARGET = $(if $(LEVEL_ECO2),eco2-rtl,eco-rtl)
+ifeq ($(GRADE_COMPACT_B),1)
+ECO_BENCH_SETTING = +eco2=1
+ECO_BENCH_TESTS = +test=clamp
+ifneq ($(ECO),)
+$(error ECO=$(ECO): base revision B carries ECO 1's and ECO 2's function in its own design)
+endif
 endif
 
 ifneq ($(filter-out eco1 eco2,$(ECO)),)

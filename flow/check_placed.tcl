@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     lappend faults "macro $name is [$inst getPlacementStatus], not fixed"
   }
   set orients {R0 MX}
-  if { [info exists ::env(GRADE)] && $::env(GRADE) eq "cardigan_seq_compact"
+  if { [info exists ::env(GRADE)] && $::env(GRADE) in {cardigan_seq_compact cardigan_seq_compact_b}
        && [string match {*.u_residue.u_bank_b.u_macro} $name] } {
     lappend orients MY
   }

@@ -50,10 +50,13 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
+# the levels in the compact outline: the derivative and its base revision B
+COMPACT_OUTLINE = $(filter cardigan_seq_compact cardigan_seq_compact_b,$(GRADE))
+
 # The compact derivative: a core of 2,820 sites by 376 rows (152.28 x 101.52 um) in a die of
 # 156.60 x 105.84 um, 1 um halos, and a lane band of FLOORPLAN_LANE_BAND um (the floorplan
 # document, "Compact derivative", derives them). It takes grade 1200's grid.
-ifeq ($(GRADE),cardigan_seq_compact)
+ifneq ($(COMPACT_OUTLINE),)
 export DIE_AREA = 0 0 156.6 105.84
 export CORE_AREA = 2.16 2.16 154.44 103.68
 export MACRO_PLACE_HALO = 1 1
@@ -67,25 +70,31 @@ endif
 # power grid
 export PDN_TCL = $(FLOW_SETTINGS_DIR)/pdn.tcl
 export PDN_M6_M7_PITCH = 5.4
-ifneq ($(filter cardigan_seq_1200 cardigan_seq_compact,$(GRADE)),)
+ifneq ($(filter cardigan_seq_1200 $(COMPACT_OUTLINE),$(GRADE)),)
 export PDN_M6_M7_PITCH = 2.7
 endif
 export PDN_MACRO_HALO = $(firstword $(MACRO_PLACE_HALO))
 
 # placement
 export PLACE_DENSITY = 0.62
-ifeq ($(GRADE),cardigan_seq_compact)
+ifneq ($(COMPACT_OUTLINE),)
 export PLACE_DENSITY = 0.80
 endif
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/scan_stitch.tcl
 # The compact derivative's base carries spare cells, placed after the stitch on a grid of
 # 8 by 6 points (19.0 by 16.9 um).
-ifeq ($(GRADE),cardigan_seq_compact)
+ifneq ($(COMPACT_OUTLINE),)
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SETTINGS_DIR)/pin_strips.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/place_compact.tcl
 export SPARE_COLUMNS = 8
 export SPARE_ROWS = 6
+endif
+# Base revision B adds clusters beside the registers where late changes land, planned at
+# 5 um from them so that they stay within the rule's 10 um after detailed placement.
+ifeq ($(GRADE),cardigan_seq_compact_b)
+export SPARE_GROUPS = $(FLOW_SETTINGS_DIR)/spare_groups_compact_b.csv
+export SPARE_PLAN_REACH = 5.0
 endif
 export POST_DETAIL_PLACE_TCL = $(FLOW_SETTINGS_DIR)/check_placed.tcl
 
@@ -101,11 +110,14 @@ export PRE_CTS_TCL = $(FLOW_SETTINGS_DIR)/cts_prepare.tcl
 ifeq ($(GRADE),cardigan_seq_compact)
 LAYOUT_OFFSETS ?= $(FLOW_SETTINGS_DIR)/offsets_compact.csv
 endif
+ifeq ($(GRADE),cardigan_seq_compact_b)
+LAYOUT_OFFSETS ?= $(FLOW_SETTINGS_DIR)/offsets_compact_b.csv
+endif
 LAYOUT_OFFSETS ?= $(FLOW_SETTINGS_DIR)/offsets.csv
 export OFFSET_TABLE = $(LAYOUT_OFFSETS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SETTINGS_DIR)/post_cts.tcl
-ifeq ($(GRADE),cardigan_seq_compact)
+ifneq ($(COMPACT_OUTLINE),)
 export BALANCE_REG_CLK = 1
 endif
 export HOLD_SLACK_MARGIN = 10
@@ -120,7 +132,7 @@ endif
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-ifeq ($(GRADE),cardigan_seq_compact)
+ifneq ($(COMPACT_OUTLINE),)
 export FASTROUTE_TCL = $(FLOW_SETTINGS_DIR)/fastroute.tcl
 GRT_M6_ADJUSTMENT ?= 0.15
 export GRT_M6_ADJUSTMENT

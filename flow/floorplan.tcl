@@ -48,13 +48,13 @@ set coef_b_orient R0
 set acc_w 8.36
 set acc_h 28.0
 
-# The compact derivative (GRADE cardigan_seq_compact) has its own outline in flow/config.mk
+# The compact outline (GRADE cardigan_seq_compact or cardigan_seq_compact_b) is set in flow/config.mk
 # and packs the bands: 1 um halos, a lane band of FLOORPLAN_LANE_BAND um, and bank B
 # mirrored to abut bank A, its pins facing east. The coefficient banks keep the 2.16 um grid
 # and stand at a pitch of 12.96 um from 2.16 um above the core's south edge, so that the
 # channels between the pairs are all 4.96 um wide; each bank stays inside its lane's stripe
 # of 12.69 um.
-set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) eq "cardigan_seq_compact" }]
+set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) in {cardigan_seq_compact cardigan_seq_compact_b} }]
 if { $compact } {
   set halo 1.0
   set coef_gap 0.0

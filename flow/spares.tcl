@@ -95,10 +95,64 @@ proc spare_spot { x y } {
   return {}
 }
 
-set db [ord::get_db]
-set clusters 0
-set cells 0
-set area 0.0
+# Makes cluster TAG at the spot (x, y) and returns its centre as placed.
+set ::spare_setup [dict create spare_kinds $spare_kinds spare_tie $spare_tie core_x0 $core_x0 \
+  core_y0 $core_y0 site_w $site_w row_h $row_h dbu $dbu]
+proc spare_cluster { tag x y } {
+  dict with ::spare_setup {}
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  lassign $::spare_box cluster_w cluster_h
+
+  set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${tag}_tie]
+  set net [odb::dbNet_create $block ${tag}_tie_net]
+  set members [list $tie]
+  foreach iterm [$tie getITerms] {
+    if { [$iterm isOutputSignal] } {
+      $iterm connect $net
+    }
+  }
+  foreach { kind master } $spare_kinds {
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${tag}_$kind]
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal] } {
+        $iterm connect $net
+      }
+    }
+    lappend members $inst
+  }
+
+  # two rows, left to right, from the spot's lower left corner on the site grid
+  set left [snap_to [expr { $x - $cluster_w / 2 }] $core_x0 $site_w]
+  set bottom [snap_down [expr { $y - $cluster_h / 2 }] $core_y0 $row_h]
+  set cursor $left
+  set line 0
+  foreach inst $members {
+    set width [expr { [[$inst getMaster] getWidth] / $dbu }]
+    if { $cursor + $width > $left + $cluster_w + 0.01 && $line == 0 } {
+      set line 1
+      set cursor $left
+    }
+    $inst setLocation [expr { round($cursor * $dbu) }] [expr { round(($bottom + $line * $row_h) * $dbu) }]
+    $inst setOrient [expr { (round(($bottom - $core_y0) / $row_h) + $line) % 2 ? "MX" : "R0" }]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    set cursor [expr { $cursor + $width }]
+    if { $inst != $tie } {
+      incr ::spare_cells
+      set ::spare_area [expr { $::spare_area + $width * [[$inst getMaster] getHeight] / $dbu }]
+    }
+  }
+  $net setDoNotTouch 1
+  incr ::spare_clusters
+  utl::info FLW 982 [format "Spare cluster %s at (%.2f, %.2f)." $tag $left $bottom]
+  return [list [expr { $left + $cluster_w / 2 }] [expr { $bottom + $cluster_h / 2 }]]
+}
+
+set ::spare_clusters 0
+set ::spare_cells 0
+set ::spare_area 0.0
+set grid_centres {}
 for { set row 0 } { $row < $rows } { incr row } {
   for { set column 0 } { $column < $columns } { incr column } {
     set x [expr { $core_x0 + ($column + 0.5) * $pitch_x }]
@@ -107,54 +161,16 @@ for { set row 0 } { $row < $rows } { incr row } {
     if { $spot eq {} } {
       utl::error FLW 981 [format "No room for the spare cluster at (%.1f, %.1f)." $x $y]
     }
-    lassign $spot x y
     set tag [format "spare_c%d%d" $row $column]
-
-    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${tag}_tie]
-    set net [odb::dbNet_create $block ${tag}_tie_net]
-    set members [list $tie]
-    foreach iterm [$tie getITerms] {
-      if { [$iterm isOutputSignal] } {
-        $iterm connect $net
-      }
-    }
-    foreach { kind master } $spare_kinds {
-      set inst [odb::dbInst_create $block [$db findMaster $master] ${tag}_$kind]
-      foreach iterm [$inst getITerms] {
-        if { [$iterm getSigType] ni {POWER GROUND} && [$iterm isInputSignal] } {
-          $iterm connect $net
-        }
-      }
-      lappend members $inst
-    }
-
-    # two rows, left to right, from the spot's lower left corner on the site grid
-    set left [snap_to [expr { $x - $cluster_w / 2 }] $core_x0 $site_w]
-    set bottom [snap_down [expr { $y - $cluster_h / 2 }] $core_y0 $row_h]
-    set cursor $left
-    set line 0
-    foreach inst $members {
-      set width [expr { [[$inst getMaster] getWidth] / $dbu }]
-      if { $cursor + $width > $left + $cluster_w + 0.01 && $line == 0 } {
-        set line 1
-        set cursor $left
-      }
-      $inst setLocation [expr { round($cursor * $dbu) }] [expr { round(($bottom + $line * $row_h) * $dbu) }]
-      $inst setOrient [expr { (round(($bottom - $core_y0) / $row_h) + $line) % 2 ? "MX" : "R0" }]
-      $inst setPlacementStatus PLACED
-      $inst setDoNotTouch 1
-      set cursor [expr { $cursor + $width }]
-      if { $inst != $tie } {
-        incr cells
-        set area [expr { $area + $width * [[$inst getMaster] getHeight] / $dbu }]
-      }
-    }
-    $net setDoNotTouch 1
-    incr clusters
-    utl::info FLW 982 [format "Spare cluster %s at (%.2f, %.2f)." $tag $left $bottom]
+    lappend grid_centres $tag [spare_cluster $tag {*}$spot]
   }
 }
+
+if { [info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne "" } {
+  source [file join [file dirname [info script]] spare_groups.tcl]
+}
+
 # supplies of the new cells
 global_connect
 utl::info FLW 983 [format "Placed %d spare clusters: %d cells of %.1f um2, and %d tie cells." \
-  $clusters $cells $area $clusters]
+  $::spare_clusters $::spare_cells $::spare_area $::spare_clusters]

@@ -80,7 +80,7 @@ if { [catch {
   # The compact derivative's spare cells (spare_cRC_KIND, spare_cRC_tie) are counted apart
   # from the function's cells. Its floorplan reads the lane band's width from the flow
   # settings, which only the layout flow exports.
-  set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) eq "cardigan_seq_compact" }]
+  set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) in {cardigan_seq_compact cardigan_seq_compact_b} }]
   if { $compact && ![info exists ::env(FLOORPLAN_LANE_BAND)] } {
     set ::env(FLOORPLAN_LANE_BAND) [exec make --no-print-directory -s -f flow/config.mk GRADE=$::env(GRADE) \
       --eval {flow-setting: ; @echo $(FLOORPLAN_LANE_BAND)} flow-setting]

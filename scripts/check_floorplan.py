@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import subprocess
@@ -34,8 +35,9 @@ UNITS = [
     ("history inversion", r"u_history\.", "history"),
 ]
 
-# The compact derivative keeps the released rules but for these targets of its own.
-COMPACT = "cardigan_seq_compact"
+# The compact derivative and its base revision B keep the released rules but for these
+# targets of their own.
+COMPACT_LEVELS = ("cardigan_seq_compact", "cardigan_seq_compact_b")
 COMPACT_UTILIZATION_TARGET = 70.9
 COMPACT_HALO_UM = 1.0
 COMPACT_BAND_DENSITY_LIMIT = 0.78
@@ -55,13 +57,19 @@ SPARE_KINDS = {
     "xor2": "XOR2x1_ASAP7_75t_R", "sdfh": "SDFHx1_ASAP7_75t_R", "icg": "ICGx1_ASAP7_75t_R",
 }
 SPARE_TIE = "TIELOx1_ASAP7_75t_R"
-SPARE_NAME = re.compile(r"spare_c(\d)(\d)_(\w+)")
+# grid clusters spare_cRC_KIND, and clusters added for a group spare_aNN_KIND
+SPARE_NAME = re.compile(r"spare_(c\d\d|a\d\d)_(\w+)")
 SPARE_PITCH_UM = (19.0, 17.0)
 SPARE_PITCH_TOLERANCE = 0.5
 # The flow sets a cluster in two rows of 3.6 um; detailed placement spreads it a little.
 SPARE_CLUSTER_UM = (8.0, 3.0)
 # kinds that a metal-only ECO must leave on their tie nets
 HELD_KINDS = ("sdfh", "icg")
+# kinds that merge inputs, which a group's rule counts
+MERGING_KINDS = ("nand2", "nor2", "aoi21", "oai21", "aoi22", "oai22")
+SPARE_GROUP_REACH_UM = 10.0
+SPARE_GROUPS_HEADER = "group,register,first_bit,last_bit,clusters"
+SPARE_CLUSTERS_HEADER = "cluster,group,x,y"
 SPARE_MAP_HEADER = "instance,kind,pin,connect"
 
 PIN_SIDES = [
@@ -88,7 +96,7 @@ def read_config(path, grade):
     """The flow settings as make sets them for the level, conditionals included."""
     names = ["DIE_AREA", "CORE_AREA", "MACRO_PLACE_HALO", "MACRO_ROWS_HALO_X",
              "MACRO_ROWS_HALO_Y", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"]
-    if grade == COMPACT:
+    if grade in COMPACT_LEVELS:
         names += ["FLOORPLAN_LANE_BAND", "SPARE_COLUMNS", "SPARE_ROWS"]
     if not os.path.isfile(path):
         raise InputError(f"cannot read the flow settings {path}")
@@ -290,7 +298,7 @@ class Level:
     def __init__(self, grade, settings):
         self.grade = grade
         self.settings = settings
-        self.compact = grade == COMPACT
+        self.compact = grade in COMPACT_LEVELS
         self.utilization = COMPACT_UTILIZATION_TARGET if self.compact else UTILIZATION_TARGET
         self.halo = COMPACT_HALO_UM if self.compact else HALO_UM
         self.band_limit = COMPACT_BAND_DENSITY_LIMIT if self.compact else BAND_DENSITY_LIMIT
@@ -765,15 +773,15 @@ def spare_clusters(level, placed, sizes, core):
         match = SPARE_NAME.fullmatch(name) if level.compact else None
         if not match:
             continue
-        row, column, kind = int(match.group(1)), int(match.group(2)), match.group(3)
-        if row >= rows or column >= columns or (kind != "tie" and kind not in SPARE_KINDS):
+        tag, kind = match.groups()
+        outside = tag.startswith("c") and (int(tag[1]) >= rows or int(tag[2]) >= columns)
+        if outside or (kind != "tie" and kind not in SPARE_KINDS):
             clusters[None]["members"][name] = name
         else:
-            clusters[(row, column)]["members"][kind] = name
+            clusters[tag]["members"][kind] = name
     for key, cluster in clusters.items():
         if key is None:
             continue
-        row, column = key
         boxes = [cell_box(placed["components"][name], sizes) for name in cluster["members"].values()
                  if placed["components"][name]["status"] != "UNPLACED"]
         if len(boxes) < len(cluster["members"]):
@@ -781,27 +789,41 @@ def spare_clusters(level, placed, sizes, core):
             continue
         box = (min(b[0] for b in boxes), min(b[1] for b in boxes),
                max(b[2] for b in boxes), max(b[3] for b in boxes))
-        grid = (core[0] + (column + 0.5) * pitch_x, core[1] + (row + 0.5) * pitch_y)
-        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        cluster.update(box=box, grid=grid, offset=(centre[0] - grid[0], centre[1] - grid[1]))
+        cluster.update(box=box)
+        if key.startswith("c"):
+            row, column = int(key[1]), int(key[2])
+            grid = (core[0] + (column + 0.5) * pitch_x, core[1] + (row + 0.5) * pitch_y)
+            centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            cluster.update(grid=grid, offset=(centre[0] - grid[0], centre[1] - grid[1]))
     return dict(clusters), (pitch_x, pitch_y), (columns, rows)
 
 
-def check_spares(report, level, placed, sizes, pins, core, mapping=None):
+def check_spares(report, level, placed, sizes, pins, core, mapping=None, groups=None):
     components = placed["components"]
     clusters, pitch, grid = spare_clusters(level, placed, sizes, core)
     strays = sorted(clusters.pop(None, {"members": {}})["members"])
     expected = set(SPARE_KINDS) | {"tie"}
-    incomplete = [f"spare_c{row}{column}" for (row, column), cluster in sorted(clusters.items())
+    incomplete = [f"spare_{key}" for key, cluster in sorted(clusters.items())
                   if set(cluster["members"]) != expected]
     wrong_master = sorted(name for cluster in clusters.values() for kind, name in cluster["members"].items()
                           if components[name]["master"] != SPARE_KINDS.get(kind, SPARE_TIE))
     faults = ([f"{len(incomplete)} incomplete, such as {incomplete[0]}"] if incomplete else []) \
         + ([f"{len(strays)} cells of no cluster, such as {strays[0]}"] if strays else []) \
         + ([f"{wrong_master[0]} is a {components[wrong_master[0]]['master']}"] if wrong_master else [])
-    report.check(len(clusters) == grid[0] * grid[1] and not faults,
-                 f"{len(clusters)} spare clusters of {len(SPARE_KINDS)} cells and a tie cell each, on a grid "
-                 f"of {grid[0]} by {grid[1]}" + (f"; {'; '.join(faults)}" if faults else ""))
+    grid_keys = {f"c{row}{column}" for row in range(grid[1]) for column in range(grid[0])}
+    if groups is None:
+        report.check(set(clusters) == grid_keys and not faults,
+                     f"{len(clusters)} spare clusters of {len(SPARE_KINDS)} cells and a tie cell each, on a grid "
+                     f"of {grid[0]} by {grid[1]}" + (f"; {'; '.join(faults)}" if faults else ""))
+    else:
+        listed = {row["cluster"].removeprefix("spare_") for row in groups["clusters"]}
+        faults += [f"spare_{key} is not in the cluster list" for key in sorted(set(clusters) - listed)]
+        faults += [f"spare_{key} of the cluster list is not in the layout" for key in sorted(listed - set(clusters))]
+        faults += [f"the grid's spare_{key} is not in the cluster list" for key in sorted(grid_keys - listed)]
+        report.check(clusters and not faults,
+                     f"{len(clusters)} spare clusters of {len(SPARE_KINDS)} cells and a tie cell each, "
+                     f"{len(listed)} in the level's list: the grid of {grid[0]} by {grid[1]} and "
+                     f"{len(listed - grid_keys)} added" + fault_list(faults))
 
     if mapping is not None:
         used = check_spare_map(report, placed, clusters, pins, mapping)
@@ -815,24 +837,30 @@ def check_spares(report, level, placed, sizes, pins, core, mapping=None):
                  f"{SPARE_PITCH_UM[1]:g} um planned")
     astray = []
     farthest = (0.0, None)
-    for (row, column), cluster in sorted(clusters.items()):
-        name = f"spare_c{row}{column}"
+    for key, cluster in sorted(clusters.items()):
+        name = f"spare_{key}"
         if cluster["box"] is None:
             astray.append(f"{name} is not placed")
             continue
-        box, offset = cluster["box"], cluster["offset"]
+        box = cluster["box"]
         if box[2] - box[0] > SPARE_CLUSTER_UM[0] or box[3] - box[1] > SPARE_CLUSTER_UM[1]:
             astray.append(f"{name} spreads over {box[2] - box[0]:.2f} x {box[3] - box[1]:.2f} um")
+        if "offset" not in cluster:
+            continue
+        offset = cluster["offset"]
         if abs(offset[0]) > pitch[0] / 2 or abs(offset[1]) > pitch[1] / 2:
             astray.append(f"{name} lies outside its grid cell")
         distance = (offset[0] ** 2 + offset[1] ** 2) ** 0.5
         if distance > farthest[0]:
             farthest = (distance, name)
     report.check(clusters and not astray,
-                 f"every spare cluster inside its grid cell and within {SPARE_CLUSTER_UM[0]:g} x "
+                 f"every {'grid ' if groups else ''}spare cluster inside its grid cell and within {SPARE_CLUSTER_UM[0]:g} x "
                  f"{SPARE_CLUSTER_UM[1]:g} um; the farthest, {farthest[1]}, is {farthest[0]:.1f} um "
                  f"from its grid point"
                  + (f"; {'; '.join(astray[:3])}" if astray else ""))
+
+    if groups is not None:
+        check_spare_groups(report, placed, sizes, clusters, groups)
 
     area = collections.Counter()
     count = collections.Counter()
@@ -852,14 +880,91 @@ def check_spares(report, level, placed, sizes, pins, core, mapping=None):
     return used
 
 
+def read_csv_rows(path, what, header):
+    rows = []
+    columns = header.split(",")
+    lines = [line.strip() for line in read_text(path, what).splitlines()]
+    lines = [line for line in lines if line and not line.startswith("#")]
+    if not lines or lines[0] != header:
+        raise InputError(f"{path} does not begin with the header {header}")
+    for line in lines[1:]:
+        fields = line.split(",")
+        if len(fields) != len(columns) or not all(fields):
+            raise InputError(f"{path}: {line!r} is not {header}")
+        rows.append(dict(zip(columns, fields)))
+    if not rows:
+        raise InputError(f"{path} has no rows")
+    return rows
+
+
+def read_spare_groups(groups_path, clusters_path):
+    groups = read_csv_rows(groups_path, "spare group list", SPARE_GROUPS_HEADER)
+    for group in groups:
+        try:
+            group["bits"] = range(int(group["first_bit"]), int(group["last_bit"]) + 1)
+            group["clusters"] = int(group["clusters"])
+        except ValueError:
+            raise InputError(f"{groups_path}: group {group['group']} has a bit or count that is no number")
+    clusters = read_csv_rows(clusters_path, "spare cluster list", SPARE_CLUSTERS_HEADER)
+    names = {group["group"] for group in groups} | {"grid"}
+    for row in clusters:
+        if row["group"] not in names or not SPARE_NAME.fullmatch(row["cluster"] + "_tie"):
+            raise InputError(f"{clusters_path}: {row['cluster']} of group {row['group']} fits no group or name")
+    return {"groups": groups, "clusters": clusters}
+
+
+def check_spare_groups(report, placed, sizes, clusters, groups):
+    """Every group's whole clusters within reach of its registers, measured cell by cell."""
+    components = placed["components"]
+    by_group = collections.defaultdict(list)
+    for row in groups["clusters"]:
+        by_group[row["group"]].append(row["cluster"].removeprefix("spare_"))
+    registers = collections.defaultdict(dict)
+    for name, component in components.items():
+        match = re.match(r"(.+?)\[(\d+)\]", name)
+        if match and component["status"] != "UNPLACED":
+            registers[match.group(1)][int(match.group(2))] = name
+
+    def centre(name):
+        box = cell_box(components[name], sizes)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    for group in groups["groups"]:
+        found = registers.get(group["register"], {})
+        missing = [bit for bit in group["bits"] if bit not in found]
+        if missing:
+            report.check(False, f"spare group {group['group']}: no register {group['register']}[{missing[0]}]")
+            continue
+        points = [centre(found[bit]) for bit in group["bits"]]
+        box = (min(p[0] for p in points), min(p[1] for p in points),
+               max(p[0] for p in points), max(p[1] for p in points))
+        needed = group["clusters"] * len(MERGING_KINDS)
+        within = 0
+        farthest = 0.0
+        for key in by_group.get(group["group"], []):
+            for kind in MERGING_KINDS:
+                name = clusters.get(key, {"members": {}})["members"].get(kind)
+                if name is None:
+                    continue
+                x, y = centre(name)
+                distance = math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+                farthest = max(farthest, distance)
+                within += distance <= SPARE_GROUP_REACH_UM
+        report.check(within >= needed,
+                     f"spare group {group['group']}: {within} merging cells of its "
+                     f"{len(by_group.get(group['group'], []))} clusters within {SPARE_GROUP_REACH_UM:g} um of its "
+                     f"{len(points)} registers, {needed} needed ({group['clusters']} whole clusters); the farthest "
+                     f"lies {farthest:.1f} um away")
+
+
 def check_spares_tied(report, placed, clusters, pins):
     """A level without an ECO: every spare input on its cluster's tie net, outputs open."""
     components = placed["components"]
     nets = placed["nets"]
     net_of = pin_nets(nets)
     faults = []
-    for (row, column), cluster in sorted(clusters.items()):
-        net = f"spare_c{row}{column}_tie_net"
+    for key, cluster in sorted(clusters.items()):
+        net = f"spare_{key}_tie_net"
         wanted = set()
         for kind, name in cluster["members"].items():
             cell_pins = pins.get(components[name]["master"], {})
@@ -905,8 +1010,7 @@ def check_spare_map(report, placed, clusters, pins, mapping):
     spare_at = {name: (key, kind) for key, cluster in clusters.items() for kind, name in cluster["members"].items()}
 
     def tie_net(name):
-        row, column = spare_at[name][0]
-        return f"spare_c{row}{column}_tie_net"
+        return f"spare_{spare_at[name][0]}_tie_net"
 
     def cell_pins(name, direction=None):
         directions = pins.get(components[name]["master"], {})
@@ -1008,8 +1112,8 @@ def check_spare_map(report, placed, clusters, pins, mapping):
     # each tie net: its tie cell, the inputs of unused and held spares, and the table's tied pins
     faults = []
     total = 0
-    for (row, column), cluster in sorted(clusters.items()):
-        net = f"spare_c{row}{column}_tie_net"
+    for key, cluster in sorted(clusters.items()):
+        net = f"spare_{key}_tie_net"
         members = cluster["members"]
         expected = set()
         if "tie" in members:
@@ -1043,9 +1147,13 @@ def main():
                         "without it every spare must be tied off")
     parser.add_argument("--base-def", help="routed DEF of the level that the ECO starts from, whose nets "
                         "the mapping's pin: entries name")
+    parser.add_argument("--spare-groups", help="the level's spare groups (flow/spare_groups_*.csv)")
+    parser.add_argument("--spare-clusters", help="the cluster list that the flow wrote with the groups")
     args = parser.parse_args()
     if bool(args.spare_map) != bool(args.base_def):
         parser.error("--spare-map and --base-def go together")
+    if bool(args.spare_groups) != bool(args.spare_clusters):
+        parser.error("--spare-groups and --spare-clusters go together")
 
     try:
         level = Level(args.grade, read_config(args.config, args.grade))
@@ -1077,7 +1185,10 @@ def main():
                 masters |= port_driver_masters(mapping["base"], [row["instance"] for row in mapping["rows"]
                                                                  if row["kind"] == "port"])
             pins = read_lef_pins(args.lef_dir, sorted(masters))
-            level.used_spares = check_spares(report, level, placed, sizes, pins, core, mapping)
+            if args.grade == "cardigan_seq_compact_b" and not args.spare_groups:
+                raise InputError(f"{args.grade} needs its spare groups and cluster list")
+            groups = read_spare_groups(args.spare_groups, args.spare_clusters) if args.spare_groups else None
+            level.used_spares = check_spares(report, level, placed, sizes, pins, core, mapping, groups)
         check_bands(report, level, floorplan, placed, sizes, core, macro_boxes)
     except InputError as error:
         print(f"check_floorplan: {error}", file=sys.stderr)

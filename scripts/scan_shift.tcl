@@ -34,7 +34,7 @@ proc is_scan_flop { master } {
 
 # The compact derivative's spare cells (spare_cRC_KIND) hang every input, clock pins
 # included, on the net of their cluster's tie cell (spare_cRC_tie_net) and join no chain.
-set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) eq "cardigan_seq_compact" }]
+set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) in {cardigan_seq_compact cardigan_seq_compact_b} }]
 
 proc is_tied_spare { inst kind } {
   if { !$::compact || ![regexp {^(spare_c\d\d)_(\w+)$} [$inst getName] -> cluster found] || $found ne $kind } {

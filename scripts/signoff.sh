@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Rebuilds every stage of one level to GDS, runs the sign-off command and the own checks.
-#   scripts/signoff.sh [GRADE [eco1|eco2]]    cardigan_seq (default), cardigan_seq_1200 or
-#                                             cardigan_seq_compact; eco1 for a grade's ECO 1,
+#   scripts/signoff.sh [GRADE [eco1|eco2]]    cardigan_seq (default), cardigan_seq_1200,
+#                                             cardigan_seq_compact or cardigan_seq_compact_b;
+#                                             eco1 for a grade's ECO 1,
 #                                             eco2 for the compact derivative's ECO 2
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -25,6 +26,11 @@ elif [ "$grade" = cardigan_seq_compact ]; then
   run=${SIGNOFF_LAYOUT_RUN:-compact}
   build=build/compact
   design=(eco-rtl grade-design)
+elif [ "$grade" = cardigan_seq_compact_b ]; then
+  level="base revision B of the compact derivative, $grade"
+  run=${SIGNOFF_LAYOUT_RUN:-compact_b}
+  build=build/compact_b
+  design=(eco2-rtl grade-design)
 else
   tag=g${grade#cardigan_seq_}
   run=${SIGNOFF_LAYOUT_RUN:-$tag}
@@ -40,8 +46,9 @@ echo "signoff: $level, layout run $run"
 stages=("${design[@]}" synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-eco layout-signoff views-files)
 reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
 checks=(sign-off worst-paths drop-map xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
-# The compact derivative carries the bank clock gates and has power bounds of its own.
-if [ "$grade" = cardigan_seq_compact ]; then
+# The compact derivative and its revision B carry the bank clock gates and have power
+# bounds of their own.
+if [ "$grade" = cardigan_seq_compact ] || [ "$grade" = cardigan_seq_compact_b ]; then
   checks+=(check-bank-gates power)
 fi
 

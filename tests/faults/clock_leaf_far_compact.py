@@ -56,12 +56,12 @@ def place_box(box, orient, width, height):
     return x0, y0, x1, y1
 
 
-# The derivative's outline is the one that flow/config.mk sets under its GRADE, not the first.
+# The derivative's outline is the one that flow/config.mk sets for the compact outline, not the first.
 with open("flow/config.mk") as handle:
-    settings = re.search(r"^ifeq \(\$\(GRADE\),cardigan_seq_compact\)\n(.*?)^endif", handle.read(), re.S | re.M)
+    settings = re.search(r"^ifneq \(\$\(COMPACT_OUTLINE\),\)\n(.*?)^endif", handle.read(), re.S | re.M)
 core_area = settings and re.search(r"^export CORE_AREA = (\S+) (\S+) (\S+) (\S+)", settings.group(1), re.M)
 if not core_area:
-    sys.exit("flow/config.mk sets no CORE_AREA for cardigan_seq_compact")
+    sys.exit("flow/config.mk sets no CORE_AREA for the compact outline")
 core = [round(float(value) * 1000) for value in core_area.groups()]
 
 with open(DEF_FILE) as handle:
