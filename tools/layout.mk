@@ -139,11 +139,14 @@ layout_check_eco2 = $(filter eco2,$(ECO))
 layout_check_floorplan = $(if $(layout_check_eco2),$(eco_base_results),$(layout_results))/2_floorplan.def
 layout_check_placed = $(if $(layout_check_eco2),$(layout_level_def),$(layout_results)/3_place.def)
 layout_check_map = $(if $(layout_check_eco2), --spare-map $(ECO2_MAP) --base-def $(ECO_BASE_FINAL)/cardigan_seq.def)
+# Revision B's added clusters: the group rules and the list that placement wrote
+layout_check_groups = $(if $(GRADE_COMPACT_B), --spare-groups flow/spare_groups$(GRADE_SUFFIX).csv \
+  --spare-clusters $(layout_results)/spare_clusters.csv)
 
 layout-check:
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 	  --floorplan $(layout_check_floorplan) --placed $(layout_check_placed) \
-	  --lef-dir $(PLATFORM_DIR)/lef$(layout_check_map)
+	  --lef-dir $(PLATFORM_DIR)/lef$(layout_check_map)$(layout_check_groups)
 
 # The floorplan check on spoiled copies of the placed design, each of which must fail on
 # its own fault: the coefficient unit moved into the middle of the coefficient band, and
