@@ -1,10 +1,9 @@
 # Cardigan-SEQ ECO 2: the symmetric output clamp and the metal revision, made from the spare
 # cells of the compact derivative's signed-off routed layout, one flat level
 #
-# The bank gates' bench (signoff/bank_gate_bench.toml) is not an extra bench here: it holds
-# the identifier to the base revision's 0x53455101, so on this level it runs as the own
-# check make check-bank-gates, which accepts that one difference and nothing else.
-include = ["signoff/cardigan_seq_compact_eco2.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml"]
+# The bank gates' bench runs here with the level's setting +eco2=1, so that it holds the
+# identifier to 0x53455102 (signoff/bank_gate_bench_eco2.toml).
+include = ["signoff/cardigan_seq_compact_eco2.limits.toml", "signoff/common.toml", "signoff/eco1_bank_gates.toml", "signoff/bank_gate_bench_eco2.toml"]
 design = "designs/cardigan_seq_compact_eco2.json"
 
 # the routed layout that is judged; -D layout=DIR judges another copy

@@ -109,6 +109,9 @@ module bank_gate_tb;
   localparam logic [9:0] A_HIST = 10'h020;
   localparam logic [9:0] A_COEF = 10'h200;
 
+  // identifier of ECO 2's metal revision, taken with +eco2=1
+  localparam logic [31:0] ID_ECO2 = 32'h5345_5102;
+
   // ---------------------------------------------------------------------------
   // ports
 
@@ -166,6 +169,7 @@ module bank_gate_tb;
   real limit_us = 400.0;
   int  seed = 1;
   bit  verbose = 1'b0;
+  int  eco2 = 0;
   bit  ready = 1'b0;
   bit  finished = 1'b0;
 
@@ -848,6 +852,9 @@ module bank_gate_tb;
     void'($value$plusargs("limit_us=%f", limit_us));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("eco2=%d", eco2)) begin
+      eco2 = 0;
+    end
     watchdog_armed = 1'b1;
     rng = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
     for (int i = 0; i < 8; i++) begin
@@ -857,6 +864,9 @@ module bank_gate_tb;
     core_low = $floor((core_period - core_high) * 1000.0 + 0.5) / 1000.0;
     $display("core_clk %0.6f ns (high %0.3f, low %0.3f), reg_clk %0.3f ns, seed %0d", core_period, core_high,
              core_low, reg_period, seed);
+    if (eco2 != 0) begin
+      $display("ECO 2 level: ID %h expected", ID_ECO2);
+    end
     for (int bank = 0; bank < BANKS; bank++) begin
       pulses[bank] = 0;
       taken_ce[bank] = 1'bx;
@@ -897,6 +907,11 @@ module bank_gate_tb;
     core_rst_n = 1'b1;
     wait_core(10);
     read_reg(A_ID, value);
+    if (eco2 != 0) begin
+      if (value !== ID_ECO2) begin
+        fail($sformatf("ID reads %h, ECO 2 expects %h", value, ID_ECO2));
+      end
+    end else
     if (value !== 32'h5345_5101) begin
       fail($sformatf("ID reads %h", value));
     end
