@@ -85,28 +85,17 @@ $(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict): $(GATES_DIR)/%/verdict: tests/faul
 # eco-rtl writes it), with ECO=eco2 ECO 2's copy in build/eco2/rtl (make eco2-rtl); on a
 # grade they are the frozen rtl/, where every bank is clocked in every cycle and the check
 # fails. BANK_GATES_SOURCE names the folder that holds the files, so that a patched copy
-# can stand in for the design.
+# can stand in for the design. The run takes the level's bench setting (+eco2=1 on ECO 2),
+# which sets the identifier that the bench expects, and every level must end in BENCH PASS.
 BANK_GATES_DIR ?= $(LEVEL_BUILD)/bank_gates
 BANK_GATES_SOURCE ?= .
 BANK_GATE_FAULTS = bank_gate_enable_high bank_gate_enable_late bank_gate_crossed
 
-.PHONY: check-bank-gates check-bank-gates-bad
+.PHONY: check-bank-gates check-bank-gates-bad check-bank-gates-id-bad
 
 bank_gates_log = $(BANK_GATES_DIR)/bank_gates.log
 bank_gates_show = (grep -m 10 'BANK GATE ERROR' $(bank_gates_log); grep -m 4 'BANK GATE DIAGNOSIS' $(bank_gates_log); \
   tail -3 $(bank_gates_log); false)
-
-# The bench holds ID to ECO 1's 0x53455101 after power-up, and ECO 2 moves the metal revision
-# to 0x02. On that level the run passes when ECO 2's ID is its one error and the run reached
-# its end; a second error, another ID or a run cut short fails as before.
-ifeq ($(ECO),eco2)
-bank_gates_id = 53455102
-bank_gates_verdict = test $$status -eq 1 && test $$(grep -c 'BANK GATE ERROR' $(bank_gates_log)) -eq 1 && \
-  grep -q 'BANK GATE ERROR @[0-9.]*ns ID reads $(bank_gates_id)$$' $(bank_gates_log) && \
-  grep -qF 'banks clocked otherwise than their chip enables; 1 errors, the first: ID reads $(bank_gates_id)' $(bank_gates_log)
-else
-bank_gates_verdict = test $$status -eq 0 && tail -1 $(bank_gates_log) | grep -qx 'BENCH PASS'
-endif
 
 check-bank-gates:
 	mkdir -p $(BANK_GATES_DIR)
@@ -114,10 +103,11 @@ check-bank-gates:
 	for file in $$(cat $(BANK_GATES_DIR)/files.f); do test -f $$file || { echo "check-bank-gates: $$file is missing (make $(if $(filter eco2,$(ECO)),eco2-rtl,eco-rtl)?)"; exit 1; }; done
 	ls models/*.sv >> $(BANK_GATES_DIR)/files.f
 	echo tb/bank_gate_tb.sv >> $(BANK_GATES_DIR)/files.f
-	status=0; timeout 300 poppy sim -f $(BANK_GATES_DIR)/files.f --top bank_gate_tb --seed 1 +period_ns=$(GRADE_PERIOD_NS) > $(bank_gates_log) 2>&1 || status=$$?; \
-	  $(bank_gates_verdict) || $(bank_gates_show)
+	timeout 300 poppy sim -f $(BANK_GATES_DIR)/files.f --top bank_gate_tb --seed 1 +period_ns=$(GRADE_PERIOD_NS) \
+	  $(ECO_BENCH_SETTING) > $(bank_gates_log) 2>&1 || $(bank_gates_show)
+	tail -1 $(bank_gates_log) | grep -qx 'BENCH PASS' || $(bank_gates_show)
 	grep 'root edges judged' $(bank_gates_log)
-	$(if $(bank_gates_id),echo 'check-bank-gates: ECO 2 ID $(bank_gates_id) is the one error',tail -1 $(bank_gates_log))
+	tail -1 $(bank_gates_log)
 
 # Demonstration that the check fails: each fault patch of tests/faults changes a scratch
 # copy of ECO 1's patch, which is applied to a copy of rtl/ there, with ECO 2's on top on
@@ -137,5 +127,19 @@ $(BANK_GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
 	grep -m 3 'BANK GATE ERROR' $(@D)/bank_gates.log
 	grep -m 1 'BANK GATE DIAGNOSIS' $(@D)/bank_gates.log
 	grep -x 'BENCH FAIL' $(@D)/bank_gates.log > $@
+
+# Demonstration that the identifier is checked: the level's copy run with the bench
+# setting turned over (+eco2=1 on an ECO 1 level or the derivative, none on ECO 2) must
+# fail, and its first error must be the identifier read.
+BANK_GATES_ID_DIR = $(BANK_GATES_DIR)/id_bad
+
+check-bank-gates-id-bad:
+	$(if $(LEVEL_PATCHED),,$(error check-bank-gates-id-bad needs ECO=eco1 or GRADE=cardigan_seq_compact: a grade's banks fail the bench first))
+	rm -rf $(BANK_GATES_ID_DIR)
+	mkdir -p $(BANK_GATES_ID_DIR)
+	! $(MAKE) --no-print-directory check-bank-gates BANK_GATES_DIR=$(BANK_GATES_ID_DIR) \
+	  ECO_BENCH_SETTING=$(if $(ECO_BENCH_SETTING),,+eco2=1) > $(BANK_GATES_ID_DIR)/make.log 2>&1
+	grep -m 1 'BANK GATE ERROR' $(BANK_GATES_ID_DIR)/bank_gates.log | grep -E 'BANK GATE ERROR @[0-9.]+ns ID reads [0-9a-f]{8}'
+	grep -x 'BENCH FAIL' $(BANK_GATES_ID_DIR)/bank_gates.log
 
 .DEFAULT_GOAL := $(sim_default_goal)
