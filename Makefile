@@ -81,6 +81,7 @@ help:
 	@echo "  make ECO=eco1 eco-design-update  the same, copied into designs/ to be committed"
 	@echo "  make ECO=eco1 layout-gates  the bank clock gates on the grade's routed database, then the final stage"
 	@echo "  make ECO=eco1 check-bank-gates, check-bank-gates-bad  each bank clocked exactly with its ce_in, and the check on faults"
+	@echo "  make ECO=eco1 check-bank-gates-id-bad  the bench on the level's copy with the bench setting turned over, failing on ID"
 	@echo "  make ECO=eco1 check-power, check-power-bad  power per mode against the level's bounds, and the check on spoiled tables"
 	@echo "  make eco-prove, eco-prove-bad  patched against frozen RTL with the bank model, and on a crossed gate"
 	@echo "  make ECO=eco1 ci-eco        the level's lock, design and testbench"
