@@ -34,8 +34,8 @@ GATES_SOURCE ?= .
 GATES_BANK_GATES = $(if $(LEVEL_PATCHED),16,0)
 
 # the level's patched copy and the ECO patches that make it, in order
-LEVEL_RTL_DIR = $(if $(filter eco2,$(ECO)),$(ECO2_RTL_DIR),$(ECO_RTL_DIR))
-LEVEL_PATCHES = $(ECO_PATCH) $(if $(filter eco2,$(ECO)),$(ECO2_PATCH))
+LEVEL_RTL_DIR = $(LEVEL_DESIGN_RTL)
+LEVEL_PATCHES = $(ECO_PATCH) $(if $(LEVEL_ECO2),$(ECO2_PATCH))
 
 GATE_FAULTS = gate_lane2_test_enable gate_register_bank_open coef_access_no_swap_wait
 GATE_BANK_FAULTS = bank_gate_enable_high bank_gate_crossed
@@ -68,7 +68,7 @@ $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
 	grep -x 'GATE CHECK FAIL' $(@D)/gates.log > $@
 
 $(GATE_BANK_FAULTS:%=$(GATES_DIR)/%/verdict): $(GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
-	$(if $(LEVEL_PATCHED),,$(error the bank gate faults of check-gates-bad need ECO=eco1 or GRADE=cardigan_seq_compact: they change the ECO's patch))
+	$(if $(LEVEL_PATCHED),,$(error the bank gate faults of check-gates-bad need ECO=eco1 or a level in the compact outline: they change the ECO's patch))
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r eco $(@D)/eco
@@ -100,7 +100,7 @@ bank_gates_show = (grep -m 10 'BANK GATE ERROR' $(bank_gates_log); grep -m 4 'BA
 check-bank-gates:
 	mkdir -p $(BANK_GATES_DIR)
 	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN) $(BANK_GATES_SOURCE) > $(BANK_GATES_DIR)/files.f
-	for file in $$(cat $(BANK_GATES_DIR)/files.f); do test -f $$file || { echo "check-bank-gates: $$file is missing (make $(if $(filter eco2,$(ECO)),eco2-rtl,eco-rtl)?)"; exit 1; }; done
+	for file in $$(cat $(BANK_GATES_DIR)/files.f); do test -f $$file || { echo "check-bank-gates: $$file is missing (make $(LEVEL_COPY_TARGET)?)"; exit 1; }; done
 	ls models/*.sv >> $(BANK_GATES_DIR)/files.f
 	echo tb/bank_gate_tb.sv >> $(BANK_GATES_DIR)/files.f
 	timeout 300 poppy sim -f $(BANK_GATES_DIR)/files.f --top bank_gate_tb --seed 1 +period_ns=$(GRADE_PERIOD_NS) \
@@ -115,7 +115,7 @@ check-bank-gates:
 check-bank-gates-bad: $(BANK_GATE_FAULTS:%=$(BANK_GATES_DIR)/%/verdict)
 
 $(BANK_GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
-	$(if $(LEVEL_PATCHED),,$(error check-bank-gates-bad needs ECO=eco1 or GRADE=cardigan_seq_compact: its faults change the ECO's patch))
+	$(if $(LEVEL_PATCHED),,$(error check-bank-gates-bad needs ECO=eco1 or a level in the compact outline: its faults change the ECO's patch))
 	rm -rf $(@D)
 	mkdir -p $(@D)/patching $(@D)/$(LEVEL_RTL_DIR)
 	cp -r eco $(@D)/eco
@@ -134,7 +134,7 @@ $(BANK_GATES_DIR)/%/verdict: tests/faults/%.patch FORCE
 BANK_GATES_ID_DIR = $(BANK_GATES_DIR)/id_bad
 
 check-bank-gates-id-bad:
-	$(if $(LEVEL_PATCHED),,$(error check-bank-gates-id-bad needs ECO=eco1 or GRADE=cardigan_seq_compact: a grade's banks fail the bench first))
+	$(if $(LEVEL_PATCHED),,$(error check-bank-gates-id-bad needs ECO=eco1 or a level in the compact outline: a grade's banks fail the bench first))
 	rm -rf $(BANK_GATES_ID_DIR)
 	mkdir -p $(BANK_GATES_ID_DIR)
 	! $(MAKE) --no-print-directory check-bank-gates BANK_GATES_DIR=$(BANK_GATES_ID_DIR) \
