@@ -9,8 +9,8 @@ power_check = python3 scripts/check_power.py --targets $(POWER_TARGETS)
 .PHONY: check-power check-power-bad power-bounds drop-reference drop-reference-bad
 
 # A level with a reference run (tools/power.mk) takes its bounds by ECO 1's rule from that run,
-# and none above the ECO level's at the same period.
-POWER_BOUNDS_CAP = cardigan_seq_eco1
+# and none above the ECO level's at the same period; revision B none above the derivative's.
+POWER_BOUNDS_CAP = $(if $(GRADE_COMPACT_B),cardigan_seq_compact,cardigan_seq_eco1)
 POWER_MARGIN_MW = 1.4
 POWER_BOUNDS_RECORD = $(LEVEL_BUILD)/power_bounds.txt
 power_bounds = python3 scripts/power_bounds.py --level $(power_level) --gated $(POWER_DIR) \

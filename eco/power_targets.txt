@@ -1,4 +1,4 @@
-# Power bounds at TT, held against with_spec_mW of make power-modes (banks' Liberty and specification power included). scripts/power_bounds.py writes the last block, cardigan_seq_compact's; the ECO 1 rows are set by hand.
+# Power bounds at TT, held against with_spec_mW of make power-modes (banks' Liberty and specification power included). scripts/power_bounds.py writes the blocks of cardigan_seq_compact and cardigan_seq_compact_b; the ECO 1 and ECO 2 rows are set by hand.
 # ECO 1: func is the whole workload run and keeps its bounds; stream is the same run's throughput window.
 # stream and idle: the grade's figure, less one bank's clock power (1.345 pJ x 2 edges x f: 2.858 mW at
 # 1.0625 GHz, 3.228 mW at 1.2 GHz) for each bank that the gates stop (8 shadow banks in the stream, all 16

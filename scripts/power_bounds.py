@@ -11,8 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_power import InputError, read_modes, read_targets  # noqa: E402
 
 HEADER = ("# Power bounds at TT, held against with_spec_mW of make power-modes (banks' Liberty and specification "
-          "power included). scripts/power_bounds.py writes the last block, cardigan_seq_compact's; the ECO 1 rows "
-          "are set by hand.")
+          "power included). scripts/power_bounds.py writes the blocks of cardigan_seq_compact and "
+          "cardigan_seq_compact_b; the ECO 1 and ECO 2 rows are set by hand.")
+BLOCK_START = re.compile(r"^# \S+: written by scripts/power_bounds.py ")
 BANK = re.compile(r"^g_lane\[(\d)\]\.u_residue\.u_bank_([ab])\.u_macro$")
 BANK_LINE = re.compile(r"^BANK (\w+) (\S+) internal ([-\d.eE+]+) switching ([-\d.eE+]+) "
                        r"leakage ([-\d.eE+]+) total ([-\d.eE+]+)$")
@@ -151,7 +152,7 @@ def rows_text(args, result):
 
 
 def read_block(path, level):
-    """The file's lines before the level's block, and the block."""
+    """The file's lines before the level's block, the block, and the lines after it."""
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -161,9 +162,10 @@ def read_block(path, level):
     if len(starts) > 1:
         fail(f"{path} holds two blocks of {level}")
     start = starts[0] if starts else len(lines)
-    if any(line.split()[:1] == [level] for line in lines[:start]):
+    end = next((number for number in range(start + 1, len(lines)) if BLOCK_START.match(lines[number])), len(lines))
+    if any(line.split()[:1] == [level] for line in lines[:start] + lines[end:]):
         fail(f"{path} bounds {level} outside its block")
-    return lines[:start], lines[start:]
+    return lines[:start], lines[start:end], lines[end:]
 
 
 def record(args, result):
@@ -190,10 +192,10 @@ def record(args, result):
 
 def write(args):
     result = derive(args)
-    head, _ = read_block(args.targets, args.level)
+    head, _, tail = read_block(args.targets, args.level)
     if not head or not head[0].startswith("#"):
         fail(f"{args.targets} does not start with a comment")
-    text = "\n".join([HEADER, *head[1:], *rows_text(args, result)]) + "\n"
+    text = "\n".join([HEADER, *head[1:], *rows_text(args, result), *tail]) + "\n"
     with open(args.targets, "w") as handle:
         handle.write(text)
     lines, missed = record(args, result)
@@ -213,7 +215,7 @@ def check(args):
     elif args.make_status not in (None, 0):
         problems.append(f"make could not tell whether the power tables are up to date (status {args.make_status})")
     result = derive(args)
-    _, block = read_block(args.targets, args.level)
+    _, block, _ = read_block(args.targets, args.level)
     wanted = rows_text(args, result)
     if not block:
         problems.append(f"{args.targets} holds no block of {args.level}")
