@@ -2,7 +2,7 @@
 
 package require json
 
-foreach name {ECO2_PROVE_DESIGN ECO2_PROVE_DERIVATIVE ECO2_PROVE_PATCHED ECO2_PROVE_OUT} {
+foreach name {ECO2_PROVE_DESIGN ECO2_PROVE_DERIVATIVE ECO2_PROVE_PATCHED ECO2_PROVE_OUT ECO2_PROVE_LIMIT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "$name is not set; tools/synth.mk sets it"
   }
@@ -10,6 +10,11 @@ foreach name {ECO2_PROVE_DESIGN ECO2_PROVE_DERIVATIVE ECO2_PROVE_PATCHED ECO2_PR
 set derivative_dir $::env(ECO2_PROVE_DERIVATIVE)
 set patched_dir $::env(ECO2_PROVE_PATCHED)
 set out_dir $::env(ECO2_PROVE_OUT)
+set limit $::env(ECO2_PROVE_LIMIT)
+if {![string is digit -strict $limit] || $limit < 1} {
+  error "ECO2_PROVE_LIMIT is $limit, not a whole number of seconds"
+}
+set deadline [expr {[clock milliseconds] + 1000 * $limit}]
 set units {seq_regs cardigan_seq}
 set models {models/asap7_icg.sv models/fakeram7_64x28.sv models/fakeregfile_64x64.sv}
 file mkdir $out_dir
@@ -143,15 +148,24 @@ proc verilog_value {bits} {
   return "[string length $bits]'b$bits"
 }
 
-# One sat run. The result is PASS only on the solver's own word, anything else fails.
+# One sat run within what is left of the proof's time limit. The result is PASS only on
+# the solver's own word, anything else fails. sat reads a timeout of 0 as no limit, so a
+# check left with under a second is not run and counts as timed out.
 proc solve {unit label options} {
-  global out_dir
+  global out_dir deadline
+  set remaining [expr {($deadline - [clock milliseconds]) / 1000}]
+  if {$remaining < 1} {
+    return [list TIMEOUT {}]
+  }
   set report [file join $out_dir $unit.$label.txt]
-  yosys tee -q -o $report sat -enable_undef -set-def-inputs -timeout 300 {*}$options miter_$unit
+  yosys tee -q -o $report sat -enable_undef -set-def-inputs -timeout $remaining {*}$options miter_$unit
   set text [read_text $report]
   set values {}
   foreach {-> signal bits} [regexp -all -line -inline {^\s+\\(\S+)\s+\S+\s+\S+\s+([01x]+)$} $text] {
     dict set values $signal $bits
+  }
+  if {[string match {*Interrupted SAT solver: TIMEOUT!*} $text]} {
+    return [list TIMEOUT $values]
   }
   if {[string match {*SAT proof finished - no model found: SUCCESS!*} $text]} {
     return [list PASS $values]
@@ -166,6 +180,25 @@ proc solve {unit label options} {
     return [list NONE $values]
   }
   return [list UNDECIDED $values]
+}
+
+proc record {unit check verdict wanted} {
+  global results limit
+  if {$verdict eq $wanted} {
+    set result PASS
+  } elseif {$verdict eq "TIMEOUT"} {
+    set result TIMEOUT
+  } else {
+    set result FAIL
+  }
+  lappend results [list $unit $check $result]
+  if {$result eq "TIMEOUT"} {
+    say "$unit $check TIMEOUT at the limit of $limit s"
+  } elseif {$result eq "FAIL" && $verdict ne "FAIL"} {
+    say "$unit $check FAIL ($verdict)"
+  } else {
+    say "$unit $check $result"
+  }
 }
 
 set results {}
@@ -277,9 +310,7 @@ foreach unit $units {
   # cover of the rules' guard
   lassign [dict get $spec $unit cover] guard value
   lassign [solve $unit cover [list -set $guard $value]] verdict
-  set result [expr {$verdict eq "FOUND" ? "PASS" : "FAIL"}]
-  lappend results [list $unit cover_$guard $result]
-  say "$unit cover_$guard $result"
+  record $unit cover_$guard $verdict FOUND
 
   # ports, then each rule
   set show_options [concat {*}[lmap signal [dict get $spec $unit show] {list -show $signal}]]
@@ -290,9 +321,7 @@ foreach unit $units {
       lappend options {*}$show_options
     }
     lassign [solve $unit $rule $options] verdict values
-    set result [expr {$verdict eq "PASS" ? "PASS" : "FAIL"}]
-    lappend results [list $unit $rule $result]
-    say "$unit $rule $result[expr {$verdict ni {PASS FAIL} ? " ($verdict)" : ""}]"
+    record $unit $rule $verdict PASS
     if {$verdict ne "FAIL"} {
       continue
     }
@@ -328,6 +357,8 @@ set lines [lmap entry $results {join $entry " "}]
 write_text [file join $out_dir results.txt] "[join $lines \n]\n"
 set failed [lsearch -all -inline -index 2 -not -exact $results PASS]
 if {$failed ne {}} {
-  error "[llength $failed] of [llength $results] checks failed: [join [lmap entry $failed {join [lrange $entry 0 1] .}] {, }]"
+  set timed_out [llength [lsearch -all -index 2 -exact $results TIMEOUT]]
+  error "[llength $failed] of [llength $results] checks failed[expr {$timed_out ? ", $timed_out of them on TIMEOUT at the limit of $limit s" : ""}]:\
+    [join [lmap entry $failed {join [lrange $entry 0 1] .}] {, }]"
 }
 say "PROVED, [llength $results] checks of [join $units { and }]"

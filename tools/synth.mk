@@ -105,11 +105,20 @@ eco-prove-bad: eco-rtl
 # ECO 2's patched copy against the compact derivative's, at the two modules that the patch
 # changes. eco2-prove-bad runs the proof on two scratch copies and passes only if each fails
 # on its own rules: a clamp whose zero detect leaves out bit 1, so that it also fires on
-# -8190, and an identifier whose byte 1 changes too.
+# -8190, and an identifier whose byte 1 changes too. It then runs the good copy with a limit
+# too short to finish, which must fail with every unfinished check on TIMEOUT.
+# The script holds the solver to ECO2_PROVE_LIMIT seconds from its start. The outer timeout,
+# a minute later, catches a hang elsewhere, and make writes its kill into the log, which
+# yosys cannot do once killed.
 ECO2_PROVE_DIR = build/eco2/prove
+ECO2_PROVE_LIMIT ?= 600
 eco2_prove = ECO2_PROVE_DESIGN=designs/cardigan_seq_compact_eco2.json ECO2_PROVE_DERIVATIVE=$(ECO_RTL_DIR) \
-  ECO2_PROVE_PATCHED=$(1) ECO2_PROVE_OUT=$(2) timeout 600 yosys -q -l $(2)/prove.log -c tools/eco2_prove.tcl
-eco2_prove_run = start=$$(date +%s); $(call eco2_prove,$(1),$(2)) > /dev/null; status=$$?; \
+  ECO2_PROVE_PATCHED=$(1) ECO2_PROVE_OUT=$(2) ECO2_PROVE_LIMIT=$(3) \
+  timeout $$(( $(3) + 60 )) yosys -q -l $(2)/prove.log -c tools/eco2_prove.tcl
+eco2_prove_run = start=$$(date +%s); $(call eco2_prove,$(1),$(2),$(or $(4),$(ECO2_PROVE_LIMIT))) > /dev/null; status=$$?; \
+  if [ $$status = 124 ]; then \
+    echo "eco2-prove: TIMEOUT, stopped by the outer limit of $$(( $(or $(4),$(ECO2_PROVE_LIMIT)) + 60 )) s" >> $(2)/prove.log; \
+  fi; \
   echo "$(3): exit $$status after $$(( $$(date +%s) - start )) s" | tee $(2)/time.txt; \
   grep -E '^eco2-prove:|ERROR' $(2)/prove.log
 
@@ -121,8 +130,8 @@ eco2-prove: eco2-rtl
 	$(call eco2_prove_run,$(ECO2_RTL_DIR),$(ECO2_PROVE_DIR)/good,eco2-prove); exit $$status
 
 eco2-prove-bad: eco2-rtl
-	rm -rf $(ECO2_PROVE_DIR)/bad_clamp $(ECO2_PROVE_DIR)/bad_id
-	mkdir -p $(ECO2_PROVE_DIR)/bad_clamp $(ECO2_PROVE_DIR)/bad_id
+	rm -rf $(ECO2_PROVE_DIR)/bad_clamp $(ECO2_PROVE_DIR)/bad_id $(ECO2_PROVE_DIR)/bad_limit
+	mkdir -p $(ECO2_PROVE_DIR)/bad_clamp $(ECO2_PROVE_DIR)/bad_id $(ECO2_PROVE_DIR)/bad_limit
 	cp -r $(ECO2_RTL_DIR) $(ECO2_PROVE_DIR)/bad_clamp/rtl
 	sed -i 's/\[OUT_WIDTH\*slot + 1 +: OUT_WIDTH - 2\]/[OUT_WIDTH*slot + 2 +: OUT_WIDTH - 3]/' \
 	  $(ECO2_PROVE_DIR)/bad_clamp/rtl/cardigan_seq.sv
@@ -139,3 +148,9 @@ eco2-prove-bad: eco2-rtl
 	  test $$status = 1 && \
 	  test "$$(grep -v ' PASS$$' $(ECO2_PROVE_DIR)/bad_id/results.txt | tr '\n' ' ')" = "seq_regs rdata_upper FAIL seq_regs id_value FAIL " && \
 	  grep -q "id_value counterexample patched_cmd_rdata__d = 32'h53455202$$" $(ECO2_PROVE_DIR)/bad_id/prove.log
+	$(call eco2_prove_run,$(ECO2_RTL_DIR),$(ECO2_PROVE_DIR)/bad_limit,eco2-prove-bad limit,2); \
+	  test $$status = 1 && \
+	  test -z "$$(grep -v -e ' PASS$$' -e ' TIMEOUT$$' $(ECO2_PROVE_DIR)/bad_limit/results.txt)" && \
+	  grep -q 'cardigan_seq clamp_only_on_minimum TIMEOUT$$' $(ECO2_PROVE_DIR)/bad_limit/results.txt && \
+	  grep -q 'ERROR: .* of them on TIMEOUT at the limit of 2 s' $(ECO2_PROVE_DIR)/bad_limit/prove.log && \
+	  ! grep -q 'PROVED' $(ECO2_PROVE_DIR)/bad_limit/prove.log
