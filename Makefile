@@ -91,7 +91,7 @@ help:
 	@echo "GRADE=cardigan_seq_compact ECO=eco2)"
 	@echo "  make eco2-rtl               ECO 1's patched copy with eco/output_clamp.patch on top, in build/eco2/rtl"
 	@echo "  make eco2-prove, eco2-prove-bad  ECO 2's copy against the derivative's at the two changed modules,"
-	@echo "                              and on a spoiled clamp and a spoiled ID"
+	@echo "                              and on a spoiled clamp, a spoiled ID and a limit too short to finish"
 	@echo "  make eco2-cones             the clamp and ID cones synthesized onto the spare cells' kinds alone"
 	@echo "  make eco2-map, eco2-map-update  spare mapping and reach table from the derivative's routed DEF,"
 	@echo "                              and the mapping copied into eco/ to be committed"
