@@ -148,6 +148,8 @@ layout-check:
 # The floorplan check on spoiled copies of the placed design, each of which must fail on
 # its own fault: the coefficient unit moved into the middle of the coefficient band, and
 # on the compact derivative one input of a spare NAND cut from its cluster's tie net.
+# Each spoiled DEF is deleted as soon as its check has run, since the ECO 2 copies are
+# routed DEFs of about 60 MB each. The check's log stays as the record of the case.
 layout_check_bad = $(CHECK_OUT)/layout_check_bad
 layout_check_crowd_x = $(if $(GRADE_COMPACT),59800,73400)
 layout_check_faults = crowded $(if $(GRADE_COMPACT),untied)
@@ -208,7 +210,8 @@ layout-check-bad:
 	  python3 scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan $(layout_check_floorplan) --placed $$def --lef-dir $(PLATFORM_DIR)/lef \
 	    --spare-map $$map --base-def $(ECO_BASE_FINAL)/cardigan_seq.def > $(layout_check_bad)/$$case.log 2>&1; \
-	  status=$$?; grep '^FAIL' $(layout_check_bad)/$$case.log | sed "s/^/$$case: /"; \
+	  status=$$?; rm -f $(layout_check_bad)/$$case.def; \
+	  grep '^FAIL' $(layout_check_bad)/$$case.log | sed "s/^/$$case: /"; \
 	  test $$status -eq 1 || { echo "$$case: exit status $$status, not 1"; exit 1; }; \
 	done
 	grep -q '^FAIL  .* used spares wired as the table maps them.*; $(layout_check_mapped) is on core_rst_n, mapped to ' \
@@ -242,7 +245,8 @@ layout-check-bad:
 	  python3 scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan $(layout_results)/2_floorplan.def --placed $(layout_check_bad)/$$case.def \
 	    --lef-dir $(PLATFORM_DIR)/lef > $(layout_check_bad)/$$case.log 2>&1; \
-	  status=$$?; grep '^FAIL' $(layout_check_bad)/$$case.log | sed "s/^/$$case: /"; \
+	  status=$$?; rm -f $(layout_check_bad)/$$case.def; \
+	  grep '^FAIL' $(layout_check_bad)/$$case.log | sed "s/^/$$case: /"; \
 	  test $$status -eq 1 || { echo "$$case: exit status $$status, not 1"; exit 1; }; \
 	done
 	grep -q '^FAIL  coefficient band as placed' $(layout_check_bad)/crowded.log
