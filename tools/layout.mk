@@ -150,12 +150,14 @@ layout-check:
 
 # The floorplan check on spoiled copies of the placed design, each of which must fail on
 # its own fault: the coefficient unit moved into the middle of the coefficient band, and
-# on the compact derivative one input of a spare NAND cut from its cluster's tie net.
+# on the compact derivative one input of a spare NAND cut from its cluster's tie net, and
+# on revision B one of output slot 0's two clusters moved west until its nearest merging
+# cell stands 12 um from the slot's registers.
 # Each spoiled DEF is deleted as soon as its check has run, since the ECO 2 copies are
 # routed DEFs of about 60 MB each. The check's log stays as the record of the case.
 layout_check_bad = $(CHECK_OUT)/layout_check_bad
 layout_check_crowd_x = $(if $(GRADE_COMPACT),59800,73400)
-layout_check_faults = crowded $(if $(GRADE_COMPACT),untied)
+layout_check_faults = crowded $(if $(GRADE_COMPACT),untied) $(if $(GRADE_COMPACT_B),far)
 
 # On ECO 2 the copies are of the level's routed DEF or of the mapping, and the pins to spoil
 # are read from the mapping, so that a new mapping needs no new rule:
@@ -244,10 +246,12 @@ layout-check-bad:
 	  $(layout_results)/3_place.def > $(layout_check_bad)/crowded.def
 	$(if $(GRADE_COMPACT),sed 's/ ( spare_c23_nand2 B )//' $(layout_results)/3_place.def \
 	  > $(layout_check_bad)/untied.def)
+	$(if $(GRADE_COMPACT_B),python3 scripts/move_spare_cluster.py --def $(layout_results)/3_place.def \
+	  --cluster spare_a00 --register u_history.out_data --bits 0 13 --distance 12 --out $(layout_check_bad)/far.def)
 	for case in $(layout_check_faults); do \
 	  python3 scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan $(layout_results)/2_floorplan.def --placed $(layout_check_bad)/$$case.def \
-	    --lef-dir $(PLATFORM_DIR)/lef > $(layout_check_bad)/$$case.log 2>&1; \
+	    --lef-dir $(PLATFORM_DIR)/lef$(layout_check_groups) > $(layout_check_bad)/$$case.log 2>&1; \
 	  status=$$?; rm -f $(layout_check_bad)/$$case.def; \
 	  grep '^FAIL' $(layout_check_bad)/$$case.log | sed "s/^/$$case: /"; \
 	  test $$status -eq 1 || { echo "$$case: exit status $$status, not 1"; exit 1; }; \
@@ -255,6 +259,9 @@ layout-check-bad:
 	grep -q '^FAIL  coefficient band as placed' $(layout_check_bad)/crowded.log
 	$(if $(GRADE_COMPACT),grep -q '^FAIL  every spare input .*spare_c23_nand2 B is not on spare_c23_tie_net' \
 	  $(layout_check_bad)/untied.log)
+	$(if $(GRADE_COMPACT_B),grep -q '^FAIL  spare group out0: 6 merging cells of its 2 clusters within 10 um' \
+	  $(layout_check_bad)/far.log)
+	$(if $(GRADE_COMPACT_B),test $$(grep -c '^FAIL' $(layout_check_bad)/far.log) -eq 1)
 endif
 
 layout-timing:
