@@ -24,11 +24,13 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: help help-check help-check-bad bench bench-periods ci ci-function ci-eco ci-layout signoff-early signoff-early-synth mutants
 
-# GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/, and
-# GRADE=cardigan_seq_compact to the compact derivative, in build/compact/
+# GRADE=cardigan_seq_1200 takes any target to speed grade 1200, in build/g1200/,
+# GRADE=cardigan_seq_compact to the compact derivative, in build/compact/, and
+# GRADE=cardigan_seq_compact_b to its base revision B, in build/compact_b/
 help:
 	@echo "Every target builds the released grade, or speed grade 1200 with GRADE=cardigan_seq_1200,"
 	@echo "or the compact derivative with GRADE=cardigan_seq_compact (ECO 1's patched copy in a smaller outline)."
+	@echo "or its base revision B with GRADE=cardigan_seq_compact_b (ECO 2's patched copy in the same outline)."
 	@echo "ECO=eco1 takes a target to the ECO 1 level of a grade, and GRADE=cardigan_seq_compact ECO=eco2"
 	@echo "to ECO 2 on the derivative."
 	@echo ""
@@ -43,7 +45,7 @@ help:
 	@echo "  make synth-units            cells and area by unit"
 	@echo "  make synth-widths           trial coefficient widths"
 	@echo "  make equiv                  synthesized netlist against the RTL"
-	@echo "  make grade-design           design description of speed grade 1200 or the compact derivative"
+	@echo "  make grade-design           design description of speed grade 1200, the compact derivative or revision B"
 	@echo "  make grade-design-update    the same, copied into designs/ to be committed"
 	@echo "Layout"
 	@echo "  make layout-import, layout-floorplan, layout-place, layout-cts  the stages, each from the one before,"
@@ -85,7 +87,8 @@ help:
 	@echo "  make ECO=eco1 check-power, check-power-bad  power per mode against the level's bounds, and the check on spoiled tables"
 	@echo "  make eco-prove, eco-prove-bad  patched against frozen RTL with the bank model, and on a crossed gate"
 	@echo "  make ECO=eco1 ci-eco        the level's lock, design and testbench"
-	@echo "Compact derivative (GRADE=cardigan_seq_compact, where check-bank-gates, check-power and ci-eco need no ECO)"
+	@echo "Compact derivative and revision B (GRADE=cardigan_seq_compact or cardigan_seq_compact_b, where"
+	@echo "check-bank-gates, check-power and ci-eco need no ECO)"
 	@echo "  make power-bounds           power bounds from the gates-open reference run, into eco/power_targets.txt"
 	@echo "  make drop-reference, drop-reference-bad  power and drop with every bank gate held open, and the table on spoiled copies"
 	@echo "ECO 2 on the derivative (layout-spares, eco2-timing and the level's checks take"
@@ -104,10 +107,10 @@ help:
 	@echo "  make eco2-equiv-placed      the mapping on the derivative's placed database, against the level's copy"
 	@echo "  make layout-picture-spares  the level's routed layout with the used spares and changed nets by cone"
 	@echo "Whole runs"
-	@echo "  make ci                     what CI runs on every landing, all six levels"
+	@echo "  make ci                     what CI runs on every landing, all seven levels"
 	@echo "  make help-check, help-check-bad  this list against the phony targets, and the check on a spoiled copy"
-	@echo "  make signoff                both grades, then ECO 1 on each, then the compact derivative and its"
-	@echo "                              ECO 2, to GDS, sign-off and the own checks"
+	@echo "  make signoff                both grades, then ECO 1 on each, then the compact derivative, its"
+	@echo "                              ECO 2 and its revision B, to GDS, sign-off and the own checks"
 
 # the help against the phony targets, then the check on a spoiled copy of this Makefile
 # (one help line dropped, one target that does not exist listed), which must fail on both
@@ -253,7 +256,8 @@ grade-design-update: grade-design
 	cp $(GRADE_BUILD)/design.json $(GRADE_DESIGN)
 
 # every stage from the netlist to GDS, the sign-off command and the own checks, for
-# both speed grades, then ECO 1 on each of them, then the compact derivative
+# both speed grades, then ECO 1 on each of them, then the compact derivative, its ECO 2 and
+# its revision B
 signoff:
 	bash scripts/signoff.sh cardigan_seq; released=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_1200; grade=$$?; \
@@ -261,5 +265,6 @@ signoff:
 	  bash scripts/signoff.sh cardigan_seq_1200 eco1; grade_eco=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_compact; compact=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_compact eco2; compact_eco2=$$?; \
+	  bash scripts/signoff.sh cardigan_seq_compact_b; compact_b=$$?; \
 	  [ $$released -eq 0 ] && [ $$grade -eq 0 ] && [ $$released_eco -eq 0 ] && [ $$grade_eco -eq 0 ] && \
-	  [ $$compact -eq 0 ] && [ $$compact_eco2 -eq 0 ]
+	  [ $$compact -eq 0 ] && [ $$compact_eco2 -eq 0 ] && [ $$compact_b -eq 0 ]

@@ -10,7 +10,7 @@ steps=(help-check help-check-bad ci-function bench-periods xcheck check-gates sy
   layout-place layout-check layout-check-bad equiv-placed signoff-early
   1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
   1200:grade-design 1200:signoff-early
-  eco1:eco-rtl)
+  eco1:eco-rtl eco2:eco2-rtl)
 # then ECO 1 on each grade (prefixes eco1: and 1200eco1:) and the compact derivative
 # (prefix compact:), the three chains side by side: each builds in its own folder
 # (build/eco1, build/g1200/eco1, build/compact and its own sign-off folder) and only
@@ -20,10 +20,15 @@ eco_1200_chain=(1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-gates 1200eco
   1200eco1:signoff-early-synth)
 compact_chain=(compact:ci-eco compact:synth compact:layout-import compact:layout-floorplan compact:layout-place
   compact:layout-check compact:layout-check-bad compact:signoff-early compact:equiv-placed)
-# ECO 2 on the derivative (prefix eco2:): its copy, description and bench with the level's
+# ECO 2 on the derivative (prefix eco2:): its description and bench with the level's
 # setting beside the other chains, then, once the derivative is placed, the committed spare
 # mapping on that placed database and its equivalence with the level's copy
-eco2_chain=(eco2:eco2-rtl eco2:eco-design eco2:ci-eco eco2:synth)
+eco2_chain=(eco2:eco-design eco2:ci-eco eco2:synth)
+# base revision B (prefix compact_b:), on ECO 2's copy with the same setting, placed with its
+# spare groups
+compact_b_chain=(compact_b:grade-design compact_b:ci-eco compact_b:synth compact_b:layout-import
+  compact_b:layout-floorplan compact_b:layout-place compact_b:layout-check compact_b:layout-check-bad
+  compact_b:signoff-early)
 eco2_after=(eco2:eco2-equiv-placed)
 
 # runs one step; writes its line to build/ci/STEP.result and, if it failed, the end of its log
@@ -86,7 +91,7 @@ count_step() {
 }
 
 for step in "${steps[@]}" "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${eco2_chain[@]}" \
-  "${eco2_after[@]}"; do
+  "${compact_b_chain[@]}" "${eco2_after[@]}"; do
   rm -f "build/ci/${step/:/_}.result"
 done
 for step in "${steps[@]}"; do
@@ -102,15 +107,19 @@ run_chain "${compact_chain[@]}" &
 compact_pid=$!
 run_chain "${eco2_chain[@]}" &
 eco2_pid=$!
+run_chain "${compact_b_chain[@]}" &
+compact_b_pid=$!
 wait "$eco_pid"
 wait "$eco_1200_pid"
 wait "$compact_pid"
 wait "$eco2_pid"
+wait "$compact_b_pid"
 run_chain "${eco2_after[@]}"
-for step in "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${eco2_chain[@]}" "${eco2_after[@]}"; do
+for step in "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${eco2_chain[@]}" "${compact_b_chain[@]}" \
+  "${eco2_after[@]}"; do
   count_step "$step"
 done
-echo "ci: ECO 1, compact and ECO 2 chains side by side took $(( $(date +%s) - start )) s"
+echo "ci: ECO 1, compact, ECO 2 and revision B chains side by side took $(( $(date +%s) - start )) s"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
