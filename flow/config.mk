@@ -128,6 +128,13 @@ export HOLD_SLACK_MARGIN = 10
 ifeq ($(GRADE),cardigan_seq_1200)
 export SLEW_MARGIN = 10
 endif
+# Revision B drives two long coefficient nets (a write data bit to the 16 banks and a select
+# to 23 cells in the lane band) from the history band. Extraction read 296 and 392 ps on them
+# without a margin (run compact_b, attempt 1), and grade 1200's 10% left both as they were.
+# With 30% the slew ECO mends the select and leaves the write data bit under the limit.
+ifeq ($(GRADE),cardigan_seq_compact_b)
+export SLEW_MARGIN = 30
+endif
 
 # routing
 export MIN_ROUTING_LAYER = M2

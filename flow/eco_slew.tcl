@@ -98,9 +98,12 @@ proc faster_master { master_name } {
   return ""
 }
 
+# A driver already at the fastest threshold voltage whose loads stay under the 320 ps
+# limit itself is left for sign-off's slew check, and named; one over the limit stops the stage.
 set swaps {}
+set left {}
 for { set round 1 } { $round <= 3 } { incr round } {
-  set drivers [slow_drivers]
+  set drivers [dict remove [slow_drivers] {*}[dict keys $left]]
   puts "eco_slew: round $round, [dict size $drivers] drivers leave a load over [format %.0f $slew_limit] ps"
   if { [dict size $drivers] == 0 } {
     break
@@ -113,14 +116,19 @@ for { set round 1 } { $round <= 3 } { incr round } {
     set old [[$inst getMaster] getName]
     set new [faster_master $old]
     if { $new eq "" || [$db findMaster $new] eq "NULL" } {
-      error "eco_slew: $name ($old) leaves [format %.1f $slew] ps and has no faster threshold voltage"
+      if { $slew > 320.0 } {
+        error "eco_slew: $name ($old) leaves [format %.1f $slew] ps and has no faster threshold voltage"
+      }
+      dict set left $name $slew
+      puts [format "eco_slew: %s (%s) leaves %.1f ps, under the 320 ps limit but inside the margin, with no faster threshold voltage" $name $old $slew]
+      continue
     }
     replace_cell $name $new
     dict set swaps $name [list [expr { [dict exists $swaps $name] ? [lindex [dict get $swaps $name] 0] : $old }] $new]
     puts [format "eco_slew: %s %s to %s, worst load %.1f ps" $name $old $new $slew]
   }
 }
-if { [dict size [slow_drivers]] > 0 } {
+if { [dict size [dict remove [slow_drivers] {*}[dict keys $left]]] > 0 } {
   error "eco_slew: loads still over the limit less the margin after three rounds"
 }
 
