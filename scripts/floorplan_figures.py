@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Floorplan figures of the compact derivative, from its netlist and layout, as the
-generated tables of doc/floorplan_compact.rst."""
+generated tables of doc/floorplan_compact.rst, and of its revision B with the spare groups'
+reach, as those of doc/floorplan_compact_b.rst."""
 
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -172,7 +174,7 @@ def pin_table(placed):
 
 def spare_table(level, placed, sizes, core):
     clusters, pitch, (columns, rows) = plan.spare_clusters(level, placed, sizes, core)
-    if None in clusters or len(clusters) != columns * rows \
+    if None in clusters or any(f"c{row}{column}" not in clusters for row in range(rows) for column in range(columns)) \
             or any(cluster.get("box") is None for cluster in clusters.values()):
         raise plan.InputError("the spare clusters are incomplete or unplaced; make layout-check tells which")
     header = ["Grid row, y (um)"] + [f"{column}, x = {core[0] + (column + 0.5) * pitch[0]:.2f}"
@@ -181,10 +183,46 @@ def spare_table(level, placed, sizes, core):
     for row in range(rows):
         cells = [f"{row}, y = {core[1] + (row + 0.5) * pitch[1]:.2f}"]
         for column in range(columns):
-            box = clusters[(row, column)]["box"]
+            box = clusters[f"c{row}{column}"]["box"]
             cells.append(f"{(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f}")
         table_rows.append(cells)
     return list_table(header, table_rows)
+
+
+def reach_table(level, placed, sizes, core, groups):
+    """Each group's registers, the spare merging cells within 10 and 25 um of them and its
+    own clusters, measured from cell centres to the box of the registers' centres."""
+    clusters, _, _ = plan.spare_clusters(level, placed, sizes, core)
+    components = placed["components"]
+
+    def centre(name):
+        box = plan.cell_box(components[name], sizes)
+        return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+    merging = [centre(name) for cluster in clusters.values() for kind, name in cluster["members"].items()
+               if kind in plan.MERGING_KINDS]
+    own = collections.defaultdict(list)
+    for row in groups["clusters"]:
+        own[row["group"]].append(row["cluster"])
+    rows = []
+    for group in groups["groups"]:
+        pattern = re.compile(re.escape(group["register"]) + r"\[(\d+)\]")
+        points = [centre(name) for name in components
+                  if (match := pattern.match(name)) and int(match.group(1)) in group["bits"]]
+        if len(points) != len(group["bits"]):
+            raise plan.InputError(f"group {group['group']}: {len(points)} registers placed, "
+                                  f"{len(group['bits'])} listed")
+        box = (min(p[0] for p in points), min(p[1] for p in points),
+               max(p[0] for p in points), max(p[1] for p in points))
+        distances = [math.hypot(max(box[0] - x, 0.0, x - box[2]), max(box[1] - y, 0.0, y - box[3]))
+                     for x, y in merging]
+        rows.append([group["group"], f"{group['register']}[{group['bits'][0]}:{group['bits'][-1]}]",
+                     f"{(box[0] + box[2]) / 2:.1f}, {(box[1] + box[3]) / 2:.1f}",
+                     str(sum(distance <= 10.0 for distance in distances)),
+                     str(sum(distance <= 25.0 for distance in distances)),
+                     f"{group['clusters']}: " + ", ".join(sorted(own[group["group"]]))])
+    return list_table(["Group", "Registers", "Centre (um)", "Merging cells within 10 um",
+                       "Within 25 um", "Clusters needed: own"], rows)
 
 
 def update(doc, tables):
@@ -214,10 +252,15 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--lef-dir", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--doc", help="document whose generated tables are written again (by default printed)")
+    parser.add_argument("--grade", default="cardigan_seq_compact", choices=plan.COMPACT_LEVELS)
+    parser.add_argument("--spare-groups", help="revision B's spare groups")
+    parser.add_argument("--spare-clusters", help="the cluster list that revision B's placement wrote")
     args = parser.parse_args()
+    if (args.grade == "cardigan_seq_compact_b") != bool(args.spare_groups and args.spare_clusters):
+        parser.error("revision B, and it alone, needs --spare-groups and --spare-clusters")
 
     try:
-        level = plan.Level(plan.COMPACT, plan.read_config(args.config, plan.COMPACT))
+        level = plan.Level(args.grade, plan.read_config(args.config, args.grade))
         sizes = plan.read_lef_sizes(args.lef_dir)
         netlist = read_netlist(args.netlist, sizes)
         floorplan = plan.read_def(args.floorplan)
@@ -227,11 +270,17 @@ def main():
                        if plan.is_macro(component["master"])}
         level.set_compact_bands(None, core, macro_boxes)
 
-        tables = {"outline": outline_table(netlist, floorplan, sizes, core)}
-        tables.update(band_tables(level, floorplan, placed, sizes, core, macro_boxes))
-        tables["macros"] = macro_table(placed)
-        tables["pins"] = pin_table(placed)
-        tables["spares"] = spare_table(level, placed, sizes, core)
+        if args.spare_groups:
+            groups = plan.read_spare_groups(args.spare_groups, args.spare_clusters)
+            tables = {name: table for name, table in band_tables(level, floorplan, placed, sizes, core,
+                                                                 macro_boxes).items() if name == "density"}
+            tables["reach"] = reach_table(level, placed, sizes, core, groups)
+        else:
+            tables = {"outline": outline_table(netlist, floorplan, sizes, core)}
+            tables.update(band_tables(level, floorplan, placed, sizes, core, macro_boxes))
+            tables["macros"] = macro_table(placed)
+            tables["pins"] = pin_table(placed)
+            tables["spares"] = spare_table(level, placed, sizes, core)
         if args.doc:
             update(args.doc, tables)
         else:
