@@ -15,8 +15,11 @@ in the released power figures themselves, and the plan's section on power at
 the sustained workload, read the same way, added R41 to R44. The plan of the
 compact derivative (``cardigan_seq_compact``, ECO 1's function in a die of at
 most 16,730 um2) added R45 to R51, and the plan of ECO 2 (the output clamp
-and the metal revision, made from the derivative's spare cells in the metal
-layers alone) added R52 to R56. Each fault below is
+and the identifier's revision 2, made from the derivative's spare cells in the
+metal layers alone) added R52 to R56. The plan of base revision B
+(``cardigan_seq_compact_b``, ECO 2's function in a new base with spare
+clusters beside the registers where late changes land) added R57 to R60. Each
+fault below is
 fixed in the Cardigan-SEQ specification, the interface specification, the
 constraints, the flow or the testbenches. The last column names the testbench
 run (``+test=NAME``), the check or the layout run that covers it; runs are
@@ -564,3 +567,49 @@ listed in ``runs/``.
        spare input on its tie net, spare flip-flops and clock gates untouched.
      - ``make layout-check`` and ``check-cells`` on the level, and
        ``layout-check-bad`` with its spoiled copies
+   * - R57
+     - high
+     - One cluster of six merging cells within 10 um of each register group
+       falls short of ECO 2's own cost, 12 merging cells a slot and 20 cells
+       for the identifier, so repeating ECO 2 on revision B would still reach
+       27 to 36 um west; and taking clusters from the densest grid spots
+       would empty the history band.
+     - Two whole clusters within 10 um of each output slot, one of each input
+       slot and two of the read data register with the register decode, a
+       grid cluster within reach counting for its group; 25 clusters added,
+       the spares under 1% of the die; no grid cluster removed.
+     - The reach table of the document "Compact derivative floorplan", section
+       "Base revision B"; ``make layout-check`` on the level
+   * - R58
+     - medium
+     - No check measured the 10 um rule, detailed placement spreads a cluster
+       over rows, and a count check that assumes the 8 by 6 grid fails a good
+       design by construction.
+     - The floorplan check reads the level's group list and the cluster list
+       that placement writes, measures each placed merging spare from its
+       centre to the box of its group's registers after detailed placement,
+       and fails a group with fewer cells within 10 um than its rule; the
+       cluster count comes from the list.
+     - ``make layout-check`` on the level and ``layout-check-bad`` with one
+       of output slot 0's clusters moved to 12 um, which fails that group
+       alone
+   * - R59
+     - medium
+     - A top that keeps the derivative's scan chain order or offsets loads
+       the wrong flip-flops and matches insertion to stale figures, since
+       revision B is placed, its tree built and its chains stitched anew.
+     - The abstract's outline, pins and blockages equal the derivative's; the
+       integration notes name the views, the GDS, the offset table and the
+       scan chain order as what the top takes again.
+     - The integration notes' section on revision B, the abstract comparison
+       in its run record and the level's views check
+   * - R60
+     - low
+     - ECO 2 was listed among the levels that keep passing, and its own check
+       accepted the bank gate bench's identifier error.
+     - Five signed-off levels keep passing; ECO 2 keeps building with its two
+       pending rows; the bank gate bench takes the level's identifier by the
+       bench setting, and ECO 2's configuration passes it, so the bench
+       rejoins ECO 2's sign-off bench.
+     - ECO 2's sign-off bench, ``make check-bank-gates`` and
+       ``check-bank-gates-id-bad``, and the README's status

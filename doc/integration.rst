@@ -1073,8 +1073,9 @@ changed in the metal layers alone. Its base layers are the derivative's, cell
 for cell, and its ports, pins, footprint, supplies and clock tree are the
 derivative's too. Two things change for software and the east neighbour:
 
-* ``ID`` reads 0x53455102. The low byte, the metal revision, tells this level
-  from the derivative's base (0x53455101).
+* ``ID`` reads 0x53455102. The low byte is the revision of the function that
+  software sees, 2 here against the derivative's 1, and base revision B reads
+  the same.
 * No output slot carries -8192. A slot whose output register holds -8192
   leaves the block as -8191, so the down-converter can negate every sample.
   The registers, the carry and every later block keep their values, so the

@@ -444,27 +444,28 @@ generator must treat the banks as such, or the patterns must keep their enables
 low. The reset synchronizers are not on the chains and capture the inactive
 reset.
 
-Metal revision (ECO 2)
-----------------------
+Output clamp and revision 2 (ECO 2 and base revision B)
+--------------------------------------------------------
 
-The level ``cardigan_seq_compact_eco2`` has the derivative's ports, timing and
-register map, with two differences:
+The levels ``cardigan_seq_compact_eco2`` and ``cardigan_seq_compact_b`` have the
+derivative's ports, timing budgets and register map, with two differences:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Other levels
-     - ``cardigan_seq_compact_eco2``
+     - ``cardigan_seq_compact_eco2`` and ``cardigan_seq_compact_b``
    * - ``ID`` (0x000)
      - 0x53455101
-     - 0x53455102 (metal revision 2)
+     - 0x53455102 (revision 2 of the function)
    * - ``out_data[14k+13:14k]``
      - -8192 to 8191
      - -8191 to 8191; a slot whose output register holds -8192 is driven as
        -8191
 
-Software tells the metal revision from the base by the identifier's low byte.
-The clamp is combinational logic between the output registers and the pins, so
-the outputs' clock-to-output of this level is later than the derivative's (the
-integration notes give both).
+Software tells the clamp's function from the derivative's by the identifier's
+low byte, which is the same on both levels that carry it. The clamp is
+combinational logic between the output registers and the pins, so the outputs'
+clock-to-output of these levels is later than the derivative's (the
+integration notes give all three).

@@ -377,8 +377,8 @@ location after the first global placement, each chain inside one clock tree,
 and the ``reg_clk`` flip-flops on a chain of their own. The RTL has the scan
 ports with ``scan_out`` tied low.
 
-Metal revision (ECO 2)
-----------------------
+Output clamp and revision 2 (ECO 2)
+-----------------------------------
 
 The level ``cardigan_seq_compact_eco2`` is the compact derivative with a change
 made in the metal layers alone. The down-converter east of the block negates
@@ -397,6 +397,17 @@ For example, a block with ``corr`` = 0 and ``-2048`` in every slot has
 ``x14 = -8192``, so ``out_data`` carries -8191 in every slot. A block whose
 ``sat_14`` result is -8190 or -8191 leaves unchanged.
 
-The identifier reads 0x53455102: its low byte, the metal revision, is 2.
-Nothing else changes, neither a register, the latency nor a port. The other
-levels keep the outputs and identifier given above.
+The identifier reads 0x53455102. Its low byte is the revision of the function
+that software sees, 2 for the clamp, whether the change is made in the metal
+layers (this level) or in a new base (base revision B below). Nothing else
+changes, neither a register, the latency nor a port. The other levels keep the
+outputs and identifier given above.
+
+Base revision B
+---------------
+
+The level ``cardigan_seq_compact_b`` is the compact derivative laid out again
+from a new base that carries ECO 2's function: the output clamp above and the
+identifier 0x53455102, whose low byte gives the function's revision, 2, as for
+ECO 2. Software therefore treats ECO 2 and base revision B alike. Clocks,
+modes, ports, registers, latency and throughput are the derivative's.
