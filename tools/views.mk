@@ -27,7 +27,7 @@ views_files = $(addprefix $(VIEWS_DIR)/,cardigan_seq.gds cardigan_seq.def cardig
 views_check = python3 scripts/check_views.py --def $(views_results)/6_final.def --run $(VIEWS_RUN) \
   --threads $(VIEWS_THREADS)
 
-.PHONY: views views-files views-check views-check-bad views-run views-update
+.PHONY: views views-files views-check views-check-bad views-run views-update views-path
 
 # every view of the run, then the check (VIEWS_RUN=r16 names another run)
 views: $(views_files)
@@ -119,6 +119,30 @@ $(VIEWS_DIR)/cardigan_seq_$(1).sdc: constraints/$(3).sdc constraints/grades.txt 
 endef
 
 $(foreach scene,$(VIEWS_SCENES),$(eval $(call views_scene,$(scene),$(lastword $(subst _, ,$(scene))),$(firstword $(subst _, ,$(scene))))))
+
+# One output's worst paths stage by stage, as the view session reads them (laypnr
+# on the routed database, with inputs of a gate that share a net timed together
+# and one by one) and as flat timing does (OpenROAD on the routed netlist), from
+# the same constraints and parasitics
+VIEWS_PATH_PORT ?= out_data[56]
+VIEWS_PATH_SCENE ?= func_SS
+views_path_corner = $(lastword $(subst _, ,$(VIEWS_PATH_SCENE)))
+views_path_mode = $(firstword $(subst _, ,$(VIEWS_PATH_SCENE)))
+views_path_log = $(views_work)/path_$(VIEWS_PATH_SCENE)_$(subst ],,$(subst [,,$(VIEWS_PATH_PORT)))
+views_path_env = VIEWS_CORNER=$(views_path_corner) VIEWS_SDC=$(views_work)/$(views_path_mode).sdc \
+  VIEWS_SPEF=$(VIEWS_DIR)/cardigan_seq_$(views_path_corner).spef VIEWS_PATH_PORT='$(VIEWS_PATH_PORT)'
+
+views-path: $(views_work)/$(views_path_mode).sdc $(VIEWS_DIR)/cardigan_seq_$(views_path_corner).spef \
+  $(VIEWS_DIR)/cardigan_seq.v tools/views_path.tcl
+	for joint in 1 0; do \
+	  VIEWS_PATH_READING=view VIEWS_ODB=$(views_results)/6_final.odb VIEWS_JOINT_INPUTS=$$joint $(views_path_env) \
+	    $(views_pnr) tools/views_path.tcl > $(views_path_log)_joint$$joint.log 2>&1 \
+	    || { tail -20 $(views_path_log)_joint$$joint.log; exit 1; }; \
+	  echo "view, joint inputs $$joint: $$(grep '^path ' $(views_path_log)_joint$$joint.log)"; \
+	done
+	VIEWS_PATH_READING=flat VIEWS_NETLIST=$(VIEWS_DIR)/cardigan_seq.v $(views_path_env) \
+	  $(views_sta) tools/views_path.tcl > $(views_path_log)_flat.log 2>&1 || (tail -20 $(views_path_log)_flat.log; false)
+	echo "flat: $$(grep '^path ' $(views_path_log)_flat.log)"
 
 # The check on spoiled copies, which must fail on each: the abstract one row
 # taller and a pin moved, a budget of the top's constraints 20 ps late and
