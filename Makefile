@@ -74,6 +74,8 @@ help:
 	@echo "  make views-files, views-check  the views alone, and the check alone on the views as they stand"
 	@echo "  make views-check-bad        the views check on spoiled copies"
 	@echo "  make views-update           copies the checked views into views/"
+	@echo "  make views-path             one output's worst paths, stage by stage, as the views and flat timing"
+	@echo "                              read them (VIEWS_PATH_PORT=out_data[56], VIEWS_PATH_SCENE=func_SS)"
 	@echo "  make power-modes, power-modes-bad  power per mode from simulated activity, and the table on spoiled reports"
 	@echo "ECO 1 (rtl/ stays frozen)"
 	@echo "  make eco-rtl                the patched copy of rtl/ in build/eco1/rtl"
