@@ -373,12 +373,30 @@ The timing views give each output's clock-to-output from ``core_clk``
 
 The other pins move because their registers' outputs now also drive wires to
 the clusters. The views read the clamped pins up to 34 ps (functional mode)
-and 39 ps (test modes) later than flat timing of the routed netlist, at setup
-and hold alike, so the views check fails on those 8 pins (116 items against
-its 10 ps limit) while the other 104 stay within it. The views are
-pessimistic there, which keeps a top that reads them safe; the miss is in the
-pending list, and the views are committed with it (``views-update
-VIEWS_PENDING=compact_eco2_views_check``).
+and 39 ps (test modes) later than flat timing of the routed netlist, so the
+views check fails on those 8 pins (116 items against its 10 ps limit) while
+the other 104 stay within it. Of the 116 items, 102 are latest arrivals and
+setup slacks of all 8 pins, and 14 are the earliest arrival and hold slack of
+``out_data[56]``, which the views read 28 ps (SS) and 14 ps (FF) earlier. The
+other 7 pins' earliest arrivals agree with flat timing within 0.3 ps
+(``runs/eco2_views_arrivals.tsv``). The views are pessimistic on these pins at
+setup, and at hold on ``out_data[56]``, which keeps a top that reads them
+safe. The miss is in the pending list, and the views are committed with it
+(``views-update VIEWS_PENDING=compact_eco2_views_check``).
+
+The router's timer, which writes the views, reads the inputs of a gate that
+share a net as switching together, where flat timing and sign-off read each
+input from the cell's table. The mapping ties 64 such input pairs on the
+spares, which the timer reads slower in series (``spare_c35_aoi22`` on
+``out_data[56]``'s late path, 66.7 ps against 54.7 at SS) and faster in
+parallel (``spare_c36_oai22`` on its early path, 45.0 ps against 69.0). The
+cells' other delays, the wires and the parasitics are equal in both readings.
+Read one input at a time, the clamped pins agree within 1 ps, but every other
+port then reads up to 2.6 ps better than flat timing at SS, through the slew
+that the timer takes at the root clock mux. The views are therefore written
+as before. ``tools/README.rst`` (Tools, the views paragraphs) gives the
+figures, and ``make GRADE=cardigan_seq_compact ECO=eco2 views-path`` shows
+the paths stage by stage.
 
 What limits it
 --------------
