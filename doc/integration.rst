@@ -1106,7 +1106,11 @@ with its cause. A top that takes this level must give the clamped pins that
 time, in the east neighbour's input budget or by retiming its first stage.
 Hold at the top only gains, since every output is later at FF. The views read
 the clamped pins up to 34 ps later than flat timing in the functional mode
-(39 ps in the test modes), so timing from the views is pessimistic there.
+(39 ps in the test modes), so setup from the views is pessimistic there. At
+hold the views read ``out_data[56]`` 28.4 ps (SS) and 13.8 ps (FF) earlier
+than flat timing, pessimistic too, and the other seven clamped pins within
+0.3 ps (``runs/eco2_views_arrivals.tsv``). The cause is the view writer's
+timer, which reads the spares' tied input pairs as switching together.
 
 What the top changes: it reads ``views/cardigan_seq_compact_eco2/`` in place
 of the derivative's views, and allows for the clamped pins' later arrival
