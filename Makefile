@@ -92,6 +92,7 @@ help:
 	@echo "Compact derivative and revision B (GRADE=cardigan_seq_compact or cardigan_seq_compact_b, where"
 	@echo "check-bank-gates, check-power and ci-eco need no ECO)"
 	@echo "  make power-bounds           power bounds from the gates-open reference run, into eco/power_targets.txt"
+	@echo "  make abstract-check, abstract-check-bad  revision B's abstract against the derivative's, and on a moved pin"
 	@echo "  make drop-reference, drop-reference-bad  power and drop with every bank gate held open, and the table on spoiled copies"
 	@echo "ECO 2 on the derivative (layout-spares, eco2-timing and the level's checks take"
 	@echo "GRADE=cardigan_seq_compact ECO=eco2)"
@@ -242,6 +243,31 @@ drop-map-bad:
 	done
 	grep -q 'cannot read .*,x$$' $(drop_map_bad)/unparsed/map.log
 	grep -q 'cannot read the VSS voltages' $(drop_map_bad)/missing/map.log
+
+# Revision B's abstract against the derivative's committed one: outline, pins and blockages
+# alike, the header line naming the run aside. abstract-check-bad moves one pin by 0.1 um
+# in a copy, which must fail.
+ABSTRACT_REFERENCE = views/cardigan_seq_compact/cardigan_seq.lef
+abstract_check_dir = $(LEVEL_BUILD)/checks/abstract
+abstract_compare = tail -n +2 $(ABSTRACT_REFERENCE) > $(abstract_check_dir)/reference.lef && \
+  tail -n +2 $(1) > $(abstract_check_dir)/level.lef && \
+  diff $(abstract_check_dir)/reference.lef $(abstract_check_dir)/level.lef > $(abstract_check_dir)/diff.txt
+.PHONY: abstract-check abstract-check-bad
+abstract-check:
+	$(if $(GRADE_COMPACT_B),,$(error abstract-check compares revision B's abstract with the derivative's))
+	mkdir -p $(abstract_check_dir)
+	$(call abstract_compare,$(VIEWS_DIR)/cardigan_seq.lef) || (head -20 $(abstract_check_dir)/diff.txt; false)
+	echo "abstract-check: $(VIEWS_DIR)/cardigan_seq.lef equals $(ABSTRACT_REFERENCE) but for its header line"
+
+abstract-check-bad:
+	$(if $(GRADE_COMPACT_B),,$(error abstract-check-bad compares revision B's abstract with the derivative's))
+	mkdir -p $(abstract_check_dir)
+	sed '0,/RECT  0 53.808 0.084 53.832 ;/s//RECT  0 53.908 0.084 53.932 ;/' $(VIEWS_DIR)/cardigan_seq.lef \
+	  > $(abstract_check_dir)/moved.lef
+	! cmp -s $(abstract_check_dir)/moved.lef $(VIEWS_DIR)/cardigan_seq.lef
+	! ( $(call abstract_compare,$(abstract_check_dir)/moved.lef) )
+	cat $(abstract_check_dir)/diff.txt
+	grep -q '^> *RECT  0 53.908 0.084 53.932 ;' $(abstract_check_dir)/diff.txt
 
 # The design description of a speed grade other than the released one is written from
 # design.json and constraints/grades.txt; grade-design-update commits it.

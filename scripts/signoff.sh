@@ -51,6 +51,10 @@ checks=(sign-off worst-paths drop-map xcheck check-gates check-clock-tree check-
 if [ "$grade" = cardigan_seq_compact ] || [ "$grade" = cardigan_seq_compact_b ]; then
   checks+=(check-bank-gates power)
 fi
+# Revision B keeps the derivative's abstract.
+if [ "$grade" = cardigan_seq_compact_b ]; then
+  checks+=(abstract-check)
+fi
 
 step() {
   local name=$1
