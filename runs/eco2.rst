@@ -293,9 +293,11 @@ The own checks on the level passed: the floorplan check with the mapping
 (126 used spares wired as mapped, 498 unused on their tie nets, the
 flip-flops and clock gates untouched), the cells, clock tree, offsets, scan
 shift and capture, four-state reset, clock gates with the 16 bank gates, the
-bank gate bench (which holds the identifier to the base revision, so the
-check takes that one difference), the drop map, ``eco2-wires`` and
-``eco2-prove``. The views check fails on the clamped pins alone (see below).
+bank gate bench (which held the identifier to the base revision, so the
+check took that one difference), the drop map, ``eco2-wires`` and
+``eco2-prove``. Since release 1.7 the bench takes the level's identifier by
+the setting ``+eco2=1``, ECO 2's sign-off runs it again, and no level's check
+accepts an identifier error (design review R60). The views check fails on the clamped pins alone (see below).
 
 Power per mode at TT from ``make GRADE=cardigan_seq_compact ECO=eco2
 power-modes`` on the same layout (banks' Liberty power and the

@@ -372,9 +372,11 @@ Known weaknesses, none of which is a target of the specification:
   can.
 - The bank gate bench counts in the ECO levels' coverage and mutants but not
   at a release, where the main bench alone must meet the bars.
-- The locked bank gate bench holds the identifier to 0x53455101, so on ECO 2
-  it runs outside sign-off's bench, and `make check-bank-gates` passes there
-  when that identifier read is the run's one error.
+- The bank gate bench takes the level's identifier by the bench setting
+  `+eco2=1` (design review R60). Its closing line still reads "banks clocked
+  otherwise than their chip enables" when the identifier is the error, since
+  the bench changed by added lines alone; the error line names the
+  identifier.
 - ECO 2 reroutes the whole of each tapped register output, not just a branch
   to its cluster, and the wires to the clusters slow the other 104 output
   pins by up to 133 ps at SS (they keep 130 ps of slack).
