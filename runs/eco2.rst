@@ -235,7 +235,10 @@ supply net. No cell was added, removed, resized or moved (``frozen``:
 ports, pins, pin order, outline, base layers and clock tree kept).
 
 The level's picture, ``doc/pictures/routed_compact_eco2_spares.png``, shows
-each cone's clusters and wires.
+each cone's clusters and wires. Its legend counts spare cells as this record
+does, 13 to a cluster with each cluster's tie cell drawn and counted apart, so
+its cones add up to the same 126 used cells in 19 clusters, with 498 left
+unused.
 
 Judged after routing
 --------------------

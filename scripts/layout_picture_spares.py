@@ -30,6 +30,7 @@ SHARED = "#404040"
 LOGIC = ("#e2e2e2", "#e2e2e2")
 MACRO = ("#fafafa", "#6a6a6a")
 UNUSED = ("#f2d08a", "#c9a04a")
+TIE = ("#8c6d2c", "#5e481c")
 END = ("#1a1a1a", "#000000")
 
 # picture sizes in um
@@ -214,6 +215,11 @@ def is_spare(name):
     return re.match(SPARE_NAME, name) is not None
 
 
+def is_tie(name):
+    match = re.match(SPARE_NAME, name)
+    return match is not None and match.group(2) == "tie"
+
+
 def spare_clusters(design, sizes):
     clusters = {}
     for name, component in design["components"].items():
@@ -235,6 +241,7 @@ def draw(design, sizes, tech, found, args):
     layers = {"logic": picture.layer(10, *LOGIC), "macro": picture.layer(11, *MACRO, 2)}
     for index, (key, _, colour) in enumerate(CONES):
         layers["tint " + key] = picture.layer(20 + index, lighten(colour, 0.8), lighten(colour, 0.8))
+    layers["tie"] = picture.layer(19, *TIE)
     layers["unused"] = picture.layer(29, *UNUSED)
     layers["cluster"] = picture.layer(30, "#707070", "#707070")
     for index, (key, _, colour) in enumerate(CONES):
@@ -258,6 +265,8 @@ def draw(design, sizes, tech, found, args):
             key = "end"
         elif name in cones:
             key = "spare " + cones[name]
+        elif is_tie(name):
+            key = "tie"
         elif is_spare(name):
             key = "unused"
         elif is_macro(master):
@@ -331,6 +340,7 @@ def draw(design, sizes, tech, found, args):
         ("cell", layers["end"], f"Output registers ({len(registers)}), other rewired cells "
                                 f"({len(ends) - len(registers)})"),
         ("cell", layers["unused"], f"Unused spare cells ({counts.get('unused', 0)})"),
+        ("cell", layers["tie"], f"Tie cells of the clusters ({counts.get('tie', 0)})"),
         ("cluster", layers["cluster"], f"Spare clusters ({len(clusters)}), tinted when used ({len(owners)})"),
         ("wire", layers["wire shared"], f"Changed nets of no single cone ({nets_drawn.get(None, 0)}"
                                         f" + {len(alone)} unrouted)"),
@@ -420,7 +430,8 @@ def main():
         print(f"{text:14s} {spares:4d} spares {nets_drawn.get(key, 0):4d} changed nets")
     print(f"{'No single cone':14s} {'':11s} {nets_drawn.get(None, 0):4d} changed nets, "
           f"{alone} more with their driver alone and no wiring")
-    print(f"{counts.get('unused', 0)} unused spare cells, {used} of {clusters} clusters used")
+    print(f"{counts.get('unused', 0)} unused spare cells and {counts.get('tie', 0)} tie cells, "
+          f"{used} of {clusters} clusters used")
     print(f"wrote {args.png}")
     return 0
 
