@@ -103,6 +103,8 @@ help:
 	@echo "  make eco2-wires, eco2-wires-bad  rewired nets against those the mapping changed, and on a moved wire"
 	@echo "  make eco2-equiv-placed      the mapping on the derivative's placed database, against the level's copy"
 	@echo "  make layout-picture-spares  the level's routed layout with the used spares and changed nets by cone"
+	@echo "Base revision B of the derivative (GRADE=cardigan_seq_compact_b)"
+	@echo "  make layout-picture-groups  the level's routed layout with the spare clusters by group and the clamp cones"
 	@echo "Whole runs"
 	@echo "  make ci                     what CI runs on every landing, all six levels"
 	@echo "  make help-check, help-check-bad  this list against the phony targets, and the check on a spoiled copy"

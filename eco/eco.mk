@@ -191,3 +191,14 @@ layout-picture-spares:
 	python3 scripts/layout_picture_spares.py --def $(layout_level_def) --lef-dir $(PLATFORM_DIR)/lef \
 	  --map $(ECO2_MAP) --changed $(layout_results)/5_4_eco2_changed.txt --run $(LAYOUT_FINAL_DIR)/run.txt \
 	  --title $(layout_level_name) --png $(LAYOUT_PICTURES)/routed$(GRADE_SUFFIX)_spares.png
+
+# Revision B's spare clusters coloured by group on the level's final layout, with the groups'
+# registers and the clamp cones. LAYOUT_PICTURES=doc/pictures writes the picture in place.
+.PHONY: layout-picture-groups
+layout-picture-groups:
+	$(if $(GRADE_COMPACT_B),,$(error layout-picture-groups needs GRADE=cardigan_seq_compact_b))
+	mkdir -p $(LAYOUT_PICTURES)
+	python3 scripts/layout_picture_groups.py --def $(layout_level_def) --lef-dir $(PLATFORM_DIR)/lef \
+	  --groups flow/spare_groups$(GRADE_SUFFIX).csv --clusters $(layout_results)/spare_clusters.csv \
+	  --run $(LAYOUT_FINAL_DIR)/run.txt --title $(layout_level_name) \
+	  --png $(LAYOUT_PICTURES)/routed$(GRADE_SUFFIX)_spares.png
