@@ -373,8 +373,8 @@ The timing views give each output's clock-to-output from ``core_clk``
      - 421.0 / 704.9
      - 239.1 / 377.7
    * - the other 104
-     - 429 to 450 / 434 to 566
-     - 238 to 251 / 247 to 300
+     - 418 to 445 / 450 to 566
+     - 238 to 251 / 255 to 300
 
 The other pins move because their registers' outputs now also drive wires to
 the clusters. The views read the clamped pins up to 34 ps (functional mode)
