@@ -121,7 +121,7 @@ if { [catch {
         error "$spare_map line $line_number is not instance,kind,pin,connect: $line"
       }
       lassign $fields name kind
-      if { [regexp {^spare_c\d\d_(\w+)$} $name -> name_kind] } {
+      if { [regexp {^spare_[ca]\d\d_(\w+)$} $name -> name_kind] } {
         if { $kind ne $name_kind || $kind in {sdfh icg tie} } {
           error "$spare_map line $line_number puts $name to use as $kind"
         }
@@ -219,7 +219,7 @@ if { [catch {
       }
       default {
         set kind cells
-        if { $compact && [regexp {^spare_c(\d\d)_(\w+)$} [$inst getName] -> cluster spare_kind] } {
+        if { $compact && [regexp {^spare_([ca]\d\d)_(\w+)$} [$inst getName] -> cluster spare_kind] } {
           set kind spares
           if { [dict exists $mapped_spares [$inst getName]] } {
             set kind cells
@@ -233,7 +233,7 @@ if { [catch {
             # Without a mapping every spare must still be tied off, or its count would be wrong.
             foreach iterm [$inst getITerms] {
               if { [$iterm isInputSignal] && ([$iterm getNet] eq "NULL"
-                   || [[$iterm getNet] getName] ne "spare_c${cluster}_tie_net") } {
+                   || [[$iterm getNet] getName] ne "spare_${cluster}_tie_net") } {
                 error "[$inst getName] [[$iterm getMTerm] getName] is off its tie net; a level with used\
                   spares needs its mapping in CHECK_SPARE_MAP"
               }

@@ -32,12 +32,12 @@ proc is_scan_flop { master } {
   return [expr { [$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL" }]
 }
 
-# The compact derivative's spare cells (spare_cRC_KIND) hang every input, clock pins
+# The spare cells of the compact levels (spare_cRC_KIND, and spare_aNN_KIND on revision B) hang every input, clock pins
 # included, on the net of their cluster's tie cell (spare_cRC_tie_net) and join no chain.
 set compact [expr { [info exists ::env(GRADE)] && $::env(GRADE) in {cardigan_seq_compact cardigan_seq_compact_b} }]
 
 proc is_tied_spare { inst kind } {
-  if { !$::compact || ![regexp {^(spare_c\d\d)_(\w+)$} [$inst getName] -> cluster found] || $found ne $kind } {
+  if { !$::compact || ![regexp {^(spare_[ca]\d\d)_(\w+)$} [$inst getName] -> cluster found] || $found ne $kind } {
     return 0
   }
   set tie_net ${cluster}_tie_net
