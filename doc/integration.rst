@@ -1095,8 +1095,8 @@ a 20 ps clock edge and 10 fF (ps):
      - 421 to 440 / 239 to 249
      - 643 to 791 / 344 to 415
    * - the other 104 ``out_data`` pins
-     - 429 to 450 / 238 to 251
-     - 434 to 566 / 247 to 300
+     - 418 to 445 / 238 to 251
+     - 450 to 566 / 255 to 300
 
 Five of the clamped pins miss the block's output budget of 470 ps against
 the mean clock arrival, by up to 61 ps at SS in flat timing
@@ -1120,3 +1120,64 @@ are the power figures within 0.2 mW (147.42 mW on the stream at sign-off) and
 the drop (1.09% ``VDD``, 1.29% ``VSS``). The record ``runs/eco2.rst`` gives
 the mapping, the three attempts and the base-layer change that would close
 the miss.
+
+Base revision B of the compact derivative
+-----------------------------------------
+
+Release 1.7 adds ``cardigan_seq_compact_b``, which replaces ECO 2 for the
+next chip. It carries ECO 2's function in a new base: no output slot carries
+-8192, and ``ID`` reads 0x53455102, whose low byte gives the revision of the
+function that software sees, as on ECO 2. Software needs no new case. The
+clamp is ordinary logic of the netlist, placed beside the output registers,
+so the level meets the output budget that ECO 2 missed.
+
+The footprint, pins, pin order and layers, blockages and supplies are the
+derivative's: the abstract equals ``views/cardigan_seq_compact/`` but for
+its header line (``make GRADE=cardigan_seq_compact_b abstract-check``). The
+level is placed, its tree built and its chains stitched anew, so a top that
+takes it reads again:
+
+* the views in ``views/cardigan_seq_compact_b/`` (timing views and the
+  top's constraints),
+* the GDS of layout run ``compact_b``,
+* the offset table ``doc/offset_table_compact_b.rst``, whose bank and gate
+  offsets and mean arrivals differ from the derivative's by a few ps,
+* the scan chain order, which the chains' stitch by location sets again
+  (16 chains of the same lengths; the patterns must be generated on this
+  level's netlist).
+
+Clock-to-output of ``out_data`` from the views at a 20 ps clock edge and
+10 fF (ps; ``runs/compact_b_clock_to_output_SS.tsv`` and ``_FF.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - ``cardigan_seq_compact`` SS / FF
+     - ``cardigan_seq_compact_eco2`` SS / FF
+     - ``cardigan_seq_compact_b`` SS / FF
+   * - ``out_data[14k]``, the clamped bit of each slot
+     - 421 to 440 / 239 to 249
+     - 643 to 791 / 344 to 415
+     - 528 to 547 / 290 to 297
+   * - the other 104 ``out_data`` pins
+     - 418 to 445 / 238 to 251
+     - 450 to 566 / 255 to 300
+     - 412 to 437 / 233 to 244
+
+The clamped pins are about 107 ps later at SS than the derivative's and
+still meet the block's output budget of 470 ps against the mean clock
+arrival, by +132.2 to +150.3 ps at SS in flat timing (the other pins by
++241.4 ps or more). Hold at the top only gains at these pins. The views read
+``reg_req``'s hold in the test modes up to 12.5 ps below flat timing, which
+is pessimistic and on the pending list with its cause, and every other port
+within the views check's limits.
+
+The mean ``core_clk`` arrival at the registers is 231.3 ps at SS and 137.2
+ps at FF, the insertion 256 ps. Power is 147.53 mW on the stream at sign-off
+and the drop 1.10% ``VDD`` and 1.09% ``VSS``. Reset, the register port and
+the scan protocol are the derivative's. The record ``runs/compact_b.rst``
+gives the runs, and the document "Compact derivative floorplan, base
+revision B" the spare clusters that a later metal-only change of this base
+can use: two whole clusters within 10 um of each output slot, one of each
+input slot and two of the read data register.

@@ -28,7 +28,11 @@ the derivative in the metal layers alone, from its spare cells: no output
 slot carries -8192, and the identifier reads 0x53455102
 (`cardigan_seq_compact_eco2`, `GRADE=cardigan_seq_compact ECO=eco2`, in
 `build/compact/eco2/`; `runs/eco2.rst`). It misses the output budget on five
-pins and is not signed off; release 1.6 carries it as open.
+pins and is not signed off; releases 1.6 and 1.7 carry it as open. Base
+revision B, `cardigan_seq_compact_b`, carries ECO 2's function in a new base
+of the derivative's outline, with spare clusters beside the registers where
+late changes land (`GRADE=cardigan_seq_compact_b`, in `build/compact_b/`;
+`runs/compact_b.rst`), and replaces ECO 2 for the next chip.
 
 ![Routed layout](doc/pictures/routed_small.png)
 
@@ -282,14 +286,70 @@ shows the used spares and changed wires by cone, and
 `runs/worst_paths_compact_eco2.rst`, `doc/offset_table_compact_eco2.rst` and
 `runs/eco2_clock_to_output_SS.tsv` belong to the level.
 
+### Base revision B of the compact derivative
+
+`cardigan_seq_compact_b` carries ECO 2's function (the clamp and ID
+0x53455102) in a new base: ECO 2's patched copy synthesized from the start
+and laid out in the derivative's outline and floorplan, with 25 spare
+clusters added beside the output, input and read data registers (layout run
+`compact_b`, `runs/compact_b.rst`, document "Compact derivative floorplan,
+base revision B"). It replaces ECO 2 for the next chip. The figures come
+from its whole sign-off with `--record` and its own checks on the build of
+commit 073a43b (final DEF e977be9f0cf8cb37), whose faults ran again at
+commit df3eae5 once the scan check knew the added clusters, and power per
+mode from `make GRADE=cardigan_seq_compact_b power-modes` on the same
+layout; the release 1.7 rebuild is recorded in `runs/release_r8.rst`. Every power figure
+includes the banks and is an estimate.
+
+| Target | Specification | `cardigan_seq_compact_b`, run `compact_b` |
+|---|---|---|
+| Function | outputs max(sat_14, -8191), ID 0x53455102 | bench with `+eco2=1` (`clamp` among its runs) and the bank gate bench with the same setting pass; equivalent to the resynthesized patched copy |
+| Outline | die at most 16,730 um2, 1.5:1 | the derivative's 156.60 x 105.84 um, 16,574.5 um2; abstract equal to the derivative's; 75.5% of the core placed and routed |
+| Cells | about 50,000 | 46,522 after synthesis; 52,347 function cells placed, and apart from them 949 spare cells (133.0 um2) and 73 tie cells |
+| Spares | two whole clusters within 10 um of each output slot, one of each input slot, two of the read data register; under 1% of the die | 73 clusters (48 of the grid, 25 added); every group meets its rule, the farthest merging cell 3.1 um from its registers; 0.82% of the die |
+| Density by region | about 78% | by the plan 72, 75, 69%; as placed 71, 74, 73% (lane, coefficient, history) |
+| Setup at SS, three modes | no negative slack | +48.5 ps (`func`); output setup +132.2 to +150.3 ps at the 8 clamped pins, +241.4 ps at the others |
+| Hold at FF, three modes | no negative slack | +12.6 ps |
+| `core_clk` insertion delay | at most 350 ps at every sink | 256 ps |
+| Skew among unscheduled sinks | at most 80 ps | 30 ps |
+| Bank offsets as built | within +-120 ps | -37 to -40 ps at SS, -20 to -22 ps at FF |
+| Gate clock pins | within +-120 ps | -68 to -71 ps at SS, -37 to -40 ps at FF |
+| Hold buffers | under 10% of cell area | 2.96% (3,105; shift 1,052, capture 79) |
+| SLVT share | at most 32% | 0.99% (518 cells) |
+| Static IR drop on the stream | at most 2% | 1.10% VDD, 1.09% VSS |
+| Power on the stream | at most 148.35 mW | 146.94 mW (sign-off 147.53 mW) |
+| Power, idle | at most 58.91 mW | 57.38 mW |
+| Power, whole workload run | at most 103 mW | 82.03 mW |
+| Routing | M1 to M7, no violation | 1 gcell edge over its adjusted capacity by 1 track with free tracks left, 0 router violations, DRC and LVS clean |
+| Coverage | 90% lines and branches | 99.61% and 99.49% |
+| Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 |
+
+The views check fails on 4 items, `reg_req`'s hold in the test modes read
+12.5 ps pessimistic by the view writer's timer, which stands in the pending
+list with a `tool:` reason. The offset table `doc/offset_table_compact_b.rst`,
+the worst paths `runs/worst_paths_compact_b.rst`, the drop map
+`doc/pictures/drop_map_vdd_compact_b.png`, the routed block
+`doc/pictures/routed_compact_b_small.png` and the spare clusters by group
+with the clamp cones `doc/pictures/routed_compact_b_spares.png` belong to
+the level.
+
 ## Status
 
 RTL freeze: the RTL was frozen at commit c10e0c2 (the last change to `rtl/`),
 and with it the outline above, which the limits hold as a goal for both
 grades.
 
+Six levels pass the sign-off command: both grades, both ECO 1 levels, the
+compact derivative and its base revision B. Five of them pass every own check
+as well; revision B's views check stays open on a `tool:` row (below), so
+its hand-off views carry a pessimistic hold figure on one port. ECO 2 is not
+signed off: it misses the output budget
+on five clamped pins, which the metal layers cannot close, and base revision
+B carries its function for the next chip instead. ECO 2 keeps building, with
+its two pending rows below.
+
 Closed: specification and interface specification, the design review (R1 to
-R56), the reference model, the full-size RTL and its testbenches, constraints
+R60), the reference model, the full-size RTL and its testbenches, constraints
 for the functional, shift and capture modes with the period set per grade in
 one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
@@ -318,7 +378,14 @@ clamp run, the cones on the spare kinds, the reach table and mapping, the
 metal-only stage with every other net held, the level's whole sign-off
 (every check but the output budget and the views that it needs), every own
 check with the spare-aware floorplan and cell checks, the power within the
-derivative's bounds, the views, the integration notes and CI.
+derivative's bounds, the views, the integration notes and CI. For base
+revision B (R57 to R60): its level on ECO 2's patched copy, the spare groups
+and their 10 um check, the layout with 0 router violations, the whole
+sign-off, every own check but the views check below, the abstract equal to
+the derivative's, power bounds by ECO 1's rule capped at the derivative's,
+the drop with every gate open, the picture of the spare groups and clamp
+cones, the integration notes and CI; the bank gate bench with the
+identifier's setting, in ECO 2's sign-off again.
 
 Open, in `signoff/pending`:
 
@@ -328,8 +395,16 @@ Open, in `signoff/pending`:
   to 50 um west. Three attempts are on record (`runs/eco2.rst`); a
   base-layer change, the clamp cones beside the output registers, would
   close it and was not made.
-- The level's views check: the timing views read the clamped pins up to 39 ps
-  later than flat timing (pessimistic at setup and hold).
+- ECO 2's views check (`tool:`): the view writer's timer reads inputs on a
+  shared net as switching together, and the spares' tied input pairs put the
+  clamped pins up to 34 ps (39 in the test modes) later in the views than in
+  flat timing, and `out_data[56]` 28.4 ps earlier at hold; both pessimistic
+  (`make views-path`, `runs/eco2_views_arrivals.tsv`).
+- `cardigan_seq_compact_b`'s views check (`tool:`): the same timer reading
+  puts `reg_req`'s hold in the test modes 12.5 ps below flat timing at SS, 4
+  misses against the check's 10 ps; pessimistic. The views are committed
+  with the row named. The level's sign-off passes; this own check alone is
+  open.
 
 Every other level has nothing pending.
 
@@ -406,20 +481,25 @@ four-state reset check, the clock-gate testbench, synthesis, floorplan and
 placement with the floorplan check and its spoiled copies
 (`layout-check-bad`), equivalence of the placed netlist with the RTL, and the
 early sign-off of the placed design; it then synthesizes and places grade
-1200 and runs its early sign-off. Four chains follow side by side: each ECO 1
+1200 and runs its early sign-off, and writes ECO 2's patched copy. Five
+chains follow side by side: each ECO 1
 level (patched copy, design description, sign-off's lock, design and bench
 checks, the clock-gate and bank gate benches, synthesis and early sign-off),
 the compact derivative (its bench, synthesis, placement with the floorplan
-check and its spoiled copies, early sign-off and placed equivalence), and ECO
-2 (its copy, design description and bench with `+eco2=1`, and synthesis),
-after which the committed spare mapping is applied to the derivative's CI
-placement and proved equal to ECO 2's copy (`eco2-equiv-placed`). It ends
-with a pass/fail count. On a clean clone of the release commit 0401693 with
-an empty HOME, run alone, all 48 steps passed in 10 minutes 48 seconds, of
-which the four chains took 213 s (`runs/release_r7.rst`). `make signoff`
-rebuilds both grades from the netlist to GDS and the views, then ECO 1 on
-each, then the compact derivative and its ECO 2, and runs the whole sign-off
-and the own checks of all six levels. `make help` lists every target.
+check and its spoiled copies, early sign-off and placed equivalence), ECO 2
+(its design description and bench with `+eco2=1`, and synthesis), and base
+revision B (its description, bench with `+eco2=1`, synthesis, placement with
+the spare groups, the floorplan check with the 10 um rule and its spoiled
+copies, and early sign-off), after which the committed spare mapping is
+applied to the derivative's CI placement and proved equal to ECO 2's copy
+(`eco2-equiv-placed`). It ends with a pass/fail count. On a clean clone of
+commit 86ab1fa with an empty HOME, beside other runs on the machine, all 57
+steps passed in 23 minutes 55 seconds, of which the five chains took 329 s;
+run alone on release 1.6 the 48 steps then took 10 minutes 48 seconds.
+`make signoff` rebuilds both grades from the netlist to GDS and the views,
+then ECO 1 on each, then the compact derivative, its ECO 2 and its base
+revision B, and runs the whole sign-off and the own checks of all seven
+levels. `make help` lists every target.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools that the tools' README in `tools/` lists
