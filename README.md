@@ -316,7 +316,7 @@ includes the banks and is an estimate.
 | Gate clock pins | within +-120 ps | -68 to -71 ps at SS, -37 to -40 ps at FF |
 | Hold buffers | under 10% of cell area | 2.96% (3,105; shift 1,052, capture 79) |
 | SLVT share | at most 32% | 0.99% (518 cells) |
-| Static IR drop on the stream | at most 2% | 1.10% VDD, 1.09% VSS |
+| Static IR drop on the stream | at most 2% | 1.10% VDD, 1.09% VSS; with all 16 gates open 1.15%, 1.10% |
 | Power on the stream | at most 148.35 mW | 146.94 mW (sign-off 147.53 mW) |
 | Power, idle | at most 58.91 mW | 57.38 mW |
 | Power, whole workload run | at most 103 mW | 82.03 mW |
