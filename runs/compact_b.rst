@@ -41,6 +41,49 @@ wire estimates (``scripts/placed_outputs.tcl``, run 3's placement):
      - +248 ps worst
      - +130 ps worst
 
+Each clamped pin at placement, at sign-off on the routed level (``slack``,
+``output_setup/func/SS``) and on ECO 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clamped pin
+     - Placement (ps)
+     - Sign-off (ps)
+     - ECO 2, sign-off (ps)
+   * - ``out_data[0]``
+     - +115.6
+     - +132.2
+     - +65.4
+   * - ``out_data[14]``
+     - +117.3
+     - +135.2
+     - -9.6
+   * - ``out_data[28]``
+     - +113.4
+     - +138.1
+     - -49.0
+   * - ``out_data[42]``
+     - +128.7
+     - +139.3
+     - -24.7
+   * - ``out_data[56]``
+     - +117.3
+     - +135.5
+     - -61.2
+   * - ``out_data[70]``
+     - +121.9
+     - +136.4
+     - -52.1
+   * - ``out_data[84]``
+     - +120.0
+     - +133.2
+     - +4.8
+   * - ``out_data[98]``
+     - +128.6
+     - +150.3
+     - +15.1
+
 The unclamped pins got their slack back. The clamped pins kept about half
 of it, not most. Each clamp is four local levels (the register's inverter,
 an AND3 and an AND5 of the zero detect, and an AO21) of x1 cells, and the
