@@ -189,7 +189,7 @@ check-clock-tree:
 OFFSETS_REFERENCE_RUN = offsets_zero
 # the compact derivative's layout plans its offsets from a table of its own
 ifeq ($(GRADE_COMPACT),1)
-export CHECK_OFFSETS = flow/offsets$(GRADE_SUFFIX).csv
+export CHECK_OFFSETS = flow/offsets_compact$(if $(GRADE_COMPACT_B),_b).csv
 endif
 check_run_dirs = $(LAYOUT_DIR)/results/asap7/cardigan_seq/$(1) $(LAYOUT_DIR)/logs/asap7/cardigan_seq/$(1)
 # An ECO level's netlist and repair logs are those of the grade's run that it starts from.
