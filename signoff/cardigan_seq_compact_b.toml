@@ -109,11 +109,13 @@ says = "gate_offset"
 needs = ["build/compact_b/layout/final/cardigan_seq.def", "build/compact_b/layout/results/asap7/cardigan_seq/compact_b/1_2_yosys.v", "build/compact_b/layout/results/asap7/cardigan_seq/offsets_zero/1_2_yosys.v", "build/compact_b/layout/results/asap7/cardigan_seq/offsets_zero/6_final.def"]
 release = true
 
-# The views check reads the built views and the routed DEF of their run.
+# The level's views check fails already on reg_req's hold in the test modes (the pending
+# list's tool: row), so the taller abstract is planted against the abstract check, which
+# holds the level's LEF to the derivative's committed one.
 [[fault]]
 name = "views_lef_taller"
 build = "make --no-print-directory GRADE=cardigan_seq_compact_b fault-views_lef_taller"
-command = "make GRADE=cardigan_seq_compact_b views-check"
-says = "lef_size"
-needs = ["build/compact_b/views/*", "build/compact_b/layout/results/asap7/cardigan_seq/compact_b/6_final.def"]
+command = "make GRADE=cardigan_seq_compact_b abstract-check"
+says = "SIZE 156.6 BY 119.07"
+needs = ["build/compact_b/views/*"]
 release = true
