@@ -1,6 +1,81 @@
 Cardigan-SEQ release notes
 ==========================
 
+Release 1.7
+-----------
+
+Release 1.7 adds ``cardigan_seq_compact_b``, base revision B of the compact
+derivative: ECO 2's function (the output clamp and ``ID`` 0x53455102) in a
+new base, laid out from synthesis in the derivative's outline and floorplan
+with spare clusters beside the registers where late changes land. It replaces
+ECO 2 for the next chip. The five signed-off levels of release 1.6 are
+released again with unchanged layouts, netlists and views, and ECO 2 is
+rebuilt and run with its two pending rows.
+
+Revision B is signed off with one own check open: its views check reads
+``reg_req``'s hold in the test modes 12.5 ps pessimistic, a reading of the
+view writer's timer, which stands in the pending list with a ``tool:``
+reason, as ECO 2's views check now does too. ECO 2 stays not signed off on
+its output setup.
+
+The release is commit 727b9f6. A clean checkout placed beside the locked
+limits rebuilt all seven levels with the scripts of ``make signoff``, at most
+three whole sign-offs side by side, from commit 129aa03; two faults of the
+project found on the way were mended in 406b9d2 (ECO 2's own checks read a
+missing offset table) and 727b9f6 (revision B's views fault planted against
+its abstract check), and the runs they touched were made again. The six
+levels other than ECO 2 passed their sign-off and own checks (revision B
+but its views check), every final DEF and netlist equals release 1.6's
+digests (and revision B's its record's), and every committed view equals
+the rebuilt one. The release runs ended in SIGNOFF PASS at the six levels
+and in SIGNOFF FAIL at ECO 2 on its output setup alone. The runs are
+recorded in ``runs/release_r8.rst``.
+
+What changed
+~~~~~~~~~~~~
+
+* ``GRADE=cardigan_seq_compact_b`` takes a target to revision B, which
+  builds in ``build/compact_b/`` from ECO 2's patched copy (``make
+  eco2-rtl``). Its bench, power and bank gate runs carry ``+eco2=1``.
+* Revision B keeps the derivative's 48 grid clusters and adds 25
+  (``spare_aNN``) by the group list ``flow/spare_groups_compact_b.csv``: two
+  whole clusters within 10 um of each output slot, one of each input slot and
+  two of the read data register. The floorplan check measures the rule on
+  every placed merging spare, and ``layout-check-bad`` fails it with one
+  cluster moved to 12 um. The scan and cell checks know the added clusters.
+* ``make abstract-check`` holds revision B's abstract to the derivative's.
+* The bank gate bench takes the level's identifier by ``+eco2=1`` (an
+  additive change to ``tb/bank_gate_tb.sv``); ECO 2's sign-off runs it
+  again, and ``make check-bank-gates`` accepts no identifier error on any
+  level (``check-bank-gates-id-bad`` shows it failing).
+* The slew ECO leaves a driver at the fastest threshold voltage whose loads
+  stay under the 320 ps limit for sign-off's slew check, and names it; only
+  revision B meets that case.
+* ``scripts/power_bounds.py`` keeps a block per level with a reference run.
+* ECO 2: the views miss is traced to the view writer's timer, which reads
+  inputs on a shared net as switching together (``make views-path``,
+  ``runs/eco2_views_arrivals.tsv``); its pending row now starts with
+  ``tool:``. ``eco2-prove-bad`` shows the proof failing when it times out.
+  The layout picture of its spares agrees with the record (498 unused spares
+  and 48 tie cells). The record's clock-to-output of the other 104 pins now
+  follows its committed tables.
+* ``layout-check-bad`` deletes its spoiled DEF copies once judged, and
+  ``drop-reference`` no longer runs with ``GRADE`` unset.
+* The specification's identifier byte is the revision of the function that
+  software sees, for ECO 2 and revision B alike. The design review adds R57
+  to R60.
+
+What changed for the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top that takes revision B reads again its views, its GDS, its offset
+table and its scan chain order, since the level is placed, its tree built
+and its chains stitched anew; the abstract is the derivative's. The section
+"Base revision B of the compact derivative" of the document "Cardigan-SEQ
+integration" gives the clamped pins' clock-to-output against the
+derivative's and ECO 2's. For the five signed-off levels and ECO 2 the top
+takes nothing again.
+
 Release 1.6
 -----------
 

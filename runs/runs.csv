@@ -82,3 +82,10 @@ release-1.6-compact-eco2,0401693,final,-61.2,-196.6,13.3,0,0,,release run of car
 compact_b-r1,uncommitted,route,13.0,0,,2,0,,"revision B with the derivative's settings: placement +112 to +128 ps at the clamped pins and +236 ps at the others (SS, ideal clocks); global route 2 edges over adjusted capacity with free tracks; router clean; slew ECO stopped on two long nets across the coefficient band (392 and 297 ps)"
 compact_b-r2,uncommitted,route,13.0,0,,2,0,,"slew margin 10% in repair: the same two nets and figures as r1"
 compact_b,073a43b,final,48.5,0,12.6,1,0,11671,"the level's run: slew margin 30%, slew ECO mends one net and leaves the write data bit at 294.6 ps (under 320); whole sign-off with --record 29 checks pass, faults 9 of 9 at df3eae5; views check 4 misses on reg_req hold in the test modes (tool: row); 147.53 mW stream; drop 1.10 / 1.09%"
+release-1.7-seq,129aa03,final,19.3,0,12.6,0,0,,release run of cardigan_seq: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 25 min
+release-1.7-g1200,129aa03,final,21.3,0,7.2,0,0,,release run of cardigan_seq_1200: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18); 27 min
+release-1.7-compact,129aa03,final,30.3,0,13.3,0,0,11638,release run of cardigan_seq_compact: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18); 25 min
+release-1.7-eco1,406b9d2,final,19.3,0,12.5,0,0,,release run of cardigan_seq_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18); 33 min
+release-1.7-g1200-eco1,406b9d2,final,21.3,0,7.1,0,0,,release run of cardigan_seq_1200_eco1: SIGNOFF PASS (32 checks; frozen 5 of 5; faults 12 of 12; record 18 of 18); 24 min
+release-1.7-compact-eco2,406b9d2,final,-61.2,-196.6,13.3,0,0,,release run of cardigan_seq_compact_eco2: SIGNOFF FAIL on slack alone (31 passed; frozen 6 of 6; faults 11 of 11; record 18 of 18); not signed off; 31 min
+release-1.7-compact-b,727b9f6,final,48.5,0,12.6,1,0,11671,release run of cardigan_seq_compact_b: SIGNOFF PASS (31 checks; faults 12 of 12; record 18 of 18; lock pass); 23 min

@@ -8,8 +8,8 @@ last conversion and the leak of each sample into the next one, and delivers
 coefficients through a 32-bit register port on `reg_clk`. The block is one
 flat level in ASAP7 with 24 SRAM macros, in two speed grades built from the
 same RTL, outline and pins: `cardigan_seq` with `core_clk` at 1.0625 GHz
-(released as 1.0 to 1.6) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
-signed off in 1.2 to 1.6). The table
+(released as 1.0 to 1.7) and `cardigan_seq_1200` at 1.2 GHz (added in 1.1,
+signed off in 1.2 to 1.7). The table
 `constraints/grades.txt` sets each grade's period, and `GRADE=cardigan_seq_1200`
 takes any make target to the faster grade, which builds in `build/g1200/`.
 ECO 1 gives each of the 16 coefficient banks a clock gate on its chip enable,
@@ -17,7 +17,7 @@ as a patch to a copy of the frozen RTL and a scripted stage on each grade's
 signed-off layout; `ECO=eco1` takes a target to the ECO level of the grade
 (`cardigan_seq_eco1`, `cardigan_seq_1200_eco1`), which builds in `build/eco1/`
 and `build/g1200/eco1/` (`eco/README.rst`). Both ECO levels were released in
-1.3 to 1.6. Since 1.4, power and static drop are counted on the stream, the
+1.3 to 1.7. Since 1.4, power and static drop are counted on the stream, the
 part of the testbench's workload run in which a block arrives in every
 cycle (`runs/power_stream.rst`). The compact derivative `cardigan_seq_compact`
 carries ECO 1's function, synthesized from the patched copy, in a die of
@@ -118,13 +118,27 @@ alone (-61.2 ps, the pending row), with its other 31 checks passing
 (`runs/release_r7.rst`, which lists the digest of every level's final DEF
 and netlist).
 
+Release 1.7 is commit 727b9f6. It adds base revision B of the compact
+derivative, `cardigan_seq_compact_b`, and releases the six levels of 1.6
+again with their final DEFs, netlists and views unchanged (equal to 1.6's
+digests). A clean checkout placed beside the locked limits rebuilt all seven
+levels with the scripts of `make signoff` from commit 129aa03, at most three
+whole sign-offs side by side; two faults found on the way were mended in
+406b9d2 (ECO 2's own checks read a missing offset table) and 727b9f6
+(revision B's views fault planted against its abstract check), and the runs
+they touched were made again there. The release runs gave **SIGNOFF PASS**
+at the six levels other than ECO 2 (revision B: 31 checks, 12 of 12 faults,
+record 18 of 18, lock met) and SIGNOFF FAIL at ECO 2 on its output setup
+alone (`runs/release_r8.rst`). Revision B's views check stays open on a
+`tool:` row.
+
 ## Targets and results
 
 Every figure below comes from the whole sign-off and own checks of release
 1.2's rebuild (clean checkout of commit c14e4f3), which repeated the figures
 of release 1.1 for both grades, and which the rebuilds of release 1.3
 (commit ea09721), release 1.4 (commit 3116e85), release 1.5 (commit
-1d96b03) and release 1.6 (commit 0401693) repeated to the digits that sign-off prints; coverage and mutants come from the same sign-off, the LVT share from the cell check at commit 3118775. Power and drop
+1d96b03), release 1.6 (commit 0401693) and release 1.7 (commit 727b9f6) repeated to the digits that sign-off prints; coverage and mutants come from the same sign-off, the LVT share from the cell check at commit 3118775. Power and drop
 come from sign-off's power and drop checks on the stream window, run on the
 layouts of release 1.3 at commit 6ba2808 and repeated by the rebuild of
 release 1.4, and the power per mode from `make power-modes` of each grade at
@@ -355,7 +369,7 @@ one table, synthesis at `COEF_WIDTH` = 14, floorplan, power grid, scan (16
 chains, shift and capture simulated), clock tree with scheduled offsets,
 routing, GDS, the whole sign-off in three modes at SS, TT and FF, the
 project's own checks and their faults in sign-off, the hand-off views for the
-top, the integration notes, CI and releases 1.0 to 1.6. For grade 1200:
+top, the integration notes, CI and releases 1.0 to 1.7. For grade 1200:
 synthesis, layout, the slew ECO, the grid, timing, electrical, drop, DRC, LVS,
 views, every own check, the bench, coverage and mutants at 833.333 ps, and the
 whole sign-off. For ECO 1 on both grades: the patch, synthesis and equivalence
