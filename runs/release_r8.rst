@@ -225,3 +225,8 @@ that sign-off prints. Revision B's equal its record: setup +48.5 ps, hold
 +12.6 ps, 147.53 mW on the stream, 46,522 cells after synthesis. The
 survivors are release 1.0's two in the grades and lane 1's bank-select load
 alone in the other levels. The release runs count the main testbench alone.
+
+CI (``.ci/run``) on a clean clone of commit 5f74033, the release with this
+record, with an empty home folder and run alone after the release runs,
+passed 57 of 57 steps in 11 minutes 57 seconds; the ECO 1, compact, ECO 2
+and revision B chains side by side took 238 s.

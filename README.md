@@ -507,9 +507,9 @@ the spare groups, the floorplan check with the 10 um rule and its spoiled
 copies, and early sign-off), after which the committed spare mapping is
 applied to the derivative's CI placement and proved equal to ECO 2's copy
 (`eco2-equiv-placed`). It ends with a pass/fail count. On a clean clone of
-commit 86ab1fa with an empty HOME, beside other runs on the machine, all 57
-steps passed in 23 minutes 55 seconds, of which the five chains took 329 s;
-run alone on release 1.6 the 48 steps then took 10 minutes 48 seconds.
+commit 5f74033 (release 1.7 and its record) with an empty HOME, run alone,
+all 57 steps passed in 11 minutes 57 seconds, of which the five chains took
+238 s.
 `make signoff` rebuilds both grades from the netlist to GDS and the views,
 then ECO 1 on each, then the compact derivative, its ECO 2 and its base
 revision B, and runs the whole sign-off and the own checks of all seven
