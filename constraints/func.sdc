@@ -100,8 +100,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # resets
 set reset_inputs [get_ports {core_rst_n reg_rst_n}]
 
-# Both resets are asynchronous and released through reset synchronizers, so only a bound
-# on their spread across the synchronizer flops is needed.
+# Both resets are asynchronous. Each reaches only the asynchronous clear of its reset
+# synchronizer's first stage, and through it the second stage's data input; that stage
+# asserts and releases the domain's reset on its clock edge, so every other register
+# takes the reset on a timed path from it. The input's paths into the two stages need
+# only a bound, one core period.
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
-# No removal check on the asynchronous resets, since the synchronizers time their release.
+# No removal or hold check from the asynchronous resets: the second stage samples the
+# first, which times both the assertion and the release.
 set_false_path -hold -from $reset_inputs

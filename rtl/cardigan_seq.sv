@@ -31,8 +31,10 @@ module cardigan_seq
   logic reg_root;
   logic core_rst_n_sync;
   logic reg_rst_n_sync;
+  logic reg_mask_n;
   logic core_rst;
   logic reg_rst;
+  logic reg_rst_async;
 
   seq_clock_mux u_core_clock_mux (
     .func_clk (core_clk),
@@ -48,20 +50,25 @@ module cardigan_seq
     .clk      (reg_root)
   );
 
+  // Each domain's reset is asserted and released on an edge of its clock. The
+  // register port's outputs are also masked from the moment reg_rst_n falls.
   seq_reset_sync u_core_reset_sync (
     .clk     (core_root),
     .rst_n_in(core_rst_n),
-    .rst_n   (core_rst_n_sync)
+    .rst_n   (core_rst_n_sync),
+    .mask_n  ()
   );
 
-  seq_reset_sync u_reg_reset_sync (
+  seq_reset_sync #(.MASK_OUT(1'b1)) u_reg_reset_sync (
     .clk     (reg_root),
     .rst_n_in(reg_rst_n),
-    .rst_n   (reg_rst_n_sync)
+    .rst_n   (reg_rst_n_sync),
+    .mask_n  (reg_mask_n)
   );
 
   assign core_rst = ~core_rst_n_sync;
   assign reg_rst = ~reg_rst_n_sync;
+  assign reg_rst_async = ~reg_mask_n;
 
   // scan chains are stitched in the layout
   assign scan_out = '0;
@@ -108,6 +115,7 @@ module cardigan_seq
   seq_reg_port u_reg_port (
     .reg_clk  (reg_root),
     .reg_rst  (reg_rst),
+    .reg_rst_async(reg_rst_async),
     .reg_req  (reg_req),
     .reg_we   (reg_we),
     .reg_addr (reg_addr),

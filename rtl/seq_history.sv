@@ -309,18 +309,26 @@ module seq_history
   assign result[LANES-1] = last_result;
 
   // output registers
+  logic         out_valid_q;
+  logic [111:0] out_data_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
-      out_data <= '0;
+      out_valid_q <= 1'b0;
+      out_data_q <= '0;
     end else begin
-      out_valid <= valid_at[RESULT_DONE];
+      out_valid_q <= valid_at[RESULT_DONE];
       if (valid_at[RESULT_DONE]) begin
         for (int slot = 0; slot < LANES; slot++) begin
-          out_data[OUT_WIDTH*slot +: OUT_WIDTH] <= result[slot];
+          out_data_q[OUT_WIDTH*slot +: OUT_WIDTH] <= result[slot];
         end
       end
     end
   end
+
+  // The reset rises on a core_clk edge, one edge ahead of the synchronous
+  // clear, so the outputs are masked with it to read zero from that edge on.
+  assign out_valid = out_valid_q & ~rst;
+  assign out_data = out_data_q & {112{~rst}};
 
 endmodule

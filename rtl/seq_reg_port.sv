@@ -10,6 +10,7 @@ module seq_reg_port
 (
   input  logic        reg_clk,
   input  logic        reg_rst,
+  input  logic        reg_rst_async,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [9:0]  reg_addr,
@@ -88,10 +89,12 @@ module seq_reg_port
     end
   end
 
-  // The reset is asserted asynchronously, so the outputs are masked with it
-  // to read zero from the first edge on, ahead of the synchronous clear.
-  assign reg_ack = ack_pulse & ~reg_rst;
-  assign reg_rdata = rdata_q & {32{~reg_rst}};
+  // Every register of the port takes reg_rst, which rises and falls on reg_clk
+  // edges. The outputs are masked with reg_rst_async, which rises with the
+  // reset input, so that they read zero from the moment it is asserted, ahead
+  // of the synchronous clear.
+  assign reg_ack = ack_pulse & ~reg_rst_async;
+  assign reg_rdata = rdata_q & {32{~reg_rst_async}};
 
   // core_clk side
   assign accept = req_seen & ~busy & ~ack_level & ~core_rst;

@@ -14,7 +14,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--cluster", required=True, help="e.g. spare_a00")
-    parser.add_argument("--register", required=True, help="e.g. u_history.out_data")
+    parser.add_argument("--register", required=True, help="e.g. u_history.out_data_q")
     parser.add_argument("--bits", type=int, nargs=2, required=True)
     parser.add_argument("--distance", type=float, required=True, help="um")
     parser.add_argument("--out", required=True)
