@@ -247,7 +247,7 @@ layout-check-bad:
 	$(if $(GRADE_COMPACT),sed 's/ ( spare_c23_nand2 B )//' $(layout_results)/3_place.def \
 	  > $(layout_check_bad)/untied.def)
 	$(if $(GRADE_COMPACT_B),python3 scripts/move_spare_cluster.py --def $(layout_results)/3_place.def \
-	  --cluster spare_a00 --register u_history.out_data --bits 0 13 --distance 12 --out $(layout_check_bad)/far.def)
+	  --cluster spare_a00 --register u_history.out_data_q --bits 0 13 --distance 12 --out $(layout_check_bad)/far.def)
 	for case in $(layout_check_faults); do \
 	  python3 scripts/check_floorplan.py --config flow/config.mk \
 	    --floorplan $(layout_results)/2_floorplan.def --placed $(layout_check_bad)/$$case.def \
