@@ -69,6 +69,9 @@ help:
 	@echo "  make check-offsets          offset table of the scheduled sinks"
 	@echo "  make check-cells            hold buffers, SLVT share and utilization"
 	@echo "  make check-scan             scan shift and capture simulation of every chain"
+	@echo "  make check-resets           each reset input reaches only its synchronizer and the masked outputs"
+	@echo "  make check-resets-synth, check-resets-bad  the same on the synthesized netlist, and on a copy"
+	@echo "                              whose domain resets are cleared by the inputs"
 	@echo "  make worst-paths            worst paths by class from the last sign-off run"
 	@echo "  make drop-map, drop-map-bad  binned static drop of the last sign-off run, and the map on spoiled copies"
 	@echo "Hand-off"
@@ -95,7 +98,8 @@ help:
 	@echo "  make abstract-check, abstract-check-bad  revision B's abstract against the derivative's, and on a moved pin"
 	@echo "  make drop-reference, drop-reference-bad  power and drop with every bank gate held open, and the table on spoiled copies"
 	@echo "ECO 2 on the derivative (layout-spares, eco2-timing and the level's checks take"
-	@echo "GRADE=cardigan_seq_compact ECO=eco2)"
+	@echo "GRADE=cardigan_seq_compact ECO=eco2); eco2-rtl alone is still built, for revision B,"
+	@echo "and the others run at commit 1e1689e, on the derivative that ECO 2 was made for"
 	@echo "  make eco2-rtl               ECO 1's patched copy with eco/output_clamp.patch on top, in build/eco2/rtl"
 	@echo "  make eco2-prove, eco2-prove-bad  ECO 2's copy against the derivative's at the two changed modules,"
 	@echo "                              and on a spoiled clamp, a spoiled ID and a limit too short to finish"
@@ -112,10 +116,10 @@ help:
 	@echo "Base revision B of the derivative (GRADE=cardigan_seq_compact_b)"
 	@echo "  make layout-picture-groups  the level's routed layout with the spare clusters by group and the clamp cones"
 	@echo "Whole runs"
-	@echo "  make ci                     what CI runs on every landing, all seven levels"
+	@echo "  make ci                     what CI runs on every landing, the six levels but ECO 2"
 	@echo "  make help-check, help-check-bad  this list against the phony targets, and the check on a spoiled copy"
-	@echo "  make signoff                both grades, then ECO 1 on each, then the compact derivative, its"
-	@echo "                              ECO 2 and its revision B, to GDS, sign-off and the own checks"
+	@echo "  make signoff                both grades, then ECO 1 on each, then the compact derivative and"
+	@echo "                              its revision B, to GDS, sign-off and the own checks"
 
 # the help against the phony targets, then the check on a spoiled copy of this Makefile
 # (one help line dropped, one target that does not exist listed), which must fail on both
@@ -179,7 +183,7 @@ CHECK_DEF = $(LAYOUT_FINAL_DIR)/cardigan_seq.def
 CHECK_RUN = $(shell cat $(LAYOUT_FINAL_DIR)/run.txt 2>/dev/null)
 export CHECK_OUT = $(LEVEL_BUILD)/checks
 
-.PHONY: check-clock-tree check-offsets check-cells check-scan worst-paths checks signoff
+.PHONY: check-clock-tree check-offsets check-cells check-scan check-resets check-resets-synth check-resets-bad worst-paths checks signoff
 
 check-clock-tree:
 	rm -f $(CHECK_OUT)/clock_tree.json
@@ -210,6 +214,31 @@ check-cells:
 
 check-scan:
 	python3 tools/scan_shift.py --def $(CHECK_DEF) --capture --out $(CHECK_OUT)
+
+# Each reset input reaches only its own synchronizer and the register port's masked outputs
+# (scripts/check_resets.tcl), on the level's final netlist or the one that RESET_NETLIST names.
+RESET_NETLIST = $(LAYOUT_FINAL_DIR)/cardigan_seq.v
+check-resets:
+	rm -f $(CHECK_OUT)/resets.json
+	CHECK_NETLIST=$(RESET_NETLIST) timeout 600 sta -no_init -exit scripts/check_resets.tcl
+
+# the check on a copy of the synthesized netlist whose domain reset stages are cleared by the
+# reset inputs, as in a synchronizer with asynchronous assertion: it must fail on the
+# register port's holding registers, which take the domain's reset
+check-resets-synth: $(SYNTH_NETLIST)
+	$(MAKE) --no-print-directory check-resets RESET_NETLIST=$(SYNTH_NETLIST) CHECK_OUT=$(SYNTH_DIR)/checks
+
+resets_bad = $(LEVEL_BUILD)/checks_bad/resets
+check-resets-bad: $(SYNTH_NETLIST)
+	rm -rf $(resets_bad)
+	mkdir -p $(resets_bad)
+	python3 scripts/reset_async_copy.py $(SYNTH_NETLIST) $(resets_bad)/cardigan_seq.v
+	! CHECK_OUT=$(resets_bad) CHECK_NETLIST=$(resets_bad)/cardigan_seq.v \
+	  timeout 600 sta -no_init -exit scripts/check_resets.tcl > $(resets_bad)/check.log 2>&1
+	grep -q '^u_reg_port.hold_addr' $(resets_bad)/resets.reg_rst_n.txt
+	grep -q '^u_reg_port.ack_rdata' $(resets_bad)/resets.core_rst_n.txt
+	grep -q '^CHECK resets FAIL: core_rst_n reaches' $(resets_bad)/check.log
+	grep '^CHECK resets FAIL' $(resets_bad)/check.log
 
 # worst setup and hold paths by class, from the last whole sign-off run
 worst-paths:
@@ -294,7 +323,6 @@ signoff:
 	  bash scripts/signoff.sh cardigan_seq eco1; released_eco=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_1200 eco1; grade_eco=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_compact; compact=$$?; \
-	  bash scripts/signoff.sh cardigan_seq_compact eco2; compact_eco2=$$?; \
 	  bash scripts/signoff.sh cardigan_seq_compact_b; compact_b=$$?; \
 	  [ $$released -eq 0 ] && [ $$grade -eq 0 ] && [ $$released_eco -eq 0 ] && [ $$grade_eco -eq 0 ] && \
-	  [ $$compact -eq 0 ] && [ $$compact_eco2 -eq 0 ] && [ $$compact_b -eq 0 ]
+	  [ $$compact -eq 0 ] && [ $$compact_b -eq 0 ]

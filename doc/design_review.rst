@@ -18,8 +18,9 @@ most 16,730 um2) added R45 to R51, and the plan of ECO 2 (the output clamp
 and the identifier's revision 2, made from the derivative's spare cells in the
 metal layers alone) added R52 to R56. The plan of base revision B
 (``cardigan_seq_compact_b``, ECO 2's function in a new base with spare
-clusters beside the registers where late changes land) added R57 to R60. Each
-fault below is
+clusters beside the registers where late changes land) added R57 to R60. R61
+was found after release 1.7 in the RTL of the reset synchronizers and the
+register port, not by a reading of a plan. Each fault below is
 fixed in the Cardigan-SEQ specification, the interface specification, the
 constraints, the flow or the testbenches. The last column names the testbench
 run (``+test=NAME``), the check or the layout run that covers it; runs are
@@ -613,3 +614,25 @@ listed in ``runs/``.
        rejoins ECO 2's sign-off bench.
      - ECO 2's sign-off bench, ``make check-bank-gates`` and
        ``check-bank-gates-id-bad``, and the README's status
+   * - R61
+     - high
+     - A reset asserted just before a clock edge, within the spread of its
+       arrivals. The synchronizers cleared the domain's reset asynchronously,
+       and that level was a synchronous term of registers that it does not
+       clear (the register port's holding words and read data) and of levels
+       that the other domain reads (request and acknowledge), so on that edge
+       some registers took an access and others did not: the core could write
+       an address that the master never named, or acknowledge with the bits
+       of two reads. A simulation without delays cannot show it.
+     - Each reset input clears only its synchronizer's first stages; the
+       domain's reset is a stage with no asynchronous clear, which rises and
+       falls on clock edges. The register port's outputs are masked by its
+       asynchronously cleared second stage, and the port's reset follows that
+       stage one edge later, so that a new access still starts at least three
+       edges after the request falls. ``out_valid`` and ``out_data`` are
+       masked with the core reset from the edge that asserts it.
+     - ``make check-resets`` on each level's final netlist: every endpoint
+       that a reset input reaches within the cycle, through the clear arcs,
+       is a stage of its synchronizer or a masked output;
+       ``check-resets-bad`` on a copy whose domain resets are cleared by the
+       inputs; ``+test=resets`` and ``make bench-periods``

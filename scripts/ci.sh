@@ -6,30 +6,29 @@ mkdir -p build/ci
 
 # make help against the targets, steps of the released grade, then those of speed grade 1200
 # (prefix 1200:), then the patched copy of the RTL that ECO 1 and the compact derivative read
-steps=(help-check help-check-bad ci-function bench-periods xcheck check-gates synth layout-import layout-floorplan
+steps=(help-check help-check-bad ci-function bench-periods xcheck check-gates synth check-resets-synth check-resets-bad
+  layout-import layout-floorplan
   layout-place layout-check layout-check-bad equiv-placed signoff-early
   1200:synth 1200:layout-import 1200:layout-floorplan 1200:layout-place 1200:layout-check
   1200:grade-design 1200:signoff-early
   eco1:eco-rtl eco2:eco2-rtl)
-# then ECO 1 on each grade (prefixes eco1: and 1200eco1:) and the compact derivative
-# (prefix compact:), the three chains side by side: each builds in its own folder
-# (build/eco1, build/g1200/eco1, build/compact and its own sign-off folder) and only
-# reads the patched copy, which no step of any chain writes
+# then ECO 1 on each grade (prefixes eco1: and 1200eco1:), the compact derivative
+# (prefix compact:) and its revision B, the four chains side by side: each builds in its
+# own folder (build/eco1, build/g1200/eco1, build/compact, build/compact_b and their own
+# sign-off folders) and only reads the patched copies, which no step of any chain writes.
+# ECO 2's patched copy is revision B's source; ECO 2 itself is not built (its steps run at
+# commit 1e1689e)
 eco_chain=(eco1:eco-design eco1:ci-eco eco1:check-gates eco1:check-bank-gates eco1:synth eco1:signoff-early-synth)
 eco_1200_chain=(1200eco1:eco-design 1200eco1:ci-eco 1200eco1:check-gates 1200eco1:check-bank-gates 1200eco1:synth
   1200eco1:signoff-early-synth)
 compact_chain=(compact:ci-eco compact:synth compact:layout-import compact:layout-floorplan compact:layout-place
   compact:layout-check compact:layout-check-bad compact:signoff-early compact:equiv-placed)
-# ECO 2 on the derivative (prefix eco2:): its description and bench with the level's
-# setting beside the other chains, then, once the derivative is placed, the committed spare
-# mapping on that placed database and its equivalence with the level's copy
-eco2_chain=(eco2:eco-design eco2:ci-eco eco2:synth)
-# base revision B (prefix compact_b:), on ECO 2's copy with the same setting, placed with its
-# spare groups
-compact_b_chain=(compact_b:grade-design compact_b:ci-eco compact_b:synth compact_b:layout-import
+# base revision B (prefix compact_b:), on ECO 2's copy with the bench setting +eco2=1, placed
+# with its spare groups
+compact_b_chain=(compact_b:grade-design compact_b:ci-eco compact_b:synth compact_b:check-resets-synth
+  compact_b:layout-import
   compact_b:layout-floorplan compact_b:layout-place compact_b:layout-check compact_b:layout-check-bad
   compact_b:signoff-early)
-eco2_after=(eco2:eco2-equiv-placed)
 
 # runs one step; writes its line to build/ci/STEP.result and, if it failed, the end of its log
 run_step() {
@@ -90,8 +89,7 @@ count_step() {
   fi
 }
 
-for step in "${steps[@]}" "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${eco2_chain[@]}" \
-  "${compact_b_chain[@]}" "${eco2_after[@]}"; do
+for step in "${steps[@]}" "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${compact_b_chain[@]}"; do
   rm -f "build/ci/${step/:/_}.result"
 done
 for step in "${steps[@]}"; do
@@ -105,21 +103,16 @@ run_chain "${eco_1200_chain[@]}" &
 eco_1200_pid=$!
 run_chain "${compact_chain[@]}" &
 compact_pid=$!
-run_chain "${eco2_chain[@]}" &
-eco2_pid=$!
 run_chain "${compact_b_chain[@]}" &
 compact_b_pid=$!
 wait "$eco_pid"
 wait "$eco_1200_pid"
 wait "$compact_pid"
-wait "$eco2_pid"
 wait "$compact_b_pid"
-run_chain "${eco2_after[@]}"
-for step in "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${eco2_chain[@]}" "${compact_b_chain[@]}" \
-  "${eco2_after[@]}"; do
+for step in "${eco_chain[@]}" "${eco_1200_chain[@]}" "${compact_chain[@]}" "${compact_b_chain[@]}"; do
   count_step "$step"
 done
-echo "ci: ECO 1, compact, ECO 2 and revision B chains side by side took $(( $(date +%s) - start )) s"
+echo "ci: ECO 1, compact and revision B chains side by side took $(( $(date +%s) - start )) s"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

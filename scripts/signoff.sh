@@ -45,7 +45,7 @@ echo "signoff: $level, layout run $run"
 
 stages=("${design[@]}" synth layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final layout-eco layout-signoff views-files)
 reference=(layout-import layout-floorplan layout-place layout-cts layout-grt layout-route layout-final)
-checks=(sign-off worst-paths drop-map xcheck check-gates check-clock-tree check-offsets check-cells check-scan views-check)
+checks=(sign-off worst-paths drop-map xcheck check-gates check-clock-tree check-offsets check-cells check-scan check-resets views-check)
 # The compact derivative and its revision B carry the bank clock gates and have power
 # bounds of their own.
 if [ "$grade" = cardigan_seq_compact ] || [ "$grade" = cardigan_seq_compact_b ]; then

@@ -18,7 +18,7 @@ export GRADE=$grade
 echo "signoff: level $level, from the routed layout of $grade in $base ($(cat "$base/run.txt" 2>/dev/null))"
 
 stages=(eco-rtl eco-design synth layout-gates layout-eco layout-signoff views-files)
-checks=(sign-off worst-paths drop-map xcheck check-gates check-bank-gates check-clock-tree check-offsets check-cells check-scan views-check power)
+checks=(sign-off worst-paths drop-map xcheck check-gates check-bank-gates check-clock-tree check-offsets check-cells check-scan check-resets views-check power)
 
 step() {
   local name=$1

@@ -28,7 +28,7 @@ reason = "scan flops and chains are inserted in the layout; the register-transfe
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets of the two domains, released through their reset synchronizers"
+reason = "asynchronous reset inputs of the two domains, each clearing the first stages of its reset synchronizer, whose last stage asserts and releases the domain's reset on a clock edge"
 
 # In capture the resets reach their synchronizers' first stages as in the functional mode,
 # but on scan_clk; the tester holds them inactive around the capture pulse.
@@ -36,7 +36,7 @@ reason = "asynchronous resets of the two domains, released through their reset s
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["capture"]
-reason = "asynchronous resets of the two domains in the capture mode, released through their reset synchronizers, which scan_clk clocks there"
+reason = "asynchronous reset inputs of the two domains in the capture mode, each clearing the first stages of its reset synchronizer, which scan_clk clocks there"
 
 [[crossing]]
 scheme = "synchroniser"
