@@ -559,11 +559,14 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are active low. Each may be asserted at any
-time, alone or with the other, and is released inside the block through a
-two-stage reset synchronizer of its own clock, so the top needs no timing
-relation between a reset and either clock. The constraints bound the spread
-of each reset to the synchronizer flip-flops by one ``core_clk`` period and
-check no removal. What each reset clears is given in the interface
+time, alone or with the other. Inside the block each reaches only the stages
+of its own clock's reset synchronizer that it clears, and through them the
+synchronizer's last stage, which asserts and releases the domain's reset on a
+clock edge; ``reg_rst_n`` also reaches ``reg_ack`` and ``reg_rdata``, which
+its second stage masks without a clock. The top therefore needs no timing
+relation between a reset and either clock. The constraints bound each
+input's paths into its synchronizer by one ``core_clk`` period and check no
+removal or hold on them. What each reset clears is given in the interface
 specification, section "Resets".
 
 Scan

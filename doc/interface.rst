@@ -138,7 +138,8 @@ Ports
      - scan_clk
      - chain outputs (tied low in the RTL, stitched in the layout)
 
-In normal operation ``scan_mode`` and ``scan_en`` are 0. Every input is
+In normal operation ``scan_mode`` and ``scan_en`` are 0, and ``core_clk`` and
+``reg_clk`` run without stopping. Every input is
 driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Input delay is
 330 ps on ``in_*``, output delay 470 ps on ``out_*``, and 4.0 ns on the
 register port, all counted from the mean clock arrival at the registers.
@@ -189,6 +190,10 @@ periods of ``core_clk`` and ``reg_clk``:
      - floor(2 Tc / Tr) + 3 to floor(3 Tc / Tr) + 3
      - 3
 
+A ``COEF`` read takes 3 and an ``ACC_SEL`` write to a halted lane 2
+``core_clk`` cycles more: n cycles more give floor((4+n) Tc / Tr) + 3 to
+floor((5+n) Tc / Tr) + 3 edges, still 3 at the rated clocks.
+
 The request level needs two ``core_clk`` cycles through its synchronizer, the
 command and its decode take one cycle each, and the acknowledge level rises
 one cycle later. Depending on the phase of the two clocks, the core side thus
@@ -215,7 +220,9 @@ therefore do not depend on how the synchronizers resolve.
 Registers
 ---------
 
-Addresses are word addresses. Reset values are those after a core reset.
+Addresses are word addresses. Bits that the table does not name read as zero
+and ignore writes, writes to RO registers are ignored, and ``CLEAR`` reads as
+zero. Reset values are those after a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +359,9 @@ Adaptation access
 
 Clearing ``ADAPT_RUN[k]`` halts lane ``k``: new updates stop, the updates in
 flight are written, the forwarding state is cleared, and then
-``STATUS.HALTED[k]`` rises. Setting it again resumes adaptation.
+``STATUS.HALTED[k]`` rises, at most 4 ``core_clk`` cycles after the ``CTRL``
+write is performed, so a ``STATUS`` read issued after the write's acknowledge
+returns it. Setting it again resumes adaptation.
 
 * A write of ``ACC_SEL`` for a halted lane reads that row into ``ACC_POLE``,
   ``ACC_GAIN`` and ``ACC_COUNT`` before it is acknowledged.
@@ -362,8 +371,8 @@ flight are written, the forwarding state is cleared, and then
   access waits until it has halted.
 * If a named lane is running (``ADAPT_RUN[k]`` = 1), the access completes at
   once with no effect on any lane: ``ACC_*`` read zero after such an
-  ``ACC_SEL`` write, and ``FLAGS.ACCESS_ERROR`` is set. So a forgotten halt
-  never hangs the port.
+  ``ACC_SEL`` write, and ``FLAGS.ACCESS_ERROR`` is set. ``ACC_SEL`` takes the
+  written value. So a forgotten halt never hangs the port.
 
 Hit counts saturate at 65,535; ``FLAGS.HIT_SAT[k]`` then stays set until
 written with 1, and the saturated row stays frozen until it is cleared.
@@ -372,7 +381,13 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` may be asserted at any time, alone or
-together. Their release is synchronized to the own clock of each domain.
+together. Each clears only the first stages of its domain's reset
+synchronizer. The domain's reset rises on the first rising edge of the
+domain's clock after the input falls (the second, if the input falls in the
+setup window of the first), so that the registers take their reset values on
+the next edge, and it falls on an edge as well: every register of the domain,
+and every level that the other domain reads, sees one value of it at each
+edge.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -380,10 +395,15 @@ Core reset alone
 * Every core register returns to its reset value: ``CTRL`` (so correction and
   adaptation are off), ``SWAP`` and the active set (0), both sets of history
   coefficients and products (0), flags, counts and all loop states. The banks
-  keep their contents.
-* While the reset is asserted ``out_valid`` is 0 and ``out_data`` is 0, and
-  samples are dropped. In the first cycle after the reset ends a block is taken
-  normally; it comes out uncorrected, since ``CORR_EN`` is 0.
+  keep their contents. A core reset drops the accumulator updates not yet
+  written, as it drops those blocks' outputs; each row keeps its old content or
+  one whole update.
+* ``out_valid`` and ``out_data`` are 0 from the first rising edge of
+  ``core_clk`` in the reset, and samples are dropped. The blocks sampled on the
+  first two rising edges of ``core_clk`` after ``core_rst_n`` rises are
+  dropped; the block on the third edge (the fourth, if the release falls in the
+  setup window of the first) is taken normally; it comes out uncorrected, since
+  ``CORR_EN`` is 0.
 * A register request that arrives during the reset waits and is performed
   after it. An access that the core side had accepted but not acknowledged is
   abandoned and performed again from the start after the reset, because the
@@ -396,8 +416,8 @@ Register port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``reg_ack`` and ``reg_rdata`` are 0 while the reset is asserted, from the
-  first rising edge of ``reg_clk`` in the reset at the latest, and the request
-  level towards the core falls.
+  moment ``reg_rst_n`` falls, and the request level towards the core falls on
+  the second rising edge of ``reg_clk`` in the reset.
 * An access that the core side has accepted is completed there, but is not
   acknowledged, because the request fell. The core side treats the next rise
   of the request as a new access.
@@ -408,7 +428,9 @@ Register port reset alone
   the reset. Every register is built so that repeating a write gives the same
   state: ``SWAP`` names a set, ``FLAGS`` clears by writing ones, ``CLEAR`` and
   ``HIST`` writes may be repeated.
-* The first request after the reset ends is accepted normally.
+* A request can start on the fourth rising edge of ``reg_clk`` after
+  ``reg_rst_n`` rises (the fifth, if the release falls in the setup window of
+  the first), once the core side's acknowledge has fallen.
 
 Scan
 ----

@@ -86,8 +86,9 @@ While the converter runs, consecutive valid blocks alternate halves, so
 A valid block whose half repeats the half of the previous valid block breaks
 that pairing. The block is then processed exactly as written above: the ring
 entry belongs to the other phase, and ``V[p]`` is the sample of the previous
-cycle. ``FLAGS.REPEAT_HALF`` is set. The first valid block after a core reset
-never sets it.
+cycle. Every valid block whose half repeats that of the previous valid block
+sets ``FLAGS.REPEAT_HALF``, with ``corr`` 1 or 0. The first valid block after a
+core reset never sets it.
 
 Invalid blocks change neither the ring nor ``V``. A block with ``corr`` = 0,
 valid or not, clears both ring entries and all ``V[p]`` to zero, and its
@@ -338,8 +339,8 @@ the three modes, the port budgets (330 ps in and 470 ps out on the sample
 ports, counted from the mean arrival at the registers, and 4 ns on the register
 and test ports), the uncertainties, the 350 ps insertion limit and the skew and
 offset bounds. The crossings between ``core_clk`` and ``reg_clk`` and the
-spread of the resets are bounded by one core period of the grade, in whole ps
-(941 ps and 833 ps). The period of each grade is set in one table of the
+paths of the reset inputs into their synchronizers are bounded by one core
+period of the grade, in whole ps (941 ps and 833 ps). The period of each grade is set in one table of the
 constraints, which the layout flow and the bench read as well.
 
 There are three timed modes. In ``func``, ``scan_mode`` = 0 and ``scan_en`` =
@@ -361,11 +362,19 @@ exception between the trees. The ``reg_clk`` tree reaches its registers
 earlier than the ``core_clk`` tree, so these paths need hold margin that the
 functional mode, where the two clocks are unrelated, never asks for.
 
-Each domain has an active-low reset (``core_rst_n``, ``reg_rst_n``), asserted
-asynchronously and released through a two-stage reset synchronizer of its
-domain. Those stages are the only flip-flops with an asynchronous reset, and
-they stay off the scan chains. All other flip-flops reset synchronously or not
-at all. The adaptation lanes, the coefficient unit's product sequencer and the
+Each domain has an active-low reset (``core_rst_n``, ``reg_rst_n``), which
+may be asserted at any time. It clears the first stage of its domain's reset
+synchronizer asynchronously and reaches no other flip-flop. The domain's reset
+is the synchronizer's last stage, which has no asynchronous clear and follows
+the first stage, so it rises and falls on edges of the domain's clock, and
+every flip-flop, and every level that the other domain reads, sees one value
+of it at each edge. The register port's synchronizer has a second stage
+cleared by the input, which masks ``reg_ack`` and ``reg_rdata`` from the
+moment ``reg_rst_n`` falls; its last stage follows that one. The core reset
+masks ``out_valid`` and ``out_data`` from the edge on which it rises. The
+synchronizer stages stay off the scan chains, and those cleared by the inputs
+are the only flip-flops with an asynchronous reset. All other flip-flops reset
+synchronously, on the domain's reset, or not at all. The adaptation lanes, the coefficient unit's product sequencer and the
 register banks are clock-gated, and every gate enable includes its domain's
 reset, a pipeline-busy term and a register-access term.
 
