@@ -70,7 +70,11 @@ step() {
   return 1
 }
 
-# a failed build step leaves nothing to check
+# a failed build step leaves nothing to check; SIGNOFF_CHECKS_ONLY=1 checks the level as built
+if [ "${SIGNOFF_CHECKS_ONLY:-0}" = 1 ]; then
+  stages=()
+  reference=()
+fi
 for target in "${stages[@]}"; do
   step "$target" make --no-print-directory "$target" LAYOUT_RUN="$run" || { echo "signoff: 0 passed, ${#checks[@]} failed"; exit 1; }
 done
@@ -81,6 +85,10 @@ for target in "${reference[@]}"; do
     LAYOUT_OFFSETS=flow/offsets_zero.csv || { echo "signoff: 0 passed, ${#checks[@]} failed"; exit 1; }
 done
 
+# SIGNOFF_ONLY="CHECK ..." runs those checks alone
+if [ -n "${SIGNOFF_ONLY:-}" ]; then
+  read -r -a checks <<< "$SIGNOFF_ONLY"
+fi
 passed=0
 failed=0
 for check in "${checks[@]}"; do

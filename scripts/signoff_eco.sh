@@ -40,10 +40,18 @@ if [ ! -s "$base/cardigan_seq.def" ]; then
   echo "signoff: 0 passed, ${#checks[@]} failed"
   exit 1
 fi
+# SIGNOFF_CHECKS_ONLY=1 checks the level as built
+if [ "${SIGNOFF_CHECKS_ONLY:-0}" = 1 ]; then
+  stages=()
+fi
 for target in "${stages[@]}"; do
   step "$target" make --no-print-directory ECO=eco1 "$target" || { echo "signoff: 0 passed, ${#checks[@]} failed"; exit 1; }
 done
 
+# SIGNOFF_ONLY="CHECK ..." runs those checks alone
+if [ -n "${SIGNOFF_ONLY:-}" ]; then
+  read -r -a checks <<< "$SIGNOFF_ONLY"
+fi
 passed=0
 failed=0
 for check in "${checks[@]}"; do
