@@ -285,13 +285,14 @@ def capture_plan(args, work_dir, trace):
         raise CannotRun(f"{len(seen)} chain positions in the cell table, "
                         f"{sum(lengths.values())} in the trace, {chainable} scan flip-flops")
 
-    # Reset synchronizers are on no chain. With both resets high through the load they are
-    # released (QN low), and the capture run's sample before the pulse confirms it.
+    # Reset synchronizers are on no chain. With both resets high through the load every stage,
+    # the cleared ones and the last one that follows them, is released (QN low), and the
+    # capture run's sample before the pulse confirms it.
     generator = random.Random(args.seed)
     for cell in cells:
         if cell["chain"] >= 0:
             cell["state"] = generator.getrandbits(1)
-        elif RESET_SYNC.match(cell["name"]) and cell["master"].startswith("DFFASRHQN"):
+        elif RESET_SYNC.match(cell["name"]) and cell["master"].startswith(("DFFASRHQN", "DFFHQN")):
             cell["state"] = 0
         else:
             raise CannotRun(f"{cell['name']} is on no chain and its state at capture is not known")
