@@ -897,8 +897,9 @@ module bank_gate_tb;
     map_probes();
     ready = 1'b1;
 
-    // power-up in both resets; judged from the third edge, once the reset has acted
-    wait_core(3);
+    // power-up in both resets; judged from the fourth edge, once the reset has acted
+    // (the core reset rises on the first edge and the registers clear on the second)
+    wait_core(4);
     judging = 1'b1;
     wait_core(8);
     @(negedge reg_clk);
