@@ -140,6 +140,26 @@ proc build_branch { name branch_point iterms } {
   clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $name
 }
 
+# Where every net below the root builds the banks more than the tolerance later than
+# planned (a tree whose first branches come late), the root net itself is tried, and
+# kept if it is early enough: the delay buffers below pad an early branch to its offset.
+proc root_fallback { name root tries offset loads banks registers } {
+  set best [lindex $tries 0]
+  if { [llength $tries] > 0 && [lindex $best 2] - $offset <= $::tolerance } {
+    return [lindex $best 1]
+  }
+  begin_trial
+  build_branch $name $root $loads
+  estimate_parasitics -placement
+  set built [expr { [max_arrival $banks] - [mean_arrival $registers] }]
+  end_trial -undo
+  utl::info FLW 976 [format "Banks from the root net %s at %+.0f ps, planned %+.0f ps." [$root getName] $built $offset]
+  if { $built - $offset <= $::tolerance || [llength $tries] == 0 } {
+    return [$root getName]
+  }
+  return [lindex $best 1]
+}
+
 # offset table
 set channel [open $::env(OFFSET_TABLE)]
 set lines [split [string trimright [read $channel] "\n"] "\n"]
@@ -231,12 +251,14 @@ dict for { root_name iterms } $plain {
       set registers_mean [mean_arrival [dict get $unscheduled $clock]]
       set built [expr { [max_arrival $iterms] - $registers_mean }]
       end_trial -undo
-      lappend tries [list [expr { abs($built - $offset) + 3 * max(0, $registers_mean - $mean) }] [$net getName]]
+      lappend tries [list [expr { abs($built - $offset) + 3 * max(0, $registers_mean - $mean) }] [$net getName] $built]
       utl::info FLW 973 [format "Banks from %s at %+.0f ps, planned %+.0f ps; registers %+.1f ps." \
         [$net getName] $built $offset [expr { $registers_mean - $mean }]]
     }
   }
-  build_branch $name [$block findNet [lindex [lsort -real -index 0 $tries] 0 1]] $iterms
+  set chosen [root_fallback $name $root [lsort -real -index 0 $tries] $offset $iterms $iterms \
+    [dict get $unscheduled $clock]]
+  build_branch $name [$block findNet $chosen] $iterms
 }
 
 # Banks behind a clock gate of their own (the compact derivative's coefficient banks): the
@@ -275,7 +297,7 @@ dict for { root_name pairs } $own_gated {
       set registers_mean [mean_arrival [dict get $unscheduled $clock]]
       set built [expr { [max_arrival $banks] - $registers_mean }]
       end_trial -undo
-      lappend tries [list [expr { abs($built - $offset) + 3 * max(0, $registers_mean - $mean) }] [$net getName]]
+      lappend tries [list [expr { abs($built - $offset) + 3 * max(0, $registers_mean - $mean) }] [$net getName] $built]
       utl::info FLW 974 [format "Gated banks from %s at %+.0f ps, planned %+.0f ps; registers %+.1f ps." \
         [$net getName] $built $offset [expr { $registers_mean - $mean }]]
     }
@@ -283,7 +305,9 @@ dict for { root_name pairs } $own_gated {
   if { [llength $tries] == 0 } {
     utl::error FLW 975 "No net of the tree below $root_name can carry the bank gates' branch."
   }
-  build_branch $name [$block findNet [lindex [lsort -real -index 0 $tries] 0 1]] $gates
+  set chosen [root_fallback $name $root [lsort -real -index 0 $tries] $offset $gates $banks \
+    [dict get $unscheduled $clock]]
+  build_branch $name [$block findNet $chosen] $gates
 }
 dict for { sink pair } $gated_banks {
   lassign $pair gate_iterm bank_iterm
