@@ -26,13 +26,13 @@ set_case_analysis 0 [get_ports scan_clk]
 set_load 10 [all_outputs]
 
 # sample ports
-# core_clk reaches the block's register nearest its mean arrival 128.38 ps (early)
-# to 151.45 ps (late) after the block's pin at FF. The -max delays count from
+# core_clk reaches the block's register nearest its mean arrival 135.17 ps (early)
+# to 159.36 ps (late) after the block's pin at FF. The -max delays count from
 # the late time and the -min delays from the early one, as the block was closed.
-set_input_delay -clock core_clk -max 481.45 [get_ports in_*]
-set_input_delay -clock core_clk -min 128.38 [get_ports in_*]
-set_output_delay -clock core_clk -max 318.55 [get_ports out_*]
-set_output_delay -clock core_clk -min -128.38 [get_ports out_*]
+set_input_delay -clock core_clk -max 489.36 [get_ports in_*]
+set_input_delay -clock core_clk -min 135.17 [get_ports in_*]
+set_output_delay -clock core_clk -max 310.64 [get_ports out_*]
+set_output_delay -clock core_clk -min -135.17 [get_ports out_*]
 
 # scan ports
 # The stitched chains reach these ports in this mode too, so they get the budgets of the
@@ -44,26 +44,26 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay -clock core_clk -max 481.45 [get_ports $core_scan_inputs]
-set_input_delay -clock core_clk -min 128.38 [get_ports $core_scan_inputs]
-set_output_delay -clock core_clk -max 318.55 [get_ports $core_scan_outputs]
-set_output_delay -clock core_clk -min -128.38 [get_ports $core_scan_outputs]
+set_input_delay -clock core_clk -max 489.36 [get_ports $core_scan_inputs]
+set_input_delay -clock core_clk -min 135.17 [get_ports $core_scan_inputs]
+set_output_delay -clock core_clk -max 310.64 [get_ports $core_scan_outputs]
+set_output_delay -clock core_clk -min -135.17 [get_ports $core_scan_outputs]
 
-# reg_clk reaches the block's register nearest its mean arrival 62.37 ps (early)
-# to 73.77 ps (late) after the block's pin at FF. The -max delays count from
+# reg_clk reaches the block's register nearest its mean arrival 62.01 ps (early)
+# to 73.28 ps (late) after the block's pin at FF. The -max delays count from
 # the late time and the -min delays from the early one, as the block was closed.
-set_input_delay -clock reg_clk -max 403.77 [get_ports {scan_in[15]}]
-set_input_delay -clock reg_clk -min 62.37 [get_ports {scan_in[15]}]
-set_output_delay -clock reg_clk -max 396.23 [get_ports {scan_out[15]}]
-set_output_delay -clock reg_clk -min -62.37 [get_ports {scan_out[15]}]
+set_input_delay -clock reg_clk -max 403.28 [get_ports {scan_in[15]}]
+set_input_delay -clock reg_clk -min 62.01 [get_ports {scan_in[15]}]
+set_output_delay -clock reg_clk -max 396.72 [get_ports {scan_out[15]}]
+set_output_delay -clock reg_clk -min -62.01 [get_ports {scan_out[15]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 4073.77 $register_inputs
-set_input_delay -clock reg_clk -min 62.37 $register_inputs
-set_output_delay -clock reg_clk -max 3926.23 $register_outputs
-set_output_delay -clock reg_clk -min -62.37 $register_outputs
+set_input_delay -clock reg_clk -max 4073.28 $register_inputs
+set_input_delay -clock reg_clk -min 62.01 $register_inputs
+set_output_delay -clock reg_clk -max 3926.72 $register_outputs
+set_output_delay -clock reg_clk -min -62.01 $register_outputs
 
 # register port crossing, bounded by one core period
 # Requests enter core_clk through two-flop synchronizers, and the command words are held
@@ -80,8 +80,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # resets
 set reset_inputs [get_ports {core_rst_n reg_rst_n}]
 
-# Both resets are asynchronous and released through reset synchronizers, so only a bound
-# on their spread across the synchronizer flops is needed.
+# Both resets are asynchronous. Each reaches only the asynchronous clear of its reset
+# synchronizer's first stage, and through it the second stage's data input; that stage
+# asserts and releases the domain's reset on its clock edge, so every other register
+# takes the reset on a timed path from it. The input's paths into the two stages need
+# only a bound, one core period.
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
-# No removal check on the asynchronous resets, since the synchronizers time their release.
+# No removal or hold check from the asynchronous resets: the second stage samples the
+# first, which times both the assertion and the release.
 set_false_path -hold -from $reset_inputs
