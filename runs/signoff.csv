@@ -2,19 +2,19 @@ name,figure,value
 cardigan_seq,bench_samples_per_cycle,8
 cardigan_seq,bench_stream_from_ns,32152.3
 cardigan_seq,bench_stream_to_ns,43444.3
-cardigan_seq,cell_area_um2,8170.49
+cardigan_seq,cell_area_um2,8196.95
 cardigan_seq,core_area_um2,19658.5
 cardigan_seq,die_area_um2,20913.6
-cardigan_seq,excepted_endpoints,170
+cardigan_seq,excepted_endpoints,164
 cardigan_seq,exceptions,19
-cardigan_seq,hold_slack_ns,0.01257
+cardigan_seq,hold_slack_ns,0.012424
 cardigan_seq,max_delays_ns,0.941
 cardigan_seq,period_ns,0.941176
-cardigan_seq,power_mw,170.424
-cardigan_seq,setup_slack_ns,0.019306
-cardigan_seq,synth_cells,46170
+cardigan_seq,power_mw,170.37
+cardigan_seq,setup_slack_ns,0.03018
+cardigan_seq,synth_cells,46230
 cardigan_seq,timed_endpoints,67696
-cardigan_seq,wire_length_um,271750
+cardigan_seq,wire_length_um,264504
 cardigan_seq_1200,bench_samples_per_cycle,8
 cardigan_seq_1200,bench_stream_from_ns,32138.2
 cardigan_seq_1200,bench_stream_to_ns,42134.2
