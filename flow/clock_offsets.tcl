@@ -153,7 +153,7 @@ proc root_fallback { name root tries offset loads banks registers } {
   estimate_parasitics -placement
   set built [expr { [max_arrival $banks] - [mean_arrival $registers] }]
   end_trial -undo
-  utl::info FLW 976 [format "Banks from the root net %s at %+.0f ps, planned %+.0f ps." [$root getName] $built $offset]
+  utl::info FLW 972 [format "Banks from the root net %s at %+.0f ps, planned %+.0f ps." [$root getName] $built $offset]
   if { $built - $offset <= $::tolerance || [llength $tries] == 0 } {
     return [$root getName]
   }
