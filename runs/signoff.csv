@@ -18,19 +18,19 @@ cardigan_seq,wire_length_um,264504
 cardigan_seq_1200,bench_samples_per_cycle,8
 cardigan_seq_1200,bench_stream_from_ns,32138.2
 cardigan_seq_1200,bench_stream_to_ns,42134.2
-cardigan_seq_1200,cell_area_um2,8267.11
+cardigan_seq_1200,cell_area_um2,8236.65
 cardigan_seq_1200,core_area_um2,19658.5
 cardigan_seq_1200,die_area_um2,20913.6
-cardigan_seq_1200,excepted_endpoints,170
+cardigan_seq_1200,excepted_endpoints,164
 cardigan_seq_1200,exceptions,19
-cardigan_seq_1200,hold_slack_ns,0.007155
+cardigan_seq_1200,hold_slack_ns,0.011319
 cardigan_seq_1200,max_delays_ns,0.833
 cardigan_seq_1200,period_ns,0.833333
-cardigan_seq_1200,power_mw,187.186
-cardigan_seq_1200,setup_slack_ns,0.021276
-cardigan_seq_1200,synth_cells,47926
+cardigan_seq_1200,power_mw,186.945
+cardigan_seq_1200,setup_slack_ns,0.029761
+cardigan_seq_1200,synth_cells,46979
 cardigan_seq_1200,timed_endpoints,67696
-cardigan_seq_1200,wire_length_um,273697
+cardigan_seq_1200,wire_length_um,268190
 cardigan_seq_1200_eco1,bench_samples_per_cycle,8
 cardigan_seq_1200_eco1,bench_stream_from_ns,32138.2
 cardigan_seq_1200_eco1,bench_stream_to_ns,42134.2
@@ -98,16 +98,16 @@ cardigan_seq_compact_eco2,wire_length_um,256426
 cardigan_seq_eco1,bench_samples_per_cycle,8
 cardigan_seq_eco1,bench_stream_from_ns,32152.3
 cardigan_seq_eco1,bench_stream_to_ns,43444.3
-cardigan_seq_eco1,cell_area_um2,8175.97
+cardigan_seq_eco1,cell_area_um2,8202.31
 cardigan_seq_eco1,core_area_um2,19658.5
 cardigan_seq_eco1,die_area_um2,20913.6
-cardigan_seq_eco1,excepted_endpoints,170
+cardigan_seq_eco1,excepted_endpoints,164
 cardigan_seq_eco1,exceptions,19
-cardigan_seq_eco1,hold_slack_ns,0.012521
+cardigan_seq_eco1,hold_slack_ns,0.012428
 cardigan_seq_eco1,max_delays_ns,0.941
 cardigan_seq_eco1,period_ns,0.941176
-cardigan_seq_eco1,power_mw,147.406
-cardigan_seq_eco1,setup_slack_ns,0.019306
-cardigan_seq_eco1,synth_cells,46679
+cardigan_seq_eco1,power_mw,147.365
+cardigan_seq_eco1,setup_slack_ns,0.030215
+cardigan_seq_eco1,synth_cells,46085
 cardigan_seq_eco1,timed_endpoints,66720
-cardigan_seq_eco1,wire_length_um,271859
+cardigan_seq_eco1,wire_length_um,264655
