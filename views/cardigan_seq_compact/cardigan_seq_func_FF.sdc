@@ -26,13 +26,13 @@ set_case_analysis 0 [get_ports scan_clk]
 set_load 10 [all_outputs]
 
 # sample ports
-# core_clk reaches the block's register nearest its mean arrival 132.41 ps (early)
-# to 155.28 ps (late) after the block's pin at FF. The -max delays count from
+# core_clk reaches the block's register nearest its mean arrival 122.75 ps (early)
+# to 144.86 ps (late) after the block's pin at FF. The -max delays count from
 # the late time and the -min delays from the early one, as the block was closed.
-set_input_delay -clock core_clk -max 485.28 [get_ports in_*]
-set_input_delay -clock core_clk -min 132.41 [get_ports in_*]
-set_output_delay -clock core_clk -max 314.72 [get_ports out_*]
-set_output_delay -clock core_clk -min -132.41 [get_ports out_*]
+set_input_delay -clock core_clk -max 474.86 [get_ports in_*]
+set_input_delay -clock core_clk -min 122.75 [get_ports in_*]
+set_output_delay -clock core_clk -max 325.14 [get_ports out_*]
+set_output_delay -clock core_clk -min -122.75 [get_ports out_*]
 
 # scan ports
 # The stitched chains reach these ports in this mode too, so they get the budgets of the
@@ -44,26 +44,26 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay -clock core_clk -max 485.28 [get_ports $core_scan_inputs]
-set_input_delay -clock core_clk -min 132.41 [get_ports $core_scan_inputs]
-set_output_delay -clock core_clk -max 314.72 [get_ports $core_scan_outputs]
-set_output_delay -clock core_clk -min -132.41 [get_ports $core_scan_outputs]
+set_input_delay -clock core_clk -max 474.86 [get_ports $core_scan_inputs]
+set_input_delay -clock core_clk -min 122.75 [get_ports $core_scan_inputs]
+set_output_delay -clock core_clk -max 325.14 [get_ports $core_scan_outputs]
+set_output_delay -clock core_clk -min -122.75 [get_ports $core_scan_outputs]
 
-# reg_clk reaches the block's register nearest its mean arrival 125.25 ps (early)
-# to 146.70 ps (late) after the block's pin at FF. The -max delays count from
+# reg_clk reaches the block's register nearest its mean arrival 115.38 ps (early)
+# to 135.08 ps (late) after the block's pin at FF. The -max delays count from
 # the late time and the -min delays from the early one, as the block was closed.
-set_input_delay -clock reg_clk -max 476.70 [get_ports {scan_in[15]}]
-set_input_delay -clock reg_clk -min 125.25 [get_ports {scan_in[15]}]
-set_output_delay -clock reg_clk -max 323.30 [get_ports {scan_out[15]}]
-set_output_delay -clock reg_clk -min -125.25 [get_ports {scan_out[15]}]
+set_input_delay -clock reg_clk -max 465.08 [get_ports {scan_in[15]}]
+set_input_delay -clock reg_clk -min 115.38 [get_ports {scan_in[15]}]
+set_output_delay -clock reg_clk -max 334.92 [get_ports {scan_out[15]}]
+set_output_delay -clock reg_clk -min -115.38 [get_ports {scan_out[15]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 4146.70 $register_inputs
-set_input_delay -clock reg_clk -min 125.25 $register_inputs
-set_output_delay -clock reg_clk -max 3853.30 $register_outputs
-set_output_delay -clock reg_clk -min -125.25 $register_outputs
+set_input_delay -clock reg_clk -max 4135.08 $register_inputs
+set_input_delay -clock reg_clk -min 115.38 $register_inputs
+set_output_delay -clock reg_clk -max 3864.92 $register_outputs
+set_output_delay -clock reg_clk -min -115.38 $register_outputs
 
 # register port crossing, bounded by one core period
 # Requests enter core_clk through two-flop synchronizers, and the command words are held
@@ -80,8 +80,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # resets
 set reset_inputs [get_ports {core_rst_n reg_rst_n}]
 
-# Both resets are asynchronous and released through reset synchronizers, so only a bound
-# on their spread across the synchronizer flops is needed.
+# Both resets are asynchronous. Each reaches only the asynchronous clear of its reset
+# synchronizer's first stage, and through it the second stage's data input; that stage
+# asserts and releases the domain's reset on its clock edge, so every other register
+# takes the reset on a timed path from it. The input's paths into the two stages need
+# only a bound, one core period.
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
-# No removal check on the asynchronous resets, since the synchronizers time their release.
+# No removal or hold check from the asynchronous resets: the second stage samples the
+# first, which times both the assertion and the release.
 set_false_path -hold -from $reset_inputs

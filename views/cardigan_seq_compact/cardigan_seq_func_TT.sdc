@@ -26,13 +26,13 @@ set_case_analysis 0 [get_ports scan_clk]
 set_load 10 [all_outputs]
 
 # sample ports
-# core_clk reaches the block's register nearest its mean arrival 157.09 ps (early)
-# to 185.47 ps (late) after the block's pin at TT. The -max delays count from
+# core_clk reaches the block's register nearest its mean arrival 145.18 ps (early)
+# to 172.25 ps (late) after the block's pin at TT. The -max delays count from
 # the late time and the -min delays from the early one, as the block was closed.
-set_input_delay -clock core_clk -max 515.47 [get_ports in_*]
-set_input_delay -clock core_clk -min 157.09 [get_ports in_*]
-set_output_delay -clock core_clk -max 284.53 [get_ports out_*]
-set_output_delay -clock core_clk -min -157.09 [get_ports out_*]
+set_input_delay -clock core_clk -max 502.25 [get_ports in_*]
+set_input_delay -clock core_clk -min 145.18 [get_ports in_*]
+set_output_delay -clock core_clk -max 297.75 [get_ports out_*]
+set_output_delay -clock core_clk -min -145.18 [get_ports out_*]
 
 # scan ports
 # The stitched chains reach these ports in this mode too, so they get the budgets of the
@@ -44,26 +44,26 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay -clock core_clk -max 515.47 [get_ports $core_scan_inputs]
-set_input_delay -clock core_clk -min 157.09 [get_ports $core_scan_inputs]
-set_output_delay -clock core_clk -max 284.53 [get_ports $core_scan_outputs]
-set_output_delay -clock core_clk -min -157.09 [get_ports $core_scan_outputs]
+set_input_delay -clock core_clk -max 502.25 [get_ports $core_scan_inputs]
+set_input_delay -clock core_clk -min 145.18 [get_ports $core_scan_inputs]
+set_output_delay -clock core_clk -max 297.75 [get_ports $core_scan_outputs]
+set_output_delay -clock core_clk -min -145.18 [get_ports $core_scan_outputs]
 
-# reg_clk reaches the block's register nearest its mean arrival 159.73 ps (early)
-# to 187.69 ps (late) after the block's pin at TT. The -max delays count from
+# reg_clk reaches the block's register nearest its mean arrival 146.89 ps (early)
+# to 172.83 ps (late) after the block's pin at TT. The -max delays count from
 # the late time and the -min delays from the early one, as the block was closed.
-set_input_delay -clock reg_clk -max 517.69 [get_ports {scan_in[15]}]
-set_input_delay -clock reg_clk -min 159.73 [get_ports {scan_in[15]}]
-set_output_delay -clock reg_clk -max 282.31 [get_ports {scan_out[15]}]
-set_output_delay -clock reg_clk -min -159.73 [get_ports {scan_out[15]}]
+set_input_delay -clock reg_clk -max 502.83 [get_ports {scan_in[15]}]
+set_input_delay -clock reg_clk -min 146.89 [get_ports {scan_in[15]}]
+set_output_delay -clock reg_clk -max 297.17 [get_ports {scan_out[15]}]
+set_output_delay -clock reg_clk -min -146.89 [get_ports {scan_out[15]}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_input_delay -clock reg_clk -max 4187.69 $register_inputs
-set_input_delay -clock reg_clk -min 159.73 $register_inputs
-set_output_delay -clock reg_clk -max 3812.31 $register_outputs
-set_output_delay -clock reg_clk -min -159.73 $register_outputs
+set_input_delay -clock reg_clk -max 4172.83 $register_inputs
+set_input_delay -clock reg_clk -min 146.89 $register_inputs
+set_output_delay -clock reg_clk -max 3827.17 $register_outputs
+set_output_delay -clock reg_clk -min -146.89 $register_outputs
 
 # register port crossing, bounded by one core period
 # Requests enter core_clk through two-flop synchronizers, and the command words are held
@@ -80,8 +80,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # resets
 set reset_inputs [get_ports {core_rst_n reg_rst_n}]
 
-# Both resets are asynchronous and released through reset synchronizers, so only a bound
-# on their spread across the synchronizer flops is needed.
+# Both resets are asynchronous. Each reaches only the asynchronous clear of its reset
+# synchronizer's first stage, and through it the second stage's data input; that stage
+# asserts and releases the domain's reset on its clock edge, so every other register
+# takes the reset on a timed path from it. The input's paths into the two stages need
+# only a bound, one core period.
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
-# No removal check on the asynchronous resets, since the synchronizers time their release.
+# No removal or hold check from the asynchronous resets: the second stage samples the
+# first, which times both the assertion and the release.
 set_false_path -hold -from $reset_inputs
