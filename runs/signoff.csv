@@ -66,19 +66,19 @@ cardigan_seq_compact,wire_length_um,251431
 cardigan_seq_compact_b,bench_samples_per_cycle,8
 cardigan_seq_compact_b,bench_stream_from_ns,32152.3
 cardigan_seq_compact_b,bench_stream_to_ns,43444.3
-cardigan_seq_compact_b,cell_area_um2,8302.57
+cardigan_seq_compact_b,cell_area_um2,8295.28
 cardigan_seq_compact_b,core_area_um2,15459.5
 cardigan_seq_compact_b,die_area_um2,16574.5
-cardigan_seq_compact_b,excepted_endpoints,170
+cardigan_seq_compact_b,excepted_endpoints,164
 cardigan_seq_compact_b,exceptions,19
-cardigan_seq_compact_b,hold_slack_ns,0.012586
+cardigan_seq_compact_b,hold_slack_ns,0.011023
 cardigan_seq_compact_b,max_delays_ns,0.941
 cardigan_seq_compact_b,period_ns,0.941176
-cardigan_seq_compact_b,power_mw,147.531
-cardigan_seq_compact_b,setup_slack_ns,0.048482
-cardigan_seq_compact_b,synth_cells,46522
+cardigan_seq_compact_b,power_mw,147.27
+cardigan_seq_compact_b,setup_slack_ns,0.032682
+cardigan_seq_compact_b,synth_cells,46392
 cardigan_seq_compact_b,timed_endpoints,66720
-cardigan_seq_compact_b,wire_length_um,250010
+cardigan_seq_compact_b,wire_length_um,251581
 cardigan_seq_compact_eco2,bench_samples_per_cycle,8
 cardigan_seq_compact_eco2,bench_stream_from_ns,32152.3
 cardigan_seq_compact_eco2,bench_stream_to_ns,43444.3

@@ -16,6 +16,8 @@ from layout_picture_bank import Picture, cell_box, outline_box  # noqa: E402
 from layout_picture_spares import CONES, LOGIC, MACRO, TIE, darken, read_run  # noqa: E402
 from layout_picture_units import lighten, read_design  # noqa: E402
 
+RESET_STAGE = re.compile(r"^u_core_reset_sync\.rst_n\b")
+BUFFER = re.compile(r"^(BUF|INV|HB)")
 SLOTS = 8
 SLOT_BITS = 14
 
@@ -99,6 +101,25 @@ def clamp_cones(design, pins, registers):
         if len(nets) != 1:
             raise InputError(f"port {port} is on {len(nets)} nets, not one")
         cells, ends, seen, pending = [], set(), set(nets), list(nets)
+
+        # The core reset masks every output pin behind its register; its buffer tree back to
+        # the synchronizer's last stage is no part of the clamp and is left out of the cone.
+        def reset_branch(inst):
+            while True:
+                master = components[inst]["master"]
+                if RESET_STAGE.match(inst):
+                    return True
+                inputs = pins[master].get("INPUT", [])
+                if not BUFFER.match(master) or len(inputs) != 1:
+                    return False
+                net = net_of.get((inst, inputs[0]))
+                drivers = [member for member, pin in design["nets"].get(net, [])
+                           if member != "PIN" and member in components
+                           and pin in pins[components[member]["master"]].get("OUTPUT", [])]
+                if len(drivers) != 1:
+                    return False
+                inst = drivers[0]
+
         while pending:
             net = pending.pop()
             strangers = [inst for inst, _ in design["nets"][net] if inst != "PIN" and inst not in components]
@@ -110,6 +131,8 @@ def clamp_cones(design, pins, registers):
                 raise InputError(f"net {net} behind {port} has {len(drivers)} driving cells, not one")
             driver = drivers[0]
             master = pins[components[driver]["master"]]
+            if reset_branch(driver):
+                continue
             if "CLK" in master.get("INPUT", []):
                 ends.add(driver)
                 continue
