@@ -34,35 +34,35 @@ cardigan_seq_1200,wire_length_um,268190
 cardigan_seq_1200_eco1,bench_samples_per_cycle,8
 cardigan_seq_1200_eco1,bench_stream_from_ns,32138.2
 cardigan_seq_1200_eco1,bench_stream_to_ns,42134.2
-cardigan_seq_1200_eco1,cell_area_um2,8272.59
+cardigan_seq_1200_eco1,cell_area_um2,8242.03
 cardigan_seq_1200_eco1,core_area_um2,19658.5
 cardigan_seq_1200_eco1,die_area_um2,20913.6
-cardigan_seq_1200_eco1,excepted_endpoints,170
+cardigan_seq_1200_eco1,excepted_endpoints,164
 cardigan_seq_1200_eco1,exceptions,19
-cardigan_seq_1200_eco1,hold_slack_ns,0.007052
+cardigan_seq_1200_eco1,hold_slack_ns,-0.002603
 cardigan_seq_1200_eco1,max_delays_ns,0.833
 cardigan_seq_1200_eco1,period_ns,0.833333
-cardigan_seq_1200_eco1,power_mw,161.189
-cardigan_seq_1200_eco1,setup_slack_ns,0.021273
-cardigan_seq_1200_eco1,synth_cells,47996
+cardigan_seq_1200_eco1,power_mw,160.977
+cardigan_seq_1200_eco1,setup_slack_ns,0.021852
+cardigan_seq_1200_eco1,synth_cells,46829
 cardigan_seq_1200_eco1,timed_endpoints,66720
-cardigan_seq_1200_eco1,wire_length_um,273832
+cardigan_seq_1200_eco1,wire_length_um,268327
 cardigan_seq_compact,bench_samples_per_cycle,8
 cardigan_seq_compact,bench_stream_from_ns,32152.3
 cardigan_seq_compact,bench_stream_to_ns,43444.3
-cardigan_seq_compact,cell_area_um2,8269.15
+cardigan_seq_compact,cell_area_um2,8260.68
 cardigan_seq_compact,core_area_um2,15459.5
 cardigan_seq_compact,die_area_um2,16574.5
-cardigan_seq_compact,excepted_endpoints,170
+cardigan_seq_compact,excepted_endpoints,164
 cardigan_seq_compact,exceptions,19
-cardigan_seq_compact,hold_slack_ns,0.013278
+cardigan_seq_compact,hold_slack_ns,0.012492
 cardigan_seq_compact,max_delays_ns,0.941
 cardigan_seq_compact,period_ns,0.941176
-cardigan_seq_compact,power_mw,147.279
-cardigan_seq_compact,setup_slack_ns,0.03034
-cardigan_seq_compact,synth_cells,46679
+cardigan_seq_compact,power_mw,147.318
+cardigan_seq_compact,setup_slack_ns,0.036424
+cardigan_seq_compact,synth_cells,46085
 cardigan_seq_compact,timed_endpoints,66720
-cardigan_seq_compact,wire_length_um,251431
+cardigan_seq_compact,wire_length_um,246445
 cardigan_seq_compact_b,bench_samples_per_cycle,8
 cardigan_seq_compact_b,bench_stream_from_ns,32152.3
 cardigan_seq_compact_b,bench_stream_to_ns,43444.3
