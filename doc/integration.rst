@@ -11,20 +11,89 @@ the same footprint, described under "Speed grade 1200" near the end. Until
 that section, every figure here is of the released grade's layout and names
 its source:
 
-* the sign-off of commit 2606e8a, a whole rebuild in a clean checkout that
-  built the same layout byte for byte and ended in SIGNOFF PASS with the
-  project's own checks passing,
-* the views of run ``signoff`` and their check, which the same rebuild wrote,
-* ``make power-modes`` on run ``signoff``.
+* the whole sign-off of layout run ``signoff`` with the reset fix, which
+  ended in SIGNOFF PASS and whose record is commit b63dcff, and the project's
+  own checks on the same layout,
+* the views of run ``signoff`` and their check (commit 1df6822),
+* ``make power-modes`` on the earlier layout of run ``signoff`` at commit
+  9a589b7, which was not run again.
 
 Release 1.4 counts power and drop on the stream, the part of the
 testbench's workload run in which a block arrives in every cycle, where
 earlier releases counted the whole run with its register writes and
-read-backs. The power and drop figures below are those of release 1.4, from
-sign-off's power and drop checks on the layouts of release 1.3 with the
-stream window (commit 6ba2808) and ``make power-modes`` at commit 9a589b7.
-No layout, view, offset table or chain order changed, so the top takes
-nothing again.
+read-backs. Sign-off's power and drop figures below are counted that way on
+the layouts with the reset fix. The power per mode of the two grades is that
+of ``make power-modes`` at commit 9a589b7 on their earlier layouts, and is
+named so wherever it is given.
+
+Layouts with the reset fix
+--------------------------
+
+After release 1.7 the reset synchronizers were changed (R61 in the
+Cardigan-SEQ design review). Every level but ECO 2 was laid out again from
+RTL with the layout inputs of commit 6b33044, and the compact derivative once
+more with the clock offset fix of commit c0ccf5d. The layout runs keep their
+names, so every figure below that names run ``signoff``, ``g1200``,
+``signoff_eco1``, ``g1200_eco1``, ``compact`` or ``compact_b`` is of the new
+layout. ECO 2 was not built again (see its section).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout run
+     - Views in ``views/``
+   * - ``cardigan_seq``
+     - ``signoff``
+     - commit 1df6822
+   * - ``cardigan_seq_1200``
+     - ``g1200``
+     - commit 8ad2c1c
+   * - ``cardigan_seq_eco1``
+     - ``signoff_eco1``
+     - commit b233a55
+   * - ``cardigan_seq_1200_eco1``
+     - ``g1200_eco1``
+     - commit d8f9dcd
+   * - ``cardigan_seq_compact``
+     - ``compact``
+     - those of run ``compact`` with the reset fix
+   * - ``cardigan_seq_compact_b``
+     - ``compact_b``
+     - commit 3bcff89
+
+The abstracts did not change. Each level's LEF equals the one committed
+before the fix, so footprints, pins and supply pins stay as described below.
+A top that takes one of these levels reads again:
+
+* the GDS of its layout run,
+* the timing views and the top's constraints, whose clock arrivals and port
+  delays moved by a few ps,
+* the level's offset table (document "Clock offsets"), since every tree was
+  built again,
+* the scan chain order, which the stitch by location sets again on the new
+  placement (the 16 chains keep their lengths, and the patterns must be
+  generated on the new netlist).
+
+At the pins the resets now behave as the interface specification gives in
+section "Resets". Each reset input clears only the first stages of its
+synchronizer, and each domain's reset rises and falls on an edge of its own
+clock.
+
+* ``reg_ack`` and ``reg_rdata`` are 0 from the moment ``reg_rst_n`` falls,
+  held there by an asynchronously cleared second stage of the register
+  port's synchronizer.
+* ``out_valid`` and ``out_data`` are 0 from the first rising edge of
+  ``core_clk`` in the core reset.
+* A register request can start on the fourth rising edge of ``reg_clk``
+  after ``reg_rst_n`` rises, where it was the third.
+* The core side is released on the same edges as before.
+
+The core reset masks the outputs through a gate on every output path, and
+the path from the core reset synchronizer's last stage is now the latest at
+the outputs. In run ``signoff`` the views give ``out_data`` and ``out_valid``
+up to 539 ps from the clock at SS, against 428 ps on the earlier layout (see
+"Port budgets").
 
 Views
 -----
@@ -96,7 +165,7 @@ The views carry the block's clock tree and the constraints' derates: 5% on
 cells and wires, and 10% on the banks, whose Liberty views are typical only.
 The router writes the setup and hold checks of the inputs with the derates but
 the clock-to-output and clock tree arcs without them. In run ``signoff`` the
-unscaled model gives ``out_valid`` 387 ps late at SS, against 405 ps in flat
+unscaled model gives ``out_valid`` 464 ps late at SS, against 484 ps in flat
 timing. These arcs are therefore scaled by 0.95 (early) and 1.05 (late) after
 writing, which is exact because no output path of the block passes a bank.
 The top should leave the block's instance out of its own derates.
@@ -118,9 +187,9 @@ nearest the mean arrival, the late arrival for ``-max`` and the early one for
 the same delays as plain numbers counted from the clock edge at the block's
 clock pin, read in OpenROAD from the routed netlist and parasitics of the
 corner. They change with each layout run. In run ``signoff`` at SS,
-``core_clk`` reaches that register 193.90 ps (early) to 232.95 ps (late) after
+``core_clk`` reaches that register 193.58 ps (early) to 229.76 ps (late) after
 the pin, so the budget of 0 to 330 ps at ``in_data`` becomes an input delay of
-193.90 to 562.95 ps. Every mode and corner is listed under "Port budgets". The
+193.58 to 559.76 ps. Every mode and corner is listed under "Port budgets". The
 top's tree must clock the registers that launch into the block and capture
 from it at the block's arrival, so that these delays hold.
 
@@ -132,7 +201,7 @@ chip top:
 * The resets' bound (``set_max_delay -ignore_clock_latency``) holds inside the
   block, where sign-off checks it. A timing view cannot hold a bound that
   leaves out the clock's latency. In run ``signoff`` the views read the reset
-  pins 63 to 213 ps better than flat timing, so the top should take no figure
+  pins 62 to 220 ps better than flat timing, so the top should take no figure
   for ``core_rst_n`` or ``reg_rst_n`` from the views.
 * The exceptions between ``core_clk`` and ``reg_clk`` name whole clocks. They
   match no path through the timing views and serve flat timing of the block.
@@ -155,7 +224,7 @@ The check that ends ``make views`` reads the views back as the top would:
   case analysis, load and exception of the block's constraints,
 * in every mode and corner, the netlist flat in OpenROAD with the parasitics
   of that corner and the block's constraints without drivers, with every
-  loaded net annotated (162 carry-out pins of full adders drive no load and
+  loaded net annotated (153 carry-out pins of full adders drive no load and
   have no wire),
 * in every mode and corner, the timing view and the top's constraints in
   OpenROAD around a wrapper that instantiates the block on its abstract, with
@@ -166,21 +235,21 @@ the latest and earliest arrival that an input's registers take, and an
 output's clock-to-output, early and late. A view may read at most 1 ps better
 and 10 ps worse than flat timing. The router's timer takes the root clock
 muxes a few ps later than OpenROAD does, so in run ``signoff`` the views read
-up to 2.9 ps worse in the functional mode and 7.5 ps worse in the test modes,
-and at most 0.3 ps better. The clock pins and the reset pins are not
+up to 3.8 ps worse in the functional mode and 7.7 ps worse in the test modes,
+and at most 0.5 ps better. The clock pins and the reset pins are not
 compared, and the four unread bits of ``reg_wdata`` must have no arcs. In the
 shift mode OpenSTA takes a clock gate whose SE input is held at 1 for a
 constant and leaves the registers behind it unclocked, so the flat reading
 sets those SE pins to no value.
 
-In the sign-off of commit 2606e8a the check passes on the views of run
-``signoff`` (329 pins, 7 modes and corners). ``make views-check-bad`` spoils
+The check passes on the views of run ``signoff`` (329 pins, 7 modes and
+corners, commit 1df6822). ``make views-check-bad`` spoils
 copies of the views, and the check must fail on each of a taller abstract
 with a pin moved, an input budget of the top's constraints 20 ps late,
 constraints that source the sign-off helper, the slow and fast capture views
 swapped, a port taken off a view, a net taken out of the typical parasitics,
-and the fast shift view in place of the functional one. On the views of run
-``signoff`` it failed on each. The shift and capture views
+and the fast shift view in place of the functional one. It was not run on
+the views with the reset fix. The shift and capture views
 time the ports alike (every port path ends at the same registers on the same
 tree), so one of them in place of the other is no fault.
 
@@ -188,9 +257,9 @@ Size and pins
 -------------
 
 The block is 176.04 by 118.80 um (20,914 um2). The core inside it is 171.72
-by 114.48 um, 2.16 um from every edge. The sign-off of commit 2606e8a counts
-52,266 standard cells in it besides taps, fillers and decaps, and 24 SRAM
-macros.
+by 114.48 um, 2.16 um from every edge. The sign-off of run ``signoff``
+counts 52,582 standard cells in it besides taps, fillers and decaps, and 24
+SRAM macros.
 
 Every signal pin is a rectangle of 0.024 by 0.084 um on the die edge,
 centred on a track. Samples come in from the west and leave to the east, the
@@ -289,11 +358,12 @@ block's area, with bumps or pads on the straps themselves rather than at the
 block's edge.
 
 The column of residue banks carries the drop, and the rest of the core stays
-under 0.5% away from the macros (``doc/pictures/drop_map_vdd.png``;
-``make drop-map`` gives the map as a table). Over the whole workload run the
-drops were 1.75% and 1.64%: each residue bank is clocked in every cycle
-either way, and the stream's extra power falls on the accumulator banks in
-the east columns.
+under 0.5% away from the macros (``make drop-map`` gives the map as a table,
+and ``doc/pictures/drop_map_vdd.png`` shows it for the earlier layout). On
+the earlier layout the drops over the whole workload run were 1.75% and
+1.64% (``runs/power_stream.rst``): each residue bank is clocked in every
+cycle either way, and the stream's extra power falls on the accumulator banks
+in the east columns.
 
 Clocks
 ------
@@ -324,7 +394,7 @@ behind a port buffer. The mean clock arrival of run ``signoff`` is given below
 in two readings. Sign-off's is taken at the registers on port paths, with the
 driver that the constraints put on the clock port. The views' is taken from
 the clock pin at every register of the clock, without a driver. In the shift
-mode the views count 8,288 registers, because OpenSTA leaves those behind the
+mode the views count 8,289 registers, because OpenSTA leaves those behind the
 clock gates unclocked there (see "The check").
 
 .. list-table::
@@ -333,66 +403,66 @@ clock gates unclocked there (see "The check").
    * - Mode
      - Corner
      - Clock
-     - Sign-off of 2606e8a (ps)
+     - Sign-off of run ``signoff`` (ps)
      - Views of run ``signoff`` (ps)
    * - func
      - SS
      - ``core_clk``
-     - 225.1
-     - 214.7
+     - 224.1
+     - 213.3
    * - func
      - SS
      - ``reg_clk``
-     - 122.3
-     - 113.1
+     - 119.9
+     - 109.9
    * - func
      - TT
      - ``core_clk``
-     - 170.9
-     - 163.9
+     - 170.7
+     - 163.5
    * - func
      - TT
      - ``reg_clk``
-     - 90.1
-     - 84.2
+     - 88.5
+     - 82.1
    * - func
      - FF
      - ``core_clk``
-     - 142.7
-     - 137.4
+     - 142.9
+     - 137.3
    * - func
      - FF
      - ``reg_clk``
-     - 72.9
-     - 68.6
+     - 71.5
+     - 66.9
    * - shift
      - SS, TT, FF
      - ``scan_clk``
-     - 250.2, 193.2, 163.1
-     - 236.8 at SS, 155.9 at FF
+     - 249.5, 193.3, 163.3
+     - 236.5 at SS, 156.5 at FF
    * - capture
      - SS, TT, FF
      - ``scan_clk``
-     - 250.2, 193.2, 163.1
-     - 239.2 at SS, 157.2 at FF
+     - 249.5, 193.3, 163.3
+     - 238.8 at SS, 157.6 at FF
 
 In the test modes both trees run on ``scan_clk``, and the ``reg_clk`` tree
-reaches the register port about 100 ps early. At SS sign-off finds its
-registers at 148.4 ps, against a mean of 250.2 ps over all port registers.
+reaches the register port about 105 ps early. At SS sign-off finds its
+registers at 144.9 ps, against a mean of 249.5 ps over all port registers.
 
 The earliest ``core_clk`` sinks are the clocks of the 16 coefficient banks,
 which are scheduled early on purpose. The document "Clock offsets" lists each
-scheduled sink with its planned and built offset. The clock tree check of the
-sign-off of commit 2606e8a finds them planned 50 ps early and built 41.6 to
-44.1 ps ahead of the mean arrival at SS. Leaving the scheduled sinks aside, it
-measures a skew of 34.7 ps among the other 10,582 sinks at SS, a mean of
-238.5 ps and a latest sink of 263.9 ps, at a register behind the clock gate
-of adaptation lane 4.
+scheduled sink with its planned and built offset. The clock tree check of
+run ``signoff`` finds them planned 50 ps early and built 49.4 to 57.0 ps
+ahead of the mean arrival at SS. Leaving the scheduled sinks aside, it
+measures a skew of 28.0 ps among the other 10,582 sinks at SS, a mean of
+237.2 ps and a latest sink of 258.7 ps, at the accumulator bank of adaptation
+lane 0, behind that lane's clock gate.
 
 The timing views carry the tree as the clock's path inside the block. The
 top must time them with propagated clocks. With ideal clocks the views leave
 the block's tree out, and its outputs then look early by the tree's delay,
-some 215 ps at SS.
+some 213 ps at SS.
 
 Port budgets
 ------------
@@ -446,69 +516,69 @@ arrival.
      - Output delay (ps)
    * - func SS
      - ``core_clk``: ``in_*``, ``out_*``, chains 0 to 14
-     - 193.90 to 232.95
-     - 193.90 to 562.95
-     - -193.90 to 237.05
+     - 193.58 to 229.76
+     - 193.58 to 559.76
+     - -193.58 to 240.24
    * - func SS
      - ``reg_clk``: chain 15
-     - 102.86 to 123.09
-     - 102.86 to 453.09
-     - -102.86 to 346.91
+     - 100.54 to 119.61
+     - 100.54 to 449.61
+     - -100.54 to 350.39
    * - func SS
      - ``reg_clk``: register port
-     - 102.86 to 123.09
-     - 102.86 to 4123.09
-     - -102.86 to 3876.91
+     - 100.54 to 119.61
+     - 100.54 to 4119.61
+     - -100.54 to 3880.39
    * - func TT
      - ``core_clk``: ``in_*``, ``out_*``, chains 0 to 14
-     - 148.78 to 176.99
-     - 148.78 to 506.99
-     - -148.78 to 293.01
+     - 147.66 to 175.01
+     - 147.66 to 505.01
+     - -147.66 to 294.99
    * - func TT
      - ``reg_clk``: chain 15
-     - 76.96 to 91.11
-     - 76.96 to 421.11
-     - -76.96 to 378.89
+     - 75.42 to 89.20
+     - 75.42 to 419.20
+     - -75.42 to 380.80
    * - func TT
      - ``reg_clk``: register port
-     - 76.96 to 91.11
-     - 76.96 to 4091.11
-     - -76.96 to 3908.89
+     - 75.42 to 89.20
+     - 75.42 to 4089.20
+     - -75.42 to 3910.80
    * - func FF
      - ``core_clk``: ``in_*``, ``out_*``, chains 0 to 14
-     - 121.68 to 144.30
-     - 121.68 to 474.30
-     - -121.68 to 325.70
+     - 124.54 to 146.73
+     - 124.54 to 476.73
+     - -124.54 to 323.27
    * - func FF
      - ``reg_clk``: chain 15
-     - 62.83 to 74.14
-     - 62.83 to 404.14
-     - -62.83 to 395.86
+     - 61.63 to 72.74
+     - 61.63 to 402.74
+     - -61.63 to 397.26
    * - func FF
      - ``reg_clk``: register port
-     - 62.83 to 74.14
-     - 62.83 to 4074.14
-     - -62.83 to 3925.86
+     - 61.63 to 72.74
+     - 61.63 to 4072.74
+     - -61.63 to 3927.26
    * - shift SS
      - ``scan_clk``: every port
-     - 210.51 to 256.32
-     - 210.51 to 4256.32
-     - -210.51 to 3743.68
+     - 214.04 to 258.64
+     - 214.04 to 4258.64
+     - -214.04 to 3741.36
    * - shift FF
      - ``scan_clk``: every port
-     - 140.30 to 170.70
-     - 140.30 to 4170.70
-     - -140.30 to 3829.30
+     - 142.34 to 173.11
+     - 142.34 to 4173.11
+     - -142.34 to 3826.89
    * - capture SS
      - ``scan_clk``: every port
-     - 213.07 to 258.96
-     - 213.07 to 4258.96
-     - -213.07 to 3741.04
+     - 215.02 to 258.85
+     - 215.02 to 4258.85
+     - -215.02 to 3741.15
    * - capture FF
      - ``scan_clk``: every port
-     - 141.28 to 172.34
-     - 141.28 to 4172.34
-     - -141.28 to 3827.66
+     - 141.48 to 171.36
+     - 141.48 to 4171.36
+     - -141.48 to 3828.64
 
 As an example, take SS and count time from an edge of ``core_clk`` at the
 block's clock pin. The sample that this edge launches into ``in_data`` may
@@ -528,29 +598,30 @@ latest (late derate), as
      - TT (ps)
      - FF (ps)
    * - ``out_data``, ``out_valid``
-     - 329 to 428
-     - 240 to 306
-     - 190 to 240
+     - 333 to 539
+     - 240 to 391
+     - 190 to 309
    * - ``scan_out`` of the ``core_clk`` chains
-     - 324 to 430
-     - 236 to 306
-     - 188 to 241
+     - 318 to 446
+     - 233 to 318
+     - 186 to 249
    * - ``reg_ack``, ``reg_rdata``
-     - 414 to 756
-     - 284 to 517
-     - 211 to 386
+     - 411 to 633
+     - 283 to 431
+     - 211 to 319
    * - ``scan_out[15]``, the ``reg_clk`` chain
-     - 365 to 423
-     - 252 to 292
-     - 190 to 221
+     - 306 to 365
+     - 222 to 259
+     - 175 to 203
 
-In the sign-off of commit 2606e8a the block's own worst setup slack is 19.3 ps
-at SS and its worst hold slack 12.6 ps at FF, both in the functional mode. The
-worst hold is at a register-port input (``reg_addr[3]``). ``scan_in[15]`` is
-timed against ``reg_clk`` and holds by 19.0 ps at FF. With the top's
+In the sign-off of run ``signoff`` the block's own worst setup slack is
+30.2 ps at SS and its worst hold slack 12.4 ps at FF, both in the functional
+mode. The worst hold is at a scan input inside the block, and the
+register-port inputs hold by 15.7 ps (``reg_wdata[9]``). ``scan_in[15]`` is
+timed against ``reg_clk`` and holds by 21.1 ps at FF. With the top's
 constraints the functional FF view reads the hold of the register-port inputs
-as 8.9 ps (10.6 ps in flat timing) and of ``scan_in[15]`` as 16.8 ps (18.3 ps
-flat), so the top must not let these inputs change before their budget's
+as 12.3 ps (14.0 ps in flat timing) and of ``scan_in[15]`` as 19.8 ps
+(21.3 ps flat), so the top must not let these inputs change before their budget's
 minimum. Hold inside a block can read a few ps worse in flat timing of the top
 than in the block alone, so the top should time the block flat once, from the
 netlist, the SPEF files, the block's derates and the top's constraints.
@@ -574,11 +645,11 @@ Scan
 
 The block has full scan in 16 chains, stitched by location in the layout.
 Chains 0 to 14 hold the flip-flops of ``core_clk`` and chain 15 those of the
-register port on ``reg_clk``. The scan shift check of the sign-off of commit
-2606e8a finds the chains below, 10,639 flip-flops in all, and shifts each
-correctly. Every scan flip-flop is an SDFH, whose only output is QN, so each
+register port on ``reg_clk``. The scan shift check of run ``signoff`` finds
+the chains below, 10,639 flip-flops in all, and shifts each correctly. Every scan flip-flop is an SDFH, whose only output is QN, so each
 stage inverts and a chain of odd length returns its pattern inverted at
-``scan_out``. The two stages of each reset synchronizer are on no chain.
+``scan_out``. The five stages of the two reset synchronizers (two on
+``core_clk``, three on ``reg_clk``) are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -633,24 +704,25 @@ period before the next edge, since ``scan_en`` is not timed against
 ``scan_clk``. The capture pulse also reaches the banks with their functional
 enables, so the patterns must either keep those low or model the banks. The
 interface specification, section "Scan", gives the sequence. The scan capture
-check of the sign-off of commit 2606e8a loads the chains, gives one capture
-pulse and unloads, and all 10,639 chained flip-flops match a functional
-reference that takes one pulse on ``core_clk`` and ``reg_clk`` together.
+check of run ``signoff`` loads the chains, gives one capture pulse and
+unloads, and all 10,639 chained flip-flops match a functional reference that
+takes one pulse on ``core_clk`` and ``reg_clk`` together.
 
 Power
 -----
 
-The block's power is given at TT. Sign-off counts 170.4 mW on the stream of
-the bench's workload test, 36.1 mW in the cells and 134.3 mW in the 24 banks
-(122.8 mW over the whole run). Sign-off adds the specification's figure for
-each bank (1.2 mW per ``fakeram7_64x28`` and 2.5 mW per ``fakeregfile_64x64``,
-39.2 mW for all 24, given in the Cardigan-SEQ specification, section
-"Memories") to the bank's Liberty power, so the banks' 134.3 mW holds 95.1 mW
+The block's power is given at TT. Sign-off of run ``signoff`` counts 170.4 mW
+on the stream of the bench's workload test, 36.1 mW in the cells and 134.3 mW
+in the 24 banks (122.8 mW over the whole run on the earlier layout). Sign-off
+adds the specification's figure for each bank (1.2 mW per ``fakeram7_64x28``
+and 2.5 mW per ``fakeregfile_64x64``, 39.2 mW for all 24, given in the
+Cardigan-SEQ specification, section "Memories") to the bank's Liberty power, so the banks' 134.3 mW holds 95.1 mW
 from their Liberty views and 39.2 mW from the specification.
 
-``make power-modes`` on run ``signoff`` simulates the routed netlist in four
-modes and reports each at TT with the same two parts of the banks' power
-named apart:
+``make power-modes`` on the earlier layout of run ``signoff``, at commit
+9a589b7, simulated the routed netlist in four modes and reported each at TT
+with the same two parts of the banks' power named apart. It was not run again
+on the layout with the reset fix.
 
 .. list-table::
    :header-rows: 1
@@ -702,9 +774,9 @@ Four channels
 -------------
 
 A chip with four channels places four instances of the block. From the
-sign-off of commit 2606e8a (area and workload) and ``make power-modes`` on
-run ``signoff`` (each mode), with the specification's bank figure in every
-power:
+sign-off of run ``signoff`` (area and stream) and ``make power-modes`` on its
+earlier layout at commit 9a589b7 (each mode), with the specification's bank
+figure in every power:
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +789,7 @@ power:
      - 83,654 um2
    * - power on the stream, sign-off
      - 170.4 mW
-     - 681.7 mW
+     - 681.5 mW
    * - power on the stream, ``make power-modes``
      - 169.8 mW
      - 679.2 mW
@@ -748,7 +820,7 @@ What the top must do
   minimum of their budgets, where the hold margin is smallest.
 * Keep M8 and M9 over the block free for the block's grid, and join the top's
   supply to the M9 straps with the drop budget above. Plan the supply for
-  170.4 mW per block on the stream, 681.7 mW for four.
+  170.4 mW per block on the stream, 681.5 mW for four.
 * Hold ``scan_mode`` and ``scan_en`` at 0 and ``scan_clk`` low in functional
   operation. In test, follow the sequence of the interface specification,
   section "Scan".
