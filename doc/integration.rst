@@ -840,14 +840,16 @@ pins, macro places and supply pins as the released grade, with ``core_clk`` at
 ``g1200``, built by ``make signoff`` with ``GRADE=cardigan_seq_1200`` in
 ``build/g1200/``. Its views stand in ``views/cardigan_seq_1200/`` under the
 released names (abstract, a timing model and the top's constraints for each
-mode and corner), checked against flat timing of run ``g1200`` at most
-0.40 ps better and 9.04 ps worse than the block's own timing.
+mode and corner, commit 8ad2c1c), checked against flat timing of run
+``g1200`` at most 0.56 ps better and 9.63 ps worse than the block's own
+timing.
 
 What the top does differently:
 
 * Run ``core_clk`` at 833.333 ps and read the views and constraints of
   ``views/cardigan_seq_1200/``. The top's constraints bound the crossings and
-  the resets' spread by 833 ps in place of 941 ps.
+  the reset inputs' paths into their synchronizers by 833 ps in place of
+  941 ps.
 * Plan the supply for 187.2 mW per block on the stream (sign-off of run
   ``g1200``), 748.7 mW for four. The drop there is 0.95% on ``VDD``, at the
   accumulator bank of lane 3, and 0.92% on ``VSS``.
@@ -869,24 +871,24 @@ clock pin at every register of the clock (ps):
      - FF
    * - func
      - ``core_clk``
-     - 216.2
-     - 165.8
-     - 139.7
+     - 223.0
+     - 170.8
+     - 143.0
    * - func
      - ``reg_clk``
-     - 111.8
-     - 83.1
-     - 67.7
+     - 111.4
+     - 82.9
+     - 67.5
    * - shift
      - ``scan_clk``
-     - 245.3
+     - 256.0
      -
-     - 163.5
+     - 170.4
    * - capture
      - ``scan_clk``
-     - 246.8
+     - 257.7
      -
-     - 163.9
+     - 171.2
 
 Sign-off of run ``g1200`` reads the mean arrival at the registers on port
 paths, with the driver of the clock port: ``core_clk`` 227.1, 173.2 and
@@ -899,8 +901,9 @@ behind the clock gate of adaptation lane 4.
 
 The port budgets were closed as in the table of "Port budgets", from the
 grade's mean arrivals. Power per mode at TT, from ``make power-modes
-GRADE=cardigan_seq_1200`` on run ``g1200`` at commit 9a589b7, with
-``core_clk`` at 833.333 ps in the workload and idle simulations:
+GRADE=cardigan_seq_1200`` on the earlier layout of run ``g1200`` at commit
+9a589b7, which was not run again, with ``core_clk`` at 833.333 ps in the
+workload and idle simulations:
 
 .. list-table::
    :header-rows: 1
@@ -943,9 +946,9 @@ GRADE=cardigan_seq_1200`` on run ``g1200`` at commit 9a589b7, with
      - 226.2
 
 The shift and capture figures run on the tester clock alone and equal those
-of the earlier run, whose idle simulation ran ``core_clk`` at the released
-period (103.42 mW). The capture cycle takes 173.5 pJ by the Liberty views alone. Four blocks take
-83,654 um2, as for the released grade.
+of an older run on the same layout, whose idle simulation ran ``core_clk`` at
+the released period (103.42 mW). The capture cycle takes 173.5 pJ by the
+Liberty views alone. Four blocks take 83,654 um2, as for the released grade.
 
 Not covered
 -----------
@@ -969,9 +972,9 @@ clocked only when it is accessed. The routed layouts are runs
 ``signoff_eco1`` (``build/eco1/``) and ``g1200_eco1`` (``build/g1200/eco1/``),
 each built by ``make signoff`` from its grade's signed-off layout, and their
 views stand in ``views/cardigan_seq_eco1/`` and
-``views/cardigan_seq_1200_eco1/`` under the released names. The views check
-found them at most 0.33 ps better and 7.49 ps worse than the block's flat
-timing (0.40 and 9.04 ps in grade 1200). A part that carries ECO 1 reads those
+``views/cardigan_seq_1200_eco1/`` under the released names (commits b233a55
+and d8f9dcd). The views check found them at most 0.48 ps better and 7.69 ps
+worse than the block's flat timing (0.56 and 9.62 ps in grade 1200). A part that carries ECO 1 reads those
 views; the grades' own layouts and views stay as released.
 
 What the top sees:
@@ -979,10 +982,12 @@ What the top sees:
 * The footprint, pins, pin order, supply pins, port budgets, drivers, loads
   and the test sequence are those of the grade. The top's constraints are
   unchanged but for the mean clock arrivals they carry.
-* The mean ``core_clk`` arrival at the registers moves 2.2 to 2.8 ps later
-  (2.5 to 3.0 ps in grade 1200), because the bank branch of the clock tree now
-  hangs on the tree's root net. ``scan_clk`` moves by the same amount in the
-  test modes; ``reg_clk`` moves by less than 0.2 ps.
+* In run ``signoff_eco1`` the stage that inserts the gates bypasses no
+  buffer of the tree, and the mean arrivals stay within 0.01 ps of the
+  grade's. In run ``g1200_eco1`` it bypasses one buffer above the gates that
+  also clocks registers (``clkbuf_2_0_0__013303_``), and the mean ``core_clk`` arrival at
+  the registers moves 2.9 to 7.3 ps earlier, ``scan_clk`` 2.9 to 8.3 ps in the
+  test modes. ``reg_clk`` moves by less than 0.1 ps.
 * The supply can be planned for far less power, as below.
 
 Mean clock arrivals at the registers as the views read them (ps):
@@ -996,15 +1001,15 @@ Mean clock arrivals at the registers as the views read them (ps):
      - ``scan_clk`` shift SS / FF
      - ``scan_clk`` capture SS / FF
    * - ``cardigan_seq_eco1``
-     - 217.4 / 166.1 / 139.6
-     - 113.4 / 84.3 / 68.8
-     - 239.5 / 158.1
-     - 241.9 / 159.4
+     - 213.3 / 163.5 / 137.3
+     - 109.9 / 82.1 / 66.9
+     - 236.5 / 156.5
+     - 238.8 / 157.6
    * - ``cardigan_seq_1200_eco1``
-     - 219.2 / 168.5 / 142.1
-     - 111.8 / 83.1 / 67.7
-     - 248.4 / 165.9
-     - 249.8 / 166.4
+     - 215.7 / 166.0 / 140.1
+     - 111.4 / 82.9 / 67.5
+     - 247.7 / 166.4
+     - 250.5 / 168.4
 
 Power per mode at TT, from ``make ECO=eco1 power-modes`` on each ECO level at
 commit 9a589b7 (the banks' Liberty power and the specification's 39.2 mW a
@@ -1146,7 +1151,12 @@ ECO 2: output clamp and metal revision
 Release 1.6 adds ``cardigan_seq_compact_eco2``, the compact derivative
 changed in the metal layers alone. Its base layers are the derivative's, cell
 for cell, and its ports, pins, footprint, supplies and clock tree are the
-derivative's too. Two things change for software and the east neighbour:
+derivative's too. This section describes the build of commit 1e1689e
+(release 1.7), whose base is the derivative's earlier layout, so every figure
+of ``cardigan_seq_compact`` in it is of that layout. ECO 2 does not carry the
+reset fix, and its resets behave at the pins as in release 1.7.
+
+Two things change for software and the east neighbour:
 
 * ``ID`` reads 0x53455102. The low byte is the revision of the function that
   software sees, 2 here against the derivative's 1, and base revision B reads
