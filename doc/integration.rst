@@ -850,8 +850,8 @@ What the top does differently:
   ``views/cardigan_seq_1200/``. The top's constraints bound the crossings and
   the reset inputs' paths into their synchronizers by 833 ps in place of
   941 ps.
-* Plan the supply for 187.2 mW per block on the stream (sign-off of run
-  ``g1200``), 748.7 mW for four. The drop there is 0.95% on ``VDD``, at the
+* Plan the supply for 186.9 mW per block on the stream (sign-off of run
+  ``g1200``), 747.8 mW for four. The drop there is 0.95% on ``VDD``, at the
   accumulator bank of lane 3, and 0.92% on ``VSS``.
 * Nothing else changes at the top: pins, footprint, port budgets, drivers and
   loads, the supply pins on M9 and the test sequence are those of the released
@@ -891,9 +891,9 @@ clock pin at every register of the clock (ps):
      - 171.2
 
 Sign-off of run ``g1200`` reads the mean arrival at the registers on port
-paths, with the driver of the clock port: ``core_clk`` 227.1, 173.2 and
-145.3 ps at SS, TT and FF, ``reg_clk`` 120.7, 88.9 and 71.9 ps, and
-``scan_clk`` 259.7, 201.8 and 171.2 ps in both test modes. The clock tree
+paths, with the driver of the clock port: ``core_clk`` 231.9, 176.8 and
+147.5 ps at SS, TT and FF, ``reg_clk`` 119.7, 88.2 and 71.4 ps, and
+``scan_clk`` 267.3, 208.3 and 176.3 ps in both test modes. The clock tree
 check of the same layout finds the 16 coefficient banks built 39.7 to 43.0 ps
 ahead of the mean at SS and 23.8 to 26.4 ps at FF, a skew of 32.0 ps among the
 other sinks, a mean of 240.2 ps and a latest sink of 266.2 ps at SS, again
@@ -959,8 +959,9 @@ at SS and FF. The IR drop and power figures rest on the banks' Liberty power,
 the specification's per-bank figures and activity without glitches. The
 abstract blocks the whole block, so the top cannot route over it even where
 the block leaves tracks free. The spoiled-copy test of the views check was not
-run on the views of run ``signoff``; on those of run ``g1200`` it failed on each
-of its eight spoiled copies (``make views-check-bad GRADE=cardigan_seq_1200``).
+run on the views with the reset fix. On the earlier layout of run ``g1200`` it
+failed on each of its eight spoiled copies (``make views-check-bad
+GRADE=cardigan_seq_1200``).
 
 ECO 1: coefficient bank clock gates
 -----------------------------------
@@ -1069,9 +1070,9 @@ anew, at 1.0625 GHz with the released grade's constraints, port budgets,
 drivers, loads and test sequence. The routed layout is run ``compact``
 (``build/compact/``), built by ``make signoff``, and its views stand in
 ``views/cardigan_seq_compact/`` under the released names. The views check
-found them at most 0.70 ps better and 7.24 ps worse than the block's flat
-timing. The document "Compact derivative floorplan" gives every macro, pin
-and spare cluster.
+of run ``compact`` with the reset fix found them at most 0.70 ps better and
+7.14 ps worse than the block's flat timing. The document "Compact derivative
+floorplan" gives every macro, pin and spare cluster.
 
 What the top changes against the released block:
 
@@ -1107,10 +1108,10 @@ Mean clock arrivals at the registers as the views read them (ps):
      - ``scan_clk`` shift SS / FF
      - ``scan_clk`` capture SS / FF
    * - ``cardigan_seq_compact``
-     - 224.1 / 172.1 / 144.5
-     - 240.4 / 173.4 / 135.7
-     - 250.3 / 164.6
-     - 252.5 / 166.3
+     - 209.6 / 160.1 / 134.1
+     - 222.4 / 160.8 / 126.2
+     - 235.5 / 154.7
+     - 237.7 / 156.2
 
 Power per mode at TT, from ``make GRADE=cardigan_seq_compact power-modes`` on
 run ``compact`` (the banks' Liberty power and the specification's power a
@@ -1226,13 +1227,16 @@ takes it reads again:
   top's constraints),
 * the GDS of layout run ``compact_b``,
 * the offset table ``doc/offset_table_compact_b.rst``, whose bank and gate
-  offsets and mean arrivals differ from the derivative's by a few ps,
+  offsets are built about 15 ps later than the derivative's and whose mean
+  arrivals are within 1 ps of them,
 * the scan chain order, which the chains' stitch by location sets again
   (16 chains of the same lengths; the patterns must be generated on this
   level's netlist).
 
 Clock-to-output of ``out_data`` from the views at a 20 ps clock edge and
-10 fF (ps; ``runs/compact_b_clock_to_output_SS.tsv`` and ``_FF.tsv``):
+10 fF (ps), read by ``scripts/clock_to_output.py`` from the views of runs
+``compact`` and ``compact_b`` with the reset fix and from ECO 2's views of
+commit 1e1689e:
 
 .. list-table::
    :header-rows: 1
@@ -1242,25 +1246,30 @@ Clock-to-output of ``out_data`` from the views at a 20 ps clock edge and
      - ``cardigan_seq_compact_eco2`` SS / FF
      - ``cardigan_seq_compact_b`` SS / FF
    * - ``out_data[14k]``, the clamped bit of each slot
-     - 421 to 440 / 239 to 249
+     - 502 to 528 / 299 to 314
      - 643 to 791 / 344 to 415
-     - 528 to 547 / 290 to 297
+     - 535 to 582 / 295 to 347
    * - the other 104 ``out_data`` pins
-     - 418 to 445 / 238 to 251
+     - 499 to 533 / 297 to 315
      - 450 to 566 / 255 to 300
-     - 412 to 437 / 233 to 244
+     - 455 to 583 / 270 to 348
 
-The clamped pins are about 107 ps later at SS than the derivative's and
-still meet the block's output budget of 470 ps against the mean clock
-arrival, by +132.2 to +150.3 ps at SS in flat timing (the other pins by
-+241.4 ps or more). Hold at the top only gains at these pins. The views read
-``reg_req``'s hold in the test modes up to 12.5 ps below flat timing, which
-is pessimistic and on the pending list with its cause, and every other port
-within the views check's limits.
+ECO 2's column is of its build at commit 1e1689e, on the derivative's earlier
+layout and without the reset fix. On the layouts with the reset fix the
+clamped pins are 13 to 75 ps later at SS than the derivative's (52 ps on
+average). The sign-off of run
+``compact_b`` finds every output within the block's output budget of 470 ps
+against the mean clock arrival, the clamped pins by +100.6 to +146.1 ps at
+SS and the other pins by +99.6 ps or more (``out_data[83]``, from the core
+reset synchronizer). Hold at the top only gains at the clamped pins. The
+views read ``reg_req``'s hold in the test modes up to 11.1 ps below flat
+timing, which is pessimistic and on the pending list with its cause, and
+every other port within the views check's limits.
 
-The mean ``core_clk`` arrival at the registers is 231.3 ps at SS and 137.2
-ps at FF, the insertion 256 ps. Power is 147.53 mW on the stream at sign-off
-and the drop 1.10% ``VDD`` and 1.09% ``VSS``. Reset, the register port and
+The mean ``core_clk`` arrival at the registers is 232.8 ps at SS and 138.6
+ps at FF, the insertion 256 ps. Power is 147.27 mW on the stream at the
+sign-off of run ``compact_b``, and the drop 1.09% on ``VDD`` and 1.44% on
+``VSS``, the latter at ``g_lane[7].u_residue.capture_b[22]``. Reset, the register port and
 the scan protocol are the derivative's. The record ``runs/compact_b.rst``
 gives the runs, and the document "Compact derivative floorplan, base
 revision B" the spare clusters that a later metal-only change of this base
