@@ -894,10 +894,11 @@ Sign-off of run ``g1200`` reads the mean arrival at the registers on port
 paths, with the driver of the clock port: ``core_clk`` 231.9, 176.8 and
 147.5 ps at SS, TT and FF, ``reg_clk`` 119.7, 88.2 and 71.4 ps, and
 ``scan_clk`` 267.3, 208.3 and 176.3 ps in both test modes. The clock tree
-check of the same layout finds the 16 coefficient banks built 39.7 to 43.0 ps
-ahead of the mean at SS and 23.8 to 26.4 ps at FF, a skew of 32.0 ps among the
-other sinks, a mean of 240.2 ps and a latest sink of 266.2 ps at SS, again
-behind the clock gate of adaptation lane 4.
+and offset checks of the same layout find the 16 coefficient banks built 44.6
+to 49.9 ps ahead of the mean at SS and 26.1 to 31.8 ps at FF, a skew of
+26.4 ps among the other sinks, a mean of 245.9 ps and a latest sink of
+266.4 ps at SS, at the accumulator bank of adaptation lane 6, behind that
+lane's clock gate.
 
 The port budgets were closed as in the table of "Port budgets", from the
 grade's mean arrivals. Power per mode at TT, from ``make power-modes
@@ -1052,13 +1053,22 @@ block included, so every figure is an estimate):
 
 An idle chip of four blocks takes 228.6 mW in place of 412.9 mW (237.1 mW in
 place of 445.3 mW at 1.2 GHz), and a streaming one 587.1 mW in place of
-679.2 mW (642.2 in place of 746.2 mW). Sign-off counts 147.4 and 161.2 mW a
-block on the stream. The drop on the stream is 1.69% on ``VDD`` and 1.64% on
-``VSS`` (0.95% and 0.90% at 1.2 GHz), at the active set's residue banks.
+679.2 mW (642.2 in place of 746.2 mW). The sign-offs of runs
+``signoff_eco1`` and ``g1200_eco1`` count 147.4 and 161.0 mW a block on the
+stream. The drop on the stream is 1.69% on ``VDD`` and 1.63% on ``VSS``, at
+the B residue banks of lanes 0 and 4 (0.95% and 0.90% at 1.2 GHz, at the
+accumulator bank of lane 3 and lane 4's residue bank B).
 With the other set active the drop stays within the grade's stream drop, in
 which every bank is clocked, on the same grid and placement: plan the top's
 budget from the grade's figures. The record ``runs/eco1.rst`` gives how the ECO
 was made and what it changed.
+
+The sign-off of run ``signoff_eco1`` ended in SIGNOFF PASS. That of run
+``g1200_eco1`` ended in SIGNOFF FAIL on hold alone. At FF, in the functional
+and capture modes, three paths from the register port's command write data
+into the write data of lane 7's coefficient bank B miss by 2.6, 2.5 and
+0.7 ps (``wd_in[5]``, ``[27]`` and ``[4]``), so ``cardigan_seq_1200_eco1`` is
+not signed off with the reset fix.
 
 Compact derivative
 ------------------
