@@ -1013,9 +1013,9 @@ Mean clock arrivals at the registers as the views read them (ps):
      - 247.7 / 166.4
      - 250.5 / 168.4
 
-Power per mode at TT, from ``make ECO=eco1 power-modes`` on each ECO level at
-commit 9a589b7 (the banks' Liberty power and the specification's 39.2 mW a
-block included, so every figure is an estimate):
+Power per mode at TT, from ``make ECO=eco1 power-modes`` on the earlier
+layout of each ECO level at commit 9a589b7 (the banks' Liberty power and the
+specification's 39.2 mW a block included, so every figure is an estimate):
 
 .. list-table::
    :header-rows: 1
@@ -1051,9 +1051,9 @@ block included, so every figure is an estimate):
      - 54.39
      - 217.6
 
-An idle chip of four blocks takes 228.6 mW in place of 412.9 mW (237.1 mW in
-place of 445.3 mW at 1.2 GHz), and a streaming one 587.1 mW in place of
-679.2 mW (642.2 in place of 746.2 mW). The sign-offs of runs
+On the earlier layouts an idle chip of four blocks takes 228.6 mW in place of
+412.9 mW (237.1 mW in place of 445.3 mW at 1.2 GHz), and a streaming one
+587.1 mW in place of 679.2 mW (642.2 in place of 746.2 mW). The sign-offs of runs
 ``signoff_eco1`` and ``g1200_eco1`` count 147.4 and 161.0 mW a block on the
 stream. The drop on the stream is 1.69% on ``VDD`` and 1.63% on ``VSS``, at
 the B residue banks of lanes 0 and 4 (0.95% and 0.90% at 1.2 GHz, at the
@@ -1124,8 +1124,8 @@ Mean clock arrivals at the registers as the views read them (ps):
      - 237.7 / 156.2
 
 Power per mode at TT, from ``make GRADE=cardigan_seq_compact power-modes`` on
-run ``compact`` (the banks' Liberty power and the specification's power a
-block included, so every figure is an estimate):
+the earlier layout of run ``compact`` (the banks' Liberty power and the
+specification's power a block included, so every figure is an estimate):
 
 .. list-table::
    :header-rows: 1
@@ -1149,9 +1149,11 @@ block included, so every figure is an estimate):
      - 54.54
      - 218.2
 
-Sign-off counts 147.28 mW on the stream. The drop on the stream is 1.09% on
-``VDD`` and 1.29% on ``VSS``, at the B banks of lanes 0 to 3, and with all 16
-bank gates held open, which bounds the other set's column, 1.15% and 1.40%.
+The sign-off of run ``compact`` counts 147.32 mW on the stream. The drop on
+the stream is 1.10% on ``VDD``, at lane 0's residue bank B, and 1.05% on
+``VSS``, at the clock buffer ``clkbuf_4_7__f__013241_``. On the earlier
+layout, with all 16 bank gates held open, which bounds the other set's column,
+it was 1.15% and 1.40%.
 The power density is about a quarter higher than the released block's, so
 the top's bumps over the block should not be thinned. The record
 ``runs/compact.rst`` gives how the layout was closed.
