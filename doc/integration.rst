@@ -614,17 +614,17 @@ latest (late derate), as
      - 222 to 259
      - 175 to 203
 
-In the sign-off of run ``signoff`` the block's own worst setup slack is
-30.2 ps at SS and its worst hold slack 12.4 ps at FF, both in the functional
-mode. The worst hold is at a scan input inside the block, and the
-register-port inputs hold by 15.7 ps (``reg_wdata[9]``). ``scan_in[15]`` is
-timed against ``reg_clk`` and holds by 21.1 ps at FF. With the top's
-constraints the functional FF view reads the hold of the register-port inputs
-as 12.3 ps (14.0 ps in flat timing) and of ``scan_in[15]`` as 19.8 ps
-(21.3 ps flat), so the top must not let these inputs change before their budget's
-minimum. Hold inside a block can read a few ps worse in flat timing of the top
-than in the block alone, so the top should time the block flat once, from the
-netlist, the SPEF files, the block's derates and the top's constraints.
+In the sign-off of run ``signoff`` the block's own worst setup slack is 30.2 ps
+at SS and its worst hold slack 12.4 ps at FF, both in the functional mode. The
+worst hold is at a scan input inside the block, and the register-port inputs
+hold by 15.7 ps (``reg_wdata[9]``). ``scan_in[15]`` is timed against
+``reg_clk`` and holds by 21.1 ps at FF. With the top's constraints the
+functional FF view reads the hold of the register-port inputs as 12.3 ps (14.0
+ps in flat timing) and of ``scan_in[15]`` as 19.8 ps (21.3 ps flat), so the top
+must not let these inputs change before their budget's minimum. Hold inside a
+block can read a few ps worse in flat timing of the top than in the block
+alone, so the top should time the block flat once, from the netlist, the SPEF
+files, the block's derates and the top's constraints.
 
 Resets
 ------
@@ -645,11 +645,12 @@ Scan
 
 The block has full scan in 16 chains, stitched by location in the layout.
 Chains 0 to 14 hold the flip-flops of ``core_clk`` and chain 15 those of the
-register port on ``reg_clk``. The scan shift check of run ``signoff`` finds
-the chains below, 10,639 flip-flops in all, and shifts each correctly. Every scan flip-flop is an SDFH, whose only output is QN, so each
-stage inverts and a chain of odd length returns its pattern inverted at
-``scan_out``. The five stages of the two reset synchronizers (two on
-``core_clk``, three on ``reg_clk``) are on no chain.
+register port on ``reg_clk``. The scan shift check of run ``signoff`` finds the
+chains below, 10,639 flip-flops in all, and shifts each correctly. Every scan
+flip-flop is an SDFH, whose only output is QN, so each stage inverts and a
+chain of odd length returns its pattern inverted at ``scan_out``. The five
+stages of the two reset synchronizers (two on ``core_clk``, three on
+``reg_clk``) are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -716,8 +717,9 @@ on the stream of the bench's workload test, 36.1 mW in the cells and 134.3 mW
 in the 24 banks (122.8 mW over the whole run on the earlier layout). Sign-off
 adds the specification's figure for each bank (1.2 mW per ``fakeram7_64x28``
 and 2.5 mW per ``fakeregfile_64x64``, 39.2 mW for all 24, given in the
-Cardigan-SEQ specification, section "Memories") to the bank's Liberty power, so the banks' 134.3 mW holds 95.1 mW
-from their Liberty views and 39.2 mW from the specification.
+Cardigan-SEQ specification, section "Memories") to the bank's Liberty power, so
+the banks' 134.3 mW holds 95.1 mW from their Liberty views and 39.2 mW from the
+specification.
 
 ``make power-modes`` on the earlier layout of run ``signoff``, at commit
 9a589b7, simulated the routed netlist in four modes and reported each at TT
@@ -967,27 +969,27 @@ GRADE=cardigan_seq_1200``).
 ECO 1: coefficient bank clock gates
 -----------------------------------
 
-Release 1.3 hands off both grades with ECO 1, the levels
-``cardigan_seq_eco1`` and ``cardigan_seq_1200_eco1``. Each coefficient bank
-now has its own clock gate, enabled by the bank's chip enable, so a bank is
-clocked only when it is accessed. The routed layouts are runs
-``signoff_eco1`` (``build/eco1/``) and ``g1200_eco1`` (``build/g1200/eco1/``),
-each built by ``make signoff`` from its grade's signed-off layout, and their
-views stand in ``views/cardigan_seq_eco1/`` and
-``views/cardigan_seq_1200_eco1/`` under the released names (commits b233a55
-and d8f9dcd). The views check found them at most 0.48 ps better and 7.69 ps
-worse than the block's flat timing (0.56 and 9.62 ps in grade 1200). A part that carries ECO 1 reads those
-views; the grades' own layouts and views stay as released.
+Release 1.3 hands off both grades with ECO 1, the levels ``cardigan_seq_eco1``
+and ``cardigan_seq_1200_eco1``. Each coefficient bank now has its own clock
+gate, enabled by the bank's chip enable, so a bank is clocked only when it is
+accessed. The routed layouts are runs ``signoff_eco1`` (``build/eco1/``) and
+``g1200_eco1`` (``build/g1200/eco1/``), each built by ``make signoff`` from its
+grade's signed-off layout, and their views stand in
+``views/cardigan_seq_eco1/`` and ``views/cardigan_seq_1200_eco1/`` under the
+released names (commits b233a55 and d8f9dcd). The views check found them at
+most 0.48 ps better and 7.69 ps worse than the block's flat timing (0.56 and
+9.62 ps in grade 1200). A part that carries ECO 1 reads those views; the
+grades' own layouts and views stay as released.
 
 What the top sees:
 
 * The footprint, pins, pin order, supply pins, port budgets, drivers, loads
   and the test sequence are those of the grade. The top's constraints are
   unchanged but for the mean clock arrivals they carry.
-* In run ``signoff_eco1`` the stage that inserts the gates bypasses no
-  buffer of the tree, and the mean arrivals stay within 0.01 ps of the
-  grade's. In run ``g1200_eco1`` it bypasses one buffer above the gates that
-  also clocks registers (``clkbuf_2_0_0__013303_``), and the mean ``core_clk`` arrival at
+* In run ``signoff_eco1`` the stage that inserts the gates bypasses no buffer
+  of the tree, and the mean arrivals stay within 0.01 ps of the grade's. In run
+  ``g1200_eco1`` it bypasses one buffer above the gates that also clocks
+  registers (``clkbuf_2_0_0__013303_``), and the mean ``core_clk`` arrival at
   the registers moves 2.9 to 7.3 ps earlier, ``scan_clk`` 2.9 to 8.3 ps in the
   test modes. ``reg_clk`` moves by less than 0.1 ps.
 * The supply can be planned for far less power, as below.
@@ -1052,16 +1054,16 @@ specification's 39.2 mW a block included, so every figure is an estimate):
      - 217.6
 
 On the earlier layouts an idle chip of four blocks takes 228.6 mW in place of
-412.9 mW (237.1 mW in place of 445.3 mW at 1.2 GHz), and a streaming one
-587.1 mW in place of 679.2 mW (642.2 in place of 746.2 mW). The sign-offs of runs
+412.9 mW (237.1 mW in place of 445.3 mW at 1.2 GHz), and a streaming one 587.1
+mW in place of 679.2 mW (642.2 in place of 746.2 mW). The sign-offs of runs
 ``signoff_eco1`` and ``g1200_eco1`` count 147.4 and 161.0 mW a block on the
-stream. The drop on the stream is 1.69% on ``VDD`` and 1.63% on ``VSS``, at
-the B residue banks of lanes 0 and 4 (0.95% and 0.90% at 1.2 GHz, at the
-accumulator bank of lane 3 and lane 4's residue bank B).
-With the other set active the drop stays within the grade's stream drop, in
-which every bank is clocked, on the same grid and placement: plan the top's
-budget from the grade's figures. The record ``runs/eco1.rst`` gives how the ECO
-was made and what it changed.
+stream. The drop on the stream is 1.69% on ``VDD`` and 1.63% on ``VSS``, at the
+B residue banks of lanes 0 and 4 (0.95% and 0.90% at 1.2 GHz, at the
+accumulator bank of lane 3 and lane 4's residue bank B). With the other set
+active the drop stays within the grade's stream drop, in which every bank is
+clocked, on the same grid and placement: plan the top's budget from the grade's
+figures. The record ``runs/eco1.rst`` gives how the ECO was made and what it
+changed.
 
 The sign-off of run ``signoff_eco1`` ended in SIGNOFF PASS. That of run
 ``g1200_eco1`` ended in SIGNOFF FAIL on hold alone. At FF, in the functional
@@ -1278,12 +1280,12 @@ views read ``reg_req``'s hold in the test modes up to 11.1 ps below flat
 timing, which is pessimistic and on the pending list with its cause, and
 every other port within the views check's limits.
 
-The mean ``core_clk`` arrival at the registers is 232.8 ps at SS and 138.6
-ps at FF, the insertion 256 ps. Power is 147.27 mW on the stream at the
-sign-off of run ``compact_b``, and the drop 1.09% on ``VDD`` and 1.44% on
-``VSS``, the latter at ``g_lane[7].u_residue.capture_b[22]``. Reset, the register port and
-the scan protocol are the derivative's. The record ``runs/compact_b.rst``
-gives the runs, and the document "Compact derivative floorplan, base
-revision B" the spare clusters that a later metal-only change of this base
-can use: two whole clusters within 10 um of each output slot, one of each
-input slot and two of the read data register.
+The mean ``core_clk`` arrival at the registers is 232.8 ps at SS and 138.6 ps
+at FF, the insertion 256 ps. Power is 147.27 mW on the stream at the sign-off
+of run ``compact_b``, and the drop 1.09% on ``VDD`` and 1.44% on ``VSS``, the
+latter at ``g_lane[7].u_residue.capture_b[22]``. Reset, the register port and
+the scan protocol are the derivative's. The record ``runs/compact_b.rst`` gives
+the runs, and the document "Compact derivative floorplan, base revision B" the
+spare clusters that a later metal-only change of this base can use: two whole
+clusters within 10 um of each output slot, one of each input slot and two of
+the read data register.
