@@ -57,7 +57,7 @@ layout. ECO 2 was not built again (see its section).
      - commit d8f9dcd
    * - ``cardigan_seq_compact``
      - ``compact``
-     - those of run ``compact`` with the reset fix
+     - commit 59d0ee9
    * - ``cardigan_seq_compact_b``
      - ``compact_b``
      - commit 3bcff89
