@@ -34,6 +34,14 @@ of the derivative's outline, with spare clusters beside the registers where
 late changes land (`GRADE=cardigan_seq_compact_b`, in `build/compact_b/`;
 `runs/compact_b.rst`), and replaces ECO 2 for the next chip.
 
+Every level but ECO 2 is laid out again with the reset synchronizers of
+design review R61. Each reset input clears only its synchronizer's first
+stages, and each domain's reset rises and falls on an edge of its own clock,
+so that no register takes an asynchronously asserted reset as a synchronous
+term (`make check-resets`, `runs/resets.rst`). ECO 2 is a metal change of the
+derivative's earlier base and does not carry the fix. Its own steps stay in
+the tree, outside CI and `make signoff`, and run at commit 1e1689e.
+
 ![Routed layout](doc/pictures/routed_small.png)
 
 ## Releases
@@ -132,45 +140,54 @@ record 18 of 18, lock met) and SIGNOFF FAIL at ECO 2 on its output setup
 alone (`runs/release_r8.rst`). Revision B's views check stays open on a
 `tool:` row.
 
+Releases 1.0 to 1.7 carry the reset synchronizers before the fix of design
+review R61, in which a reset asserted close to a clock edge can make the
+register port perform an access that the master never named, or
+acknowledge with read data of two reads. No release carries the fix yet.
+The six levels other than ECO 2 are laid out again with it and pass the
+sign-off command at the commits named under "Targets and results"; no
+release run (`--release`) and no rebuild in a clean checkout was made for
+them.
+
 ## Targets and results
 
-Every figure below comes from the whole sign-off and own checks of release
-1.2's rebuild (clean checkout of commit c14e4f3), which repeated the figures
-of release 1.1 for both grades, and which the rebuilds of release 1.3
-(commit ea09721), release 1.4 (commit 3116e85), release 1.5 (commit
-1d96b03), release 1.6 (commit 0401693) and release 1.7 (commit 727b9f6) repeated to the digits that sign-off prints; coverage and mutants come from the same sign-off, the LVT share from the cell check at commit 3118775. Power and drop
-come from sign-off's power and drop checks on the stream window, run on the
-layouts of release 1.3 at commit 6ba2808 and repeated by the rebuild of
-release 1.4, and the power per mode from `make power-modes` of each grade at
-commit 9a589b7. The macros have typical-only views, so every timing, power and drop
-figure that involves them is an estimate.
+Every figure below comes from the whole sign-off with `--record` and the own
+checks of each grade's layout with the reset fix (layout inputs of commit
+6b33044, runs `signoff` and `g1200`; the records committed in b63dcff and
+d74d4dd). Power and drop on the stream come from the same sign-off. The
+power per mode comes from `make power-modes` of each grade at commit 9a589b7,
+on the layouts before the reset fix, since that target is not run again on
+the grades; the whole-run drop is not run again either. The macros have
+typical-only views, so every timing, power and drop figure that involves them
+is an estimate.
 
 | Target | Specification | `cardigan_seq`, run `signoff` | `cardigan_seq_1200`, run `g1200` |
 |---|---|---|---|
 | `core_clk` | 1.0625 GHz, 1.2 GHz | 941.176 ps | 833.333 ps |
 | Throughput | 8 samples per cycle | 8 (bench `workload`) | 8 (bench `workload` at 833 ps) |
-| Cells | about 50,000 | 46,170 after synthesis, 52,266 placed | 47,926 after synthesis, 53,709 placed |
-| Outline | die at most 20,913.6 um2, 1.5:1 | 176.04 x 118.80 um, 58.9% of the core used | the same outline, 59.4% used |
-| Setup at SS, three modes | no negative slack | +19.3 ps (`func`), +835.9 ps (`shift`, `capture`) | +21.3 ps (`func`), +709.8 ps (`shift`, `capture`) |
-| Hold at SS/TT/FF, three modes | no negative slack | +12.6 ps at FF (`func`), +12.8 ps (`shift`, `capture`) | +7.2 ps at FF (`func`), +12.2 ps (`shift`, `capture`) |
-| `core_clk` insertion delay | at most 350 ps at every sink | 263.9 ps over 10,598 sinks | 266.2 ps over 10,598 sinks |
-| Skew among unscheduled sinks | at most 80 ps | 34.7 ps | 32.0 ps |
-| Scheduled offsets | within +-120 ps | 16 bank clocks, planned -50 ps, built -42 to -44 ps at SS, -25 to -26 ps at FF | the same 16, built -40 to -43 ps at SS, -24 to -26 ps at FF |
-| Hold buffers | under 10% of cell area | 3.18% (3,257; shift 1,023, capture 163) | 3.22% (3,351; shift 1,144, capture 110) |
-| SLVT share | at most 32% of cells (own budget 20%) | 0.87% (454 cells) | 0.79% (423 cells) |
-| LVT share | reported | 10.60% (5,540 cells) | 14.67% (7,877 cells) |
-| Static IR drop on the stream | at most 2% per rail | 1.76% VDD, 1.65% VSS (whole run: 1.75%, 1.64%) | 0.95% VDD, 0.92% VSS (whole run: 0.93%, 0.91%) |
+| Cells | about 50,000 | 46,230 after synthesis, 52,582 placed | 46,979 after synthesis, 53,184 placed |
+| Outline | die at most 20,913.6 um2, 1.5:1 | 176.04 x 118.80 um, 59.0% of the core used | the same outline, 59.2% used |
+| Setup at SS, three modes | no negative slack | +30.2 ps (`func`), +866.2 ps (`shift`, `capture`) | +29.8 ps (`func`), +810.7 ps (`shift`, `capture`) |
+| Hold at SS/TT/FF, three modes | no negative slack | +12.4 ps at FF (each mode) | +11.3 ps at FF (each mode) |
+| `core_clk` insertion delay | at most 350 ps at every sink | 258.7 ps over 10,598 sinks | 266.4 ps over 10,598 sinks |
+| Skew among unscheduled sinks | at most 80 ps | 28.0 ps | 26.4 ps |
+| Scheduled offsets | within +-120 ps | 16 bank clocks, planned -50 ps, built -49 to -57 ps at SS, -27 to -36 ps at FF | the same 16, built -45 to -50 ps at SS, -26 to -32 ps at FF |
+| Hold buffers | under 10% of cell area | 3.16% (3,220; shift 1,013, capture 153) | 3.28% (3,436; shift 1,064, capture 227) |
+| SLVT share | at most 32% of cells (own budget 20%) | 0.98% (516 cells) | 1.60% (849 cells) |
+| LVT share | reported | 13.59% (7,144 cells) | 18.19% (9,672 cells) |
+| Static IR drop on the stream | at most 2% per rail | 1.76% VDD, 1.65% VSS | 0.95% VDD, 0.92% VSS |
+| Reset inputs | reach only their synchronizers | `make check-resets`: 2 and 4 synchronizer pins, the 33 masked outputs, nothing else | the same |
 | Routing | M1 to M7, no violation | 0 router violations, DRC clean beyond the stock markers, LVS clean | the same |
-| Coverage | 90% lines and branches | 99.60% and 98.97% | 99.60% and 98.97% |
+| Coverage | 90% lines and branches | 99.61% and 98.98% | 99.61% and 98.98% |
 | Mutants | 85% all, 70% control | 29 of 30 (96.7%) and 19 of 20 (95.0%) | 29 of 30 (96.7%) and 19 of 20 (95.0%) |
-| Power on the stream | reported | 170.4 mW (134.3 mW in the banks; whole run 122.8 mW) | 187.2 mW (146.2 mW in the banks; whole run 132.0 mW) |
-| Power per mode at TT, `make power-modes` | reported | stream 169.8, whole run 122.6, idle 103.2, shift 55.4, capture 56.4 mW | stream 186.6, whole run 131.8, idle 111.3, shift 55.5, capture 56.6 mW |
+| Power on the stream | reported | 170.4 mW (134.3 mW in the banks) | 187.0 mW (146.2 mW in the banks) |
+| Power per mode at TT, `make power-modes` (commit 9a589b7, layouts before the fix) | reported | stream 169.8, whole run 122.6, idle 103.2, shift 55.4, capture 56.4 mW | stream 186.6, whole run 131.8, idle 111.3, shift 55.5, capture 56.6 mW |
 
 Each grade's offset table (`doc/offset_table.rst`, `doc/offset_table_1200.rst`),
 written by the offset check, gives every scheduled sink with the hold at FF
 and the setup at SS of the paths on both sides of it, as built at each corner
 and without the offset, and the hold buffers that the offsets save against a
-layout with every offset at 0 (168 in the released grade, 151 in grade 1200).
+layout with every offset at 0 (180 in the released grade, 169 in grade 1200).
 The drop map `doc/pictures/drop_map_vdd.png` shows the released grade's VDD
 drop on the stream, highest at the column of residue banks; neither grade
 exceeds 2%, so both keep their grids and layouts. The figures that sign-off
@@ -178,48 +195,46 @@ compares on every run stand in `runs/signoff.csv`,
 and `runs/worst_paths.rst` and `runs/worst_paths_1200.rst` list the worst setup
 and hold paths of each mode by class.
 
-In grade 1200, setup at SS is limited by the history chain's correction
-products (+21.3 ps), then by the residue lanes and the residue loop. The
-records `runs/g1200_trial.rst` and `runs/g1200_closure.rst` follow the grade
-from the released layout timed at 833 ps (-88.5 ps at 647 endpoints) through
-synthesis against the period, a slew ECO on the routed database and a denser
-grid to the signed-off layout.
+The records `runs/g1200_trial.rst` and `runs/g1200_closure.rst` follow grade
+1200 from the released layout timed at 833 ps (-88.5 ps at 647 endpoints)
+through synthesis against the period, a slew ECO on the routed database and a
+denser grid to the layout signed off before the reset fix, whose settings the
+layout with the fix keeps.
 
 ### ECO 1 levels
 
 Each ECO level is judged on its own layout run, `signoff_eco1` and
 `g1200_eco1`, with the same limits as its grade and its own power targets.
-The figures come from the whole sign-off and own checks of those runs
-(`runs/eco1.rst`), which release 1.3's rebuild (commit ea09721) repeated;
-power and drop on the stream from sign-off at commit 6ba2808, and power per
-mode from `make ECO=eco1 power-modes` at TT at commit 9a589b7, with the
-bounds of `eco/power_targets.txt` (`runs/power_stream.rst`). Every power
-figure includes the banks and is an estimate.
+The ECO stage ran again on each grade's layout with the reset fix. The
+figures come from the whole sign-off with `--record` and the own checks of
+those runs (views committed in b233a55 and d8f9dcd, records in d74d4dd and
+753a7e2), and power per mode from `make ECO=eco1 power-modes` at TT on the
+same layouts, with the bounds of `eco/power_targets.txt`. Every power figure
+includes the banks and is an estimate. ECO 1 on grade 1200 is **not signed
+off**: three write data pins of one bank miss hold by 2.6 ps at FF. Both
+levels miss their own offset check (pending rows below).
 
 | Target | Specification | `cardigan_seq_eco1` | `cardigan_seq_1200_eco1` |
 |---|---|---|---|
-| Power on the stream | at most 148.37 mW, 162.36 mW | 146.78 mW (sign-off 147.4 mW) | 160.56 mW (sign-off 161.2 mW) |
-| Power, whole workload run | at most 103 mW, 110 mW | 81.88 mW | 85.25 mW |
-| Power, idle | at most 58.91 mW, 61.29 mW | 57.14 mW | 59.27 mW |
-| Power, shift and capture | reported | 51.04 and 54.55 mW | 51.12 and 54.39 mW |
-| Setup at SS, three modes | no negative slack | +19.3 ps (`func`), +835.9 ps | +21.3 ps (`func`), +709.8 ps |
-| Hold at FF, three modes | no negative slack | +12.5 ps (`func`), +12.8 ps | +7.1 ps (`func`), +12.2 ps |
-| `core_clk` insertion delay | at most 350 ps | 266.8 ps | 269.2 ps |
-| Skew among unscheduled sinks | at most 80 ps | 34.7 ps | 32.0 ps |
-| Bank offsets as built | within +-120 ps | -38 to -46 ps at SS, -22 to -27 ps at FF | -37 to -44 ps at SS, -22 to -27 ps at FF |
-| Gate clock pins | within +-120 ps | -91 to -95 ps at SS, -54 to -57 ps at FF | -88 to -92 ps at SS, -53 to -56 ps at FF |
-| Hold buffers | under 10% of cell area | 3.18% (3,257), none added | 3.22% (3,351), none added |
-| SLVT and LVT share | at most 32% | 0.90% and 10.59% | 0.82% and 14.66% |
-| Static IR drop on the stream | at most 2% | 1.69% VDD, 1.64% VSS; with the other set active, within the grade's 1.76% | 0.95% VDD, 0.90% VSS; within the grade's 0.95% |
-| Frozen layout | ports, pins, outline, placement kept | 32 cells added, none removed, resized or moved; 104 nets rerouted | the same; 118 nets rerouted |
+| Power on the stream | at most 148.37 mW, 162.36 mW | 146.75 mW (sign-off 147.36 mW) | 160.39 mW (sign-off 160.98 mW) |
+| Power, whole workload run | at most 103 mW, 110 mW | 81.84 mW | 85.12 mW |
+| Power, idle | at most 58.91 mW, 61.29 mW | 57.23 mW | 59.21 mW |
+| Power, shift and capture | reported | 51.06 and 54.54 mW | 51.10 and 54.87 mW |
+| Setup at SS, three modes | no negative slack | +30.2 ps (`func`), +866.2 ps | +21.9 ps (`func`), +810.8 ps |
+| Hold at FF, three modes | no negative slack | +12.4 ps | **-2.6 ps** (`func`, `capture`; 3 endpoints, pending), +3.9 ps (`shift`) |
+| `core_clk` insertion delay | at most 350 ps | 258.8 ps | 262.2 ps |
+| Bank offsets as built | within +-120 ps (own plan -50 +-15 ps) | -30 to -39 ps at SS, -15 to -24 ps at FF (4 banks outside the plan's tolerance) | -20 to -28 ps at SS, -11 to -17 ps at FF (16 outside) |
+| Gate clock pins | within +-120 ps | -83 to -86 ps at SS, -48 to -53 ps at FF | -72 to -76 ps at SS, -41 to -46 ps at FF |
+| Hold buffers | under 10% of cell area | 3.16% (3,220), none added | 3.28% (3,436), none added |
+| SLVT and LVT share | at most 32% | 1.01% and 13.58% | 1.63% and 18.17% |
+| Static IR drop on the stream | at most 2% | 1.69% VDD, 1.63% VSS | 0.95% VDD, 0.90% VSS |
+| Frozen layout | ports, pins, outline, placement kept | frozen 5 of 5, no cell moved | frozen 5 of 5, no cell moved |
 | DRC, LVS, router | clean | clean, clean, 0 violations | the same |
-| Coverage | 90% lines and branches | 99.60% and 99.49% (98.97% branches in the release run, where the main bench alone counts) | the same |
+| Coverage | 90% lines and branches | 99.61% and 99.49% (the main bench with the bank gate bench) | the same |
 | Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 |
 
-Four blocks take 587.1 mW on the stream and 228.6 mW idle at 1.0625 GHz,
-642.2 and 237.1 mW at 1.2 GHz. One bank gate held open misses the idle bound
-of its level, and one of the shadow set also misses the stream bound. The offset tables `doc/offset_table_eco1.rst`
-and `doc/offset_table_1200_eco1.rst` give every bank and gate with the paths
+The offset tables `doc/offset_table_eco1.rst` and
+`doc/offset_table_1200_eco1.rst` give every bank and gate with the paths
 that it serves, and `runs/worst_paths_eco1.rst` and
 `runs/worst_paths_1200_eco1.rst` the worst paths by class. The pictures
 `doc/pictures/routed_eco1_small.png` and `doc/pictures/eco1_bank_gate.png`
@@ -229,38 +244,47 @@ show the routed block and one bank with its gate.
 
 The derivative is judged on its own layout run, `compact`, with every limit of
 the released grade but the outline and its own power bounds. The figures come
-from its whole sign-off with `--record` and its own checks at commit 8eafbc5
-(the layout of commit ced15d9), and power per mode from `make
-GRADE=cardigan_seq_compact power-modes` on the same layout
-(`runs/compact.rst`). Every power figure includes the banks and is an
-estimate.
+from its whole sign-off with `--record` and its own checks on its layout with
+the reset fix (layout inputs of commit 6b33044 with the clock-offset stage of
+c0ccf5d, views committed in 59d0ee9, record in 753a7e2), and power per mode
+from `make GRADE=cardigan_seq_compact power-modes` on the same layout
+(`runs/compact.rst` follows the derivative's first layout). The drop with
+every gate held open was not run again. Every power figure includes the banks
+and is an estimate.
 
 | Target | Specification | `cardigan_seq_compact`, run `compact` |
 |---|---|---|
-| Outline | die at most 16,730 um2, 1.5:1 | 156.60 x 105.84 um, 16,574.5 um2; 70.8% of the core at the floorplan, 75.3% placed and routed |
-| Cells | about 50,000 | 46,679 after synthesis; 52,740 function cells placed, and apart from them 624 spare cells (87.5 um2) and 48 tie cells |
-| Density by region | about 78% | by the plan 72, 75, 69%; as placed 71, 72, 73% (lane, coefficient, history) |
-| Setup at SS, three modes | no negative slack | +30.3 ps (`func`) |
-| Hold at FF, three modes | no negative slack | +13.3 ps |
-| `core_clk` insertion delay | at most 350 ps at every sink | 273 ps |
-| Skew among unscheduled sinks | at most 80 ps | 33 ps |
-| Bank offsets as built | within +-120 ps | -53 to -55 ps at SS, -31 to -34 ps at FF |
-| Gate clock pins | within +-120 ps | -84 to -86 ps at SS, -48 to -51 ps at FF |
-| Hold buffers | under 10% of cell area | 3.03% (3,225; shift 1,288, capture 64) |
-| SLVT share | at most 32% | 1.19% (629 cells) |
-| Static IR drop on the stream | at most 2% | 1.09% VDD, 1.29% VSS; with all 16 gates open 1.15%, 1.40% |
-| Power on the stream | at most 148.35 mW | 146.65 mW (sign-off 147.28 mW) |
-| Power, idle | at most 58.91 mW | 57.25 mW |
-| Power, whole workload run | at most 103 mW | 81.83 mW |
-| Routing | M1 to M7, no violation | no overflow in global routing, 0 router violations, DRC and LVS clean |
+| Outline | die at most 16,730 um2, 1.5:1 | 156.60 x 105.84 um, 16,574.5 um2; 75.2% of the core placed and routed |
+| Cells | about 50,000 | 46,085 after synthesis; 51,821 function cells placed, and apart from them 624 spare cells (87.5 um2) and 48 tie cells |
+| Density by region | about 78% | as placed 73.4, 72.5, 77.3% (lane, coefficient, history) |
+| Setup at SS, three modes | no negative slack | +36.4 ps (`func`), +895.2 ps (`shift`, `capture`) |
+| Hold at FF, three modes | no negative slack | +12.5 ps |
+| `core_clk` insertion delay | at most 350 ps at every sink | 256.0 ps |
+| Skew among unscheduled sinks | at most 80 ps | 29.2 ps |
+| Bank offsets as built | within +-120 ps | -53 to -56 ps at SS, -28 to -31 ps at FF (gated banks from the root net) |
+| Gate clock pins | within +-120 ps | -84 to -87 ps at SS, -45 to -48 ps at FF |
+| Hold buffers | under 10% of cell area | 2.87% (2,967; shift 1,046, capture 59) |
+| SLVT share | at most 32% | 1.14% (593 cells) |
+| Static IR drop on the stream | at most 2% | 1.10% VDD, 1.05% VSS |
+| Power on the stream | at most 148.35 mW | 146.72 mW (sign-off 147.32 mW) |
+| Power, idle | at most 58.91 mW | 57.34 mW |
+| Power, whole workload run | at most 103 mW | 81.91 mW |
+| Reset inputs | reach only their synchronizers | `make check-resets` passes |
+| Routing | M1 to M7, no violation | 0 router violations, DRC and LVS clean |
+| Coverage | 90% lines and branches | 99.61% and 99.49% |
+| Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 |
 
-Four blocks give back 17,356 um2 of die against the released outline. The
-offset table `doc/offset_table_compact.rst`, the worst paths
+The offset table `doc/offset_table_compact.rst`, the worst paths
 `runs/worst_paths_compact.rst`, the drop map
 `doc/pictures/drop_map_vdd_compact.png` and the routed block
 `doc/pictures/routed_compact_small.png` belong to the level.
 
 ### ECO 2 on the compact derivative
+
+ECO 2 does not carry the reset fix. It is a metal change of the derivative's
+earlier base, its spare mapping rests on that base's netlist, and it is
+neither built in CI nor by `make signoff` any more. This section describes
+the build of commit 1e1689e (release 1.7), at which its own steps run.
 
 `cardigan_seq_compact_eco2` is the derivative changed in the metal layers
 alone: a clamp that keeps every output slot at -8191 or above, and the
@@ -308,38 +332,39 @@ and laid out in the derivative's outline and floorplan, with 25 spare
 clusters added beside the output, input and read data registers (layout run
 `compact_b`, `runs/compact_b.rst`, document "Compact derivative floorplan,
 base revision B"). It replaces ECO 2 for the next chip. The figures come
-from its whole sign-off with `--record` and its own checks on the build of
-commit 073a43b (final DEF e977be9f0cf8cb37), whose faults ran again at
-commit df3eae5 once the scan check knew the added clusters, and power per
-mode from `make GRADE=cardigan_seq_compact_b power-modes` on the same
-layout; the release 1.7 rebuild is recorded in `runs/release_r8.rst`. Every power figure
-includes the banks and is an estimate.
+from its whole sign-off with `--record` and its own checks on its layout
+with the reset fix (layout inputs of commit 6b33044, views committed in
+3bcff89, record in ab09a00), and power per mode from `make
+GRADE=cardigan_seq_compact_b power-modes` on the same layout, whose bounds
+were written again by their rule (9626bca). The drop with every gate held
+open (`make drop-reference`) was not run again. Every power figure includes
+the banks and is an estimate.
 
 | Target | Specification | `cardigan_seq_compact_b`, run `compact_b` |
 |---|---|---|
 | Function | outputs max(sat_14, -8191), ID 0x53455102 | bench with `+eco2=1` (`clamp` among its runs) and the bank gate bench with the same setting pass; equivalent to the resynthesized patched copy |
-| Outline | die at most 16,730 um2, 1.5:1 | the derivative's 156.60 x 105.84 um, 16,574.5 um2; abstract equal to the derivative's; 75.5% of the core placed and routed |
-| Cells | about 50,000 | 46,522 after synthesis; 52,347 function cells placed, and apart from them 949 spare cells (133.0 um2) and 73 tie cells |
-| Spares | two whole clusters within 10 um of each output slot, one of each input slot, two of the read data register; under 1% of the die | 73 clusters (48 of the grid, 25 added); every group meets its rule, the farthest merging cell 3.1 um from its registers; 0.82% of the die |
-| Density by region | about 78% | by the plan 72, 75, 69%; as placed 71, 74, 73% (lane, coefficient, history) |
-| Setup at SS, three modes | no negative slack | +48.5 ps (`func`); output setup +132.2 to +150.3 ps at the 8 clamped pins, +241.4 ps at the others |
-| Hold at FF, three modes | no negative slack | +12.6 ps |
-| `core_clk` insertion delay | at most 350 ps at every sink | 256 ps |
-| Skew among unscheduled sinks | at most 80 ps | 30 ps |
-| Bank offsets as built | within +-120 ps | -37 to -40 ps at SS, -20 to -22 ps at FF |
-| Gate clock pins | within +-120 ps | -68 to -71 ps at SS, -37 to -40 ps at FF |
-| Hold buffers | under 10% of cell area | 2.96% (3,105; shift 1,052, capture 79) |
-| SLVT share | at most 32% | 0.99% (518 cells) |
-| Static IR drop on the stream | at most 2% | 1.10% VDD, 1.09% VSS; with all 16 gates open 1.15%, 1.10% |
-| Power on the stream | at most 148.35 mW | 146.94 mW (sign-off 147.53 mW) |
-| Power, idle | at most 58.91 mW | 57.38 mW |
-| Power, whole workload run | at most 103 mW | 82.03 mW |
-| Routing | M1 to M7, no violation | 1 gcell edge over its adjusted capacity by 1 track with free tracks left, 0 router violations, DRC and LVS clean |
+| Outline | die at most 16,730 um2, 1.5:1 | the derivative's 156.60 x 105.84 um, 16,574.5 um2; abstract equal to the derivative's; 75.4% of the core placed and routed |
+| Cells | about 50,000 | 46,392 after synthesis; 51,986 function cells placed, and apart from them 936 spare cells (131.2 um2) and 72 tie cells |
+| Density by region | about 78% | as placed 73.6, 72.4, 77.7% (lane, coefficient, history) |
+| Setup at SS, three modes | no negative slack | +32.7 ps (`func`), +926.3 ps (`shift`, `capture`) |
+| Hold at FF, three modes | no negative slack | +11.0 ps |
+| `core_clk` insertion delay | at most 350 ps at every sink | 256.2 ps |
+| Skew among unscheduled sinks | at most 80 ps | 31.3 ps |
+| Bank offsets as built | within +-120 ps | -39 to -41 ps at SS, -21 to -23 ps at FF |
+| Gate clock pins | within +-120 ps | -70 to -72 ps at SS, -38 to -41 ps at FF |
+| Hold buffers | under 10% of cell area | 3.01% (3,130; shift 1,080, capture 32) |
+| SLVT share | at most 32% | 0.84% (435 cells) |
+| Static IR drop on the stream | at most 2% | 1.09% VDD, 1.44% VSS |
+| Power on the stream | at most 148.28 mW | 146.58 mW (sign-off 147.27 mW) |
+| Power, idle | at most 58.91 mW | 57.31 mW |
+| Power, whole workload run | at most 103 mW | 81.80 mW |
+| Reset inputs | reach only their synchronizers | `make check-resets` passes |
+| Routing | M1 to M7, no violation | 0 router violations, DRC and LVS clean |
 | Coverage | 90% lines and branches | 99.61% and 99.49% |
 | Mutants | 85% all, 70% control | 30 of 30 and 19 of 20 |
 
 The views check fails on 4 items, `reg_req`'s hold in the test modes read
-12.5 ps pessimistic by the view writer's timer, which stands in the pending
+11.1 ps pessimistic by the view writer's timer, which stands in the pending
 list with a `tool:` reason. The offset table `doc/offset_table_compact_b.rst`,
 the worst paths `runs/worst_paths_compact_b.rst`, the drop map
 `doc/pictures/drop_map_vdd_compact_b.png`, the routed block
@@ -349,18 +374,22 @@ the level.
 
 ## Status
 
-RTL freeze: the RTL was frozen at commit c10e0c2 (the last change to `rtl/`),
-and with it the outline above, which the limits hold as a goal for both
-grades.
+RTL freeze: the RTL was frozen at commit c10e0c2, and with it the outline
+above, which the limits hold as a goal for both grades. The reset fix of
+design review R61 (commit 8d89967) is the only change to `rtl/` since.
 
-Six levels pass the sign-off command: both grades, both ECO 1 levels, the
-compact derivative and its base revision B. Five of them pass every own check
-as well; revision B's views check stays open on a `tool:` row (below), so
-its hand-off views carry a pessimistic hold figure on one port. ECO 2 is not
-signed off: it misses the output budget
-on five clamped pins, which the metal layers cannot close, and base revision
-B carries its function for the next chip instead. ECO 2 keeps building, with
-its two pending rows below.
+Six levels carry the reset fix of R61 and are laid out again with it. Five
+of them pass the sign-off command on their new layouts: both grades, ECO 1
+on the released grade, the compact derivative and its base revision B. ECO 1
+on grade 1200 fails it on hold alone (-2.6 ps at three write data pins of one
+bank, pending below). Both grades pass every own check. The derivative misses
+its power check on a 0.02 mW difference between its committed stream bound
+and the bound rule, revision B its views check (a `tool:` row), and both
+ECO 1 levels their offset check. ECO 2 does not
+carry the fix and is not signed off: it misses the output budget on five
+clamped pins, which the metal layers cannot close, and base revision B
+carries its function for the next chip instead. ECO 2 is no longer built;
+its pending rows below stand for the build of commit 1e1689e.
 
 Closed: specification and interface specification, the design review (R1 to
 R60), the reference model, the full-size RTL and its testbenches, constraints
@@ -399,7 +428,12 @@ sign-off, every own check but the views check below, the abstract equal to
 the derivative's, power bounds by ECO 1's rule capped at the derivative's,
 the drop with every gate open, the picture of the spare groups and clamp
 cones, the integration notes and CI; the bank gate bench with the
-identifier's setting, in ECO 2's sign-off again.
+identifier's setting, in ECO 2's sign-off again. For the reset fix (R61):
+the synchronizers and output masks, the specification's reset section, the
+reset input check with its spoiled copy in CI and in every level's own
+checks, the new layouts of the six levels with their whole sign-off, own
+checks, views, records, offset tables, pictures and power bounds, the
+integration notes and CI.
 
 Open, in `signoff/pending`:
 
@@ -415,18 +449,52 @@ Open, in `signoff/pending`:
   flat timing, and `out_data[56]` 28.4 ps earlier at hold; both pessimistic
   (`make views-path`, `runs/eco2_views_arrivals.tsv`).
 - `cardigan_seq_compact_b`'s views check (`tool:`): the same timer reading
-  puts `reg_req`'s hold in the test modes 12.5 ps below flat timing at SS, 4
-  misses against the check's 10 ps; pessimistic. The views are committed
-  with the row named. The level's sign-off passes; this own check alone is
-  open.
+  puts `reg_req`'s hold in the test modes 11.1 ps below flat timing at SS on
+  the layout with the reset fix, 4 misses against the check's 10 ps;
+  pessimistic. The views are written one corner a session, and the miss
+  stays. The views are committed with the row named. The level's sign-off
+  passes; this own check alone is open.
+- `cardigan_seq_compact`'s power check: on the new layout the bound rule
+  gives a stream bound of 148.37 mW (capped at ECO 1's) where the committed
+  one is 148.35 mW. The committed bound is kept, so that no bound is
+  relaxed, and the check fails on that difference alone; the level's power
+  (146.72 mW on the stream) meets both.
+- `cardigan_seq_1200_eco1`, hold at FF in `func` and `capture`: -2.6 ps at
+  three write data pins of lane 7's bank B. The ECO stage bypasses a branch
+  buffer that also clocks the registers 9 ps earlier, and the bank comes
+  later behind its gate. The stage repairs no hold, and a delay cell on each
+  of the three nets of the routed database was not added.
+- The offset checks of both ECO 1 levels: on the released grade four bank
+  clocks are built -30 to -35 ps at SS against the planned -50 ps (tolerance
+  15 ps), on grade 1200 all 16 at -20 to -28 ps. Each gate adds about 20 ps,
+  and on the grades' new trees no bypass of a bank branch buffer brings the
+  banks back without moving the registers. Hold at the released grade's
+  banks is met and its ECO level's sign-off passes, but the offset check's
+  release fault cannot be planted while the check fails.
 
 Every other level has nothing pending.
 
 Known weaknesses, none of which is a target of the specification:
 
-- The latest unscheduled `core_clk` sink arrives at 264 ps (266 ps in grade
-  1200), over the plan's 230 ps budget, so a future late offset can be at most
-  84 to 86 ps rather than 120 ps. No late offset is used.
+- The latest unscheduled `core_clk` sink arrives at 258.7 ps (266.4 ps in
+  grade 1200), over the plan's 230 ps budget, so a future late offset can be
+  at most 83 to 91 ps rather than 120 ps. No late offset is used.
+- Each reset's assertion is taken by one flip-flop that samples an
+  asynchronously cleared stage (the synchronizer's last stage, and for the
+  register port its second), with a clock period to settle. No MTBF figure
+  is computed for it.
+- The core reset masks `out_valid` and `out_data` through a gate behind the
+  output registers, and its path from the synchronizer's last stage is now
+  the latest at the outputs: the released grade's views give up to 539 ps
+  from the clock at SS against 428 ps before the fix. Setup at SS still
+  passes at every level, and revision B's smallest output slack is +99.6 ps
+  (`out_data[83]`).
+- `make check-resets` judges the netlist's structure through the timer's
+  clear arcs. No timed simulation places a reset inside the window before an
+  edge.
+- The grades' power per mode and the drop with every bank gate held open of
+  the derivative and revision B were not run on the layouts with the reset
+  fix; the figures above name their earlier runs.
 - The router's own timer reads slew on resistive nets far below extraction
   (96 ps against 328 ps on one net), so the flow ends with a slew ECO that
   reads the extracted layout in OpenROAD.
@@ -436,9 +504,10 @@ Known weaknesses, none of which is a target of the specification:
 - The clock-gate testbench runs `core_clk` at 941 ps in both grades; it
   judges the gates against activity, not timing.
 - The reg_clk tree of the released levels is not balanced against the core
-  tree in the test modes; hold repair pads those paths instead (163 capture
-  hold buffers in the released grade, 110 in grade 1200). The compact
-  derivative delays its reg_clk tree at the root and needs 64.
+  tree in the test modes; hold repair pads those paths instead (153 capture
+  hold buffers in the released grade, 227 in grade 1200). The compact
+  derivative delays its reg_clk tree at the root and needs 59,
+  revision B 32.
 - The capture cycle is simulated for one random pattern; there are no ATPG
   patterns and no fault coverage figure.
 - The testbench's `resets` run pulses the core reset in the same cycle for
@@ -491,29 +560,30 @@ It first holds `make help` to the make targets (`help-check`, which also
 runs on a spoiled copy), then runs the function checks of sign-off (lock,
 design, bench, coverage, mutants), the testbench's `resets` run at nine
 `core_clk` periods from 0.80 to 1.00 ns (`make bench-periods`), the
-four-state reset check, the clock-gate testbench, synthesis, floorplan and
-placement with the floorplan check and its spoiled copies
-(`layout-check-bad`), equivalence of the placed netlist with the RTL, and the
-early sign-off of the placed design; it then synthesizes and places grade
-1200 and runs its early sign-off, and writes ECO 2's patched copy. Five
-chains follow side by side: each ECO 1
-level (patched copy, design description, sign-off's lock, design and bench
-checks, the clock-gate and bank gate benches, synthesis and early sign-off),
-the compact derivative (its bench, synthesis, placement with the floorplan
-check and its spoiled copies, early sign-off and placed equivalence), ECO 2
-(its design description and bench with `+eco2=1`, and synthesis), and base
-revision B (its description, bench with `+eco2=1`, synthesis, placement with
-the spare groups, the floorplan check with the 10 um rule and its spoiled
-copies, and early sign-off), after which the committed spare mapping is
-applied to the derivative's CI placement and proved equal to ECO 2's copy
-(`eco2-equiv-placed`). It ends with a pass/fail count. On a clean clone of
-commit 5f74033 (release 1.7 and its record) with an empty HOME, run alone,
-all 57 steps passed in 11 minutes 57 seconds, of which the five chains took
-238 s.
+four-state reset check, the clock-gate testbench, synthesis, the reset input
+check on the synthesized netlist and on its spoiled copy
+(`check-resets-synth`, `check-resets-bad`), floorplan and placement with the
+floorplan check and its spoiled copies (`layout-check-bad`), equivalence of
+the placed netlist with the RTL, and the early sign-off of the placed design;
+it then synthesizes and places grade 1200 and runs its early sign-off, and
+writes the patched copies of ECO 1 and ECO 2. Four chains follow side by
+side: each ECO 1 level (patched copy, design description, sign-off's lock,
+design and bench checks, the clock-gate and bank gate benches, synthesis and
+early sign-off), the compact derivative (its bench, synthesis, placement with
+the floorplan check and its spoiled copies, early sign-off and placed
+equivalence), and base revision B (its description, bench with `+eco2=1`,
+synthesis, the reset input check, placement with the spare groups, the
+floorplan check with the 10 um rule and its spoiled copies, and early
+sign-off). ECO 2's own steps are not run. It ends with a pass/fail count.
+On a clean clone of commit 59d0ee9 with an empty HOME, run beside three
+whole sign-offs, all 56 steps passed in 41 minutes 24 seconds, of which the
+four chains took 596 s. It was not run alone at this commit.
 `make signoff` rebuilds both grades from the netlist to GDS and the views,
-then ECO 1 on each, then the compact derivative, its ECO 2 and its base
-revision B, and runs the whole sign-off and the own checks of all seven
-levels. `make help` lists every target.
+then ECO 1 on each, then the compact derivative and its base revision B, and
+runs the whole sign-off and the own checks of these six levels.
+`SIGNOFF_CHECKS_ONLY=1 bash scripts/signoff.sh GRADE [eco1]` checks a level as
+built, and `SIGNOFF_ONLY` names some of its checks. `make help` lists every
+target.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools that the tools' README in `tools/` lists
