@@ -363,15 +363,15 @@ earlier than the ``core_clk`` tree, so these paths need hold margin that the
 functional mode, where the two clocks are unrelated, never asks for.
 
 Each domain has an active-low reset (``core_rst_n``, ``reg_rst_n``), which
-may be asserted at any time. It clears the first stage of its domain's reset
-synchronizer asynchronously and reaches no other flip-flop. The domain's reset
-is the synchronizer's last stage, which has no asynchronous clear and follows
-the first stage, so it rises and falls on edges of the domain's clock, and
+may be asserted at any time. ``core_rst_n`` clears the first stage of the core
+reset synchronizer asynchronously. ``reg_rst_n`` clears the first and second
+stages of the register port's reset synchronizer asynchronously, and the
+second stage masks ``reg_ack`` and ``reg_rdata`` from the moment ``reg_rst_n``
+falls. Neither input reaches any other flip-flop. The domain's reset is the
+synchronizer's last stage, which has no asynchronous clear and follows the
+stage before it, so it rises and falls on edges of the domain's clock, and
 every flip-flop, and every level that the other domain reads, sees one value
-of it at each edge. The register port's synchronizer has a second stage
-cleared by the input, which masks ``reg_ack`` and ``reg_rdata`` from the
-moment ``reg_rst_n`` falls; its last stage follows that one. The core reset
-masks ``out_valid`` and ``out_data`` from the edge on which it rises. The
+of it at each edge. The core reset masks ``out_valid`` and ``out_data`` from the edge on which it rises. The
 synchronizer stages stay off the scan chains, and those cleared by the inputs
 are the only flip-flops with an asynchronous reset. All other flip-flops reset
 synchronously, on the domain's reset, or not at all. The adaptation lanes, the coefficient unit's product sequencer and the
