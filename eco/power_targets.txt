@@ -20,10 +20,10 @@ cardigan_seq_compact_eco2 idle  58.91
 # cardigan_seq_compact: written by scripts/power_bounds.py from make power-modes of the level, as built and with the 16 bank gates held open.
 # Each bank's clock power is its idle power with its gate open less that with it shut: 2.859 mW (2.691 pJ a cycle at 0.941176 ns) for each of the 16.
 # Margin 1.4 mW, under half the smallest bank's clock power. Each bound is rounded down to 10 uW and capped at cardigan_seq_eco1's; func stays a cap only.
-# idle: reference 103.27, less 16 banks 45.741, plus gates 0.024, plus margin 1.4 = 58.953, capped at 58.91
-# stream: reference 169.66, less 8 banks 22.870, plus gates 0.162, plus margin 1.4 = 148.351
+# idle: reference 103.36, less 16 banks 45.741, plus gates 0.024, plus margin 1.4 = 59.043, capped at 58.91
+# stream: reference 169.73, less 8 banks 22.870, plus gates 0.162, plus margin 1.4 = 148.421, capped at 148.37
 cardigan_seq_compact    func    103
-cardigan_seq_compact    stream  148.35
+cardigan_seq_compact    stream  148.37
 cardigan_seq_compact    idle    58.91
 # cardigan_seq_compact_b: written by scripts/power_bounds.py from make power-modes of the level, as built and with the 16 bank gates held open.
 # Each bank's clock power is its idle power with its gate open less that with it shut: 2.859 mW (2.691 pJ a cycle at 0.941176 ns) for each of the 16.
