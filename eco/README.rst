@@ -31,12 +31,17 @@ grades' signed-off layouts. The change lives here:
 
 The layout change is ``flow/eco_gates.tcl``, run by ``make ECO=eco1
 layout-gates`` on a copy of the grade's routed database after its slew ECO.
-It finds the banks, their clock pins and the clock tree by query, puts each
-gate ahead of its bank's leaf clock buffer and takes the gate's clock one level
-up the tree, and bypasses the buffer of the bank branch whose removal brings
-the banks back to their arrivals as built. The gates go into the fill nearest
-each bank's clock pin, with every other cell locked, and the nets whose pins
-changed or that a new cell obstructs are rerouted.
+It finds the banks, their clock pins and the clock tree by query. An ICG takes
+longer than a clock buffer, so the stage first moves the bank branch up the
+tree: of a bypass, a lift of the branch's root buffer onto the net above its
+driver, and a new buffer on that net that feeds the branch alone, it keeps the
+move that lets the gates bring the banks back to their arrivals as built,
+counting three times any picosecond by which it moves the registers' clocks.
+Each bank then takes the gate cell and form that come closest to its arrival
+as built: after its leaf clock buffer, ahead of it, or in its place, with the
+gate's clock one level up the tree. The gates go into the fill nearest each
+bank's clock pin, with every other cell locked, and the nets whose pins changed
+or that a new cell obstructs are rerouted.
 
 Each ECO is a sign-off level of its own, ``cardigan_seq_eco1`` and
 ``cardigan_seq_1200_eco1``, with the same limits as its grade and a

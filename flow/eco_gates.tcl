@@ -70,14 +70,19 @@ if { [llength $banks] != 16 } {
 
 # A gate between the leaf buffer and the pin delays the bank by the gate. Where
 # the leaf buffer clocks the bank alone, the gate can instead go ahead of it and
-# take its clock one level up the tree. A gate in place of the leaf buffer would
-# leave the buffer driving nothing, since the placement is frozen, so that form
-# is not tried. Each bank gets the form and gate cell of ECO_GATE_CELLS whose
-# arrival comes closest to the bank's arrival as built.
+# take its clock one level up the tree, which still adds the gate's delay less
+# the wire's, or take the leaf buffer's place: the gate then takes its clock one
+# level up the tree and drives the bank's clock pin itself, so that the bank
+# sees the gate's delay where it saw the buffer's. The placement is frozen, so
+# the leaf buffer stays placed; its input moves from the clock to the gate's
+# test-enable tie, and it drives nothing. Each bank gets the form and gate cell
+# of ECO_GATE_CELLS whose arrival comes closest to the bank's arrival as built.
 proc connect_gate { form bank gate tie gate_net tie_net } {
   set clock_pin [$bank findITerm clk]
   set enable [[$bank findITerm ce_in] getNet]
   set leaf_net [$clock_pin getNet]
+  # nets other than the gate's own whose pins change
+  set extra {}
   if { $form eq "after_leaf" } {
     $clock_pin disconnect
     [$gate findITerm CLK] connect $leaf_net
@@ -87,12 +92,25 @@ proc connect_gate { form bank gate tie gate_net tie_net } {
     set parent [$leaf_input getNet]
     $leaf_input disconnect
     [$gate findITerm CLK] connect $parent
-    $leaf_input connect $gate_net
+    if { $form eq "in_place_of_leaf" } {
+      $clock_pin disconnect
+      $clock_pin connect $gate_net
+      $leaf_input connect $tie_net
+      lappend extra $leaf_net
+    } else {
+      $leaf_input connect $gate_net
+    }
   }
   [$gate findITerm GCLK] connect $gate_net
   [$gate findITerm ENA] connect $enable
   [$gate findITerm SE] connect $tie_net
   [pin_of $tie out] connect $tie_net
+  return $extra
+}
+
+proc is_buffer { inst } {
+  set cells [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  return [expr { [llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer] }]
 }
 
 proc place_at_pin { inst iterm } {
@@ -108,10 +126,10 @@ proc build_gate { form master entry } {
   set tie [odb::dbInst_create $block $::tie_master "[string range $gate_name 0 end-6]_test_en_tie"]
   set gate_net [odb::dbNet_create $block $net_name]
   set tie_net [odb::dbNet_create $block "[string range $gate_name 0 end-6]_test_en"]
-  connect_gate $form $bank $gate $tie $gate_net $tie_net
+  set extra [connect_gate $form $bank $gate $tie $gate_net $tie_net]
   place_at_pin $gate [$bank findITerm clk]
   place_at_pin $tie [$bank findITerm clk]
-  return [list $gate $tie $gate_net $tie_net]
+  return [list $gate $tie $gate_net $tie_net $extra]
 }
 
 # The global router records every net that the edits touch from here on.
@@ -122,48 +140,30 @@ set as_built {}
 foreach entry $banks {
   dict set as_built [lindex $entry 0] [arrival [[lindex $entry 0] findITerm clk]]
 }
-set built {}
-foreach entry $banks {
-  set bank [lindex $entry 0]
-  set clock_pin [$bank findITerm clk]
-  set before [dict get $as_built $bank]
-  set forms {after_leaf}
-  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-  if { [get_property [lindex [get_lib_cells */[[$leaf getMaster] getName]] 0] is_buffer]
-       && [llength [sinks [$clock_pin getNet]]] == 1 } {
-    lappend forms ahead_of_leaf
-  }
-  set tries {}
-  foreach form $forms {
-    foreach master $gate_masters {
-      begin_trial
-      build_gate $form $master $entry
-      estimate_parasitics -placement
-      set after [arrival $clock_pin]
-      end_trial -undo
-      lappend tries [list [expr { abs($after - $before) }] $form $master $after]
-      puts [format "eco_gates: %s %s %s: bank clock %.1f ps as built, %.1f ps with the gate" \
-        [plain [$bank getName]] $form [$master getName] $before $after]
-    }
-  }
-  lassign [lindex [lsort -real -index 0 $tries] 0] - form master after
-  dict set built [$bank getName] [list $form $before [build_gate $form $master $entry]]
-  puts [format "eco_gates: %s takes %s %s, bank clock %.1f ps against %.1f ps as built" \
-    [plain [$bank getName]] [$master getName] $form $after $before]
+# An ICG takes longer than a buffer, so the gates leave the banks later than
+# built in every form. The branch above them is therefore first moved up the
+# tree, and each bank then takes the gate that brings it closest to its arrival
+# as built. Three moves are tried on each buffer above the banks that clocks
+# every bank: a bypass, which hangs its loads on its input net; a lift, which
+# hangs its own input one level higher, on the input net of the buffer that
+# drives it, so that the banks skip that buffer while the registers below it
+# keep it; and a branch of its own, a new buffer of branch_cells on that higher
+# net that drives its input alone, for a tree whose higher net is too weak to
+# take the lifted buffer's load. A move is judged by the banks' distance from
+# their arrivals as built once each takes the gate of its own trials whose
+# delay best makes up the move's shift. A move must not shift the registers'
+# clocks: each picosecond that it moves their mean arrival, earlier or later,
+# counts three times (earlier registers launch earlier, which takes hold margin
+# from the banks' inputs). A bypassed buffer stays placed, since the placement
+# is frozen, and drives nothing; a branch buffer goes into the fill nearest the
+# pin that it taps.
+set branch_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set branch_masters [lmap name $branch_cells { $db findMaster $name }]
+if { "NULL" in $branch_masters } {
+  error "eco_gates: a cell of the branch buffers is not in the libraries"
 }
-
-# The bank branch now has a gate more than when it was built. A buffer of the
-# branch that clocks every bank is bypassed, with its loads hung on its input,
-# where that brings the banks closest to their arrivals as built; each
-# picosecond that a bypass delays the registers counts three times. The buffer
-# stays placed, since the placement is frozen, and drives nothing.
-proc bank_error { originals } {
-  set total 0.0
-  dict for { bank before } $originals {
-    set total [expr { $total + abs([arrival [$bank findITerm clk]] - $before) }]
-  }
-  return [expr { $total / [dict size $originals] }]
-}
+set branch_buffer ""
 
 proc register_mean { pins } {
   set total 0.0
@@ -171,11 +171,6 @@ proc register_mean { pins } {
     set total [expr { $total + [get_property $pin arrival_max_rise] }]
   }
   return [expr { $total / [llength $pins] }]
-}
-
-proc clock_input { inst } {
-  set iterm [$inst findITerm CLK]
-  return [expr { $iterm ne "NULL" ? $iterm : [pin_of $inst in] }]
 }
 
 proc bypass { buffer } {
@@ -186,28 +181,131 @@ proc bypass { buffer } {
   }
 }
 
-# buffers above the gates, with the banks that each one clocks
-set originals {}
+# the buffer that drives a buffer's input, or "" where a buffer does not
+proc upper_buffer { buffer } {
+  set net [[pin_of $buffer in] getNet]
+  if { [$net getFirstOutput] eq "NULL" || ![is_buffer [[$net getFirstOutput] getInst]] } {
+    return ""
+  }
+  return [[$net getFirstOutput] getInst]
+}
+
+proc lift { buffer } {
+  set input [pin_of $buffer in]
+  set upper [[pin_of [upper_buffer $buffer] in] getNet]
+  $input disconnect
+  $input connect $upper
+}
+
+# a new buffer on the net above a buffer's driver, which drives that buffer's input alone
+proc branch { buffer master } {
+  set block [ord::get_db_block]
+  set tap [pin_of [upper_buffer $buffer] in]
+  set input [pin_of $buffer in]
+  set new [odb::dbInst_create $block $master bank_clock_branch]
+  set net [odb::dbNet_create $block bank_clock_branch]
+  [pin_of $new in] connect [$tap getNet]
+  [pin_of $new out] connect $net
+  $input disconnect
+  $input connect $net
+  place_at_pin $new $tap
+  set ::branch_buffer [list $new $tap]
+  return $net
+}
+
+# the move, the nets whose pins it changes, and the words that name it
+proc move { kind buffer } {
+  if { $kind eq "bypass" } {
+    set nets [list [[pin_of $buffer in] getNet] [[pin_of $buffer out] getNet]]
+    bypass $buffer
+    return $nets
+  }
+  set nets [list [[pin_of $buffer in] getNet] [[pin_of [upper_buffer $buffer] in] getNet]]
+  if { $kind eq "lift" } {
+    lift $buffer
+  } else {
+    lappend nets [branch $buffer [[ord::get_db] findMaster [lindex $kind 1]]]
+  }
+  return $nets
+}
+
+proc move_name { kind buffer } {
+  if { $kind eq "" } {
+    return "no move"
+  }
+  if { $kind eq "bypass" } {
+    return "bypass of [plain [$buffer getName]]"
+  }
+  if { $kind eq "lift" } {
+    return "lift of [plain [$buffer getName]] over [plain [[upper_buffer $buffer] getName]]"
+  }
+  return "branch of [plain [$buffer getName]] past [plain [[upper_buffer $buffer] getName]] by [lindex $kind 1]"
+}
+
+# each form and gate cell on one bank, alone: {distance form master arrival}, nearest first
+proc gate_tries { entry before } {
+  set bank [lindex $entry 0]
+  set clock_pin [$bank findITerm clk]
+  set forms {after_leaf}
+  set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+  if { [is_buffer $leaf] && [llength [sinks [$clock_pin getNet]]] == 1 } {
+    lappend forms ahead_of_leaf in_place_of_leaf
+  }
+  set tries {}
+  foreach form $forms {
+    foreach master $::gate_masters {
+      begin_trial
+      build_gate $form $master $entry
+      estimate_parasitics -placement
+      set after [arrival $clock_pin]
+      end_trial -undo
+      lappend tries [list [expr { abs($after - $before) }] $form $master $after]
+      puts [format "eco_gates: %s %s %s: bank clock %.1f ps as built, %.1f ps with the gate" \
+        [plain [$bank getName]] $form [$master getName] $before $after]
+    }
+  }
+  return [lsort -real -index 0 $tries]
+}
+
+# what each gate adds to its bank on the tree as built
+set gate_delays {}
+foreach entry $banks {
+  set bank [lindex $entry 0]
+  set before [dict get $as_built $bank]
+  dict set gate_delays $bank [lmap try [gate_tries $entry $before] { expr { [lindex $try 3] - $before } }]
+}
+
+# buffers above the banks, with the banks that each one clocks
 set clocked {}
-dict for { name record } $built {
-  set bank [$block findInst $name]
-  dict set originals $bank [lindex $record 1]
+foreach entry $banks {
+  set bank [lindex $entry 0]
   set net [[$bank findITerm clk] getNet]
   while { [$net getFirstOutput] ne "NULL" } {
     set driver [[$net getFirstOutput] getInst]
-    if { [$driver findITerm GCLK] eq "NULL"
-         && ![get_property [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] is_buffer] } {
+    if { ![is_buffer $driver] } {
       break
     }
     dict lappend clocked $driver $bank
-    set net [[clock_input $driver] getNet]
+    set net [[pin_of $driver in] getNet]
   }
 }
 set candidates {}
 dict for { driver banks_below } $clocked {
-  if { [$driver findITerm GCLK] eq "NULL" && [llength [lsort -unique $banks_below]] == [dict size $originals] } {
+  if { [llength [lsort -unique $banks_below]] == [llength $banks] } {
     lappend candidates $driver
   }
+}
+
+# the banks' mean distance from their arrivals as built, each with the gate that best
+# makes up its shift
+proc bank_error { } {
+  set total 0.0
+  dict for { bank before } $::as_built {
+    set shift [expr { [arrival [$bank findITerm clk]] - $before }]
+    set total [expr { $total + [tcl::mathfunc::min {*}[lmap delay [dict get $::gate_delays $bank] {
+      expr { abs($shift + $delay) } }]] }]
+  }
+  return [expr { $total / [dict size $::as_built] }]
 }
 
 set register_pins {}
@@ -218,30 +316,51 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
 }
 estimate_parasitics -placement
 set register_before [register_mean $register_pins]
-set tries [list [list [bank_error $originals] "" 0.0]]
+set tries [list [list [bank_error] "" "" 0.0 [bank_error]]]
 foreach buffer $candidates {
-  begin_trial
-  bypass $buffer
-  estimate_parasitics -placement
-  set delay [expr { [register_mean $register_pins] - $register_before }]
-  lappend tries [list [expr { [bank_error $originals] + 3 * max(0, $delay) }] $buffer $delay]
-  end_trial -undo
+  set kinds {bypass}
+  if { [upper_buffer $buffer] ne "" } {
+    lappend kinds lift {*}[lmap name $branch_cells { list branch $name }]
+  }
+  foreach kind $kinds {
+    begin_trial
+    move $kind $buffer
+    estimate_parasitics -placement
+    set delay [expr { [register_mean $register_pins] - $register_before }]
+    set error [bank_error]
+    lappend tries [list [expr { $error + 3 * abs($delay) }] $kind $buffer $delay $error]
+    end_trial -undo
+    set branch_buffer ""
+  }
 }
 foreach try $tries {
-  lassign $try score buffer delay
-  puts [format "eco_gates: %s: banks %.1f ps from their arrivals as built on average, registers %+.1f ps" \
-    [expr { $buffer eq "" ? "no bypass" : "bypass of [plain [$buffer getName]]" }] $score $delay]
+  lassign $try score kind buffer delay error
+  puts [format "eco_gates: %s: banks %.1f ps from their arrivals as built on average with their gates, registers %+.1f ps, score %.1f" \
+    [move_name $kind $buffer] $error $delay $score]
 }
-lassign [lindex [lsort -real -index 0 $tries] 0] - bypassed
+lassign [lindex [lsort -real -index 0 $tries] 0] - kind moved
 set bypass_nets {}
-if { $bypassed ne "" } {
-  set bypass_nets [list [[pin_of $bypassed in] getNet] [[pin_of $bypassed out] getNet]]
-  bypass $bypassed
-  puts "eco_gates: [plain [$bypassed getName]] bypassed; it stays placed and drives nothing"
+if { $kind ne "" } {
+  puts "eco_gates: [move_name $kind $moved] kept"
+  set bypass_nets [move $kind $moved]
+}
+
+# the gates, on the tree as moved
+set built {}
+foreach entry $banks {
+  set bank [lindex $entry 0]
+  set before [dict get $as_built $bank]
+  lassign [lindex [gate_tries $entry $before] 0] - form master after
+  dict set built [$bank getName] [list $form $before [build_gate $form $master $entry]]
+  puts [format "eco_gates: %s takes %s %s, bank clock %.1f ps against %.1f ps as built" \
+    [plain [$bank getName]] [$master getName] $form $after $before]
 }
 estimate_parasitics -placement
-dict for { bank before } $originals {
-  puts [format "eco_gates: %s: bank clock %.1f ps, %.1f ps as built" [plain [$bank getName]] [arrival [$bank findITerm clk]] $before]
+puts [format "eco_gates: registers %+.1f ps on average" [expr { [register_mean $register_pins] - $register_before }]]
+foreach entry $banks {
+  set bank [lindex $entry 0]
+  puts [format "eco_gates: %s: bank clock %.1f ps, %.1f ps as built" [plain [$bank getName]] \
+    [arrival [$bank findITerm clk]] [dict get $as_built $bank]]
 }
 
 # placement: each gate and its tie side by side in the row span nearest the
@@ -250,6 +369,9 @@ set new_cells {}
 dict for { name record } $built {
   lassign [lindex $record 2] gate tie
   lappend new_cells $gate $tie
+}
+if { $branch_buffer ne "" } {
+  lappend new_cells [lindex $branch_buffer 0]
 }
 set blocked {}
 foreach inst [$block getInsts] {
@@ -287,14 +409,28 @@ proc free_span { row width pin_x pin_y } {
   return $best
 }
 
-set fill_removed 0
-set rows [$block getRows]
+# each gate and its tie beside the bank's clock pin, and a branch buffer beside the pin
+# that it taps
+set placements {}
 dict for { name record } $built {
   lassign [lindex $record 2] gate tie
-  set pin [[[$block findInst $name] findITerm clk] getBBox]
+  lappend placements [list [list $gate $tie] [[[$block findInst $name] findITerm clk] getBBox] \
+    "[plain $name]'s clock pin"]
+}
+if { $branch_buffer ne "" } {
+  lassign $branch_buffer buffer tap
+  lappend placements [list [list $buffer] [$tap getBBox] "the branch's tap"]
+}
+set fill_removed 0
+set rows [$block getRows]
+foreach placement $placements {
+  lassign $placement cells pin label
   set pin_x [$pin xMin]
   set pin_y [$pin yMin]
-  set width [expr { [[$gate getMaster] getWidth] + [[$tie getMaster] getWidth] }]
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
   set best {}
   foreach row $rows {
     set box [$row getBBox]
@@ -307,7 +443,7 @@ dict for { name record } $built {
     }
   }
   if { $best eq "" } {
-    error "eco_gates: no span of fill beside [plain $name]'s clock pin holds its gate"
+    error "eco_gates: no span of fill beside $label holds its cells"
   }
   lassign $best - x y orient
   set right [expr { $x + $width }]
@@ -321,13 +457,12 @@ dict for { name record } $built {
       incr fill_removed
     }
   }
-  $gate setOrient $orient
-  $gate setLocation $x $y
-  $tie setOrient $orient
-  $tie setLocation [expr { $x + [[$gate getMaster] getWidth] }] $y
-  foreach inst [list $gate $tie] {
+  foreach inst $cells {
+    $inst setOrient $orient
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     dict lappend blocked $y [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    incr x [[$inst getMaster] getWidth]
   }
 }
 
@@ -362,11 +497,14 @@ check_placement
 # nets whose pins changed
 set changed {}
 dict for { name record } $built {
-  lassign [lindex $record 2] gate tie gate_net tie_net
+  lassign [lindex $record 2] gate tie gate_net tie_net extra
   foreach iterm [$gate getITerms] {
     if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } {
       dict set changed [$iterm getNet] 1
     }
+  }
+  foreach net $extra {
+    dict set changed $net 1
   }
 }
 

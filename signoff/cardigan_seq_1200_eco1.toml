@@ -41,12 +41,12 @@ vars = { GRADE = "cardigan_seq_1200" }
 # around each bank's clock pin is removed and inserted again once the gates are placed; the
 # placement comparison counts no fill cell as changed, so fill needs no exception here (an
 # exception for FILLER_* matched no change and failed). The netlist, the logic and the clock
-# tree change by design: a clock gate ahead of each coefficient bank's leaf buffer, and the
-# bank branch hung one buffer higher, so they are not kept.
+# tree change by design: a clock gate for each coefficient bank beside its leaf buffer, and
+# the bank branch moved up the tree, so they are not kept.
 [frozen]
 start = "build/g1200/layout/final/cardigan_seq.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO adds the 16 bank clock gates and their ties, rewires the bank clock branch and reroutes the touched nets; every cell of the start keeps its place"
+reason = "the ECO adds the 16 bank clock gates and their ties (and, where the stage keeps one, a buffer that feeds the bank clock branch), rewires the bank clock branch and reroutes the touched nets; every cell of the start keeps its place"
 
 # the design description, written from design.json, the grade's period and the patched copy
 [[rebuilt]]
