@@ -202,7 +202,9 @@ proc branch { buffer master } {
   set block [ord::get_db_block]
   set tap [pin_of [upper_buffer $buffer] in]
   set input [pin_of $buffer in]
-  set new [odb::dbInst_create $block $master bank_clock_branch]
+  # An instance and a net of one name make the timer read the net's nodes in the
+  # parasitics as the instance's pins, so the two are named apart.
+  set new [odb::dbInst_create $block $master bank_clock_branch_buffer]
   set net [odb::dbNet_create $block bank_clock_branch]
   [pin_of $new in] connect [$tap getNet]
   [pin_of $new out] connect $net
