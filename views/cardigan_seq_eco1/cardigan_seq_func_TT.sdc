@@ -26,13 +26,13 @@ set_case_analysis 0 [get_ports scan_clk]
 set_load 10 [all_outputs]
 
 # sample ports
-# core_clk reaches the block's register nearest its mean arrival 147.66 ps (early)
-# to 175.01 ps (late) after the block's pin at TT. The -max delays count from
+# core_clk reaches the block's register nearest its mean arrival 147.93 ps (early)
+# to 175.25 ps (late) after the block's pin at TT. The -max delays count from
 # the late time and the -min delays from the early one, as the block was closed.
-set_input_delay -clock core_clk -max 505.01 [get_ports in_*]
-set_input_delay -clock core_clk -min 147.66 [get_ports in_*]
-set_output_delay -clock core_clk -max 294.99 [get_ports out_*]
-set_output_delay -clock core_clk -min -147.66 [get_ports out_*]
+set_input_delay -clock core_clk -max 505.25 [get_ports in_*]
+set_input_delay -clock core_clk -min 147.93 [get_ports in_*]
+set_output_delay -clock core_clk -max 294.75 [get_ports out_*]
+set_output_delay -clock core_clk -min -147.93 [get_ports out_*]
 
 # scan ports
 # The stitched chains reach these ports in this mode too, so they get the budgets of the
@@ -44,10 +44,10 @@ for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay -clock core_clk -max 505.01 [get_ports $core_scan_inputs]
-set_input_delay -clock core_clk -min 147.66 [get_ports $core_scan_inputs]
-set_output_delay -clock core_clk -max 294.99 [get_ports $core_scan_outputs]
-set_output_delay -clock core_clk -min -147.66 [get_ports $core_scan_outputs]
+set_input_delay -clock core_clk -max 505.25 [get_ports $core_scan_inputs]
+set_input_delay -clock core_clk -min 147.93 [get_ports $core_scan_inputs]
+set_output_delay -clock core_clk -max 294.75 [get_ports $core_scan_outputs]
+set_output_delay -clock core_clk -min -147.93 [get_ports $core_scan_outputs]
 
 # reg_clk reaches the block's register nearest its mean arrival 75.42 ps (early)
 # to 89.20 ps (late) after the block's pin at TT. The -max delays count from
@@ -80,12 +80,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 # resets
 set reset_inputs [get_ports {core_rst_n reg_rst_n}]
 
-# Both resets are asynchronous. Each reaches only the asynchronous clear of its reset
-# synchronizer's first stage, and through it the second stage's data input; that stage
-# asserts and releases the domain's reset on its clock edge, so every other register
-# takes the reset on a timed path from it. The input's paths into the two stages need
-# only a bound, one core period.
+# Both resets are asynchronous. core_rst_n reaches only the asynchronous clear of its
+# reset synchronizer's first stage. reg_rst_n reaches the asynchronous clears of the
+# register port synchronizer's first and second stages; the second masks reg_ack and
+# reg_rdata. Each synchronizer's last stage has no asynchronous clear: it samples the
+# stage before it and asserts and releases the domain's reset on its clock edge, so every
+# other register takes the reset on a timed path from it. The input's paths into the
+# cleared stages need only a bound, one core period.
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
-# No removal or hold check from the asynchronous resets: the second stage samples the
-# first, which times both the assertion and the release.
+# No removal or hold check from the asynchronous resets: a cleared stage samples only a
+# constant or a stage that the same input clears, and the last stage samples the cleared
+# ones, which times both the assertion and the release of the domain's reset.
 set_false_path -hold -from $reset_inputs

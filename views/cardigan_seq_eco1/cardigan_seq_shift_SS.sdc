@@ -24,23 +24,26 @@ set_load 10 [all_outputs]
 # tester ports
 set tester_inputs [get_ports {in_* reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[*]}]
 
-# scan_clk reaches the block's register nearest its mean arrival 214.05 ps (early)
-# to 258.65 ps (late) after the block's pin at SS. The -max delays count from
+# scan_clk reaches the block's register nearest its mean arrival 214.45 ps (early)
+# to 258.92 ps (late) after the block's pin at SS. The -max delays count from
 # the late time and the -min delays from the early one, as the block was closed.
-set_input_delay -clock scan_clk -max 4258.65 $tester_inputs
-set_input_delay -clock scan_clk -min 214.05 $tester_inputs
-set_output_delay -clock scan_clk -max 3741.35 [all_outputs]
-set_output_delay -clock scan_clk -min -214.05 [all_outputs]
+set_input_delay -clock scan_clk -max 4258.92 $tester_inputs
+set_input_delay -clock scan_clk -min 214.45 $tester_inputs
+set_output_delay -clock scan_clk -max 3741.08 [all_outputs]
+set_output_delay -clock scan_clk -min -214.45 [all_outputs]
 
 # resets
 set reset_inputs [get_ports {core_rst_n reg_rst_n}]
 
-# Both resets are asynchronous. Each reaches only the asynchronous clear of its reset
-# synchronizer's first stage, and through it the second stage's data input; that stage
-# asserts and releases the domain's reset on its clock edge, so every other register
-# takes the reset on a timed path from it. The input's paths into the two stages need
-# only a bound, one core period.
+# Both resets are asynchronous. core_rst_n reaches only the asynchronous clear of its
+# reset synchronizer's first stage. reg_rst_n reaches the asynchronous clears of the
+# register port synchronizer's first and second stages; the second masks reg_ack and
+# reg_rdata. Each synchronizer's last stage has no asynchronous clear: it samples the
+# stage before it and asserts and releases the domain's reset on its clock edge, so every
+# other register takes the reset on a timed path from it. The input's paths into the
+# cleared stages need only a bound, one core period.
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
-# No removal or hold check from the asynchronous resets: the second stage samples the
-# first, which times both the assertion and the release.
+# No removal or hold check from the asynchronous resets: a cleared stage samples only a
+# constant or a stage that the same input clears, and the last stage samples the cleared
+# ones, which times both the assertion and the release of the domain's reset.
 set_false_path -hold -from $reset_inputs
