@@ -34,19 +34,19 @@ cardigan_seq_1200,wire_length_um,268190
 cardigan_seq_1200_eco1,bench_samples_per_cycle,8
 cardigan_seq_1200_eco1,bench_stream_from_ns,32138.2
 cardigan_seq_1200_eco1,bench_stream_to_ns,42134.2
-cardigan_seq_1200_eco1,cell_area_um2,8242.03
+cardigan_seq_1200_eco1,cell_area_um2,8242.22
 cardigan_seq_1200_eco1,core_area_um2,19658.5
 cardigan_seq_1200_eco1,die_area_um2,20913.6
 cardigan_seq_1200_eco1,excepted_endpoints,164
 cardigan_seq_1200_eco1,exceptions,19
-cardigan_seq_1200_eco1,hold_slack_ns,-0.002603
+cardigan_seq_1200_eco1,hold_slack_ns,0.011325
 cardigan_seq_1200_eco1,max_delays_ns,0.833
 cardigan_seq_1200_eco1,period_ns,0.833333
-cardigan_seq_1200_eco1,power_mw,160.977
-cardigan_seq_1200_eco1,setup_slack_ns,0.021852
+cardigan_seq_1200_eco1,power_mw,160.966
+cardigan_seq_1200_eco1,setup_slack_ns,0.029765
 cardigan_seq_1200_eco1,synth_cells,46829
 cardigan_seq_1200_eco1,timed_endpoints,66720
-cardigan_seq_1200_eco1,wire_length_um,268327
+cardigan_seq_1200_eco1,wire_length_um,268351
 cardigan_seq_compact,bench_samples_per_cycle,8
 cardigan_seq_compact,bench_stream_from_ns,32152.3
 cardigan_seq_compact,bench_stream_to_ns,43444.3
@@ -98,16 +98,16 @@ cardigan_seq_compact_eco2,wire_length_um,256426
 cardigan_seq_eco1,bench_samples_per_cycle,8
 cardigan_seq_eco1,bench_stream_from_ns,32152.3
 cardigan_seq_eco1,bench_stream_to_ns,43444.3
-cardigan_seq_eco1,cell_area_um2,8202.31
+cardigan_seq_eco1,cell_area_um2,8202.87
 cardigan_seq_eco1,core_area_um2,19658.5
 cardigan_seq_eco1,die_area_um2,20913.6
 cardigan_seq_eco1,excepted_endpoints,164
 cardigan_seq_eco1,exceptions,19
-cardigan_seq_eco1,hold_slack_ns,0.012428
+cardigan_seq_eco1,hold_slack_ns,0.012425
 cardigan_seq_eco1,max_delays_ns,0.941
 cardigan_seq_eco1,period_ns,0.941176
-cardigan_seq_eco1,power_mw,147.365
-cardigan_seq_eco1,setup_slack_ns,0.030215
+cardigan_seq_eco1,power_mw,147.294
+cardigan_seq_eco1,setup_slack_ns,0.030207
 cardigan_seq_eco1,synth_cells,46085
 cardigan_seq_eco1,timed_endpoints,66720
-cardigan_seq_eco1,wire_length_um,264655
+cardigan_seq_eco1,wire_length_um,264637
