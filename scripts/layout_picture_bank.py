@@ -229,15 +229,29 @@ def find_bank(design, lane, bank):
             "clock": net_on(names["gate"], "CLK"),
             "enable": net_on(names["gate"], "ENA"),
             "test": net_on(names["gate"], "SE")}
-    leaf = cells_on(nets["leaf"], names["bank"])
-    if len(leaf) != 1 or not re.match(r"clkbuf_leaf_\d+_bank_clock_", leaf[0]):
-        raise InputError(f"the clk pin of {names['bank']} is driven by {', '.join(leaf) or 'nothing'}, "
-                         "not by one leaf buffer")
-    names["leaf"] = leaf[0]
-    if cells_on(nets["gated"], names["gate"]) != [names["leaf"]]:
-        raise InputError(f"GCLK of {names['gate']} drives {', '.join(cells_on(nets['gated'], names['gate']))}, "
-                         f"not the bank's leaf buffer {names['leaf']} alone")
-    if cells_on(nets["test"], names["gate"]) != [names["tie"]]:
+    # The gate stands ahead of the bank's leaf buffer, or in its place: it then drives the
+    # clk pin itself, and the leaf buffer stays placed with its input on the gate's tie.
+    in_place = nets["leaf"] == nets["gated"]
+    if in_place:
+        if cells_on(nets["gated"], names["gate"]) != [names["bank"]]:
+            raise InputError(f"GCLK of {names['gate']} drives "
+                             f"{', '.join(cells_on(nets['gated'], names['gate']))}, not the bank alone")
+        leaf = cells_on(nets["test"], names["gate"], names["tie"])
+        if len(leaf) != 1 or not re.match(r"clkbuf_leaf_\d+_bank_clock_", leaf[0]):
+            raise InputError(f"the tie of {names['gate']} holds {', '.join(leaf) or 'nothing'} beside the gate, "
+                             "not the bank's leaf buffer alone")
+        names["leaf"] = leaf[0]
+    else:
+        leaf = cells_on(nets["leaf"], names["bank"])
+        if len(leaf) != 1 or not re.match(r"clkbuf_leaf_\d+_bank_clock_", leaf[0]):
+            raise InputError(f"the clk pin of {names['bank']} is driven by {', '.join(leaf) or 'nothing'}, "
+                             "not by one leaf buffer")
+        names["leaf"] = leaf[0]
+        if cells_on(nets["gated"], names["gate"]) != [names["leaf"]]:
+            raise InputError(f"GCLK of {names['gate']} drives {', '.join(cells_on(nets['gated'], names['gate']))}, "
+                             f"not the bank's leaf buffer {names['leaf']} alone")
+    expected_test = sorted([names["tie"], names["leaf"]]) if in_place else [names["tie"]]
+    if cells_on(nets["test"], names["gate"]) != expected_test:
         raise InputError(f"SE of {names['gate']} is not held by {names['tie']} alone")
     if (names["bank"], "ce_in") not in design["nets"][nets["enable"]]:
         raise InputError(f"ENA of {names['gate']} is not on the ce_in net of {names['bank']}")
@@ -400,6 +414,9 @@ def draw(design, sizes, tech, found, pin_shapes, window, args):
     cut_marks = {}
     scale, wiring = read_wiring(args.def_file, set(nets.values()))
     for key, _, _ in NETS:
+        # a gate in the leaf buffer's place drives the clk pin itself: no net of its own
+        if key == "leaf" and nets["leaf"] == nets["gated"]:
+            continue
         if nets[key] not in wiring:
             raise InputError(f"net {nets[key]} has no wiring in {args.def_file}")
         shapes, cuts = wire_shapes(nets[key], wiring[nets[key]], scale, widths, vias)
@@ -454,7 +471,8 @@ def draw(design, sizes, tech, found, pin_shapes, window, args):
     leaf = design["components"][names["leaf"]]
     callout(f"clock gate {gate['master'].split('_')[0]}", boxes[names["gate"]], -0.6, -1.1)
     callout("tie", boxes[names["tie"]], 1.0, 0.9)
-    callout(f"leaf buffer {leaf['master'].split('_')[0]}", boxes[names["leaf"]], -1.8, 0.9)
+    unused = " (on the tie, unused)" if nets["leaf"] == nets["gated"] else ""
+    callout(f"leaf buffer {leaf['master'].split('_')[0]}{unused}", boxes[names["leaf"]], -1.8, 0.9)
     for driver in drivers["enable"]:
         if driver in boxes:
             callout("enable driver", boxes[driver], 1.4, 0.8)
@@ -483,6 +501,10 @@ def draw(design, sizes, tech, found, pin_shapes, window, args):
     rows.append((view["pin clk"], "Bank clk pin",
                  f"{pin_layers} at the bank's top left corner, beside ce_in (grey); inset magnified {INSET_SCALE}x"))
     for key, text, _ in NETS:
+        if key == "leaf" and nets["leaf"] == nets["gated"]:
+            rows.append((view["wire " + key], text,
+                         "none: the gate drives the clk pin in the leaf buffer's place"))
+            continue
         used = layers_used[key]
         detail = f"{nets[key]} on {used[0]}-{used[-1]}" if len(used) > 1 else f"{nets[key]} on {used[0]}"
         if drivers.get(key):
@@ -560,7 +582,8 @@ def main():
     for key, text, _, _ in ROLES:
         print(f"{counts[key]:6d}  {text}")
     for key, text, _ in NETS:
-        print(f"{text}: {nets[key]} on {', '.join(layers_used[key])}")
+        if key in layers_used:
+            print(f"{text}: {nets[key]} on {', '.join(layers_used[key])}")
     print(f"wrote {args.png}")
     return 0
 
