@@ -281,3 +281,113 @@ What failed or went unchecked
   at a release, where the main bench alone must meet the bars.
 * The bypassed root buffer of the bank branch stays on the clock and drives
   nothing.
+
+The stage on the layouts with the reset fix
+-------------------------------------------
+
+The layouts with the reset fix (``runs/resets.rst``) grew new clock trees,
+and the stage as it stood left the banks of both ECO levels outside the offset
+plan: built -30 to -38.5 ps at SS in the released grade and -20 to -28 ps in
+grade 1200, against -50 ps within 15 ps. On grade 1200 it also bypassed
+``clkbuf_2_0_0``, a buffer above the registers as well as the banks, because
+its score counted only a move that made the registers later; the registers
+came 9 ps earlier, and three write data pins of lane 7's bank B missed hold by
+2.6 ps at FF.
+
+On both new trees the bank branch's root buffer hangs on a net of the register
+tree: ``clknet_0`` after the root buffer in the released grade, whose clock
+root stands at the west edge 54 um from the banks, and ``clknet_2_0_0`` in
+grade 1200. Below the branch root, one buffer a group of banks and one leaf
+buffer a bank reach the clock pins. An ICG in SLVT takes 15 ps or more longer
+than the leaf buffer it stands beside, in every form, so the banks can only
+come back if the branch as a whole comes earlier.
+
+Each attempt ran the stage on both grades' routed databases (placement
+estimates, banks' mean distance from their arrivals as built with the gates
+in, before any move):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Released grade
+     - Grade 1200
+   * - Gate in the leaf buffer's place, driving the bank's clock pin
+     - 15.5 ps late
+     - 15.2 ps late
+   * - Gate beside the bank, clock taken two levels up
+     - 41.0 ps late: every gate hangs a wire on the branch root's net
+     - 18.6 ps late
+   * - Gate beside the group buffer, standing in for it on the bank's path
+     - 28.0 ps late: the root net's wire grows with every gate
+     - 17.8 ps late
+   * - Lift of the branch root onto the net above its driver
+     - not kept: the clock mux then drives the branch root, registers +8.7 ps
+     - banks 5.5 ps early, registers +2.2 ps; offset check PASS, -45.9 to
+       -54.2 ps at SS
+   * - New buffer on that net feeding the branch root, chosen after the gates
+     - BUFx3, banks 8.4 ps late, registers +0.3 ps; offset check PASS, -40.4
+       to -44.3 ps
+     - BUFx6f, banks 6.8 ps late, registers +0.3 ps; offset check FAIL, one
+       bank at -31.6 ps
+   * - The move chosen first, judged by how close each bank can then come
+       with its own gate, and the gates chosen after it (the stage as it
+       stands)
+     - BUFx3 branch buffer kept (banks 8.8 ps from as built with their gates,
+       registers +0.3 ps)
+     - lift kept (banks 0.4 ps from as built, registers +2.2 ps): each bank
+       takes a gate ahead of its leaf buffer
+
+The last row is the stage as committed: each picosecond that a move shifts the
+registers' mean arrival, earlier or later, counts three times in its score,
+so a move that clocks the registers earlier is no longer free. On the released
+grade the gates stand in the leaf buffers' places, and each leaf buffer stays
+placed with its input on the gate's test-enable tie; on grade 1200 they stand
+ahead of the leaf buffers. The first layout of the released grade with the
+branch buffer failed the views check on one partially annotated clock net:
+the buffer and its net had one name, and the timer read the net's internal
+nodes in the parasitics as the buffer's pins. They are named apart
+(33540c8), and the level was laid out again.
+
+Both levels were laid out once with the stage as committed, and their whole
+sign-off (with ``--record``) and own checks were run on those layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cardigan_seq_eco1``, ``signoff_eco1``
+     - ``cardigan_seq_1200_eco1``, ``g1200_eco1``
+   * - Sign-off
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - Setup at SS, hold at FF
+     - +30.2 ps, +12.4 ps
+     - +29.8 ps, +11.3 ps
+   * - Banks built at SS / FF
+     - -40.4 to -44.3 / -22.9 to -28.1 ps
+     - -44.6 to -51.9 / -26.5 to -33.1 ps
+   * - Gate clock pins at SS
+     - -87.9 to -91.0 ps
+     - -96.3 to -100.3 ps
+   * - Registers' mean ``core_clk`` arrival in the views, against the grade
+     - +0.1 to +0.5 ps
+     - +1.6 to +1.8 ps
+   * - Cells added, frozen table
+     - 33 (16 gates, 16 ties, the branch buffer), frozen 5 of 5
+     - 32 (16 gates, 16 ties), frozen 5 of 5
+   * - Own checks
+     - 12 of 12, power 146.68 / 57.24 / 81.83 mW (stream, idle, run)
+     - 12 of 12, power 160.38 / 59.20 / 85.11 mW
+   * - Views check
+     - 0.48 ps better, 7.69 ps worse
+     - 0.56 ps better, 9.62 ps worse
+
+The first sign-off of grade 1200's ECO level on the new layout failed only
+because its two hold rows in the pending list no longer matched a miss; the
+rows went (beaed5d), and the sign-off was run again. One sign-off of the
+released grade's ECO level was killed for memory with three sign-offs and two
+power runs side by side, and was run again beside one other sign-off. The stage
+repairs no hold on the routed database: neither level leaves a hold miss.
+The offset check's release fault (``offsets_bank_late``) runs at a release,
+and no release run was made.
