@@ -32,10 +32,14 @@ Layouts with the reset fix
 After release 1.7 the reset synchronizers were changed (R61 in the
 Cardigan-SEQ design review). Every level but ECO 2 was laid out again from
 RTL with the layout inputs of commit 6b33044, and the compact derivative once
-more with the clock offset fix of commit c0ccf5d. The layout runs keep their
+more with the clock offset fix of commit c0ccf5d; ECO 1 ran on each grade's
+new layout with the ECO stage of commit 33540c8. The layout runs keep their
 names, so every figure below that names run ``signoff``, ``g1200``,
 ``signoff_eco1``, ``g1200_eco1``, ``compact`` or ``compact_b`` is of the new
-layout. ECO 2 was not built again (see its section).
+layout. ECO 2 was not built again (see its section). The views were written
+again once the constraints' reset comments changed; for the grades, the
+derivative and revision B only the comments of the timing constraints
+differ from the views first written from these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -45,22 +49,22 @@ layout. ECO 2 was not built again (see its section).
      - Views in ``views/``
    * - ``cardigan_seq``
      - ``signoff``
-     - commit 1df6822
+     - commit aabf4ab (timing as in 1df6822)
    * - ``cardigan_seq_1200``
      - ``g1200``
-     - commit 8ad2c1c
+     - commit aabf4ab (timing as in 8ad2c1c)
    * - ``cardigan_seq_eco1``
      - ``signoff_eco1``
-     - commit b233a55
+     - commit 8f2ccbc
    * - ``cardigan_seq_1200_eco1``
      - ``g1200_eco1``
-     - commit d8f9dcd
+     - commit d4f7d25
    * - ``cardigan_seq_compact``
      - ``compact``
-     - commit 59d0ee9
+     - commit 1655f3c (timing as in 59d0ee9)
    * - ``cardigan_seq_compact_b``
      - ``compact_b``
-     - commit 3bcff89
+     - commit 1655f3c (timing as in 3bcff89)
 
 The abstracts did not change. Each level's LEF equals the one committed
 before the fix, so footprints, pins and supply pins stay as described below.
@@ -359,7 +363,8 @@ block's edge.
 
 The column of residue banks carries the drop, and the rest of the core stays
 under 0.5% away from the macros (``make drop-map`` gives the map as a table,
-and ``doc/pictures/drop_map_vdd.png`` shows it for the earlier layout). On
+and ``doc/pictures/drop_map_vdd.png`` shows it for the layout of run
+``signoff`` with the reset fix). On
 the earlier layout the drops over the whole workload run were 1.75% and
 1.64% (``runs/power_stream.rst``): each residue bank is clocked in every
 cycle either way, and the stream's extra power falls on the accumulator banks
@@ -976,7 +981,7 @@ accessed. The routed layouts are runs ``signoff_eco1`` (``build/eco1/``) and
 ``g1200_eco1`` (``build/g1200/eco1/``), each built by ``make signoff`` from its
 grade's signed-off layout, and their views stand in
 ``views/cardigan_seq_eco1/`` and ``views/cardigan_seq_1200_eco1/`` under the
-released names (commits b233a55 and d8f9dcd). The views check found them at
+released names (commits 8f2ccbc and d4f7d25). The views check found them at
 most 0.48 ps better and 7.69 ps worse than the block's flat timing (0.56 and
 9.62 ps in grade 1200). A part that carries ECO 1 reads those views; the
 grades' own layouts and views stay as released.
@@ -986,12 +991,15 @@ What the top sees:
 * The footprint, pins, pin order, supply pins, port budgets, drivers, loads
   and the test sequence are those of the grade. The top's constraints are
   unchanged but for the mean clock arrivals they carry.
-* In run ``signoff_eco1`` the stage that inserts the gates bypasses no buffer
-  of the tree, and the mean arrivals stay within 0.01 ps of the grade's. In run
-  ``g1200_eco1`` it bypasses one buffer above the gates that also clocks
-  registers (``clkbuf_2_0_0__013303_``), and the mean ``core_clk`` arrival at
-  the registers moves 2.9 to 7.3 ps earlier, ``scan_clk`` 2.9 to 8.3 ps in the
-  test modes. ``reg_clk`` moves by less than 0.1 ps.
+* The stage that inserts the gates moves the bank clock branch up the tree,
+  so that the banks keep the arrivals that the grade built. In run
+  ``signoff_eco1`` a new buffer on the clock mux's net feeds the branch, and
+  the mean ``core_clk`` arrival at the registers moves 0.1 to 0.5 ps later
+  than the grade's, ``scan_clk`` 0.1 to 0.4 ps. In run ``g1200_eco1`` the
+  branch root hangs on the root buffer's net, which takes that load, and the
+  mean ``core_clk`` arrival moves 1.6 to 1.8 ps later, ``scan_clk`` 1.7 to
+  1.8 ps, every register of the domain together. ``reg_clk`` moves by less
+  than 0.1 ps.
 * The supply can be planned for far less power, as below.
 
 Mean clock arrivals at the registers as the views read them (ps):
@@ -1005,19 +1013,20 @@ Mean clock arrivals at the registers as the views read them (ps):
      - ``scan_clk`` shift SS / FF
      - ``scan_clk`` capture SS / FF
    * - ``cardigan_seq_eco1``
-     - 213.3 / 163.5 / 137.3
+     - 213.7 / 163.7 / 137.5
      - 109.9 / 82.1 / 66.9
-     - 236.5 / 156.5
-     - 238.8 / 157.6
+     - 236.8 / 156.5
+     - 239.2 / 157.7
    * - ``cardigan_seq_1200_eco1``
-     - 215.7 / 166.0 / 140.1
+     - 224.8 / 172.4 / 144.7
      - 111.4 / 82.9 / 67.5
-     - 247.7 / 166.4
-     - 250.5 / 168.4
+     - 257.8 / 172.1
+     - 259.5 / 173.0
 
-Power per mode at TT, from ``make ECO=eco1 power-modes`` on the earlier
-layout of each ECO level at commit 9a589b7 (the banks' Liberty power and the
-specification's 39.2 mW a block included, so every figure is an estimate):
+Power per mode at TT, from ``make ECO=eco1 power-modes`` on the layout of
+each ECO level with the reset fix (runs ``signoff_eco1`` and ``g1200_eco1`` of
+the stage of commit 33540c8; the banks' Liberty power and the specification's
+39.2 mW a block included, so every figure is an estimate):
 
 .. list-table::
    :header-rows: 1
@@ -1028,49 +1037,50 @@ specification's 39.2 mW a block included, so every figure is an estimate):
      - ``cardigan_seq_1200_eco1`` (mW)
      - Four blocks (mW)
    * - stream
-     - 146.78
-     - 587.1
-     - 160.56
-     - 642.2
+     - 146.68
+     - 586.7
+     - 160.38
+     - 641.5
    * - workload, whole run
-     - 81.88
-     - 327.5
-     - 85.25
-     - 341.0
+     - 81.83
+     - 327.3
+     - 85.11
+     - 340.4
    * - idle
-     - 57.14
-     - 228.6
-     - 59.27
-     - 237.1
+     - 57.24
+     - 229.0
+     - 59.20
+     - 236.8
    * - shift
-     - 51.04
+     - 51.06
      - 204.2
-     - 51.12
-     - 204.5
+     - 51.10
+     - 204.4
    * - capture
-     - 54.55
-     - 218.2
-     - 54.39
-     - 217.6
+     - 54.53
+     - 218.1
+     - 54.87
+     - 219.5
 
-On the earlier layouts an idle chip of four blocks takes 228.6 mW in place of
-412.9 mW (237.1 mW in place of 445.3 mW at 1.2 GHz), and a streaming one 587.1
-mW in place of 679.2 mW (642.2 in place of 746.2 mW). The sign-offs of runs
-``signoff_eco1`` and ``g1200_eco1`` count 147.4 and 161.0 mW a block on the
-stream. The drop on the stream is 1.69% on ``VDD`` and 1.63% on ``VSS``, at the
-B residue banks of lanes 0 and 4 (0.95% and 0.90% at 1.2 GHz, at the
-accumulator bank of lane 3 and lane 4's residue bank B). With the other set
-active the drop stays within the grade's stream drop, in which every bank is
-clocked, on the same grid and placement: plan the top's budget from the grade's
-figures. The record ``runs/eco1.rst`` gives how the ECO was made and what it
-changed.
+An idle chip of four blocks takes 229.0 mW, and a streaming one 586.7 mW (236.8
+and 641.5 mW at 1.2 GHz). Against the grades' power per mode, which was
+measured on their earlier layouts only (412.9 and 679.2 mW for four blocks,
+445.3 and 746.2 mW at 1.2 GHz), that is 183.9 and 92.5 mW less (208.5 and 104.7
+mW). The sign-offs of runs ``signoff_eco1`` and ``g1200_eco1`` count 147.3 and
+161.0 mW a block on the stream. The drop on the stream is 1.69% on ``VDD`` and
+1.63% on ``VSS``, at the B residue banks of lanes 0 and 4 (0.95% and 0.90% at
+1.2 GHz, at the accumulator bank of lane 3 and lane 4's residue bank B). With
+the other set active the drop stays within the grade's stream drop, in which
+every bank is clocked, on the same grid and placement: plan the top's budget
+from the grade's figures. The record ``runs/eco1.rst`` gives how the ECO was
+made and what it changed.
 
-The sign-off of run ``signoff_eco1`` ended in SIGNOFF PASS. That of run
-``g1200_eco1`` ended in SIGNOFF FAIL on hold alone. At FF, in the functional
-and capture modes, three paths from the register port's command write data
-into the write data of lane 7's coefficient bank B miss by 2.6, 2.5 and
-0.7 ps (``wd_in[5]``, ``[27]`` and ``[4]``), so ``cardigan_seq_1200_eco1`` is
-not signed off with the reset fix.
+The sign-offs of runs ``signoff_eco1`` and ``g1200_eco1`` ended in SIGNOFF
+PASS, with hold at FF +12.4 and +11.3 ps and setup at SS +30.2 and +29.8 ps.
+The banks are built -40 to -44 ps at SS in the released grade and -45 to
+-52 ps in grade 1200 (offset tables ``doc/offset_table_eco1.rst`` and
+``doc/offset_table_1200_eco1.rst``), and no hold buffer stands before a
+bank.
 
 Compact derivative
 ------------------
@@ -1126,8 +1136,10 @@ Mean clock arrivals at the registers as the views read them (ps):
      - 237.7 / 156.2
 
 Power per mode at TT, from ``make GRADE=cardigan_seq_compact power-modes`` on
-the earlier layout of run ``compact`` (the banks' Liberty power and the
-specification's power a block included, so every figure is an estimate):
+the layout of run ``compact`` with the reset fix (the banks' Liberty power and
+the specification's power a block included, so every figure is an estimate;
+the bounds are 148.37 mW on the stream, 58.91 mW idle and 103 mW over the
+whole run):
 
 .. list-table::
    :header-rows: 1
@@ -1136,20 +1148,20 @@ specification's power a block included, so every figure is an estimate):
      - ``cardigan_seq_compact`` (mW)
      - Four blocks (mW)
    * - stream
-     - 146.65
-     - 586.6
+     - 146.72
+     - 586.9
    * - workload, whole run
-     - 81.83
-     - 327.3
+     - 81.91
+     - 327.6
    * - idle
-     - 57.25
-     - 229.0
+     - 57.34
+     - 229.4
    * - shift
      - 51.08
      - 204.3
    * - capture
-     - 54.54
-     - 218.2
+     - 55.34
+     - 221.4
 
 The sign-off of run ``compact`` counts 147.32 mW on the stream. The drop on
 the stream is 1.10% on ``VDD``, at lane 0's residue bank B, and 1.05% on
@@ -1275,7 +1287,11 @@ average). The sign-off of run
 ``compact_b`` finds every output within the block's output budget of 470 ps
 against the mean clock arrival, the clamped pins by +100.6 to +146.1 ps at
 SS and the other pins by +99.6 ps or more (``out_data[83]``, from the core
-reset synchronizer). Hold at the top only gains at the clamped pins. The
+reset synchronizer). Hold at the top gains at the clamped pins, but not at
+every other pin: revision B's earliest arc at FF at ``out_data[84]`` comes
+4.0 ps (rise) and 7.5 ps (fall) before the derivative's (the first entry of
+each table in the two levels' ``func`` views at FF), so a top that takes
+revision B in place of the derivative times hold at its outputs again. The
 views read ``reg_req``'s hold in the test modes up to 11.1 ps below flat
 timing, which is pessimistic and on the pending list with its cause, and
 every other port within the views check's limits.

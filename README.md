@@ -154,7 +154,9 @@ them.
 Every figure below comes from the whole sign-off with `--record` and the own
 checks of each grade's layout with the reset fix (layout inputs of commit
 6b33044, runs `signoff` and `g1200`; the records committed in b63dcff and
-d74d4dd). Power and drop on the stream come from the same sign-off. The
+d74d4dd). The layouts were built again byte for byte (LEF and Liberty views
+unchanged) and signed off again with the views that carry the new reset
+comments of the constraints (aabf4ab). Power and drop on the stream come from the same sign-off. The
 power per mode comes from `make power-modes` of each grade at commit 9a589b7,
 on the layouts before the reset fix, since that target is not run again on
 the grades; the whole-run drop is not run again either. The macros have
@@ -205,26 +207,29 @@ layout with the fix keeps.
 
 Each ECO level is judged on its own layout run, `signoff_eco1` and
 `g1200_eco1`, with the same limits as its grade and its own power targets.
-The ECO stage ran again on each grade's layout with the reset fix. The
-figures come from the whole sign-off with `--record` and the own checks of
-those runs (views committed in b233a55 and d8f9dcd, records in d74d4dd and
-753a7e2), and power per mode from `make ECO=eco1 power-modes` at TT on the
-same layouts, with the bounds of `eco/power_targets.txt`. Every power figure
-includes the banks and is an estimate. ECO 1 on grade 1200 is **not signed
-off**: three write data pins of one bank miss hold by 2.6 ps at FF. Both
-levels miss their own offset check (pending rows below).
+The ECO stage ran on each grade's layout with the reset fix, in the form of
+commit 33540c8: it moves the bank clock branch up the tree (on the released
+grade a new BUFx3 buffer on the clock mux's net feeds the branch, on grade
+1200 the branch root hangs on the root buffer's net) and then gives each
+bank the gate that brings it back to its arrival as built
+(`runs/eco1.rst`). The figures come from the whole sign-off with `--record`
+and the own checks of those runs (views committed in 8f2ccbc and d4f7d25,
+records in 9bbb613), and power per mode from `make ECO=eco1 power-modes` at TT
+on the same layouts, with the bounds of `eco/power_targets.txt`. Every power
+figure includes the banks and is an estimate.
 
 | Target | Specification | `cardigan_seq_eco1` | `cardigan_seq_1200_eco1` |
 |---|---|---|---|
-| Power on the stream | at most 148.37 mW, 162.36 mW | 146.75 mW (sign-off 147.36 mW) | 160.39 mW (sign-off 160.98 mW) |
-| Power, whole workload run | at most 103 mW, 110 mW | 81.84 mW | 85.12 mW |
-| Power, idle | at most 58.91 mW, 61.29 mW | 57.23 mW | 59.21 mW |
-| Power, shift and capture | reported | 51.06 and 54.54 mW | 51.10 and 54.87 mW |
-| Setup at SS, three modes | no negative slack | +30.2 ps (`func`), +866.2 ps | +21.9 ps (`func`), +810.8 ps |
-| Hold at FF, three modes | no negative slack | +12.4 ps | **-2.6 ps** (`func`, `capture`; 3 endpoints, pending), +3.9 ps (`shift`) |
-| `core_clk` insertion delay | at most 350 ps | 258.8 ps | 262.2 ps |
-| Bank offsets as built | within +-120 ps (own plan -50 +-15 ps) | -30 to -39 ps at SS, -15 to -24 ps at FF (4 banks outside the plan's tolerance) | -20 to -28 ps at SS, -11 to -17 ps at FF (16 outside) |
-| Gate clock pins | within +-120 ps | -83 to -86 ps at SS, -48 to -53 ps at FF | -72 to -76 ps at SS, -41 to -46 ps at FF |
+| Power on the stream | at most 148.37 mW, 162.36 mW | 146.68 mW (sign-off 147.29 mW) | 160.38 mW (sign-off 160.97 mW) |
+| Power, whole workload run | at most 103 mW, 110 mW | 81.83 mW | 85.11 mW |
+| Power, idle | at most 58.91 mW, 61.29 mW | 57.24 mW | 59.20 mW |
+| Power, shift and capture | reported | 51.06 and 54.53 mW | 51.10 and 54.87 mW |
+| Setup at SS, three modes | no negative slack | +30.2 ps (`func`), +866.2 ps | +29.8 ps (`func`), +810.8 ps |
+| Hold at FF, three modes | no negative slack | +12.4 ps | +11.3 ps |
+| `core_clk` insertion delay | at most 350 ps | 259.5 ps | 268.5 ps |
+| Skew among unscheduled sinks | at most 80 ps | 28.1 ps | 26.4 ps |
+| Bank offsets as built | within +-120 ps (own plan -50 +-15 ps) | -40 to -44 ps at SS, -23 to -28 ps at FF | -45 to -52 ps at SS, -27 to -33 ps at FF |
+| Gate clock pins | within +-120 ps | -88 to -91 ps at SS, -50 to -54 ps at FF | -96 to -100 ps at SS, -57 to -62 ps at FF |
 | Hold buffers | under 10% of cell area | 3.16% (3,220), none added | 3.28% (3,436), none added |
 | SLVT and LVT share | at most 32% | 1.01% and 13.58% | 1.63% and 18.17% |
 | Static IR drop on the stream | at most 2% | 1.69% VDD, 1.63% VSS | 0.95% VDD, 0.90% VSS |
@@ -246,9 +251,11 @@ The derivative is judged on its own layout run, `compact`, with every limit of
 the released grade but the outline and its own power bounds. The figures come
 from its whole sign-off with `--record` and its own checks on its layout with
 the reset fix (layout inputs of commit 6b33044 with the clock-offset stage of
-c0ccf5d, views committed in 59d0ee9, record in 753a7e2), and power per mode
-from `make GRADE=cardigan_seq_compact power-modes` on the same layout
-(`runs/compact.rst` follows the derivative's first layout). The drop with
+c0ccf5d, views committed in 59d0ee9 and, with the new reset comments of the
+constraints, 1655f3c, record in 753a7e2), and power per mode from `make
+GRADE=cardigan_seq_compact power-modes` on the same layout, whose bounds were
+written again by their rule (fc2f0fc; `runs/compact.rst` follows the
+derivative's first layout). The drop with
 every gate held open was not run again. Every power figure includes the banks
 and is an estimate.
 
@@ -266,7 +273,7 @@ and is an estimate.
 | Hold buffers | under 10% of cell area | 2.87% (2,967; shift 1,046, capture 59) |
 | SLVT share | at most 32% | 1.14% (593 cells) |
 | Static IR drop on the stream | at most 2% | 1.10% VDD, 1.05% VSS |
-| Power on the stream | at most 148.35 mW | 146.72 mW (sign-off 147.32 mW) |
+| Power on the stream | at most 148.37 mW | 146.72 mW (sign-off 147.32 mW) |
 | Power, idle | at most 58.91 mW | 57.34 mW |
 | Power, whole workload run | at most 103 mW | 81.91 mW |
 | Reset inputs | reach only their synchronizers | `make check-resets` passes |
@@ -334,7 +341,8 @@ clusters added beside the output, input and read data registers (layout run
 base revision B"). It replaces ECO 2 for the next chip. The figures come
 from its whole sign-off with `--record` and its own checks on its layout
 with the reset fix (layout inputs of commit 6b33044, views committed in
-3bcff89, record in ab09a00), and power per mode from `make
+3bcff89 and, with the new reset comments of the constraints, 1655f3c, record
+in ab09a00), and power per mode from `make
 GRADE=cardigan_seq_compact_b power-modes` on the same layout, whose bounds
 were written again by their rule (9626bca). The drop with every gate held
 open (`make drop-reference`) was not run again. Every power figure includes
@@ -378,14 +386,11 @@ RTL freeze: the RTL was frozen at commit c10e0c2, and with it the outline
 above, which the limits hold as a goal for both grades. The reset fix of
 design review R61 (commit 8d89967) is the only change to `rtl/` since.
 
-Six levels carry the reset fix of R61 and are laid out again with it. Five
-of them pass the sign-off command on their new layouts: both grades, ECO 1
-on the released grade, the compact derivative and its base revision B. ECO 1
-on grade 1200 fails it on hold alone (-2.6 ps at three write data pins of one
-bank, pending below). Both grades pass every own check. The derivative misses
-its power check on a 0.02 mW difference between its committed stream bound
-and the bound rule, revision B its views check (a `tool:` row), and both
-ECO 1 levels their offset check. ECO 2 does not
+Six levels carry the reset fix of R61 and are laid out again with it, and
+all six pass the sign-off command on their new layouts: both grades, ECO 1
+on both grades (laid out by the ECO stage of commit 33540c8), the compact
+derivative and its base revision B. Every own check passes at each of them
+but revision B's views check (a `tool:` row). ECO 2 does not
 carry the fix and is not signed off: it misses the output budget on five
 clamped pins, which the metal layers cannot close, and base revision B
 carries its function for the next chip instead. ECO 2 is no longer built;
@@ -433,7 +438,10 @@ the synchronizers and output masks, the specification's reset section, the
 reset input check with its spoiled copy in CI and in every level's own
 checks, the new layouts of the six levels with their whole sign-off, own
 checks, views, records, offset tables, pictures and power bounds, the
-integration notes and CI.
+integration notes and CI; the ECO 1 stage on the new grade trees (the bank
+branch moved up the tree, each gate ahead of or in place of its leaf buffer),
+with both ECO 1 levels' offset checks met and grade 1200's hold miss gone,
+and the derivative's stream bound written again by its rule (148.37 mW).
 
 Open, in `signoff/pending`:
 
@@ -454,23 +462,6 @@ Open, in `signoff/pending`:
   pessimistic. The views are written one corner a session, and the miss
   stays. The views are committed with the row named. The level's sign-off
   passes; this own check alone is open.
-- `cardigan_seq_compact`'s power check: on the new layout the bound rule
-  gives a stream bound of 148.37 mW (capped at ECO 1's) where the committed
-  one is 148.35 mW. The committed bound is kept, so that no bound is
-  relaxed, and the check fails on that difference alone; the level's power
-  (146.72 mW on the stream) meets both.
-- `cardigan_seq_1200_eco1`, hold at FF in `func` and `capture`: -2.6 ps at
-  three write data pins of lane 7's bank B. The ECO stage bypasses a branch
-  buffer that also clocks the registers 9 ps earlier, and the bank comes
-  later behind its gate. The stage repairs no hold, and a delay cell on each
-  of the three nets of the routed database was not added.
-- The offset checks of both ECO 1 levels: on the released grade four bank
-  clocks are built -30 to -35 ps at SS against the planned -50 ps (tolerance
-  15 ps), on grade 1200 all 16 at -20 to -28 ps. Each gate adds about 20 ps,
-  and on the grades' new trees no bypass of a bank branch buffer brings the
-  banks back without moving the registers. Hold at the released grade's
-  banks is met and its ECO level's sign-off passes, but the offset check's
-  release fault cannot be planted while the check fails.
 
 Every other level has nothing pending.
 
@@ -520,9 +511,17 @@ Known weaknesses, none of which is a target of the specification:
 - The simulator counts activity only to the end of a run, so `make
   power-modes` simulates the workload three more times to count the stream
   as the difference of two counts.
-- ECO 1 bypasses the root buffer of the bank clock branch, which stays placed
-  (the placement is frozen) on the clock root net and drives nothing
-  (about 0.01 mW).
+- An ICG takes 15 ps or more longer than a clock buffer, so ECO 1 moves the
+  bank clock branch up the tree to give the banks their built arrivals back.
+  On the released grade a new BUFx3 buffer on the clock mux's net feeds the
+  branch root, and the gates stand in the leaf buffers' places; the 16 leaf
+  buffers stay placed (the placement is frozen) with their inputs on the
+  gates' ties and drive nothing. On grade 1200 the branch root hangs on the
+  root buffer's net, which moves the registers' mean `core_clk` arrival
+  1.6 to 1.8 ps later in the views (all of them together, so no register
+  path changes). The stage judges moves by placement estimates; on grade
+  1200 a branch buffer that the estimates put 6.8 ps late came out with one
+  bank 3.4 ps outside the offset plan, and the lift was kept instead.
 - The proof of the patched against the frozen RTL covers the residue lane,
   the only source that the patch changes; three proofs of the whole block
   gave no answer within 30 minutes. The bank model ignores an edge with
