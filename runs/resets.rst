@@ -173,8 +173,10 @@ level fails sign-off. The stage repairs no hold, and neither a hold repair on
 the routed database nor a new branch for the gates was tried in this run.
 Revision B's views check reads ``reg_req``'s hold in the test modes 11.1 ps
 pessimistic, the view writer's effect recorded before; the views are
-written one corner a session already. All of these stand in the pending
-list.
+written one corner a session already. All of these stood in the pending
+list after these runs; the ECO 1 stage was then changed and both ECO 1
+levels laid out again (``runs/eco1.rst``), and the derivative's bound was
+written again by its rule.
 
 ECO 2 is not laid out again. Its spare mapping rests on the netlist of the
 derivative's earlier base, and its steps run at commit 1e1689e.
