@@ -574,9 +574,9 @@ equivalence), and base revision B (its description, bench with `+eco2=1`,
 synthesis, the reset input check, placement with the spare groups, the
 floorplan check with the 10 um rule and its spoiled copies, and early
 sign-off). ECO 2's own steps are not run. It ends with a pass/fail count.
-On a clean clone of commit 59d0ee9 with an empty HOME, run beside three
-whole sign-offs, all 56 steps passed in 41 minutes 24 seconds, of which the
-four chains took 596 s. It was not run alone at this commit.
+On a clean clone of commit 6422fd4 with an empty HOME, run beside one
+level's power simulations, all 56 steps passed in 14 minutes 50 seconds, of
+which the ECO 1, compact and revision B chains took 291 s side by side.
 `make signoff` rebuilds both grades from the netlist to GDS and the views,
 then ECO 1 on each, then the compact derivative and its base revision B, and
 runs the whole sign-off and the own checks of these six levels.
